@@ -1,0 +1,11 @@
+# SCAN PORTS IN FUNCTIONAL MODE
+# scan_en is left free here, so the flow also repairs the shift paths and every value of it is timed at 1,111 ps.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival fclk]
+
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 555 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 555 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

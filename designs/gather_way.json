@@ -1,0 +1,86 @@
+{
+  "top": "gather_way",
+  "files": [
+    "rtl/gather_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/rob_ram.sv",
+    "rtl/frag_table_ram.sv",
+    "rtl/frag_intake.sv",
+    "rtl/axi_read_master.sv",
+    "rtl/frag_table.sv",
+    "rtl/reorder_buffer.sv",
+    "rtl/delivery.sv",
+    "rtl/gather_way.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "fclk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "frst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gather_splitter_tb",
+    "files": [
+      "rtl/reset_pipe.sv",
+      "rtl/cmd_intake.sv",
+      "rtl/stride_walker.sv",
+      "rtl/token_router.sv",
+      "rtl/beat_merge.sv",
+      "rtl/return_pipe.sv",
+      "rtl/ahb_registers.sv",
+      "rtl/gather_splitter.sv",
+      "tb/gather_tb_pkg.sv",
+      "tb/ahb_master.sv",
+      "tb/axi_memory.sv",
+      "tb/return_client.sv",
+      "tb/scoreboard.sv",
+      "tb/latency_checker.sv",
+      "tb/gather_splitter_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_way0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stream",
+      "+test=unaligned",
+      "+test=short_bursts",
+      "+test=mixed",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=registers",
+      "+test=contexts",
+      "+test=wrap",
+      "+test=reset",
+      "+test=late_beat"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/gather_splitter.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/gather_way/config.mk",
+    "sdc": [
+      "constraints/gather_way.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,885 @@
+Gather splitter plan
+====================
+
+The gather splitter takes 2D read bursts from the imaging DMA masters, cuts
+them into 64-byte fragments, reads the fragments through four AXI4 memory ports
+and returns the data to each master in raster order. It runs on one clock,
+``fclk``, at 900 MHz (1.111 ns) on ASAP7. We build it as a spine at the top
+level and four copies of one hardened partition, two on each side of the
+spine. What is seen at the ports and registers is given in the Gather splitter
+interface document. These notes give the design behind it, its floorplan,
+clocking, power and budgets, and how we verify and sign it off. The review of
+this plan, with the faults it found and their fixes, is in Gather splitter
+design review.
+
+Figures marked *(estimate)* rest on cell counts that are not yet synthesized or
+on the typical-only views of the SRAM macros. They are set again at the first
+synthesis and at RTL freeze.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Top level (spine and assembly)
+     - ``gather_splitter``
+   * - Hardened partition, placed four times
+     - ``gather_way``
+   * - Partition instances
+     - ``u_way0`` (north-west), ``u_way1`` (north-east), ``u_way2``
+       (south-west), ``u_way3`` (south-east)
+   * - Clock
+     - ``fclk``, one port at the north end of the spine
+   * - Reset
+     - ``frst_n``, active low, synchronous to ``fclk``
+   * - Modes
+     - ``func`` (1.111 ns) and ``shift`` (scan shift, 10 ns)
+   * - Corners
+     - SS 0.63 V 100 C for setup, FF for hold, TT for power
+   * - Sign-off configurations
+     - ``gather_way`` and ``gather_splitter`` under ``signoff/``
+
+There are no other clocks. The AHB-Lite port runs on ``fclk``.
+
+Units
+-----
+
+The spine holds these units:
+
+- ``cmd_intake`` registers the command port at the north edge and holds a
+  small command buffer.
+- ``stride_walker`` holds the burst contexts, walks each burst in raster
+  order, computes the way of each fragment and sends fragment descriptors to
+  the ways. It keeps the bursts of one source in command order and walks
+  different sources side by side.
+- ``token_router`` passes each source's delivery token between the ways and
+  parks it in the spine between bursts.
+- ``beat_merge`` holds a head queue of four beats for each way, compares the
+  queue heads with the expected sequence number of their source, picks one
+  beat a cycle and increments that source's expected number.
+- ``return_pipe`` carries the picked beat up the spine and ends in a skid
+  buffer that drives the return port from flops at the north edge.
+- ``ahb_registers`` is the AHB-Lite slave with the control and status
+  registers, at the south end.
+- ``reset_pipe`` registers ``frst_n`` at the north edge and carries it down the
+  spine.
+
+Each ``gather_way`` holds these units:
+
+- ``frag_intake`` takes descriptors from the spine, allocates a slot and
+  writes the fragment table.
+- ``axi_read_master`` sends one AR request per fragment and takes R beats in
+  any order and interleaving that AXI4 allows.
+- ``frag_table`` wraps the two 64x28 banks, one entry per slot.
+- ``reorder_buffer`` wraps the two 256x128 macros, two beats per slot, and
+  keeps a valid bit per beat.
+- ``delivery`` keeps a list of slots for each source in sequence order, holds
+  the tokens that the way owns and decides which beat goes to the spine next.
+
+SRAMs, clock gates and the reset stages sit behind the wrappers ``rob_ram``,
+``frag_table_ram`` and ``clock_gate``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 48
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - Reorder buffer
+     - ``fakeram_256x128`` (16.72 x 84 um)
+     - 2 per way, 8 in all
+     - Side by side for a 256-bit beat. 256 beats are 128 slots of two beats.
+       Single port.
+   * - Fragment table
+     - ``fakeram7_64x28`` (14.63 x 6 um)
+     - 2 per way, 8 in all
+     - Two banks of 64 entries, one entry per slot, banked by the slot's low
+       bit.
+
+A fragment table entry holds the source (6 bits), the sequence number of the
+first beat (11 bits, because it is always even), the way of the source's next
+fragment or a park flag (3 bits), the burst's last-fragment flag (1 bit) and
+the link to the source's next slot in this way (7 bits), 28 bits in all. The
+granule address is not kept there. It goes from ``frag_intake`` straight to
+the AR request queue.
+
+The two reorder buffer macros share one address, so a read and a write cannot
+happen in the same cycle. A read of a due beat wins. R beats wait in a
+four-beat input buffer, and ``rready`` falls while it is full. A due beat may
+bypass the macros from any input buffer entry. With fragments spread evenly
+each way delivers a quarter of the port's rate, two beats in every eight
+cycles. That is two writes and two reads of the single port, which is then
+half used.
+
+The kit ships only an empty stub for ``fakeram7_64x28``, so we write its
+simulation model. Both macros have only a typical timing view. Timing through
+them is derated by 10%, and every figure that rests on them is an estimate.
+The macros need 50 ps of hold on every input at every corner.
+
+Data flow
+---------
+
+#. A command enters ``cmd_intake`` at the north edge and waits for a free
+   context in ``stride_walker``.
+#. The walker steps through the burst one granule at a time, gives the
+   granule two sequence numbers of its source, computes its way from the
+   address hash and sends a descriptor on that way's ``frag_`` group. It walks
+   one fragment ahead, so each descriptor names the way of the source's next
+   fragment.
+#. ``frag_intake`` takes a free slot, writes the fragment table entry, links
+   the slot to the source's list and queues the AR request with the current
+   ``AXI_ATTR`` values.
+#. R beats enter the input buffer, are written to the reorder buffer unless
+   they are due and bypass it, and set their valid bits.
+#. ``delivery`` pushes the beats of the fragment at the head of a source's
+   list into the way's head queue in the spine when it holds the source's
+   token. The token then moves to the next fragment's way through
+   ``token_router``.
+#. ``beat_merge`` picks one due beat a cycle from the four head queues,
+   ``return_pipe`` carries it up the spine, and the skid buffer presents it on
+   the return port.
+
+The way of a fragment is the XOR of the 2-bit groups of address bits 39 to 6.
+Each aligned group of four granules (256 bytes) covers the four ways. Across a
+carry two consecutive granules can share a way (granules 7 and 8 both go to
+way 2), so a way can deliver two fragments of one source in a row.
+
+Ordering protocol
+-----------------
+
+The protocol is stated in full in Gather splitter interface, Ordering
+protocol. In summary:
+
+- Each source has one token. It is held by one way, parked in
+  ``token_router``, or in flight on a ``tok_in_`` lane.
+- Only the holder may push the source's next fragment into its head queue. It
+  starts a fragment only with two head-queue credits, and passes the token on
+  once the first beat is pushed and the second is held, or else once the
+  second beat is pushed. While a late second beat is awaited, other sources
+  may push, and the way keeps the token.
+- ``token_router`` carries a token from the sender's ``tok_out_`` flop to the
+  receiver's ``tok_in_`` flop in one cycle with no register of its own. Each way
+  has one lane per sender (the other three ways and the park), so tokens never
+  queue and fragments that alternate between ways stream without a gap.
+- A first fragment that leaves while the token is out records its way in the
+  router (one record per source), and the token goes there once it parks. The
+  walker holds the source's next such fragment until the record is used. A
+  parked token stays parked until it is sent, and each way's park lane carries
+  one token a cycle.
+- ``beat_merge`` compares each queue head with ``expect[source]``, picks one
+  match a cycle (round robin over the ways) and increments ``expect``. The
+  compare, the pick and the increment close in one cycle with all four queue
+  heads in spine flops.
+
+The ordering protocol is a main job of the block, so we model-check it with
+rumur before its RTL is written (see Verification).
+
+Sequence number width
+~~~~~~~~~~~~~~~~~~~~~
+
+The merge compares sequence numbers for equality only, so the width must
+exceed the spread of a source's beats inside the block. The walker sends a
+fragment only against a slot credit, so a source holds at most
+4 ways x 128 slots x 2 beats = 1,024 beats in the ways. Beats whose slot is
+already freed sit in the head queues (4 x 4 = 16) or in the pick, return pipe
+and skid registers (at most 3 more). Every beat of a source inside the block
+therefore has a number in the window from ``expect`` to ``expect + 1,042``.
+That window is shorter than 2^12 = 4,096, so no beat other than the expected
+one can match ``expect`` modulo 4,096. We keep 12 bits, which leaves a factor
+of almost four, and store 11 of them in the fragment table.
+
+Latency and throughput
+----------------------
+
+The latency rule is stated in Gather splitter interface, Latency rule. A beat
+that the rule covers goes through the block as below, with the R handshake as
+cycle 0.
+
+===== ===========================================================
+Cycle Step
+===== ===========================================================
+0     R beat captured in the way's input register
+1     Reorder buffer write, beat valid set
+2     Delivery decision, reorder buffer read started
+3     Macro data straight to the spine head queue register
+4     ``beat_merge`` compare and pick
+5     ``return_pipe`` register at mid spine
+6     Skid buffer at the north edge
+7     Beat on the return port
+===== ===========================================================
+
+This is 7 cycles against the limit of 8. A beat that bypasses the macros skips
+cycles 1 and 2 and is on the port in cycle 5.
+
+The port must carry one beat a cycle when fragments spread evenly. We hold
+that rate at each stage:
+
+- The merge picks one beat a cycle, and the protocol keeps a due beat at some
+  queue head whenever one exists.
+- Each way needs two reads and two writes of its single-port buffer in every
+  eight cycles, and reads win, so a due beat does not wait behind writes.
+- A token passes in one cycle with no register, and a way passes it as soon as
+  the first beat is pushed and the second is held. The next way's first beat
+  then follows the second beat without a gap.
+- Four head-queue credits cover the credit round trip (push, pick, credit
+  flop, decision), so a way that delivers two fragments in a row still streams
+  at one beat a cycle.
+
+The workload run measures the rate and must reach 0.99 beats a cycle.
+
+Floorplan
+---------
+
+The die is a rectangle. The spine runs north to south through the middle. The
+four partitions sit in mirrored pairs on its two sides, with the memory port on
+each partition's outer edge and its spine pins on the inner edge, in the half
+nearest the die centre.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline follows from 54% utilization (cells and macros over the core):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 35 15
+
+   * - Item
+     - Arithmetic
+     - um²
+   * - Standard cells *(estimate)*
+     - 24,000 x 0.12 um²
+     - 2,880.0
+   * - Reorder buffer macros
+     - 2 x 16.72 x 84
+     - 2,808.96
+   * - Fragment table macros
+     - 2 x 14.63 x 6
+     - 175.56
+   * - Total
+     -
+     - 5,864.52
+   * - Core at 54%
+     - 5,864.52 / 0.54
+     - 10,860.2
+
+The average of 0.12 um² a cell is our figure for synthesized ASAP7 logic in
+which about one cell in eight is a scan flop (``SDFHx1`` at 0.3645 um²) and
+the rest are mostly gates and buffers of 0.044 to 0.131 um², at about
+0.085 um² on average. We count about 3,000 flops in a partition, which fits
+that mix.
+
+The core sits 1.08 um (four rows) inside the outline on every side, which
+keeps cells clear of the boundary pins. The outline height is a multiple of
+8.64 um, the least common multiple of the 0.27 um row and the 0.048 and
+0.064 um pitches of M4 and M6, which carry the side pins. The core then holds
+whole rows, and the MX copies keep their pins on the top's tracks. Twelve steps
+give 103.68 um, a core of 101.52 um (376 rows), which leaves 8.76 um above and
+below the 84 um macro column for rows and routing around it. The core width
+follows as 10,860.2 / 101.52 = 106.98 um, rounded up to 1,982 sites of 0.054 um,
+107.03 um, and the outline is 2.16 um wider.
+
+**Partition outline: 109.19 x 103.68 um, core 107.03 x 101.52 um, 54.0%
+utilization** *(estimate)*. Tap cells add about half a point (about 1,900 taps
+of 0.029 um²). The outline is set again at RTL freeze from the synthesized
+area.
+
+Inside the master partition the two reorder buffer macros stand side by side
+as a column across the middle, between the AXI side (west) and the spine side
+(east). The fragment table macros sit on the spine side near ``delivery``. The
+256-bit paths cross the macro column on M5 and M6, above the macros'
+obstructions (M1 to M4).
+
+Spine
+~~~~~
+
+The spine width is set by its north edge, which carries the client port: 94
+command signals, 266 return signals, ``fclk`` and ``frst_n``, 362 pins in all.
+At one pin on every second M5 track (0.096 um) they take 362 x 0.096 =
+34.8 um. We make the spine 40 um wide, which keeps all of them on M5 with
+1 um clear at each side.
+
+We check two other needs against that width:
+
+- The centre section, between the spine pin groups of the north and south
+  pairs, is 51.84 + 6 + 51.84 = 109.68 um tall and 4,387 um² in area. The head
+  queues alone are 4 x 4 x 276 = 4,416 flops, 1,610 um², which is 37% of it.
+  The pick logic, the ``expect`` table and the token router take it to about
+  the partitions' density *(estimate)*.
+- In the north half about 540 signals run along the spine (the return path,
+  four ``frag_`` groups and the credits). M5 and M7 give 833 + 625 = 1,458
+  tracks across 40 um, so they are 37% used.
+
+Channels, margins and die
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Channel between the north and south partitions: 6 um** (limit 12 um). It
+  carries no signals, because every spine connection enters on an inner edge.
+  6 um keeps the two outlines' edge shapes apart and puts the clock pins at
+  the facing corners 3 um from the die's east-west centre line.
+- **Margin between the partitions and the die edge: 6 um**. It holds the top's
+  port buffers for the memory ports. The 337 AXI pins on an outer edge are
+  0.31 um apart, about one per 0.27 um row, and a ``BUFx2`` with its tap needs
+  under 0.5 um of a row. The rest leaves room to line the buffers up with
+  their pins and clear pin access from the die edge. The margins cost 9.5% of
+  the die area.
+
+The die follows:
+
+- width 6 + 109.19 + 40 + 109.19 + 6 = 270.38 um
+- height 6 + 103.68 + 6 + 103.68 + 6 = 225.36 um
+- area 60,932 um² (0.0609 mm²), centre at (135.19, 112.68)
+
+The floorplan script snaps each partition origin to the 0.192 um track grid in
+y and the 0.054 um site grid in x. That moves each origin and the die edges by
+less than 0.5 um.
+
+Placement and pin sides
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 48
+
+   * - Instance
+     - Position
+     - Orientation
+     - Lower-left corner before snapping (um)
+   * - ``u_way0``
+     - north-west
+     - R0
+     - (6, 115.68)
+   * - ``u_way1``
+     - north-east
+     - MY
+     - (155.19, 115.68)
+   * - ``u_way2``
+     - south-west
+     - MX
+     - (6, 6)
+   * - ``u_way3``
+     - south-east
+     - R180
+     - (155.19, 6)
+
+``u_way1`` is mirrored about the vertical axis, ``u_way2`` about the
+horizontal axis and ``u_way3`` about both, so every partition's spine pins and
+clock pin face the die centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Level
+     - Pins
+     - Edge and layer
+   * - ``gather_splitter``
+     - ``cmd_``, ``ret_``, ``frst_n``
+     - North edge within the spine, M5
+   * - ``gather_splitter``
+     - ``fclk``
+     - North edge at the spine's centre line, M5
+   * - ``gather_splitter``
+     - ``ahb_``, ``scan_en``, ``scan_in``, ``scan_out``
+     - South edge within the spine, M5
+   * - ``gather_splitter``
+     - ``m0_axi_``, ``m2_axi_`` (``m1_axi_``, ``m3_axi_``)
+     - West (east) edge, in line with the partition's outer pins, M4 and M6
+   * - ``gather_way`` (as R0)
+     - ``m_axi_``
+     - West (outer) edge, full height, M4 and M6
+   * - ``gather_way`` (as R0)
+     - ``frag_``, ``tok_in_``, ``tok_out_``, ``beat_``, ``cfg_``, ``stat_``,
+       ``frst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - East (inner) edge, south half, M4 and M6
+   * - ``gather_way`` (as R0)
+     - ``fclk``
+     - East edge at the south-east corner
+
+The inner edge carries 413 pins on 51.84 um, against 540 slots at every second
+M4 track and 405 on M6. The outer edge carries 337 pins on 103.68 um.
+
+Inside the spine, ``cmd_intake``, ``stride_walker`` and the skid buffer sit at
+the north end, ``beat_merge`` and ``token_router`` in the centre section, and
+``ahb_registers`` at the south end.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power.
+
+Clocking
+--------
+
+``fclk`` enters on M5 at the north end of the spine. The top's trunk runs down
+the spine centre line to the die centre (112.7 um) and branches there to the
+four partition clock pins. The pins sit at the facing corners, 20 um east or
+west and 3 um north or south of the centre, so the four branches are the same
+length (23 um) and differ only in the mirrored wiring near the pins. Each
+partition's tree balances its flops and its SRAM clock pins together. The SRAM
+clock pins are taken off the tree builder's macro tree before CTS and hung on
+the register tree after it, because the tree builder otherwise clocks SRAMs
+apart from the flops.
+
+The spine's registers near the root would otherwise clock some 300 ps before
+the partition flops. We give their leaf nets delay so that they land with the
+partition flops, at about 450 ps. The merge, walker and skid buffer flops then
+see the same clock as the partition registers they talk to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15
+
+   * - Segment
+     - Plan
+     - Limit
+   * - ``fclk`` port to partition clock pin (136 um of trunk and branch)
+     - 150 ps
+     -
+   * - Partition clock pin to flops and SRAM clock pins
+     - 300 ps
+     -
+   * - Port driver (``BUFx2`` in the constraints)
+     - 25 ps
+     -
+   * - Port to any flop or SRAM clock pin, flat
+     - 480 ps
+     - 595 ps
+   * - Skew over all flops and SRAM clock pins, flat
+     - 70 ps
+     - 100 ps
+   * - Flat extracted insertion against the partition's model
+     -
+     - 20 ps
+   * - Hold buffers
+     -
+     - 10% of cell area
+
+The 150 ps covers three ``BUFx12`` stages about 45 um apart with the wire
+between them *(estimate)*. The 300 ps follows the sign-off tool's notes on
+closing, where a ``BUFx12`` tree with its wires on M5 reached about 300 ps at
+52,000 cells in this kit. A partition has under half as many. The sum,
+150 + 300 + 25 = 475 ps, is planned as 480 ps and leaves 115 ps under the
+limit for the 5% late derate and the 20 ps rule.
+
+We split the 70 ps of skew as 40 ps inside a partition, 10 ps between the four
+branches and 20 ps between the spine's registers and the partitions'. That
+leaves 30 ps under the limit for variation between corners.
+
+Each partition's Liberty states its insertion to flops and to SRAM clock pins
+separately, and the flat extracted values must land within 20 ps of them. Two
+things in the flow move the model away from flat timing. The view writer
+counts the clock port's driving cell into every arc (25 ps), so we write the
+views from constraints without ``set_driving_cell``. Views written with several
+corners loaded get the slow clock-to-output, so we write each corner in a
+session of its own, from the routed partition.
+
+The hold buffers must stay within 10% of the standard-cell area. The 348 SRAM
+inputs of a partition need about five buffers each for their 50 ps hold,
+1,740 x 0.07 = 122 um², or 4.2% of the partition's 2,880 um² *(estimate)*. The
+rest of the share is for the spine to partition paths.
+
+Power
+-----
+
+Grid
+~~~~
+
+- Each partition has M1 and M2 rails, M5 and M6 straps, M5 straps across the
+  SRAMs' M4 supply pins, and its supply pins (``VDD``, ``VSS``) on M6.
+- The top has M7 straps that join the partitions' M6 pins and a mesh of M8
+  and M9 over the whole die. The M8 and M9 straps are 1.6 um wide, in VDD and
+  VSS pairs every 10 um.
+- The feed is the SoC's bump array, VDD and VSS alternating at a 50 um pitch
+  on M9, centred on the die. Each bump is modelled as points 4 um apart along
+  the M9 straps of its net under its pad, which we take as 16 um square until
+  the SoC's bump map is known. With a pair of straps every 10 um a pad covers
+  at least one strap of its net. Those points are sign-off's power sources.
+
+IR drop split
+~~~~~~~~~~~~~
+
+The levels' drops add, so we split the 3% per rail between them. Sign-off
+reads the drop at the typical corner (0.7 V).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Level
+     - Share
+     - At 0.7 V
+     - Expected *(estimate)*
+   * - ``gather_way``
+     - 0.5%
+     - 3.5 mV
+     - 0.2%
+   * - ``gather_splitter``
+     - 2.5%
+     - 17.5 mV
+     - 2.0%
+   * - Sum (flat)
+     - 3.0%
+     - 21 mV
+     - 2.2%
+
+The expected values come from the sign-off tool's notes on closing. A block's
+own drop read about 0.2%, and a mesh fed by points along the straps under
+16 um pads read 1.3% at 1.6 W/mm² with each rail's bumps 50 um apart. Our
+density is 1.22 W/mm² (below). With VDD and VSS alternating, each rail's bumps
+serve twice the area, so we scale 1.3% x 1.22 / 1.6 x 2 = 2.0%. That leaves
+0.5% to the top's share, which is thin, and the first synthesis power is
+checked against it.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+At TT, 0.7 V and 900 MHz *(estimate)*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Part
+     - Arithmetic
+     - mW
+   * - Reorder buffer SRAMs
+     - 8 x 4.5 mW
+     - 36.0
+   * - Fragment table SRAMs
+     - 8 x 1.2 mW
+     - 9.6
+   * - Clock
+     - 23,600 flops x 2 fF (clock pin, internal and tree share) x 0.49 V² x
+       0.9 GHz
+     - 20.8
+   * - Logic
+     - 112,000 cells x 1 fF x 0.1 activity x 0.49 V² x 0.9 GHz
+     - 4.9
+   * - 256-bit beat path
+     - 265 wires x 250 um x 0.2 fF/um x 0.5 activity x 0.49 V² x 0.9 GHz
+     - 2.9
+   * - Total
+     -
+     - 74.2
+
+The SRAMs alone give 45.6 mW, 0.75 W/mm² on the die. The total gives
+74.2 / 0.0609 = 1.22 W/mm². The flop count is 3,000 in each partition and
+11,600 in the spine (see Size). Leakage at TT is small against these. The total
+is estimated again at the first synthesis and measured on the workload run.
+
+Timing budgets
+--------------
+
+Top-level ports
+~~~~~~~~~~~~~~~
+
+The delays count from the mean clock arrival at the port registers. Ports are
+driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 10 fF. The time inside is
+1,111 ps less the outside delay, and less 33 ps of setup uncertainty.
+
+================== ===== ============= ============ ===================
+Port group         Mode  Outside (max) Inside       Inside after 33 ps
+================== ===== ============= ============ ===================
+``cmd_``, ``ret_`` func  720 ps        391 ps       358 ps
+``mN_axi_``        func  500 ps        611 ps       578 ps
+``ahb_``           func  440 ps        671 ps       638 ps
+Other ports        func  555 ps        556 ps       523 ps
+Every port         shift 5,000 ps      5,000 ps     4,967 ps
+================== ===== ============= ============ ===================
+
+Minimum delays are 0 ps. The client port keeps 391 / 1,111 = 35% of the
+cycle inside the block, 358 ps after uncertainty, so its inputs go straight
+into flops at the north edge and its outputs come straight from flops there.
+The port registers of each interface hang on one leaf group so that their
+clock arrivals stay together.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+One set of budgets holds in all four placements. Every spine to partition
+path starts or ends at a flop next to the partition pin, except ``beat_data``,
+which comes from the reorder buffer macros through at most a bypass mux and a
+buffer. We derive the first set from the flat paths, each with 70 ps for the
+skew between the two ends *(estimate)*:
+
+- ``frag_`` and the other spine inputs come at worst from the walker at the
+  north end, 170 um from a south copy's pins: 50 ps from clock to output,
+  140 ps of repeated wire, 70 ps of skew and 140 ps for the top's buffers,
+  400 ps in all.
+- A token leaves one way's ``tok_out_`` flop and reaches another way's
+  ``tok_in_`` flop through the router. The sending way keeps 250 ps to its pin,
+  so ``tok_out_`` gets 1,111 - 33 - 250 = 828 ps outside. At the receiver that
+  is 250 ps, then 210 ps of router gates and 150 um of wire between opposite
+  copies, 70 ps of skew and 20 ps of margin, 550 ps in all.
+- The spine outputs go to spine flops up to 180 um away (``stat_`` to the
+  registers at the south end): 145 ps of wire, 20 ps of setup and 70 ps of
+  skew, with the rest for the top's buffers, 400 ps in all.
+- ``beat_data`` goes to the head queue register near the pins: 75 um of wire
+  (60 ps), 25 ps of setup, 70 ps of skew and 45 ps of margin, 200 ps in all.
+  Inside, the macro gives its data 218 ps after its clock, 240 ps with the
+  10% derate, which leaves over 600 ps of the 878 ps for the bypass mux, the
+  buffer and up to about 90 um of wire to the pin.
+- ``m_axi_`` gets the top's 500 ps and 40 ps for the port buffer and the 6 um
+  of wire in the margin.
+- The scan ports get half the period in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 12 8 12 24
+
+   * - Group
+     - Dir
+     - Outside
+     - Min
+     - Inside
+     - Revised
+   * - ``frag_``, ``beat_credit``, ``cfg_``, ``frst_n``
+     - in
+     - 400 ps
+     - 0 ps
+     - 678 ps
+     - to be measured
+   * - ``tok_in_``
+     - in
+     - 550 ps
+     - 0 ps
+     - 528 ps
+     - to be measured
+   * - ``frag_credit``, ``beat_`` control, ``stat_``
+     - out
+     - 400 ps
+     - 0 ps
+     - 678 ps
+     - to be measured
+   * - ``tok_out_``
+     - out
+     - 828 ps
+     - 0 ps
+     - 250 ps
+     - to be measured
+   * - ``beat_data``
+     - out
+     - 200 ps
+     - 0 ps
+     - 878 ps
+     - to be measured
+   * - ``m_axi_``
+     - both
+     - 540 ps
+     - 0 ps
+     - 538 ps
+     - to be measured
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - both
+     - half the period
+     - 0 ps
+     - 522.5 ps in ``func``
+     - to be measured
+
+Inside is 1,111 ps less the outside delay and 33 ps of uncertainty.
+
+The set is revised once, from the first flat timing run, and then frozen.
+Hold is closed with 0 ps minimum delays on both sides of the boundary. Both
+flows repair hold with 10 ps of margin, because hold inside a block reads 4 to
+6 ps worse in flat timing than alone. Flat timing then checks the spine to
+partition paths, where the clocks may differ from the model by up to 20 ps.
+
+We expect these paths to bind: the ``beat_merge`` pick loop (a 12-bit compare
+and the increment), the reorder buffer data from the macros to the head queue
+registers, the hold side of spine to partition paths, whose wire lengths
+differ between the north and south copies, and the client port.
+
+Modes, Vt, scan and clock gating
+--------------------------------
+
+- ``func`` runs ``fclk`` at 1.111 ns with ``scan_en`` held at 0. ``shift`` runs
+  it at 10 ns with ``scan_en`` at 1. Both use 33 ps of setup and 8 ps of hold
+  uncertainty.
+- SLVT is held to 25% of the cells or less at each level. SLVT comes last in
+  each flow's Vt order, so it is used only where repair needs it. The first
+  flavour named gives the flops and the clock buffers. Both levels must name
+  the same one, because the spine's delayed leaves have to track the
+  partitions' trees across corners.
+- Every flop is a scan flop after insertion. There are eight chains in each
+  partition and eight in the spine, 40 in all (numbered as in Gather splitter
+  interface, Clock, reset and scan). ASAP7's scan flop has no reset and only a
+  QN output, so the reset is synchronous and the chains invert.
+- Every register bank with an enable is clocked through ``clock_gate``, an
+  ``ICGx1_ASAP7_75t_R`` or larger with its SE pin on ``scan_en``.
+
+Reset
+-----
+
+``frst_n`` is registered at the north edge, carried down the spine in two
+stages and registered again at each partition's pin, four stages to the
+partition logic. Each interface's handshake flops are reset by the same stage
+as the logic behind them, so no port accepts a transfer while that logic is in
+reset. ``ahb_registers`` takes its reset from the first stage and captures the
+address phase in flops without reset, so an access in the first cycle after
+release completes. The cycles for each port are in Gather splitter interface,
+Reset. Registers and control state are reset, and wide datapath registers are
+not.
+
+Size
+----
+
+The estimate is about 24,000 cells in each partition and 16,000 in the spine,
+112,000 placed. The sign-off ceilings are 48,000 cells for ``gather_way`` and
+32,000 for ``gather_splitter``.
+
+The sizing parameter is ``CONTEXTS``, the number of concurrent burst contexts
+in ``stride_walker``. It is planned at 32 and allowed from 16 to 48. It is set
+in one place in the RTL, after the first synthesis, to the value that comes
+nearest the spine's estimate, and the run table records it.
+
+Our flop count from the widths in this plan is about 7,800 flops in the spine
+outside the contexts (the head queues are 4,416 of them) and about 120 a
+context, 11,600 at 32 contexts *(estimate)*. Wide registers need little logic
+around them, but the spine is likely to come out above 16,000 cells at 32
+contexts. Each step of 16 contexts moves the spine by about 1,900 flops.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The reference
+model computes, for each command and the memory model's contents, the beats
+that each source must receive, in raster order with their ``last`` and
+``error`` flags. The self-checking top-level testbench is written from the
+specification by someone other than the RTL's author. It has an AXI memory
+model per way with random latency, reordering across IDs, read interleaving,
+backpressure and error responses, and it checks:
+
+- each source's beats on the return port against the reference model, with
+  the order between sources free;
+- the way of every AR request against the address hash;
+- the 8-cycle rule on every beat that Gather splitter interface, Latency rule
+  covers, printing ``FIGURE next_beat_latency_cycles N``, and the maximum under
+  contention as a second figure;
+- the AXI and AHB-Lite handshake rules at every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Several sources with lines aligned to 256 bytes. It measures beats per
+       cycle over its steady-state window and prints
+       ``FIGURE beats_per_cycle X`` (at least 0.99), and gives the activity
+       for power.
+   * - ``stream``
+     - One source streaming while R beats arrive back to back behind a due
+       beat.
+   * - ``unaligned``
+     - Lines that start and end off the 256-byte groups, so that two
+       consecutive granules share a way.
+   * - ``short_bursts``
+     - Three or more back-to-back one-line bursts from one source, so that
+       tokens park and first fragments leave while the token is out.
+   * - ``mixed``
+     - Random sources and burst shapes, with beats of two sources crossing in
+       the head queues and tokens parking in the same cycle.
+   * - ``backpressure``
+     - ``ret_ready`` low in random patterns, with ``arready`` and ``rvalid``
+       stalls.
+   * - ``errors``
+     - SLVERR and DECERR responses, ``ret_error``, ``MEM_ERROR`` and
+       ``ERROR_COUNT``.
+   * - ``registers``
+     - Every register's reset value and access type, unmapped and non-word
+       accesses, ``ENABLE`` cleared during a burst, and ``AXI_ATTR`` written
+       while AR requests wait.
+   * - ``contexts``
+     - Every burst context in use, with ``cmd_ready`` low while none is free.
+   * - ``wrap``
+     - Sequence numbers wrapping past 4,095 within and across bursts.
+   * - ``reset``
+     - Reset in mid-traffic, each port's quiet and accept cycles, and an AHB
+       access and a command in the first cycle that each port allows.
+   * - ``late_second``
+     - A fragment whose second beat arrives late while other sources wait in
+       the same way.
+
+The bench runs on the RTL and on the netlists. The 8-cycle checker has a fault
+test of its own, a delayed beat that it must report.
+
+Two rumur models check the ordering protocol at the smallest size at which
+requests collide. ``messages`` models the messages between walker, token
+router, ways and merge, and treats a message that a state does not expect as an
+error. ``delivery`` models the way's delivery pipeline cycle by cycle with its
+tables, and only the stalls and bypasses stated here. Both check token
+ownership, data, order and deadlock. ``make model`` runs them outside CI. Each
+counterexample becomes a bench case. Their sizes, and what each leaves out to
+finish within five minutes, are to be recorded here when they first run.
+
+Sign-off holds the two bench figures as goals: ``beats_per_cycle`` at least
+0.99 and ``next_beat_latency_cycles`` at most 8.
+
+CI runs on every landing:
+
+- ``signoff run --only lock,design,bench`` with mutants from the first landing
+  whose bench passes, and coverage from RTL freeze on;
+- the flow through global placement of ``gather_way``, which fails on an
+  unconstrained endpoint, a constraint that matches nothing, an illegal macro
+  or an unconnected supply;
+- ``signoff run --early`` on each level;
+- a script that holds the placed design and the flow's settings to this plan
+  (utilization, keep-outs, pin sides, macro orientation, scan chains, routing
+  layers).
+
+The coverage and mutant bars are those of the sign-off limits: 90% of lines,
+90% of branches, 85% of toggles, 85% of 30 mutants and 70% of 20 more in
+control logic.
+
+Sign-off
+--------
+
+Each level has a sign-off configuration that includes its limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 14 20 20
+
+   * - Level
+     - Cell ceiling
+     - IR share
+     - Signal layers
+     - Supply layers
+   * - ``gather_way``
+     - 48,000
+     - 0.5%
+     - M1 to M6
+     - up to M6
+   * - ``gather_splitter``
+     - 32,000
+     - 2.5%
+     - M1 to M7
+     - up to M9
+
+``gather_way`` is run whole first. The top then takes it as a hardened block
+with its LEF, GDS and Liberty, and both levels list the SRAM macros. Sign-off
+times the top against the partition's Liberty, so our own scripts cover what
+it does not:
+
+- flat setup and hold at the slow and fast corners with extracted parasitics,
+  from both levels' netlists and each copy's SPEF;
+- flat insertion delay, skew and the 20 ps match against the partition's
+  model;
+- the hold-buffer share, the SLVT share and the sum of the two IR drops;
+- a scan shift simulation through all 40 chains;
+- a short four-state simulation in which no control output is unknown after
+  reset.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
+sign-off and these scripts. The design is signed off when one such run gives
+SIGNOFF PASS at both levels and the scripts pass. Until then each miss is
+listed in ``signoff/pending`` with its figure.

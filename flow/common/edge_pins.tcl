@@ -1,0 +1,60 @@
+# Ports whose names match any of the patterns, in bus order.
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  if {![llength $names]} {
+    utl::error FLW 720 "No port matches $patterns"
+  }
+  return [lsort -dictionary $names]
+}
+
+proc layer_track {layer edge} {
+  set tech [[ord::get_db] getTech]
+  set grid [[ord::get_db_block] findTrackGrid [$tech findLayer $layer]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$edge in {left right}} {
+    set steps [$grid getGridPatternY 0]
+  } else {
+    set steps [$grid getGridPatternX 0]
+  }
+  lassign $steps origin count step
+  return [list [expr {$origin / double($dbu)}] [expr {$step / double($dbu)}]]
+}
+
+# Places the pins in order from low to high (um along the edge), one to a slot of equal width, on
+# the layers in turn and on their tracks.
+proc place_edge_pins {names edge low high layers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set left [expr {[$die xMin] / double($dbu)}]
+  set right [expr {[$die xMax] / double($dbu)}]
+  set bottom [expr {[$die yMin] / double($dbu)}]
+  set top [expr {[$die yMax] / double($dbu)}]
+  set slot [expr {($high - $low) / [llength $names]}]
+  set tech [[ord::get_db] getTech]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+    lassign [layer_track $layer $edge] origin step
+    set along [expr {$low + ($index + 0.5) * $slot}]
+    set along [expr {$origin + round(($along - $origin) / $step) * $step}]
+    switch $edge {
+      left   { set location [list [expr {$left + 0.15}] $along]; set size [list 0.3 $width] }
+      right  { set location [list [expr {$right - 0.15}] $along]; set size [list 0.3 $width] }
+      bottom { set location [list $along [expr {$bottom + 0.15}]]; set size [list $width 0.3] }
+      top    { set location [list $along [expr {$top - 0.15}]]; set size [list $width 0.3] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}

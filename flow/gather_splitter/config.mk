@@ -1,0 +1,110 @@
+export PLATFORM = asap7
+export DESIGN_NAME = gather_splitter
+export DESIGN_NICKNAME = gather_splitter
+
+DESIGN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(DESIGN_DIR)/../..)
+export TOP_FLOW_DIR := $(DESIGN_DIR)
+export COMMON_DIR := $(PROJECT_ROOT)/flow/common
+
+# PARTITION VIEWS
+# gather_way is a hardened block here: its LEF and per-corner Liberty stand for it in every step.
+export WAY_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/asap7/gather_way/base/views
+export WAY_LEF ?= $(WAY_VIEWS)/gather_way.lef
+export WAY_LIB_SLOW ?= $(WAY_VIEWS)/gather_way_SS.lib
+export WAY_LIB_FAST ?= $(WAY_VIEWS)/gather_way_FF.lib
+
+# SOURCES
+# The partition's RTL is left out, so synthesis takes gather_way from its Liberty as a black box.
+export SPINE_RTL ?= gather_pkg.sv clock_gate.sv reset_pipe.sv cmd_intake.sv ahb_registers.sv token_router.sv \
+                    beat_merge.sv return_pipe.sv stride_walker.sv gather_splitter.sv
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/rtl/,$(SPINE_RTL))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gather_splitter.sdc
+export SCAN_SDC_FILE = $(PROJECT_ROOT)/constraints/gather_splitter_scan.sdc
+export ADDITIONAL_LEFS = $(WAY_LEF)
+export ADDITIONAL_LIBS = $(WAY_LIB_SLOW)
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WAY_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WAY_LIB_FAST)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/stage_setup.tcl
+
+# CELLS
+# The same cell choice as the partition: LVT first for flops and clock buffers. The platform resets
+# DONT_USE_CELLS after this file is read, hence the override. DFFHQx4 has no scan twin.
+export ASAP7_USE_VT = LVT RVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# SYNTHESIS
+# Every spine unit keeps its boundary, so its cells carry the unit's name into the floorplan.
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA CLK GCLK SE
+export CLOCK_GATE_MIN_FLOPS = 4
+export POST_SYNTH_TCL = $(COMMON_DIR)/read_scan_sdc.tcl
+
+# FLOORPLAN
+# The die follows from the partition outline: two partitions and the spine across, two partitions
+# and the channel between them up and down, and the port-buffer margin all round.
+WAY_SIZE := $(shell awk '/^MACRO gather_way/ {inside = 1} inside && $$1 == "SIZE" {print $$2, $$4; exit}' $(WAY_LEF))
+export WAY_WIDTH := $(word 1,$(WAY_SIZE))
+export WAY_HEIGHT := $(word 2,$(WAY_SIZE))
+export WAY_CHANNEL = 6
+export EDGE_MARGIN = 6
+export MACRO_PLACE_HALO = 1.5 1.5
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+
+# The spine is as wide as its units need. After scan insertion (CONTEXTS = 32) the north units have
+# 3,994 um2 of cells and the merge and token router 3,727 um2. The merge is centred on the die, so half
+# of its region and all of the north region fill the rows above the centre at UNIT_UTILIZATION, and the
+# row halo is added on each side.
+export NORTH_UNIT_AREA = 3994
+export CENTRE_UNIT_AREA = 3727
+export UNIT_UTILIZATION = 0.65
+export MAX_UNIT_UTILIZATION = 0.8
+export SPINE_WIDTH := $(shell awk 'BEGIN {rows = $(WAY_HEIGHT) + $(WAY_CHANNEL) / 2 + $(EDGE_MARGIN) - 1.08; \
+  width = ($(CENTRE_UNIT_AREA) / 2 + $(NORTH_UNIT_AREA)) / ($(UNIT_UTILIZATION) * rows) + 2 * $(MACRO_ROWS_HALO_X); \
+  print int(width) + (width > int(width))}')
+
+export DIE_WIDTH := $(shell echo "2 * $(EDGE_MARGIN) + 2 * $(WAY_WIDTH) + $(SPINE_WIDTH)" | bc)
+export DIE_HEIGHT := $(shell echo "2 * $(EDGE_MARGIN) + 2 * $(WAY_HEIGHT) + $(WAY_CHANNEL)" | bc)
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo "$(DIE_WIDTH) - 1.08" | bc) $(shell echo "$(DIE_HEIGHT) - 1.08" | bc)
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
+export SCAN_ENABLE_PORT = scan_en
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/floorplan.tcl
+
+# POWER GRID
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/bumps.tcl
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+export BUMP_SOURCES = $(WORK_HOME)/bump_sources.toml
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_IN_PORTS = scan_in
+export SCAN_OUT_PORTS = scan_out
+export SCAN_RESET_PORT = frst_n
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(DESIGN_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,46 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set spine_west [expr {($die_width - $::env(SPINE_WIDTH)) / 2.0}]
+set spine_east [expr {($die_width + $::env(SPINE_WIDTH)) / 2.0}]
+
+# CLOCK
+# fclk enters on the spine centre line, where the trunk of the tree runs down to the die centre.
+set track_offset 0.012
+set track_pitch 0.048
+set centre [expr {$track_offset + round(($die_width / 2.0 - $track_offset) / $track_pitch) * $track_pitch}]
+place_pin -pin_name fclk -layer M5 -location [list $centre $die_height] -pin_size {0.024 0.2} -force_to_die_boundary
+
+# MEMORY PORTS
+# Each mN_axi_ port sits on the die edge beside u_wayN, level with the partition pin that its net reaches.
+set memory_ports 0
+foreach bterm [$block getBTerms] {
+  if {![string match {m[0-3]_axi_*} [$bterm getName]]} continue
+  set partition_pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "gather_way"} {
+      set partition_pin $iterm
+    }
+  }
+  if {$partition_pin eq ""} {
+    utl::error FLW 763 "[$bterm getName] reaches no gather_way pin"
+  }
+  set box [$partition_pin getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x [expr {[$box xMin] < [$die dx] / 2 ? 0.0 : $die_width}]
+  set layer [[lindex [[lindex [[$partition_pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list $x $y] -pin_size {0.2 0.024} \
+    -force_to_die_boundary
+  incr memory_ports
+}
+puts "Placed $memory_ports memory port pins beside their partitions"
+
+# CLIENT PORT AND RESET OVER THE NORTH END OF THE SPINE
+set north_pins [concat [get_ports cmd_*] [get_ports ret_*] [get_ports frst_n]]
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
+
+# REGISTER AND SCAN PORTS UNDER THE SOUTH END OF THE SPINE
+set south_pins [concat [get_ports ahb_*] [get_ports scan_*]]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]

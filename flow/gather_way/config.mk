@@ -1,0 +1,70 @@
+export DESIGN_NAME = gather_way
+export PLATFORM = asap7
+
+DESIGN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(DESIGN_DIR)/../..)
+export COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+# SOURCES
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+  gather_pkg.sv clock_gate.sv rob_ram.sv frag_table_ram.sv frag_intake.sv axi_read_master.sv \
+  frag_table.sv reorder_buffer.sv delivery.sv gather_way.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/gather_way.sdc
+export SCAN_SDC_FILE = $(PROJECT_DIR)/constraints/gather_way_scan.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# CORNERS
+# Synthesis maps at the slow corner. The later stages time slow and fast together.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CELLS
+# LVT comes first, so flops and clock buffers are LVT. The platform resets DONT_USE_CELLS after this
+# file is read, hence the override. DFFHQx4 has no scan twin.
+export ASAP7_USE_VT = LVT RVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# SYNTHESIS
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA CLK GCLK SE
+export CLOCK_GATE_MIN_FLOPS = 4
+export POST_SYNTH_TCL = $(COMMON_DIR)/read_scan_sdc.tcl
+
+# FLOORPLAN
+# 54% of the core holds the scan netlist (7,978 um2 at synthesis), taps (80 um2) and the four
+# macros (2,985 um2): a 20,450 um2 core of the plan's 105:100 shape, rounded up to 149 x 142 um.
+export DIE_AREA = 0 0 149 142
+export CORE_AREA = 1.08 1.08 147.92 140.92
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
+export SCAN_ENABLE_PORT = scan_en
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+# Rows stop 2 um short of a macro's sides, room for the M4 pin escapes and the hold buffers on the
+# macro inputs, and four rows short of its top and bottom.
+export MACRO_PLACE_HALO = 2 1.08
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(COMMON_DIR)/pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_detail_place.tcl
+export SCAN_CHAINS = 8
+export SCAN_IN_PORTS = scan_in
+export SCAN_OUT_PORTS = scan_out
+export SCAN_RESET_PORT = frst_n
+export PLACE_DENSITY = 0.60
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

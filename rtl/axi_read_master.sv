@@ -1,0 +1,148 @@
+// AXI4 read master of a way: one AR burst of two beats per fragment.
+module axi_read_master
+  import gather_pkg::*;
+(
+  input  logic clock,
+  input  logic reset_n,
+  input  logic scan_enable,
+
+  input  logic request_valid,
+  input  logic [GRANULE_BITS-1:0] request_granule,
+  input  logic [3:0] request_cache,
+  input  logic [2:0] request_prot,
+  input  logic [SLOT_BITS-1:0] request_slot,
+
+  output logic m_axi_arvalid,
+  input  logic m_axi_arready,
+  output logic [6:0] m_axi_arid,
+  output logic [39:0] m_axi_araddr,
+  output logic [7:0] m_axi_arlen,
+  output logic [2:0] m_axi_arsize,
+  output logic [1:0] m_axi_arburst,
+  output logic [3:0] m_axi_arcache,
+  output logic [2:0] m_axi_arprot,
+
+  input  logic m_axi_rvalid,
+  output logic m_axi_rready,
+  input  logic buffer_room,                 // input buffer has a free entry next cycle
+  output logic capture_valid
+);
+
+  localparam int ENTRY_BITS = GRANULE_BITS + 4 + 3 + SLOT_BITS;
+
+  logic [ENTRY_BITS-1:0] request_entry;
+  logic [ENTRY_BITS-1:0] queue_entry [SLOTS];
+  logic [SLOT_BITS-1:0] write_pointer_q;
+  logic [SLOTS-1:0] read_select_q;          // one-hot read pointer
+  logic [SLOT_BITS:0] count_q;
+  logic [SLOT_BITS:0] count_d;
+  logic queue_pop;
+  logic arvalid_q;
+  logic [ENTRY_BITS-1:0] queue_head;
+  logic [ENTRY_BITS-1:0] request_q;
+  logic request_clock;
+  logic rready_q;
+
+  // REQUEST QUEUE
+  // Fragments arrive without back-pressure, so the queue holds one request
+  // for every slot. ARCACHE and ARPROT are taken with the request here.
+  assign request_entry = {request_granule, request_cache, request_prot, request_slot};
+
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_queue
+    logic entry_clock;
+    logic [ENTRY_BITS-1:0] entry_q;
+
+    clock_gate u_gate (
+      .clock(clock),
+      .enable(request_valid && (write_pointer_q == SLOT_BITS'(entry))),
+      .scan_enable(scan_enable),
+      .gated_clock(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= request_entry;
+    end
+
+    assign queue_entry[entry] = entry_q;
+  end
+
+  assign queue_pop = (count_q != '0) && (!arvalid_q || m_axi_arready);
+
+  always_comb begin
+    count_d = count_q;
+    if (request_valid && !queue_pop) begin
+      count_d = count_q + 1'b1;
+    end
+    if (queue_pop && !request_valid) begin
+      count_d = count_q - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      write_pointer_q <= '0;
+      read_select_q <= SLOTS'(1);
+      count_q <= '0;
+    end else begin
+      if (request_valid) begin
+        write_pointer_q <= write_pointer_q + 1'b1;
+      end
+      if (queue_pop) begin
+        read_select_q <= {read_select_q[SLOTS-2:0], read_select_q[SLOTS-1]};
+      end
+      count_q <= count_d;
+    end
+  end
+
+  // AR CHANNEL
+  clock_gate u_request_gate (
+    .clock(clock),
+    .enable(queue_pop),
+    .scan_enable(scan_enable),
+    .gated_clock(request_clock)
+  );
+
+  // The one-hot pointer keeps the select fanout to one entry's width.
+  always_comb begin
+    queue_head = '0;
+    for (int entry = 0; entry < SLOTS; entry++) begin
+      queue_head = queue_head | (queue_entry[entry] & {ENTRY_BITS{read_select_q[entry]}});
+    end
+  end
+
+  always_ff @(posedge request_clock) begin
+    request_q <= queue_head;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      arvalid_q <= 1'b0;
+    end else if (queue_pop) begin
+      arvalid_q <= 1'b1;
+    end else if (m_axi_arready) begin
+      arvalid_q <= 1'b0;
+    end
+  end
+
+  assign m_axi_arvalid = arvalid_q;
+  assign m_axi_araddr = {request_q[ENTRY_BITS-1 -: GRANULE_BITS], 6'b0};
+  assign m_axi_arcache = request_q[SLOT_BITS + 3 +: 4];
+  assign m_axi_arprot = request_q[SLOT_BITS +: 3];
+  assign m_axi_arid = request_q[SLOT_BITS-1:0];
+  assign m_axi_arlen = 8'd1;
+  assign m_axi_arsize = 3'd5;
+  assign m_axi_arburst = 2'b01;
+
+  // R CHANNEL
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      rready_q <= 1'b0;
+    end else begin
+      rready_q <= buffer_room;
+    end
+  end
+
+  assign m_axi_rready = rready_q;
+  assign capture_valid = m_axi_rvalid && rready_q;
+
+endmodule

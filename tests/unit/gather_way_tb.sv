@@ -1,0 +1,709 @@
+// Unit testbench of gather_way with a reordering AXI memory and three modelled neighbour ways.
+`timescale 1ns / 1ps
+
+module gather_way_tb;
+
+  localparam int OWN = 2;
+  localparam int SOURCES_USED = 6;
+  localparam int MAX_FRAGS = 160;
+  localparam int PARK = 4;                  // token locations 0 to 3 are ways
+  localparam int IN_FLIGHT = 5;             // queued on a tok_in_ lane towards this way
+
+  // DUT PORTS
+  logic fclk = 1'b0;
+  logic frst_n = 1'b0;
+  logic m_axi_arvalid;
+  logic m_axi_arready = 1'b0;
+  logic [6:0] m_axi_arid;
+  logic [39:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic [2:0] m_axi_arsize;
+  logic [1:0] m_axi_arburst;
+  logic [3:0] m_axi_arcache;
+  logic [2:0] m_axi_arprot;
+  logic m_axi_rvalid = 1'b0;
+  logic m_axi_rready;
+  logic [6:0] m_axi_rid = '0;
+  logic [255:0] m_axi_rdata = '0;
+  logic [1:0] m_axi_rresp = '0;
+  logic m_axi_rlast = 1'b0;
+  logic frag_valid = 1'b0;
+  logic [39:6] frag_addr = '0;
+  logic [5:0] frag_source = '0;
+  logic [11:0] frag_seq = '0;
+  logic [1:0] frag_next_way = '0;
+  logic frag_next_park = 1'b0;
+  logic frag_last = 1'b0;
+  logic frag_token = 1'b0;
+  logic frag_credit;
+  logic [3:0] tok_in_valid = '0;
+  logic [23:0] tok_in_source = '0;
+  logic tok_out_valid;
+  logic [5:0] tok_out_source;
+  logic [1:0] tok_out_way;
+  logic tok_out_park;
+  logic beat_valid;
+  logic [5:0] beat_source;
+  logic [11:0] beat_seq;
+  logic beat_last;
+  logic beat_error;
+  logic [255:0] beat_data;
+  logic beat_credit = 1'b0;
+  logic [3:0] cfg_arcache = 4'd3;
+  logic [2:0] cfg_arprot = 3'd0;
+  logic [7:0] stat_outstanding;
+  logic stat_error;
+  logic stat_idle;
+  logic [7:0] scan_out;
+
+  always #0.5556 fclk = ~fclk;
+
+  gather_way dut (
+    .fclk(fclk),
+    .frst_n(frst_n),
+    .scan_en(1'b0),
+    .scan_in(8'd0),
+    .scan_out(scan_out),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_arcache(m_axi_arcache),
+    .m_axi_arprot(m_axi_arprot),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .frag_valid(frag_valid),
+    .frag_addr(frag_addr),
+    .frag_source(frag_source),
+    .frag_seq(frag_seq),
+    .frag_next_way(frag_next_way),
+    .frag_next_park(frag_next_park),
+    .frag_last(frag_last),
+    .frag_token(frag_token),
+    .frag_credit(frag_credit),
+    .tok_in_valid(tok_in_valid),
+    .tok_in_source(tok_in_source),
+    .tok_out_valid(tok_out_valid),
+    .tok_out_source(tok_out_source),
+    .tok_out_way(tok_out_way),
+    .tok_out_park(tok_out_park),
+    .beat_valid(beat_valid),
+    .beat_source(beat_source),
+    .beat_seq(beat_seq),
+    .beat_last(beat_last),
+    .beat_error(beat_error),
+    .beat_data(beat_data),
+    .beat_credit(beat_credit),
+    .cfg_way(2'(OWN)),
+    .cfg_arcache(cfg_arcache),
+    .cfg_arprot(cfg_arprot),
+    .stat_outstanding(stat_outstanding),
+    .stat_error(stat_error),
+    .stat_idle(stat_idle)
+  );
+
+  // MEMORY CONTENTS
+  function automatic logic [255:0] memory_data(input logic [33:0] granule, input logic beat);
+    logic [255:0] data;
+    for (int word = 0; word < 8; word++) begin
+      data[32*word +: 32] = (granule[31:0] * 32'h9E3779B1) ^ (32'(word) * 32'h85EBCA6B) ^ {beat, granule[33:32], 29'h5A5A};
+    end
+    return data;
+  endfunction
+
+  function automatic logic memory_error(input logic [33:0] granule, input logic beat);
+    logic [31:0] mix;
+    mix = (granule[31:0] ^ {31'd0, beat}) * 32'h27D4EB2D;
+    return mix[31:28] == 4'd9;
+  endfunction
+
+  // TRAFFIC STATE
+  int errors = 0;
+  int cycle = 0;
+  string mode;
+  int source_id [SOURCES_USED];
+  int frag_count [SOURCES_USED];
+  int frag_way [SOURCES_USED][MAX_FRAGS];
+  logic [33:0] frag_granule [SOURCES_USED][MAX_FRAGS];
+  bit frag_first [SOURCES_USED][MAX_FRAGS];     // first fragment of a burst
+  bit frag_park [SOURCES_USED][MAX_FRAGS];      // next_park on this fragment
+  bit frag_last_flag [SOURCES_USED][MAX_FRAGS];
+  int walked [SOURCES_USED];                    // fragments walked so far
+  int expect_beat [SOURCES_USED];               // beats delivered so far
+  int token_at [SOURCES_USED];                  // way, PARK or IN_FLIGHT
+  int token_frag [SOURCES_USED];                // fragment the token is for
+  int token_ready_cycle [SOURCES_USED];         // a modelled way may deliver from this cycle
+  int record [SOURCES_USED];                    // first fragment waiting for a parked token
+  int credits;
+  logic [3:0] frag_cache [SOURCES_USED][MAX_FRAGS];
+  logic [2:0] frag_prot [SOURCES_USED][MAX_FRAGS];
+  int r_cycle [SOURCES_USED][MAX_FRAGS][2];     // R handshake of each beat
+  logic [33:0] granule_of_slot [128];
+  int source_of_slot [128];
+  int frag_of_slot [128];
+  bit slot_busy [128];
+  int last_second_cycle [SOURCES_USED];
+  int forced_source = -1;
+  int release_check [SOURCES_USED];
+
+  // modelled neighbours, memory and merge
+  int lane_queue [4][$];
+  int request_id [$];
+  int beats_returned [128];
+  bit r_pending = 0;
+  int head_queue_fill = 0;
+  int latency_max = 0;
+  int gap_checks = 0;
+  int token_in_cycle [SOURCES_USED];
+  int last_ar_valid = 0;
+  logic [39:0] last_araddr;
+  logic [6:0] last_arid;
+  logic [3:0] last_arcache;
+  logic [2:0] last_arprot;
+  int r_gap = 0;
+  int r_spacing = 0;                            // idle cycles after each R beat
+  int ar_ready_percent = 70;
+  int r_valid_percent = 80;
+  int walk_percent = 60;
+  int pop_percent = 80;
+  int neighbour_delay_max = 6;
+  int cache_change_percent = 2;
+  bit in_order_memory = 0;
+  bit trace = 0;
+  logic [3:0] cache_now = 4'd3;
+  logic [2:0] prot_now = 3'd0;
+
+  function automatic int index_of(input int source);
+    for (int i = 0; i < SOURCES_USED; i++) begin
+      if (source_id[i] == source) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d %s: %s", cycle, mode, message);
+    if (errors > 10) begin
+      $finish;
+    end
+  endtask
+
+  // TRAFFIC SET-UP
+  task automatic build_traffic(input int fragments, input int way_pattern, input int sources);
+    for (int s = 0; s < SOURCES_USED; s++) begin
+      frag_count[s] = (s < sources) ? fragments : 0;
+      walked[s] = 0;
+      expect_beat[s] = 0;
+      token_at[s] = PARK;
+      token_frag[s] = 0;
+      token_ready_cycle[s] = 0;
+      record[s] = -1;
+      token_in_cycle[s] = -1;
+      last_second_cycle[s] = -10;
+      release_check[s] = -1;
+      for (int i = 0; i < frag_count[s]; i++) begin
+        r_cycle[s][i][0] = -1;
+        r_cycle[s][i][1] = -1;
+        case (way_pattern)
+          0: frag_way[s][i] = OWN;
+          1: frag_way[s][i] = (i % 2 == 0) ? OWN : (OWN + 1 + (i / 2) % 3) % 4;
+          2: frag_way[s][i] = ((i % 5) < 2) ? OWN : (OWN + 1 + (i % 3)) % 4;
+          default: frag_way[s][i] = ($urandom_range(0, 99) < 45) ? OWN : (OWN + $urandom_range(1, 3)) % 4;
+        endcase
+        frag_granule[s][i] = {$urandom(), 2'($urandom())};
+        frag_first[s][i] = (i == 0);
+        frag_park[s][i] = (i == frag_count[s] - 1);
+        frag_last_flag[s][i] = (i == frag_count[s] - 1);
+      end
+      // burst ends, some linked to the next burst and some parking the token
+      if (way_pattern == 3) begin
+        for (int i = 3; i < frag_count[s] - 1; i++) begin
+          if ($urandom_range(0, 99) < 15) begin
+            frag_last_flag[s][i] = 1'b1;
+            frag_first[s][i + 1] = 1'b1;
+            frag_park[s][i] = ($urandom_range(0, 1) == 1);
+          end
+        end
+      end
+    end
+    credits = 128;
+    for (int slot = 0; slot < 128; slot++) begin
+      slot_busy[slot] = 0;
+      beats_returned[slot] = 0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_queue[lane].delete();
+    end
+    request_id.delete();
+    r_pending = 0;
+    head_queue_fill = 0;
+    forced_source = -1;
+  endtask
+
+  // TOKEN MOVES
+  // A token released for fragment 'next' goes to that fragment's way, or
+  // parks and is sent on the park lane to a first fragment already walked.
+  task automatic pass_token(input int s, input int next, input bit parks, input int sender);
+    int target;
+    token_frag[s] = next;
+    if (next >= frag_count[s]) begin
+      token_at[s] = PARK;
+      return;
+    end
+    if (parks) begin
+      if (record[s] != next) begin
+        token_at[s] = PARK;
+        return;
+      end
+      record[s] = -1;
+      sender = OWN;
+    end
+    target = frag_way[s][next];
+    if (target == OWN) begin
+      token_at[s] = IN_FLIGHT;
+      lane_queue[sender].push_back(s);
+    end else begin
+      token_at[s] = target;
+      token_ready_cycle[s] = cycle + ((sender == OWN) ? 3 : ((target == sender) ? 1 : 2)) + $urandom_range(0, neighbour_delay_max);
+    end
+  endtask
+
+  // ONE CYCLE OF THE ENVIRONMENT
+  // Runs at the falling edge: DUT outputs are those of the current cycle, and
+  // the inputs set here are taken at the next rising edge.
+  task automatic step();
+    int s;
+    int slot;
+    int pick;
+    bit sent_frag;
+    bit ready_now;
+
+    cycle++;
+    if (trace) begin
+      $display("%0d: frag %b/%0d/%0d tok_in %b tok_out %b/%0d/%0d/%b beat %b/%0d/%0d ar %b/%b/%0d r %b/%b/%0d/%b credit %b", cycle, frag_valid, frag_source, frag_seq, tok_in_valid,
+               tok_out_valid, tok_out_source, tok_out_way, tok_out_park, beat_valid, beat_source, beat_seq, m_axi_arvalid, m_axi_arready, m_axi_arid,
+               m_axi_rvalid, m_axi_rready, m_axi_rid, m_axi_rlast, beat_credit);
+    end
+
+    // head queue and merge
+    if (beat_valid) begin
+      s = index_of(int'(beat_source));
+      head_queue_fill++;
+      if (head_queue_fill > 4) fail("head queue overrun");
+      if (s < 0) begin
+        fail($sformatf("beat of unknown source %0d", beat_source));
+      end else begin
+        int frag;
+        logic beat;
+        frag = expect_beat[s] / 2;
+        beat = expect_beat[s][0];
+        if (beat_seq != 12'(expect_beat[s])) begin
+          fail($sformatf("source %0d seq %0d, expected %0d", beat_source, beat_seq, expect_beat[s]));
+        end else if (frag_way[s][frag] != OWN) begin
+          fail($sformatf("source %0d seq %0d belongs to way %0d", beat_source, beat_seq, frag_way[s][frag]));
+        end else begin
+          if (beat_data != memory_data(frag_granule[s][frag], beat)) fail($sformatf("data of source %0d seq %0d", beat_source, beat_seq));
+          if (beat_error != memory_error(frag_granule[s][frag], beat)) fail($sformatf("error flag of source %0d seq %0d", beat_source, beat_seq));
+          if (stat_error != beat_error) fail("stat_error differs from beat_error");
+          if (beat_last != (beat && frag_last_flag[s][frag])) fail($sformatf("last flag of source %0d seq %0d", beat_source, beat_seq));
+          if (r_cycle[s][frag][beat] < 0) fail($sformatf("source %0d seq %0d pushed before its R beat", beat_source, beat_seq));
+          if (mode == "latency") begin
+
+            if (cycle - r_cycle[s][frag][beat] > latency_max) latency_max = cycle - r_cycle[s][frag][beat];
+            if (cycle - r_cycle[s][frag][beat] != 3) fail($sformatf("due beat took %0d cycles", cycle - r_cycle[s][frag][beat]));
+          end
+          // with the data held, a token from another way is used at once
+          if (token_in_cycle[s] >= 0 && !beat) begin
+            if (mode == "handoff" && r_cycle[s][frag][0] >= 0 && r_cycle[s][frag][0] < token_in_cycle[s]) begin
+              gap_checks++;
+              if (cycle != token_in_cycle[s] + 3) fail($sformatf("first beat %0d cycles after its token", cycle - token_in_cycle[s]));
+            end
+            token_in_cycle[s] = -1;
+          end
+          // and a fragment that follows one of its own goes out right behind it
+          if (!beat && frag > 0 && frag_way[s][frag - 1] == OWN && !frag_park[s][frag - 1] && mode == "pairs" && walked[s] == frag_count[s]) begin
+            if (r_cycle[s][frag][0] >= 0 && r_cycle[s][frag][0] < last_second_cycle[s] - 2) begin
+              gap_checks++;
+              if (cycle != last_second_cycle[s] + 1) fail($sformatf("gap of %0d cycles between fragments of one way", cycle - last_second_cycle[s] - 1));
+            end
+          end
+          if (beat) begin
+            last_second_cycle[s] = cycle;
+          end
+          // a first beat pushed while its second was held is followed by that second beat
+          if (forced_source >= 0 && !(s == forced_source && beat)) fail($sformatf("beat of source %0d pushed between the two beats of a fragment", beat_source));
+          forced_source = (!beat && r_cycle[s][frag][1] >= 0 && r_cycle[s][frag][1] <= cycle - 3) ? s : -1;
+          expect_beat[s]++;
+          // fragment kept by this way: the token is for the next one now
+          if (beat && frag + 1 < frag_count[s] && frag_way[s][frag + 1] == OWN && !frag_park[s][frag] && token_frag[s] == frag) begin
+            token_frag[s] = frag + 1;
+          end
+        end
+      end
+    end else begin
+      if (stat_error) fail("stat_error without a beat");
+      if (forced_source >= 0) fail("no beat in the cycle after a first beat whose second was held");
+      forced_source = -1;
+    end
+    beat_credit <= 1'b0;
+    if (head_queue_fill > 0 && $urandom_range(0, 99) < pop_percent) begin
+      head_queue_fill--;
+      beat_credit <= 1'b1;
+    end
+
+    // a token given up in the previous cycle went with a first beat now
+    for (s = 0; s < SOURCES_USED; s++) begin
+      if (release_check[s] >= 0 && expect_beat[s] < 2 * release_check[s] + 1) begin
+        fail($sformatf("token of source %0d left without the first beat of fragment %0d", source_id[s], release_check[s]));
+      end
+      release_check[s] = -1;
+    end
+
+    // tokens given up by this way
+    if (tok_out_valid) begin
+      s = index_of(int'(tok_out_source));
+      if (s < 0 || token_at[s] != OWN) begin
+        fail($sformatf("token of source %0d given up but not held", tok_out_source));
+      end else begin
+        int frag;
+        frag = token_frag[s];
+        if (tok_out_park != frag_park[s][frag]) fail($sformatf("park flag of source %0d", tok_out_source));
+        if (!tok_out_park && tok_out_way != 2'(frag_way[s][frag + 1])) fail($sformatf("token of source %0d sent to way %0d", tok_out_source, tok_out_way));
+        if (!tok_out_park && frag_way[s][frag + 1] == OWN) fail("token sent out to the own way");
+        release_check[s] = frag;
+        pass_token(s, frag + 1, tok_out_park, OWN);
+      end
+    end
+
+    // modelled neighbour ways deliver their fragments
+    for (s = 0; s < SOURCES_USED; s++) begin
+      if (token_at[s] < 4 && token_at[s] != OWN && cycle >= token_ready_cycle[s] && token_frag[s] < walked[s]) begin
+        int frag;
+        frag = token_frag[s];
+        if (expect_beat[s] != 2 * frag) begin
+          fail($sformatf("source %0d at beat %0d when way %0d delivers fragment %0d", source_id[s], expect_beat[s], token_at[s], frag));
+        end
+        expect_beat[s] = 2 * frag + 2;
+        pass_token(s, frag + 1, frag_park[s][frag], token_at[s]);
+      end
+    end
+
+    // token lanes into this way
+    tok_in_valid <= '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_queue[lane].size() > 0) begin
+        s = lane_queue[lane].pop_front();
+        tok_in_valid[lane] <= 1'b1;
+        tok_in_source[6*lane +: 6] <= 6'(source_id[s]);
+        token_at[s] = OWN;
+        token_in_cycle[s] = cycle;
+      end
+    end
+
+    // slot credits
+    if (frag_credit) begin
+      credits++;
+      if (credits > 128) fail("more slot credits than slots");
+    end
+
+    // register writes to AXI_ATTR, taken with fragments sent in this cycle
+    if ($urandom_range(0, 99) < cache_change_percent) begin
+      cache_now = 4'($urandom());
+      prot_now = 3'($urandom());
+    end
+    cfg_arcache <= cache_now;
+    cfg_arprot <= prot_now;
+
+    // walker
+    frag_valid <= 1'b0;
+    frag_token <= 1'b0;
+    sent_frag = 0;
+    if ($urandom_range(0, 99) < walk_percent) begin
+      pick = $urandom_range(0, SOURCES_USED - 1);
+      for (int tries = 0; tries < SOURCES_USED && !sent_frag; tries++) begin
+        s = (pick + tries) % SOURCES_USED;
+        if (walked[s] < frag_count[s] && !(frag_first[s][walked[s]] && record[s] >= 0) && (frag_way[s][walked[s]] != OWN || credits > 0)) begin
+          int frag;
+          bit with_token;
+          frag = walked[s];
+          with_token = 0;
+          if (frag_first[s][frag] && (frag == 0 || frag_park[s][frag - 1])) begin
+            if (token_at[s] == PARK && token_frag[s] == frag) begin
+              with_token = 1;
+            end else begin
+              record[s] = frag;
+            end
+          end
+          if (with_token) begin
+            token_at[s] = frag_way[s][frag];
+            // pin register, slot allocation, list append and decision in the receiving way
+            token_ready_cycle[s] = cycle + 4 + $urandom_range(0, neighbour_delay_max);
+          end
+          walked[s]++;
+          sent_frag = 1;
+          if (frag_way[s][frag] == OWN) begin
+            credits--;
+            frag_valid <= 1'b1;
+            frag_addr <= frag_granule[s][frag];
+            frag_source <= 6'(source_id[s]);
+            frag_seq <= 12'(2 * frag);
+            frag_next_park <= frag_park[s][frag];
+            frag_next_way <= frag_park[s][frag] ? 2'd0 : 2'(frag_way[s][frag + 1]);
+            frag_last <= frag_last_flag[s][frag];
+            frag_token <= with_token;
+            frag_cache[s][frag] = cache_now;
+            frag_prot[s][frag] = prot_now;
+          end
+        end
+      end
+    end
+
+    // AR channel
+    if (last_ar_valid != 0) begin
+      if (!m_axi_arvalid) fail("arvalid fell without a handshake");
+      if (m_axi_araddr != last_araddr || m_axi_arid != last_arid || m_axi_arcache != last_arcache || m_axi_arprot != last_arprot) begin
+        fail("AR changed while waiting for arready");
+      end
+    end
+    ready_now = ($urandom_range(0, 99) < ar_ready_percent);
+    m_axi_arready <= ready_now;
+    last_ar_valid = 0;
+    if (m_axi_arvalid) begin
+      if (ready_now) begin
+        slot = int'(m_axi_arid);
+        if (m_axi_arlen != 8'd1 || m_axi_arsize != 3'd5 || m_axi_arburst != 2'b01 || m_axi_araddr[5:0] != 6'd0) fail("AR burst fields");
+        if (slot_busy[slot]) fail($sformatf("arid %0d reused while in flight", slot));
+        slot_busy[slot] = 1;
+        granule_of_slot[slot] = m_axi_araddr[39:6];
+        source_of_slot[slot] = -1;
+        for (int t = 0; t < SOURCES_USED; t++) begin
+          for (int i = 0; i < frag_count[t]; i++) begin
+            if (frag_way[t][i] == OWN && i < walked[t] && frag_granule[t][i] == m_axi_araddr[39:6]) begin
+              source_of_slot[slot] = t;
+              frag_of_slot[slot] = i;
+            end
+          end
+        end
+        if (source_of_slot[slot] < 0) begin
+          fail("AR for an address that was not sent");
+        end else if (m_axi_arcache != frag_cache[source_of_slot[slot]][frag_of_slot[slot]] || m_axi_arprot != frag_prot[source_of_slot[slot]][frag_of_slot[slot]]) begin
+          fail("ARCACHE or ARPROT differs from AXI_ATTR when the fragment was sent");
+        end
+        beats_returned[slot] = 0;
+        request_id.push_back(slot);
+      end else begin
+        last_ar_valid = 1;
+        last_araddr = m_axi_araddr;
+        last_arid = m_axi_arid;
+        last_arcache = m_axi_arcache;
+        last_arprot = m_axi_arprot;
+      end
+    end
+
+    // R channel: the two beats of an ID in order, IDs in any order
+    if (r_pending) begin
+      if (m_axi_rready) begin
+        r_pending = 0;
+        r_cycle[source_of_slot[m_axi_rid]][frag_of_slot[m_axi_rid]][m_axi_rlast] = cycle;
+      end
+    end else begin
+      m_axi_rvalid <= 1'b0;
+      if (r_gap > 0) begin
+        r_gap--;
+      end else if (request_id.size() > 0 && $urandom_range(0, 99) < r_valid_percent) begin
+        int position;
+        position = in_order_memory ? 0 : $urandom_range(0, request_id.size() - 1);
+        slot = request_id[position];
+        m_axi_rvalid <= 1'b1;
+        m_axi_rid <= 7'(slot);
+        m_axi_rlast <= (beats_returned[slot] == 1);
+        m_axi_rdata <= memory_data(granule_of_slot[slot], beats_returned[slot][0]);
+        m_axi_rresp <= memory_error(granule_of_slot[slot], beats_returned[slot][0]) ? 2'b10 : 2'b00;
+        if (m_axi_rready && source_of_slot[slot] >= 0) begin
+          r_cycle[source_of_slot[slot]][frag_of_slot[slot]][beats_returned[slot]] = cycle;
+        end
+        beats_returned[slot]++;
+        if (beats_returned[slot] == 2) begin
+          request_id.delete(position);
+          slot_busy[slot] = 0;
+        end
+        if (!m_axi_rready) begin
+          r_pending = 1;
+        end
+        r_gap = r_spacing;
+      end
+    end
+  endtask
+
+  // RUNS
+  task automatic do_reset();
+    frst_n <= 1'b0;
+    repeat (10) @(negedge fclk);
+    frst_n <= 1'b1;
+    repeat (3) @(negedge fclk);
+  endtask
+
+  function automatic bit all_done();
+    for (int s = 0; s < SOURCES_USED; s++) begin
+      if (expect_beat[s] != 2 * frag_count[s]) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic run(input int limit);
+    int start;
+    start = cycle;
+    while (!all_done() || credits != 128 || head_queue_fill != 0) begin
+      @(negedge fclk);
+      step();
+      if (cycle - start > limit) begin
+        fail("run did not finish");
+        for (int s = 0; s < SOURCES_USED; s++) begin
+          $display("  source %0d: beat %0d of %0d, walked %0d, token at %0d for fragment %0d", source_id[s], expect_beat[s], 2 * frag_count[s], walked[s], token_at[s], token_frag[s]);
+        end
+        return;
+      end
+    end
+    beat_credit <= 1'b0;
+    frag_valid <= 1'b0;
+    tok_in_valid <= '0;
+    m_axi_rvalid <= 1'b0;
+    repeat (4) @(negedge fclk);
+    if (!stat_idle || stat_outstanding != 0) fail("not idle at the end");
+  endtask
+
+  // RESET CHECK
+  // frst_n falls before rising edge 0, the way's own reset register takes
+  // it there, and from cycle 2 every handshake output must be low.
+  task automatic reset_in_traffic();
+    mode = "reset";
+    build_traffic(60, 3, SOURCES_USED);
+    for (int i = 0; i < 150; i++) begin
+      @(negedge fclk);
+      step();
+    end
+    frst_n <= 1'b0;
+    // cycle i + 1 after the edge that takes frst_n low
+    for (int i = 0; i < 10; i++) begin
+      @(negedge fclk);
+      if (i >= 1 && (m_axi_arvalid || m_axi_rready || beat_valid || tok_out_valid || frag_credit)) begin
+        fail($sformatf("port active in cycle %0d after reset", i + 1));
+      end
+      // the memory and the spine keep driving for a while, which the way must ignore
+      if (i == 6) begin
+        m_axi_rvalid <= 1'b0;
+        frag_valid <= 1'b0;
+        tok_in_valid <= '0;
+        beat_credit <= 1'b0;
+      end
+    end
+    frst_n <= 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      @(negedge fclk);
+      if (i == 0 && m_axi_rready) fail("rready high in cycle 1 after release");
+      if (i == 1 && !m_axi_rready) fail("rready low in cycle 2 after release");
+    end
+    if (!stat_idle || stat_outstanding != 0) fail("state held after reset");
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    source_id = '{0, 5, 17, 33, 40, 63};
+    mode = "start";
+    do_reset();
+
+    // due beats from an in-order memory, one source, every fragment here
+    mode = "latency";
+    ar_ready_percent = 100;
+    r_valid_percent = 100;
+    in_order_memory = 1;
+    walk_percent = 100;
+    pop_percent = 100;
+    r_spacing = 4;
+    build_traffic(24, 0, 1);
+    begin
+      // R beats spaced so that each one is due on arrival
+      int start;
+      start = cycle;
+      while (!all_done() || credits != 128) begin
+        @(negedge fclk);
+        step();
+        if (cycle - start > 3000) begin
+          fail("latency run did not finish");
+          break;
+        end
+      end
+    end
+    $display("FIGURE due_beat_latency_cycles %0d", latency_max);
+    mode = "idle";
+    beat_credit <= 1'b0;
+    repeat (4) @(negedge fclk);
+
+    // token hand-off between ways without a gap, data already held
+    mode = "handoff";
+    in_order_memory = 0;
+    r_spacing = 0;
+    neighbour_delay_max = 0;
+    build_traffic(40, 1, 1);
+    run(4000);
+    $display("hand-off timing checks %0d", gap_checks);
+    gap_checks = 0;
+
+    // two fragments in a row in this way, then one elsewhere
+    mode = "pairs";
+    build_traffic(40, 2, 1);
+    run(4000);
+    $display("same-way timing checks %0d", gap_checks);
+
+    // random traffic over six sources with reordering and back-pressure
+    mode = "random";
+    ar_ready_percent = 60;
+    r_valid_percent = 70;
+    walk_percent = 50;
+    pop_percent = 50;
+    neighbour_delay_max = 8;
+    cache_change_percent = 5;
+    build_traffic(MAX_FRAGS, 3, SOURCES_USED);
+    run(40000);
+
+    // fast memory, slow merge: the input buffer fills and rready falls
+    mode = "backpressure";
+    ar_ready_percent = 100;
+    r_valid_percent = 100;
+    pop_percent = 15;
+    walk_percent = 90;
+    build_traffic(100, 3, SOURCES_USED);
+    run(40000);
+
+    // reset in mid-traffic, then a new run
+    reset_in_traffic();
+    mode = "after_reset";
+    pop_percent = 70;
+    build_traffic(50, 3, SOURCES_USED);
+    run(20000);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
