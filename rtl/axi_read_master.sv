@@ -21,6 +21,7 @@ module axi_read_master
   output logic [1:0] m_axi_arburst,
   output logic [3:0] m_axi_arcache,
   output logic [2:0] m_axi_arprot,
+  output logic request_done,                // AR handshake, the request leaves the queue
 
   input  logic m_axi_rvalid,
   output logic m_axi_rready,
@@ -29,13 +30,13 @@ module axi_read_master
 );
 
   localparam int ENTRY_BITS = GRANULE_BITS + 4 + 3 + SLOT_BITS;
+  localparam int STORE_ENTRIES = AR_QUEUE_DEPTH - 1;
 
   logic [ENTRY_BITS-1:0] request_entry;
-  logic [ENTRY_BITS-1:0] queue_entry [SLOTS];
-  logic [SLOT_BITS-1:0] write_pointer_q;
-  logic [SLOTS-1:0] read_select_q;          // one-hot read pointer
-  logic [SLOT_BITS:0] count_q;
-  logic [SLOT_BITS:0] count_d;
+  logic [ENTRY_BITS-1:0] queue_entry [STORE_ENTRIES];
+  logic [STORE_ENTRIES-1:0] write_select_q;  // one-hot pointers
+  logic [STORE_ENTRIES-1:0] read_select_q;
+  logic [STORE_ENTRIES-1:0] stored_q;
   logic queue_pop;
   logic arvalid_q;
   logic [ENTRY_BITS-1:0] queue_head;
@@ -44,17 +45,18 @@ module axi_read_master
   logic rready_q;
 
   // REQUEST QUEUE
-  // Fragments arrive without back-pressure, so the queue holds one request
-  // for every slot. ARCACHE and ARPROT are taken with the request here.
+  // The AR register is the eighth entry, so seven are stored here. The
+  // credit rule keeps a push into a full store to a cycle that also pops.
+  // ARCACHE and ARPROT are taken with the request.
   assign request_entry = {request_granule, request_cache, request_prot, request_slot};
 
-  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_queue
+  for (genvar entry = 0; entry < STORE_ENTRIES; entry++) begin : g_queue
     logic entry_clock;
     logic [ENTRY_BITS-1:0] entry_q;
 
     clock_gate u_gate (
       .clock(clock),
-      .enable(request_valid && (write_pointer_q == SLOT_BITS'(entry))),
+      .enable(request_valid && write_select_q[entry]),
       .scan_enable(scan_enable),
       .gated_clock(entry_clock)
     );
@@ -66,31 +68,21 @@ module axi_read_master
     assign queue_entry[entry] = entry_q;
   end
 
-  assign queue_pop = (count_q != '0) && (!arvalid_q || m_axi_arready);
-
-  always_comb begin
-    count_d = count_q;
-    if (request_valid && !queue_pop) begin
-      count_d = count_q + 1'b1;
-    end
-    if (queue_pop && !request_valid) begin
-      count_d = count_q - 1'b1;
-    end
-  end
+  assign queue_pop = (stored_q != '0) && (!arvalid_q || m_axi_arready);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      write_pointer_q <= '0;
-      read_select_q <= SLOTS'(1);
-      count_q <= '0;
+      write_select_q <= STORE_ENTRIES'(1);
+      read_select_q <= STORE_ENTRIES'(1);
+      stored_q <= '0;
     end else begin
       if (request_valid) begin
-        write_pointer_q <= write_pointer_q + 1'b1;
+        write_select_q <= {write_select_q[STORE_ENTRIES-2:0], write_select_q[STORE_ENTRIES-1]};
       end
       if (queue_pop) begin
-        read_select_q <= {read_select_q[SLOTS-2:0], read_select_q[SLOTS-1]};
+        read_select_q <= {read_select_q[STORE_ENTRIES-2:0], read_select_q[STORE_ENTRIES-1]};
       end
-      count_q <= count_d;
+      stored_q <= (stored_q & ~(queue_pop ? read_select_q : '0)) | (request_valid ? write_select_q : '0);
     end
   end
 
@@ -102,10 +94,9 @@ module axi_read_master
     .gated_clock(request_clock)
   );
 
-  // The one-hot pointer keeps the select fanout to one entry's width.
   always_comb begin
     queue_head = '0;
-    for (int entry = 0; entry < SLOTS; entry++) begin
+    for (int entry = 0; entry < STORE_ENTRIES; entry++) begin
       queue_head = queue_head | (queue_entry[entry] & {ENTRY_BITS{read_select_q[entry]}});
     end
   end
@@ -132,6 +123,7 @@ module axi_read_master
   assign m_axi_arlen = 8'd1;
   assign m_axi_arsize = 3'd5;
   assign m_axi_arburst = 2'b01;
+  assign request_done = arvalid_q && m_axi_arready;
 
   // R CHANNEL
   always_ff @(posedge clock) begin

@@ -4,6 +4,7 @@ module delivery
 (
   input  logic clock,
   input  logic reset_n,
+  input  logic scan_enable,
   input  logic [WAY_BITS-1:0] own_way,
 
   // new fragment, the cycle after its slot was allocated
@@ -30,14 +31,11 @@ module delivery
   input  logic capture_valid,
   input  logic [SLOT_BITS-1:0] capture_slot,
   input  logic capture_beat,
-  input  logic capture_error,
 
   // beat state of the slot that becomes a list head
   output logic [SLOT_BITS-1:0] lookup_slot,
   input  logic lookup_present0,
   input  logic lookup_present1,
-  input  logic lookup_error0,
-  input  logic lookup_error1,
 
   // fragment table read of a new list head
   output logic table_read_valid,
@@ -52,6 +50,7 @@ module delivery
   output logic read_valid,
   output logic [SLOT_BITS-1:0] read_slot,
   output logic read_beat,
+  input  logic read_error,                  // error flag of the beat being read
 
   output logic beat_valid,
   output logic [SOURCE_BITS-1:0] beat_source,
@@ -73,8 +72,6 @@ module delivery
   logic [SOURCES-1:0] need_load_q;          // head entry waits for a table read
   logic [SOURCES-1:0] present0_q;           // head's beats held in the buffer or the store
   logic [SOURCES-1:0] present1_q;
-  logic [SOURCES-1:0] error0_q;
-  logic [SOURCES-1:0] error1_q;
   logic [SOURCES-1:0] first_done_q;         // head's first beat pushed, token kept for the second
   logic [SOURCES-1:0] ready_first_q;        // head's first beat can go once the token and credits allow
   logic [SOURCES-1:0] ready_token_q;        // the same, with the token already held
@@ -94,8 +91,6 @@ module delivery
   logic [SOURCES-1:0] need_load_d;
   logic [SOURCES-1:0] present0_d;
   logic [SOURCES-1:0] present1_d;
-  logic [SOURCES-1:0] error0_d;
-  logic [SOURCES-1:0] error1_d;
   logic [SOURCES-1:0] first_done_d;
   logic [SOURCES-1:0] successor_valid_d;
   logic [SLOT_BITS-1:0] head_d [SOURCES];
@@ -133,7 +128,6 @@ module delivery
   logic [SLOT_BITS-1:0] second_slot_q;
   logic [SEQ_BITS-2:0] second_seq_q;
   logic second_last_q;
-  logic second_error_q;
   logic [SOURCES-1:0] priority_q;           // sources after the last grant
   logic lane_first_q;                       // a token lane goes before the round robin
   logic rr_taken_q;                         // the last grant came from the round robin
@@ -143,8 +137,6 @@ module delivery
   logic push_forced_q;
   logic [SOURCES-1:0] push_grant_q;
   logic push_beat_one_q;                    // the beat is a second beat
-  logic push_error0_q;
-  logic push_error1_q;
   logic second_pending_q;                   // fill the forced second beat's registers
 
   // HEAD ADVANCE AND LOAD
@@ -401,14 +393,11 @@ module delivery
   logic [SEQ_BITS-2:0] pushed_seq;
   logic pushed_last;
   logic pushed_first_done;
-  logic pushed_error0;
-  logic pushed_error1;
   logic [SOURCE_BITS-1:0] push_source;
   logic [SLOT_BITS-1:0] push_slot;
   logic push_beat;
   logic [SEQ_BITS-2:0] push_seq;
   logic push_last;
-  logic push_error;
 
   always_comb begin
     pushed_slot = '0;
@@ -423,8 +412,6 @@ module delivery
 
   assign pushed_source = encode(push_grant_q);
   assign pushed_first_done = push_beat_one_q;
-  assign pushed_error0 = push_error0_q;
-  assign pushed_error1 = push_error1_q;
 
   always_comb begin
     if (push_forced_q) begin
@@ -433,23 +420,19 @@ module delivery
       push_beat = 1'b1;
       push_seq = second_seq_q;
       push_last = second_last_q;
-      push_error = second_error_q;
     end else begin
       push_source = pushed_source;
       push_slot = pushed_slot;
       push_beat = pushed_first_done;
       push_seq = pushed_seq;
       push_last = pushed_last;
-      push_error = pushed_first_done ? pushed_error1 : pushed_error0;
     end
   end
 
   // The beat number is taken in the decision cycle, because a second beat
-  // clears first_done_q at the end of it. The error bits go with it.
+  // clears first_done_q at the end of it.
   always_ff @(posedge clock) begin
     push_beat_one_q <= grant_first_done;
-    push_error0_q <= |(error0_q & grant);
-    push_error1_q <= |(error1_q & grant);
   end
 
   always_ff @(posedge clock) begin
@@ -466,7 +449,6 @@ module delivery
       second_slot_q <= pushed_slot;
       second_seq_q <= pushed_seq;
       second_last_q <= pushed_last;
-      second_error_q <= pushed_error1;
     end
   end
 
@@ -520,8 +502,6 @@ module delivery
   logic capture_on_promote;
   logic promote_present0;
   logic promote_present1;
-  logic promote_error0;
-  logic promote_error1;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -553,8 +533,6 @@ module delivery
   assign capture_on_promote = capture_valid && (capture_slot == promote_slot);
   assign promote_present0 = lookup_present0 || (capture_on_promote && !capture_beat);
   assign promote_present1 = lookup_present1 || (capture_on_promote && capture_beat);
-  assign promote_error0 = (capture_on_promote && !capture_beat) ? capture_error : lookup_error0;
-  assign promote_error1 = (capture_on_promote && capture_beat) ? capture_error : lookup_error1;
 
   // TABLE LOADS
   // A head whose table read lost the port waits in need_load_q; one of
@@ -636,26 +614,42 @@ module delivery
   logic intake_listed;
   logic intake_single;
   logic [SLOT_BITS-1:0] intake_tail;
-  logic [SLOT_BITS-1:0] intake_head;
 
   always_comb begin
     intake_tail = '0;
-    intake_head = '0;
     for (int source = 0; source < SOURCES; source++) begin
       intake_tail = intake_tail | (tail_q[source] & {SLOT_BITS{intake_one_hot_q[source]}});
-      intake_head = intake_head | (head_q[source] & {SLOT_BITS{intake_one_hot_q[source]}});
     end
   end
 
   assign intake_listed = |(listed_q & intake_one_hot_q);
   assign intake_advancing = advance_q && ((advance_one_hot_q & intake_one_hot_q) != '0);
   assign intake_to_head = !intake_listed || (intake_advancing && !promote);
-  assign intake_single = (intake_tail == intake_head);
+  // A listed source whose successor is not known has one fragment here.
+  assign intake_single = !(|(successor_valid_q & intake_one_hot_q));
 
-  always_ff @(posedge clock) begin
-    if (intake_q && !intake_to_head) begin
-      link_q[intake_tail] <= intake_slot_q;
+  // The link of the old tail is written when its successor arrives, in a
+  // gated register for each slot.
+  logic link_write;
+
+  assign link_write = intake_q && !intake_to_head;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_link
+    logic link_clock;
+    logic [SLOT_BITS-1:0] link_entry_q;
+
+    clock_gate u_gate (
+      .clock(clock),
+      .enable(link_write && (intake_tail == SLOT_BITS'(slot))),
+      .scan_enable(scan_enable),
+      .gated_clock(link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
+      link_entry_q <= intake_slot_q;
     end
+
+    assign link_q[slot] = link_entry_q;
   end
 
   always_ff @(posedge clock) begin
@@ -679,8 +673,6 @@ module delivery
     need_load_d = need_load_q;
     present0_d = present0_q;
     present1_d = present1_q;
-    error0_d = error0_q;
-    error1_d = error1_q;
     first_done_d = first_done_q;
     successor_valid_d = successor_valid_q;
     head_d = head_q;
@@ -695,10 +687,8 @@ module delivery
       if (capture_valid && listed_q[source] && (head_q[source] == capture_slot)) begin
         if (capture_beat) begin
           present1_d[source] = 1'b1;
-          error1_d[source] = capture_error;
         end else begin
           present0_d[source] = 1'b1;
-          error0_d[source] = capture_error;
         end
       end
 
@@ -713,10 +703,11 @@ module delivery
       if (grant[source] && !first_done_q[source] && !present1_q[source]) begin
         first_done_d[source] = 1'b1;
       end
+      // The beat flags of a released head are left as they are, to keep the
+      // decision off their inputs. Nothing reads them until a promotion or
+      // an intake to the head writes them, since loaded_q is clear.
       if (release_token[source]) begin
         loaded_d[source] = 1'b0;
-        present0_d[source] = 1'b0;
-        present1_d[source] = 1'b0;
         first_done_d[source] = 1'b0;
       end
       if (leave[source]) begin
@@ -730,8 +721,6 @@ module delivery
           need_load_d[source] = !direct_load;
           present0_d[source] = promote_present0;
           present1_d[source] = promote_present1;
-          error0_d[source] = promote_error0;
-          error1_d[source] = promote_error1;
           successor_d[source] = promote_at_tail ? intake_slot_q : promote_successor;
           successor_valid_d[source] = !promote_at_tail || (intake_q && intake_one_hot_q[source]);
         end else begin
@@ -800,8 +789,6 @@ module delivery
   end
 
   always_ff @(posedge clock) begin
-    error0_q <= error0_d;
-    error1_q <= error1_d;
     head_q <= head_d;
     tail_q <= tail_d;
     successor_q <= successor_d;
@@ -826,7 +813,7 @@ module delivery
       free_valid_q <= 1'b0;
     end else begin
       beat_valid_q <= push_q;
-      stat_error_q <= push_q && push_error;
+      stat_error_q <= push_q && read_error;
       token_out_valid_q <= (leave != '0);
       free_valid_q <= push_q && push_beat;
     end
@@ -836,7 +823,7 @@ module delivery
     beat_source_q <= push_source;
     beat_seq_q <= {push_seq, push_beat};
     beat_last_q <= push_beat && push_last;
-    beat_error_q <= push_error;
+    beat_error_q <= push_q && read_error;
     free_slot_q <= push_slot;
     token_out_source_q <= grant_source;
     token_out_way_q <= grant_next_way;

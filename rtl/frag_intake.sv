@@ -1,4 +1,4 @@
-// Slot allocation for incoming fragments and the slot credit return.
+// Slot allocation for incoming fragments and the fragment credits of the walker.
 module frag_intake
   import gather_pkg::*;
 (
@@ -8,6 +8,7 @@ module frag_intake
   input  logic frag_valid,                  // from the pin register
   input  logic free_valid,
   input  logic [SLOT_BITS-1:0] free_slot,
+  input  logic request_done,                // AR handshake
 
   output logic alloc_valid,
   output logic [SLOT_BITS-1:0] alloc_slot,
@@ -17,6 +18,7 @@ module frag_intake
 );
 
   localparam int GROUPS = SLOTS / 8;
+  localparam int ROOM_BITS = $clog2(AR_QUEUE_DEPTH + 1);
 
   logic [SLOTS-1:0] free_q;                 // free slots apart from the candidate
   logic [SLOTS-1:0] free_d;
@@ -27,6 +29,10 @@ module frag_intake
   logic take_other;
   logic [7:0] outstanding_q;
   logic [7:0] outstanding_d;
+  logic [7:0] slot_room_q;                  // free slots less the credits not yet used
+  logic [7:0] slot_room_d;
+  logic [ROOM_BITS-1:0] queue_room_q;      // free AR queue entries less the same credits
+  logic [ROOM_BITS-1:0] queue_room_d;
   logic frag_credit_q;
 
   function automatic logic [7:0] first_of_eight(input logic [7:0] bits);
@@ -67,9 +73,9 @@ module frag_intake
   endfunction
 
   // ALLOCATION
-  // A free slot is held ready as the candidate. The walker holds a credit
-  // for every fragment it sends, so the candidate is valid whenever a
-  // fragment arrives, and it is refilled from the free map in that cycle.
+  // A free slot is held ready as the candidate. A fragment only arrives on
+  // a credit, which stands for a free slot, so the candidate is valid
+  // whenever a fragment arrives, and it is refilled from the free map then.
   assign alloc_valid = frag_valid;
   assign alloc_slot = candidate_q;
   assign other = lowest_index(free_q);
@@ -96,12 +102,21 @@ module frag_intake
     end
   end
 
+  // CREDITS
+  // An arrival takes a slot, a queue entry and a credit together, so it
+  // leaves both rooms as they are. A credit is granted while both rooms
+  // are above zero after this cycle, and the grant takes one from each.
+  assign slot_room_d = slot_room_q + {7'd0, free_valid} - {7'd0, frag_credit_q};
+  assign queue_room_d = queue_room_q + ROOM_BITS'(request_done) - ROOM_BITS'(frag_credit_q);
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       free_q <= {{(SLOTS-1){1'b1}}, 1'b0};
       candidate_q <= '0;
       candidate_valid_q <= 1'b1;
       outstanding_q <= '0;
+      slot_room_q <= 8'(SLOTS);
+      queue_room_q <= ROOM_BITS'(AR_QUEUE_DEPTH);
       frag_credit_q <= 1'b0;
     end else begin
       free_q <= free_d;
@@ -110,7 +125,9 @@ module frag_intake
       end
       candidate_valid_q <= take_other || (candidate_valid_q && !frag_valid);
       outstanding_q <= outstanding_d;
-      frag_credit_q <= free_valid;
+      slot_room_q <= slot_room_d;
+      queue_room_q <= queue_room_d;
+      frag_credit_q <= (slot_room_d != '0) && (queue_room_d != '0);
     end
   end
 

@@ -30,8 +30,9 @@ module frag_table
 
   // ENTRY
   // Bits 27:21 are the link field. The link to the next slot of a source is
-  // only known when that slot arrives, after this entry has been written, so
-  // the list links are kept in delivery's registers and the field is written 0.
+  // only known when that slot arrives, after this entry has been written,
+  // and the macro writes whole words, so the list links are kept in
+  // delivery's registers and the field is written 0.
   assign write_entry = {7'd0, write_last, write_next_park, write_next_way, write_seq, write_source};
 
   // PORTS

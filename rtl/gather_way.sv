@@ -133,8 +133,6 @@ module gather_way
   logic [SLOT_BITS-1:0] lookup_slot;
   logic lookup_present0;
   logic lookup_present1;
-  logic lookup_error0;
-  logic lookup_error1;
   logic table_read_valid;
   logic [SLOT_BITS-1:0] table_read_slot;
   logic table_read_grant;
@@ -145,6 +143,8 @@ module gather_way
   logic read_valid;
   logic [SLOT_BITS-1:0] read_slot;
   logic read_beat;
+  logic read_error;
+  logic request_done;
 
   frag_intake u_frag_intake (
     .clock(fclk),
@@ -152,6 +152,7 @@ module gather_way
     .frag_valid(frag_valid_q),
     .free_valid(free_valid),
     .free_slot(free_slot),
+    .request_done(request_done),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .frag_credit(frag_credit),
@@ -177,6 +178,7 @@ module gather_way
     .m_axi_arburst(m_axi_arburst),
     .m_axi_arcache(m_axi_arcache),
     .m_axi_arprot(m_axi_arprot),
+    .request_done(request_done),
     .m_axi_rvalid(m_axi_rvalid),
     .m_axi_rready(m_axi_rready),
     .buffer_room(buffer_room),
@@ -217,17 +219,17 @@ module gather_way
     .lookup_slot(lookup_slot),
     .lookup_present0(lookup_present0),
     .lookup_present1(lookup_present1),
-    .lookup_error0(lookup_error0),
-    .lookup_error1(lookup_error1),
     .read_valid(read_valid),
     .read_slot(read_slot),
     .read_beat(read_beat),
+    .read_error(read_error),
     .beat_data(beat_data)
   );
 
   delivery u_delivery (
     .clock(fclk),
     .reset_n(reset_n),
+    .scan_enable(scan_en),
     .own_way(cfg_way_q),
     .intake_valid(alloc_valid),
     .intake_slot(alloc_slot),
@@ -247,12 +249,9 @@ module gather_way
     .capture_valid(capture_valid),
     .capture_slot(m_axi_rid),
     .capture_beat(m_axi_rlast),
-    .capture_error(m_axi_rresp[1]),
     .lookup_slot(lookup_slot),
     .lookup_present0(lookup_present0),
     .lookup_present1(lookup_present1),
-    .lookup_error0(lookup_error0),
-    .lookup_error1(lookup_error1),
     .table_read_valid(table_read_valid),
     .table_read_slot(table_read_slot),
     .table_read_grant(table_read_grant),
@@ -263,6 +262,7 @@ module gather_way
     .read_valid(read_valid),
     .read_slot(read_slot),
     .read_beat(read_beat),
+    .read_error(read_error),
     .beat_valid(beat_valid),
     .beat_source(beat_source),
     .beat_seq(beat_seq),

@@ -23,13 +23,12 @@ module reorder_buffer
   input  logic [SLOT_BITS-1:0] lookup_slot,
   output logic lookup_present0,
   output logic lookup_present1,
-  output logic lookup_error0,
-  output logic lookup_error1,
 
   // beat pushed to the head queue
   input  logic read_valid,
   input  logic [SLOT_BITS-1:0] read_slot,
   input  logic read_beat,
+  output logic read_error,
   output logic [DATA_BITS-1:0] beat_data
 );
 
@@ -52,8 +51,7 @@ module reorder_buffer
 
   logic [SLOTS-1:0] present0_q;
   logic [SLOTS-1:0] present1_q;
-  logic [SLOTS-1:0] error0_q;
-  logic [SLOTS-1:0] error1_q;
+  logic [2*SLOTS-1:0] error_q;              // by slot and beat
 
   logic ram_enable;
   logic ram_write;
@@ -150,18 +148,17 @@ module reorder_buffer
   end
 
   always_ff @(posedge clock) begin
-    if (capture_valid && !capture_beat) begin
-      error0_q[capture_slot] <= capture_error;
-    end
-    if (capture_valid && capture_beat) begin
-      error1_q[capture_slot] <= capture_error;
+    if (capture_valid) begin
+      error_q[{capture_slot, capture_beat}] <= capture_error;
     end
   end
 
   assign lookup_present0 = present0_q[lookup_slot];
   assign lookup_present1 = present1_q[lookup_slot];
-  assign lookup_error0 = error0_q[lookup_slot];
-  assign lookup_error1 = error1_q[lookup_slot];
+
+  // A pushed beat was captured two cycles before its read at the earliest,
+  // so its flag is settled here.
+  assign read_error = error_q[{read_slot, read_beat}];
 
   // BEAT STORE
   // A push reads the macros in its decision cycle, so the word is on rd_out

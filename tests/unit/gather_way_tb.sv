@@ -8,6 +8,8 @@ module gather_way_tb;
   localparam int MAX_FRAGS = 160;
   localparam int PARK = 4;                  // token locations 0 to 3 are ways
   localparam int IN_FLIGHT = 5;             // queued on a tok_in_ lane towards this way
+  localparam int SLOTS = 128;
+  localparam int AR_ENTRIES = 8;
 
   // DUT PORTS
   logic fclk = 1'b0;
@@ -141,7 +143,15 @@ module gather_way_tb;
   int token_frag [SOURCES_USED];                // fragment the token is for
   int token_ready_cycle [SOURCES_USED];         // a modelled way may deliver from this cycle
   int record [SOURCES_USED];                    // first fragment waiting for a parked token
-  int credits;
+  int credits;                                  // walker credits not yet used
+
+  // credit rule, counted from the cycle after the way leaves reset
+  int granted = 0;                              // frag_credit pulses
+  int sent = 0;                                 // fragments sent to this way
+  int slots_freed = 0;                          // second beats pushed
+  int requests_done = 0;                        // AR handshakes
+  logic reset_sampled = 1'b0;                   // frst_n at the edge before the last
+  logic credit_sampled = 1'b0;
   logic [3:0] frag_cache [SOURCES_USED][MAX_FRAGS];
   logic [2:0] frag_prot [SOURCES_USED][MAX_FRAGS];
   int r_cycle [SOURCES_USED][MAX_FRAGS][2];     // R handshake of each beat
@@ -161,6 +171,8 @@ module gather_way_tb;
   int head_queue_fill = 0;
   int latency_max = 0;
   int gap_checks = 0;
+  int credit_waits = 0;                         // cycles in which the walker waits for a credit
+  int held_max = 0;                             // most slots held at once
   int token_in_cycle [SOURCES_USED];
   int last_ar_valid = 0;
   logic [39:0] last_araddr;
@@ -194,6 +206,55 @@ module gather_way_tb;
       $finish;
     end
   endtask
+
+  // CREDIT RULE
+  // Called first in every cycle, before this cycle's frees and AR
+  // handshakes are counted. The way's credit in this cycle follows from the
+  // pulses, frees and handshakes of earlier cycles: it is high exactly while
+  // the credits granted and not yet used stay below the free slots and the
+  // free AR queue entries. A way in reset, one cycle behind frst_n, grants
+  // nothing and forgets every count.
+  task automatic check_credit();
+    bit expected;
+    expected = reset_sampled && (granted - slots_freed < SLOTS) && (granted - requests_done < AR_ENTRIES);
+    if (frag_credit !== expected) begin
+      fail($sformatf("frag_credit %b, expected %b with %0d granted, %0d slots freed, %0d requests done", frag_credit, expected, granted, slots_freed, requests_done));
+    end
+    if (frag_credit === 1'b1) begin
+      granted++;
+      credits++;
+    end
+    if (granted - slots_freed > SLOTS || granted - requests_done > AR_ENTRIES) begin
+      fail("credits beyond the free slots or the free AR queue entries");
+    end
+    if (sent > granted) fail("more fragments than credits");
+    if (!reset_sampled) begin
+      granted = 0;
+      sent = 0;
+      slots_freed = 0;
+      requests_done = 0;
+      credits = 0;
+    end
+    reset_sampled = frst_n;
+  endtask
+
+  // A cycle with no traffic from the environment.
+  task automatic quiet_cycles(input int count);
+    repeat (count) begin
+      @(negedge fclk);
+      check_credit();
+      if (beat_valid && beat_seq[0]) slots_freed++;
+      if (m_axi_arvalid && m_axi_arready) requests_done++;
+    end
+  endtask
+
+  // frag_credit comes from a flop, so the inputs that change at the falling
+  // edge must not move it before the next rising edge.
+  always @(negedge fclk) begin
+    credit_sampled = frag_credit;
+    #0.3;
+    if (frag_credit !== credit_sampled) fail("frag_credit moved between clock edges");
+  end
 
   // TRAFFIC SET-UP
   task automatic build_traffic(input int fragments, input int way_pattern, input int sources);
@@ -233,7 +294,6 @@ module gather_way_tb;
         end
       end
     end
-    credits = 128;
     for (int slot = 0; slot < 128; slot++) begin
       slot_busy[slot] = 0;
       beats_returned[slot] = 0;
@@ -243,6 +303,7 @@ module gather_way_tb;
     end
     request_id.delete();
     r_pending = 0;
+    last_ar_valid = 0;
     head_queue_fill = 0;
     forced_source = -1;
   endtask
@@ -286,6 +347,9 @@ module gather_way_tb;
     bit ready_now;
 
     cycle++;
+    check_credit();
+    if (beat_valid && beat_seq[0]) slots_freed++;
+    if (sent - slots_freed > held_max) held_max = sent - slots_freed;
     if (trace) begin
       $display("%0d: frag %b/%0d/%0d tok_in %b tok_out %b/%0d/%0d/%b beat %b/%0d/%0d ar %b/%b/%0d r %b/%b/%0d/%b credit %b", cycle, frag_valid, frag_source, frag_seq, tok_in_valid,
                tok_out_valid, tok_out_source, tok_out_way, tok_out_park, beat_valid, beat_source, beat_seq, m_axi_arvalid, m_axi_arready, m_axi_arid,
@@ -407,12 +471,6 @@ module gather_way_tb;
       end
     end
 
-    // slot credits
-    if (frag_credit) begin
-      credits++;
-      if (credits > 128) fail("more slot credits than slots");
-    end
-
     // register writes to AXI_ATTR, taken with fragments sent in this cycle
     if ($urandom_range(0, 99) < cache_change_percent) begin
       cache_now = 4'($urandom());
@@ -427,6 +485,7 @@ module gather_way_tb;
     sent_frag = 0;
     if ($urandom_range(0, 99) < walk_percent) begin
       pick = $urandom_range(0, SOURCES_USED - 1);
+      if (walked[pick] < frag_count[pick] && frag_way[pick][walked[pick]] == OWN && credits == 0) credit_waits++;
       for (int tries = 0; tries < SOURCES_USED && !sent_frag; tries++) begin
         s = (pick + tries) % SOURCES_USED;
         if (walked[s] < frag_count[s] && !(frag_first[s][walked[s]] && record[s] >= 0) && (frag_way[s][walked[s]] != OWN || credits > 0)) begin
@@ -450,6 +509,7 @@ module gather_way_tb;
           sent_frag = 1;
           if (frag_way[s][frag] == OWN) begin
             credits--;
+            sent++;
             frag_valid <= 1'b1;
             frag_addr <= frag_granule[s][frag];
             frag_source <= 6'(source_id[s]);
@@ -477,6 +537,7 @@ module gather_way_tb;
     last_ar_valid = 0;
     if (m_axi_arvalid) begin
       if (ready_now) begin
+        requests_done++;
         slot = int'(m_axi_arid);
         if (m_axi_arlen != 8'd1 || m_axi_arsize != 3'd5 || m_axi_arburst != 2'b01 || m_axi_araddr[5:0] != 6'd0) fail("AR burst fields");
         if (slot_busy[slot]) fail($sformatf("arid %0d reused while in flight", slot));
@@ -545,9 +606,9 @@ module gather_way_tb;
   // RUNS
   task automatic do_reset();
     frst_n <= 1'b0;
-    repeat (10) @(negedge fclk);
+    quiet_cycles(10);
     frst_n <= 1'b1;
-    repeat (3) @(negedge fclk);
+    quiet_cycles(3);
   endtask
 
   function automatic bit all_done();
@@ -560,7 +621,7 @@ module gather_way_tb;
   task automatic run(input int limit);
     int start;
     start = cycle;
-    while (!all_done() || credits != 128 || head_queue_fill != 0) begin
+    while (!all_done() || credits != AR_ENTRIES || head_queue_fill != 0) begin
       @(negedge fclk);
       step();
       if (cycle - start > limit) begin
@@ -571,11 +632,13 @@ module gather_way_tb;
         return;
       end
     end
-    beat_credit <= 1'b0;
+    // the merge's last credit pulse still has to reach the way
     frag_valid <= 1'b0;
     tok_in_valid <= '0;
     m_axi_rvalid <= 1'b0;
-    repeat (4) @(negedge fclk);
+    quiet_cycles(1);
+    beat_credit <= 1'b0;
+    quiet_cycles(3);
     if (!stat_idle || stat_outstanding != 0) fail("not idle at the end");
   endtask
 
@@ -593,6 +656,7 @@ module gather_way_tb;
     // cycle i + 1 after the edge that takes frst_n low
     for (int i = 0; i < 10; i++) begin
       @(negedge fclk);
+      check_credit();
       if (i >= 1 && (m_axi_arvalid || m_axi_rready || beat_valid || tok_out_valid || frag_credit)) begin
         fail($sformatf("port active in cycle %0d after reset", i + 1));
       end
@@ -607,6 +671,7 @@ module gather_way_tb;
     frst_n <= 1'b1;
     for (int i = 0; i < 4; i++) begin
       @(negedge fclk);
+      check_credit();
       if (i == 0 && m_axi_rready) fail("rready high in cycle 1 after release");
       if (i == 1 && !m_axi_rready) fail("rready low in cycle 2 after release");
     end
@@ -635,7 +700,7 @@ module gather_way_tb;
       // R beats spaced so that each one is due on arrival
       int start;
       start = cycle;
-      while (!all_done() || credits != 128) begin
+      while (!all_done() || credits != AR_ENTRIES || head_queue_fill != 0) begin
         @(negedge fclk);
         step();
         if (cycle - start > 3000) begin
@@ -646,8 +711,9 @@ module gather_way_tb;
     end
     $display("FIGURE due_beat_latency_cycles %0d", latency_max);
     mode = "idle";
+    quiet_cycles(1);
     beat_credit <= 1'b0;
-    repeat (4) @(negedge fclk);
+    quiet_cycles(3);
 
     // token hand-off between ways without a gap, data already held
     mode = "handoff";
@@ -684,6 +750,30 @@ module gather_way_tb;
     walk_percent = 90;
     build_traffic(100, 3, SOURCES_USED);
     run(40000);
+
+    // slow memory: every slot fills and the slot count bounds the credits
+    mode = "slots_full";
+    r_valid_percent = 10;
+    pop_percent = 100;
+    walk_percent = 100;
+    held_max = 0;
+    build_traffic(MAX_FRAGS, 0, 2);
+    run(40000);
+    $display("most slots held %0d", held_max);
+    if (held_max != SLOTS) fail("the slots never filled");
+
+    // slow AR channel: the queue fills and the walker runs out of credits
+    mode = "ar_stall";
+    ar_ready_percent = 8;
+    pop_percent = 100;
+    walk_percent = 100;
+    credit_waits = 0;
+    build_traffic(60, 3, SOURCES_USED);
+    run(40000);
+    $display("cycles waiting for a credit %0d", credit_waits);
+    if (credit_waits == 0) fail("the walker never waited for a credit");
+    ar_ready_percent = 100;
+    r_valid_percent = 100;
 
     // reset in mid-traffic, then a new run
     reset_in_traffic();
