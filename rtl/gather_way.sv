@@ -145,6 +145,11 @@ module gather_way
   logic read_beat;
   logic read_error;
   logic request_done;
+  logic read_done_q;                      // a fragment's last R beat, a cycle late
+
+  always_ff @(posedge fclk) begin
+    read_done_q <= reset_n & capture_valid & m_axi_rlast;
+  end
 
   frag_intake u_frag_intake (
     .clock(fclk),
@@ -153,6 +158,7 @@ module gather_way
     .free_valid(free_valid),
     .free_slot(free_slot),
     .request_done(request_done),
+    .read_done(read_done_q),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .frag_credit(frag_credit),

@@ -10,6 +10,7 @@ module gather_way_tb;
   localparam int IN_FLIGHT = 5;             // queued on a tok_in_ lane towards this way
   localparam int SLOTS = 128;
   localparam int AR_ENTRIES = 8;
+  localparam int READS_IN_FLIGHT = 16;
 
   // DUT PORTS
   logic fclk = 1'b0;
@@ -150,6 +151,8 @@ module gather_way_tb;
   int sent = 0;                                 // fragments sent to this way
   int slots_freed = 0;                          // second beats pushed
   int requests_done = 0;                        // AR handshakes
+  int reads_done = 0;                           // last R beats, counted at the edge
+  int reads_seen = 0;                           // the same, one edge later
   logic reset_sampled = 1'b0;                   // frst_n at the edge before the last
   logic credit_sampled = 1'b0;
   logic [3:0] frag_cache [SOURCES_USED][MAX_FRAGS];
@@ -216,16 +219,17 @@ module gather_way_tb;
   // nothing and forgets every count.
   task automatic check_credit();
     bit expected;
-    expected = reset_sampled && (granted - slots_freed < SLOTS) && (granted - requests_done < AR_ENTRIES);
+    expected = reset_sampled && (granted - slots_freed < SLOTS) && (granted - requests_done < AR_ENTRIES) &&
+               (granted - reads_seen < READS_IN_FLIGHT);
     if (frag_credit !== expected) begin
-      fail($sformatf("frag_credit %b, expected %b with %0d granted, %0d slots freed, %0d requests done", frag_credit, expected, granted, slots_freed, requests_done));
+      fail($sformatf("frag_credit %b, expected %b with %0d granted, %0d slots freed, %0d requests done, %0d reads done", frag_credit, expected, granted, slots_freed, requests_done, reads_seen));
     end
     if (frag_credit === 1'b1) begin
       granted++;
       credits++;
     end
-    if (granted - slots_freed > SLOTS || granted - requests_done > AR_ENTRIES) begin
-      fail("credits beyond the free slots or the free AR queue entries");
+    if (granted - slots_freed > SLOTS || granted - requests_done > AR_ENTRIES || granted - reads_seen > READS_IN_FLIGHT) begin
+      fail("credits beyond the free slots, the free AR queue entries or the reads allowed in flight");
     end
     if (sent > granted) fail("more fragments than credits");
     if (!reset_sampled) begin
@@ -233,10 +237,19 @@ module gather_way_tb;
       sent = 0;
       slots_freed = 0;
       requests_done = 0;
+      reads_done = 0;
+      reads_seen = 0;
       credits = 0;
     end
     reset_sampled = frst_n;
   endtask
+
+  // A last R beat reaches the read room through one more register than an
+  // AR handshake reaches the queue room, so it is counted an edge later.
+  always @(posedge fclk) begin
+    reads_seen = reads_done;
+    if (m_axi_rvalid && m_axi_rready && m_axi_rlast) reads_done++;
+  end
 
   // A cycle with no traffic from the environment.
   task automatic quiet_cycles(input int count);
@@ -751,10 +764,12 @@ module gather_way_tb;
     build_traffic(100, 3, SOURCES_USED);
     run(40000);
 
-    // slow memory: every slot fills and the slot count bounds the credits
+    // slow merge: answered fragments pile up, every slot fills and the slot
+    // count bounds the credits (a slow memory no longer fills them, because
+    // the reads in flight are bounded first)
     mode = "slots_full";
-    r_valid_percent = 10;
-    pop_percent = 100;
+    r_valid_percent = 100;
+    pop_percent = 2;
     walk_percent = 100;
     held_max = 0;
     build_traffic(MAX_FRAGS, 0, 2);

@@ -6,7 +6,7 @@ out=${1:-build/unit}
 mkdir -p "$out"
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 
-common="--binary --timing -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -j 2 -Irtl rtl/gather_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv"
+common="--binary --timing -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -j 2 -Irtl rtl/gather_pkg.sv tests/unit/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv"
 status=0
 
 run() {
@@ -26,5 +26,32 @@ run beat_merge rtl/beat_merge.sv tests/unit/beat_merge_tb.sv --top-module beat_m
 run token_router rtl/token_router.sv tests/unit/token_router_tb.sv --top-module token_router_tb
 run stride_walker_8 -GCONTEXTS=8 rtl/stride_walker.sv tests/unit/stride_walker_tb.sv --top-module stride_walker_tb
 run stride_walker_32 -GCONTEXTS=32 rtl/stride_walker.sv tests/unit/stride_walker_tb.sv --top-module stride_walker_tb
+
+# GATHER WAY
+# The partition's C++ is split and built at -O1 under an 8 GB limit per
+# process, because one unsplit compile of it once took 42 GB.
+way_files="rtl/rob_ram.sv rtl/frag_table_ram.sv rtl/frag_intake.sv rtl/axi_read_master.sv rtl/frag_table.sv rtl/reorder_buffer.sv rtl/delivery.sv rtl/gather_way.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv tests/unit/gather_way_tb.sv"
+way_seeds=${WAY_SEEDS:-60}
+if (ulimit -v 8388608 && verilator $common -Wno-INITIALDLY --timescale 1ns/1ps --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 $way_files --top-module gather_way_tb --Mdir "$out/gather_way" -o sim) > "$out/gather_way.build.log" 2>&1; then
+  failed=0
+  for seed in $(seq 1 "$way_seeds"); do
+    log="$out/gather_way.$seed.log"
+    if ! "$out/gather_way/sim" +seed="$seed" > "$log" 2>&1 || grep -q 'BENCH FAIL' "$log" || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+      grep 'BENCH FAIL' "$log" | head -5
+      echo "FAIL: gather_way seed $seed"
+      failed=$((failed + 1))
+    fi
+  done
+  if [ "$failed" -eq 0 ]; then
+    grep -v '^- ' "$out/gather_way.1.log"
+    echo "gather_way: $way_seeds seeds passed"
+  else
+    status=1
+  fi
+else
+  tail -20 "$out/gather_way.build.log"
+  echo "FAIL: gather_way build"
+  status=1
+fi
 
 exit $status

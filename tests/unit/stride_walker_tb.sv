@@ -78,7 +78,9 @@ module stride_walker_tb #(
 
   command_t commands [$];
 
-  always_comb begin
+  // The head is presented from the falling edge, so that a pop or a push at
+  // a rising edge never races the walker's registers.
+  always @(negedge clk) begin
     command_valid = commands.size() > 0;
     if (commands.size() > 0) begin
       command_addr = GRANULE_BITS'(commands[0].addr);
@@ -180,23 +182,46 @@ module stride_walker_tb #(
   end
 
   // WAY CREDIT MODEL
-  int outstanding [WAYS];
-  int credit_percent;
+  // Each way grants a credit, at most one a cycle, while its granted and
+  // unused credits are fewer than both its free slots and its free AR queue
+  // entries. Queue entries leave at random, and slots whose request has left
+  // are freed at random. The walker starts with no credit.
+  int queue_depth;
+  int ar_percent;
+  int free_percent;
+  bit grant_on;
+  int granted [WAYS];
+  int queued [WAYS];
+  int taken [WAYS];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       frag_credit <= '0;
       for (int way = 0; way < WAYS; way++) begin
-        outstanding[way] = 0;
+        granted[way] = 0;
+        queued[way] = 0;
+        taken[way] = 0;
       end
     end else begin
       for (int way = 0; way < WAYS; way++) begin
-        outstanding[way] += int'(frag_valid[way]);
-        if (outstanding[way] > SLOTS) begin
-          $fatal(1, "way %0d gets fragment %0d with no slot", way, outstanding[way]);
+        int room;
+        if (frag_valid[way]) begin
+          if (granted[way] == 0) begin
+            $fatal(1, "way %0d gets a fragment without a credit (cycle %0d)", way, cycle);
+          end
+          granted[way]--;
+          queued[way]++;
+          taken[way]++;
         end
-        if (outstanding[way] > 0 && int'($urandom_range(99)) < credit_percent) begin
-          outstanding[way]--;
+        if (queued[way] > 0 && int'($urandom_range(99)) < ar_percent) begin
+          queued[way]--;
+        end
+        if (taken[way] > queued[way] && int'($urandom_range(99)) < free_percent) begin
+          taken[way]--;
+        end
+        room = SLOTS - taken[way] < queue_depth - queued[way] ? SLOTS - taken[way] : queue_depth - queued[way];
+        if (grant_on && granted[way] < room) begin
+          granted[way]++;
           frag_credit[way] <= 1'b1;
         end else begin
           frag_credit[way] <= 1'b0;
@@ -290,15 +315,47 @@ module stride_walker_tb #(
     end
   endtask
 
-  initial begin
+  task automatic set_credits(input int depth, input int ar, input int free);
+    queue_depth = depth;
+    ar_percent = ar;
+    free_percent = free;
+    grant_on = 1'b1;
+  endtask
+
+  task automatic measure(input string name, input int cycles, input int least);
     int start;
+    sent_window = 0;
+    start = cycle;
+    repeat (cycles) @(posedge clk);
+    $display("%s: %0d fragments in %0d cycles", name, sent_window, cycle - start);
+    if (sent_window < least) begin
+      $fatal(1, "%s below %0d fragments", name, least);
+    end
+  endtask
+
+  initial begin
     cycle = 0;
     rst_n = 1'b0;
+
+    // No fragment leaves before the first credit, and then only as many as
+    // the ways grant.
+    record_percent = 0;
+    set_credits(8, 100, 100);
+    grant_on = 1'b0;
+    reset_block();
+    add_command(2, 34'h3_0000_0000, 15, 3, 64);
+    repeat (200) @(posedge clk);
+    if (sent != 0) begin
+      $fatal(1, "%0d fragments sent with no credit granted", sent);
+    end
+    set_credits(1, 100, 100);
+    run_until_done();
+    $display("first credit: none sent in 200 cycles without credit, then %0d on one credit a way", sent);
 
     // Random short bursts from a few sources, with holds, slow credits and
     // addresses that wrap at the top of the address space.
     record_percent = 50;
-    credit_percent = 30;
+    set_credits(8, 30, 40);
     reset_block();
     for (int count = 0; count < 3000; count++) begin
       int source;
@@ -313,11 +370,23 @@ module stride_walker_tb #(
     run_until_done();
     $display("random run: %0d fragments in order", sent);
 
+    // The same with one or two credits a way in hand, where selection must
+    // take a way's last credit.
+    for (int depth = 1; depth <= 2; depth++) begin
+      set_credits(depth, 60, 60);
+      reset_block();
+      for (int count = 0; count < 400; count++) begin
+        add_command(int'($urandom_range(3)) * 20, {$urandom(), $urandom()} & ((64'd1 << GRANULE_BITS) - 1), int'($urandom_range(7)), int'($urandom_range(2)), int'($urandom_range(300)));
+      end
+      run_until_done();
+      $display("%0d credit a way: %0d fragments in order", depth, sent);
+    end
+
     // Pairs of one-fragment bursts from one source. The second command takes
     // its context while the first burst's fragment is still on its way to the
     // router, and both first fragments follow a next_park.
     record_percent = 100;
-    credit_percent = 100;
+    set_credits(8, 100, 100);
     reset_block();
     for (int pair = 0; pair < 40; pair++) begin
       add_command(5, 34'(64 * pair), 0, 0, 0);
@@ -327,34 +396,38 @@ module stride_walker_tb #(
     end
     $display("burst pairs: %0d fragments in order", sent);
 
-    // One long burst: at least one fragment every second cycle.
+    // One long burst: one fragment a cycle, across line ends.
     record_percent = 0;
-    credit_percent = 100;
     reset_block();
     add_command(9, 34'h1_0000_0010, 1023, 3, 4096);
     repeat (50) @(posedge clk);
-    sent_window = 0;
-    start = cycle;
-    repeat (1000) @(posedge clk);
-    $display("one burst: %0d fragments in %0d cycles", sent_window, cycle - start);
-    if (sent_window < 500) begin
-      $fatal(1, "one burst below one fragment every second cycle");
-    end
+    measure("one burst", 1000, 1000);
     run_until_done();
 
-    // Long bursts from several sources: close to one fragment a cycle.
+    // One line a fragment, down a column.
+    reset_block();
+    add_command(9, 34'h2_0000_0000, 0, 2047, 200);
+    repeat (50) @(posedge clk);
+    measure("one column", 1000, 1000);
+    run_until_done();
+
+    // Back-to-back bursts of one source: each allocation costs a cycle, and
+    // a burst follows its predecessor's last fragment without a gap.
+    reset_block();
+    for (int burst = 0; burst < 60; burst++) begin
+      add_command(12, 34'(4096 * burst), 7, 1, 64);
+    end
+    repeat (50) @(posedge clk);
+    measure("bursts of one source", 500, 450);
+    run_until_done();
+
+    // Long bursts from several sources.
     reset_block();
     for (int source = 0; source < 8; source++) begin
       add_command(source, 34'(source) << 20, 255, 1, 1024);
     end
     repeat (50) @(posedge clk);
-    sent_window = 0;
-    start = cycle;
-    repeat (1000) @(posedge clk);
-    $display("eight bursts: %0d fragments in %0d cycles", sent_window, cycle - start);
-    if (sent_window < 950) begin
-      $fatal(1, "eight bursts below one fragment a cycle");
-    end
+    measure("eight bursts", 1000, 1000);
     run_until_done();
 
     $display("PASS stride_walker");
