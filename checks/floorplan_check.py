@@ -155,6 +155,28 @@ def main():
     halo_x = float(settings["MACRO_ROWS_HALO_X"])
     halo_y = float(settings["MACRO_ROWS_HALO_Y"])
     boxes = {inst.getName(): box_um(inst.getBBox(), dbu) for inst in macros}
+
+    # Global placement leaves cells off the rows, some across a halo. The rows hold the keep-out, since
+    # legalization puts every cell on a row, so cells in a halo count only in a legalized database,
+    # taken as one with under 1% of its cells off the rows. There every cell must sit on a row.
+    row_spans = {}
+    for row in block.getRows():
+        row_box = row.getBBox()
+        row_spans.setdefault(row_box.yMin(), []).append((row_box.xMin(), row_box.xMax()))
+    off_rows = 0
+    for inst in insts:
+        if inst.getMaster().isBlock():
+            continue
+        cell_box = inst.getBBox()
+        spans = row_spans.get(cell_box.yMin(), [])
+        if not any(low <= cell_box.xMin() and cell_box.xMax() <= high for low, high in spans):
+            off_rows += 1
+    cell_count = sum(1 for inst in insts if not inst.getMaster().isBlock())
+    legal = off_rows < 0.01 * cell_count
+    if legal:
+        check("cells on rows", off_rows == 0, f"{off_rows} of {cell_count} cells off the rows")
+    else:
+        print(f"INFO {off_rows} of {cell_count} cells off the rows, not legalized: cells in the halos are not judged")
     for name, box in sorted(boxes.items()):
         inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
         clashes = [other for other, other_box in boxes.items() if other != name and overlaps(box, other_box)]
@@ -164,7 +186,7 @@ def main():
         cells = [inst.getName() for inst in insts
                  if not inst.getMaster().isBlock() and overlaps(keepout, box_um(inst.getBBox(), dbu))]
         rows = [row.getName() for row in block.getRows() if overlaps(keepout, box_um(row.getBBox(), dbu))]
-        check(f"macro {name} keep-out", not cells and not rows,
+        check(f"macro {name} keep-out", not rows and (not cells or not legal),
               f"{halo_x} x {halo_y} um halo holds {len(cells)} cells and {len(rows)} rows")
 
     # MACRO ORIENTATION
@@ -196,6 +218,7 @@ def main():
     # The R0 copy has its spine pins in the south half of the east edge, nearest the die centre.
     centre_y = (die[1] + die[3]) / 2
     sides = {"west": [], "spine": [], "unplaced": [], "layer": []}
+    edge_layers = {"west": set(), "east": set()}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -206,6 +229,10 @@ def main():
             continue
         pin = box_um(pins[0], dbu)
         level = layer_index(pins[0].getTechLayer().getName())
+        if pin[0] <= die[0]:
+            edge_layers["west"].add(pins[0].getTechLayer().getName())
+        if pin[2] >= die[2]:
+            edge_layers["east"].add(pins[0].getTechLayer().getName())
         if level is None or level > layer_index(TOP_ROUTING_LAYER):
             sides["layer"].append(name)
         if matches(name, WEST_PORTS) and pin[0] > die[0]:
@@ -217,6 +244,23 @@ def main():
                   f"{name} at ({pin[0]:.2f}, {pin[1]:.2f}), south-east corner within {CLOCK_CORNER_UM} um")
     check("pins placed", not sides["unplaced"], f"unplaced {sides['unplaced'][:5]}")
     check("pin layers", not sides["layer"], f"above {TOP_ROUTING_LAYER}: {sides['layer'][:5]}")
+    for edge, layers in sorted(edge_layers.items()):
+        check(f"pin layer {edge} edge", len(layers) == 1, f"{sorted(layers)}, one expected")
+
+    # MIRRORED COPIES
+    # A copy turned about the x axis stays on the top's tracks only if the pin layer's tracks lie as
+    # far inside the top edge as inside the bottom edge.
+    for layer_name in sorted(set().union(*edge_layers.values())):
+        grid = block.findTrackGrid(db.getTech().findLayer(layer_name))
+        pattern = grid.getGridPatternY(0) if grid else None
+        if not pattern:
+            check(f"track symmetry {layer_name}", False, "no horizontal track grid")
+            continue
+        origin, count, step = pattern
+        below = origin / dbu - die[1]
+        above = die[3] - (origin + (count - 1) * step) / dbu
+        check(f"track symmetry {layer_name}", abs(below - above) < 0.0005,
+              f"first track {below:.3f} um above the bottom edge, last {above:.3f} um below the top edge")
     check("memory port pins", not sides["west"], f"{len(sides['west'])} off the west edge {sides['west'][:5]}")
     check("spine pins", not sides["spine"],
           f"{len(sides['spine'])} off the south half of the east edge {sides['spine'][:5]}")

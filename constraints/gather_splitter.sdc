@@ -1,3 +1,5 @@
+set_units -time ps -capacitance fF
+
 # CLOCK
 create_clock -name fclk -period 1111 [get_ports fclk]
 set_clock_uncertainty -setup 33 [get_clocks fclk]
@@ -9,8 +11,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The reorder buffer and fragment table macros have only a typical view, so they take 10%.
-# They sit inside gather_way, so only a flat netlist or the macros' own Liberty loaded here matches them.
+# The reorder buffer and fragment table macros have only a typical view, so they take 10%. They sit
+# inside gather_way, so this applies only where their Liberty is loaded, as in flat timing.
 set typical_only [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_64x28}]
 if {[llength $typical_only]} {
   set_timing_derate -early 0.90 -cell_delay $typical_only

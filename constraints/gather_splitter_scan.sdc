@@ -1,5 +1,6 @@
 # SCAN PORTS IN FUNCTIONAL MODE
-# scan_en is left free here, so the flow also repairs the shift paths and every value of it is timed at 1,111 ps.
+# scan_en is free here, so that the flow also repairs hold on the scan paths. Sign-off's functional
+# mode adds gather_splitter_func_mode.sdc, which holds it low.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival fclk]
 

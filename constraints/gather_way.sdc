@@ -15,8 +15,12 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 
 # BOUNDARY
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# The timing views are written with bare ports, because write_timing_model adds the driving cell
+# and the load into every arc (flow/gather_way/views.tcl sets timing_views).
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+}
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival fclk]
@@ -46,9 +50,16 @@ set_input_delay {*}$outside -min 0 $token_inputs
 # SPINE OUTPUTS
 # Into spine flops up to 180 um away (stat_ to the register block at the south end): 145 ps of wire,
 # 20 ps setup and 70 ps of skew, with the rest for the top's buffers.
-set spine_outputs [get_ports -filter "direction == output" {frag_credit beat_valid beat_source* beat_seq* beat_last beat_error stat_*}]
+set spine_outputs [get_ports -filter "direction == output" {frag_credit stat_*}]
 set_output_delay {*}$outside -max 400 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
+
+# Beat control feeds the merge's expect lookup, which needs about 653 ps after the pin before the
+# head queue flops. These outputs come straight from flops at the pin, so the way keeps only
+# clock to output and the pin buffer, and the spine gets 700 ps.
+set beat_control [get_ports {beat_valid beat_source* beat_seq* beat_last beat_error}]
+set_output_delay {*}$outside -max 700 $beat_control
+set_output_delay {*}$outside -min 0 $beat_control
 
 # The way keeps 250 ps from its clock to the tok_out_ pin, which leaves 1111 - 33 - 250 for the router
 # and the receiving way, as tok_in_ assumes.

@@ -316,8 +316,13 @@ Way
   when it arrives, and leaves the queue at its AR handshake. The walker starts
   with no credit. The way counts the credits that it has granted and that no
   fragment has used yet, and raises ``frag_credit`` (at most once a cycle)
-  while that count is below the smaller of its free slots and its free AR
-  queue entries. A fragment never arrives without a credit.
+  while that count is below each of its free slots, its free AR queue
+  entries and its free read allowance. A fragment never arrives without a
+  credit.
+- The read allowance is 16 fragments per way, counted from the credit until
+  the fragment's last R beat. It bounds the reads that the memory holds, so
+  that a memory that answers in any order cannot keep the next due fragment
+  back behind more than 15 others.
 - A read of a due beat wins the reorder buffer's single port over a write.
   R beats wait in a four-beat input buffer, and ``rready`` falls while it is
   full. A due beat may bypass the macros from any input buffer entry.

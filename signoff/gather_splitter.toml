@@ -27,9 +27,9 @@ model = ["tb/models/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "gather_way"
-lef = "build/flow/results/asap7/gather_way/base/gather_way.lef"
+lef = "build/flow/results/asap7/gather_way/base/views/gather_way.lef"
 gds = "build/flow/results/asap7/gather_way/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/gather_way/base/gather_way_slow.lib", typical = "build/flow/results/asap7/gather_way/base/gather_way_typ.lib", fast = "build/flow/results/asap7/gather_way/base/gather_way_fast.lib" }
+lib = { slow = "build/flow/results/asap7/gather_way/base/views/gather_way_slow.lib", typical = "build/flow/results/asap7/gather_way/base/views/gather_way_typ.lib", fast = "build/flow/results/asap7/gather_way/base/views/gather_way_fast.lib" }
 
 # SCAN
 [[inserted]]
@@ -37,3 +37,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "spine scan flops are swapped in after floorplan and stitched into eight chains after global placement; the partitions bring their own chains"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/delayed_beat.patch"
+fails = "bench"

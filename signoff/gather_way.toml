@@ -88,3 +88,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched into eight chains after global placement"
+
+# FAULTS
+[[fault]]
+name = "rotated_reorder_buffer"
+build = "mkdir -p build/faults && openroad -python -exit tests/faults/rotate_macro.py build/flow/results/asap7/gather_way/base/3_place.odb build/faults/rotated.odb"
+command = "openroad -python -exit checks/floorplan_check.py --odb build/faults/rotated.odb --config flow/gather_way/config.mk"
+says = "FAIL reorder buffer orientation"

@@ -55,9 +55,6 @@ module axi_memory
   logic [3:0]  held_arcache;
   logic [2:0]  held_arprot;
 
-  int unsigned accepted = 0;
-  int unsigned returned = 0;
-
   function automatic string where();
     return $sformatf("m%0d_axi cycle %0d:", WAY, cycle);
   endfunction
@@ -134,7 +131,6 @@ module axi_memory
     request.ready_cycle = cycle + 1 + random_range(settings.latency_min, settings.latency_max);
     requests[int'(arid)] = request;
     order.push_back(int'(arid));
-    accepted++;
   endfunction
 
   // R CHANNEL
@@ -156,7 +152,6 @@ module axi_memory
         end
       end
     end
-    returned++;
   endfunction
 
   function automatic logic window_open_now();

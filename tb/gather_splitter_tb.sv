@@ -560,8 +560,9 @@ module gather_splitter_tb;
     request.start_cycle = start_cycle;
     u_ahb.push(request);
     deadline = cycle + 200;
-    while (u_ahb.results.size() == 0) begin
-      @(negedge fclk);
+    while (u_ahb.results.size() == 0 || u_ahb.results[0].request.blind) begin
+      if (u_ahb.results.size() != 0) void'(u_ahb.results.pop_front());
+      else @(negedge fclk);
       if (cycle > deadline) bench_fail($sformatf("cycle %0d: AHB access to 0x%03h never completed", cycle, addr));
     end
     rdata = u_ahb.results[0].rdata;
@@ -637,34 +638,35 @@ module gather_splitter_tb;
   endtask
 
   // RESET SEQUENCE
-  // Reset for `length` cycles from the next cycle. The first AHB access is in cycle 1 after release,
-  // and the command at the head of the queue must be taken in cycle 5.
+  function automatic void push_blind_write(logic [11:0] addr, logic [31:0] value, int unsigned start_cycle);
+    ahb_request_t request;
+    request.select = 1'b1;
+    request.trans = 2'b10;
+    request.write = 1'b1;
+    request.addr = addr;
+    request.size = 3'd2;
+    request.wdata = value;
+    request.waits = 0;
+    request.blind = 1'b1;
+    request.start_cycle = start_cycle;
+    u_ahb.push(request);
+  endfunction
+
+  // Reset for `length` cycles from this one. The first AHB access is in cycle 1 after release,
+  // and the command at the head of the queue must be taken in cycle 5. With `probe_ahb`, writes
+  // in cycle 2 after assertion and in cycle 0 after release must be ignored.
   task automatic reset_block(int unsigned length, logic probe_ahb);
     int unsigned assertion;
-    logic [31:0] rdata;
-    logic error;
-    int unsigned waits;
-    int unsigned data_cycle;
     @(negedge fclk);
     assertion = cycle;
     frst_n <= 1'b0;
     if (probe_ahb) begin
-      ahb_request_t request;
-      request.select = 1'b1;
-      request.trans = 2'b10;
-      request.write = 1'b1;
-      request.addr = ATTR_ADDR;
-      request.size = 3'd2;
-      request.wdata = 32'h7F;
-      request.waits = 0;
-      request.blind = 1'b1;
-      request.start_cycle = assertion + 2;
-      u_ahb.push(request);
+      push_blind_write(ATTR_ADDR, 32'h7F, assertion + 2);
+      push_blind_write(ATTR_ADDR, 32'h55, assertion + length);
     end
     wait_cycle(assertion + length);
     frst_n <= 1'b1;
     release_cycle = assertion + length;
-    if (probe_ahb) void'(u_ahb.results.pop_front());
     enable_after_reset();
   endtask
 

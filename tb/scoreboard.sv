@@ -52,7 +52,6 @@ module scoreboard
   int unsigned total_errors = 0;
   int unsigned expected_beats = 0;              // in commands since the last reset
   int unsigned source_beats [SOURCES];          // returned since the last reset
-  int unsigned last_departure [SOURCES];
   logic        mem_error = 1'b0;
   int unsigned open_fragments [4];              // taken by a command, not yet returned whole
   int unsigned waiting_fragments [4];           // requested, not yet answered whole
@@ -166,7 +165,6 @@ module scoreboard
       position[source] = 0;
     end
     source_beats[source]++;
-    last_departure[source] = cycle;
     beat_count++;
     total_beats++;
     if (ret_error) begin

@@ -30,8 +30,9 @@ proc layer_track {layer edge} {
 }
 
 # Places the pins in order from low to high (um along the edge), one to a slot of equal width, on
-# the layers in turn and on their tracks.
-proc place_edge_pins {names edge low high layers} {
+# the layer's tracks. Every edge keeps to one layer: a mirrored copy can then be moved onto the top's
+# tracks, which no origin does for two layers of different pitch.
+proc place_edge_pins {names edge low high layer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -39,13 +40,18 @@ proc place_edge_pins {names edge low high layers} {
   set right [expr {[$die xMax] / double($dbu)}]
   set bottom [expr {[$die yMin] / double($dbu)}]
   set top [expr {[$die yMax] / double($dbu)}]
+  set width [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / double($dbu)}]
+  lassign [layer_track $layer $edge] origin step
+
+  # Neighbouring pins keep a free track between them, so each can be reached on its own layer.
   set slot [expr {($high - $low) / [llength $names]}]
-  set tech [[ord::get_db] getTech]
+  if {[llength $names] > 1 && $slot < 2 * $step} {
+    utl::error FLW 721 [format "%d pins on %s need %.2f um, %.2f um given" \
+      [llength $names] $layer [expr {2 * $step * [llength $names]}] [expr {$high - $low}]]
+  }
+
   set index 0
   foreach name $names {
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
-    lassign [layer_track $layer $edge] origin step
     set along [expr {$low + ($index + 0.5) * $slot}]
     set along [expr {$origin + round(($along - $origin) / $step) * $step}]
     switch $edge {

@@ -43,6 +43,14 @@ check_power_grid -net VSS
 
 # SUMMARY
 # Setup binds at the slow corner, which the path reports below take alone.
+puts "\n==== Flow constraints, scan_en free"
+report_wns -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# Sign-off holds scan_en low in the functional mode, so the groups below are timed that way.
+source [file dirname $::env(SDC_FILE)]/$::env(DESIGN_NAME)_func_mode.sdc
+puts "\n==== Functional mode, scan_en low"
 report_wns -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

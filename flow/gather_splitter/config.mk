@@ -4,15 +4,14 @@ export DESIGN_NICKNAME = gather_splitter
 
 DESIGN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_ROOT := $(abspath $(DESIGN_DIR)/../..)
-export TOP_FLOW_DIR := $(DESIGN_DIR)
 export COMMON_DIR := $(PROJECT_ROOT)/flow/common
 
 # PARTITION VIEWS
 # gather_way is a hardened block here: its LEF and per-corner Liberty stand for it in every step.
 export WAY_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/asap7/gather_way/base/views
 export WAY_LEF ?= $(WAY_VIEWS)/gather_way.lef
-export WAY_LIB_SLOW ?= $(WAY_VIEWS)/gather_way_SS.lib
-export WAY_LIB_FAST ?= $(WAY_VIEWS)/gather_way_FF.lib
+export WAY_LIB_SLOW ?= $(WAY_VIEWS)/gather_way_slow.lib
+export WAY_LIB_FAST ?= $(WAY_VIEWS)/gather_way_fast.lib
 
 # SOURCES
 # The partition's RTL is left out, so synthesis takes gather_way from its Liberty as a black box.
@@ -53,20 +52,25 @@ export POST_SYNTH_TCL = $(COMMON_DIR)/read_scan_sdc.tcl
 # The die follows from the partition outline: two partitions and the spine across, two partitions
 # and the channel between them up and down, and the port-buffer margin all round.
 WAY_SIZE := $(shell awk '/^MACRO gather_way/ {inside = 1} inside && $$1 == "SIZE" {print $$2, $$4; exit}' $(WAY_LEF))
+ifeq ($(WAY_SIZE),)
+$(error No gather_way outline in $(WAY_LEF))
+endif
 export WAY_WIDTH := $(word 1,$(WAY_SIZE))
 export WAY_HEIGHT := $(word 2,$(WAY_SIZE))
-export WAY_CHANNEL = 6
+# The channel is 6 um and half an M4 pitch, so that the north pair's origin also falls on an M4
+# track and place_macro need not move it.
+export WAY_CHANNEL = 6.024
 export EDGE_MARGIN = 6
 export MACRO_PLACE_HALO = 1.5 1.5
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.5
 
-# The spine is as wide as its units need. After scan insertion (CONTEXTS = 32) the north units have
-# 3,994 um2 of cells and the merge and token router 3,727 um2. The merge is centred on the die, so half
+# The spine is as wide as its units need. After scan insertion (CONTEXTS = 16) the north units have
+# 2,683 um2 of cells and the merge and token router 3,738 um2. The merge is centred on the die, so half
 # of its region and all of the north region fill the rows above the centre at UNIT_UTILIZATION, and the
 # row halo is added on each side.
-export NORTH_UNIT_AREA = 3994
-export CENTRE_UNIT_AREA = 3727
+export NORTH_UNIT_AREA = 2683
+export CENTRE_UNIT_AREA = 3738
 export UNIT_UTILIZATION = 0.65
 export MAX_UNIT_UTILIZATION = 0.8
 export SPINE_WIDTH := $(shell awk 'BEGIN {rows = $(WAY_HEIGHT) + $(WAY_CHANNEL) / 2 + $(EDGE_MARGIN) - 1.08; \
@@ -96,15 +100,11 @@ export SCAN_IN_PORTS = scan_in
 export SCAN_OUT_PORTS = scan_out
 export SCAN_RESET_PORT = frst_n
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/connect_supplies.tcl
-export POST_RESIZE_TCL = $(DESIGN_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10

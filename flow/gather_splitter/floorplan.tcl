@@ -64,12 +64,15 @@ proc cell_area {cells dbu} {
   return $area
 }
 
+# The global placer only honours a region through a group of its own, so the cells join both.
 proc guide_units {block name cells x1 y1 x2 y2 dbu} {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
     $region addInst $inst
+    $group addInst $inst
   }
   puts [format "Region %s: %d cells in (%.2f %.2f) (%.2f %.2f)" $name [llength $cells] $x1 $y1 $x2 $y2]
 }

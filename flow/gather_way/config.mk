@@ -23,6 +23,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # CELLS
 # LVT comes first, so flops and clock buffers are LVT. The platform resets DONT_USE_CELLS after this
@@ -41,10 +42,13 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export POST_SYNTH_TCL = $(COMMON_DIR)/read_scan_sdc.tcl
 
 # FLOORPLAN
-# 54% of the core holds the scan netlist (7,978 um2 at synthesis), taps (80 um2) and the four
-# macros (2,985 um2): a 20,450 um2 core of the plan's 105:100 shape, rounded up to 149 x 142 um.
-export DIE_AREA = 0 0 149 142
-export CORE_AREA = 1.08 1.08 147.92 140.92
+# 54% of the core holds the scan netlist (5,013 um2 after the flop swap), taps (62 um2) and the four
+# macros (2,985 um2): 14,925 um2, or 125.2 x 119.2 um in the plan's 105:100 shape. The die height is
+# rounded up to 122.04 um, whole rows and an odd number of half M4 pitches, so the M4 tracks lie
+# 0.012 um inside both the bottom and the top edge and a copy mirrored about x keeps them. The core
+# width then holds 54%.
+export DIE_AREA = 0 0 126.684 122.04
+export CORE_AREA = 1.08 1.08 125.604 120.96
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
 export SCAN_ENABLE_PORT = scan_en
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
@@ -58,6 +62,7 @@ export PDN_TCL = $(COMMON_DIR)/pdn.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_detail_place.tcl
 export SCAN_CHAINS = 8
 export SCAN_IN_PORTS = scan_in

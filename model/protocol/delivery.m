@@ -1,8 +1,3 @@
--- Delivery pipeline of way 0 of the gather splitter, cycle by cycle, with the
--- walker, token_router and beat_merge around it. Ways 1 and 2 keep their own
--- tables but push at any cycle that the protocol allows, which stands for any
--- memory latency behind them.
-
 const
   SOURCES : 2;
   WAYS : 3;                      -- way 0 is modelled in full
@@ -16,7 +11,7 @@ const
   SCENARIOS : 5;
 
   -- RULE SWITCHES
-  -- Each is true for the rules as specified. run.sh clears one at a time.
+  -- Each is set for the rules as specified. run.sh changes one at a time.
   SECOND_BEAT_NEXT : true;
   FIRST_NEEDS_TWO : true;
   RESERVE_SECOND : true;
@@ -26,6 +21,10 @@ const
   BYPASS : true;
   LEVEL_PARK : true;             -- a parked token stays parked until its lane is free
   LANE_PER_SENDER : true;
+
+  -- CHECKS
+  TARGETS : 2;                   -- reachability targets: 2 all, 1 way 0 pipeline only, 0 none
+  PUSH_ORDER : true;             -- each source's beats pushed in sequence order
 
 type
   source_t : 0..SOURCES-1;
@@ -280,6 +279,8 @@ begin
 end;
 
 -- NEIGHBOUR DECISION
+-- Ways 1 and 2 keep slot tables and tokens but no buffers. They push at any
+-- cycle that the protocol allows, which stands for any memory latency.
 function neighbour_head(var o : machine_t; w : way_t; s : source_t; var h : slot_t) : boolean;
 var found : boolean;
 begin
@@ -353,11 +354,12 @@ begin
   return o.walker_credit[script_way(scenario, s, o.walker[s].sent)] > 0 & !o.router[s].recorded;
 end;
 
--- The walker sends one fragment a cycle and never idles while one is ready.
+-- The walker sends at most one fragment a cycle, and may wait any number of
+-- cycles, which stands for its own pipeline and the other contexts.
 function send_ok(var o : machine_t; c : 0..SOURCES) : boolean;
 begin
   if c = SOURCES then
-    return !exists s : source_t do send_ready(o, s) end;
+    return true;
   end;
   return send_ready(o, c);
 end;
@@ -388,8 +390,10 @@ end;
 
 procedure decide(var n : machine_t; w : way_t; s : source_t; q : seq_t; d : data_t);
 begin
-  assert q = n.pushed_next[s] "beat pushed before an earlier beat of its source";
-  n.pushed_next[s] := q + 1;
+  assert !PUSH_ORDER | q = n.pushed_next[s] "beat pushed before an earlier beat of its source";
+  if q + 1 > n.pushed_next[s] then
+    n.pushed_next[s] := q + 1;
+  end;
   n.way[w].push.valid := true;
   n.way[w].push.source := s;
   n.way[w].push.seq := q;
@@ -946,3 +950,64 @@ liveness "every burst returned"
 
 liveness "no source blocked by a late source"
   !late | forall s : source_t do s = late_source | !due_beat_inside(s) end;
+
+-- REACHABILITY TARGETS
+cover "fragment sent in the cycle that its token parks"
+  TARGETS < 2 | (
+    phase > 0 & choice_send < SOURCES &
+    exists w : way_t do
+      m.way[w].tok_out.valid & m.way[w].tok_out.source = choice_send & m.way[w].tok_out.target = PARK
+    end);
+
+cover "two parked tokens wait for one park lane"
+  TARGETS < 2 | (
+    exists s : source_t do exists t : source_t do
+      s != t & m.router[s].parked & m.router[s].recorded & m.router[t].parked & m.router[t].recorded &
+      m.router[s].recorded_way = m.router[t].recorded_way
+    end end);
+
+cover "two tokens reach way 0 in one cycle"
+  TARGETS < 2 | (
+    exists j : way_t do exists k : way_t do
+      j != k & m.way[0].lane[j].valid & m.way[0].lane[k].valid
+    end end);
+
+cover "the walker holds a fragment behind a record"
+  TARGETS < 2 | (
+    exists s : source_t do m.router[s].recorded & m.walker[s].sent < m.walker[s].arrived end);
+
+cover "another source pushed past a late second beat"
+  TARGETS < 1 | (
+    m.way[0].push.valid &
+    exists h : slot_t do
+      m.way[0].slot[h].valid & m.way[0].slot[h].first_pushed & m.way[0].slot[h].returned < 2 &
+      m.way[0].slot[h].source != m.way[0].push.source
+    end);
+
+cover "beats of two sources crossed at the heads of two queues"
+  TARGETS < 2 | (
+    exists v : way_t do exists w : way_t do
+      v != w & m.queue_count[v] >= 2 & m.queue_count[w] >= 2 &
+      m.queue[v][0].source = m.queue[w][1].source &
+      m.queue[v][1].source = m.queue[w][0].source &
+      m.queue[v][0].source != m.queue[v][1].source
+    end end);
+
+cover "reorder buffer read while the input buffer waits"
+  TARGETS < 1 | (
+    phase = 3 & choice_pick < 2 * SLOTS & m.way[0].inbuf_count > 0 &
+    m.way[0].slot[choice_pick / 2].rob_valid[choice_pick % 2]);
+
+cover "beat taken by the bypass"
+  TARGETS < 1 | (
+    phase = 3 & choice_pick < 2 * SLOTS & !m.way[0].slot[choice_pick / 2].rob_valid[choice_pick % 2]);
+
+-- With every beat of way 0 in the input buffer the port is free to write, so
+-- the buffer fills only when it is smaller than the beats that a way holds.
+cover "input buffer full"
+  TARGETS < 1 | (
+    INBUF >= 2 * SLOTS | !m.way[0].rready);
+
+cover "way 0 head queue full"
+  TARGETS < 1 | (
+    m.queue_count[0] = QUEUE);

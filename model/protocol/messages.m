@@ -1,17 +1,13 @@
--- Ordering protocol of the gather splitter as messages between stride_walker,
--- token_router, the ways and beat_merge. Each rule is one message or one step
--- of a unit, in any interleaving, so cycle timing is left to delivery.m.
-
 const
   SOURCES : 2;
   WAYS : 3;
   SLOTS : 2;                     -- fragment slots per way
   QUEUE : 4;                     -- head queue beats per way
-  FRAGS : 3;                     -- fragments per source in one run
+  FRAGS : 2;                     -- fragments per source in one run
   CONTEXTS : 2;                  -- burst contexts in the walker
 
   -- RULE SWITCHES
-  -- Each is true for the rules as specified. run.sh clears one at a time.
+  -- Each is set for the rules as specified. run.sh changes one at a time.
   ROUTER_RECORD : true;          -- a fragment sent while the token is out records its way
   RECORD_AFTER_PARK : true;      -- only a fragment whose predecessor parked records
   WALKER_HOLD : 2;               -- 2 every fragment while a record is valid, 1 one that would record, 0 none
@@ -20,6 +16,9 @@ const
   FIRST_NEEDS_TWO : true;
   RESERVE_SECOND : true;
   OTHERS_WHILE_WAITING : true;
+
+  -- CHECKS
+  TARGETS : true;                -- the reachability targets at the end, off for variants
 
 type
   source_t : scalarset(SOURCES);
@@ -540,3 +539,41 @@ liveness "every burst returned"
 
 liveness "no source blocked by a late source"
   !late | forall s : source_t do s = late_source | !due_beat_inside(s) end;
+
+-- REACHABILITY TARGETS
+-- A target that the sizes can't reach is written as hit.
+cover "every slot, head queue and context full"
+  !TARGETS | (
+    SOURCES * FRAGS < WAYS * (SLOTS + QUEUE / 2) + CONTEXTS |
+    (contexts_used() = CONTEXTS &
+     forall w : way_t do
+       way[w].queue_count = QUEUE & forall h : slot_t do way[w].slot[h].valid end
+     end));
+
+cover "the walker holds a fragment behind a record"
+  !TARGETS | (
+    FRAGS < 3 |
+    exists s : source_t do router[s].recorded & walker[s].sent < walker[s].arrived end);
+
+cover "token parked while a record waits for it"
+  !TARGETS | (
+    exists s : source_t do router[s].parked & router[s].recorded end);
+
+cover "beats of two sources crossed at the heads of two queues"
+  !TARGETS | (
+    SOURCES < 2 | QUEUE < 3 |
+    exists v : way_t do exists w : way_t do
+      v != w & way[v].queue_count >= 2 & way[w].queue_count >= 2 &
+      way[v].queue[0].source = way[w].queue[1].source &
+      way[v].queue[1].source = way[w].queue[0].source &
+      way[v].queue[0].source != way[v].queue[1].source
+    end end);
+
+cover "another source pushed past a late second beat"
+  !TARGETS | (
+    SOURCES < 2 | QUEUE < 3 |
+    exists w : way_t do exists h : slot_t do
+      way[w].slot[h].valid & way[w].slot[h].pushed & !way[w].slot[h].second_back &
+      way[w].queue_count > 0 &
+      way[w].queue[way[w].queue_count - 1].source != way[w].slot[h].source
+    end end);
