@@ -303,14 +303,22 @@ Way
   and a token bit. A token may arrive before the fragment that it is for.
 - The way may push the first beat of the head fragment of source ``s`` when it
   holds ``s``'s token, the beat is in the reorder buffer or the input buffer,
-  and it has at least two head-queue credits. One credit stays reserved for
-  the fragment's second beat.
-- If the second beat is held when the first is pushed, it is the next beat that
-  the way pushes. If not, the way may push other sources' beats meanwhile, but
-  keeps ``s``'s token until the second beat is pushed.
+  and it has at least two head-queue credits beyond those reserved for
+  second beats that it still owes. One credit stays reserved for the
+  fragment's second beat.
+- The second beat is held if it is in the reorder buffer or the input buffer
+  in the cycle in which the first is decided (a beat on R in that cycle is not
+  held). A held second beat is pushed in the next cycle, which needs both the
+  read priority and the bypass. If it is not held, the way may push other
+  sources' beats meanwhile, but keeps ``s``'s token until the second beat is
+  pushed.
 - After the second beat is pushed, or once the first is pushed and the second
   is held, the token moves on: it stays in the way if ``next_way`` is the way
   itself, goes out on ``tok_out_`` to ``next_way``, or parks if ``next_park``.
+  A token may be used in the cycle in which its ``tok_in_`` flop is valid. The
+  path from a ``tok_out_`` flop to the receiving way's decision takes at least
+  two cycles, so a beat pushed under the new holder always follows the held
+  second beat. A way takes three lanes and a ``frag_token`` in one cycle.
 - A slot is freed when both beats are pushed.
 - A fragment takes a slot and an entry of the way's AR queue (eight entries)
   when it arrives, and leaves the queue at its AR handshake. The walker starts
@@ -334,6 +342,7 @@ Merge
 head of each queue with the expected sequence number of its source, picks one
 that matches (round robin over the ways), sends it up the return path and
 increments that source's expected number by one. A beat of a source is pushed
-only by the way that holds its token, and a token moves only once the beats
-before it have been pushed, so each queue holds each source's beats in order
-and some queue head is always due.
+only by the way that holds its token. A token moves on only once the beats
+before it have been pushed, or will be in the next cycle, and a token takes
+two cycles to reach another way's decision. So each queue holds each source's
+beats in order, and some queue head is always due.

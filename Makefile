@@ -1,0 +1,108 @@
+FLOW_HOME ?= /opt/orfs/flow
+CORES ?= 8
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+
+BUILD := $(CURDIR)/build
+WORK := $(BUILD)/flow
+WAY_RESULTS := $(WORK)/results/asap7/gather_way/base
+TOP_RESULTS := $(WORK)/results/asap7/gather_splitter/base
+WAY_VIEWS := $(WAY_RESULTS)/views
+
+ORFS_WAY = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_way/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base
+ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_VIEWS)
+
+.PHONY: all ci lint unit model-test model bench early way-synth way-gp way-place way-views \
+  top-synth top-place floorplan-check images signoff clean
+
+all: way-place top-place
+
+# FUNCTION
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module gather_splitter \
+	  $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/gather_splitter.json'))['files']))") \
+	  tests/unit/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
+
+unit:
+	bash tests/unit/run.sh
+
+$(BUILD)/venv/bin/pytest:
+	$(PYTHON) -m venv $(BUILD)/venv
+	$(BUILD)/venv/bin/pip install --quiet pytest
+
+model-test: $(BUILD)/venv/bin/pytest
+	$(BUILD)/venv/bin/pytest -q tests/test_model.py
+
+# The ordering protocol models run outside CI.
+model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+	bash model/protocol/run.sh
+
+bench:
+	$(SIGNOFF) run signoff/gather_splitter.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# PARTITION FLOW
+way-synth:
+	$(ORFS_WAY) synth
+
+way-gp:
+	$(ORFS_WAY) $(WAY_RESULTS)/3_3_place_gp.odb
+
+way-place:
+	$(ORFS_WAY) place
+
+floorplan-check: way-place
+	openroad -python -exit checks/floorplan_check.py --odb $(WAY_RESULTS)/3_place.odb \
+	  --config flow/gather_way/config.mk
+
+# PARTITION VIEWS
+# The top reads the partition as an abstract LEF and one Liberty model per corner, written from the
+# latest placed database, or from global placement where that is all there is (as in CI).
+WAY_VIEW_SOURCE ?= $(if $(wildcard $(WAY_RESULTS)/3_place.odb),3_place,3_3_place_gp)
+WAY_VIEW_FILES := $(WAY_VIEWS)/gather_way.lef $(foreach corner,slow typ fast,$(WAY_VIEWS)/gather_way_$(corner).lib)
+
+way-views:
+	$(MAKE) -j3 $(WAY_VIEW_FILES)
+
+$(WAY_VIEWS)/gather_way_%.lib: $(WAY_RESULTS)/$(WAY_VIEW_SOURCE).odb
+	$(ORFS_WAY) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/flow/gather_way/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	  VIEW_CORNER=$* VIEW_SOURCE=$(WAY_VIEW_SOURCE)
+
+$(WAY_RESULTS)/%.odb:
+	@echo "$@ is missing: run make way-gp or make way-place first"
+	@false
+
+# The slow session writes the LEF as well.
+$(WAY_VIEWS)/gather_way.lef: $(WAY_VIEWS)/gather_way_slow.lib
+	test -f $@
+
+# TOP FLOW
+top-synth: way-views
+	$(ORFS_TOP) synth
+
+top-place: way-views
+	$(ORFS_TOP) place
+
+# LAYOUT PICTURES
+# Small PNGs of the placed levels for runs/ and the README, units in colour.
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui $(CURDIR)/flow/common/layout_image.tcl
+
+images:
+	IMAGE_ODB=$(WAY_RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/runs/gather_way_placed.png IMAGE_PIXELS=500 \
+	  IMAGE_GROUPS="u_delivery/* u_reorder_buffer/* u_frag_intake/* u_frag_table/*" $(IMAGE)
+	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/runs/gather_splitter_placed.png IMAGE_PIXELS=600 \
+	  IMAGE_GROUPS="u_stride_walker/* u_beat_merge/* u_token_router/* u_return_pipe/* u_cmd_intake/* u_ahb_registers/*" \
+	  $(IMAGE)
+
+# CONSTRAINTS BEFORE ROUTING
+early: way-place top-synth
+	$(SIGNOFF) run signoff/gather_way.toml --early $(WAY_RESULTS)/3_place.odb --out $(BUILD)/signoff/early_way
+	$(SIGNOFF) run signoff/gather_splitter.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_top
+
+ci:
+	bash checks/ci.sh
+
+clean:
+	rm -rf $(WORK) $(BUILD)/signoff $(BUILD)/venv
