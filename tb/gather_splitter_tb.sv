@@ -910,8 +910,27 @@ module gather_splitter_tb;
       drain();
       for (int way = 0; way < 4; way++) set_hold(way, 1'b1);
     end
+
+    // Every source records a way at once, and neighbouring source numbers
+    // record different ways, so each parked token must find its own record
+    wait_cycles(4);
+    for (int source = 0; source < SOURCES; source++) begin
+      int recorded;
+      recorded = (source >> 2) % 4;
+      send(command_for_ways(source, '{(recorded + 3) % 4}));
+      send(command_for_ways(source, '{recorded}));
+    end
+    wait_cycles(120);
     for (int way = 0; way < 4; way++) set_hold(way, 1'b0);
+    drain();
     check_idle_registers();
+  endtask
+
+  // One granule for every source, so that each source's numbering is used.
+  task automatic touch_every_source();
+    for (int source = 0; source < SOURCES; source++) begin
+      send(command_for_ways(source, '{source % 4}));
+    end
   endtask
 
   task automatic run_mixed();
@@ -1287,6 +1306,8 @@ module gather_splitter_tb;
     set_client(100);
     pick_sources(sources, 8);
     start(random_command(sources[0], 1'b1, 2, 8));
+    touch_every_source();
+    drain();
     planned = 0;
     while (planned < 1600) begin
       command_t command;
@@ -1304,6 +1325,10 @@ module gather_splitter_tb;
     expect_value(ERROR_COUNT_ADDR, 32'h0);
     wait_cycles(300);
     check_registers();
+
+    // Every source again after the reset: each sequence number starts at 0
+    touch_every_source();
+    drain();
 
     // Reset with an AR stalled by arready and the client stalled
     settings = default_memory();
