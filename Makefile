@@ -90,7 +90,7 @@ top-place: way-views
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui $(CURDIR)/flow/common/layout_image.tcl
 
 images:
-	IMAGE_ODB=$(WAY_RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/runs/gather_way_placed.png IMAGE_PIXELS=500 \
+	IMAGE_ODB=$(WAY_RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/runs/gather_way_placed.png IMAGE_PIXELS=400 \
 	  IMAGE_GROUPS="u_delivery/* u_reorder_buffer/* u_frag_intake/* u_frag_table/*" $(IMAGE)
 	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/runs/gather_splitter_placed.png IMAGE_PIXELS=600 \
 	  IMAGE_GROUPS="u_stride_walker/* u_beat_merge/* u_token_router/* u_return_pipe/* u_cmd_intake/* u_ahb_registers/*" \

@@ -31,9 +31,9 @@ if {$placed != 4} {
 }
 
 # SPINE UNITS
-# Each group of units gets an inclusive region across the spine, as tall as its cells need at
-# UNIT_UTILIZATION. Cells outside the groups, buffers and the return path's mid-spine register
-# (middle_*) are free.
+# Each group of units gets a region across the spine, as tall as its cells need at UNIT_UTILIZATION,
+# which guides global placement and is released after it (release_units.tcl). Cells outside the
+# groups, buffers and the return path's mid-spine register (middle_*) are free.
 set spine_x1 [expr {($die_width - $::env(SPINE_WIDTH)) / 2.0 + $::env(MACRO_ROWS_HALO_X)}]
 set spine_x2 [expr {($die_width + $::env(SPINE_WIDTH)) / 2.0 - $::env(MACRO_ROWS_HALO_X)}]
 set core [$block getCoreArea]

@@ -1,0 +1,54 @@
+set corner $::env(VIEW_CORNER)
+set source $::env(VIEW_SOURCE)
+set views $::env(RESULTS_DIR)/views
+file mkdir $views
+
+# LIBRARIES
+# One corner a session: with several corners loaded, write_timing_model gives every view the slow
+# corner's clock to output.
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$source.odb
+
+# CONSTRAINTS
+# Functional constraints with scan_en free, as the top times the block in both modes. timing_views
+# leaves out the driving cell and the output load, which the model would otherwise carry in every arc.
+set timing_views 1
+read_sdc $::env(SDC_FILE)
+read_sdc $::env(SCAN_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
+  read_spef $::env(RESULTS_DIR)/$source.spef
+} else {
+  estimate_parasitics -placement
+}
+if {[string match {[456]_*} $source]} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+set model $views/gather_way_$corner.lib
+write_timing_model -library_name gather_way_$corner -cell_name gather_way $model
+
+# Before the clock tree the arcs are written with ideal clocks, but the model's clock tree path is
+# still the delay of the unbuffered clock gate nets (near 800 ps at SS). Under an ideal clock the top
+# takes that path off every clock to output arc, so it is set to zero here: the placed views state
+# zero insertion.
+if {![string match {[456]_*} $source]} {
+  set file [open $model r]
+  set text [read $file]
+  close $file
+  set path {(timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*}
+  if {![regsub $path $text {\10.00000\20.00000} text]} {
+    utl::error FLW 750 "No max_clock_tree_path in $model"
+  }
+  set file [open $model w]
+  puts -nonewline $file $text
+  close $file
+}
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/gather_way.lef
+}
+puts "Wrote the $corner view of $source.odb to $views"

@@ -1,0 +1,184 @@
+Runs
+====
+
+Every run below is on 2026-12-22, named by its flow variant and start time.
+Runs since 02:22 share the build folder ``build/flow`` for both levels; the
+top runs before 02:43 had a build folder of their own.
+
+Slack is at SS with ideal clocks, in the functional mode (``scan_en`` held
+low), after the setup repair that follows detailed placement, unless the
+stage says otherwise. Hold is the worst hold slack with ideal clocks, so it
+says little before the clock tree. Overflow is the share of overflowed tiles
+in global placement's routability estimate, in the snapshot that it kept,
+with the last figure it printed in brackets. Nothing has been routed, so
+there is no DRC count yet. Area is the standard-cell area with taps, and
+cells are placed cells without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Cells
+   * - ``gather_way`` ``base`` 00:29
+     - placement, repaired
+     - -7.9 :sup:`1`
+     - -29.6 :sup:`1`
+     - -13.8
+     - not kept
+     - not routed
+     - 7,986
+     - 50,054
+   * - ``gather_way`` ``flat`` 00:44
+     - global placement
+     - -208.0 :sup:`1`
+     - -76,953 :sup:`1`
+     -
+     - 5.6% (6.0%)
+     - not routed
+     -
+     - 45,493 :sup:`2`
+   * - ``gather_way`` ``final`` 01:05
+     - placement, repaired
+     - -1.1 :sup:`1`
+     - -2.4 :sup:`1`
+     - -13.9
+     - 4.4% (5.8%)
+     - not routed
+     - 8,124
+     - 45,220
+   * - ``gather_way`` ``final2`` 01:25
+     - placement, repaired
+     - -1.3 :sup:`1`
+     - -7.4 :sup:`1`
+     - -13.7
+     - 4.7% (5.6%)
+     - not routed
+     - 8,205
+     - 45,992
+   * - ``gather_way`` ``base`` 01:42
+     - placement, repaired
+     - -8.8 :sup:`1`
+     - -244.1 :sup:`1`
+     - -4.8
+     - 4.5% (5.2%)
+     - not routed
+     - 8,239
+     - 46,256
+   * - ``gather_way`` ``base`` 02:22
+     - placement, repaired
+     - +0.8
+     - 0
+     - +0.3
+     - 11.5% (19.1%)
+     - not routed
+     - 5,199
+     - 33,555
+   * - ``gather_splitter`` ``base`` 00:40, stub
+     - placement
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
+   * - ``gather_splitter`` ``base`` 00:50
+     - floorplan, MPL-0005
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``gather_splitter`` ``base`` 01:04, stub
+     - floorplan, FLW-0005
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``gather_splitter`` ``base`` 01:24, stub
+     - placement, before repair
+     - -157.7
+     - -32,462
+     -
+     - 27.0% (46.4%)
+     - not routed
+     -
+     -
+   * - ``gather_splitter`` ``base`` 01:59, stub
+     - placement, repaired
+     - -4.1
+     - -5.6
+     -
+     - 16.7% (54.6%)
+     - not routed
+     -
+     - 37,115
+   * - ``gather_splitter`` ``base`` 02:43
+     - placement, repaired
+     - 0 :sup:`3`
+     - 0 :sup:`3`
+     - +0.1
+     - 19.1% (24.2%)
+     - not routed
+     - 6,967
+     - 35,952
+   * - ``gather_splitter`` ``base`` 03:00
+     - placement, repaired
+     - +10.6
+     - 0
+     - -0.0
+     - 19.1% (41.2%)
+     - not routed
+     - 6,993
+     - 36,162
+   * - ``gather_splitter`` ``base`` 03:16
+     - detailed placement, DPL-0036
+     -
+     -
+     -
+     - 5.5% (9.7%)
+     -
+     -
+     -
+   * - ``gather_splitter`` ``base`` 03:36
+     - placement, repaired
+     - +9.7
+     - 0
+     - +0.1
+     - 5.5% (9.7%)
+     - not routed
+     - 6,940
+     - 35,642
+
+1. With ``scan_en`` free, as the flow times it. In these runs the misses that
+   remained after repair ended on SE pins, which only the shift mode times.
+2. Synthesis cells; the run stopped before legalization.
+3. The views of that run made the partition's outputs arrive 791 ps early, so
+   its slack does not stand.
+
+Records
+-------
+
+- Partition on the first RTL: ``way_first_rtl.rst``
+- Flat against hierarchical synthesis of the partition: ``way_flat_synthesis.rst``
+- Partition before the AR queue shrink: ``way_before_queue_shrink.rst``
+- Partition after the AR queue shrink: ``way_queue_shrink.rst``
+- Top level on a stub partition: ``top_stub.rst``
+- Partition pins off the top's tracks: ``top_pin_layers.rst``
+- Placed partition views with a clock tree path: ``top_views_clock_path.rst``
+- Top level on the placed partition views: ``top_placed.rst``
+
+The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
+written by ``make images`` from the latest placed databases.
