@@ -66,7 +66,8 @@ WAY_VIEW_FILES := $(WAY_VIEWS)/gather_way.lef $(foreach corner,slow typ fast,$(W
 way-views:
 	$(MAKE) -j3 $(WAY_VIEW_FILES)
 
-$(WAY_VIEWS)/gather_way_%.lib: $(WAY_RESULTS)/$(WAY_VIEW_SOURCE).odb
+$(WAY_VIEWS)/gather_way_%.lib: $(WAY_RESULTS)/$(WAY_VIEW_SOURCE).odb flow/gather_way/views.tcl \
+  constraints/gather_way.sdc constraints/gather_way_scan.sdc
 	$(ORFS_WAY) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/flow/gather_way/views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  VIEW_CORNER=$* VIEW_SOURCE=$(WAY_VIEW_SOURCE)
 

@@ -279,19 +279,38 @@ the rest are mostly gates and buffers of 0.044 to 0.131 um², at about
 that mix.
 
 The core sits 1.08 um (four rows) inside the outline on every side, which
-keeps cells clear of the boundary pins. The outline height is a multiple of
-8.64 um, the least common multiple of the 0.27 um row and the 0.048 and
-0.064 um pitches of M4 and M6, which carry the side pins. The core then holds
-whole rows, and the MX copies keep their pins on the top's tracks. Twelve steps
-give 103.68 um, a core of 101.52 um (376 rows), which leaves 8.76 um above and
-below the 84 um macro column for rows and routing around it. The core width
-follows as 10,860.2 / 101.52 = 106.98 um, rounded up to 1,982 sites of 0.054 um,
-107.03 um, and the outline is 2.16 um wider.
+keeps cells clear of the boundary pins.
 
-**Partition outline: 109.19 x 103.68 um, core 107.03 x 101.52 um, 54.0%
-utilization** *(estimate)*. Tap cells add about half a point (about 1,900 taps
-of 0.029 um²). The outline is set again at RTL freeze from the synthesized
-area.
+**Trial synthesis.** The first complete partition came to 32,777 cells at
+synthesis, well above the 24,000 estimate, because ``delivery`` keeps the
+per-source list heads and head fields in flops (about 4,300 flops). We set the
+outline from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - um²
+   * - Scan netlist after the flop swap (6,551 ``SDFH``)
+     - 5,013
+   * - Tap cells
+     - 61
+   * - Reorder buffer and fragment table macros
+     - 2,984.5
+   * - Core at 54%
+     - 14,925
+
+In the 105:100 shape the core would be 125.2 x 119.2 um. Every side pin is on
+M4, because a copy turned about the x axis cannot keep pins of both M4 and M6
+on the top's tracks (M4 at 0.012 + 0.048k um, M6 at 0.016 + 0.064k um: no
+origin serves both). The height is then whole rows and an odd number of half
+M4 pitches, so that the M4 tracks lie 0.012 um inside both edges and an MX
+copy keeps the track phase of an R0 copy.
+
+**Partition outline: 126.684 x 122.04 um, core 124.524 x 119.88 um (444
+rows), 54.0% at the floorplan and 54.6% placed** (run of the final trial RTL,
+2026-12-22 03:45). The outline is set again at RTL freeze.
 
 Inside the master partition the two reorder buffer macros stand side by side
 as a column across the middle, between the AXI side (west) and the spine side

@@ -340,6 +340,32 @@ module gather_splitter
 
   assign idle = intake_idle & walker_idle & merge_idle & return_idle & &stat_idle;
 
+  // BURST SHAPE
+  // Every AR is one aligned 64-byte INCR burst of two beats. The partitions
+  // tie these fields too, but their views carry no arc for a constant pin, so
+  // the top drives its ports from its own ties and leaves those pins open.
+  logic [3:0][5:0] unused_offset;
+  logic [3:0][7:0] unused_length;
+  logic [3:0][2:0] unused_size;
+  logic [3:0][1:0] unused_burst;
+
+  assign m0_axi_araddr[5:0] = '0;
+  assign m1_axi_araddr[5:0] = '0;
+  assign m2_axi_araddr[5:0] = '0;
+  assign m3_axi_araddr[5:0] = '0;
+  assign m0_axi_arlen = 8'd1;
+  assign m1_axi_arlen = 8'd1;
+  assign m2_axi_arlen = 8'd1;
+  assign m3_axi_arlen = 8'd1;
+  assign m0_axi_arsize = 3'd5;
+  assign m1_axi_arsize = 3'd5;
+  assign m2_axi_arsize = 3'd5;
+  assign m3_axi_arsize = 3'd5;
+  assign m0_axi_arburst = 2'b01;
+  assign m1_axi_arburst = 2'b01;
+  assign m2_axi_arburst = 2'b01;
+  assign m3_axi_arburst = 2'b01;
+
   // PARTITIONS
   // u_way0 north-west, u_way1 north-east, u_way2 south-west, u_way3 south-east.
   gather_way u_way0 (
@@ -351,10 +377,10 @@ module gather_splitter
     .m_axi_arvalid(m0_axi_arvalid),
     .m_axi_arready(m0_axi_arready),
     .m_axi_arid(m0_axi_arid),
-    .m_axi_araddr(m0_axi_araddr),
-    .m_axi_arlen(m0_axi_arlen),
-    .m_axi_arsize(m0_axi_arsize),
-    .m_axi_arburst(m0_axi_arburst),
+    .m_axi_araddr({m0_axi_araddr[39:6], unused_offset[0]}),
+    .m_axi_arlen(unused_length[0]),
+    .m_axi_arsize(unused_size[0]),
+    .m_axi_arburst(unused_burst[0]),
     .m_axi_arcache(m0_axi_arcache),
     .m_axi_arprot(m0_axi_arprot),
     .m_axi_rvalid(m0_axi_rvalid),
@@ -402,10 +428,10 @@ module gather_splitter
     .m_axi_arvalid(m1_axi_arvalid),
     .m_axi_arready(m1_axi_arready),
     .m_axi_arid(m1_axi_arid),
-    .m_axi_araddr(m1_axi_araddr),
-    .m_axi_arlen(m1_axi_arlen),
-    .m_axi_arsize(m1_axi_arsize),
-    .m_axi_arburst(m1_axi_arburst),
+    .m_axi_araddr({m1_axi_araddr[39:6], unused_offset[1]}),
+    .m_axi_arlen(unused_length[1]),
+    .m_axi_arsize(unused_size[1]),
+    .m_axi_arburst(unused_burst[1]),
     .m_axi_arcache(m1_axi_arcache),
     .m_axi_arprot(m1_axi_arprot),
     .m_axi_rvalid(m1_axi_rvalid),
@@ -453,10 +479,10 @@ module gather_splitter
     .m_axi_arvalid(m2_axi_arvalid),
     .m_axi_arready(m2_axi_arready),
     .m_axi_arid(m2_axi_arid),
-    .m_axi_araddr(m2_axi_araddr),
-    .m_axi_arlen(m2_axi_arlen),
-    .m_axi_arsize(m2_axi_arsize),
-    .m_axi_arburst(m2_axi_arburst),
+    .m_axi_araddr({m2_axi_araddr[39:6], unused_offset[2]}),
+    .m_axi_arlen(unused_length[2]),
+    .m_axi_arsize(unused_size[2]),
+    .m_axi_arburst(unused_burst[2]),
     .m_axi_arcache(m2_axi_arcache),
     .m_axi_arprot(m2_axi_arprot),
     .m_axi_rvalid(m2_axi_rvalid),
@@ -504,10 +530,10 @@ module gather_splitter
     .m_axi_arvalid(m3_axi_arvalid),
     .m_axi_arready(m3_axi_arready),
     .m_axi_arid(m3_axi_arid),
-    .m_axi_araddr(m3_axi_araddr),
-    .m_axi_arlen(m3_axi_arlen),
-    .m_axi_arsize(m3_axi_arsize),
-    .m_axi_arburst(m3_axi_arburst),
+    .m_axi_araddr({m3_axi_araddr[39:6], unused_offset[3]}),
+    .m_axi_arlen(unused_length[3]),
+    .m_axi_arsize(unused_size[3]),
+    .m_axi_arburst(unused_burst[3]),
     .m_axi_arcache(m3_axi_arcache),
     .m_axi_arprot(m3_axi_arprot),
     .m_axi_rvalid(m3_axi_rvalid),

@@ -168,7 +168,7 @@ module axi_memory
     foreach (order[index]) begin
       if (requests[order[index]].ready_cycle <= cycle + 1) begin
         candidates.push_back(order[index]);
-        if (settings.in_order) break;
+        if (candidates.size() == settings.pick_depth) break;
       end
     end
     if (candidates.size() == 0) return;

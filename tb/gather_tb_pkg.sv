@@ -23,7 +23,7 @@ package gather_tb_pkg;
     int unsigned second_gap_max;     // extra cycles before a fragment's second beat
     int unsigned window_period;      // R beats only in the first window_open cycles of each period
     int unsigned window_open;
-    logic        in_order;
+    int unsigned pick_depth;         // pick among the oldest ready requests, 0 for all
     logic        hold;               // no new R beat
     logic        hold_ar;            // arready low
     logic        errors;             // SLVERR and DECERR on chosen addresses
@@ -67,7 +67,7 @@ package gather_tb_pkg;
     settings.second_gap_max = 3;
     settings.window_period = 0;
     settings.window_open = 0;
-    settings.in_order = 1'b0;
+    settings.pick_depth = 0;
     settings.hold = 1'b0;
     settings.hold_ar = 1'b0;
     settings.errors = 1'b0;

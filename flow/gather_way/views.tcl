@@ -48,6 +48,42 @@ if {![string match {[456]_*} $source]} {
   puts -nonewline $file $text
   close $file
 }
+# Outputs that tie cells drive (the fixed AXI fields) have no arc in the model, so the top would see
+# them as unconstrained. Each gets the tie cell's value as its function.
+set file [open $model r]
+set text [read $file]
+close $file
+set constants 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set value ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      switch -glob [[[$iterm getInst] getMaster] getName] {
+        TIEHI* { set value 1 }
+        TIELO* { set value 0 }
+      }
+    }
+  }
+  if {$value eq ""} {
+    continue
+  }
+  set pin [string first "pin(\"[$bterm getName]\")" $text]
+  set direction [string first "direction : output;" $text $pin]
+  if {$pin < 0 || $direction < 0} {
+    utl::error FLW 751 "No pin [$bterm getName] in $model"
+  }
+  set end [expr {$direction + [string length "direction : output;"]}]
+  set text "[string range $text 0 [expr {$end - 1}]]\n      function : \"$value\";[string range $text $end end]"
+  incr constants
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+puts "Marked $constants constant outputs in $model"
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/gather_way.lef
 }
