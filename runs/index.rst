@@ -80,6 +80,24 @@ cells are placed cells without taps.
      - not routed
      - 5,199
      - 33,555
+   * - ``gather_way`` ``base`` 03:54, empty build
+     - global placement
+     - -117.6 :sup:`1` :sup:`4`
+     - -20,614 :sup:`1` :sup:`4`
+     -
+     - 11.4% (14.4%)
+     - not routed
+     - 5,170
+     - 33,183
+   * - ``gather_way`` ``base`` 03:45
+     - placement, repaired
+     - 0.0
+     - 0
+     - -0.6
+     - 11.4% (14.4%)
+     - not routed
+     - 5,179
+     - 33,219
    * - ``gather_splitter`` ``base`` 00:40, stub
      - placement
      -
@@ -161,12 +179,22 @@ cells are placed cells without taps.
      - not routed
      - 6,940
      - 35,642
+   * - ``gather_splitter`` ``base`` 04:03
+     - placement, repaired
+     - -29.7
+     - -181.5
+     - +2.0
+     - 5.5% (9.6%)
+     - not routed
+     - 7,079
+     - 36,269
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
 2. Synthesis cells; the run stopped before legalization.
 3. The views of that run made the partition's outputs arrive 791 ps early, so
    its slack does not stand.
+4. Before repair.
 
 Records
 -------
@@ -179,6 +207,7 @@ Records
 - Partition pins off the top's tracks: ``top_pin_layers.rst``
 - Placed partition views with a clock tree path: ``top_views_clock_path.rst``
 - Top level on the placed partition views: ``top_placed.rst``
+- The landing checks from an empty build: ``ci_path.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases.

@@ -127,6 +127,36 @@ Figures of the run of 03:36, at SS with ideal clocks, in the functional mode:
 The run took 16.6 minutes, most of it in global placement with regions
 (445 s).
 
+Later RTL
+---------
+
+A run of 04:03 in the same build folder, with these scripts, took the spine
+RTL as it stood then and the views of the partition run of 03:45. It left
+-477.2 ps before repair and -29.7 ps after, and the margins shrank across the
+spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack at SS, functional mode (ps)
+     - 03:36
+     - 04:03
+   * - Worst endpoint (``u_return_pipe/middle_beat``)
+     - +9.7
+     - -29.7
+   * - Walker
+     - +138.2
+     - -6.1
+   * - Merge pick loop
+     - +176.4
+     - +42.3
+   * - Beat control to the head queues
+     - +85.4
+     - +34.7
+   * - Walker to the partitions
+     - +156.1
+     - +1.2
+
 Not checked
 -----------
 

@@ -36,9 +36,9 @@ The flat netlist was 100 ps slower at global placement. Its report reads::
      - 45,493
 
 The flat run's worst path runs from ``m_axi_rvalid`` (540 ps input delay)
-through nine gates and four buffers into ``u_delivery.ready_first_q[39]``, arriving at
-1,257 ps. We kept hierarchical synthesis, which also keeps each unit's cells
-under its own name for the floorplan and the layout picture.
+through nine gates and four buffers into ``u_delivery.ready_first_q[39]``,
+arriving at 1,257 ps. We kept hierarchical synthesis, which also keeps each
+unit's cells under its own name for the floorplan and the layout picture.
 
 Not checked
 -----------

@@ -115,13 +115,29 @@ Slack by group in the functional mode, at SS with ideal clocks:
      - +144.6
      -
 
-``checks/floorplan_check.py`` passed 34 of 34 on ``3_place.odb``. The run took
-714 s: 104 s of synthesis, 86 s of floorplan and 524 s of placement and repair.
+``checks/floorplan_check.py`` passed 34 of 34 on ``3_place.odb``. The steps
+took 714 s of tool time (104 s synthesis, 86 s floorplan, 524 s placement and
+repair), about 12 minutes with make.
+
+Later RTL
+---------
+
+The RTL of 03:24 adds a read allowance of 16 fragments per way. It synthesizes
+to 32,777 cells (7,456 um² with the macros), and the scan netlist to 32,810
+cells and 5,033.0 um², 20 um² more than above. On the same outline that is
+54.1% at the floorplan, so the outline stands. A partition run of 03:45 in the
+same build folder placed that RTL with these scripts, and a global route of
+its ``3_place.odb`` (a scratch session with the platform's layer adjustments,
+14 minutes on 4 threads) finished with nine gcells over capacity by one track
+each, all just above the fragment table macros (x 107.7 to 123.1 um,
+y 70.7 to 73.5 um)::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 Not checked
 -----------
 
-Clocks are ideal and nothing was routed. The routability estimate of global
-placement doubled against the larger outline: the macros now take 20% of the
-core instead of 15%, and the placer could not reach its congestion target.
-Whether the partition routes at this outline is open until global routing.
+Clocks are ideal. Global placement's routability estimate doubled against the
+larger outline, since the macros now take 20% of the core instead of 15%, but
+the global route above shows only the spot over the fragment tables. Detailed
+routing was not run.

@@ -43,6 +43,14 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = ["beat_valid", "beat_source*", "beat_seq*", "beat_last", "beat_error"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.700]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = ["beat_data*"]
 modes = ["func"]
 input_ns = [0.0, 0.400]

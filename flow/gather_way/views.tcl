@@ -48,6 +48,7 @@ if {![string match {[456]_*} $source]} {
   puts -nonewline $file $text
   close $file
 }
+
 # Outputs that tie cells drive (the fixed AXI fields) have no arc in the model, so the top would see
 # them as unconstrained. Each gets the tie cell's value as its function.
 set file [open $model r]
@@ -55,7 +56,7 @@ set text [read $file]
 close $file
 set constants 0
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
     continue
   }
   set value ""
