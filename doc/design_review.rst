@@ -123,7 +123,7 @@ and Gather splitter interface carry every fix below.
      - The second beat follows at once only if it is held when the first is
        pushed. Otherwise other sources push meanwhile, and the way keeps the
        token until the second beat is pushed.
-     - ``late_second``, ``delivery`` model
+     - ``late_beat``, ``delivery`` model
    * - S4. ``AXI_ATTR`` can change under a waiting AR request
      - A register write lands while an AR request waits for ``arready``, so
        ARCACHE or ARPROT change while ``arvalid`` is high, which AXI4 forbids.
@@ -140,3 +140,12 @@ client port's 358 ps inside the block. The hold-buffer share came out near the
 
 Later work that changes the architecture gets the same review, and its
 findings are added to this table.
+
+Two changes since the review have not had it yet. The protocol models found
+that a token parked with a valid record could be taken by a later fragment of
+the recorded burst, so ``frag_token`` is now given only while no record of the
+source is valid (covered by the ``messages`` model and ``short_bursts``). The
+bench's ``stream`` run showed that 128 fragments at a memory that answers in
+any order starve one source, so each way now keeps at most 16 fragments at the
+memory (the read allowance in Gather splitter interface, Ordering protocol;
+covered by ``stream`` and ``workload``).

@@ -140,6 +140,15 @@ a stronger load or a weaker driver on the SoC side comes out of the SoC's
 share. The client port has the least room, because the block keeps only 35% of
 the cycle there.
 
+Memory latency
+--------------
+
+Each way keeps at most 16 fragments at the memory (Gather splitter interface,
+Ordering protocol, Way), 64 fragments or 128 beats in all. At one beat a cycle
+to the client this covers a memory round trip of about 128 cycles (142 ns). A
+fabric whose read latency is longer limits the return port below one beat a
+cycle. The fabric may answer the IDs in any order.
+
 Pin orders
 ----------
 

@@ -352,11 +352,23 @@ Channels, margins and die
   their pins and clear pin access from the die edge. The margins cost 9.5% of
   the die area.
 
-The die follows:
+The die follows *(estimate)*:
 
 - width 6 + 109.19 + 40 + 109.19 + 6 = 270.38 um
 - height 6 + 103.68 + 6 + 103.68 + 6 = 225.36 um
 - area 60,932 um² (0.0609 mm²), centre at (135.19, 112.68)
+
+**Trial floorplan.** With the trial partition (126.684 x 122.04 um) the spine
+is set by its units' area rather than by its pins. After scan insertion the
+north units take 2,683 um² and the merge and token router 3,738 um². The merge
+is centred on the die, so half of it and all of the north units must fit in
+the rows above the centre at 65%, which gives 57 um with the row halos. The
+channel is 6.024 um (6 um and half an M4 pitch, so that the north pair's
+origin is on an M4 track as well). The die is 6 + 126.684 + 57 + 126.684 + 6 =
+322.368 um wide and 6 + 122.04 + 6.024 + 122.04 + 6 = 262.104 um tall (run
+``base`` of ``gather_splitter``, 2026-12-22 04:03). The top's flow derives both
+from the partition's abstract and the unit areas, and stops when a unit region
+would pass 80%.
 
 The floorplan script snaps each partition origin to the 0.192 um track grid in
 y and the 0.054 um site grid in x. That moves each origin and the die edges by
@@ -412,20 +424,21 @@ clock pin face the die centre.
      - South edge within the spine, M5
    * - ``gather_splitter``
      - ``m0_axi_``, ``m2_axi_`` (``m1_axi_``, ``m3_axi_``)
-     - West (east) edge, in line with the partition's outer pins, M4 and M6
+     - West (east) edge, in line with the partition's outer pins, M4
    * - ``gather_way`` (as R0)
      - ``m_axi_``
-     - West (outer) edge, full height, M4 and M6
+     - West (outer) edge, full height, M4
    * - ``gather_way`` (as R0)
      - ``frag_``, ``tok_in_``, ``tok_out_``, ``beat_``, ``cfg_``, ``stat_``,
        ``frst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - East (inner) edge, south half, M4 and M6
+     - East (inner) edge, south half, M4
    * - ``gather_way`` (as R0)
      - ``fclk``
      - East edge at the south-east corner
 
-The inner edge carries 413 pins on 51.84 um, against 540 slots at every second
-M4 track and 405 on M6. The outer edge carries 337 pins on 103.68 um.
+The inner edge carries 413 pins from the south-east corner up to 61 um, at
+least two M4 tracks (0.096 um) apart. The outer edge carries 337 pins over the
+full height.
 
 Inside the spine, ``cmd_intake``, ``stride_walker`` and the skid buffer sit at
 the north end, ``beat_merge`` and ``token_router`` in the centre section, and
@@ -765,6 +778,13 @@ context, 11,600 at 32 contexts *(estimate)*. Wide registers need little logic
 around them, but the spine is likely to come out above 16,000 cells at 32
 contexts. Each step of 16 contexts moves the spine by about 1,900 flops.
 
+At the first synthesis the spine came to 27,463 cells at 16 contexts, 32,702
+at 32 and 37,598 at 48 (Yosys, RVT, SS, partitions as black boxes), so we set
+``CONTEXTS = 16``. The trial placed 33,219 cells in each partition and 36,269
+at the top, 169,145 in all, 1.5 times the estimate. The counts, the power and
+hold-buffer estimates recounted from them, and the runs that gave them are in
+the trial size record under ``runs/``.
+
 Verification
 ------------
 
@@ -824,7 +844,7 @@ backpressure and error responses, and it checks:
    * - ``reset``
      - Reset in mid-traffic, each port's quiet and accept cycles, and an AHB
        access and a command in the first cycle that each port allows.
-   * - ``late_second``
+   * - ``late_beat``
      - A fragment whose second beat arrives late while other sources wait in
        the same way.
 

@@ -211,3 +211,9 @@ Records
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases.
+
+Trial figures
+-------------
+
+- Counts, ``CONTEXTS``, power and hold-buffer estimates: ``trial_size.rst``
+- Bench, stream throughput and mutants: ``bench_stream.rst``

@@ -10,28 +10,38 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 **Status: trial netlist, placed at both levels. Not signed off.** The clock trees, routing, GDS and
 the sign-off runs are still to come, so the clock, IR-drop and routed-timing targets below are not
-measured yet. The figures come from commit-time runs named in the last column, described in
-[runs/index.rst](runs/index.rst).
+measured yet. Bench figures come from `signoff run --only bench` on commit "Top ties the AR burst
+shape at its own ports"; placement figures from the partition run `base` of 2026-12-22 03:45 (RTL of
+commit "Walker at one fragment a cycle, zero initial credits, and a read allowance per way") and the
+top run `base` of 04:03 (the same RTL, before the top's AR ties). [runs/index.rst](runs/index.rst)
+describes each run.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Return port throughput, even spread | 1 beat a cycle (0.99) | FILL | FILL |
-| Single source streaming | 0.99 beats a cycle | FILL | FILL |
-| Next-beat latency, R handshake to return port | 8 cycles | FILL | FILL |
-| Partition placed WNS at SS, func | -55 ps (trial) / 0 ps (sign-off) | FILL | FILL |
-| Top placed WNS at SS, func | -55 ps (trial) / 0 ps (sign-off) | FILL | FILL |
-| Partition utilization | 54% | FILL | FILL |
-| Channel between partitions | 12 um or less | FILL | FILL |
-| SLVT share of cells | 25% or less | FILL | FILL |
-| Cells placed, whole assembly | about 112,000 | FILL | FILL |
+| Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload` |
+| Single source streaming | 0.99 beats a cycle | 0.995 | bench `stream` |
+| Next-beat latency, R handshake to return port | 8 cycles | 7 (25 under contention) | bench, every run |
+| Mutants caught, all / control | 85% / 70% | 26 of 30 / 16 of 20 | `signoff --only mutants`, CI |
+| Partition placed WNS at SS, func, trial bar | -55 ps | 0.0 ps | `gather_way` 03:45 |
+| Top placed WNS at SS, func, trial bar | -55 ps | -29.7 ps (return pipe, walker) | `gather_splitter` 04:03 |
+| Partition utilization | 54% | 54.0% floorplan, 54.6% placed | `gather_way` 03:45 |
+| Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 04:03 |
+| SLVT share of cells | 25% or less | 12.2% partition, 14.3% top | both runs |
+| Cells placed, whole assembly | about 112,000 | 169,145 (4 x 33,219 + 36,269) | both runs |
+| Client port paths, 35% of the cycle inside | met | +146.8 ps in, +12.3 ps out | `gather_splitter` 04:03 |
+| Merge pick loop, one cycle | met | +42.3 ps | `gather_splitter` 04:03 |
+| Reorder buffer data to head queues | met | +388.6 ps (placed views) | `gather_splitter` 04:03 |
 | Clock insertion, flat | 595 ps or less | not measured (no clock tree yet) | |
 | Clock skew, flat | 100 ps or less | not measured | |
-| Hold buffers | 10% of cell area or less | not measured | |
+| Hold buffers | 10% of cell area or less | 2.6% *(estimate)* | `runs/trial_size.rst` |
 | Model insertion against flat | within 20 ps | not measured | |
 | Static IR drop, both levels | 3% per rail (0.5% + 2.5%) | not measured | |
 | Setup and hold, both modes, SS and FF, extracted | no violation | not measured | |
+
+The assembly is 1.5 times the planned size, and the top's timing at placement rests on partition
+views with an ideal clock and without the 10% derate of the typical-only memories. Both are open.
 
 ## Layout
 
