@@ -59,7 +59,10 @@ token router record read of a neighbouring source. The reset run now sends one
 granule for each of the 64 sources before and after the mid-traffic reset, and
 the short-burst run makes every source record a way at once, neighbouring
 source numbers recording different ways. The next run caught 26 of 30 and 16
-of 20 and passed. These survivors remain and are open for better tests:
+of 20 and passed. A third run, after the short-burst run was split into two
+halves of 32 sources that fit the ways' read allowance and the ``stream`` run
+was given lines in which granules 7 and 8 come from way 2 in a row, caught 26
+of 30 and 17 of 20. These survivors remain and are open for better tests:
 
 - ``token_router.sv``: the record read of a neighbouring source (bit 2 of the
   index), still not told apart by the bench.
@@ -69,8 +72,8 @@ of 20 and passed. These survivors remain and are open for better tests:
 - ``delivery.sv``: the reset of ``push_forced_q`` in one copy, and one bit of
   a tail pointer.
 - In control logic: ``after_park`` of one source stuck at 0, ``promote`` stuck
-  at 1 in one copy, the fragment table's bank compare stuck at 1, and bit 1 of
-  ``cfg_way`` stuck at 1 in ``u_way2``, whose number already has that bit set.
+  at 1 in one copy, and bit 1 of ``cfg_way`` stuck at 1 in ``u_way2``, whose
+  number already has that bit set.
 
 The 8-cycle checker was seen to fail on the planted fault
 ``tests/faults/delayed_beat.patch`` (two extra return-path stages)::

@@ -475,13 +475,14 @@ module gather_splitter_tb;
     return command;
   endfunction
 
-  // A burst on a fresh region with its base aligned to `align` bytes
+  // A burst on a fresh region, its base `offset` bytes past a multiple of `align`
   function automatic command_t make_command(int source, int unsigned lines, int unsigned granules,
-                                            int unsigned pitch, int unsigned align, logic junk);
+                                            int unsigned pitch, int unsigned align, logic junk,
+                                            int unsigned offset = 0);
     command_t command;
     for (int attempt = 0; attempt < 1000; attempt++) begin
       logic [39:0] base;
-      base = random_address() & ~40'(align - 1);
+      base = (random_address() & ~40'(align - 1)) + 40'(offset);
       command = shaped(source, base, lines, granules, pitch, junk);
       if (region_free(command)) begin
         claim(command);
@@ -775,7 +776,8 @@ module gather_splitter_tb;
       for (int way = 0; way < 4; way++) set_hold(way, 1'b1);
     end
 
-    // Streaming, with each way's answers bunched into windows
+    // Streaming, with each way's answers bunched into windows. Every line holds granules 4 to 11
+    // of a 1 KB block, so granules 7 and 8 come from way 2 in a row.
     settings.hold = 1'b0;
     settings.latency_min = 20;
     settings.latency_max = 40;
@@ -785,7 +787,7 @@ module gather_splitter_tb;
     planned = 0;
     while (planned < 2000) begin
       command_t command;
-      command = random_command(source, 1'b1, 4, 8);
+      command = make_command(source, random_range(1, 4), 8, 1024 * random_range(1, 3), 1024, 1'b0, 256);
       planned += beats_of(command);
       send(command);
     end
@@ -911,18 +913,23 @@ module gather_splitter_tb;
       for (int way = 0; way < 4; way++) set_hold(way, 1'b1);
     end
 
-    // Every source records a way at once, and neighbouring source numbers
-    // record different ways, so each parked token must find its own record
-    wait_cycles(4);
-    for (int source = 0; source < SOURCES; source++) begin
-      int recorded;
-      recorded = (source >> 2) % 4;
-      send(command_for_ways(source, '{(recorded + 3) % 4}));
-      send(command_for_ways(source, '{recorded}));
+    // Every source records a way, and neighbouring source numbers record
+    // different ways, so each parked token must find its own record. Sources
+    // go in halves of 32, which fit the ways' read allowance.
+    for (int half = 0; half < 2; half++) begin
+      wait_cycles(4);
+      for (int source = 32 * half; source < 32 * half + 32; source++) begin
+        int recorded;
+        recorded = (source >> 2) % 4;
+        send(command_for_ways(source, '{(recorded + 3) % 4}));
+        send(command_for_ways(source, '{recorded}));
+      end
+      wait_cycles(150);
+      for (int way = 0; way < 4; way++) set_hold(way, 1'b0);
+      drain();
+      for (int way = 0; way < 4; way++) set_hold(way, 1'b1);
     end
-    wait_cycles(120);
     for (int way = 0; way < 4; way++) set_hold(way, 1'b0);
-    drain();
     check_idle_registers();
   endtask
 

@@ -181,7 +181,7 @@ begin
   return n = 0 | n = 3;
 end;
 
--- HELPERS
+-- FUNCTIONS
 function encode(s : source_t; q : seq_t) : data_t;
 begin
   return s * 2 * FRAGS + q;

@@ -23,7 +23,7 @@ describes each run.
 | Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload` |
 | Single source streaming | 0.99 beats a cycle | 0.995 | bench `stream` |
 | Next-beat latency, R handshake to return port | 8 cycles | 7 (25 under contention) | bench, every run |
-| Mutants caught, all / control | 85% / 70% | 26 of 30 / 16 of 20 | `signoff --only mutants`, CI |
+| Mutants caught, all / control | 85% / 70% | 26 of 30 / 17 of 20 | `signoff --only mutants`, CI |
 | Partition placed WNS at SS, func, trial bar | -55 ps | 0.0 ps | `gather_way` 03:45 |
 | Top placed WNS at SS, func, trial bar | -55 ps | -29.7 ps (return pipe, walker) | `gather_splitter` 04:03 |
 | Partition utilization | 54% | 54.0% floorplan, 54.6% placed | `gather_way` 03:45 |
@@ -71,4 +71,13 @@ that target). `build/` holds every result and is not committed.
 
 ## Open items
 
-See `signoff/pending` and the closing lines of [runs/index.rst](runs/index.rst).
+- No clock tree, routing, GDS or full `signoff run` at either level yet, so nothing is signed off and
+  `signoff/pending` does not exist yet: the first full run will list each miss there.
+- The project's own flat-timing, clock, hold-buffer, IR-sum, model-insertion and four-state scripts
+  are not written yet.
+- The assembly is 169,145 cells placed against about 112,000 planned.
+- The top misses setup by 29.7 ps at placement on the return pipe's mid-spine register and by 6 ps
+  in the walker, against partition views with an ideal clock.
+- Seven mutants survive (listed in `runs/bench_stream.rst`), within the bars.
+- The read allowance and the router's `frag_token` rule changed the architecture after the design
+  review and have not had a review of their own.
