@@ -47,8 +47,8 @@ views with an ideal clock and without the 10% derate of the typical-only memorie
 
 - `rtl/`: the RTL, one module per file. `tb/`: the self-checking top-level bench and the macro
   models. `model/`: the Python reference model and the rumur models of the ordering protocol.
-- `doc/`: the specification (`plan.rst`, `interface.rst`, `protocol.rst`), the review table and the
-  integration notes.
+- `doc/`: the specification (the plan, the interface and the ordering protocol notes), the design
+  review table and the integration notes.
 - `constraints/`: SDC by level and mode. `flow/`: OpenROAD-flow-scripts configuration and hooks for
   both levels. `signoff/`: sign-off configurations and the locked limits. `checks/`: the project's
   own checks. `runs/`: run records, the runs table and layout pictures.
