@@ -23,17 +23,17 @@ Top-level ports
 Command port (north edge of the spine)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================== ===== ======================================================
-Signal               Dir   Meaning
-==================== ===== ======================================================
-``cmd_valid``        in    A command is presented
-``cmd_ready``        out   The block takes the command
-``cmd_addr[39:0]``   in    Byte address of the first granule, bits 5:0 ignored
-``cmd_line_len[9:0]``  in  Granules per line minus one
-``cmd_line_count[11:0]`` in Lines minus one
-``cmd_pitch[23:0]``  in    Distance in bytes between line starts, bits 5:0 ignored
-``cmd_source[5:0]``  in    Source ID of the master
-==================== ===== ======================================================
+======================== ===== =======================================================
+Signal                   Dir   Meaning
+======================== ===== =======================================================
+``cmd_valid``            in    A command is presented
+``cmd_ready``            out   The block takes the command
+``cmd_addr[39:0]``       in    Byte address of the first granule, bits 5:0 ignored
+``cmd_line_len[9:0]``    in    Granules per line minus one
+``cmd_line_count[11:0]`` in    Lines minus one
+``cmd_pitch[23:0]``      in    Distance in bytes between line starts, bits 5:0 ignored
+``cmd_source[5:0]``      in    Source ID of the master
+======================== ===== =======================================================
 
 Granule ``g`` of line ``l`` (both from 0) is at byte address
 ``(addr & ~63) + l * (pitch & ~63) + 64 * g``, modulo 2^40. A burst has
@@ -184,14 +184,14 @@ Cycle 0 is the cycle at whose closing edge ``frst_n`` is first sampled low
 (assertion) or first sampled high again (release). ``frst_n`` must stay low for
 at least 8 cycles.
 
-========================= ================================= =====================================
-Port                      Quiet from (after assertion)      Accepts from (after release)
-========================= ================================= =====================================
-``cmd_``                  ``cmd_ready`` low from cycle 2    cycle 5, if ``ENABLE`` is set by then
-``ret_``                  ``ret_valid`` low from cycle 2    any cycle (it only presents beats)
-``ahb_``                  accesses ignored from cycle 2     address phase in cycle 1
-``mN_axi_``               ``arvalid``, ``rready`` low from cycle 5   ``rready`` high from cycle 5
-========================= ================================= =====================================
+=========== ======================================== =====================================
+Port        Quiet from (after assertion)             Accepts from (after release)
+=========== ======================================== =====================================
+``cmd_``    ``cmd_ready`` low from cycle 2           cycle 5, if ``ENABLE`` is set by then
+``ret_``    ``ret_valid`` low from cycle 2           any cycle (it only presents beats)
+``ahb_``    accesses ignored from cycle 2            address phase in cycle 1
+``mN_axi_`` ``arvalid``, ``rready`` low from cycle 5 ``rready`` high from cycle 5
+=========== ======================================== =====================================
 
 The memory fabric's port must be reset by ``frst_n`` through four register
 stages, so that it and the way's port enter and leave reset in the same cycle.
