@@ -79,3 +79,18 @@ The 8-cycle checker was seen to fail on the planted fault
 ``tests/faults/delayed_beat.patch`` (two extra return-path stages)::
 
    fail run/test=workload: BENCH FAIL latency checker cycle 83: source 16 beat 0 was due at its R handshake in cycle 75 and has not left after 8 cycles
+
+Open weakness: two fragments in a row from one way
+---------------------------------------------------
+
+A reworked ``stream`` run, written after this record and not yet in the bench,
+holds all 128 beats of one burst whose lines are granules 4 to 11 of a 1 KB
+block (granules 7 and 8 from one way), while a second source has 64 fragments
+held in all four ways and none of them due. With ``ret_ready`` high the return
+port then carries 0.969 beats a cycle (0.92 to 0.98 over other seeds) against
+0.99. In cycles 2910 to 2912 ``ret_valid`` is low although the next beat, the
+first beat of granule 8, had been in the block for over 100 cycles. Without
+the second source's fragments the same burst gives 1.000. The cause is not yet
+found; the head-queue credit loop and the delivery of a second fragment of the
+same source in the same way are the first suspects. The run goes into the
+bench as a listed miss once it is there.

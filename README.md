@@ -78,6 +78,8 @@ that target). `build/` holds every result and is not committed.
 - The assembly is 169,145 cells placed against about 112,000 planned.
 - The top misses setup by 29.7 ps at placement on the return pipe's mid-spine register and by 6 ps
   in the walker, against partition views with an ideal clock.
+- One source loses throughput (0.969 beats a cycle) when two of its fragments in a row come from one
+  way while another source's undue fragments fill the ways; see `runs/bench_stream.rst`.
 - Seven mutants survive (listed in `runs/bench_stream.rst`), within the bars.
 - The read allowance and the router's `frag_token` rule changed the architecture after the design
   review and have not had a review of their own.
