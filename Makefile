@@ -14,8 +14,8 @@ ORFS_WAY = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_way/confi
 ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_VIEWS)
 
-.PHONY: all ci lint unit model-test model bench early way-synth way-gp way-place way-views \
-  top-synth top-place floorplan-check images signoff clean
+.PHONY: all ci lint unit model-test model bench early way-synth way-gp way-place way-route way-views \
+  top-synth top-place top-route floorplan-check images signoff signoff-way signoff-top signoff-own clean
 
 all: way-place top-place
 
@@ -43,6 +43,11 @@ model:
 bench:
 	$(SIGNOFF) run signoff/gather_splitter.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# Line and branch coverage over every bench run. What was missed is listed in build/coverage/coverage/uncovered.txt.
+.PHONY: coverage
+coverage:
+	$(SIGNOFF) run signoff/gather_splitter.toml --only coverage -j 3 --out $(BUILD)/coverage
+
 # PARTITION FLOW
 way-synth:
 	$(ORFS_WAY) synth
@@ -57,10 +62,15 @@ floorplan-check: way-place
 	openroad -python -exit checks/floorplan_check.py --odb $(WAY_RESULTS)/3_place.odb \
 	  --config flow/gather_way/config.mk
 
+way-route:
+	$(ORFS_WAY) finish
+
 # PARTITION VIEWS
 # The top reads the partition as an abstract LEF and one Liberty model per corner, written from the
-# latest placed database, or from global placement where that is all there is (as in CI).
-WAY_VIEW_SOURCE ?= $(if $(wildcard $(WAY_RESULTS)/3_place.odb),3_place,3_3_place_gp)
+# final database, else from the latest placed one, or from global placement where that is all there
+# is (as in CI).
+WAY_VIEW_SOURCE ?= $(firstword $(foreach stage,6_final 3_place 3_3_place_gp,\
+  $(if $(wildcard $(WAY_RESULTS)/$(stage).odb),$(stage))))
 WAY_VIEW_FILES := $(WAY_VIEWS)/gather_way.lef $(foreach corner,slow typ fast,$(WAY_VIEWS)/gather_way_$(corner).lib)
 
 way-views:
@@ -86,6 +96,9 @@ top-synth: way-views
 top-place: way-views
 	$(ORFS_TOP) place
 
+top-route: way-views
+	$(ORFS_TOP) finish
+
 # LAYOUT PICTURES
 # Small PNGs of the placed levels for runs/ and the README, units in colour.
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui $(CURDIR)/flow/common/layout_image.tcl
@@ -102,8 +115,27 @@ early: way-place top-synth
 	$(SIGNOFF) run signoff/gather_way.toml --early $(WAY_RESULTS)/3_place.odb --out $(BUILD)/signoff/early_way
 	$(SIGNOFF) run signoff/gather_splitter.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_top
 
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the command on each level with every check, and the
+# project's own scripts. A level's run ends OPEN while misses stand in signoff/pending.
+signoff: way-place
+	$(MAKE) way-route
+	$(MAKE) way-views WAY_VIEW_SOURCE=6_final
+	$(MAKE) top-route
+	$(MAKE) -k signoff-way signoff-top signoff-own
+
+signoff-way:
+	$(SIGNOFF) run signoff/gather_way.toml --out $(BUILD)/signoff/gather_way
+
+signoff-top:
+	$(SIGNOFF) run signoff/gather_splitter.toml --out $(BUILD)/signoff/gather_splitter
+
+signoff-own: scan-shift four-state signoff-timing signoff-physical
+
 ci:
 	bash checks/ci.sh
 
 clean:
 	rm -rf $(WORK) $(BUILD)/signoff $(BUILD)/venv
+
+-include checks/scan.mk checks/signoff/timing.mk checks/signoff/physical.mk

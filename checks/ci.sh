@@ -33,6 +33,7 @@ signoff_step() {
 step unit make unit
 step model_test make model-test
 signoff_step bench_top run signoff/gather_splitter.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+step coverage make coverage
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 step way_flow make way-gp CORES=8

@@ -12,6 +12,8 @@ export WAY_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/asap7/gather_way/base/vie
 export WAY_LEF ?= $(WAY_VIEWS)/gather_way.lef
 export WAY_LIB_SLOW ?= $(WAY_VIEWS)/gather_way_slow.lib
 export WAY_LIB_FAST ?= $(WAY_VIEWS)/gather_way_fast.lib
+export WAY_GDS ?= $(PROJECT_ROOT)/build/flow/results/asap7/gather_way/base/6_final.gds
+export ADDITIONAL_GDS = $(WAY_GDS)
 
 # SOURCES
 # The partition's RTL is left out, so synthesis takes gather_way from its Liberty as a black box.
@@ -108,3 +110,19 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# The tree builder takes each partition's clock pin with the insertion that its Liberty view states,
+# so the spine's flops are delayed to land with the partitions' flops. The port budgets follow the
+# tree, so timing is repaired only after the SDC is read again.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILES = $(SDC_FILE) $(SCAN_SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -16,6 +16,7 @@ place_pin -pin_name fclk -layer M5 -location [list $centre $die_height] -pin_siz
 # MEMORY PORTS
 # Each mN_axi_ port sits on the die edge beside u_wayN, level with the partition pin that its net reaches.
 set memory_ports 0
+set tied_ports {}
 foreach bterm [$block getBTerms] {
   if {![string match {m[0-3]_axi_*} [$bterm getName]]} continue
   set partition_pin ""
@@ -25,7 +26,8 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$partition_pin eq ""} {
-    utl::error FLW 763 "[$bterm getName] reaches no gather_way pin"
+    lappend tied_ports [$bterm getName]
+    continue
   }
   set box [$partition_pin getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -36,6 +38,19 @@ foreach bterm [$block getBTerms] {
   incr memory_ports
 }
 puts "Placed $memory_ports memory port pins beside their partitions"
+
+# The AR fields that the top ties reach no partition pin. They go on the same edge as their
+# partition, within its height.
+foreach port $tied_ports {
+  regexp {^m([0-3])_axi_} $port -> index
+  set box [[$block findInst u_way$index] getBBox]
+  set edge [expr {[$box xMin] < [$die dx] / 2 ? "left" : "right"}]
+  set_io_pin_constraint -pin_names [get_ports $port] \
+    -region $edge:[expr {[$box yMin] / double($dbu)}]-[expr {[$box yMax] / double($dbu)}]
+}
+if {[llength $tied_ports] > 0} {
+  puts "Kept [llength $tied_ports] tied memory port pins on their partitions' edges"
+}
 
 # CLIENT PORT AND RESET OVER THE NORTH END OF THE SPINE
 set north_pins [concat [get_ports cmd_*] [get_ports ret_*] [get_ports frst_n]]

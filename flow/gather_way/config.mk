@@ -73,3 +73,20 @@ export PLACE_DENSITY = 0.60
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
+
+# CLOCK TREE
+# One LVT BUFx12 tree for the flops and the four SRAMs, which join its leaves after it is built. The
+# port budgets follow the tree, so timing is repaired only after the SDC is read again.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILES = $(SDC_FILE) $(SCAN_SDC_FILE)
+# Flat timing reads hold inside a copy a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -85,6 +85,44 @@ puts -nonewline $file $text
 close $file
 puts "Marked $constants constant outputs in $model"
 
+# CLOCK INSERTION
+# The model carries one clock tree path, so the arrivals at the flops and at the SRAM clock pins are
+# stated apart, in picoseconds from the clock port.
+proc arrival_summary {pins} {
+  set values {}
+  foreach pin $pins {
+    lappend values [expr {[get_property $pin arrival_max_rise] * 1.0}]
+  }
+  if {[llength $values] == 0} {
+    utl::error FLW 752 "No clock pins to state the insertion of"
+  }
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [format "%d %.1f %.1f %.1f" [llength $values] [lindex $values 0] \
+    [expr {$sum / [llength $values]}] [lindex $values end]]
+}
+
+set flop_clocks {}
+set sram_clocks {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match {*DF*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend flop_clocks $pin
+  }
+}
+foreach pin [get_pins -hierarchical */clk] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sram_clocks $pin
+  }
+}
+set file [open $views/gather_way_$corner.insertion w]
+puts $file "# pins count min_ps mean_ps max_ps, from $source.odb at the $corner corner"
+puts $file "flop [arrival_summary $flop_clocks]"
+puts $file "sram [arrival_summary $sram_clocks]"
+close $file
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/gather_way.lef
 }
