@@ -188,6 +188,15 @@ cells are placed cells without taps.
      - not routed
      - 7,079
      - 36,269
+   * - ``gather_way`` ``base`` 11:24
+     - clock tree, repaired; global route stopped
+     - -18.96 :sup:`5`
+     - -1,810.6 :sup:`5`
+     - +3.2 :sup:`5`
+     - about 1,700 edges :sup:`6`
+     - not routed
+     - 6,006
+     - 41,726
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -195,6 +204,10 @@ cells are placed cells without taps.
 3. The views of that run made the partition's outputs arrive 791 ps early, so
    its slack does not stand.
 4. Before repair.
+5. Propagated clock, estimated wires, after the repair that follows the
+   clock tree, hold with its 15 ps margin.
+6. Overflowed edges in global routing's congestion report after 25 extra
+   iterations; the stage was stopped.
 
 Records
 -------
@@ -208,6 +221,7 @@ Records
 - Placed partition views with a clock tree path: ``top_views_clock_path.rst``
 - Top level on the placed partition views: ``top_placed.rst``
 - The landing checks from an empty build: ``ci_path.rst``
+- Partition clock tree and first global route: ``way_clock_tree.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases.

@@ -8,12 +8,13 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 ![gather_splitter placed](runs/gather_splitter_placed.png)
 
-**Status: trial netlist, placed at both levels. Not signed off.** The clock trees, routing, GDS and
-the sign-off runs are still to come, so the clock, IR-drop and routed-timing targets below are not
-measured yet. Bench figures come from `signoff run --only bench` on commit "Top ties the AR burst
-shape at its own ports"; placement figures from the partition run `base` of 2026-12-22 03:45 (RTL of
-commit "Walker at one fragment a cycle, zero initial credits, and a read allowance per way") and the
-top run `base` of 04:03 (the same RTL, before the top's AR ties). [runs/index.rst](runs/index.rst)
+**Status: trial netlist, placed at both levels, partition clock tree built. Not signed off.** The
+partition's clock tree was built in run `base` of 2026-12-22 11:24 and its global route stopped
+without converging, so nothing is routed yet and the routed-timing, IR-drop and flat clock targets
+below are not measured. Bench figures come from `signoff run --only bench` on commit "Top ties the
+AR burst shape at its own ports"; placement figures from the partition run `base` of 2026-12-22 03:45
+(RTL of commit "Walker at one fragment a cycle, zero initial credits, and a read allowance per way")
+and the top run `base` of 04:03 (the same RTL, before the top's AR ties). [runs/index.rst](runs/index.rst)
 describes each run.
 
 ## Targets
@@ -33,9 +34,9 @@ describes each run.
 | Client port paths, 35% of the cycle inside | met | +146.8 ps in, +12.3 ps out | `gather_splitter` 04:03 |
 | Merge pick loop, one cycle | met | +42.3 ps | `gather_splitter` 04:03 |
 | Reorder buffer data to head queues | met | +388.6 ps (placed views) | `gather_splitter` 04:03 |
-| Clock insertion, flat | 595 ps or less | not measured (no clock tree yet) | |
-| Clock skew, flat | 100 ps or less | not measured | |
-| Hold buffers | 10% of cell area or less | 2.6% *(estimate)* | `runs/trial_size.rst` |
+| Clock insertion, flat | 595 ps or less | not measured (partition alone: 277 ps from its pin) | `gather_way` 11:24 |
+| Clock skew, flat | 100 ps or less | not measured (partition alone: 142 ps spread) | `gather_way` 11:24 |
+| Hold buffers | 10% of cell area or less | 6.3% partition, after its tree | `gather_way` 11:24 |
 | Model insertion against flat | within 20 ps | not measured | |
 | Static IR drop, both levels | 3% per rail (0.5% + 2.5%) | not measured | |
 | Setup and hold, both modes, SS and FF, extracted | no violation | not measured | |
@@ -66,15 +67,23 @@ that target). `build/` holds every result and is not committed.
 | `make ci` | The test command: unit tests, the model test, `signoff run --only lock,design,bench,mutants` on the top, the partition flow through global placement with the floorplan check, top synthesis, and `signoff run --early` on both levels. `.ci/run` calls it. |
 | `make bench` | The top-level bench through `signoff`. |
 | `make way-place`, `make way-views`, `make top-place` | The partition through placement, its abstract and Liberty, and the top through placement. |
+| `make way-route`, `make top-route` | Each level to GDS. |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. It takes hours and runs outside CI. |
+| `make coverage` | Signoff's line and branch coverage over every bench run. |
 | `make model` | The ordering protocol models (outside CI). |
 | `make unit` | Unit tests of the merge, router, walker and partition. |
 
 ## Open items
 
-- No clock tree, routing, GDS or full `signoff run` at either level yet, so nothing is signed off and
-  `signoff/pending` does not exist yet: the first full run will list each miss there.
-- The project's own flat-timing, clock, hold-buffer, IR-sum, model-insertion and four-state scripts
-  are not written yet.
+- No routing, GDS or full `signoff run` at either level yet, so nothing is signed off. The partition's
+  global route did not converge (about 1,700 overflowed edges beside the reorder buffer SRAMs), and
+  the top was not taken past placement. See `runs/way_clock_tree.rst`.
+- The partition's clock tree spreads its flops over 142 ps against 40 ps planned, because the tree
+  builder balances the clock gates apart from the ungated flops. The flat skew target of 100 ps
+  cannot be met with this tree, and its 4,001 hold buffers add to the congestion.
+- The project's own sign-off scripts (scan shift, four-state, flat timing and clock, hold-buffer and
+  SLVT share, floorplan, IR sum) are not in the repository yet, so `make signoff` stops at them.
+- The partition budgets have not been revised from flat timing, and RTL is not frozen.
 - The assembly is 169,145 cells placed against about 112,000 planned.
 - The top misses setup by 29.7 ps at placement on the return pipe's mid-spine register and by 6 ps
   in the walker, against partition views with an ideal clock.
