@@ -303,9 +303,11 @@ Way
   and a token bit. A token may arrive before the fragment that it is for.
 - The way may push the first beat of the head fragment of source ``s`` when it
   holds ``s``'s token, the beat is in the reorder buffer or the input buffer,
-  and it has at least two head-queue credits beyond those reserved for
-  second beats that it still owes. One credit stays reserved for the
-  fragment's second beat.
+  and it has at least two head-queue credits beyond the one reserved for a
+  held second beat. A credit is reserved only for a second beat that is held
+  and so must go in the next cycle. A second beat that is not held needs one
+  free credit, like any other push, so that a late second beat does not keep
+  a credit from the way's other sources while it waits.
 - The second beat is held if it is in the reorder buffer or the input buffer
   in the cycle in which the first is decided (a beat on R in that cycle is not
   held). A held second beat is pushed in the next cycle, which needs both the

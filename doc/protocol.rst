@@ -177,8 +177,8 @@ choice keeps the checks.
 - A second beat is held when it is in the reorder buffer or the input buffer
   in the cycle in which the first beat is decided. A beat on R in that cycle
   is not held.
-- A first beat needs two credits beyond those reserved for second beats that
-  the way still owes.
+- A first beat needs two credits beyond the one reserved for a held second
+  beat. A second beat that is not held needs one credit.
 - A held second beat is decided in the cycle after the first. This needs the
   read priority and the bypass, because the held beat may be in either store.
 - A way may decide with a token in the cycle in which its ``tok_in_`` flop is

@@ -247,6 +247,7 @@ module delivery
   logic [SOURCES-1:0] token_arrive;
   logic [SOURCES-1:0] token_held;
   logic first_allowed;
+  logic second_allowed;
   logic [SOURCES-1:0] ready;
   logic [SOURCES-1:0] masked_ready;
   logic [SOURCES-1:0] rr_grant;
@@ -272,7 +273,8 @@ module delivery
   assign first_allowed = allow_two_q || (allow_one_q && beat_credit);
 
   // round robin from the source after the last grant
-  assign ready = ((ready_token_q & {SOURCES{first_allowed}}) | ready_second_q) & {SOURCES{!forced_q}};
+  assign second_allowed = allow_one_q || beat_credit;
+  assign ready = ((ready_token_q & {SOURCES{first_allowed}}) | (ready_second_q & {SOURCES{second_allowed}})) & {SOURCES{!forced_q}};
   assign masked_ready = ready & priority_q;
   assign rr_grant = (masked_ready != '0) ? first_one(masked_ready) : first_one(ready);
   assign rr_any = (ready != '0);
@@ -458,7 +460,7 @@ module delivery
   logic [2:0] reserved_d;
 
   assign credits_d = credits_q + {2'd0, beat_credit} - {2'd0, push};
-  assign reserved_d = reserved_q + {2'd0, first_push} - {2'd0, forced_q || late_second};
+  assign reserved_d = reserved_q + {2'd0, forced_next} - {2'd0, forced_q};
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

@@ -83,14 +83,54 @@ The 8-cycle checker was seen to fail on the planted fault
 Open weakness: two fragments in a row from one way
 ---------------------------------------------------
 
-A reworked ``stream`` run, written after this record and not yet in the bench,
-holds all 128 beats of one burst whose lines are granules 4 to 11 of a 1 KB
-block (granules 7 and 8 from one way), while a second source has 64 fragments
-held in all four ways and none of them due. With ``ret_ready`` high the return
-port then carries 0.969 beats a cycle (0.92 to 0.98 over other seeds) against
-0.99. In cycles 2910 to 2912 ``ret_valid`` is low although the next beat, the
-first beat of granule 8, had been in the block for over 100 cycles. Without
-the second source's fragments the same burst gives 1.000. The cause is not yet
-found; the head-queue credit loop and the delivery of a second fragment of the
-same source in the same way are the first suspects. The run goes into the
-bench as a listed miss once it is there.
+The ``stream`` run now has a second part. One source holds all 128 beats of
+a burst whose lines are granules 4 to 11 of a 1 KB block (granules 7 and 8
+from one way) in the block, while a second source has a first fragment in
+way 0 whose second beat comes 400 cycles late and up to 16 further fragments
+in each way behind it. With ``ret_ready`` high the first source then misses
+the 0.99 beats a cycle. Without the second source the same burst gives
+1.000. The run was seen in ``signoff run signoff/gather_splitter.toml --only
+lock,design,bench,mutants --out build/signoff/ci_top``::
+
+   fail run/test=stream: BENCH FAIL paired_beats_per_cycle 0.927 is below 0.99
+
+The cause is in ``delivery`` inside ``gather_way``. The late fragment's first
+beat goes out, and its way keeps one of its four head-queue credits in
+``reserved_q`` until the second beat arrives. A first beat needs two credits
+beyond the reserved ones, and a credit takes five cycles to come back from
+``beat_merge``, so that way can push only three beats in a row. Two fragments
+of one source in a row need four. Each such pair in way 0 costs three cycles
+with ``ret_valid`` low. In a trace of seed 5, way 0 pushes the first beat of
+granule 7 in cycle 2883 and holds two credits with one reserved from cycle
+2885, so the first beat of granule 8 waits until the credit of granule 7
+returns in cycle 2888, and ``ret_valid`` is low in cycles 2891 to 2893.
+
+The reservation is only needed for a second beat that is forced into the
+next cycle. The delivery unit now reserves a credit only for that case
+(``forced_next`` in, ``forced_q`` out) and lets a late second beat
+(``ready_second_q``) go only with ``allow_one_q`` or ``beat_credit``, like a
+first beat with one credit. The ordering models already covered a way without
+the reservation (``delivery_no_reserve`` passes), and the interface and the
+protocol notes now state the narrower rule. The models were not run again on
+this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - ``paired_beats_per_cycle``, seed 1
+     - Seeds 2 to 6
+   * - Reserved credit until the late second beat
+     - 0.927
+     - 0.941 to 0.955
+   * - Reserved credit only for a held second beat
+     - 0.992
+     - 0.992 (debug bench)
+
+The figure for seed 1 is from ``signoff run signoff/gather_splitter.toml
+--only lock,design,bench,mutants,coverage``, in which all 15 bench items
+passed. The seeds 2 to 6 figures came from a debug copy of the bench.
+
+The run's setup first waited for 16 new requests in every way, which way 0
+cannot send with the late fragment taking one of its 16 reads, so on four of
+six seeds the run stopped before the figure. It now waits for 15.

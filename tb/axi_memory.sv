@@ -37,7 +37,7 @@ module axi_memory
     int unsigned ready_cycle;
   } request_t;
 
-  // The fabric sees frst_n through four stages, as the integration notes ask. The bench starts in reset.
+  // The fabric takes frst_n through four stages, so it leaves reset with the way. The bench starts in reset.
   logic [6:1] stage = '0;
 
   int unsigned expected_cycle [logic [39:0]];   // granules of this way not yet requested
@@ -154,17 +154,12 @@ module axi_memory
     end
   endfunction
 
-  function automatic logic window_open_now();
-    if (settings.window_period == 0) return 1'b1;
-    return ((cycle + 1) % settings.window_period) < settings.window_open;
-  endfunction
-
   function automatic void present_beat();
     int candidates [$];
     int id;
     logic [39:0] address;
     rvalid <= 1'b0;
-    if (settings.hold || !window_open_now() || ($urandom % 100) >= settings.rvalid_percent) return;
+    if (settings.hold || ($urandom % 100) >= settings.rvalid_percent) return;
     foreach (order[index]) begin
       if (requests[order[index]].ready_cycle <= cycle + 1) begin
         candidates.push_back(order[index]);

@@ -701,6 +701,8 @@ module gather_splitter_tb;
     real rate;
     window_first = first;
     window_last = last;
+    window_first_cycle = 0;
+    window_last_cycle = 0;
     while (window_last_cycle == 0) @(negedge fclk);
     rate = real'(last - first) / real'(window_last_cycle - window_first_cycle);
     $display("FIGURE %s %0.3f", figure, rate);
@@ -750,6 +752,12 @@ module gather_splitter_tb;
     int source;
     int unsigned planned;
     int unsigned first_beat;
+    int unsigned earlier_requests [4];
+    logic [1:0] last_way;
+    int other;
+    command_t blocker;
+    int unsigned first_cycle;
+    real rate;
     source = random_source();
     settings = default_memory();
     settings.latency_min = 4;
@@ -776,26 +784,92 @@ module gather_splitter_tb;
       for (int way = 0; way < 4; way++) set_hold(way, 1'b1);
     end
 
-    // Streaming, with each way's answers bunched into windows. Every line holds granules 4 to 11
-    // of a 1 KB block, so granules 7 and 8 come from way 2 in a row.
+    // Streaming with no way repeated between consecutive fragments. Several requests are ready at
+    // a time, so R beats arrive back to back while due beats wait to be read.
     settings.hold = 1'b0;
     settings.latency_min = 20;
     settings.latency_max = 40;
-    settings.window_period = 32;
-    settings.window_open = 12;
+    settings.pick_depth = 4;
     set_memories(settings);
     planned = 0;
+    last_way = 2'(random_range(0, 3));
     while (planned < 2000) begin
       command_t command;
-      command = make_command(source, random_range(1, 4), 8, 1024 * random_range(1, 3), 1024, 1'b0, 256);
+      command = spread_command(source, last_way);
       planned += beats_of(command);
       send(command);
     end
     first_beat = returned_beats;
     measure_throughput("stream_beats_per_cycle", first_beat + 200, first_beat + planned - 200);
     drain();
+
+    // Two fragments in a row from one way (granules 7 and 8 of each 1 KB block), all held in the
+    // block, while another source's R beats arrive back to back. That source's first beat is
+    // held by the memory, so none of its later beats is due.
+    other = random_source();
+    while (other == source) other = random_source();
+    settings.hold = 1'b1;
+    set_memories(settings);
+    set_client(0);
+    for (int way = 0; way < 4; way++) earlier_requests[way] = requests_sent[way];
+    send(make_command(source, 8, 8, 1024 * random_range(1, 3), 1024, 1'b0, 256));
+    for (int way = 0; way < 4; way++) wait_requests(way, earlier_requests[way] + 16);
+    settings.hold = 1'b0;
+    set_memories(settings);
+    wait_cycles(10);
+    while (!memories_idle()) @(negedge fclk);
+    settings.hold = 1'b1;
+    set_memories(settings);
+    blocker = command_for_ways(other, '{0});
+    send(blocker);
+    send(make_command(other, 4, 16, 1024 * random_range(1, 3), 1024, 1'b0));
+    for (int way = 0; way < 4; way++) earlier_requests[way] = requests_sent[way];
+
+    // Way 0 holds the blocker as well, so its read allowance stops the walk at its sixteenth
+    // fragment and a way whose last granule comes later in the line gets only 15.
+    for (int way = 0; way < 4; way++) wait_requests(way, earlier_requests[way] + 15);
+    wait_cycles(20);
+    settings.hold = 1'b0;
+    set_memories(settings);
+    settings.late_on = 1'b1;
+    settings.late_addr = granule_address(blocker, 0, 0);
+    settings.late_cycles = 400;
+    memory_settings[0] <= settings;
+    set_client(100);
+    first_beat = source_returned[source];
+    while (source_returned[source] == first_beat) @(negedge fclk);
+    first_cycle = cycle;
+    while (source_returned[source] != first_beat + 128) @(negedge fclk);
+    rate = 127.0 / real'(cycle - first_cycle);
+    $display("FIGURE paired_beats_per_cycle %0.3f", rate);
+    if (rate < 0.99) bench_fail($sformatf("paired_beats_per_cycle %0.3f is below 0.99", rate));
+    drain();
+    set_memories(default_memory());
     check_idle_registers();
   endtask
+
+  // Lines of granules 0 to 7 of a 1 KB block, whose ways never repeat, and line starts chosen so
+  // that no way follows itself across lines or bursts
+  function automatic command_t spread_command(int source, ref logic [1:0] last_way);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      command_t command;
+      logic [1:0] previous;
+      logic repeats;
+      command = make_command(source, random_range(1, 4), 8, 1024 * random_range(1, 6), 1024, 1'b0);
+      previous = last_way;
+      repeats = 1'b0;
+      for (int unsigned line = 0; line <= command.line_count; line++) begin
+        repeats |= way_of(granule_address(command, line, 0)) == previous;
+        previous = way_of(granule_address(command, line, 7));
+      end
+      if (!repeats) begin
+        last_way = previous;
+        return command;
+      end
+    end
+    bench_fail("bench found no spread burst");
+    return '0;
+  endfunction
 
   task automatic run_unaligned();
     int sources [$];
@@ -1009,7 +1083,6 @@ module gather_splitter_tb;
     memory_settings_t settings;
     int sources [$];
     int unsigned planned;
-    logic [31:0] value;
     settings = default_memory();
     settings.errors = 1'b1;
     set_memories(settings);
@@ -1056,7 +1129,6 @@ module gather_splitter_tb;
   endtask
 
   task automatic run_registers();
-    logic [31:0] value;
     logic [31:0] rdata;
     logic error;
     int unsigned waits;
@@ -1068,7 +1140,7 @@ module gather_splitter_tb;
     set_memories(default_memory());
     set_client(100);
 
-    // Reset values, read back to back from cycle 1 after release
+    // Reset values, the first read in cycle 1 after release
     wait_cycle(INITIAL_RESET_CYCLES);
     frst_n <= 1'b1;
     ahb_access(1'b0, ID_ADDR, 32'd0, 3'd2, rdata, error, waits, data_cycle, INITIAL_RESET_CYCLES + 1);
@@ -1290,7 +1362,6 @@ module gather_splitter_tb;
 
   task automatic run_wrap();
     int source;
-    command_t command;
     set_memories(default_memory());
     set_client(100);
     source = random_source();

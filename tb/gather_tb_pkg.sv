@@ -2,7 +2,6 @@
 package gather_tb_pkg;
 
   localparam int SOURCES = 64;
-  localparam int WAYS = 4;
   localparam logic [39:0] ADDRESS_MASK = 40'hFF_FFFF_FFFF;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
@@ -21,8 +20,6 @@ package gather_tb_pkg;
     int unsigned arready_percent;
     int unsigned rvalid_percent;
     int unsigned second_gap_max;     // extra cycles before a fragment's second beat
-    int unsigned window_period;      // R beats only in the first window_open cycles of each period
-    int unsigned window_open;
     int unsigned pick_depth;         // pick among the oldest ready requests, 0 for all
     logic        hold;               // no new R beat
     logic        hold_ar;            // arready low
@@ -65,8 +62,6 @@ package gather_tb_pkg;
     settings.arready_percent = 85;
     settings.rvalid_percent = 85;
     settings.second_gap_max = 3;
-    settings.window_period = 0;
-    settings.window_open = 0;
     settings.pick_depth = 0;
     settings.hold = 1'b0;
     settings.hold_ar = 1'b0;

@@ -22,7 +22,7 @@ describes each run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload` |
-| Single source streaming | 0.99 beats a cycle | 0.995 | bench `stream` |
+| Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream`, commit "Delivery reserves a credit only for a held second beat" |
 | Next-beat latency, R handshake to return port | 8 cycles | 7 (25 under contention) | bench, every run |
 | Mutants caught, all / control | 85% / 70% | 26 of 30 / 17 of 20 | `signoff --only mutants`, CI |
 | Partition placed WNS at SS, func, trial bar | -55 ps | 0.0 ps | `gather_way` 03:45 |
@@ -87,8 +87,8 @@ that target). `build/` holds every result and is not committed.
 - The assembly is 169,145 cells placed against about 112,000 planned.
 - The top misses setup by 29.7 ps at placement on the return pipe's mid-spine register and by 6 ps
   in the walker, against partition views with an ideal clock.
-- One source loses throughput (0.969 beats a cycle) when two of its fragments in a row come from one
-  way while another source's undue fragments fill the ways; see `runs/bench_stream.rst`.
-- Seven mutants survive (listed in `runs/bench_stream.rst`), within the bars.
+- The delivery unit's narrower credit reservation (see `runs/bench_stream.rst`) has not been run
+  through the ordering protocol models again, and the physical runs above were made on the RTL before it.
+- Eight mutants survive (26 of 30 and 16 of 20 caught), within the bars.
 - The read allowance and the router's `frag_token` rule changed the architecture after the design
   review and have not had a review of their own.
