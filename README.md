@@ -24,7 +24,7 @@ describes each run.
 | Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload` |
 | Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream`, commit "Delivery reserves a credit only for a held second beat" |
 | Next-beat latency, R handshake to return port | 8 cycles | 7 (25 under contention) | bench, every run |
-| Mutants caught, all / control | 85% / 70% | 26 of 30 / 17 of 20 | `signoff --only mutants`, CI |
+| Mutants caught, all / control | 85% / 70% | 26 of 30 / 16 of 20 | `signoff --only mutants`, CI |
 | Partition placed WNS at SS, func, trial bar | -55 ps | 0.0 ps | `gather_way` 03:45 |
 | Top placed WNS at SS, func, trial bar | -55 ps | -29.7 ps (return pipe, walker) | `gather_splitter` 04:03 |
 | Partition utilization | 54% | 54.0% floorplan, 54.6% placed | `gather_way` 03:45 |
