@@ -222,6 +222,7 @@ Records
 - Top level on the placed partition views: ``top_placed.rst``
 - The landing checks from an empty build: ``ci_path.rst``
 - Partition clock tree and first global route: ``way_clock_tree.rst``
+- Top clock tree on the partition's tree-stage views: ``top_clock_tree.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases.

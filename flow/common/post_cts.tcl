@@ -96,6 +96,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper
+global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -77,7 +77,8 @@ that target). `build/` holds every result and is not committed.
 
 - No routing, GDS or full `signoff run` at either level yet, so nothing is signed off. The partition's
   global route did not converge (about 1,700 overflowed edges beside the reorder buffer SRAMs), and
-  the top was not taken past placement. See `runs/way_clock_tree.rst`.
+  the top's clock tree stage stopped in hold repair at the buffer limit (setup -227.7 ps, flat
+  arrivals about 356 to 568 ps). See `runs/way_clock_tree.rst` and `runs/top_clock_tree.rst`.
 - The partition's clock tree spreads its flops over 142 ps against 40 ps planned, because the tree
   builder balances the clock gates apart from the ungated flops. The flat skew target of 100 ps
   cannot be met with this tree, and its 4,001 hold buffers add to the congestion.
