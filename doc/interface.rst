@@ -167,7 +167,7 @@ at any time between the two. This is the rule for a beat that is next in
 raster order and has no other due beat ahead of it in its head queue or at the
 merge, stated at the ports: a due beat of another source inside the block may
 be ahead of it at the merge. The
-planned figure is 7 cycles through the reorder buffer and 5 by its bypass.
+planned figure is 8 cycles through the reorder buffer and 6 by its bypass.
 Under contention from other sources' due beats the latency is longer and is
 reported as a separate figure.
 

@@ -208,17 +208,22 @@ cycle 0.
 Cycle Step
 ===== ===========================================================
 0     R beat captured in the way's input register
-1     Reorder buffer write, beat valid set
-2     Delivery decision, reorder buffer read started
-3     Macro data straight to the spine head queue register
-4     ``beat_merge`` compare and pick
-5     ``return_pipe`` register at mid spine
-6     Skid buffer at the north edge
-7     Beat on the return port
+1     Reorder buffer write, beat valid set, capture registered in
+      ``delivery``
+2     Beat marked present at its list head
+3     Delivery decision, reorder buffer read started
+4     Macro data straight to the spine head queue register
+5     ``beat_merge`` compare and pick
+6     ``return_pipe`` register at mid spine
+7     Skid buffer at the north edge
+8     Beat on the return port
 ===== ===========================================================
 
-This is 7 cycles against the limit of 8. A beat that bypasses the macros skips
-cycles 1 and 2 and is on the port in cycle 5.
+This is 8 cycles, at the limit. ``delivery`` takes the R beat a cycle late
+because the compare of its slot against every list head ran straight from
+the AXI pins across the partition and missed setup by 95 ps at placement
+(partition run ``base`` of 2026-12-22 18:01). A beat that bypasses the macros
+skips the write and the read and is on the port in cycle 6.
 
 The port must carry one beat a cycle when fragments spread evenly. We hold
 that rate at each stage:

@@ -394,7 +394,7 @@ module gather_way_tb;
           if (mode == "latency") begin
 
             if (cycle - r_cycle[s][frag][beat] > latency_max) latency_max = cycle - r_cycle[s][frag][beat];
-            if (cycle - r_cycle[s][frag][beat] != 3) fail($sformatf("due beat took %0d cycles", cycle - r_cycle[s][frag][beat]));
+            if (cycle - r_cycle[s][frag][beat] != 4) fail($sformatf("due beat took %0d cycles", cycle - r_cycle[s][frag][beat]));
           end
           // with the data held, a token from another way is used at once
           if (token_in_cycle[s] >= 0 && !beat) begin
@@ -416,7 +416,7 @@ module gather_way_tb;
           end
           // a first beat pushed while its second was held is followed by that second beat
           if (forced_source >= 0 && !(s == forced_source && beat)) fail($sformatf("beat of source %0d pushed between the two beats of a fragment", beat_source));
-          forced_source = (!beat && r_cycle[s][frag][1] >= 0 && r_cycle[s][frag][1] <= cycle - 3) ? s : -1;
+          forced_source = (!beat && r_cycle[s][frag][1] >= 0 && r_cycle[s][frag][1] <= cycle - 4) ? s : -1;
           expect_beat[s]++;
           // fragment kept by this way: the token is for the next one now
           if (beat && frag + 1 < frag_count[s] && frag_way[s][frag + 1] == OWN && !frag_park[s][frag] && token_frag[s] == frag) begin
