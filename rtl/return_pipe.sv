@@ -130,7 +130,16 @@ module return_pipe
   );
 
   always_ff @(posedge output_clock) begin
-    {ret_data, ret_source, ret_last, ret_error} <= slot_beat[read_pointer];
+    {ret_data, ret_source} <= slot_beat[read_pointer][BEAT_BITS-1:2];
+  end
+
+  // ret_last and ret_error have a reset, so that they are never unknown at the port.
+  always_ff @(posedge clk) begin
+    if (!north_rst_n) begin
+      {ret_last, ret_error} <= 2'b00;
+    end else if (take) begin
+      {ret_last, ret_error} <= slot_beat[read_pointer][1:0];
+    end
   end
 
   assign idle = ~middle_valid & ~|slot_valid & ~ret_valid;
