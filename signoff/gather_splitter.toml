@@ -1,4 +1,5 @@
-include = "signoff/gather_splitter.limits.toml"
+# The bump sources are written by the top flow at its power grid stage (flow/gather_splitter/bumps.tcl).
+include = ["signoff/gather_splitter.limits.toml", "build/flow/bump_sources.toml"]
 design = "designs/gather_splitter.json"
 patience = 3
 

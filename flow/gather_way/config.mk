@@ -11,7 +11,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   frag_table.sv reorder_buffer.sv delivery.sv gather_way.sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/gather_way.sdc
-export SCAN_SDC_FILE = $(PROJECT_DIR)/constraints/gather_way_scan.sdc
+export SCAN_SDC_FILE = $(PROJECT_DIR)/constraints/gather_way_scan.sdc $(PROJECT_DIR)/constraints/flow_scan_enable.sdc
 
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
@@ -73,6 +73,7 @@ export PLACE_DENSITY = 0.60
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_layers.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
 
 # CLOCK TREE

@@ -49,6 +49,18 @@ set table_bottom [on_grid [expr {($core_bottom + $core_top) / 2}] $core_bottom $
 place_macro -macro_name $table_low -location [list $table_left $table_bottom] -orientation R0
 place_macro -macro_name $table_high -location [list $table_left [expr {$table_bottom + $table_height}]] -orientation R0
 
+# ROUTING CHANNELS
+# Left to itself the placer packs delivery's logic into the bands above and below the reorder buffer
+# column, where the reorder buffer's data nets also cross, and in front of the fragment table pins.
+# Global routing then overflowed there (about 500 edges before the clock tree). Soft blockages keep
+# global placement out of those bands and leave them to the wires.
+set band_left [expr {$middle_x - $rob_width - 2.0}]
+set band_right [expr {$middle_x + $rob_width + 2.0}]
+create_blockage -soft -region [list $band_left $core_bottom $band_right $rob_bottom]
+create_blockage -soft -region [list $band_left [expr {$rob_bottom + $rob_height}] $band_right $core_top]
+create_blockage -soft -region [list [expr {$table_left - 10.0}] [expr {$table_bottom - 2.0}] \
+  $table_left [expr {$table_bottom + 2 * $table_height + 2.0}]]
+
 foreach name [list $rob_west $rob_east $table_low $table_high] {
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM

@@ -16,7 +16,9 @@ read_db $::env(RESULTS_DIR)/$source.odb
 # leaves out the driving cell and the output load, which the model would otherwise carry in every arc.
 set timing_views 1
 read_sdc $::env(SDC_FILE)
-read_sdc $::env(SCAN_SDC_FILE)
+foreach sdc $::env(SCAN_SDC_FILE) {
+  read_sdc $sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
   read_spef $::env(RESULTS_DIR)/$source.spef
