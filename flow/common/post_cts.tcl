@@ -84,6 +84,9 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 762 "$inst_name/$pin_name on [$best getName], [expr {$distance / 1000.0}] um from its buffer"
 }
 
+# CLOCK BALANCE
+source $::env(COMMON_DIR)/balance_clock.tcl
+
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, which exists only now that the tree is built.
 set ::clock_tree_built 1
