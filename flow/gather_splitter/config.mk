@@ -22,7 +22,7 @@ export SPINE_RTL ?= gather_pkg.sv clock_gate.sv reset_pipe.sv cmd_intake.sv ahb_
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/rtl/,$(SPINE_RTL))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/gather_splitter.sdc
-export SCAN_SDC_FILE = $(PROJECT_ROOT)/constraints/gather_splitter_scan.sdc
+export SCAN_SDC_FILE = $(PROJECT_ROOT)/constraints/gather_splitter_scan.sdc $(PROJECT_ROOT)/constraints/flow_scan_enable.sdc
 export ADDITIONAL_LEFS = $(WAY_LEF)
 export ADDITIONAL_LIBS = $(WAY_LIB_SLOW)
 
@@ -112,12 +112,26 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE
-# The tree builder takes each partition's clock pin with the insertion that its Liberty view states,
-# so the spine's flops are delayed to land with the partitions' flops. The port budgets follow the
+# The tree builder clocks the spine from fclk alone, with the clock gates split into clones that drive
+# their flops directly. The partitions hang on a trunk of their own, delayed so that their flops land
+# with the spine's, and early spine leaves are then delayed to meet them. The port budgets follow the
 # tree, so timing is repaired only after the SDC is read again.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list $(CTS_BUF_LIST) -clk_nets fclk
+export PRE_CTS_TCL = $(DESIGN_DIR)/pre_clock_tree.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/post_clock_tree.tcl
+export CLOCK_GATE_CLONE_CELL = ICGx2_ASAP7_75t_L
+export CLOCK_GATE_CLONE_FLOPS = 16
+export CLOCK_GATE_CLONE_SPAN = 24
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_STEP = 40
+export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+export CLOCK_BALANCE_TOLERANCE_PS = 10
+export CLOCK_BALANCE_PERCENTILE = 0.9
+export CLOCK_BALANCE_LATE_PS = 30
+export CLOCK_BALANCE_ROUNDS = 6
+# The planned partition insertion, used until the partition's view states its own.
+export PARTITION_INSERTION_PS = 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILES = $(SDC_FILE) $(SCAN_SDC_FILE)
 export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,212 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Arrivals are the late rising edge at the slow corner, in ps.
+proc arrival {pin} {
+  return [expr {[get_property $pin arrival_max_rise] * 1.0}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc flop_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match {*DF*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc partition_pins {} {
+  return [get_pins -of_objects [get_cells -filter "ref_name == gather_way"] -filter "name == fclk"]
+}
+
+# PARTITION INSERTION
+# The partition's view states the mean insertion of its flops. A view written before its tree states
+# none, and the planned figure stands in for it.
+set insertion_file $::env(WAY_VIEWS)/gather_way_slow.insertion
+set partition_insertion $::env(PARTITION_INSERTION_PS)
+set stream [open $insertion_file r]
+set header [gets $stream]
+while {[gets $stream line] >= 0} {
+  if {[lindex $line 0] eq "flop" && [regexp {from [456]_} $header]} {
+    set partition_insertion [lindex $line 3]
+  }
+}
+close $stream
+utl::info FLW 772 "Partition flop insertion taken as $partition_insertion ps ($insertion_file: $header)"
+
+# PARTITION TRUNK
+# The trunk runs from the fclk port down the spine centre line to the die centre, where one buffer
+# drives the four partition clock pins, which sit symmetrically about it.
+set trunk_master [$db findMaster $::env(CLOCK_TRUNK_CELL)]
+set port_net [[$block findBTerm fclk] getNet]
+set port_box [[lindex [[$block findBTerm fclk] getBPins] 0] getBBox]
+set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set die [$block getDieArea]
+set top_y [expr {[$die yMax] - 2 * $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set step [expr {int($::env(CLOCK_TRUNK_STEP) * $dbu)}]
+set stages [expr {max(1, int(ceil(double($top_y - $centre_y) / $step)))}]
+
+set net $port_net
+for {set stage 0} {$stage <= $stages} {incr stage} {
+  set y [expr {$top_y - ($top_y - $centre_y) * $stage / $stages}]
+  set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_$stage"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "clock_trunk_$stage"]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+foreach entry $::partition_clock_pins {
+  [[$block findInst [lindex $entry 0]] findITerm fclk] connect $net
+}
+set centre_buffer $buffer
+global_connect
+estimate_parasitics -placement
+
+# TRUNK DELAY
+# The partition flops are set to land on a high percentile of the spine flops' arrivals, or nearer the
+# latest spine flop where that lies further out (CLOCK_BALANCE_LATE_PS), and leaf balancing lifts the
+# earlier spine flops to them. When the trunk is early, delay buffers go in at the
+# die centre. When the spine is early, they go in at the root of its tree.
+set delay_cells $::env(CLOCK_DELAY_CELLS)
+set tolerance $::env(CLOCK_BALANCE_TOLERANCE_PS)
+set flops [flop_clock_pins]
+proc spine_percentile {pins fraction} {
+  set values {}
+  foreach pin $pins {
+    lappend values [arrival $pin]
+  }
+  set values [lsort -real $values]
+  return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
+for {set round 0} {$round < 12} {incr round} {
+  set spine [spine_percentile $flops $::env(CLOCK_BALANCE_PERCENTILE)]
+  set spine [expr {max($spine, [spine_percentile $flops 1.0] - $::env(CLOCK_BALANCE_LATE_PS))}]
+  set partitions [mean_arrival [partition_pins]]
+  set error [expr {$partitions + $partition_insertion - $spine}]
+  utl::info FLW 773 [format "Trunk round %d: spine flops %.1f ps (percentile), partition pins %.1f ps, partition flops %.1f ps" \
+    $round $spine $partitions [expr {$partitions + $partition_insertion}]]
+  if {abs($error) <= 0.5 * $tolerance} {
+    break
+  }
+  # A slow cell for a large step, a fast one for the last.
+  set cell [expr {abs($error) > 2 * $tolerance ? [lindex $delay_cells end] : [lindex $delay_cells 0]}]
+  if {$error < 0} {
+    set load [get_pins [$centre_buffer getName]/A]
+    lassign [[$centre_buffer findITerm A] getAvgXY] found bx by
+    insert_buffer -load_pins [list $load] -buffer_cell $cell \
+      -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
+      -buffer_name clock_trunk_delay -net_name clock_trunk_delay
+  } else {
+    set root_loads {}
+    foreach pin [get_pins -of_objects [get_nets fclk]] {
+      if {[get_full_name $pin] ne "clock_trunk_0/A" && [get_property $pin direction] eq "input"} {
+        lappend root_loads $pin
+      }
+    }
+    insert_buffer -net [get_nets fclk] -load_pins $root_loads -buffer_cell $cell \
+      -location [list [expr {$x / double($dbu)}] [expr {$top_y / double($dbu)}]] \
+      -buffer_name clock_root_delay -net_name clock_root_delay
+  }
+  estimate_parasitics -placement
+}
+set target [expr {[mean_arrival [partition_pins]] + $partition_insertion}]
+
+# LEAF BALANCING
+# Every group of flops on one leaf net whose mean lands early of the partition flops gets a delay
+# buffer ahead of the cell that drives it, so that each step is small. Ahead of a clock gate, the
+# buffer also gives the gate's enable that much more time.
+set cell [lindex $delay_cells 0]
+for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+  set groups [dict create]
+  foreach pin [flop_clock_pins] {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set inserted 0
+  set late 0
+  dict for {name pins} $groups {
+    set error [expr {[mean_arrival $pins] - $target}]
+    if {$error > $tolerance} {
+      incr late
+    }
+    if {$error >= -$tolerance} {
+      continue
+    }
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $driver] == 1 && [llength $loads] == [llength $pins]} {
+      set driver_cell [get_cells -of_objects $driver]
+      set input_name [expr {[string match ICG* [get_property $driver_cell ref_name]] ? "CLK" : "A"}]
+      set input [get_pins -of_objects $driver_cell -filter "name == $input_name"]
+      # A clone's clock pin can lack the hierarchical net that insert_buffer looks for (RSZ-3014).
+      # Its flops are then delayed on the gate's output instead.
+      if {[catch {insert_buffer -load_pins [list $input] -buffer_cell $cell \
+             -buffer_name clock_balance_delay -net_name clock_balance_delay} message]} {
+        utl::warn FLW 776 "No delay ahead of [get_full_name $driver_cell] ($message), delaying its loads"
+        insert_buffer -net $net -load_pins $pins -buffer_cell $cell \
+          -buffer_name clock_balance_delay -net_name clock_balance_delay
+      }
+    } else {
+      insert_buffer -net $net -load_pins $pins -buffer_cell $cell \
+        -buffer_name clock_balance_delay -net_name clock_balance_delay
+    }
+    incr inserted
+  }
+  utl::info FLW 774 "Leaf round $round: $inserted delay buffers for [dict size $groups] leaf groups, $late groups late"
+  if {$inserted == 0} {
+    break
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
+# SUMMARY
+set spine_arrivals {}
+foreach pin [flop_clock_pins] {
+  lappend spine_arrivals [arrival $pin]
+}
+set spine_arrivals [lsort -real $spine_arrivals]
+set partition_arrivals {}
+foreach pin [partition_pins] {
+  lappend partition_arrivals [arrival $pin]
+}
+set partition_arrivals [lsort -real $partition_arrivals]
+utl::info FLW 775 [format "Spine flops %.1f to %.1f ps, partition pins %.1f to %.1f ps, partition flops at %.1f ps" \
+  [lindex $spine_arrivals 0] [lindex $spine_arrivals end] [lindex $partition_arrivals 0] \
+  [lindex $partition_arrivals end] $target]
+
+# PORT BUDGETS
+# The top has no SRAMs and balances its own tree above, so the shared post-tree script, which balances
+# every branch to the latest sink, is not run here: it would pad the partition trunk to the spine's
+# latest flop. The budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+global_connect
+estimate_parasitics -placement
+report_clock_skew
+repair_timing_helper
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
