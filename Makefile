@@ -67,9 +67,9 @@ way-route:
 
 # PARTITION VIEWS
 # The top reads the partition as an abstract LEF and one Liberty model per corner, written from the
-# final database, else from the latest placed one, or from global placement where that is all there
-# is (as in CI).
-WAY_VIEW_SOURCE ?= $(firstword $(foreach stage,6_final 3_place 3_3_place_gp,\
+# final database, else from the clock tree stage or the latest placed one, or from global placement
+# where that is all there is (as in CI).
+WAY_VIEW_SOURCE ?= $(firstword $(foreach stage,6_final 4_cts 3_place 3_3_place_gp,\
   $(if $(wildcard $(WAY_RESULTS)/$(stage).odb),$(stage))))
 WAY_VIEW_FILES := $(WAY_VIEWS)/gather_way.lef $(foreach corner,slow typ fast,$(WAY_VIEWS)/gather_way_$(corner).lib)
 
@@ -138,4 +138,4 @@ ci:
 clean:
 	rm -rf $(WORK) $(BUILD)/signoff $(BUILD)/venv
 
--include checks/scan.mk checks/signoff/timing.mk checks/signoff/physical.mk
+include checks/scan.mk checks/signoff/timing.mk checks/signoff/physical.mk
