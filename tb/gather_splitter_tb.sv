@@ -1362,8 +1362,13 @@ module gather_splitter_tb;
 
   task automatic run_wrap();
     int source;
+    int unsigned planned [SOURCES];
+    int unsigned earlier [SOURCES];
+    int pending [$];
+    int recent [$];
     set_memories(default_memory());
     set_client(100);
+    watchdog_cycles = 40000;
     source = random_source();
     start(make_command(source, 2, 1024, 24'h01_0000, 256, 1'b0));
     send(make_command(source, 4, 4, 512, 256, 1'b0));
@@ -1373,6 +1378,42 @@ module gather_splitter_tb;
     drain();
     if (source_returned[source] <= 4096)
       bench_fail($sformatf("wrap run returned only %0d beats of source %0d", source_returned[source], source));
+    check_idle_registers();
+
+    // Every source past sequence number 256
+    // Lines are aligned to 256 bytes, so sequence numbers with bit 7 or bit 8 set reach all four
+    // ways. A source often comes back within three bursts, so that its next burst can start while
+    // the token of the last one is still in a way.
+    foreach (planned[other]) begin
+      planned[other] = 0;
+      earlier[other] = source_returned[other];
+    end
+    forever begin
+      int other;
+      command_t command;
+      pending.delete();
+      for (int candidate = 0; candidate < SOURCES; candidate++) begin
+        if (planned[candidate] < 280) pending.push_back(candidate);
+      end
+      if (pending.size() == 0) break;
+      other = pending[$urandom % pending.size()];
+      foreach (recent[index]) begin
+        if (planned[recent[index]] < 280 && $urandom % 4 == 0) other = recent[index];
+      end
+      command = random_command(other, 1'b1, 4, 16);
+      planned[other] += beats_of(command);
+      send(command);
+      recent.push_back(other);
+      if (recent.size() > 3) void'(recent.pop_front());
+    end
+    wait_cycles(2000);
+    check_registers();
+    drain(30000);
+    foreach (planned[other]) begin
+      if (source_returned[other] - earlier[other] != planned[other])
+        bench_fail($sformatf("source %0d returned %0d beats, expected %0d", other,
+                             source_returned[other] - earlier[other], planned[other]));
+    end
     check_idle_registers();
   endtask
 
