@@ -15,7 +15,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_VIEWS)
 
 .PHONY: all ci lint unit model-test model bench early way-synth way-gp way-place way-route way-views \
-  top-synth top-place top-route floorplan-check images signoff signoff-way signoff-top signoff-own clean
+  top-synth top-place top-route floorplan-check images images-routed signoff signoff-way signoff-top signoff-own clean
 
 all: way-place top-place
 
@@ -107,6 +107,13 @@ images:
 	IMAGE_ODB=$(WAY_RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/runs/gather_way_placed.png IMAGE_PIXELS=400 \
 	  IMAGE_GROUPS="u_delivery/* u_reorder_buffer/* u_frag_intake/* u_frag_table/*" $(IMAGE)
 	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/runs/gather_splitter_placed.png IMAGE_PIXELS=600 \
+	  IMAGE_GROUPS="u_stride_walker/* u_beat_merge/* u_token_router/* u_return_pipe/* u_cmd_intake/* u_ahb_registers/*" \
+	  $(IMAGE)
+
+images-routed:
+	IMAGE_ODB=$(WAY_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/runs/gather_way_routed.png IMAGE_PIXELS=600 IMAGE_WIRES=1 \
+	  IMAGE_GROUPS="u_delivery/* u_reorder_buffer/* u_frag_intake/* u_frag_table/*" $(IMAGE)
+	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/runs/gather_splitter_routed.png IMAGE_PIXELS=900 IMAGE_WIRES=1 \
 	  IMAGE_GROUPS="u_stride_walker/* u_beat_merge/* u_token_router/* u_return_pipe/* u_cmd_intake/* u_ahb_registers/*" \
 	  $(IMAGE)
 

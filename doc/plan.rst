@@ -222,7 +222,7 @@ Cycle Step
 This is 8 cycles, at the limit. ``delivery`` takes the R beat a cycle late
 because the compare of its slot against every list head ran straight from
 the AXI pins across the partition and missed setup by 95 ps at placement
-(partition run ``base`` of 2026-12-22 18:01). A beat that bypasses the macros
+(partition run ``base`` of 2026-12-22 17:51). A beat that bypasses the macros
 skips the write and the read and is on the port in cycle 6.
 
 The port must carry one beat a cycle when fragments spread evenly. We hold

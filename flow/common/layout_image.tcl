@@ -6,12 +6,16 @@ set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 
 # VIEW
-# Cells and macros with their pins, no wires, so the placement reads at a small size.
+# Cells and macros with their pins, and wires only where IMAGE_WIRES asks for them, so that a
+# placement reads at a small size.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+  gui::set_display_controls "Nets/*" visible true
+}
 
 # UNITS
 # Each pattern in IMAGE_GROUPS gets a highlight colour of its own, in order. The selection is

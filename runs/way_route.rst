@@ -1,0 +1,110 @@
+Partition to global route, with channels and a balanced tree
+============================================================
+
+Run ``gather_way`` ``base`` of 2026-12-22 18:46 (RTL of commit "Delivery
+registers the R capture before the head compare"), 8 threads. Its floorplan
+and placement were made again at 19:43 from unchanged inputs, with the same
+database (SHA-1 ``c6be2d4f``), and the clock tree stage was run again with the
+balancing script (finished 20:00; global route finished 20:24). The stages before detailed routing are recorded here.
+
+Capture register
+----------------
+
+The first placement of the session (run ``base`` of 17:51, RTL before the change) missed setup
+by 95.4 ps from ``m_axi_rid`` to ``u_delivery/ready_first_q``. The R beat's
+slot went straight from the west pins through 64 compares against the list
+heads to delivery's ready flops on the east side, inside the 540 ps that the
+AXI input budget leaves. ``delivery`` now registers the capture. The same
+floorplan placed with 0.0 ps WNS at SS. The top's next-beat latency rose from 7
+to 8 cycles, which is the limit, and the bench passed (15 of 15).
+
+Routing channels
+----------------
+
+The global route of the earlier clock tree run (11:24) had not converged in 85
+minutes, with about 1,700 overflowed edges. We probed global routing on the
+placed databases for five rounds at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Overflow after 5 rounds
+     - Where
+   * - placed, 17:51, no blockages
+     - 518 (330 horizontal)
+     - x 40 to 60 um, y 0 to 30 um, under the reorder buffer column
+   * - placed, soft blockages above and below the column
+     - 134 (102 vertical)
+     - x 90 to 125 um, y 60 to 80 um, at the fragment table pins
+   * - placed, blockages at 30% density
+     - detailed placement failed (DPL-0033)
+     -
+   * - tree stage, all three blockages, stock layer adjustment 0.25
+     - 119 (M6 100)
+     - x 20 to 60 um, y 30 to 60 um, the column's west face
+   * - tree stage, M5 at 0.15 and M6 at 0.10
+     - 13
+     -
+
+Delivery's cells filled the 18 um bands above and below the reorder buffer
+column, where the column's data nets also cross. The soft blockages keep
+global placement out of those bands and out of a 10 um strip in front of the
+fragment table pins. After the tree stage 6,906 of delivery's 23,558 cells
+still lie west of x = 40 um, so its nets cross the column on M6, the only free
+horizontal layer over the macros. With M5 and M6 given back most of their
+tracks, the flow's global route converged with no overflow in 30 rounds
+(overflow in the rounds' reports 594, 2,932, 2,279, 805, 126, then 0).
+
+Clock tree
+----------
+
+``balance_clock.tcl`` removed the tree builder's delay chains, moved 19 late
+branches to earlier nets of the same gating domain and added 639 delay
+buffers. Arrivals at the slow corner with estimated wires, from ``fclk``
+driven by the constraints' ``BUFx2``::
+
+   [INFO FLW-0780] Built tree: all    6564 sinks, min 336.4 mean 414.1 max 481.7 ps
+   [INFO FLW-0780] Balanced tree: flop   3682 sinks, min 379.7 mean 421.5 max 437.3 ps
+   [INFO FLW-0780] Balanced tree: gated  2878 sinks, min 403.9 mean 427.8 max 459.1 ps
+   [INFO FLW-0780] Balanced tree: sram      4 sinks, min 418.6 mean 428.9 max 439.1 ps
+
+The spread fell from 145.3 ps to 79.4 ps. A trial of the same script at 4
+threads on the same placement gave 44 ps; the tree builder's result differs
+with the thread count, and the padding did not reach the same target. After
+repair the stage ended with setup +5.04 ps and hold +0.70 ps, with 4,087 hold
+buffers (5.4% of area).
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow for setup, fast for hold)
+     - After the tree stage
+     - After global route and its repair
+   * - Setup WNS
+     - +5.04 ps
+     - +5.23 ps (from -154.3 ps before repair)
+   * - Hold WNS, as the stage's repair ended
+     - +15.0 ps in the repair table, +0.70 ps after legalization
+     - -133.4 ps, 898 endpoints before repair
+   * - Overflow
+     -
+     - 0
+
+Hold repair at global route stopped without meeting the margin::
+
+   final |       0 |       9 |            0 |    +2.2% | -133.400 | -3490.301 | frag_granule_q[4]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+With global-route parasitics the clock reaches some leaves far later than the
+tree stage estimated. A separate session on the saved database (both corners,
+global-route parasitics) read -12.6 ps at that pin and -88.3 ps at
+``u_delivery/successor_q[212]/SI``. Its trace at the fast corner shows the branch under
+``u_frag_gate`` with 68 ps on one wire (slew 205 ps) ahead of ``wire9263``,
+and the scan inputs of ``u_delivery/successor_q`` 80 to 88 ps short of hold.
+The tree is balanced on placement estimates with M5's resistance, and its
+long leaf wires are not. This is open: the tree must be balanced again on
+routed clock nets, or its long leaves split, before hold can close.
