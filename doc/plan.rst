@@ -317,6 +317,16 @@ copy keeps the track phase of an R0 copy.
 rows), 54.0% at the floorplan and 54.6% placed** (run of the final trial RTL,
 2026-12-22 03:45). The outline is set again at RTL freeze.
 
+**RTL freeze.** The RTL is frozen at commit "Return pipe resets ret_last and
+ret_error", after the first runs to global route at both levels called for the
+capture register in ``delivery`` and a reset on ``ret_last`` and
+``ret_error``. The frozen partition holds 8,089.0 um² of cells, taps and
+macros after the flop swap, 54.19% of the core, so the outline stays at
+**126.684 x 122.04 um** (core 124.524 x 119.88 um), measured on the floorplan
+of partition run ``base`` of 2026-12-22 18:46. The die that follows is
+**322.368 x 262.104 um, 84,494 um²** (top run ``base`` of 2026-12-22 20:01).
+Later RTL changes need a reason from a report, a review or a failing test.
+
 Inside the master partition the two reorder buffer macros stand side by side
 as a column across the middle, between the AXI side (west) and the spine side
 (east). The fragment table macros sit on the spine side near ``delivery``. The

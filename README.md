@@ -8,41 +8,38 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 ![gather_splitter placed](runs/gather_splitter_placed.png)
 
-**Status: trial netlist, placed at both levels, partition clock tree built. Not signed off.** The
-partition's clock tree was built in run `base` of 2026-12-22 11:24 and its global route stopped
-without converging, so nothing is routed yet and the routed-timing, IR-drop and flat clock targets
-below are not measured. Bench figures come from `signoff run --only bench` on commit "Top ties the
-AR burst shape at its own ports"; placement figures from the partition run `base` of 2026-12-22 03:45
-(RTL of commit "Walker at one fragment a cycle, zero initial credits, and a read allowance per way")
-and the top run `base` of 04:03 (the same RTL, before the top's AR ties). [runs/index.rst](runs/index.rst)
-describes each run.
+**Status: RTL frozen, both levels through global route, detailed routing under way. Not signed
+off.** The RTL froze at commit "Return pipe resets ret_last and ret_error" (see the plan, Floorplan).
+The partition run `base` of 2026-12-22 18:46 and the top run `base` of 20:01 reached global route
+with no overflow; the partition's hold is open after global route (below). Bench and mutant figures
+come from `signoff run --only lock,design,bench,mutants` on commit "Bench: the wrap run also sends
+every source over 280 beats in short mixed bursts". [runs/index.rst](runs/index.rst) describes each
+run.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload` |
-| Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream`, commit "Delivery reserves a credit only for a held second beat" |
-| Next-beat latency, R handshake to return port | 8 cycles | 7 (25 under contention) | bench, every run |
-| Mutants caught, all / control | 85% / 70% | 26 of 30 / 16 of 20 | `signoff --only mutants`, CI |
-| Partition placed WNS at SS, func, trial bar | -55 ps | 0.0 ps | `gather_way` 03:45 |
-| Top placed WNS at SS, func, trial bar | -55 ps | -29.7 ps (return pipe, walker) | `gather_splitter` 04:03 |
-| Partition utilization | 54% | 54.0% floorplan, 54.6% placed | `gather_way` 03:45 |
-| Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 04:03 |
-| SLVT share of cells | 25% or less | 12.2% partition, 14.3% top | both runs |
-| Cells placed, whole assembly | about 112,000 | 169,145 (4 x 33,219 + 36,269) | both runs |
-| Client port paths, 35% of the cycle inside | met | +146.8 ps in, +12.3 ps out | `gather_splitter` 04:03 |
-| Merge pick loop, one cycle | met | +42.3 ps | `gather_splitter` 04:03 |
-| Reorder buffer data to head queues | met | +388.6 ps (placed views) | `gather_splitter` 04:03 |
-| Clock insertion, flat | 595 ps or less | not measured (partition alone: 277 ps from its pin) | `gather_way` 11:24 |
-| Clock skew, flat | 100 ps or less | not measured (partition alone: 142 ps spread) | `gather_way` 11:24 |
-| Hold buffers | 10% of cell area or less | 6.3% partition, after its tree | `gather_way` 11:24 |
+| Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream` |
+| Next-beat latency, R handshake to return port | 8 cycles | 8 (26 under contention) | bench, every run |
+| Mutants caught, all / control | 85% / 70% | 27 of 30 / 18 of 20 | `signoff --only mutants`, CI |
+| Line and branch coverage | 90% | 100% of 1,035 lines and 266 branches | `signoff --only coverage` on commit "Return pipe resets ret_last and ret_error" |
+| Partition utilization | 54% | 54.19% at the floorplan | `gather_way` 18:46 |
+| Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 20:01 |
+| Partition setup / hold after global route | no violation | +5.23 ps / -133.4 ps (repair table) | `gather_way` 18:46 |
+| Top setup / hold after global route | no violation | +5.58 ps / met with 10 ps margin | `gather_splitter` 20:01 |
+| Clock skew inside the partition, estimated | 40 ps planned | 79.4 ps (379.7 to 459.1 ps at SS) | `gather_way` 18:46 tree stage |
+| Clock insertion, flat | 595 ps or less | not measured (top estimate: partition flops 403.4 ps, spine flops up to 423.8 ps) | `gather_splitter` 20:01 tree stage |
+| Clock skew, flat | 100 ps or less | not measured | |
+| Hold buffers | 10% of cell area or less | partition 4,087 after its tree (5.4% of area); top 6,946 | both runs |
+| SLVT share of cells | 25% or less | 11.6% partition, 14.0% top, placed | own `area_share` on `gather_way` 17:51 and the top placed from it |
 | Model insertion against flat | within 20 ps | not measured | |
 | Static IR drop, both levels | 3% per rail (0.5% + 2.5%) | not measured | |
 | Setup and hold, both modes, SS and FF, extracted | no violation | not measured | |
 
-The assembly is 1.5 times the planned size, and the top's timing at placement rests on partition
-views with an ideal clock and without the 10% derate of the typical-only memories. Both are open.
+Figures from the flow rest on the typical-only memory views and, at the top, on partition views
+from the partition's clock tree stage, so they are estimates.
 
 ## Layout
 
@@ -64,32 +61,38 @@ that target). `build/` holds every result and is not committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: unit tests, the model test, `signoff run --only lock,design,bench,mutants` on the top, the partition flow through global placement with the floorplan check, top synthesis, and `signoff run --early` on both levels. `.ci/run` calls it. |
+| `make ci` | The test command: unit tests, the model test, `signoff run --only lock,design,bench,mutants` on the top, coverage, the partition flow through global placement with the floorplan check, top synthesis, and `signoff run --early` on both levels. `.ci/run` calls it. |
 | `make bench` | The top-level bench through `signoff`. |
 | `make way-place`, `make way-views`, `make top-place` | The partition through placement, its abstract and Liberty, and the top through placement. |
 | `make way-route`, `make top-route` | Each level to GDS. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. It takes hours and runs outside CI. |
+| `make signoff-own` | The project's own sign-off scripts on the final databases: scan shift, four-state, flat timing and clock, model insertion, hold-buffer and SLVT shares, floorplan, and the IR drop of both levels. `make signoff` runs them after the two `signoff run`s. |
+| `make images`, `make images-routed` | Layout pictures of both levels, placed or routed, for `runs/`. |
 | `make coverage` | Signoff's line and branch coverage over every bench run. |
 | `make model` | The ordering protocol models (outside CI). |
 | `make unit` | Unit tests of the merge, router, walker and partition. |
 
 ## Open items
 
-- No routing, GDS or full `signoff run` at either level yet, so nothing is signed off. The partition's
-  global route did not converge (about 1,700 overflowed edges beside the reorder buffer SRAMs), and
-  the top's clock tree stage stopped in hold repair at the buffer limit (setup -227.7 ps, flat
-  arrivals about 356 to 568 ps). See `runs/way_clock_tree.rst` and `runs/top_clock_tree.rst`.
-- The partition's clock tree spreads its flops over 142 ps against 40 ps planned, because the tree
-  builder balances the clock gates apart from the ungated flops. The flat skew target of 100 ps
-  cannot be met with this tree, and its 4,001 hold buffers add to the congestion.
-- The project's own sign-off scripts (scan shift, four-state, flat timing and clock, hold-buffer and
-  SLVT share, floorplan, IR sum) are not in the repository yet, so `make signoff` stops at them.
-- The partition budgets have not been revised from flat timing, and RTL is not frozen.
-- The assembly is 169,145 cells placed against about 112,000 planned.
-- The top misses setup by 29.7 ps at placement on the return pipe's mid-spine register and by 6 ps
-  in the walker, against partition views with an ideal clock.
-- The delivery unit's narrower credit reservation (see `runs/bench_stream.rst`) has not been run
-  through the ordering protocol models again, and the physical runs above were made on the RTL before it.
-- Eight mutants survive (26 of 30 and 16 of 20 caught), within the bars.
+- Neither level is routed yet: detailed routing of both runs above was under way when this was
+  written, so there is no GDS, no partition view from a routed database and no full `signoff run`,
+  and there is no signoff/pending list yet.
+- The partition's hold after global route is open (-133.4 ps in the repair table; 80 to 88 ps short on
+  scan inputs of `u_delivery/successor_q` in a separate session). The tree is balanced on
+  placement estimates, and some leaf wires are far slower once routed. See `runs/way_route.rst`.
+- The partition's balanced tree spreads over 79.4 ps at SS (estimated) against 40 ps planned. Its
+  branch under `u_frag_gate` reaches 59 flops over a 70 um wire (135 ps clock slew).
+- At the top, the flops of one clock gate clone are unclocked in the flow's own timing session (see
+  `runs/top_route.rst`); sign-off has not read that netlist yet.
+- The project's own sign-off scripts are in the repository (`make signoff-own`) but have run only on
+  placed data. Flat timing has not finished on any data.
+- The partition budgets have not been revised from flat timing.
+- The assembly is about 170,000 cells placed against about 112,000 planned.
+- The delivery unit's credit reservation and capture register have not been run through the ordering
+  protocol models again (`make model`).
+- Five mutants survive (27 of 30 and 18 of 20 caught), within the bars: the token router's record read
+  of a neighbouring source, `IDLE` with the intake and walker terms stuck at 1, the reset of
+  `push_forced_q` in one copy, `promote` stuck at 1 in one copy, and a fragment table read refused
+  during a write in one copy.
 - The read allowance and the router's `frag_token` rule changed the architecture after the design
   review and have not had a review of their own.
