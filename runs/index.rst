@@ -197,6 +197,33 @@ cells are placed cells without taps.
      - not routed
      - 6,006
      - 41,726
+   * - ``gather_way`` ``base`` 17:51
+     - placement, before repair
+     - -95.4
+     - -17,128
+     -
+     - 518 edges :sup:`7`
+     - not routed
+     -
+     -
+   * - ``gather_way`` ``base`` 18:46
+     - global route, repaired
+     - -103.4 :sup:`8`
+     - -1,315 :sup:`8`
+     - -88.3 :sup:`8`
+     - 0 edges
+     - under way
+     - 9,336
+     -
+   * - ``gather_splitter`` ``base`` 20:01
+     - global route, repaired
+     - -65.8 :sup:`8`
+     - -601 :sup:`8`
+     - +2.4 :sup:`8`
+     - 0 edges
+     - under way
+     - 69,994 :sup:`9`
+     -
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -208,6 +235,10 @@ cells are placed cells without taps.
    clock tree, hold with its 15 ps margin.
 6. Overflowed edges in global routing's congestion report after 25 extra
    iterations; the stage was stopped.
+7. A global route probe of the placed database, five rounds.
+8. The stage's own report at its end, propagated clock, global-route
+   parasitics; setup at SS, hold at FF without margin.
+9. The flow's design area, which counts the four partitions as macros.
 
 Records
 -------
@@ -223,6 +254,8 @@ Records
 - The landing checks from an empty build: ``ci_path.rst``
 - Partition clock tree and first global route: ``way_clock_tree.rst``
 - Top clock tree on the partition's tree-stage views: ``top_clock_tree.rst``
+- Partition to global route, with channels and a balanced tree: ``way_route.rst``
+- Top with a clock trunk and cloned clock gates: ``top_route.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases.

@@ -58,13 +58,17 @@ netlist clocks them is for sign-off's flat reading to show.
      - After global route and its repair
    * - Setup WNS at SS
      - +5.94 ps (208 endpoints before repair)
-     - +5.58 ps (130 endpoints before repair)
+     - +5.58 ps at the end of repair (130 endpoints before it), -65.83 ps in the stage's report
    * - Hold WNS at FF
      - +8.38 ps
-     - met with the 10 ps margin (312 endpoints before repair)
+     - +2.41 ps in the stage's report (312 endpoints before repair)
    * - Hold buffers inserted
      - 6,727
      - 219 more
    * - Overflow
      -
      - 0
+
+The stage's worst setup path runs from a partition output of ``u_way2`` to
+``u_beat_merge/fresh_expect[2][8]``, timed against the partition's tree-stage
+view.

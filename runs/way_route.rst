@@ -86,13 +86,19 @@ Global route
      - After global route and its repair
    * - Setup WNS
      - +5.04 ps
-     - +5.23 ps (from -154.3 ps before repair)
-   * - Hold WNS, as the stage's repair ended
+     - +5.23 ps at the end of repair (from -154.3 ps), -103.41 ps in the stage's report
+   * - Hold WNS
      - +15.0 ps in the repair table, +0.70 ps after legalization
-     - -133.4 ps, 898 endpoints before repair
+     - -133.4 ps at the end of repair, -88.32 ps in the stage's report
    * - Overflow
      -
      - 0
+
+The stage's report, read after legalization and the incremental route that
+follows repair, has the worst setup path from ``u_delivery/need_load_q[8]`` to
+``u_delivery/pick_slot_q[1]`` and the worst hold path into the scan input of
+``u_delivery/successor_q[212]``. We have not yet found why it differs so much
+from the repair's last figures.
 
 Hold repair at global route stopped without meeting the margin::
 

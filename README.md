@@ -27,8 +27,8 @@ run.
 | Line and branch coverage | 90% | 100% of 1,035 lines and 266 branches | `signoff --only coverage` on commit "Return pipe resets ret_last and ret_error" |
 | Partition utilization | 54% | 54.19% at the floorplan | `gather_way` 18:46 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 20:01 |
-| Partition setup / hold after global route | no violation | +5.23 ps / -133.4 ps (repair table) | `gather_way` 18:46 |
-| Top setup / hold after global route | no violation | +5.58 ps / met with 10 ps margin | `gather_splitter` 20:01 |
+| Partition setup / hold after global route | no violation | -103.41 ps / -88.32 ps (stage report; the repair itself ended at +5.23 ps setup) | `gather_way` 18:46 |
+| Top setup / hold after global route | no violation | -65.83 ps / +2.41 ps (stage report; the repair ended at +5.58 ps setup) | `gather_splitter` 20:01 |
 | Clock skew inside the partition, estimated | 40 ps planned | 79.4 ps (379.7 to 459.1 ps at SS) | `gather_way` 18:46 tree stage |
 | Clock insertion, flat | 595 ps or less | not measured (top estimate: partition flops 403.4 ps, spine flops up to 423.8 ps) | `gather_splitter` 20:01 tree stage |
 | Clock skew, flat | 100 ps or less | not measured | |
@@ -77,8 +77,10 @@ that target). `build/` holds every result and is not committed.
 - Neither level is routed yet: detailed routing of both runs above was under way when this was
   written, so there is no GDS, no partition view from a routed database and no full `signoff run`,
   and there is no signoff/pending list yet.
-- The partition's hold after global route is open (-133.4 ps in the repair table; 80 to 88 ps short on
-  scan inputs of `u_delivery/successor_q` in a separate session). The tree is balanced on
+- Setup and hold are open after global route at both levels. The stage reports read -103.41 ps setup
+  (`u_delivery/need_load_q` to `pick_slot_q`) and -88.32 ps hold (scan inputs of
+  `u_delivery/successor_q`) in the partition, and -65.83 ps setup from a partition output to
+  `u_beat_merge/fresh_expect` at the top, where each stage's repair had ended with positive setup. The tree is balanced on
   placement estimates, and some leaf wires are far slower once routed. See `runs/way_route.rst`.
 - The partition's balanced tree spreads over 79.4 ps at SS (estimated) against 40 ps planned. Its
   branch under `u_frag_gate` reaches 59 flops over a 70 um wire (135 ps clock slew).
