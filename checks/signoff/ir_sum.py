@@ -28,7 +28,7 @@ def arguments(parser):
                         help="signoff's power of each instance of the partition")
     parser.add_argument("--top-power", type=Path, default=SIGNOFF_RUNS / TOP / "power" / "instances.tsv",
                         help="signoff's power of each instance of the top, from the same workload")
-    parser.add_argument("--sources", type=Path, default=ROOT / "build" / "flow" / "bump_sources.toml",
+    parser.add_argument("--sources", type=Path, default=ROOT / "signoff" / "gather_splitter_bumps.toml",
                         help="the bump points that feed the top, as the top's flow wrote them")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per session")
 

@@ -92,7 +92,7 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/bumps.tcl
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
-export BUMP_SOURCES = $(WORK_HOME)/bump_sources.toml
+export BUMP_SOURCES = $(PROJECT_ROOT)/signoff/gather_splitter_bumps.toml
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
