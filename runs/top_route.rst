@@ -47,8 +47,11 @@ stopped at the buffer limit. This run:
 The ``-inf`` is the flops of one clone (``u_beat_merge/g_way[1].g_entry[3]
 .u_gate/u_cell_clone24``) whose clock pin the timer in the flow's session does
 not see through the hierarchy (RSZ-3014 when a buffer was put ahead of it).
-Their loads were delayed on the clone's output instead. Whether the final
-netlist clocks them is for sign-off's flat reading to show.
+Their loads were delayed on the clone's output instead. The database after
+global route shows that clone's ``CLK`` pin on no net at all, so the two flops
+behind it are unclocked in this run, and the bench on its final netlist cannot
+pass. It is the only clock gate so left. The tree stage now stops (FLW-0777)
+when any clock gate or flop has an open clock pin, ahead of timing repair.
 
 .. list-table::
    :header-rows: 1

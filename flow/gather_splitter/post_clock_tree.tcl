@@ -174,6 +174,24 @@ for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
 }
 
+# OPEN CLOCK PINS
+# insert_buffer has left a clone's clock pin unconnected (run base of 20:01), so every clock gate and
+# flop is checked before timing repair.
+set open_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] && ![string match *DF* $master]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] eq "NULL"} {
+    lappend open_clock_pins [$inst getName]/CLK
+  }
+}
+if {[llength $open_clock_pins] > 0} {
+  utl::error FLW 777 "[llength $open_clock_pins] clock pins left unconnected: [lrange $open_clock_pins 0 9]"
+}
+
 # SUMMARY
 set spine_arrivals {}
 foreach pin [flop_clock_pins] {

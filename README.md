@@ -84,8 +84,9 @@ that target). `build/` holds every result and is not committed.
   placement estimates, and some leaf wires are far slower once routed. See `runs/way_route.rst`.
 - The partition's balanced tree spreads over 79.4 ps at SS (estimated) against 40 ps planned. Its
   branch under `u_frag_gate` reaches 59 flops over a 70 um wire (135 ps clock slew).
-- At the top, the flops of one clock gate clone are unclocked in the flow's own timing session (see
-  `runs/top_route.rst`); sign-off has not read that netlist yet.
+- At the top, one clock gate clone lost its clock pin's net in the tree stage of run `base` 20:01, so two
+  flops are unclocked in that run (see `runs/top_route.rst`). The tree stage now stops on an open clock
+  pin; the run must be repeated from the tree stage or mended by an ECO.
 - The project's own sign-off scripts are in the repository (`make signoff-own`) but have run only on
   placed data. Flat timing has not finished on any data.
 - The partition budgets have not been revised from flat timing.
