@@ -212,7 +212,7 @@ cells are placed cells without taps.
      - -1,315 :sup:`8`
      - -88.3 :sup:`8`
      - 0 edges
-     - under way
+     - 5,825 :sup:`10`
      - 9,336
      -
    * - ``gather_splitter`` ``base`` 20:01
@@ -221,7 +221,7 @@ cells are placed cells without taps.
      - -601 :sup:`8`
      - +2.4 :sup:`8`
      - 0 edges
-     - under way
+     - 1 :sup:`10`
      - 69,994 :sup:`9`
      -
 
@@ -239,6 +239,9 @@ cells are placed cells without taps.
 8. The stage's own report at its end, propagated clock, global-route
    parasitics; setup at SS, hold at FF without margin.
 9. The flow's design area, which counts the four partitions as macros.
+10. The detailed router's own count after its last finished round when this
+    was written (round 3 of the partition, round 41 of the top); the stage
+    was still running.
 
 Records
 -------

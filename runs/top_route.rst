@@ -75,3 +75,12 @@ when any clock gate or flop has an open clock pin, ahead of timing repair.
 The stage's worst setup path runs from a partition output of ``u_way2`` to
 ``u_beat_merge/fresh_expect[2][8]``, timed against the partition's tree-stage
 view.
+
+Detailed route
+--------------
+
+Detailed routing started at 21:11 on 6 threads. The violation counts fell
+from 30,117 to 139 in seven rounds, and one violation was left from the 31st
+round on. The stage was still running its remaining rounds when this was
+written. The top's GDS also needs the routed partition's GDS, which does not
+exist yet.

@@ -114,3 +114,12 @@ and the scan inputs of ``u_delivery/successor_q`` 80 to 88 ps short of hold.
 The tree is balanced on placement estimates with M5's resistance, and its
 long leaf wires are not. This is open: the tree must be balanced again on
 routed clock nets, or its long leaves split, before hold can close.
+
+Detailed route
+--------------
+
+Detailed routing started at 20:24 on 8 threads and converges slowly. The
+violation counts after the first rounds were 24,172, 6,942 and 5,825, mostly
+end-of-line keep-outs, spacing and shorts on M2 and M3, and each round took
+25 to 45 minutes. The stage was still running when this was written, so the
+partition has no GDS yet.

@@ -74,9 +74,10 @@ that target). `build/` holds every result and is not committed.
 
 ## Open items
 
-- Neither level is routed yet: detailed routing of both runs above was under way when this was
-  written, so there is no GDS, no partition view from a routed database and no full `signoff run`,
-  and there is no signoff/pending list yet.
+- Neither level is routed yet. Detailed routing of both runs above was under way when this was
+  written: the partition at 5,825 violations after three rounds of 25 to 45 minutes each, the top at
+  one violation after 41 rounds. So there is no GDS, no partition view from a routed database, no
+  full `signoff run` and no signoff/pending list yet.
 - Setup and hold are open after global route at both levels. The stage reports read -103.41 ps setup
   (`u_delivery/need_load_q` to `pick_slot_q`) and -88.32 ps hold (scan inputs of
   `u_delivery/successor_q`) in the partition, and -65.83 ps setup from a partition output to
