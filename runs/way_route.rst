@@ -69,7 +69,8 @@ driven by the constraints' ``BUFx2``::
    [INFO FLW-0780] Balanced tree: gated  2878 sinks, min 403.9 mean 427.8 max 459.1 ps
    [INFO FLW-0780] Balanced tree: sram      4 sinks, min 418.6 mean 428.9 max 439.1 ps
 
-The spread fell from 145.3 ps to 79.4 ps. A trial of the same script at 4
+The spread fell from 145.3 ps to 79.4 ps as the script logged it, and reads
+96.4 ps on the saved database after the stage's repair and legalization. A trial of the same script at 4
 threads on the same placement gave 44 ps; the tree builder's result differs
 with the thread count, and the padding did not reach the same target. After
 repair the stage ended with setup +5.04 ps and hold +0.70 ps, with 4,087 hold
@@ -97,23 +98,63 @@ Global route
 The stage's report, read after legalization and the incremental route that
 follows repair, has the worst setup path from ``u_delivery/need_load_q[8]`` to
 ``u_delivery/pick_slot_q[1]`` and the worst hold path into the scan input of
-``u_delivery/successor_q[212]``. We have not yet found why it differs so much
-from the repair's last figures.
+``u_delivery/successor_q[212]``. The +5.23 ps ends only the setup pass of the
+repair. Its hold pass then started at -194 ps on 898 endpoints and put in
+2,813 hold buffers, and five of them (145.9 ps) sit on that setup path. Of the
+111 failing endpoints among the worst 300 setup paths, 71 carry such buffers.
 
 Hold repair at global route stopped without meeting the margin::
 
    final |       0 |       9 |            0 |    +2.2% | -133.400 | -3490.301 | frag_granule_q[4]$_DFF_P_/SI
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-With global-route parasitics the clock reaches some leaves far later than the
-tree stage estimated. A separate session on the saved database (both corners,
-global-route parasitics) read -12.6 ps at that pin and -88.3 ps at
-``u_delivery/successor_q[212]/SI``. Its trace at the fast corner shows the branch under
-``u_frag_gate`` with 68 ps on one wire (slew 205 ps) ahead of ``wire9263``,
-and the scan inputs of ``u_delivery/successor_q`` 80 to 88 ps short of hold.
-The tree is balanced on placement estimates with M5's resistance, and its
-long leaf wires are not. This is open: the tree must be balanced again on
-routed clock nets, or its long leaves split, before hold can close.
+The hold misses come from the clock. We read the arrivals at all 6,564 clock
+pins on the saved databases, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrivals (ps)
+     - SS, tree stage (estimated, M5)
+     - SS, after global route
+     - FF, tree stage
+     - FF, after global route
+   * - min / mean / max
+     - 379.7 / 425.3 / 476.1
+     - 391.3 / 439.6 / 622.9
+     - 190.4 / 207.8 / 232.0
+     - 190.0 / 213.7 / 376.8
+   * - spread
+     - 96.4
+     - 231.6
+     - 41.6
+     - 186.8
+   * - spread without the two detoured nets
+     - 96.4
+     - 125.4
+     - 41.6
+     - 66.5
+
+The saved tree-stage database reads 476.1 ps at the latest pin, not the 459.1
+ps that the balancing script logged, because repair and legalization came
+after it. Two clock nets cross the reorder buffer column and were routed
+around it. ``clknet_4_3__leaf_fclk_regs`` runs from its buffer east of the
+column at (84, 67) to eight leaf buffers at x 20 to 34 um: 114.5 um apart,
+routed as 284 um, 51.1 fF and 7.31 kohm against 21.7 fF and 3.07 kohm
+estimated. Its 125 flops land 196 to 203 ps late at SS. The branch of
+``u_frag_gate`` crosses the column too (``clknet_2_1_0_frag_clock``, 32.8 fF
+against 9.5 fF estimated), and its 11 flops land 93 ps late. Over all routed
+clock nets, resistance is 1.70 times and capacitance 1.23 times the tree
+stage's estimate; no single wire estimate predicts the two detours (M3 gives a
+mean error of -3.3 ps at SS but -19.1 ps at FF).
+
+A trial on a copy of the global-route database moved late branches to nearby
+nets of their gating domain using global-route parasitics (31 moves, then an
+incremental route). The latest pin went from 622.9 to 520.1 ps at SS and hold
+from -88.3 to -14.4 ps, but setup fell to -162.6 ps because the hold buffers
+fitted to the late clock stayed. The next run should rebalance on a trial
+global route before the stage's repair, and the tree stage should keep the
+branch buffers of nets that cross the column on their sinks' side.
 
 Detailed route
 --------------

@@ -29,7 +29,7 @@ run.
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 20:01 |
 | Partition setup / hold after global route | no violation | -103.41 ps / -88.32 ps (stage report; the repair itself ended at +5.23 ps setup) | `gather_way` 18:46 |
 | Top setup / hold after global route | no violation | -65.83 ps / +2.41 ps (stage report; the repair ended at +5.58 ps setup) | `gather_splitter` 20:01 |
-| Clock skew inside the partition, estimated | 40 ps planned | 79.4 ps (379.7 to 459.1 ps at SS) | `gather_way` 18:46 tree stage |
+| Clock skew inside the partition | 40 ps planned | 96.4 ps at SS estimated (379.7 to 476.1 ps), 231.6 ps on global-route parasitics | `gather_way` 18:46, tree stage and global route |
 | Clock insertion, flat | 595 ps or less | not measured (top estimate: partition flops 403.4 ps, spine flops up to 423.8 ps) | `gather_splitter` 20:01 tree stage |
 | Clock skew, flat | 100 ps or less | not measured | |
 | Hold buffers | 10% of cell area or less | partition 4,087 after its tree (5.4% of area); top 6,946 | both runs |
@@ -83,8 +83,10 @@ that target). `build/` holds every result and is not committed.
   `u_delivery/successor_q`) in the partition, and -65.83 ps setup from a partition output to
   `u_beat_merge/fresh_expect` at the top, where each stage's repair had ended with positive setup. The tree is balanced on
   placement estimates, and some leaf wires are far slower once routed. See `runs/way_route.rst`.
-- The partition's balanced tree spreads over 79.4 ps at SS (estimated) against 40 ps planned. Its
-  branch under `u_frag_gate` reaches 59 flops over a 70 um wire (135 ps clock slew).
+- The partition's balanced tree spreads over 96.4 ps at SS on placement estimates and 231.6 ps once
+  globally routed, against 40 ps planned: two clock nets that cross the reorder buffer column were
+  routed around it, and their 136 flops land 93 to 203 ps late. This, not the data paths, drives the
+  hold misses and the 2,813 hold buffers that then cost setup. See `runs/way_route.rst`.
 - At the top, one clock gate clone lost its clock pin's net in the tree stage of run `base` 20:01, so two
   flops are unclocked in that run (see `runs/top_route.rst`). The tree stage now stops on an open clock
   pin; the run must be repeated from the tree stage or mended by an ECO.
