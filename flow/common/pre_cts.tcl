@@ -1,3 +1,5 @@
+source $::env(COMMON_DIR)/hold_cells.tcl
+
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well ahead of the flops. They
 # are taken off the clock here and hung on the register tree once it is built (post_cts.tcl).

@@ -31,6 +31,55 @@ proc partition_pins {} {
   return [get_pins -of_objects [get_cells -filter "ref_name == gather_way"] -filter "name == fclk"]
 }
 
+# CLOCK PINS THE TREE LEFT OPEN
+# The tree builder has left one clock gate clone's CLK on no net (u_beat_merge g_way[1] g_entry[3],
+# clone 24, in run base of 20:01 and again at 00:40 of the next day), which leaves its flops unclocked.
+# Each such pin joins the output net of the nearest leaf buffer that drives clock gates.
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_leaves [list $inst $output]
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] && ![string match *DF* $master]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set distance 1e30
+  foreach leaf $gate_leaves {
+    lassign $leaf buffer net
+    lassign [$buffer getLocation] bx by
+    set d [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 779 "No leaf buffer for the open clock pin of [$inst getName]"
+  }
+  $clock connect $best
+  utl::warn FLW 779 "[$inst getName]/CLK was on no net after the tree, joined to [$best getName], [expr {$distance / double($dbu)}] um away"
+}
+estimate_parasitics -placement
+
 # PARTITION INSERTION
 # The partition's view states the mean insertion of its flops. A view written before its tree states
 # none, and the planned figure stands in for it.
@@ -76,6 +125,48 @@ set centre_buffer $buffer
 global_connect
 estimate_parasitics -placement
 
+# DELAY BUFFERS
+# The buffers are made in the database itself: insert_buffer looks for the hierarchical net of each
+# load, which a clone's clock pin lacks, and it stopped with RSZ-3014 after it had already taken the
+# pin off its net (run base of 20:01 left two flops unclocked). The trunk's delay buffers
+# are made the same way. A location in database units may be given; the default is the loads' centre.
+set ::delay_count 0
+proc delay_loads {net iterms master base {location {}}} {
+  set block [ord::get_db_block]
+  if {$net eq "NULL" || $net eq ""} {
+    utl::error FLW 778 "No net ahead of [[[lindex $iterms 0] getInst] getName]/[[[lindex $iterms 0] getMTerm] getName]"
+  }
+  while {[$block findInst ${base}_$::delay_count] ne "NULL" ||
+         [$block findNet ${base}_$::delay_count] ne "NULL"} {
+    incr ::delay_count
+  }
+  set name ${base}_$::delay_count
+  incr ::delay_count
+  set buffer [odb::dbInst_create $block $master $name]
+  set delayed [odb::dbNet_create $block $name]
+  $delayed setSigType CLOCK
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  if {[llength $location] == 2} {
+    $buffer setLocation {*}$location
+  } else {
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  }
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+}
+
+
 # TRUNK DELAY
 # The partition flops are set to land on a high percentile of the spine flops' arrivals, or nearer the
 # latest spine flop where that lies further out (CLOCK_BALANCE_LATE_PS), and leaf balancing lifts the
@@ -105,21 +196,16 @@ for {set round 0} {$round < 12} {incr round} {
   # A slow cell for a large step, a fast one for the last.
   set cell [expr {abs($error) > 2 * $tolerance ? [lindex $delay_cells end] : [lindex $delay_cells 0]}]
   if {$error < 0} {
-    set load [get_pins [$centre_buffer getName]/A]
-    lassign [[$centre_buffer findITerm A] getAvgXY] found bx by
-    insert_buffer -load_pins [list $load] -buffer_cell $cell \
-      -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
-      -buffer_name clock_trunk_delay -net_name clock_trunk_delay
+    set load [$centre_buffer findITerm A]
+    delay_loads [$load getNet] [list $load] [$db findMaster $cell] clock_trunk_delay
   } else {
     set root_loads {}
-    foreach pin [get_pins -of_objects [get_nets fclk]] {
-      if {[get_full_name $pin] ne "clock_trunk_0/A" && [get_property $pin direction] eq "input"} {
-        lappend root_loads $pin
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_0"} {
+        lappend root_loads $iterm
       }
     }
-    insert_buffer -net [get_nets fclk] -load_pins $root_loads -buffer_cell $cell \
-      -location [list [expr {$x / double($dbu)}] [expr {$top_y / double($dbu)}]] \
-      -buffer_name clock_root_delay -net_name clock_root_delay
+    delay_loads $port_net $root_loads [$db findMaster $cell] clock_root_delay [list $x $top_y]
   }
   estimate_parasitics -placement
 }
@@ -130,6 +216,7 @@ set target [expr {[mean_arrival [partition_pins]] + $partition_insertion}]
 # buffer ahead of the cell that drives it, so that each step is small. Ahead of a clock gate, the
 # buffer also gives the gate's enable that much more time.
 set cell [lindex $delay_cells 0]
+set cell_master [$db findMaster $cell]
 for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set groups [dict create]
   foreach pin [flop_clock_pins] {
@@ -151,18 +238,14 @@ for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     if {[llength $driver] == 1 && [llength $loads] == [llength $pins]} {
       set driver_cell [get_cells -of_objects $driver]
       set input_name [expr {[string match ICG* [get_property $driver_cell ref_name]] ? "CLK" : "A"}]
-      set input [get_pins -of_objects $driver_cell -filter "name == $input_name"]
-      # A clone's clock pin can lack the hierarchical net that insert_buffer looks for (RSZ-3014).
-      # Its flops are then delayed on the gate's output instead.
-      if {[catch {insert_buffer -load_pins [list $input] -buffer_cell $cell \
-             -buffer_name clock_balance_delay -net_name clock_balance_delay} message]} {
-        utl::warn FLW 776 "No delay ahead of [get_full_name $driver_cell] ($message), delaying its loads"
-        insert_buffer -net $net -load_pins $pins -buffer_cell $cell \
-          -buffer_name clock_balance_delay -net_name clock_balance_delay
-      }
+      set input [sta::sta_to_db_pin [get_pins -of_objects $driver_cell -filter "name == $input_name"]]
+      delay_loads [$input getNet] [list $input] $cell_master clock_balance_delay
     } else {
-      insert_buffer -net $net -load_pins $pins -buffer_cell $cell \
-        -buffer_name clock_balance_delay -net_name clock_balance_delay
+      set iterms {}
+      foreach pin $pins {
+        lappend iterms [sta::sta_to_db_pin $pin]
+      }
+      delay_loads [[lindex $iterms 0] getNet] $iterms $cell_master clock_balance_delay
     }
     incr inserted
   }

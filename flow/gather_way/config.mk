@@ -73,7 +73,7 @@ export PLACE_DENSITY = 0.60
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/routed_clock.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
 
 # CLOCK TREE
@@ -84,10 +84,15 @@ export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILES = $(SDC_FILE) $(SCAN_SDC_FILE)
-# Flat timing reads hold inside a copy a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 15
+# Flat timing reads hold inside a copy a few ps worse than the block alone (4 to 6 ps where measured
+# on other blocks of this kit). A margin of 15 ps had hold repair buffer nearly every scan input
+# (run base 18:46), so it is 8.
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Detailed routing stops after 24 rounds with what is left, which is then mended on the routed
+# database or listed; run base 20:24 took 25 to 45 minutes a round at 8 threads.
+export DETAILED_ROUTE_END_ITERATION = 24
