@@ -20,5 +20,8 @@ set arrivals [sink_summary "Routed tree:"]
 # state that the stage's repair_design refused (EST-0104, at 00:50 of 23 December), so the moves are
 # made on the trial route and timed by the stage.
 move_late_branches $arrivals 30.0 40.0
-estimate_parasitics -placement
 
+
+source $::env(COMMON_DIR)/drop_unloaded_buffers.tcl
+drop_unloaded_buffers
+estimate_parasitics -placement

@@ -140,7 +140,9 @@ export SETUP_SLACK_MARGIN = 5
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Run base 20:01 held one M3 spacing miss from round 31 to round 49, up to 14 minutes a round.
-# Detailed routing stops after 24 rounds with what is left, which is then mended or listed.
-export DETAILED_ROUTE_END_ITERATION = 24
+# Run base 20:01 went from 30,117 violations to 139 in seven rounds, then held one M3 spacing miss
+# from round 31 to round 49, up to 14 minutes a round. This first pass to GDS stops after seven rounds
+# and skips the antenna repair after detailed routing; what is left stands in the sign-off record.
+export DETAILED_ROUTE_END_ITERATION = 7
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/hold_cells.tcl

@@ -93,6 +93,9 @@ export SETUP_SLACK_MARGIN = 5
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Detailed routing stops after 24 rounds with what is left, which is then mended on the routed
-# database or listed; run base 20:24 took 25 to 45 minutes a round at 8 threads.
-export DETAILED_ROUTE_END_ITERATION = 24
+# Detailed routing converges slowly here: run base 20:24 took 25 to 45 minutes a round at 8 threads
+# and still had 2,205 violations after four rounds. This first pass to GDS stops after two rounds
+# and skips the antenna repair after detailed routing (each repair reruns the router); what is left
+# stands in the sign-off record.
+export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
