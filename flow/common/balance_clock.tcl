@@ -13,7 +13,7 @@ proc pad_clock_pin {pin probe late cell} {
   set step $::clock_delay_step
   while {$::clock_target - $late >= $step - $::clock_delay_tolerance} {
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
-      -buffer_name clock_delay -net_name clock_delay]
+      -buffer_name clock_delay -net_name clock_delay_net]
     set previous $arrival
     set arrival [get_property $probe arrival_max_rise]
     set step [expr {max($arrival - $previous, 1.0)}]

@@ -113,7 +113,7 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
   set y [expr {$top_y - ($top_y - $centre_y) * $stage / $stages}]
   set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_$stage"]
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block "clock_trunk_$stage"]
+  set net [odb::dbNet_create $block "clock_trunk_net_$stage"]
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -137,13 +137,14 @@ proc delay_loads {net iterms master base {location {}}} {
     utl::error FLW 778 "No net ahead of [[[lindex $iterms 0] getInst] getName]/[[[lindex $iterms 0] getMTerm] getName]"
   }
   while {[$block findInst ${base}_$::delay_count] ne "NULL" ||
-         [$block findNet ${base}_$::delay_count] ne "NULL"} {
+         [$block findNet ${base}_net_$::delay_count] ne "NULL"} {
     incr ::delay_count
   }
   set name ${base}_$::delay_count
   incr ::delay_count
   set buffer [odb::dbInst_create $block $master $name]
-  set delayed [odb::dbNet_create $block $name]
+  # A net named as a cell breaks the Verilog netlist and its parasitics (23 December, 03:40).
+  set delayed [odb::dbNet_create $block ${base}_net_[expr {$::delay_count - 1}]]
   $delayed setSigType CLOCK
   set x 0
   set y 0
