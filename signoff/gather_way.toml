@@ -97,9 +97,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched into eight chains after global placement"
 
+# STRUCTURE
+# The interface specification (Memory ports) fixes these AR fields: araddr bits 5:0 zero for 64-byte
+# fragments, arlen = 1, arsize = 5 and arburst = INCR. The partition's copy of the fields is tied.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "AR fields that the interface specification fixes for 64-byte fragments of two 32-byte INCR beats"
+
+# rresp bit 0 tells OKAY from EXOKAY and SLVERR from DECERR; only bit 1 (an error) is used. frag_seq
+# is always even, so its bit 0 is not registered (the partition's sequence register is 11 bits).
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]", "frag_seq[0]"]
+reason = "rresp marks an error by bit 1 alone, and the first beat's sequence number is always even"
+
 # FAULTS
 [[fault]]
 name = "rotated_reorder_buffer"
 build = "mkdir -p build/faults && openroad -python -exit tests/faults/rotate_macro.py build/flow/results/asap7/gather_way/base/3_place.odb build/faults/rotated.odb"
 command = "openroad -python -exit checks/floorplan_check.py --odb build/faults/rotated.odb --config flow/gather_way/config.mk"
+needs = ["build/flow/results/asap7/gather_way/base/3_place.odb"]
 says = "FAIL reorder buffer orientation"
