@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run below is on 2026-12-22, named by its flow variant and start time.
+Every run below is on 2026-12-22, named by its flow variant and start time,
+but the last two, which are on 2026-12-23.
 Runs since 02:22 share the build folder ``build/flow`` for both levels; the
 top runs before 02:43 had a build folder of their own.
 
@@ -224,6 +225,24 @@ cells are placed cells without taps.
      - 1 :sup:`10`
      - 69,994 :sup:`9`
      -
+   * - ``gather_way`` ``base`` 2026-12-23 00:18
+     - GDS, three router rounds
+     - -72.2 :sup:`11`
+     - -4,093 :sup:`11`
+     - -43.1 :sup:`11`
+     - 0 edges
+     - 6,170 :sup:`12`
+     - 6,197
+     - 43,708
+   * - ``gather_splitter`` ``base`` 2026-12-23 00:48
+     - GDS, eight router rounds
+     - -417.6 :sup:`11`
+     - -15,540 :sup:`11`
+     - -131.6 :sup:`11`
+     - 0 edges
+     - 249 :sup:`12`
+     - 69,998 :sup:`9`
+     - 47,122
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -242,6 +261,10 @@ cells are placed cells without taps.
 10. The detailed router's own count after its last finished round when this
     was written (round 3 of the partition, round 41 of the top); the stage
     was still running.
+11. Sign-off's extracted timing (runs/signoff.rst): setup at SS, hold at FF
+    for the partition and at SS for the top, whose hold is worst there.
+12. The detailed router's count after its last round; the router was stopped
+    there to reach GDS (runs/first_pass.rst).
 
 Records
 -------
@@ -259,9 +282,13 @@ Records
 - Top clock tree on the partition's tree-stage views: ``top_clock_tree.rst``
 - Partition to global route, with channels and a balanced tree: ``way_route.rst``
 - Top with a clock trunk and cloned clock gates: ``top_route.rst``
+- First pass to GDS at both levels: ``first_pass.rst``
+- Whole sign-off runs and the project's own scripts on it: ``signoff.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
-written by ``make images`` from the latest placed databases.
+written by ``make images`` from the latest placed databases, and
+``gather_way_routed.png`` and ``gather_splitter_routed.png`` by ``make images-routed``
+from the final databases of 2026-12-23.
 
 Trial figures
 -------------

@@ -115,7 +115,9 @@ reason = "rresp marks an error by bit 1 alone, and the first beat's sequence num
 # FAULTS
 [[fault]]
 name = "rotated_reorder_buffer"
-build = "mkdir -p build/faults && openroad -python -exit tests/faults/rotate_macro.py build/flow/results/asap7/gather_way/base/3_place.odb build/faults/rotated.odb"
-command = "openroad -python -exit checks/floorplan_check.py --odb build/faults/rotated.odb --config flow/gather_way/config.mk"
+# The build turns the macro in the project copy's placed database, which the command checks; the
+# clean run checks the same database untouched.
+build = "openroad -python -exit tests/faults/rotate_macro.py build/flow/results/asap7/gather_way/base/3_place.odb build/flow/results/asap7/gather_way/base/3_place.odb"
+command = "openroad -python -exit checks/floorplan_check.py --odb build/flow/results/asap7/gather_way/base/3_place.odb --config flow/gather_way/config.mk"
 needs = ["build/flow/results/asap7/gather_way/base/3_place.odb"]
 says = "FAIL reorder buffer orientation"

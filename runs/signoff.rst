@@ -1,0 +1,108 @@
+Whole sign-off runs on the first pass to GDS
+============================================
+
+``signoff run`` with every check, on the databases of ``runs/first_pass.rst``,
+modes ``func`` and ``shift`` at SS, TT and FF. Partition: the run of
+2026-12-23 04:22 with ``--record`` (``build/signoff/gather_way_rec``), which
+wrote its figures to ``runs/signoff.csv``. Top: the run of 03:47, on the routed
+partition's views. Each check that fails stands in ``signoff/pending``.
+
+gather_way
+----------
+
+Verdict FAIL. The fault check errored in that run (the fault's clean run had
+no database to read); with the fault rebuilt to turn the macro in the project
+copy's placed database, ``--only faults`` passed (04:34). Passed: lock, design,
+bench (15 of 15), coverage (100% of lines and branches), mutants (90% of 30,
+90% of 20 in control logic), gatesim, size, equiv, rtl, structure (with the
+AR fields and unread inputs that the interface fixes under ``[[allow]]``),
+crossings, placement, macros, grid, power (33.8 mW), corners, parasitics, sdc,
+constrained, exceptions. Not applicable: frozen, rebuilt, antenna (the kit
+has no antenna rules), levels, goals.
+
+Failed::
+
+    slack       setup/func/SS -72.2 ps, u_delivery/advance_one_hot_q[59] to
+                u_reorder_buffer/held_q[1]; 243 of 13,661 endpoints
+                hold/func/FF -43.1 ps, u_delivery/need_load_q[44] to
+                need_load_q[10]/SI; 34 endpoints (SS -5.4 ps, TT -4.7 ps;
+                shift mode the same)
+    clocks      port_skew/func/SS 123.3 ps (at most 55.6), frag_granule_q[30]
+                at 509.5 ps against a mean of 386.2 ps; clock slew 412.9 ps at TT
+                (at most 60) on 52 of 6,560 pins
+    electrical  slew 275 pins over 0.32 ns at SS, worst clkbuf_leaf_16_fclk_regs/A
+                476 ps
+    routing     5,205 violations read by sign-off: end-of-line keep-outs on M2
+                (1,200), M3 (461), M4 (574), cut spacing on V3 to V5, cut shorts
+    lvs         197 shorts
+    drc         246 violations in the judged rules, on 36 of 169 windows
+    ir          VSS 1.63%, VDD 1.12% (at most 0.5%), worst at the fragment
+                table macro (118.3, 63.8)
+
+Figures: clock latency 386.2 ps (SS mean), clock skew 166.7 ps, 43,708 placed
+cells, 61.5% utilisation, wire 479,509 um, 563,383 vias.
+
+gather_splitter
+---------------
+
+Verdict FAIL (03:47 run). Passed: lock, design, bench, coverage, mutants (90%
+and 90%), gatesim, size, equiv, rtl, crossings, placement, grid, power
+(19.9 mW for the spine), ir (0.97%), corners, parasitics, sdc, constrained,
+exceptions, goals, faults. Structure failed on the AR fields and unread
+inputs that are now allowed; record had no row yet. A rerun with ``--record``
+started at 04:40.
+
+Failed::
+
+    slack       setup/func/SS -417.6 ps, u_way0/beat_source[3] to
+                u_beat_merge/fresh_expect[0][7]; 108 of 25,337 endpoints
+                output_setup/func/SS -246.8 ps, u_way0/scan_out[7] to scan_out[15]
+                hold/func/SS -131.6 ps, m2_axi_rdata[255] to u_way2; 1,083
+                endpoints (FF -101.2 ps)
+    clocks      clock slew 72.4 ps at TT (at most 60) on 645 of 11,242 pins
+    electrical  slew 347 pins over 0.32 ns at SS, worst 652 ps on scan enable
+                pins in u_return_pipe
+    macros      lef/gather_way: 12 differences from the LEF the layout was
+                made with (the tree-stage views)
+    routing     249 router violations around u_beat_merge
+    lvs         27 shorts
+    drc         327 violations in the judged rules
+    levels      gather_way: no run of its own had judged this GDS (the
+                partition's run was still going)
+
+Figures: spine clock latency 380.5 ps, spine clock skew 45.2 ps, port skew
+19.3 ps, 47,122 placed cells, 84.2% utilisation with the partitions counted
+as macros.
+
+The top's hold misses at the partitions' AXI inputs and its setup misses
+from partition outputs both follow from the partition insertion: the top's
+trunk was delayed so that partition flops land at 403.6 ps on views that gave
+212.3 ps inside the partition, and the routed partition's views give 335.0
+ps. The next top run has to be built on the routed partition's views.
+
+The project's own scripts
+-------------------------
+
+``make -k signoff-own`` from 03:47 on the same final databases, netlists and
+SPEFs (``build/logs/signoff_own.log``)::
+
+    scan shift       48 passed, 0 failed: 8 chains of 820 flops in the partition
+                     alone (884 shift cycles), 40 chains at the top (1,470 cycles)
+    four-state       0 failed
+    flat timing      func SS setup -387.1 ps (1,100 endpoints), hold -45.2 ps
+                     (607); func FF setup +93.0 ps, hold -43.1 ps (2,122); shift
+                     SS and FF hold the same as func; 2,709 boundary nets joined,
+                     every net annotated
+                     worst setup: u_way0/u_delivery/beat_source[3] to
+                     u_beat_merge/fresh_expect[0][7]; worst hold:
+                     m2_axi_rdata[255] to u_way2 reorder buffer data_q[255]
+    flat clock       insertion at SS: spine flops 386.6 to 436.7 ps, partition
+                     flops 484.2 to 668.9 ps, SRAMs 519.1 to 540.6 ps; max 668.9 ps
+                     (limit 595), skew 282.3 ps (limit 100); at FF 445.6 ps and
+                     230.4 ps
+    model insertion  flat is 21.0 to 22.3 ps below the views at SS and 26.4 to
+                     27.1 ps at FF, in all four copies (limit 20 ps)
+    area shares      SLVT 7.9% partition, 11.6% top, 8.7% flat; hold buffers
+                     8.5%, 7.0% and 8.1% of cell area (PASS)
+    floorplan        utilization 54.19% at the floorplan, 61.50% final;
+                     channels 6.024 um; margins 6 um (PASS)

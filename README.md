@@ -8,38 +8,42 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 ![gather_splitter placed](runs/gather_splitter_placed.png)
 
-**Status: RTL frozen, both levels through global route, detailed routing under way. Not signed
-off.** The RTL froze at commit "Return pipe resets ret_last and ret_error" (see the plan, Floorplan).
-The partition run `base` of 2026-12-22 18:46 and the top run `base` of 20:01 reached global route
-with no overflow; the partition's hold is open after global route (below). Bench and mutant figures
-come from `signoff run --only lock,design,bench,mutants` on commit "Bench: the wrap run also sends
-every source over 280 beats in short mixed bursts". [runs/index.rst](runs/index.rst) describes each
-run.
+**Status: RTL frozen; both levels reach GDS in a first, dirty pass, and `signoff run` has run with
+every check on each. Not signed off.** The RTL froze at commit "Return pipe resets ret_last and
+ret_error" (see the plan, Floorplan). The partition run `base` and the top run `base` of 2026-12-23
+restarted from the placed databases of 2026-12-22 and stopped detailed routing early (three rounds
+in the partition, eight at the top) to reach GDS: the partition has 6,170 router violations and
+the top 249. What is open stands in `signoff/pending` with its figure, and in the list below.
+[runs/first_pass.rst](runs/first_pass.rst) and [runs/signoff.rst](runs/signoff.rst) describe the pass
+and the two sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
+
+![gather_way routed](runs/gather_way_routed.png)
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload` |
-| Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream` |
+| Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload`, whole sign-off runs of 2026-12-23 |
+| Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream`, the same runs |
 | Next-beat latency, R handshake to return port | 8 cycles | 8 (26 under contention) | bench, every run |
-| Mutants caught, all / control | 85% / 70% | 27 of 30 / 18 of 20 | `signoff --only mutants`, CI |
-| Line and branch coverage | 90% | 100% of 1,035 lines and 266 branches | `signoff --only coverage` on commit "Return pipe resets ret_last and ret_error" |
-| Partition utilization | 54% | 54.19% at the floorplan | `gather_way` 18:46 |
-| Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 20:01 |
-| Partition setup / hold after global route | no violation | -103.41 ps / -88.32 ps (stage report; the repair itself ended at +5.23 ps setup) | `gather_way` 18:46 |
-| Top setup / hold after global route | no violation | -65.83 ps / +2.41 ps (stage report; the repair ended at +5.58 ps setup) | `gather_splitter` 20:01 |
-| Clock skew inside the partition | 40 ps planned | 96.4 ps at SS estimated (379.7 to 476.1 ps), 231.6 ps on global-route parasitics | `gather_way` 18:46, tree stage and global route |
-| Clock insertion, flat | 595 ps or less | not measured (top estimate: partition flops 403.4 ps, spine flops up to 423.8 ps) | `gather_splitter` 20:01 tree stage |
-| Clock skew, flat | 100 ps or less | not measured | |
-| Hold buffers | 10% of cell area or less | partition 4,087 after its tree (5.4% of area); top 6,946 | both runs |
-| SLVT share of cells | 25% or less | 11.6% partition, 14.0% top, placed | own `area_share` on `gather_way` 17:51 and the top placed from it |
-| Model insertion against flat | within 20 ps | not measured | |
-| Static IR drop, both levels | 3% per rail (0.5% + 2.5%) | not measured | |
-| Setup and hold, both modes, SS and FF, extracted | no violation | not measured | |
+| Mutants caught, all / control | 85% / 70% | 90% / 90% at both levels | whole sign-off runs of 2026-12-23 |
+| Line and branch coverage | 90% | 100% of lines and branches | the same runs |
+| Partition utilization | 54% | 54.19% at the floorplan; 61.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-23 |
+| Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
+| Partition setup / hold, extracted | no violation | -72.2 ps at SS / -43.1 ps at FF, both modes | `gather_way` sign-off 2026-12-23 04:22 |
+| Top setup / hold, extracted | no violation | -417.6 ps at SS / -131.6 ps at SS on the views; flat -387.1 ps setup, -45.2 ps hold at SS, -43.1 ps hold at FF | `gather_splitter` sign-off 2026-12-23 03:47; own flat timing |
+| Clock skew inside the partition | 40 ps planned | 178.6 ps at SS over flop clock pins (286.9 to 465.5 ps from the partition pin) | partition views from `6_final`, 2026-12-23 |
+| Clock insertion, flat | 595 ps or less | 668.9 ps at SS (u_way2 frag_granule_q[30]), 445.6 ps at FF | own flat clock on the final netlists and SPEFs, 2026-12-23 |
+| Clock skew, flat | 100 ps or less | 282.3 ps at SS (spine flops from 386.6 ps, partition flops to 668.9 ps), 230.4 ps at FF | the same |
+| Hold buffers | 10% of cell area or less | 8.5% partition (7,138 cells named as hold buffers), 7.0% top, 8.1% flat; repair reported 2,112 + 68 in the partition and 411 + 313 at the top in this pass | own `area_share` on the final databases, 2026-12-23 |
+| SLVT share of cells | 25% or less | 7.9% partition, 11.6% top, 8.7% flat | own `area_share` on the final databases, 2026-12-23 |
+| Model insertion against flat | within 20 ps | the views state 21.0 to 22.3 ps more than flat at SS and 26.4 to 27.1 ps at FF, in every copy | own model insertion, 2026-12-23 |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 1.63% VSS, 1.12% VDD; top 0.97% | whole sign-off runs of 2026-12-23 |
+| Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own`, 2026-12-23 |
+| Control outputs known after reset, four-state | none unknown | 0 failed | `make signoff-own`, 2026-12-23 |
 
-Figures from the flow rest on the typical-only memory views and, at the top, on partition views
-from the partition's clock tree stage, so they are estimates.
+Flow figures rest on the typical-only memory views. The top was built on partition views from the
+partition's tree stage, and its sign-off read the routed partition's views.
 
 ## Layout
 
@@ -74,31 +78,34 @@ that target). `build/` holds every result and is not committed.
 
 ## Open items
 
-- Neither level is routed yet. Detailed routing of both runs above was under way when this was
-  written: the partition at 5,825 violations after three rounds of 25 to 45 minutes each, the top at
-  one violation after 41 rounds. So there is no GDS, no partition view from a routed database, no
-  full `signoff run` and no signoff/pending list yet.
-- Setup and hold are open after global route at both levels. The stage reports read -103.41 ps setup
-  (`u_delivery/need_load_q` to `pick_slot_q`) and -88.32 ps hold (scan inputs of
-  `u_delivery/successor_q`) in the partition, and -65.83 ps setup from a partition output to
-  `u_beat_merge/fresh_expect` at the top, where each stage's repair had ended with positive setup. The tree is balanced on
-  placement estimates, and some leaf wires are far slower once routed. See `runs/way_route.rst`.
-- The partition's balanced tree spreads over 96.4 ps at SS on placement estimates and 231.6 ps once
-  globally routed, against 40 ps planned: two clock nets that cross the reorder buffer column were
-  routed around it, and their 136 flops land 93 to 203 ps late. This, not the data paths, drives the
-  hold misses and the 2,813 hold buffers that then cost setup. See `runs/way_route.rst`.
-- At the top, one clock gate clone lost its clock pin's net in the tree stage of run `base` 20:01, so two
-  flops are unclocked in that run (see `runs/top_route.rst`). The tree stage now stops on an open clock
-  pin; the run must be repeated from the tree stage or mended by an ECO.
-- The project's own sign-off scripts are in the repository (`make signoff-own`) but have run only on
-  placed data. Flat timing has not finished on any data.
+`signoff/pending` holds a row for each check that fails in the whole runs; `runs/signoff.rst` has the
+report lines. In short:
+
+- Detailed routing was stopped early at both levels to reach GDS in this pass: 6,170 router
+  violations in the partition after three rounds and 249 at the top after eight, with 197 and 27
+  shorts in sign-off's LVS and 246 and 327 deck violations. The antenna repair after detailed routing
+  was skipped. The partition's router took 23 to 30 minutes a round at 9 threads.
+- The partition's tree still has a leaf net that crosses the reorder buffer column
+  (`clknet_4_1__leaf_fclk_regs`): its leaf buffers see 476 ps of slew, port registers spread
+  123.3 ps from the mean at SS, and the flop clock pins spread 178.6 ps. Setup misses by 72.2 ps and
+  hold by 43.1 ps (FF, mostly scan inputs).
+- The top was balanced to the partition insertion of the tree-stage views (212.3 ps); the routed
+  partition gives 335.0 ps. Its setup misses by 417.6 ps from partition outputs and hold by
+  131.6 ps at the partitions' AXI inputs, and its LEF check fails against the routed partition's
+  LEF. The top has to be rebuilt on the routed partition's views.
+- Slew: scan enable in `u_return_pipe` at the top reaches 652 ps (limit 0.32 ns).
+- Partition IR drop is 1.63% (VSS) against its 0.5%, worst at the fragment table, which is fed from
+  the M6 pin shapes only.
+- The project's own scripts on the final data (`make signoff-own`, 2026-12-23): scan shift passed
+  (48 of 48 chains) and four-state passed (0 failed); area shares and floorplan passed; flat timing
+  failed (setup -387.1 ps at SS from partition outputs into `u_beat_merge`, hold -45.2 ps at SS on
+  AXI inputs and -43.1 ps at FF), flat clock failed (668.9 ps insertion, 282.3 ps skew at SS), and
+  model insertion failed (views 21 to 27 ps above flat). See `runs/signoff.rst` for the IR sum.
 - The partition budgets have not been revised from flat timing.
-- The assembly is about 170,000 cells placed against about 112,000 planned.
-- The delivery unit's credit reservation and capture register have not been run through the ordering
-  protocol models again (`make model`).
-- Five mutants survive (27 of 30 and 18 of 20 caught), within the bars: the token router's record read
-  of a neighbouring source, `IDLE` with the intake and walker terms stuck at 1, the reset of
-  `push_forced_q` in one copy, `promote` stuck at 1 in one copy, and a fragment table read refused
-  during a write in one copy.
+- The assembly is about 165,000 cells placed (43,708 per partition and 47,122 in the spine, as
+  sign-off counts them) against about 112,000 planned.
+- `make model` reran the ordering protocol models on 2026-12-23 (messages: pass, 2,131,075 states);
+  the models were not changed for the delivery unit's capture register.
+- Five mutants survive at each level, within the bars (listed in the sign-off reports).
 - The read allowance and the router's `frag_token` rule changed the architecture after the design
   review and have not had a review of their own.
