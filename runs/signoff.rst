@@ -10,9 +10,12 @@ partition's views. Each check that fails stands in ``signoff/pending``.
 gather_way
 ----------
 
-Verdict FAIL. The fault check errored in that run (the fault's clean run had
-no database to read); with the fault rebuilt to turn the macro in the project
-copy's placed database, ``--only faults`` passed (04:34). Passed: lock, design,
+The ``--record`` run's verdict was FAIL: the fault check errored (the fault's
+clean run had no database to read). With the fault rebuilt to turn the macro
+in the project copy's placed database and ``signoff/pending`` written, the
+whole run of 04:40 (``build/signoff/gather_way``) ended ``SIGNOFF OPEN
+gather_way (not signed off): 22 passed; open: routing, ir, drc, lvs, slack,
+clocks, electrical``, with faults and record passed and the same figures. Passed: lock, design,
 bench (15 of 15), coverage (100% of lines and branches), mutants (90% of 30,
 90% of 20 in control logic), gatesim, size, equiv, rtl, structure (with the
 AR fields and unread inputs that the interface fixes under ``[[allow]]``),
@@ -106,3 +109,9 @@ SPEFs (``build/logs/signoff_own.log``)::
                      8.5%, 7.0% and 8.1% of cell area (PASS)
     floorplan        utilization 54.19% at the floorplan, 61.50% final;
                      channels 6.024 um; margins 6 um (PASS)
+    IR sum           partition worst 1.12% VDD, 1.63% VSS; top at the partition
+                     pins 2.04% VDD, 1.93% VSS; added 3.16% VDD and 3.56% VSS
+                     (limit 3%), with M8 and M9 at 0.336 and 0.356 ohm/sq
+
+``make signoff-own`` therefore failed: flat timing, flat clock, model
+insertion and IR sum, each a row in ``signoff/pending`` under ``own:``.

@@ -38,7 +38,7 @@ and the two sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
 | Hold buffers | 10% of cell area or less | 8.5% partition (7,138 cells named as hold buffers), 7.0% top, 8.1% flat; repair reported 2,112 + 68 in the partition and 411 + 313 at the top in this pass | own `area_share` on the final databases, 2026-12-23 |
 | SLVT share of cells | 25% or less | 7.9% partition, 11.6% top, 8.7% flat | own `area_share` on the final databases, 2026-12-23 |
 | Model insertion against flat | within 20 ps | the views state 21.0 to 22.3 ps more than flat at SS and 26.4 to 27.1 ps at FF, in every copy | own model insertion, 2026-12-23 |
-| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 1.63% VSS, 1.12% VDD; top 0.97% | whole sign-off runs of 2026-12-23 |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 1.63% VSS, 1.12% VDD; top 0.97%; added 3.56% VSS, 3.16% VDD | whole sign-off runs and own IR sum, 2026-12-23 |
 | Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own`, 2026-12-23 |
 | Control outputs known after reset, four-state | none unknown | 0 failed | `make signoff-own`, 2026-12-23 |
 
@@ -100,7 +100,8 @@ report lines. In short:
   (48 of 48 chains) and four-state passed (0 failed); area shares and floorplan passed; flat timing
   failed (setup -387.1 ps at SS from partition outputs into `u_beat_merge`, hold -45.2 ps at SS on
   AXI inputs and -43.1 ps at FF), flat clock failed (668.9 ps insertion, 282.3 ps skew at SS), and
-  model insertion failed (views 21 to 27 ps above flat). See `runs/signoff.rst` for the IR sum.
+  model insertion failed (views 21 to 27 ps above flat), and the IR sum failed (3.16% VDD, 3.56% VSS
+  against 3%). Each stands in `signoff/pending` under `own:`.
 - The partition budgets have not been revised from flat timing.
 - The assembly is about 165,000 cells placed (43,708 per partition and 47,122 in the spine, as
   sign-off counts them) against about 112,000 planned.
