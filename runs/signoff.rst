@@ -4,8 +4,8 @@ Whole sign-off runs on the first pass to GDS
 ``signoff run`` with every check, on the databases of ``runs/first_pass.rst``,
 modes ``func`` and ``shift`` at SS, TT and FF. Partition: the run of
 2026-12-23 04:22 with ``--record`` (``build/signoff/gather_way_rec``), which
-wrote its figures to ``runs/signoff.csv``. Top: the run of 03:47, on the routed
-partition's views. Each check that fails stands in ``signoff/pending``.
+wrote its figures to ``runs/signoff.csv``. Top: the runs of 03:47 and 04:40, on the
+routed partition's views. Each check that fails stands in ``signoff/pending``.
 
 gather_way
 ----------
@@ -48,12 +48,15 @@ cells, 61.5% utilisation, wire 479,509 um, 563,383 vias.
 gather_splitter
 ---------------
 
-Verdict FAIL (03:47 run). Passed: lock, design, bench, coverage, mutants (90%
+The run of 03:47 ended FAIL. Passed: lock, design, bench, coverage, mutants (90%
 and 90%), gatesim, size, equiv, rtl, crossings, placement, grid, power
 (19.9 mW for the spine), ir (0.97%), corners, parasitics, sdc, constrained,
 exceptions, goals, faults. Structure failed on the AR fields and unread
-inputs that are now allowed; record had no row yet. A rerun with ``--record``
-started at 04:40.
+inputs that are now allowed; record had no row yet. The rerun with
+``--record`` and ``signoff/pending`` (04:40 to 05:26, ``build/signoff/gather_splitter``)
+ended ``SIGNOFF OPEN gather_splitter (not signed off): 22 passed; open: macros,
+routing, drc, lvs, slack, clocks, electrical, levels``, with structure
+passed, record written to ``runs/signoff.csv`` and the same figures.
 
 Failed::
 
@@ -70,8 +73,9 @@ Failed::
     routing     249 router violations around u_beat_merge
     lvs         27 shorts
     drc         327 violations in the judged rules
-    levels      gather_way: no run of its own had judged this GDS (the
-                partition's run was still going)
+    levels      gather_way: no run of its own had judged this GDS (03:47,
+                while the partition's run was still going); gather_way's
+                own run is OPEN, not PASS, so levels stays open
 
 Figures: spine clock latency 380.5 ps, spine clock skew 45.2 ps, port skew
 19.3 ps, 47,122 placed cells, 84.2% utilisation with the partitions counted

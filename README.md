@@ -13,7 +13,8 @@ every check on each. Not signed off.** The RTL froze at commit "Return pipe rese
 ret_error" (see the plan, Floorplan). The partition run `base` and the top run `base` of 2026-12-23
 restarted from the placed databases of 2026-12-22 and stopped detailed routing early (three rounds
 in the partition, eight at the top) to reach GDS: the partition has 6,170 router violations and
-the top 249. What is open stands in `signoff/pending` with its figure, and in the list below.
+the top 249. Both whole `signoff run`s end SIGNOFF OPEN: every miss stands in `signoff/pending`
+with its figure, and in the list below.
 [runs/first_pass.rst](runs/first_pass.rst) and [runs/signoff.rst](runs/signoff.rst) describe the pass
 and the two sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
 
