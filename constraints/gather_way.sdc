@@ -25,50 +25,55 @@ if {![info exists ::timing_views]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival fclk]
 
+# The budgets come from flat timing of the four copies with 70 ps of skew between the spine and a copy.
+# Minimum delays are the earliest arrival less 35 ps, so hold is repaired here against real paths. Less
+# than the full skew is taken for hold because at 70 ps the AXI read inputs alone needed up to 102 ps of
+# delay on 2,112 pin-corners; flat timing checks what the partitions' spread leaves.
+
 # MEMORY PORT
-# The top's 500 ps AXI budget, plus 40 ps for the top's port buffer and 6 um of edge margin.
+# The top's 500 ps AXI budget, its path between the port and this pin (up to 109 ps in and 18 ps out)
+# and the skew. Inputs stop at 560 ps, because the rlast path needs the rest inside.
 set axi_inputs [get_ports -filter "direction == input" m_axi_*]
 set axi_outputs [get_ports -filter "direction == output" m_axi_*]
-set_input_delay {*}$outside -max 540 $axi_inputs
-set_input_delay {*}$outside -min 0 $axi_inputs
-set_output_delay {*}$outside -max 540 $axi_outputs
+set_input_delay {*}$outside -max 560 $axi_inputs
+set_input_delay {*}$outside -min -60 $axi_inputs
+set_output_delay {*}$outside -max 590 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # SPINE INPUTS
-# From spine flops, the farthest being the walker's at the north end, 170 um from a south copy's pins:
-# 140 ps of repeated wire, 50 ps clock to output, 70 ps of skew and 140 ps for the top's own buffers.
+# frag_token needs 918 ps after the walker's clock with the skew, but frag_addr needs 654 ps inside,
+# so the budget stops at 420 ps. frag_token is then 130 ps over the cycle, which the walker or a register at this
+# pin has to recover.
 set spine_inputs [get_ports -filter "direction == input" {frag_* beat_credit cfg_* frst_n}]
-set_input_delay {*}$outside -max 400 $spine_inputs
+set_input_delay {*}$outside -max 420 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
-# Another way's tok_out_ flop through the token router: 250 ps to that way's pin, 210 ps of router
-# gates and 150 um of wire between opposite copies, 70 ps of skew and 20 ps of margin.
+# The token router's own flops launch tok_in_ and need 874 ps. The budget stops at 800 ps for the
+# 276 ps that tok_in_source takes inside, which leaves that path 67 ps over the cycle.
 set token_inputs [get_ports tok_in_*]
-set_input_delay {*}$outside -max 550 $token_inputs
+set_input_delay {*}$outside -max 800 $token_inputs
 set_input_delay {*}$outside -min 0 $token_inputs
 
 # SPINE OUTPUTS
-# Into spine flops up to 180 um away (stat_ to the register block at the south end): 145 ps of wire,
-# 20 ps setup and 70 ps of skew, with the rest for the top's buffers.
+# stat_outstanding into the register block needs 279 ps after the pin, with the skew 350 ps.
 set spine_outputs [get_ports -filter "direction == output" {frag_credit stat_*}]
-set_output_delay {*}$outside -max 400 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -max 350 $spine_outputs
+set_output_delay {*}$outside -min -30 $spine_outputs
 
-# Beat control feeds the merge's expect lookup, which needs about 653 ps after the pin before the
-# head queue flops. These outputs come straight from flops at the pin, so the way keeps only
-# clock to output and the pin buffer, and the spine gets 700 ps.
+# The merge's expect lookup needs 1,093 ps after beat_source with the skew, and beat_source takes
+# 401 ps inside, so no budget closes it. The way keeps 408 ps, and the lookup has to lose about 420 ps
+# in the spine.
 set beat_control [get_ports {beat_valid beat_source* beat_seq* beat_last beat_error}]
-set_output_delay {*}$outside -max 700 $beat_control
-set_output_delay {*}$outside -min 0 $beat_control
+set_output_delay {*}$outside -max 670 $beat_control
+set_output_delay {*}$outside -min -80 $beat_control
 
-# The way keeps 250 ps from its clock to the tok_out_ pin, which leaves 1111 - 33 - 250 for the router
-# and the receiving way, as tok_in_ assumes.
+# The token router captures tok_out_ up to 625 ps after the pin, with the skew 695 ps.
 set token_outputs [get_ports tok_out_*]
-set_output_delay {*}$outside -max 828 $token_outputs
+set_output_delay {*}$outside -max 700 $token_outputs
 set_output_delay {*}$outside -min 0 $token_outputs
 
-# Macro data to the spine's head queue register near these pins: 75 um of wire (60 ps), 25 ps setup,
-# 70 ps of skew and 45 ps of margin.
+# Macro data reaches the spine's head queue register up to 190 ps after the pin, 260 ps with the skew,
+# which the macro path inside just leaves.
 set beat_data [get_ports beat_data*]
-set_output_delay {*}$outside -max 200 $beat_data
-set_output_delay {*}$outside -min 0 $beat_data
+set_output_delay {*}$outside -max 260 $beat_data
+set_output_delay {*}$outside -min -90 $beat_data

@@ -693,51 +693,74 @@ skew between the two ends *(estimate)*:
      - 400 ps
      - 0 ps
      - 678 ps
-     - to be measured
+     - 420 ps, min 0 ps
    * - ``tok_in_``
      - in
      - 550 ps
      - 0 ps
      - 528 ps
-     - to be measured
+     - 800 ps, min 0 ps
    * - ``frag_credit``, ``beat_`` control, ``stat_``
      - out
      - 400 ps
      - 0 ps
      - 678 ps
-     - to be measured
+     - 350 ps, min -30 ps; ``beat_`` control 670 ps (was 700 ps), min -80 ps
    * - ``tok_out_``
      - out
      - 828 ps
      - 0 ps
      - 250 ps
-     - to be measured
+     - 700 ps, min 0 ps
    * - ``beat_data``
      - out
      - 200 ps
      - 0 ps
      - 878 ps
-     - to be measured
+     - 260 ps, min -90 ps
    * - ``m_axi_``
      - both
      - 540 ps
      - 0 ps
      - 538 ps
-     - to be measured
+     - 560 ps in, 590 ps out; min -60 ps in, 0 ps out
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - both
      - half the period
      - 0 ps
      - 522.5 ps in ``func``
-     - to be measured
+     - not measured, unchanged
 
 Inside is 1,111 ps less the outside delay and 33 ps of uncertainty.
 
-The set is revised once, from the first flat timing run, and then frozen.
-Hold is closed with 0 ps minimum delays on both sides of the boundary. Both
-flows repair hold with 10 ps of margin, because hold inside a block reads 4 to
-6 ps worse in flat timing than alone. Flat timing then checks the spine to
-partition paths, where the clocks may differ from the model by up to 20 ps.
+The set was revised once, from flat timing on the final netlists of
+2026-12-23, and is now frozen. For each group we took the delay outside the
+partition with the clock offset of the spine register at the other end taken
+out, because the first pass's top landed the spine's flops about 120 ps
+before the partitions' at SS. The worst of the four copies, plus the 70 ps of skew and
+rounded up to 10 ps, gives the revised maximum. Where that would leave a pin
+less inside time than it meets now, the budget stops at what the partition
+meets. These paths are then longer than the cycle with their inside part as
+it is, and have to be shortened outside the partition or registered at the
+pin:
+
+- ``frag_token`` needs 918 ps outside, 130 ps more than the cycle leaves;
+- ``tok_in_source`` needs 874 ps, 67 ps more;
+- ``beat_source`` needs 1,093 ps in the merge's expect lookup, about 420 ps
+  more;
+- ``m_axi_rlast`` needs 631 ps, 71 ps more, so it closes only without skew.
+
+The minimum delays, 0 ps before, are now the earliest outside delay at SS or
+FF less 35 ps, rounded down to 10 ps and never above 0 ps, so the partition
+repairs hold against the spine's real paths. We take half the setup skew for
+hold because the full 70 ps asked for up to 102 ps of delay on 2,112 AXI
+input pin-corners, which the partition's hold-buffer share could not carry.
+Flat timing checks what the partitions' clock spread leaves. The figures are
+in the run record Partition port budgets from flat timing.
+
+The top repairs hold with 10 ps of margin and the partition with 8 ps,
+because hold inside a block reads 4 to 6 ps worse in flat timing than alone. Flat timing then checks the spine
+to partition paths, where the clocks may differ from the model by up to 20 ps.
 
 We expect these paths to bind: the ``beat_merge`` pick loop (a 12-bit compare
 and the increment), the reorder buffer data from the macros to the head queue

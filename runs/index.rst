@@ -284,6 +284,7 @@ Records
 - Top with a clock trunk and cloned clock gates: ``top_route.rst``
 - First pass to GDS at both levels: ``first_pass.rst``
 - Whole sign-off runs and the project's own scripts on it: ``signoff.rst``
+- Partition port budgets from flat timing: ``budgets.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and

@@ -17,44 +17,45 @@ name = "shift"
 sdc = ["constraints/gather_way_shift.sdc", "constraints/gather_way_scan.sdc"]
 
 # PARTITION PORT BUDGETS
-# One set for all four placements, derived in the plan's timing budgets.
+# One set for all four placements, revised once from flat timing (the plan's timing budgets). Each
+# entry mirrors the SDC, and the catch-all covers the other spine ports.
 [[timing.port]]
 name = ["m_axi_*"]
 modes = ["func"]
-input_ns = [0.0, 0.540]
-output_ns = [0.0, 0.540]
+input_ns = [-0.060, 0.560]
+output_ns = [0.0, 0.590]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = ["tok_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.350]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = ["tok_out_*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.828]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.700]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = ["beat_valid", "beat_source*", "beat_seq*", "beat_last", "beat_error"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.700]
+input_ns = [0.0, 0.420]
+output_ns = [-0.080, 0.670]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = ["beat_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.200]
+input_ns = [0.0, 0.420]
+output_ns = [-0.090, 0.260]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -68,8 +69,8 @@ load_ff = 10
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.420]
+output_ns = [-0.030, 0.350]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -15,7 +15,7 @@ FLAT_INPUTS = --way-netlist $(FLAT_WAY_NETLIST) --way-spef $(FLAT_WAY_SPEF) \
   --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
   --sessions $(OWN_SESSIONS) --threads $(OWN_THREADS) --work $(FLAT_WORK)
 
-.PHONY: signoff-timing flat-estimate
+.PHONY: signoff-timing signoff-budgets flat-estimate
 
 signoff-timing:
 	@mkdir -p $(FLAT_WORK)
@@ -29,6 +29,19 @@ signoff-timing:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/signoff/model_insertion.py $(FLAT_INPUTS) --views $(FLAT_VIEWS) \
 	  --view-source $(FLAT_VIEW_SOURCE) > $(FLAT_WORK)/model_insertion.txt 2>&1 || status=1; \
 	cat $(FLAT_WORK)/model_insertion.txt; \
+	exit $$status
+
+# PORT BUDGETS
+# The partition port budgets measured on the same flat assembly, one session at a time. This is a
+# measurement for revising constraints/gather_way.sdc, so signoff-own does not run it.
+BUDGET_THREADS ?= 4
+
+signoff-budgets:
+	@mkdir -p $(FLAT_WORK)/budgets
+	@status=0; \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/signoff/flat_budgets.py $(FLAT_INPUTS) --sessions 1 \
+	  --threads $(BUDGET_THREADS) > $(FLAT_WORK)/budgets/budgets.txt 2>&1 || status=1; \
+	cat $(FLAT_WORK)/budgets/budgets.txt; \
 	exit $$status
 
 # STAND-IN INPUTS
