@@ -126,6 +126,9 @@ export CLOCK_GATE_CLONE_SPAN = 24
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_STEP = 40
 export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+# A delay buffer that drives a leaf's flops itself is stronger: BUFx2 ahead of 24 flops gave 72 ps of
+# clock slew at TT (limit 60 ps) in the sign-off of 23 December.
+export CLOCK_LEAF_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE_PS = 10
 export CLOCK_BALANCE_PERCENTILE = 0.9
 export CLOCK_BALANCE_LATE_PS = 30
@@ -141,8 +144,9 @@ export SETUP_SLACK_MARGIN = 5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Run base 20:01 went from 30,117 violations to 139 in seven rounds, then held one M3 spacing miss
-# from round 31 to round 49, up to 14 minutes a round. This first pass to GDS stops after seven rounds
-# and skips the antenna repair after detailed routing; what is left stands in the sign-off record.
-export DETAILED_ROUTE_END_ITERATION = 7
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# from round 31 to round 49, up to 14 minutes a round. Later rounds take one to two minutes here, so
+# the router gets twenty, and the antenna repair after it reruns the router only where check_antennas
+# finds a violation.
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/hold_cells.tcl
+

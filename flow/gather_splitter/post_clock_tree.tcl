@@ -218,6 +218,7 @@ set target [expr {[mean_arrival [partition_pins]] + $partition_insertion}]
 # buffer also gives the gate's enable that much more time.
 set cell [lindex $delay_cells 0]
 set cell_master [$db findMaster $cell]
+set leaf_master [$db findMaster $::env(CLOCK_LEAF_DELAY_CELL)]
 for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set groups [dict create]
   foreach pin [flop_clock_pins] {
@@ -246,7 +247,7 @@ for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
       foreach pin $pins {
         lappend iterms [sta::sta_to_db_pin $pin]
       }
-      delay_loads [[lindex $iterms 0] getNet] $iterms $cell_master clock_balance_delay
+      delay_loads [[lindex $iterms 0] getNet] $iterms $leaf_master clock_balance_delay
     }
     incr inserted
   }
