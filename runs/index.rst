@@ -243,6 +243,15 @@ cells are placed cells without taps.
      - 249 :sup:`12`
      - 69,998 :sup:`9`
      - 47,122
+   * - ``gather_splitter`` ``base`` 2026-12-23 06:06
+     - GDS, 21 router rounds
+     - -110.7 :sup:`11`
+     - -14,990 :sup:`11`
+     - -1.2 :sup:`13`
+     - 0 edges
+     - 4 :sup:`14`
+     - 70,227 :sup:`9`
+     -
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -265,6 +274,8 @@ cells are placed cells without taps.
     for the partition and at SS for the top, whose hold is worst there.
 12. The detailed router's count after its last round; the router was stopped
     there to reach GDS (runs/first_pass.rst).
+13. Sign-off's extracted timing at FF (runs/second_pass.rst).
+14. The detailed router's count after its last round (round 21 of 21).
 
 Records
 -------
@@ -285,6 +296,7 @@ Records
 - First pass to GDS at both levels: ``first_pass.rst``
 - Whole sign-off runs and the project's own scripts on it: ``signoff.rst``
 - Partition port budgets from flat timing: ``budgets.rst``
+- Revised budgets, partition clock edits tried, top rebuilt: ``second_pass.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and

@@ -7,18 +7,18 @@ gather_splitter,bench_paired_beats_per_cycle,0.992
 gather_splitter,bench_steady_end_ns,3412
 gather_splitter,bench_steady_start_ns,515
 gather_splitter,bench_stream_beats_per_cycle,1
-gather_splitter,cell_area_um2,7957.82
+gather_splitter,cell_area_um2,8186.31
 gather_splitter,core_area_um2,83159.9
 gather_splitter,die_area_um2,84493.9
 gather_splitter,excepted_endpoints,0
 gather_splitter,exceptions,2
-gather_splitter,hold_slack_ns,-0.131636
+gather_splitter,hold_slack_ns,-0.001232
 gather_splitter,period_ns,1.111
-gather_splitter,power_mw,155.084
-gather_splitter,setup_slack_ns,-0.417625
+gather_splitter,power_mw,155.133
+gather_splitter,setup_slack_ns,-0.110654
 gather_splitter,synth_cells,34297
-gather_splitter,timed_endpoints,51754
-gather_splitter,wire_length_um,484587
+gather_splitter,timed_endpoints,51720
+gather_splitter,wire_length_um,475147
 gather_way,bench_beats_per_cycle,1
 gather_way,bench_contended_beat_latency_cycles,26
 gather_way,bench_cycles,3431
@@ -32,7 +32,7 @@ gather_way,core_area_um2,14927.9
 gather_way,die_area_um2,15460.5
 gather_way,excepted_endpoints,0
 gather_way,exceptions,2
-gather_way,hold_slack_ns,-0.043073
+gather_way,hold_slack_ns,-0.051
 gather_way,period_ns,1.111
 gather_way,power_mw,33.7999
 gather_way,setup_slack_ns,-0.072177

@@ -8,15 +8,19 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 ![gather_splitter placed](runs/gather_splitter_placed.png)
 
-**Status: RTL frozen; both levels reach GDS in a first, dirty pass, and `signoff run` has run with
-every check on each. Not signed off.** The RTL froze at commit "Return pipe resets ret_last and
-ret_error" (see the plan, Floorplan). The partition run `base` and the top run `base` of 2026-12-23
-restarted from the placed databases of 2026-12-22 and stopped detailed routing early (three rounds
-in the partition, eight at the top) to reach GDS: the partition has 6,170 router violations and
-the top 249. Both whole `signoff run`s end SIGNOFF OPEN: every miss stands in `signoff/pending`
-with its figure, and in the list below.
-[runs/first_pass.rst](runs/first_pass.rst) and [runs/signoff.rst](runs/signoff.rst) describe the pass
-and the two sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
+**Status: RTL frozen; both levels reach GDS, and `signoff run` has run with every check on each.
+Not signed off.** The RTL froze at commit "Return pipe resets ret_last and ret_error" (see the plan,
+Floorplan). The partition is still the first pass's run `base` of 2026-12-23 00:18, whose router
+was stopped after three rounds with 6,170 violations; two ways of mending its clock tree were tried
+in the second pass and not kept. The top was built again from synthesis on that partition's routed
+views (run `base` of 2026-12-23 06:06, 21 router rounds, 4 violations left, no antenna violation).
+The partition port budgets were revised once from flat timing. The partition's whole run of 07:38
+ends SIGNOFF OPEN; the top's of 08:50 ends SIGNOFF FAIL only on a stale pending row for its macros
+check, which now passes (the row is removed; the run has not been repeated). Every other miss stands
+in `signoff/pending` with its figure, and in the list below.
+[runs/first_pass.rst](runs/first_pass.rst), [runs/second_pass.rst](runs/second_pass.rst),
+[runs/budgets.rst](runs/budgets.rst) and [runs/signoff.rst](runs/signoff.rst) describe the passes
+and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
 
 ![gather_way routed](runs/gather_way_routed.png)
 
@@ -31,15 +35,15 @@ and the two sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
 | Line and branch coverage | 90% | 100% of lines and branches | the same runs |
 | Partition utilization | 54% | 54.19% at the floorplan; 61.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-23 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
-| Partition setup / hold, extracted | no violation | -72.2 ps at SS / -43.1 ps at FF, both modes | `gather_way` sign-off 2026-12-23 04:22 |
-| Top setup / hold, extracted | no violation | -417.6 ps at SS / -131.6 ps at SS on the views; flat -387.1 ps setup, -45.2 ps hold at SS, -43.1 ps hold at FF | `gather_splitter` sign-off 2026-12-23 03:47; own flat timing |
+| Partition setup / hold, extracted | no violation | -72.2 ps at SS / -51.0 ps at SS, -49.5 ps at FF on the AXI read inputs against the revised -60 ps minimum (not repaired for it); -43.1 ps at FF in shift | `gather_way` sign-off 2026-12-23 07:38 |
+| Top setup / hold, extracted | no violation | -110.7 ps at SS / -1.2 ps at FF on the views; flat -110.7 ps setup, -21.1 ps hold at SS, -43.1 ps hold at FF | `gather_splitter` sign-off 2026-12-23 08:50; own flat timing after it |
 | Clock skew inside the partition | 40 ps planned | 178.6 ps at SS over flop clock pins (286.9 to 465.5 ps from the partition pin) | partition views from `6_final`, 2026-12-23 |
-| Clock insertion, flat | 595 ps or less | 668.9 ps at SS (u_way2 frag_granule_q[30]), 445.6 ps at FF | own flat clock on the final netlists and SPEFs, 2026-12-23 |
-| Clock skew, flat | 100 ps or less | 282.3 ps at SS (spine flops from 386.6 ps, partition flops to 668.9 ps), 230.4 ps at FF | the same |
-| Hold buffers | 10% of cell area or less | 8.5% partition (7,138 cells named as hold buffers), 7.0% top, 8.1% flat; repair reported 2,112 + 68 in the partition and 411 + 313 at the top in this pass | own `area_share` on the final databases, 2026-12-23 |
-| SLVT share of cells | 25% or less | 7.9% partition, 11.6% top, 8.7% flat | own `area_share` on the final databases, 2026-12-23 |
-| Model insertion against flat | within 20 ps | the views state 21.0 to 22.3 ps more than flat at SS and 26.4 to 27.1 ps at FF, in every copy | own model insertion, 2026-12-23 |
-| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 1.63% VSS, 1.12% VDD; top 0.97%; added 3.56% VSS, 3.16% VDD | whole sign-off runs and own IR sum, 2026-12-23 |
+| Clock insertion, flat | 595 ps or less | 636.2 ps at SS (u_way2 frag_granule_q[30]), 429.5 ps at FF | own flat clock on the final netlists and SPEFs, 2026-12-23 09:00 |
+| Clock skew, flat | 100 ps or less | 186.7 ps at SS (spine flops 533.1 to 585.2 ps, partition flops 449.5 to 636.2 ps), 154.0 ps at FF | the same |
+| Hold buffers | 10% of cell area or less | 8.5% partition, 9.6% top, 8.8% flat; the top's tree stage inserted 8,171 and its global route 328 | own `area_share` on the final databases, 2026-12-23 09:20 |
+| SLVT share of cells | 25% or less | 7.9% partition, 11.1% top, 8.6% flat | the same |
+| Model insertion against flat | within 20 ps | the views state 20.9 to 22.5 ps more than flat at SS and 26.4 to 27.2 ps at FF, in every copy | own model insertion, 2026-12-23 09:00 |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 1.63% VSS, 1.12% VDD; top pass; added 3.56% VSS, 3.16% VDD | whole sign-off runs and own IR sum, 2026-12-23 |
 | Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own`, 2026-12-23 |
 | Control outputs known after reset, four-state | none unknown | 0 failed | `make signoff-own`, 2026-12-23 |
 
@@ -79,35 +83,22 @@ that target). `build/` holds every result and is not committed.
 
 ## Open items
 
-`signoff/pending` holds a row for each check that fails in the whole runs; `runs/signoff.rst` has the
-report lines. In short:
+`signoff/pending` holds a row for each check that fails in the whole runs; runs/second_pass.rst has
+the figures. In short:
 
-- Detailed routing was stopped early at both levels to reach GDS in this pass: 6,170 router
-  violations in the partition after three rounds and 249 at the top after eight, with 197 and 27
-  shorts in sign-off's LVS and 246 and 327 deck violations. The antenna repair after detailed routing
-  was skipped. The partition's router took 23 to 30 minutes a round at 9 threads.
-- The partition's tree still has a leaf net that crosses the reorder buffer column
-  (`clknet_4_1__leaf_fclk_regs`): its leaf buffers see 476 ps of slew, port registers spread
-  123.3 ps from the mean at SS, and the flop clock pins spread 178.6 ps. Setup misses by 72.2 ps and
-  hold by 43.1 ps (FF, mostly scan inputs).
-- The top was balanced to the partition insertion of the tree-stage views (212.3 ps); the routed
-  partition gives 335.0 ps. Its setup misses by 417.6 ps from partition outputs and hold by
-  131.6 ps at the partitions' AXI inputs, and its LEF check fails against the routed partition's
-  LEF. The top has to be rebuilt on the routed partition's views.
-- Slew: scan enable in `u_return_pipe` at the top reaches 652 ps (limit 0.32 ns).
-- Partition IR drop is 1.63% (VSS) against its 0.5%, worst at the fragment table, which is fed from
-  the M6 pin shapes only.
-- The project's own scripts on the final data (`make signoff-own`, 2026-12-23): scan shift passed
-  (48 of 48 chains) and four-state passed (0 failed); area shares and floorplan passed; flat timing
-  failed (setup -387.1 ps at SS from partition outputs into `u_beat_merge`, hold -45.2 ps at SS on
-  AXI inputs and -43.1 ps at FF), flat clock failed (668.9 ps insertion, 282.3 ps skew at SS), and
-  model insertion failed (views 21 to 27 ps above flat), and the IR sum failed (3.16% VDD, 3.56% VSS
-  against 3%). Each stands in `signoff/pending` under `own:`.
-- The partition budgets have not been revised from flat timing.
-- The assembly is about 165,000 cells placed (43,708 per partition and 47,122 in the spine, as
-  sign-off counts them) against about 112,000 planned.
-- `make model` reran the ordering protocol models on 2026-12-23 (messages: pass, 2,131,075 states);
-  the models were not changed for the delivery unit's capture register.
-- Five mutants survive at each level, within the bars (listed in the sign-off reports).
+- Partition: the middle of its register tree sits in the reorder buffer column, so half the tree
+  crosses it twice (flops 286.9 to 465.5 ps from the pin at SS, port skew 123.3 ps, 476 ps of slew
+  at leaf buffer inputs). Its router was stopped after three rounds (6,170 violations, 197 LVS
+  shorts, 246 deck violations), more than half of them in the crowded south-east corner. Setup
+  misses by 72.2 ps, hold by 51.0 ps at the AXI inputs against the revised budgets, IR drop is
+  1.63% against 0.5%. The next pass splits the register tree by side of the column.
+- Top: setup -110.7 ps on the merge into the return pipe, clock slew 69.6 ps at TT, 217 slew misses,
+  one VDD to VSS short not yet located, deck violations near u_beat_merge; its sign-off run has to be
+  repeated now that the stale macros row is gone.
+- Flat: insertion 636.2 ps and skew 186.7 ps, set by the partition's tree; model insertion 21 to 27
+  ps off; IR sum 3.16% and 3.56%.
+- The revised budgets leave frag_token, tok_in_source, beat_source and m_axi_rlast longer than the
+  cycle (runs/budgets.rst).
+- Five mutants survive at each level, within the bars.
 - The read allowance and the router's `frag_token` rule changed the architecture after the design
   review and have not had a review of their own.
