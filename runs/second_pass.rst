@@ -136,6 +136,19 @@ since. Against the first pass:
      - 12 LEF differences
      - none
 
+The top's whole run with ``--record`` was repeated from 12:19 (60 minutes, beside
+partition runs): ``SIGNOFF OPEN gather_splitter (not signed off): 23 passed;
+open: routing, drc, lvs, slack, clocks, electrical, levels; not applicable:
+frozen, antenna, rebuilt, record``. Its figures equal those above (setup
+-110.65 ps, hold -1.232 ps, clock slew 69.637 ps at TT on 369 of 11,242 pins).
+The one LVS short joins VDD and VSS. The top's trace reads through the
+partition's GDS, and the partition's own run lists among its 197 shorts one
+that joins ``VDD``, ``VSS``, ``clknet_0_u_delivery/_21410_`` and
+``clknet_0_u_delivery/_21411_``; that the two are the same short was not
+shown. A sweep of the top's own VDD and VSS special wires and the
+partitions' supply pins found no overlap between the two nets on any metal
+layer; cut shapes were not read.
+
 Own scripts
 -----------
 
@@ -152,5 +165,4 @@ VDD, 3.56% VSS) failed as before.
 
 Not done in this pass: the partition's clock tree, routing, hold against the
 revised budgets and IR; the top's VDD to VSS short, the merge path into the
-return pipe and the clock slew; a top sign-off run after the pending row was
-removed.
+return pipe and the clock slew.

@@ -15,9 +15,9 @@ was stopped after three rounds with 6,170 violations; two ways of mending its cl
 in the second pass and not kept. The top was built again from synthesis on that partition's routed
 views (run `base` of 2026-12-23 06:06, 21 router rounds, 4 violations left, no antenna violation).
 The partition port budgets were revised once from flat timing. The partition's whole run of 07:38
-ends SIGNOFF OPEN; the top's of 08:50 ends SIGNOFF FAIL only on a stale pending row for its macros
-check, which now passes (the row is removed; the run has not been repeated). Every other miss stands
-in `signoff/pending` with its figure, and in the list below.
+ends SIGNOFF OPEN; the top's, repeated from 12:19 once a stale pending row for its macros check was
+removed, ends SIGNOFF OPEN with 23 checks passed. Every miss stands in `signoff/pending` with its
+figure, and in the list below.
 [runs/first_pass.rst](runs/first_pass.rst), [runs/second_pass.rst](runs/second_pass.rst),
 [runs/budgets.rst](runs/budgets.rst) and [runs/signoff.rst](runs/signoff.rst) describe the passes
 and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
@@ -36,7 +36,7 @@ and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
 | Partition utilization | 54% | 54.19% at the floorplan; 61.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-23 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
 | Partition setup / hold, extracted | no violation | -72.2 ps at SS / -51.0 ps at SS, -49.5 ps at FF on the AXI read inputs against the revised -60 ps minimum (not repaired for it); -43.1 ps at FF in shift | `gather_way` sign-off 2026-12-23 07:38 |
-| Top setup / hold, extracted | no violation | -110.7 ps at SS / -1.2 ps at FF on the views; flat -110.7 ps setup, -21.1 ps hold at SS, -43.1 ps hold at FF | `gather_splitter` sign-off 2026-12-23 08:50; own flat timing after it |
+| Top setup / hold, extracted | no violation | -110.7 ps at SS / -1.2 ps at FF on the views; flat -110.7 ps setup, -21.1 ps hold at SS, -43.1 ps hold at FF | `gather_splitter` sign-off 2026-12-23 08:50, the same at 12:19; own flat timing after the first |
 | Clock skew inside the partition | 40 ps planned | 178.6 ps at SS over flop clock pins (286.9 to 465.5 ps from the partition pin) | partition views from `6_final`, 2026-12-23 |
 | Clock insertion, flat | 595 ps or less | 636.2 ps at SS (u_way2 frag_granule_q[30]), 429.5 ps at FF | own flat clock on the final netlists and SPEFs, 2026-12-23 09:00 |
 | Clock skew, flat | 100 ps or less | 186.7 ps at SS (spine flops 533.1 to 585.2 ps, partition flops 449.5 to 636.2 ps), 154.0 ps at FF | the same |
@@ -93,8 +93,9 @@ the figures. In short:
   misses by 72.2 ps, hold by 51.0 ps at the AXI inputs against the revised budgets, IR drop is
   1.63% against 0.5%. The next pass splits the register tree by side of the column.
 - Top: setup -110.7 ps on the merge into the return pipe, clock slew 69.6 ps at TT, 217 slew misses,
-  one VDD to VSS short not yet located, deck violations near u_beat_merge; its sign-off run has to be
-  repeated now that the stale macros row is gone.
+  one VDD to VSS short, deck violations near u_beat_merge. The top's trace reads the partition's GDS,
+  and the partition's own run lists a short that joins VDD, VSS and two u_delivery clock nets; that
+  this is the same short has not been shown.
 - Flat: insertion 636.2 ps and skew 186.7 ps, set by the partition's tree; model insertion 21 to 27
   ps off; IR sum 3.16% and 3.56%.
 - The revised budgets leave frag_token, tok_in_source, beat_source and m_axi_rlast longer than the
