@@ -130,9 +130,16 @@ proc move_late_branches {arrivals margin distance} {
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
   set late_limit [expr {$median + $margin}]
 
+  # Neither a root net nor a tap net under it (pre_cts.tcl) takes a branch: every sink of that side
+  # would be later for the load (a trial of 23 December moved four reorder buffer gates onto
+  # fclk_west, and the latest sink went from 425.9 to 476.5 ps).
   set donors {}
   foreach net $::clock_nets {
     if {[lsearch -exact $::clock_roots $net] >= 0} {
+      continue
+    }
+    set driver_cell [get_cells -quiet -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[llength $driver_cell] == 1 && [string match clktap_* [get_full_name $driver_cell]]} {
       continue
     }
     set earliest 1e30

@@ -87,6 +87,10 @@ foreach entry $::sram_clock_pins {
 # CLOCK BALANCE
 source $::env(COMMON_DIR)/balance_clock.tcl
 
+# SCAN ORDER
+# With the tree balanced, each chain is walked again one clock leaf at a time (scan_restitch.tcl).
+source $::env(COMMON_DIR)/scan_restitch.tcl
+
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, which exists only now that the tree is built.
 set ::clock_tree_built 1

@@ -20,26 +20,7 @@ proc net_of {iterm} {
   return $net
 }
 
-# Loads of a net, seen through buffers and inverters.
-proc loads_through_buffers {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend loads {*}[loads_through_buffers [$output getNet]]
-        }
-      }
-    } else {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
+source $::env(COMMON_DIR)/scan_common.tcl
 
 # SCAN ORDER
 # Flops are taken in bands of equal count from south to north, one band a chain, and each band is

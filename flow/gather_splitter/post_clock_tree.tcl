@@ -292,6 +292,13 @@ utl::info FLW 775 [format "Spine flops %.1f to %.1f ps, partition pins %.1f to %
   [lindex $spine_arrivals 0] [lindex $spine_arrivals end] [lindex $partition_arrivals 0] \
   [lindex $partition_arrivals end] $target]
 
+# SCAN ORDER
+# Each chain is walked again one clock leaf at a time (scan_restitch.tcl). In the top rebuilt on
+# 23 December, 6,814 of its 10,752 hold buffers stood on scan inputs.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(COMMON_DIR)/scan_restitch.tcl
+
 # PORT BUDGETS
 # The top has no SRAMs and balances its own tree above, so the shared post-tree script, which balances
 # every branch to the latest sink, is not run here: it would pad the partition trunk to the spine's

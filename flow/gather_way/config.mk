@@ -77,9 +77,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/routed_clock.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
 
 # CLOCK TREE
-# One LVT BUFx12 tree for the flops and the four SRAMs, which join its leaves after it is built. The
-# port budgets follow the tree, so timing is repaired only after the SDC is read again.
+# LVT BUFx12 trees for the flops and the four SRAMs, which join its leaves after it is built. The
+# sinks are split by the side of the reorder buffer column, with a tap buffer on each side, and each
+# clock gate stands on the side of most of its flops, with a clone for the other side's flops where
+# there are four or more (pre_cts.tcl), so that only the net into the taps crosses the column. The port budgets follow the tree, so timing is repaired only after the SDC
+# is read again.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CLOCK_SPLIT_MASTER = fakeram_256x128
+export CLOCK_SPLIT_NET = fclk
+export CLOCK_SPLIT_CLONE_FLOPS = 4
 export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -93,9 +99,8 @@ export SETUP_SLACK_MARGIN = 5
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Detailed routing converges slowly here: run base 20:24 took 25 to 45 minutes a round at 8 threads
-# and still had 2,205 violations after four rounds. This first pass to GDS stops after two rounds
-# and skips the antenna repair after detailed routing (each repair reruns the router); what is left
-# stands in the sign-off record.
-export DETAILED_ROUTE_END_ITERATION = 2
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The first pass stopped the router after three rounds (6,170 violations, half of them in the
+# south-east corner, where 455 hold buffers stood on scan inputs). With the scan chains walked by
+# clock leaf and the tree split by the column, the router runs up to twenty rounds, with antenna
+# repair after it.
+export DETAILED_ROUTE_END_ITERATION = 20
