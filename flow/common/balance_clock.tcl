@@ -74,10 +74,20 @@ set arrivals [sink_summary "Without delay chains:"]
 # LATE BRANCHES
 # The large clock gates and the leaves that hang far from the tree buffers stuck at the macro
 # column's edge are the ones that move.
+# A move loads its new net, and everything below that net lands later. Where the latest sink ends up
+# later than before (a trial of 23 December on the split tree: 425.9 to 472.1 ps), the moves are
+# taken back.
+set latest [lindex $arrivals end]
 move_late_branches $arrivals 30.0 30.0
 estimate_parasitics -placement
 scan_clock_tree
 set arrivals [sink_summary "Late branches moved:"]
+if {[lindex $arrivals end] > $latest} {
+  restore_late_branches
+  estimate_parasitics -placement
+  scan_clock_tree
+  set arrivals [sink_summary "Moves taken back:"]
+}
 
 # DELAY PADDING
 # The flow sources this file inside a procedure, so the settings that the procedures read are global.

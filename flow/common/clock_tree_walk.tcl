@@ -130,16 +130,9 @@ proc move_late_branches {arrivals margin distance} {
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
   set late_limit [expr {$median + $margin}]
 
-  # Neither a root net nor a tap net under it (pre_cts.tcl) takes a branch: every sink of that side
-  # would be later for the load (a trial of 23 December moved four reorder buffer gates onto
-  # fclk_west, and the latest sink went from 425.9 to 476.5 ps).
   set donors {}
   foreach net $::clock_nets {
     if {[lsearch -exact $::clock_roots $net] >= 0} {
-      continue
-    }
-    set driver_cell [get_cells -quiet -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    if {[llength $driver_cell] == 1 && [string match clktap_* [get_full_name $driver_cell]]} {
       continue
     }
     set earliest 1e30
@@ -190,13 +183,26 @@ proc move_late_branches {arrivals margin distance} {
     }
   }
 
+  set ::clock_moved {}
   foreach move $moves {
     lassign $move pin net
     set iterm [sta::sta_to_db_pin $pin]
+    lappend ::clock_moved [list $iterm [$iterm getNet]]
     $iterm disconnect
     $iterm connect [sta::sta_to_db_net $net]
     utl::info FLW 781 "[get_full_name $pin] moved to [get_full_name $net]"
   }
   return [llength $moves]
+}
+
+# Puts back the branches that the last move_late_branches moved.
+proc restore_late_branches {} {
+  foreach entry $::clock_moved {
+    lassign $entry iterm net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  utl::info FLW 784 "[llength $::clock_moved] moved branches put back"
+  set ::clock_moved {}
 }
 

@@ -40,11 +40,17 @@ if {[info exists ::env(CLOCK_SPLIT_MASTER)] && $::env(CLOCK_SPLIT_MASTER) ne ""}
     utl::error FLW 763 "No $::env(CLOCK_SPLIT_MASTER) to split the clock by"
   }
   set split_x [expr {($split_left + $split_right) / 2}]
-  # A clock gate goes to the side where most of its flops are, at their centre, so that the gated
-  # net does not cross the column: in a trial of 23 December the fragment intake's gate stood on the
-  # east face and its flops to the west, and its leaf nets reached 461 ps of slew. Legalization at
-  # the tree stage finds the gate a site.
-  foreach inst [$block getInsts] {
+  # With CLOCK_SPLIT_CLONE_FLOPS set, a clock gate goes to the side where most of its flops are, at
+  # their centre, so that the gated net does not cross the column: in a trial of 23 December the
+  # fragment intake's gate stood on the east face and its flops to the west, and its leaf nets
+  # reached 461 ps of slew. Legalization at the tree stage finds the gate a site. The partition
+  # leaves it unset: with it, the routed tree of its trial came out at 415.0 to 561.9 ps against
+  # 342.4 to 444.5 ps without (run record "Partition second pass").
+  set gate_insts {}
+  if {[info exists ::env(CLOCK_SPLIT_CLONE_FLOPS)] && $::env(CLOCK_SPLIT_CLONE_FLOPS) ne ""} {
+    set gate_insts [$block getInsts]
+  }
+  foreach inst $gate_insts {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }

@@ -78,14 +78,13 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
 
 # CLOCK TREE
 # LVT BUFx12 trees for the flops and the four SRAMs, which join its leaves after it is built. The
-# sinks are split by the side of the reorder buffer column, with a tap buffer on each side, and each
-# clock gate stands on the side of most of its flops, with a clone for the other side's flops where
-# there are four or more (pre_cts.tcl), so that only the net into the taps crosses the column. The port budgets follow the tree, so timing is repaired only after the SDC
-# is read again.
+# sinks are split by the side of the reorder buffer column, with a tap buffer on each side
+# (pre_cts.tcl), so that the net into the taps and the gated nets whose flops lie on both sides are
+# all that cross the column. The port budgets follow the tree, so timing is repaired only after the
+# SDC is read again.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CLOCK_SPLIT_MASTER = fakeram_256x128
 export CLOCK_SPLIT_NET = fclk
-export CLOCK_SPLIT_CLONE_FLOPS = 4
 export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -101,6 +100,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The first pass stopped the router after three rounds (6,170 violations, half of them in the
 # south-east corner, where 455 hold buffers stood on scan inputs). With the scan chains walked by
-# clock leaf and the tree split by the column, the router runs up to twenty rounds, with antenna
-# repair after it.
-export DETAILED_ROUTE_END_ITERATION = 20
+# clock leaf and the tree split by the column, the router runs eight rounds, with antenna repair
+# after it; at 25 to 45 minutes a round in the first pass, that is what one working session holds.
+export DETAILED_ROUTE_END_ITERATION = 8
