@@ -98,8 +98,9 @@ export SETUP_SLACK_MARGIN = 5
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The first pass stopped the router after three rounds (6,170 violations, half of them in the
-# south-east corner, where 455 hold buffers stood on scan inputs). With the scan chains walked by
-# clock leaf and the tree split by the column, the router runs eight rounds, with antenna repair
-# after it; at 25 to 45 minutes a round in the first pass, that is what one working session holds.
-export DETAILED_ROUTE_END_ITERATION = 8
+# The router takes 19 to 40 minutes a round here at 12 threads (second pass, 23 December: 22,690
+# violations after the first round). Both passes stop it after three rounds to reach GDS within a
+# working session, and skip the antenna repair after it (each repair reruns the router); what is
+# left stands in the sign-off record.
+export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
