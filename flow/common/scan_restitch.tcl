@@ -68,25 +68,33 @@ proc restitch_next_flop {net} {
   return ""
 }
 
-# The load on a scan flop's QN net that leads to the scan-out port: a port, or the input of a buffer
-# on the way to it. Returned as {bterm OBJ} or {iterm OBJ}.
-proc restitch_tail_load {net port} {
-  foreach bterm [$net getBTerms] {
-    if {$bterm eq $port} {
-      return [list bterm $bterm]
+# The load that joins the scan-out port to the chain's last flop, taken as far back towards that
+# flop as the buffers on the way serve the port alone: {bterm OBJ} or {iterm OBJ}. A buffer that also
+# drives logic stays where it is, since moving it would move that logic to another flop (the first
+# build of this procedure did so, and sign-off's equivalence check failed on 66 registers).
+proc restitch_tail_load {port tail_net} {
+  set element [list bterm $port]
+  set net [$port getNet]
+  for {set guard 0} {$guard < 50} {incr guard} {
+    if {$net eq $tail_net} {
+      return $element
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+    set driver [restitch_driver $net]
+    set loads [expr {[llength [$net getBTerms]] - 1}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
     }
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      continue
+    if {$driver eq "" || $loads != 0 || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      if {$driver ne "" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+        utl::error FLW 798 "An inverter ([[$driver getInst] getName]) lies between a chain's last flop and [$port getName]"
+      }
+      return $element
     }
-    if {[llength [restitch_tail_load [[$inst findITerm Y] getNet] $port]] > 0} {
-      return [list iterm $iterm]
-    }
+    set input [[$driver getInst] findITerm A]
+    set element [list iterm $input]
+    set net [$input getNet]
   }
   return {}
 }
@@ -147,7 +155,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[llength $members] < 2} {
     utl::error FLW 793 "Scan chain $chain has [llength $members] flops"
   }
-  set tail [restitch_tail_load [[[lindex $members end] findITerm QN] getNet] $scan_out]
+  set tail [restitch_tail_load $scan_out [[[lindex $members end] findITerm QN] getNet]]
   if {[llength $tail] == 0} {
     utl::error FLW 794 "Scan chain $chain does not reach [$scan_out getName]"
   }
