@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below is on 2026-12-22, named by its flow variant and start time,
-but the last two, which are on 2026-12-23.
+but the last four, which are on 2026-12-23.
 Runs since 02:22 share the build folder ``build/flow`` for both levels; the
 top runs before 02:43 had a build folder of their own.
 
@@ -252,6 +252,15 @@ cells are placed cells without taps.
      - 4 :sup:`14`
      - 70,227 :sup:`9`
      -
+   * - ``gather_way`` ``p4`` 2026-12-23 12:39
+     - final database, three router rounds; netlist fails equivalence :sup:`15`
+     - -54.4 :sup:`11`
+     - -694 :sup:`11`
+     - -2.0 :sup:`11`
+     - 0 edges
+     - 5,807 :sup:`12`
+     - 5,890
+     -
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -276,6 +285,10 @@ cells are placed cells without taps.
     there to reach GDS (runs/first_pass.rst).
 13. Sign-off's extracted timing at FF (runs/second_pass.rst).
 14. The detailed router's count after its last round (round 21 of 21).
+15. Tree stage and global route at 4 threads, detailed route at 14 from
+    14:57. The scan re-walk had moved logic onto another flop on two
+    chains; the figures are sign-off's for the layout, not a sign-off result
+    (runs/way_second_pass.rst).
 
 Records
 -------
@@ -297,6 +310,8 @@ Records
 - Whole sign-off runs and the project's own scripts on it: ``signoff.rst``
 - Partition port budgets from flat timing: ``budgets.rst``
 - Revised budgets, partition clock edits tried, top rebuilt: ``second_pass.rst``
+- Partition second pass: scan re-walk by clock leaf, clock split by the column,
+  fragment table grids tried: ``way_second_pass.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and

@@ -18,6 +18,12 @@ The partition port budgets were revised once from flat timing. The partition's w
 ends SIGNOFF OPEN; the top's, repeated from 12:19 once a stale pending row for its macros check was
 removed, ends SIGNOFF OPEN with 23 checks passed. Every miss stands in `signoff/pending` with its
 figure, and in the list below.
+A second partition pass (scan chains walked again by clock leaf after the tree, the clock split by
+the side of the reorder buffer column) was routed from 12:39 and measured better on every timing
+and clock figure, but sign-off's equivalence check failed its netlist: the scan re-walk had moved
+logic onto another flop on two chains. The procedure is mended and checked on the tree stage; the
+pass has not been routed again, so the partition in use is still the first pass's
+([runs/way_second_pass.rst](runs/way_second_pass.rst)).
 [runs/first_pass.rst](runs/first_pass.rst), [runs/second_pass.rst](runs/second_pass.rst),
 [runs/budgets.rst](runs/budgets.rst) and [runs/signoff.rst](runs/signoff.rst) describe the passes
 and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
@@ -40,7 +46,7 @@ and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
 | Clock skew inside the partition | 40 ps planned | 178.6 ps at SS over flop clock pins (286.9 to 465.5 ps from the partition pin) | partition views from `6_final`, 2026-12-23 |
 | Clock insertion, flat | 595 ps or less | 636.2 ps at SS (u_way2 frag_granule_q[30]), 429.5 ps at FF | own flat clock on the final netlists and SPEFs, 2026-12-23 09:00 |
 | Clock skew, flat | 100 ps or less | 186.7 ps at SS (spine flops 533.1 to 585.2 ps, partition flops 449.5 to 636.2 ps), 154.0 ps at FF | the same |
-| Hold buffers | 10% of cell area or less | 8.5% partition, 9.6% top, 8.8% flat; the top's tree stage inserted 8,171 and its global route 328 | own `area_share` on the final databases, 2026-12-23 09:20 |
+| Hold buffers | 10% of cell area or less | 8.5% partition, 9.6% top, 8.8% flat; the top's tree stage inserted 8,171 and its global route 328 (2,901 at the tree stage with the scan re-walk, trial `t2`) | own `area_share` on the final databases, 2026-12-23 09:20 |
 | SLVT share of cells | 25% or less | 7.9% partition, 11.1% top, 8.6% flat | the same |
 | Model insertion against flat | within 20 ps | the views state 20.9 to 22.5 ps more than flat at SS and 26.4 to 27.2 ps at FF, in every copy | own model insertion, 2026-12-23 09:00 |
 | Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 1.63% VSS, 1.12% VDD; top pass; added 3.56% VSS, 3.16% VDD | whole sign-off runs and own IR sum, 2026-12-23 |
@@ -91,7 +97,12 @@ the figures. In short:
   at leaf buffer inputs). Its router was stopped after three rounds (6,170 violations, 197 LVS
   shorts, 246 deck violations), more than half of them in the crowded south-east corner. Setup
   misses by 72.2 ps, hold by 51.0 ps at the AXI inputs against the revised budgets, IR drop is
-  1.63% against 0.5%. The next pass splits the register tree by side of the column.
+  1.63% against 0.5%, all of it at the two fragment table macros. The second pass's flow (split
+  tree, scan re-walk) has to be routed again and signed off; on its layout of 12:39 setup was
+  -54.4 ps, hold -2.0 ps and port skew 56.8 ps, but the router still left 5,807 violations after
+  three rounds, one gated net (the fragment intake's) still crosses the column with 392 ps of clock
+  slew, and two denser grids that lowered the table macros' drop cost 6 to 10% more wire, so IR
+  stays open.
 - Top: setup -110.7 ps on the merge into the return pipe, clock slew 69.6 ps at TT, 217 slew misses,
   one VDD to VSS short, deck violations near u_beat_merge. The top's trace reads the partition's GDS,
   and the partition's own run lists a short that joins VDD, VSS and two u_delivery clock nets; that
