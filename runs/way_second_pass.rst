@@ -153,7 +153,9 @@ hops between leaves); its global-route stage (8 threads) ended with setup
 +3.83 ps and no TNS, its trial route's tree at 361.8 to 417.2 ps. The top's
 tree stage with the mended procedure (``t3``, 6 threads, on the placement of
 06:06) inserted 3,026 hold buffers and ended at -46.2 ps setup and -15.3 ps
-hold; the top's equivalence was not checked on it.
+hold. The equivalence check alone on the top's tree-stage databases fails
+for ``t2`` (the first procedure: 4 registers, ``u_cmd_intake``,
+``u_return_pipe`` and ``u_stride_walker``) and passes for ``t3``.
 
 The figures of the ``p4`` layout that do not rest on its logic, against the
 first pass's run of 07:38: setup -54.4 ps at SS on 61 endpoints (-72.2 ps,
