@@ -19,9 +19,9 @@ ends SIGNOFF OPEN; the top's, repeated from 12:19 once a stale pending row for i
 removed, ends SIGNOFF OPEN with 23 checks passed. Every miss stands in `signoff/pending` with its
 figure, and in the list below.
 A second partition pass (scan chains walked again by clock leaf after the tree, the clock split by
-the side of the reorder buffer column) was routed from 12:39 and measured better on every timing
-and clock figure, but sign-off's equivalence check failed its netlist: the scan re-walk had moved
-logic onto another flop on two chains. The procedure is mended and checked on the tree stage; the
+the side of the reorder buffer column) was built from 12:39 and routed from 14:57. It measured
+better on setup, hold, clock slew and port skew, but sign-off's equivalence check failed its
+netlist: the scan re-walk had moved logic onto another flop on two chains. The procedure is mended and checked on the tree stage; the
 pass has not been routed again, so the partition in use is still the first pass's
 ([runs/way_second_pass.rst](runs/way_second_pass.rst)).
 [runs/first_pass.rst](runs/first_pass.rst), [runs/second_pass.rst](runs/second_pass.rst),
