@@ -68,3 +68,7 @@ min = 0.99
 [[goal]]
 figure = "bench_next_beat_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 84494

@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.033]
 [power]
 macro_mw.fakeram_256x128 = 4.5
 macro_mw.fakeram7_64x28 = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 15461
