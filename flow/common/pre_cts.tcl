@@ -19,6 +19,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 760 "Took [llength $::sram_clock_pins] SRAM clock pins off the clock for the tree"
 
+# CLOCK GATE CELL
+# Synthesis maps every gate to the RVT x1 cell of the wrapper. On the tree it is the slowest stage
+# (72 ps into a leaf net at SS), so each gate takes the LVT x3 cell, which has the same pins and
+# function and 0.03 um2 more area.
+if {[info exists ::env(CLOCK_GATE_TREE_CELL)]} {
+  set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_TREE_CELL)]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+      incr swapped
+    }
+  }
+  utl::info FLW 771 "$swapped clock gates take $::env(CLOCK_GATE_TREE_CELL)"
+}
+
 # SPLIT BY THE MACRO COLUMN
 # With CLOCK_SPLIT_MASTER set, the clock's sinks are split by the side of the column that those macros
 # form, and each side gets a tap buffer at the centre of its sinks. The tree builder then builds a tree
@@ -167,16 +183,39 @@ if {[info exists ::env(CLOCK_SPLIT_MASTER)] && $::env(CLOCK_SPLIT_MASTER) ne ""}
 
   # The builder gets the taps' nets and every clock gate's output net, as one string of names: it
   # splits the option at spaces and finds each name as it stands (CTS-0056 on a Tcl list).
+  # A small gate drives its flops itself. The builder gave each gate of six flops two levels of BUFx12f,
+  # three buffers that stood in the crowded south-east corner and added about 55 ps to the latest
+  # branch (second pass, 23 December).
   set clock_nets $tap_nets
+  set direct 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
     set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
-      lappend clock_nets [$net getName]
+    if {$net eq "NULL"} {
+      continue
     }
+    set sinks 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        incr sinks
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$sinks <= $::env(CLOCK_GATE_DIRECT_SINKS) && $span <= $::env(CLOCK_GATE_DIRECT_SPAN)} {
+      incr direct
+      continue
+    }
+    lappend clock_nets [$net getName]
   }
+  utl::info FLW 770 "$direct clock gates drive their flops without a tree"
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets " "]]
   utl::info FLW 767 "Tree builder given [llength $clock_nets] clock nets"
