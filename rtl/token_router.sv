@@ -29,13 +29,35 @@ module token_router
 
   // SOURCE STATE
   logic [SOURCES-1:0] parked;
+  logic [SOURCES-1:0] free;        // parked with no record
   logic [SOURCES-1:0] after_park;  // the last fragment sent carried next_park
   logic [WAY_BITS-1:0] record_way [SOURCES];
+
+  // LOWEST REQUEST
+  // A tree of two-way choices, so that the depth grows with the log of the
+  // source count.
+  function automatic logic [SOURCE_BITS-1:0] lowest_index(input logic [SOURCES-1:0] request);
+    logic [SOURCES-1:0] valid;
+    logic [SOURCE_BITS-1:0] index [SOURCES];
+    valid = request;
+    for (int node = 0; node < SOURCES; node++) begin
+      index[node] = '0;
+    end
+    for (int level = 0; level < SOURCE_BITS; level++) begin
+      for (int node = 0; node < (SOURCES >> (level + 1)); node++) begin
+        index[node] = valid[2*node] ? index[2*node] : index[2*node+1];
+        index[node][level] = ~valid[2*node];
+        valid[node] = valid[2*node] | valid[2*node+1];
+      end
+    end
+    return index[0];
+  endfunction
 
   // FRAGMENT
   // A fragment takes the token only when it is parked with no record. With a
   // record the token is already promised to an earlier first fragment, and
-  // the fragment sent now is a later one of the same burst.
+  // the fragment sent now is a later one of the same burst. The free flop
+  // keeps frag_token to one multiplexer behind the walker's flops.
   logic frag_records;
   logic [SOURCES-1:0] frag_select;
 
@@ -44,7 +66,7 @@ module token_router
     frag_select[frag_source] = frag_valid;
   end
 
-  assign frag_token = |(frag_select & parked & ~record_valid);
+  assign frag_token = frag_valid & free[frag_source];
   assign frag_records = |(frag_select & ~parked & after_park);
 
   // PARKING
@@ -63,7 +85,6 @@ module token_router
   // Each way's park lane carries the lowest parked source whose record names
   // that way. The others stay parked and go in later cycles.
   logic [WAYS-1:0][SOURCES-1:0] due;
-  logic [WAYS-1:0][SOURCES-1:0] chosen;
   logic [WAYS-1:0] lane_valid;
   logic [WAYS-1:0][SOURCE_BITS-1:0] lane_source;
   logic [SOURCES-1:0] released;
@@ -77,20 +98,13 @@ module token_router
   end
 
   always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      chosen[way] = due[way] & ~(due[way] - 1'b1);
-      lane_valid[way] = |due[way];
-      lane_source[way] = '0;
-      for (int source = 0; source < SOURCES; source++) begin
-        lane_source[way] = lane_source[way] | ({SOURCE_BITS{chosen[way][source]}} & SOURCE_BITS'(source));
-      end
-    end
-  end
-
-  always_comb begin
     released = '0;
     for (int way = 0; way < WAYS; way++) begin
-      released = released | chosen[way];
+      lane_valid[way] = |due[way];
+      lane_source[way] = lowest_index(due[way]);
+      if (lane_valid[way]) begin
+        released[lane_source[way]] = 1'b1;
+      end
     end
   end
 
@@ -116,14 +130,22 @@ module token_router
 
   // STATE UPDATE
   // After reset every token is parked and counts as following a next_park.
+  logic [SOURCES-1:0] parked_next;
+  logic [SOURCES-1:0] record_next;
+
+  assign parked_next = (parked & ~released & ~(frag_token ? frag_select : '0)) | parking;
+  assign record_next = (record_valid & ~released) | (frag_records ? frag_select : '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parked <= '1;
+      free <= '1;
       after_park <= '1;
       record_valid <= '0;
     end else begin
-      parked <= (parked & ~released & ~(frag_token ? frag_select : '0)) | parking;
-      record_valid <= (record_valid & ~released) | (frag_records ? frag_select : '0);
+      parked <= parked_next;
+      free <= parked_next & ~record_next;
+      record_valid <= record_next;
       if (frag_valid) begin
         after_park[frag_source] <= frag_next_park;
       end

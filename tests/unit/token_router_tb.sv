@@ -254,6 +254,11 @@ module token_router_tb;
           $fatal(1, "source %0d has %0d token holders in cycle %0d", source, holders, cycle);
         end
       end
+      for (int source = 0; source < SOURCES; source++) begin
+        if (u_dut.free[source] != (u_dut.parked[source] && !record_valid[source])) begin
+          $fatal(1, "free flop of source %0d disagrees with parked and record", source);
+        end
+      end
       for (int way = 0; way < WAYS; way++) begin
         int lowest;
         lowest = -1;
@@ -270,25 +275,34 @@ module token_router_tb;
   end
 
   // COVERAGE
-  // Two cases that the run must reach: a later fragment of a burst sent while
-  // the token waits parked for its record, and a token that parks in the
-  // cycle in which a first fragment of its source is sent.
+  // Three cases that the run must reach: a later fragment of a burst sent
+  // while the token waits parked for its record, a token that parks in the
+  // cycle in which a fragment of its source is sent, and among those a later
+  // fragment of a burst whose first fragment holds the record.
   int sent_past_record;
   int parked_while_sent;
+  int later_while_parking;       // a later fragment of a recorded burst sent as the token parks
 
   always @(posedge clk) begin
     if (!rst_n) begin
       sent_past_record = 0;
       parked_while_sent = 0;
+      later_while_parking = 0;
     end else if (frag_valid) begin
       int source;
       source = int'(frag_source);
       if (u_dut.parked[source] && record_valid[source]) begin
         sent_past_record++;
       end
+      if (u_dut.after_park[source] && record_valid[source]) begin
+        $fatal(1, "a fragment after a next_park is sent while the record of source %0d is valid", source);
+      end
       for (int way = 0; way < WAYS; way++) begin
         if (tok_out_valid[way] && tok_out_park[way] && int'(tok_out_source[way]) == source) begin
           parked_while_sent++;
+          if (!u_dut.after_park[source] && record_valid[source]) begin
+            later_while_parking++;
+          end
         end
       end
     end
@@ -328,8 +342,8 @@ module token_router_tb;
       end
     end
     $display("%0d fragments delivered in order in %0d cycles", total, cycle - start);
-    $display("%0d fragments sent past a parked token's record, %0d sent as their token parks", sent_past_record, parked_while_sent);
-    if (sent_past_record == 0 || parked_while_sent == 0) begin
+    $display("%0d fragments sent past a parked token's record, %0d sent as their token parks, %0d of them behind a record", sent_past_record, parked_while_sent, later_while_parking);
+    if (sent_past_record == 0 || parked_while_sent == 0 || later_while_parking == 0) begin
       $fatal(1, "the run missed a case it is meant to cover");
     end
     $display("PASS token_router");
