@@ -5,8 +5,10 @@ The plan was reviewed by reviewers who had no part in it and were given only
 the requirements and the plan. They worked concrete cases through it
 (ordinary traffic, limits, errors and mode changes, budgets and the floorplan)
 and reported only faults that they could show with a failing case.
-A second review of the revised plan found four more faults (S1 to S4). The plan
-and Gather splitter interface carry every fix below.
+A second review of the revised plan found four more faults (S1 to S4). A review
+of the changes made during the trial netlist found R9 to R13, of which the
+rows below give those that are fixed. The plan and Gather splitter interface
+carry every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +133,50 @@ and Gather splitter interface carry every fix below.
      - ``ARCACHE`` and ``ARPROT`` are captured with each request when it is
        queued and held until the handshake.
      - ``registers``
+   * - R9. A way can be handed five tokens in one cycle
+     - Sources 1 to 3 hand their tokens to way 0 from ways 1 to 3, source 4's
+       token leaves the park for its record at way 0, and source 5 sends a
+       first fragment to way 0 with its parked token, all reaching way 0's
+       pins in one cycle. The interface said a way takes three lanes and a
+       ``frag_token``, so a way built to it loses one token and that source
+       never pushes again.
+     - Serious
+     - The interface states that a way takes a token on each of its four
+       ``tok_in_`` lanes and a ``frag_token`` in one cycle, for five sources.
+       ``delivery`` already takes them all (each lane and the intake set
+       their own source's token bit), and its unit test now drives the case.
+     - ``gather_way`` unit test (five_tokens), bench ``five_tokens``
+   * - R12. The ``frag_token`` and ``tok_in_source`` crossings are over the
+       cycle (router part)
+     - With the revised partition budgets ``frag_token`` needs 918 ps outside
+       the partition and ``tok_in_source`` 874 ps, both longer than the cycle
+       leaves. A register in the router would give 2 beats in 3 cycles on one
+       aligned stream.
+     - Serious
+     - No register. The router keeps "parked with no record" in a flop of
+       its own, so ``frag_token`` is one multiplexer behind flops, and finds
+       the park lane's lowest source with a tree instead of a carry chain.
+       The sender lanes stay wires from ``tok_out_`` to ``tok_in_``. Mapped
+       to ASAP7 cells the park lane's ``tok_in_source`` went from 20 to 9
+       levels and ``frag_token`` from 10 to 8. The ``beat_source`` part is
+       open.
+     - ``token_router`` unit test, flat setup on these paths at the next
+       top run
+   * - R13. The ``frag_token`` rule of the interface was not the one the
+       models checked
+     - Source 5 sends 0x080 (way 2), then 0x380, 0x3C0 and 0x400 (ways 1, 0,
+       1). 0x380 records way 1, and 0x3C0 leaves in the cycle in which the
+       token parks. Under the interface's rule it records way 0 over way 1,
+       way 0 pushes beats 4 and 5 first, and 0x400 never gets the token.
+     - Serious
+     - One rule, stated once in the interface and built so: ``frag_token``
+       only while the token is parked with no record, a record only from a
+       fragment that follows a ``next_park`` while the token is not parked,
+       and the walker holds only such a fragment while a record is valid.
+       The message model applies it as built and passes, and the looser
+       rules fail as variants.
+     - ``messages`` model, ``token_router`` unit test, bench
+       ``frag_token_race``
 
 The reviewers also worked these cases and found no fault: the 12-bit sequence
 window, the partition area at 54%, the pin counts on the spine edge and the

@@ -149,7 +149,9 @@ Where requests meet                                  Outcome
 ==================================================== ===============================================================
 Beats of two sources due at the merge in one cycle   One is returned, round robin over the ways; order between sources is free
 Read and write of one reorder buffer in one cycle    The read of a due beat wins, the R beat waits in the input buffer
-Several tokens for one way in one cycle              All are taken: one ``tok_in_`` lane per sender
+Several tokens for one way in one cycle              All five are taken: three sender lanes, the park lane and ``frag_token``
+A fragment sent in the cycle its token parks         It records its way if it follows a ``next_park``, else takes nothing
+Fragment while its token is parked with a record     It takes nothing, and the park lane sends the token to the recorded way
 Several parked tokens due to one way in one cycle    One a cycle, lowest source first; the others stay parked
 Register write during traffic                        Takes effect for later requests; ``AXI_ATTR`` never changes a pending AR
 ``ENABLE`` cleared during a burst                    The burst completes; no further command is taken
@@ -274,25 +276,46 @@ Walker
 Token router
 ~~~~~~~~~~~~
 
-For each source the router keeps a parked flag, a flag that the source's last
-sent fragment carried ``next_park``, and one recorded way with a valid bit.
+For each source the router keeps these flops. Every rule below reads them as
+they are at the start of a cycle, and a change takes effect from the next
+cycle.
 
-- A fragment sent while the source's token is parked and no record of the
-  source is valid carries ``frag_token``, and the token is no longer parked.
-  A token that is parked with a valid record already belongs to the recorded
-  way, so a later fragment of that burst must not take it.
-- A fragment sent while the token is not parked, and whose predecessor carried
-  ``next_park``, records its way. A fragment whose predecessor named a way
-  records nothing: the token reaches it from that way.
-- The walker holds such a fragment while a record for its source is valid, and
-  sends it once the record is used.
+=============== ==============================================================
+Flop            Set
+=============== ==============================================================
+``parked``      The token is parked. Set after reset.
+``free``        The token is parked and no record is valid. Set after reset.
+``after_park``  The last fragment sent for the source carried ``next_park``.
+                Set after reset.
+``record``      A valid bit and a way, the way of a fragment that waits for
+                the token to park. Clear after reset.
+=============== ==============================================================
+
+- A fragment carries ``frag_token`` exactly when ``free`` is set for its
+  source. The token is then no longer parked.
+- A fragment records its way exactly when ``after_park`` is set and
+  ``parked`` is clear. No other fragment records. In particular, a fragment
+  whose predecessor named a way never records, in whatever cycle it is sent,
+  and the token reaches it from that way.
+- A fragment for which neither holds carries no token and records nothing.
+  This is the case for a later fragment of a burst whose first fragment
+  holds the record, also while that token is parked and waiting for its
+  park lane.
+- The walker does not send a fragment whose predecessor carried
+  ``next_park`` while a record for its source is valid. It holds that burst
+  from the allocation of its context until the cycle after the router sends
+  the token on a park lane. Later fragments of a burst are never held. So a
+  fragment that records never finds a record valid, and a record is never
+  overwritten.
+- A token parks at the end of the cycle in which the router sees
+  ``tok_out_valid`` with ``tok_out_park``. A fragment sent in that cycle still
+  finds ``parked`` clear. It records its way if ``after_park`` is set, and the
+  token goes out on that way's park lane in the next cycle. Otherwise it takes
+  nothing and records nothing.
 - A token stays parked until it is sent. In every cycle, for each way, the
-  router sends on that way's park lane one parked token whose record is valid
-  and names that way (lowest source first), and clears the parked flag and the
-  record.
-- A token that parks in the same cycle as a fragment of its source is sent
-  finds the flag still clear: the fragment records its way, and the token goes
-  out on the park lane one cycle later.
+  router sends on that way's park lane the lowest-numbered source whose token
+  is parked with a valid record that names that way, and clears ``parked``
+  and the record. The other tokens stay parked for later cycles.
 - The router carries a token from a way's ``tok_out_`` flop to the receiver's
   ``tok_in_`` flop in one cycle, with no register of its own.
 
@@ -320,7 +343,12 @@ Way
   A token may be used in the cycle in which its ``tok_in_`` flop is valid. The
   path from a ``tok_out_`` flop to the receiving way's decision takes at least
   two cycles, so a beat pushed under the new holder always follows the held
-  second beat. A way takes three lanes and a ``frag_token`` in one cycle.
+  second beat.
+- A way takes every token that reaches its pins in one cycle: one on each of
+  its four ``tok_in_`` lanes (three senders and the park lane) and a
+  ``frag_token`` with ``frag_valid``, five in all, each for a different
+  source. None is lost, and a lane's token may be used in the cycle in
+  which its ``tok_in_`` flop is valid, as above.
 - A slot is freed when both beats are pushed.
 - A fragment takes a slot and an entry of the way's AR queue (eight entries)
   when it arrives, and leaves the queue at its AR handshake. The walker starts

@@ -169,12 +169,15 @@ protocol. In summary:
 - ``token_router`` carries a token from the sender's ``tok_out_`` flop to the
   receiver's ``tok_in_`` flop in one cycle with no register of its own. Each way
   has one lane per sender (the other three ways and the park), so tokens never
-  queue and fragments that alternate between ways stream without a gap.
-- A first fragment that leaves while the token is out records its way in the
-  router (one record per source), and the token goes there once it parks. The
-  walker holds the source's next such fragment until the record is used. A
-  parked token stays parked until it is sent, and each way's park lane carries
-  one token a cycle.
+  queue and fragments that alternate between ways stream without a gap. A way
+  takes all four lanes and a ``frag_token`` in one cycle.
+- A fragment that follows a ``next_park`` and leaves while the token is not
+  parked records its way in the router (one record per source), and the token
+  goes there once it parks. Only a token that is parked with no record goes
+  out with a fragment as ``frag_token``. The walker holds the source's next
+  such fragment until the record is used, and never holds a later fragment of
+  a burst. A parked token stays parked until it is sent, and each way's park
+  lane carries one token a cycle.
 - ``beat_merge`` compares each queue head with ``expect[source]``, picks one
   match a cycle (round robin over the ways) and increments ``expect``. The
   compare, the pick and the increment close in one cycle with all four queue
@@ -749,6 +752,14 @@ pin:
 - ``beat_source`` needs 1,093 ps in the merge's expect lookup, about 420 ps
   more;
 - ``m_axi_rlast`` needs 631 ps, 71 ps more, so it closes only without skew.
+
+We shorten the router's part of the first two rather than register them,
+because a register on the token path gives 2 beats in 3 cycles on one aligned
+stream. ``token_router`` keeps "parked with no record" for each source in a
+flop of its own, so ``frag_token`` is a multiplexer on the walker's
+``frag_source`` flops, and the park lane's lowest source is found by a tree.
+The sender lanes are wires from the ``tok_out_`` flops to the ``tok_in_``
+flops.
 
 The minimum delays, 0 ps before, are now the earliest outside delay at SS or
 FF less 35 ps, rounded down to 10 ps and never above 0 ps, so the partition

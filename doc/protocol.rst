@@ -36,9 +36,14 @@ parks twice, a descriptor without a free slot, a push into a full head queue).
   and sets ``next_park`` on the last fragment of a burst when the source's
   next burst has not been taken.
 - The router keeps the parked flag, the flag that the last fragment sent
-  carried ``next_park``, and one recorded way per source. A token on its way
-  to the park is a state of its own, so a fragment can be sent while its
-  token is parking.
+  carried ``next_park``, and one recorded way per source, and applies the
+  rules of Gather splitter interface (Ordering protocol, Token router) as
+  ``token_router`` and ``stride_walker`` build them. A fragment takes the
+  token only while it is parked with no record, records its way only when it
+  follows a ``next_park`` while the token is not parked, and the walker holds
+  only a fragment that follows a ``next_park`` while a record is valid. A
+  token on its way to the park is a state of its own, so a fragment can be
+  sent while its token is parking.
 - A way keeps its slot table, the token bits, the reserved second beats and
   the held second beat that must be pushed next. The memory is folded into
   the pushes: a first beat is pushed whenever the way chooses, and the push
@@ -79,7 +84,8 @@ register of the next cycle from the registers of this one.
 - The walker takes one command and sends at most one fragment a cycle, and
   may wait any number of cycles, which stands for its own pipeline and the
   other contexts. Its fragment credits come back one cycle after
-  ``frag_credit``.
+  ``frag_credit``. The router and walker rules are those of the message
+  model.
 - The merge holds four beats per way and takes one due head a cycle, or none
   while ``ret_ready`` is low.
 
@@ -159,7 +165,9 @@ about:
 - every slot, head queue and context full at once (``messages_tight``)
 - the walker holding a fragment behind a record, a token parked while a
   record waits for it, and two parked tokens waiting for one park lane
-- a fragment sent in the cycle in which its token parks
+- a fragment sent in the cycle in which its token parks, and in the message
+  model a later fragment of a recorded burst sent in that cycle (the case of
+  review finding R13)
 - two tokens reaching way 0 in one cycle
 - beats of two sources crossed at the heads of two queues
 - another source's beat pushed past a late second beat
@@ -172,8 +180,13 @@ Decisions the specification leaves open
 The models fix these points. The RTL must do the same or show that its own
 choice keeps the checks.
 
-- The walker holds every fragment of a source while a record for that source
-  is valid, not only a fragment that would record (see the finding below).
+- The walker holds a fragment that follows a ``next_park`` while a record
+  for its source is valid, and never holds a later fragment of a burst. The
+  router gives ``frag_token`` only while the token is parked with no record,
+  so a later fragment sent while the token waits for its park lane takes
+  nothing (see the rule as built, below). The RTL decides the hold when the
+  burst's context is allocated and releases it one cycle after the park lane
+  send. The models decide it when the fragment is sent.
 - A second beat is held when it is in the reorder buffer or the input buffer
   in the cycle in which the first beat is decided. A beat on R in that cycle
   is not held.
@@ -183,7 +196,7 @@ choice keeps the checks.
   read priority and the bypass, because the held beat may be in either store.
 - A way may decide with a token in the cycle in which its ``tok_in_`` flop is
   valid, and the token joins the token bits at the end of that cycle. A way
-  takes up to three lanes and a ``frag_token`` in one cycle.
+  takes a token on each of its four lanes and a ``frag_token`` in one cycle.
 - The receiving way decides a first beat at the earliest two cycles after the
   sender decided its first beat (``tok_out_`` flop, then ``tok_in_`` flop),
   while the sender's held second beat is decided one cycle after. This is
@@ -206,48 +219,54 @@ choice keeps the checks.
 Results
 -------
 
-The figures below are from one run of ``model/protocol/run.sh --slow`` with
-rumur 2025.02.02 and gcc 12.4 (``-O2 -mcx16``), two threads per run, while
-other jobs shared the machine. The counts include the states between the
-four steps of a delivery cycle. A failing run stops at its first error, so its
-counts are not those of a full search and change from run to run.
+The figures below are from one run of ``make model`` (``model/protocol/run.sh``
+without ``--slow``) with rumur 2025.02.02 and gcc 12.4 (``-O2 -mcx16``), two
+threads per run, after the router rule was settled. It took 17 minutes. The
+counts include the states between the four steps of a delivery cycle. A
+failing run stops at its first error, so its counts are not those of a full
+search and change from run to run.
 
 At their sizes both models pass every check and hit every reachability
-target. The message model takes 125 s over its four sizes and the delivery
-model 168 s over its two, each within the five minutes allowed. The whole
-script took 38 minutes with ``--slow``, most of it in the five delivery
-variants that pass. Without ``--slow`` the runs above add up to about 12
+target. The message model takes 114 s over its four sizes and the delivery
+model 148 s over its two, each within the five minutes allowed.
+
+The runs that pass with ``--slow`` were last run before the router rule was
+settled, except the three of the message model, which were run again with
+the settled rule in a run of the message model alone. The rows marked
+"earlier rule" are from that older ``--slow`` run, whose whole script took 38
 minutes.
 
 ====================================== ==================== ========= ========= =====
 Run                                    Result               States    Rules     Time
 ====================================== ==================== ========= ========= =====
-``messages_router``                    pass                 162,381   596,378   6 s
-``messages_crossing``                  pass                 797,108   3,808,156 68 s
-``messages_pair``                      pass                 502,490   2,278,433 27 s
-``messages_tight``                     pass                 669,096   2,973,212 24 s
-``messages_no_record``                 deadlock             55,302    136,980   1 s
-``messages_record_any_first``          deadlock             45,574    123,890   0 s
-``messages_hold_as_written``           deadlock             199,322   620,970   3 s
-``messages_no_hold``                   deadlock             203,571   605,224   3 s
-``messages_token_at_first``            deadlock             1,001,779 4,195,635 16 s
-``messages_second_not_next``           deadlock             427,509   1,659,676 7 s
-``messages_strict_second``             source blocked       291,092   1,365,120 15 s
-``messages_first_one_credit``          pass                 544,498   2,447,055 28 s
-``messages_no_reserve``                pass                 524,138   2,367,859 26 s
-``delivery``                           pass                 2,757,710 4,645,229 156 s
-``delivery_small_inbuf``               pass                 295,249   441,131   12 s
-``delivery_first_one_credit``          push order           2,214,031 3,691,533 38 s
-``delivery_token_at_first``            push order           91,505    103,554   1 s
-``delivery_strict_second``             source blocked       2,444,918 4,129,287 140 s
-``delivery_no_bypass``                 push order           1,130,448 1,558,095 15 s
-``delivery_edge_park``                 bursts not returned  3,007,846 5,056,412 168 s
-``delivery_one_lane``                  two tokens on a lane 198,674   248,561   2 s
-``delivery_second_not_next``           pass                 2,797,358 4,713,520 147 s
-``delivery_write_wins``                pass                 2,741,889 4,612,439 144 s
-``delivery_no_reserve``                pass                 2,786,656 4,691,377 145 s
-``delivery_first_one_credit_in_order`` pass                 2,803,648 4,716,542 144 s
-``delivery_no_bypass_in_order``        pass                 3,236,686 5,357,354 170 s
+``messages_router``                    pass                 253,635   912,422   8 s
+``messages_crossing``                  pass                 797,108   3,808,156 59 s
+``messages_pair``                      pass                 502,490   2,278,433 22 s
+``messages_tight``                     pass                 802,144   3,536,860 25 s
+``messages_no_record``                 deadlock             55,348    137,093   1 s
+``messages_record_any_first``          deadlock             165,125   501,591   2 s
+``messages_hold_as_written``           deadlock             179,573   560,596   2 s
+``messages_record_while_parking``      deadlock             147,961   453,583   2 s
+``messages_no_hold``                   deadlock             155,901   477,620   2 s
+``messages_token_at_first``            deadlock             1,017,955 4,273,415 16 s
+``messages_second_not_next``           deadlock             431,384   1,677,296 6 s
+``messages_strict_second``             source blocked       291,092   1,365,120 13 s
+``messages_hold_every``                pass                 162,381   596,378   6 s
+``messages_first_one_credit``          pass                 544,498   2,447,055 26 s
+``messages_no_reserve``                pass                 524,138   2,367,859 24 s
+``delivery``                           pass                 2,769,466 4,663,365 137 s
+``delivery_small_inbuf``               pass                 295,249   441,131   11 s
+``delivery_first_one_credit``          push order           2,574,746 4,143,547 36 s
+``delivery_token_at_first``            push order           95,520    107,597   1 s
+``delivery_strict_second``             source blocked       2,454,626 4,143,829 126 s
+``delivery_no_bypass``                 push order           1,146,360 1,596,779 14 s
+``delivery_edge_park``                 bursts not returned  3,020,770 5,076,372 154 s
+``delivery_one_lane``                  two tokens on a lane 198,181   248,387   2 s
+``delivery_second_not_next``           pass (earlier rule)  2,797,358 4,713,520 147 s
+``delivery_write_wins``                pass (earlier rule)  2,741,889 4,612,439 144 s
+``delivery_no_reserve``                pass (earlier rule)  2,786,656 4,691,377 145 s
+``delivery_first_one_credit_in_order`` pass (earlier rule)  2,803,648 4,716,542 144 s
+``delivery_no_bypass_in_order``        pass (earlier rule)  3,236,686 5,357,354 170 s
 ====================================== ==================== ========= ========= =====
 
 The ``_in_order`` runs repeat a variant with the push order check off.
@@ -257,9 +276,11 @@ Counterexamples
 
 Each variant drops one rule, and ``run.sh`` requires it to fail with the
 error given. Source A and source B are the model's first and second source.
-The traces are the ones that rumur printed in the run above (the files
-``build/model/NAME.trace`` hold them in full). A trace of the message model
-has no time, and a delivery trace counts cycles from reset.
+The message model traces are the ones that rumur printed in the run above
+(the files ``build/model/NAME.trace`` hold them in full). The delivery traces
+were printed by the run before the router rule was settled, and the run above
+fails each variant with the same error. A trace of the message model has no
+time, and a delivery trace counts cycles from reset.
 
 On the router rules of earlier plans
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,11 +291,12 @@ On the router rules of earlier plans
   pushes both beats and the token parks with nothing to carry it, so way 1
   holds the two fragments for good.
 - ``messages_record_any_first`` (the plan's rule: every first fragment of a
-  burst sent while the token is out records its way): deadlock. Both of A's
-  commands are taken before its first fragment leaves, so that fragment names
-  way 0, and the next burst's first fragment also records way 0. The token
-  reaches way 0 by hand-off and never parks, so the stale record is never used
-  and the walker holds A's third fragment for good.
+  burst sent while the token is out records its way): deadlock. A sends one
+  granule to way 2 with ``next_park``. Its next two bursts (two fragments at
+  way 0, then one at way 1) are taken while the token is out. The first
+  fragment of each records its way, so way 1 replaces way 0. The token parks
+  and goes to way 1, which pushes beats 6 and 7 and parks it again, while
+  beats 2 to 5 wait in way 0 for good.
 - ``messages_no_hold`` (one record, overwritten, S1): deadlock. A's first burst
   goes to way 2 with ``next_park``. Its second burst (two fragments at way 1)
   records way 1 and its third burst (one fragment at way 0) overwrites the
@@ -282,11 +304,27 @@ On the router rules of earlier plans
   and 7 while beats 2 to 5 wait in way 1. The token parks again and way 1
   never receives it.
 
-On the rules as written in the interface
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+On the router rules as the interface had them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``messages_hold_as_written`` (the walker holds only a fragment that would
-  record): deadlock. The trace is given under the finding below.
+- ``messages_hold_as_written`` (a parked token goes with any fragment, also
+  while a record is valid): deadlock. A sends one granule to way 2 with
+  ``next_park``, then a burst of three at ways 1, 0 and 1. Its first fragment
+  records way 1. Way 2 pushes beat 0 with beat 1 held and the token parks,
+  and the burst's second fragment finds it parked and takes it. Way 0 pushes
+  beats 4 and 5 and passes the token to way 1, which pushes beats 2 and 3 and
+  passes it back to way 0, where nothing waits. Beats 6 and 7 stay in way 1.
+- ``messages_record_while_parking`` (a fragment sent in the cycle in which its
+  token parks records its way whatever its predecessor carried, R13):
+  deadlock. A sends one granule to way 2 with ``next_park``, then a burst of
+  three at ways 1, 1 and 0. The first fragment records way 1. Way 2 pushes
+  beat 0 with beat 1 held, and while the token is parking the third fragment
+  is sent and records way 0 over way 1. The token parks, goes to way 0, and
+  way 0 pushes beats 6 and 7 and parks it again, while beats 2 to 5 wait in
+  way 1 for good.
+- ``messages_hold_every`` (the walker holds every fragment of a source while
+  a record is valid, the rule that the models used before): passes. It is a
+  stricter form of the rule as built and is run only with ``--slow``.
 
 On variants of the way rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,52 +378,52 @@ the message model still returns every beat in order. ``delivery_second_not_next`
 and ``delivery_write_wins`` pass for the reason given under what the models
 leave out.
 
-Finding in the interface
-------------------------
+The router rule as built (review finding R13)
+---------------------------------------------
 
-The walker rule of Gather splitter interface (Ordering protocol, Token router)
-fails as written. A fragment sent while its token is parked carries
-``frag_token``, and the walker holds only "such a fragment", one that would
-record, while a record is valid. But a token that parks while a record is
-valid stays parked for at least one cycle before the park lane sends it, and
-longer when a lower source holds the lane. A fragment sent in that window is
-not held, finds the token parked and takes it, although the recorded fragment
-comes first. ``messages_hold_as_written`` shows it:
+The interface and the models had different rules for ``frag_token``. The
+models held every fragment of a source while a record was valid. The
+interface held only a fragment that would record, let any fragment take a
+parked token, and let a fragment sent in the cycle in which its token parks
+record its way whatever its predecessor carried. ``token_router`` did
+neither: it gave ``frag_token`` only while no record was valid and recorded
+only after a ``next_park``. We kept the RTL's rule and wrote it once into
+Gather splitter interface (Ordering protocol, Token router). Both models now
+apply it exactly, they pass, and each looser rule fails as a variant above.
 
-#. Source A sends a one-granule burst to way 2. It carries ``frag_token`` and
-   ``next_park``.
-#. A's next burst, three granules at ways 1, 0 and 1, is taken. Its first
-   fragment goes to way 1 while the token is out, records way 1 and names
-   way 0.
-#. Way 2 pushes beat 0 with beat 1 held, and the token parks. The record is
-   still valid.
-#. The burst's second fragment goes to way 0, finds the token parked and
-   carries ``frag_token``.
-#. Way 0 pushes beats 4 and 5 and passes the token to way 1, which pushes beats
-   2 and 3 and passes it back to way 0, where nothing waits.
-#. The third fragment, at way 1, never gets the token. Beats 6 and 7 stay in
-   way 1, and the source holds its slots for good.
+The failing case of the review is worked through the rule below, at the
+router, with source 5's flops at the end of each cycle. Cycle P is the cycle
+in which way 2's ``tok_out_`` flops carry source 5's token with
+``tok_out_park``. The case needs only that 0x380 leaves before P and 0x3C0
+in P.
 
-The fix is one sentence: the walker holds every fragment of a source while a
-record for that source is valid, and sends it once the record is used.
-Stated from the router's side, a fragment carries ``frag_token`` only when the
-token is parked and no record is valid. The models use the first form, and
-with it both pass. This is a change to the interface, not only to the RTL.
+========= ========================================================== ====== ==== ========== ======
+Cycle     Event                                                      parked free after_park record
+========= ========================================================== ====== ==== ========== ======
+reset                                                                1      1    1          none
+A         0x080 leaves for way 2 with ``next_park``. It finds        0      0    1          none
+          ``free`` set, so it carries ``frag_token``.
+B         0x380 leaves for way 1 and names way 0. It finds           0      0    0          way 1
+          ``after_park`` set and ``parked`` clear, so it records.
+P         0x3C0 leaves for way 0 and names way 1. It finds ``free``  1      0    0          way 1
+          and ``after_park`` clear, so it takes nothing and records
+          nothing. The token parks at the end of the cycle.
+P+1       Way 1's park lane carries source 5, the lowest source due  0      0    0          none
+          to way 1. 0x400 may leave here or later and takes nothing.
+P+2       Way 1's own ``tok_in_`` lane flop is valid, and way 1 may  0      0    0          none
+          decide beat 2 in this cycle.
+========= ========================================================== ====== ==== ========== ======
 
-Two sentences of the interface are also looser than the design needs:
-
-- "If the second beat is held when the first is pushed, it is the next beat
-  that the way pushes" must read "it is pushed in the next cycle". Without the
-  bypass, or with a first beat allowed on one credit, the held second beat can
-  wait while its token reaches the next way, and that way pushes a later beat
-  of the source first (``delivery_no_bypass``, ``delivery_first_one_credit``).
-  The beats are still returned in order and nothing deadlocks
-  (``delivery_no_bypass_in_order``, ``delivery_first_one_credit_in_order``),
-  but the push order that Merge relies on no longer holds.
-- Merge says that "a token moves only once the beats before it have been
-  pushed". With a held second beat the token moves before that beat is
-  pushed. The order of pushes rests on timing instead: the held beat goes in
-  the next cycle and a token takes two cycles to reach another way.
+Way 1 then pushes beats 2 and 3 and passes the token to way 0, named by 0x380.
+Way 0 pushes beats 4 and 5 and passes it to way 1, named by 0x3C0, and way 1
+pushes beats 6 and 7. 0x400 carried ``next_park``, so the token parks with no
+record and ``free`` is set again. If 0x3C0 leaves in P+1 instead, it finds
+the token parked with a record and again takes nothing. Under the
+interface's old rule 0x3C0 recorded way 0 in cycle P, the park lane sent the
+token to way 0, which pushed beats 4 and 5 before beats 2 and 3, and 0x400
+never received the token. ``messages_record_while_parking`` is that case,
+and the ``token_router`` unit test reaches cycle P (a later fragment of a
+recorded burst sent as its token parks) and fails on the old rule.
 
 What the models leave out
 -------------------------
@@ -404,9 +442,16 @@ What the models leave out
   back-pressure are left out.
 - Ways 1 and 2 of the delivery model have no buffers and always keep the
   rules, so a variant breaks only way 0.
-- Three tokens for one way in one cycle need a third source, whose state
-  space did not finish in five minutes. Two tokens in one cycle, from two
-  lanes or from a lane and the park, are reached.
+- Three or more tokens for one way in one cycle need a third source, whose
+  state space did not finish in five minutes. Two tokens in one cycle, from
+  two lanes or from a lane and the park, are reached. The five tokens of
+  review finding R9 (three sender lanes, the park lane and a ``frag_token``)
+  are left to the ``gather_way`` unit test and the bench run ``five_tokens``.
+- The walker's hold is decided when a fragment is sent, not when its burst's
+  context is allocated as in ``stride_walker``. A context is allocated alone
+  only when no other burst of its source is walking, so no other fragment of
+  the source can record between the allocation and the send, and the two
+  give the same holds.
 - At the delivery model's sizes, dropping the rule that a held second beat goes
   next (``delivery_second_not_next``) or giving writes priority over reads
   (``delivery_write_wins``) breaks nothing. Both need way 0 to keep a held
@@ -429,11 +474,16 @@ the end of every burst within a time limit, and ``IDLE`` at the end. A sweep
 means one run per delay value, so that the internal window is hit at one of
 them without the bench knowing the pipeline.
 
-#. **Parked token with a record** (the interface finding,
-   ``messages_hold_as_written``). Source 5 sends one granule at 0x080, then at
-   once one line of three granules at 0x380 (ways 1, 0, 1). Way 2 holds both
-   R beats of the first burst for D cycles, D swept from 0 to 24, and the
-   other ways answer at once. Fails on the interface as written by a hang.
+#. **Parked token with a record**, bench run ``frag_token_race`` (R13,
+   ``messages_hold_as_written``, ``messages_record_while_parking``). Source 5
+   sends one granule at 0x080, then at once one line of three granules at
+   0x380 (ways 1, 0, 1). Way 2 holds both R beats of the first burst for D
+   cycles, D swept from 0 to 24, and the other ways answer at once. The run
+   has the token holder check below, and the sweep must reach, at least once,
+   a cycle in which ``dut.u_token_router.frag_valid`` is high with
+   ``frag_source`` 5 while ``dut.tok_out_valid[2]``, ``dut.tok_out_park[2]``
+   and ``dut.tok_out_source[2]`` = 5 show the token parking (cycle P of the
+   worked case). Either old rule fails it by a hang.
 #. **Token parks after the next burst started** (R3, ``messages_no_record``).
    Source 5 sends one granule at 0x080, then one line of two granules at
    0x400 (ways 1, 0), with way 2 slow by D from 0 to 24.
@@ -465,6 +515,19 @@ them without the bench knowing the pipeline.
    before those are answered, one granule at way 0 (0x000 and 0x140). Ways 1
    and 2 answer in the same cycle, and the same run is repeated with the
    second commands one cycle after the first fragments leave.
+#. **Five tokens for one way in one cycle**, bench run ``five_tokens`` (R9).
+   Sources 1, 2 and 3 each send one line of two granules whose second granule
+   is at way 0: 0x100 (ways 1, 0), 0x4C0 (ways 2, 0) and 0x240 (ways 3, 0).
+   Source 4 sends one granule at 0x080 (way 2) and, before it is answered,
+   one granule at 0x000 (way 0), which records way 0. Source 5 sends one
+   granule at 0x6C0 (way 0) as its first command, so its token is parked with
+   no record. Ways 1 to 3 answer after delays that are swept independently
+   from 0 to 6 cycles, and source 5's command is swept from 0 to 8 cycles
+   after source 4's second command. The run has the token holder check below,
+   and the sweep must reach, at least once, a cycle in which
+   ``dut.u_way0.tok_in_valid_q`` is 4'b1111 while ``dut.u_way0.frag_valid_q``
+   and ``dut.u_way0.frag_token_q`` are high. A way that drops one of the five
+   fails by a hang.
 #. **Push order at the ways** (``delivery_first_one_credit``,
    ``delivery_no_bypass``). A monitor on the four partitions' ``beat_`` ports
    checks that each source's sequence numbers are pushed in order across all
@@ -474,3 +537,28 @@ them without the bench knowing the pipeline.
    sends one line of two granules at 0x9C0 (ways 0, 0) and one granule at
    0x040, source 2 one granule at 0x000, with the merge stalled by
    ``ret_ready`` low for 1 to 4 cycles.
+
+Token holder check
+~~~~~~~~~~~~~~~~~~
+
+In every cycle after reset each source ``s`` has exactly one holder among the
+places below, sampled as flops at the rising edge that ends the cycle
+(``dut`` is the testbench's instance of ``gather_splitter``, N is 0 to 3 and
+k is 0 to 3). The names are those of the RTL, so the check runs on RTL
+simulation only.
+
+=========================== ================================================================================
+Place                       Holds the token of source ``s`` when
+=========================== ================================================================================
+Parked in the router        ``dut.u_token_router.parked[s]``
+Way N's token bit           ``dut.u_wayN.u_delivery.token_q[s]``
+Way N's ``tok_out_`` flops  ``dut.tok_out_valid[N]`` and ``dut.tok_out_source[N] == s`` (hand-off or parking)
+Way N's ``tok_in_`` lane k  ``dut.u_wayN.tok_in_valid_q[k]`` and ``dut.u_wayN.tok_in_source_q[6k+5:6k] == s``
+Way N's ``frag_`` flops     ``dut.u_wayN.frag_valid_q``, ``dut.u_wayN.frag_token_q`` and ``dut.u_wayN.frag_source_q == s``
+Way N's intake stage        ``dut.u_wayN.u_delivery.intake_q``, ``intake_token_q`` and ``intake_source_q == s``
+=========================== ================================================================================
+
+A way whose ``tok_in_`` or ``frag_`` flop holds a token uses it in that
+cycle or sets its token bit at the end of it. ``frag_token`` itself is
+combinational at the top and is not a place: in its cycle the token is still
+counted as parked.

@@ -351,7 +351,7 @@ begin
   if o.walker[s].sent >= o.walker[s].arrived then
     return false;
   end;
-  return o.walker_credit[script_way(scenario, s, o.walker[s].sent)] > 0 & !o.router[s].recorded;
+  return o.walker_credit[script_way(scenario, s, o.walker[s].sent)] > 0 & !(o.router[s].recorded & o.router[s].last_parks);
 end;
 
 -- The walker sends at most one fragment a cycle, and may wait any number of
@@ -679,11 +679,11 @@ begin
     n.way[w].frag_in.frag := i;
     n.way[w].frag_in.next := next;
     n.way[w].frag_in.token := false;
-    if o.router[s].parked then
+    if o.router[s].parked & !o.router[s].recorded then
       n.way[w].frag_in.token := true;
       n.router[s].parked := false;
       n.router[s].just_parked := false;
-    elsif o.router[s].last_parks then
+    elsif !o.router[s].parked & o.router[s].last_parks then
       n.router[s].recorded := true;
       n.router[s].recorded_way := w;
     end;

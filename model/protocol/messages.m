@@ -10,7 +10,9 @@ const
   -- Each is set for the rules as specified. run.sh changes one at a time.
   ROUTER_RECORD : true;          -- a fragment sent while the token is out records its way
   RECORD_AFTER_PARK : true;      -- only a fragment whose predecessor parked records
-  WALKER_HOLD : 2;               -- 2 every fragment while a record is valid, 1 one that would record, 0 none
+  WALKER_HOLD : 1;               -- while a record is valid: 2 every fragment, 1 one after a next_park, 0 none
+  TOKEN_PAST_RECORD : false;     -- a parked token goes with a fragment while a record is valid
+  RECORD_WHILE_PARKING : false;  -- a fragment sent as its token parks records whatever came before
   KEEP_TOKEN_UNTIL_SECOND : true;
   SECOND_BEAT_NEXT : true;
   FIRST_NEEDS_TWO : true;
@@ -89,6 +91,7 @@ var
   armed : boolean;               -- this run may withhold one source's memory answers
   late : boolean;
   late_source : source_t;
+  later_while_parking : boolean; -- target only: a later fragment sent as its token parks behind a record
 
 -- CONTEXTS IN USE
 function contexts_used() : 0..SOURCES*FRAGS;
@@ -204,6 +207,8 @@ begin
 end;
 
 -- HOLD RULE OF THE WALKER
+-- As built, the walker holds a burst that follows a next_park while the
+-- source's record is valid, and sends later fragments of a burst freely.
 function walker_holds(s : source_t) : boolean;
 begin
   if !ROUTER_RECORD | !router[s].recorded then
@@ -212,10 +217,7 @@ begin
   if WALKER_HOLD = 2 then
     return true;
   end;
-  if router[s].parked then
-    return false;
-  end;
-  return WALKER_HOLD = 1 & RECORD_AFTER_PARK & router[s].last_parks;
+  return WALKER_HOLD = 1 & router[s].last_parks;
 end;
 
 function free_slot_of(w : way_t) : boolean;
@@ -259,13 +261,19 @@ begin
     first_of_burst := walker[s].burst_end[i - 1];
   end;
 
+  if TARGETS & FRAGS >= 3 & router[s].parking & router[s].recorded & !router[s].last_parks then
+    later_while_parking := true;
+  end;
+
+  -- The parked flag is the router's flop, so a token that is parking is
+  -- not yet parked for this fragment.
   token := false;
-  if router[s].parked & (!router[s].recorded | WALKER_HOLD < 2) then
+  if router[s].parked & (!router[s].recorded | TOKEN_PAST_RECORD | !ROUTER_RECORD) then
     token := true;
     router[s].parked := false;
-  elsif ROUTER_RECORD then
+  elsif ROUTER_RECORD & !router[s].parked then
     if RECORD_AFTER_PARK then
-      if router[s].last_parks then
+      if router[s].last_parks | (RECORD_WHILE_PARKING & router[s].parking) then
         router[s].recorded := true;
         router[s].recorded_way := w;
       end;
@@ -354,6 +362,7 @@ ruleset run_armed : boolean do
     end;
     late := false;
     undefine late_source;
+    later_while_parking := false;
   end;
 end;
 
@@ -558,6 +567,9 @@ cover "the walker holds a fragment behind a record"
 cover "token parked while a record waits for it"
   !TARGETS | (
     exists s : source_t do router[s].parked & router[s].recorded end);
+
+cover "a later fragment sent as its token parks behind a record"
+  !TARGETS | FRAGS < 3 | later_while_parking;
 
 cover "beats of two sources crossed at the heads of two queues"
   !TARGETS | (

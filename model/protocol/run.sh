@@ -97,13 +97,15 @@ base_runs=$runs
 
 verify messages_no_record messages deadlock stuck $router ROUTER_RECORD=false TARGETS=false
 verify messages_record_any_first messages deadlock stuck $router RECORD_AFTER_PARK=false TARGETS=false
-verify messages_hold_as_written messages deadlock stuck $router WALKER_HOLD=1 TARGETS=false
+verify messages_hold_as_written messages deadlock stuck $router TOKEN_PAST_RECORD=true TARGETS=false
+verify messages_record_while_parking messages deadlock stuck $router RECORD_WHILE_PARKING=true TARGETS=false
 verify messages_no_hold messages deadlock stuck $router WALKER_HOLD=0 TARGETS=false
 verify messages_token_at_first messages deadlock stuck $pair KEEP_TOKEN_UNTIL_SECOND=false TARGETS=false
 verify messages_second_not_next messages deadlock stuck $pair SECOND_BEAT_NEXT=false TARGETS=false
 verify messages_strict_second messages 'no source blocked' stuck $pair OTHERS_WHILE_WAITING=false TARGETS=false
 variants=$((runs - base_runs))
 if [[ $slow -eq 1 ]]; then
+  verify messages_hold_every messages pass stuck $router WALKER_HOLD=2 TARGETS=false
   verify messages_first_one_credit messages pass stuck $pair FIRST_NEEDS_TWO=false TARGETS=false
   verify messages_no_reserve messages pass stuck $pair RESERVE_SECOND=false TARGETS=false
 fi
