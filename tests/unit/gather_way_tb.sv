@@ -191,6 +191,9 @@ module gather_way_tb;
   int neighbour_delay_max = 6;
   int cache_change_percent = 2;
   bit in_order_memory = 0;
+  int align_cycle = -1;                         // five_tokens: the cycle in which the neighbours pass their tokens
+  int frag_offset = 0;                          // and the offset of the frag_token from it
+  int five_at_once = 0;                         // cycles with four lanes and a frag_token at the pins
   bit trace = 0;
   logic [3:0] cache_now = 4'd3;
   logic [2:0] prot_now = 3'd0;
@@ -272,7 +275,11 @@ module gather_way_tb;
   // TRAFFIC SET-UP
   task automatic build_traffic(input int fragments, input int way_pattern, input int sources);
     for (int s = 0; s < SOURCES_USED; s++) begin
-      frag_count[s] = (s < sources) ? fragments : 0;
+      if (way_pattern == 4) begin
+        frag_count[s] = (s < 4) ? 2 : (s == 4) ? 1 : 0;
+      end else begin
+        frag_count[s] = (s < sources) ? fragments : 0;
+      end
       walked[s] = 0;
       expect_beat[s] = 0;
       token_at[s] = PARK;
@@ -289,12 +296,19 @@ module gather_way_tb;
           0: frag_way[s][i] = OWN;
           1: frag_way[s][i] = (i % 2 == 0) ? OWN : (OWN + 1 + (i / 2) % 3) % 4;
           2: frag_way[s][i] = ((i % 5) < 2) ? OWN : (OWN + 1 + (i % 3)) % 4;
+          4: frag_way[s][i] = (i == 0 && s < 4) ? (OWN + 1 + s % 3) % 4 : OWN;
           default: frag_way[s][i] = ($urandom_range(0, 99) < 45) ? OWN : (OWN + $urandom_range(1, 3)) % 4;
         endcase
         frag_granule[s][i] = {$urandom(), 2'($urandom())};
         frag_first[s][i] = (i == 0);
         frag_park[s][i] = (i == frag_count[s] - 1);
         frag_last_flag[s][i] = (i == frag_count[s] - 1);
+      end
+      // source 3 parks after its first fragment and records this way
+      if (way_pattern == 4 && s == 3) begin
+        frag_last_flag[s][0] = 1'b1;
+        frag_first[s][1] = 1'b1;
+        frag_park[s][0] = 1'b1;
       end
       // burst ends, some linked to the next burst and some parking the token
       if (way_pattern == 3) begin
@@ -361,6 +375,7 @@ module gather_way_tb;
 
     cycle++;
     check_credit();
+    if (tok_in_valid == 4'b1111 && frag_valid && frag_token) five_at_once++;
     if (beat_valid && beat_seq[0]) slots_freed++;
     if (sent - slots_freed > held_max) held_max = sent - slots_freed;
     if (trace) begin
@@ -461,7 +476,7 @@ module gather_way_tb;
 
     // modelled neighbour ways deliver their fragments
     for (s = 0; s < SOURCES_USED; s++) begin
-      if (token_at[s] < 4 && token_at[s] != OWN && cycle >= token_ready_cycle[s] && token_frag[s] < walked[s]) begin
+      if (token_at[s] < 4 && token_at[s] != OWN && cycle >= token_ready_cycle[s] && token_frag[s] < walked[s] && (mode != "five_tokens" || cycle >= align_cycle)) begin
         int frag;
         frag = token_frag[s];
         if (expect_beat[s] != 2 * frag) begin
@@ -501,7 +516,8 @@ module gather_way_tb;
       if (walked[pick] < frag_count[pick] && frag_way[pick][walked[pick]] == OWN && credits == 0) credit_waits++;
       for (int tries = 0; tries < SOURCES_USED && !sent_frag; tries++) begin
         s = (pick + tries) % SOURCES_USED;
-        if (walked[s] < frag_count[s] && !(frag_first[s][walked[s]] && record[s] >= 0) && (frag_way[s][walked[s]] != OWN || credits > 0)) begin
+        if (walked[s] < frag_count[s] && !(frag_first[s][walked[s]] && record[s] >= 0) && (frag_way[s][walked[s]] != OWN || credits > 0) &&
+            (mode != "five_tokens" || s != 4 || cycle == align_cycle + frag_offset)) begin
           int frag;
           bit with_token;
           frag = walked[s];
@@ -789,6 +805,23 @@ module gather_way_tb;
     if (credit_waits == 0) fail("the walker never waited for a credit");
     ar_ready_percent = 100;
     r_valid_percent = 100;
+
+    // Five tokens for this way in one cycle: three neighbours hand over,
+    // source 3's token comes from the park to its record, and source 4's
+    // first fragment brings its parked token. The frag_token is swept round
+    // the cycle of the lanes.
+    mode = "five_tokens";
+    pop_percent = 100;
+    walk_percent = 100;
+    neighbour_delay_max = 0;
+    for (int offset = -2; offset <= 2; offset++) begin
+      build_traffic(0, 4, 0);
+      align_cycle = cycle + 30;
+      frag_offset = offset;
+      run(2000);
+    end
+    $display("cycles with four tok_in_ lanes and a frag_token %0d", five_at_once);
+    if (five_at_once == 0) fail("five tokens never reached the way in one cycle");
 
     // reset in mid-traffic, then a new run
     reset_in_traffic();
