@@ -156,10 +156,11 @@ carry every fix below.
      - No register. The router keeps "parked with no record" in a flop of
        its own, so ``frag_token`` is one multiplexer behind flops, and finds
        the park lane's lowest source with a tree instead of a carry chain.
-       The sender lanes stay wires from ``tok_out_`` to ``tok_in_``. Mapped
-       to ASAP7 cells the park lane's ``tok_in_source`` went from 20 to 9
-       levels and ``frag_token`` from 10 to 8. The ``beat_source`` part is
-       open.
+       The sender lanes stay wires from ``tok_out_`` to ``tok_in_``. In a
+       synthesis of ``token_router`` alone to ASAP7 cells the park lane's
+       ``tok_in_source`` went from 20 to 9 levels behind the router's flops,
+       and ``frag_token`` from 10 to 8 behind the walker's. The
+       ``beat_source`` part is open.
      - ``token_router`` unit test, flat setup on these paths at the next
        top run
    * - R13. The ``frag_token`` rule of the interface was not the one the

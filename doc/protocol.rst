@@ -541,11 +541,12 @@ them without the bench knowing the pipeline.
 Token holder check
 ~~~~~~~~~~~~~~~~~~
 
-In every cycle after reset each source ``s`` has exactly one holder among the
-places below, sampled as flops at the rising edge that ends the cycle
-(``dut`` is the testbench's instance of ``gather_splitter``, N is 0 to 3 and
-k is 0 to 3). The names are those of the RTL, so the check runs on RTL
-simulation only.
+In every cycle in which the router and the four ways are out of reset
+(``dut.centre_rst_n`` and every ``dut.u_wayN.reset_n`` high), each source
+``s`` has exactly one holder among the places below, read as the flop values
+of that cycle. ``dut`` is the testbench's instance of ``gather_splitter``, N
+is 0 to 3 and k is 0 to 3. The names are those of the RTL, so the check runs
+on RTL simulation only.
 
 =========================== ================================================================================
 Place                       Holds the token of source ``s`` when
@@ -558,7 +559,7 @@ Way N's ``frag_`` flops     ``dut.u_wayN.frag_valid_q``, ``dut.u_wayN.frag_token
 Way N's intake stage        ``dut.u_wayN.u_delivery.intake_q``, ``intake_token_q`` and ``intake_source_q == s``
 =========================== ================================================================================
 
-A way whose ``tok_in_`` or ``frag_`` flop holds a token uses it in that
-cycle or sets its token bit at the end of it. ``frag_token`` itself is
-combinational at the top and is not a place: in its cycle the token is still
-counted as parked.
+A token in a ``tok_in_`` flop is used in that cycle or goes to the token bit
+at its end. A token in the ``frag_`` flops goes to the intake stage and then
+to the token bit. ``frag_token`` itself is combinational at the top and is
+not a place, so in its cycle the token is still counted as parked.
