@@ -159,8 +159,8 @@ carry every fix below.
        The sender lanes stay wires from ``tok_out_`` to ``tok_in_``. In a
        synthesis of ``token_router`` alone to ASAP7 cells the park lane's
        ``tok_in_source`` went from 20 to 9 levels behind the router's flops,
-       and ``frag_token`` from 10 to 8 behind the walker's. The
-       ``beat_source`` part is open.
+       and ``frag_token`` from 10 to 8 behind the walker's (run record
+       Token router logic depth). The ``beat_source`` part is open.
      - ``token_router`` unit test, flat setup on these paths at the next
        top run
    * - R13. The ``frag_token`` rule of the interface was not the one the

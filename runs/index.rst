@@ -323,3 +323,4 @@ Trial figures
 
 - Counts, ``CONTEXTS``, power and hold-buffer estimates: ``trial_size.rst``
 - Bench, stream throughput and mutants: ``bench_stream.rst``
+- Token router logic depth, alone before and after the free flop: ``token_router_depth.rst``
