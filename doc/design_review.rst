@@ -188,11 +188,12 @@ client port's 358 ps inside the block. The hold-buffer share came out near the
 Later work that changes the architecture gets the same review, and its
 findings are added to this table.
 
-Two changes since the review have not had it yet. The protocol models found
-that a token parked with a valid record could be taken by a later fragment of
-the recorded burst, so ``frag_token`` is now given only while no record of the
-source is valid (covered by the ``messages`` model and ``short_bursts``). The
-bench's ``stream`` run showed that 128 fragments at a memory that answers in
-any order starve one source, so each way now keeps at most 16 fragments at the
-memory (the read allowance in Gather splitter interface, Ordering protocol;
-covered by ``stream`` and ``workload``).
+Two changes were made between the first reviews and the review of the trial
+netlist changes, which then worked both. The protocol models found that a
+token parked with a valid record could be taken by a later fragment of the
+recorded burst, so ``frag_token`` is given only while no record of the source
+is valid (row R13). The bench's ``stream`` run showed that 128 fragments at a
+memory that answers in any order starve one source, so each way now keeps at
+most 16 fragments at the memory (the read allowance in Gather splitter
+interface, Ordering protocol, covered by ``stream`` and ``workload``). The
+review's finding on the read allowance (R10) is not yet fixed.
