@@ -230,11 +230,10 @@ At their sizes both models pass every check and hit every reachability
 target. The message model takes 114 s over its four sizes and the delivery
 model 148 s over its two, each within the five minutes allowed.
 
-The runs that pass with ``--slow`` were last run before the router rule was
-settled, except the three of the message model, which were run again with
-the settled rule in a run of the message model alone. The rows marked
-"earlier rule" are from that older ``--slow`` run, whose whole script took 38
-minutes.
+The variants that pass, which only ``--slow`` runs, were run with the
+settled rule in two further runs of the same script's ``verify`` steps, the
+three of the message model in one (2 minutes) and the five of the delivery
+model in the other (16 minutes).
 
 ====================================== ==================== ========= ========= =====
 Run                                    Result               States    Rules     Time
@@ -262,11 +261,11 @@ Run                                    Result               States    Rules     
 ``delivery_no_bypass``                 push order           1,146,360 1,596,779 14 s
 ``delivery_edge_park``                 bursts not returned  3,020,770 5,076,372 154 s
 ``delivery_one_lane``                  two tokens on a lane 198,181   248,387   2 s
-``delivery_second_not_next``           pass (earlier rule)  2,797,358 4,713,520 147 s
-``delivery_write_wins``                pass (earlier rule)  2,741,889 4,612,439 144 s
-``delivery_no_reserve``                pass (earlier rule)  2,786,656 4,691,377 145 s
-``delivery_first_one_credit_in_order`` pass (earlier rule)  2,803,648 4,716,542 144 s
-``delivery_no_bypass_in_order``        pass (earlier rule)  3,236,686 5,357,354 170 s
+``delivery_second_not_next``           pass                 2,809,114 4,731,656 145 s
+``delivery_write_wins``                pass                 2,753,645 4,630,575 146 s
+``delivery_no_reserve``                pass                 2,798,412 4,709,513 143 s
+``delivery_first_one_credit_in_order`` pass                 2,815,404 4,734,678 150 s
+``delivery_no_bypass_in_order``        pass                 3,256,726 5,387,392 169 s
 ====================================== ==================== ========= ========= =====
 
 The ``_in_order`` runs repeat a variant with the push order check off.
