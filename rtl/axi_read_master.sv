@@ -21,12 +21,16 @@ module axi_read_master
   output logic [1:0] m_axi_arburst,
   output logic [3:0] m_axi_arcache,
   output logic [2:0] m_axi_arprot,
-  output logic request_done,                // AR handshake, the request leaves the queue
+  output logic request_issued,              // a request moves from the store to the AR register
 
   input  logic m_axi_rvalid,
   output logic m_axi_rready,
   input  logic buffer_room,                 // input buffer has a free entry next cycle
-  output logic capture_valid
+  output logic capture_valid,
+
+  // last R beat of a fragment, from the capture register
+  input  logic read_done,
+  input  logic [SLOT_BITS-1:0] read_done_slot
 );
 
   localparam int ENTRY_BITS = GRANULE_BITS + 4 + 3 + SLOT_BITS;
@@ -43,10 +47,14 @@ module axi_read_master
   logic [ENTRY_BITS-1:0] request_q;
   logic request_clock;
   logic rready_q;
+  logic [READ_WINDOW-1:0] issue_select_q;  // one-hot, window entry of the next request
+  logic [READ_WINDOW-1:0] waiting_q;       // read at the memory without its last R beat
+  logic [READ_WINDOW-1:0] answered;
+  logic window_open;
 
   // REQUEST QUEUE
   // The AR register is the eighth entry, so seven are stored here. The
-  // credit rule keeps a push into a full store to a cycle that also pops.
+  // credit rule counts the store alone, so a push never finds it full.
   // ARCACHE and ARPROT are taken with the request.
   assign request_entry = {request_granule, request_cache, request_prot, request_slot};
 
@@ -68,7 +76,7 @@ module axi_read_master
     assign queue_entry[entry] = entry_q;
   end
 
-  assign queue_pop = (stored_q != '0) && (!arvalid_q || m_axi_arready);
+  assign queue_pop = (stored_q != '0) && (!arvalid_q || m_axi_arready) && window_open;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -123,7 +131,48 @@ module axi_read_master
   assign m_axi_arlen = 8'd1;
   assign m_axi_arsize = 3'd5;
   assign m_axi_arburst = 2'b01;
-  assign request_done = arvalid_q && m_axi_arready;
+  assign request_issued = queue_pop;
+
+  // READ WINDOW
+  // Requests take the window entries in turn, so the entry that the next
+  // request takes holds the read READ_WINDOW places before it. That read
+  // still waiting is exactly the case in which the next request would be
+  // READ_WINDOW places behind the oldest read at the memory, since every
+  // older read was answered before the previous request could go.
+  assign window_open = (waiting_q & issue_select_q) == '0;
+
+  for (genvar entry = 0; entry < READ_WINDOW; entry++) begin : g_window
+    logic entry_clock;
+    logic [SLOT_BITS-1:0] slot_q;
+
+    clock_gate u_gate (
+      .clock(clock),
+      .enable(queue_pop && issue_select_q[entry]),
+      .scan_enable(scan_enable),
+      .gated_clock(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      slot_q <= queue_head[SLOT_BITS-1:0];
+    end
+
+    assign answered[entry] = read_done && (slot_q == read_done_slot);
+  end
+
+  // Slots in flight are distinct, so an answer clears at most one waiting
+  // entry. An entry that was answered earlier may hold the same slot again
+  // and is left as it is.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      issue_select_q <= READ_WINDOW'(1);
+      waiting_q <= '0;
+    end else begin
+      if (queue_pop) begin
+        issue_select_q <= {issue_select_q[READ_WINDOW-2:0], issue_select_q[READ_WINDOW-1]};
+      end
+      waiting_q <= (waiting_q & ~answered) | (queue_pop ? issue_select_q : '0);
+    end
+  end
 
   // R CHANNEL
   always_ff @(posedge clock) begin

@@ -27,7 +27,7 @@ module delivery
 
   input  logic beat_credit,
 
-  // R beat accepted at the pins
+  // R beat from the capture register, a cycle after its handshake
   input  logic capture_valid,
   input  logic [SLOT_BITS-1:0] capture_slot,
   input  logic capture_beat,
@@ -505,20 +505,6 @@ module delivery
   logic promote_present0;
   logic promote_present1;
 
-  // CAPTURE REGISTER
-  // The R beat's slot is compared against every list head, and from the pins that left the AXI input
-  // budget no time to cross the partition. Delivery takes the capture a cycle late. The reorder
-  // buffer has marked the beat by then, so a head promoted in that cycle still finds it by lookup.
-  logic capture_valid_q;
-  logic [SLOT_BITS-1:0] capture_slot_q;
-  logic capture_beat_q;
-
-  always_ff @(posedge clock) begin
-    capture_valid_q <= reset_n && capture_valid;
-    capture_slot_q <= capture_slot;
-    capture_beat_q <= capture_beat;
-  end
-
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       advance_q <= 1'b0;
@@ -546,9 +532,12 @@ module delivery
   assign promote_at_tail = (advance_tail == promote_slot);
   assign promote_successor = link_q[promote_slot];
   assign lookup_slot = promote_slot;
-  assign capture_on_promote = capture_valid_q && (capture_slot_q == promote_slot);
-  assign promote_present0 = lookup_present0 || (capture_on_promote && !capture_beat_q);
-  assign promote_present1 = lookup_present1 || (capture_on_promote && capture_beat_q);
+
+  // The reorder buffer marks a beat from the same capture at the end of this
+  // cycle, so a head promoted now takes that beat from the capture.
+  assign capture_on_promote = capture_valid && (capture_slot == promote_slot);
+  assign promote_present0 = lookup_present0 || (capture_on_promote && !capture_beat);
+  assign promote_present1 = lookup_present1 || (capture_on_promote && capture_beat);
 
   // TABLE LOADS
   // A head whose table read lost the port waits in need_load_q; one of
@@ -700,8 +689,8 @@ module delivery
     last_d = last_q;
 
     for (int source = 0; source < SOURCES; source++) begin
-      if (capture_valid_q && listed_q[source] && (head_q[source] == capture_slot_q)) begin
-        if (capture_beat_q) begin
+      if (capture_valid && listed_q[source] && (head_q[source] == capture_slot)) begin
+        if (capture_beat) begin
           present1_d[source] = 1'b1;
         end else begin
           present0_d[source] = 1'b1;

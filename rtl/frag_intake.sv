@@ -8,8 +8,7 @@ module frag_intake
   input  logic frag_valid,                  // from the pin register
   input  logic free_valid,
   input  logic [SLOT_BITS-1:0] free_slot,
-  input  logic request_done,                // AR handshake
-  input  logic read_done,                   // last R beat of a fragment
+  input  logic request_issued,              // request moved to the AR register
 
   output logic alloc_valid,
   output logic [SLOT_BITS-1:0] alloc_slot,
@@ -19,8 +18,8 @@ module frag_intake
 );
 
   localparam int GROUPS = SLOTS / 8;
-  localparam int ROOM_BITS = $clog2(AR_QUEUE_DEPTH + 1);
-  localparam int READ_ROOM_BITS = $clog2(READS_IN_FLIGHT + 1);
+  localparam int STORE_ENTRIES = AR_QUEUE_DEPTH - 1;
+  localparam int ROOM_BITS = $clog2(STORE_ENTRIES + 1);
 
   logic [SLOTS-1:0] free_q;                 // free slots apart from the candidate
   logic [SLOTS-1:0] free_d;
@@ -33,10 +32,8 @@ module frag_intake
   logic [7:0] outstanding_d;
   logic [7:0] slot_room_q;                  // free slots less the credits not yet used
   logic [7:0] slot_room_d;
-  logic [ROOM_BITS-1:0] queue_room_q;      // free AR queue entries less the same credits
+  logic [ROOM_BITS-1:0] queue_room_q;      // free AR store entries less the same credits
   logic [ROOM_BITS-1:0] queue_room_d;
-  logic [READ_ROOM_BITS-1:0] read_room_q;  // reads not yet answered in full, less the same credits
-  logic [READ_ROOM_BITS-1:0] read_room_d;
   logic frag_credit_q;
 
   function automatic logic [7:0] first_of_eight(input logic [7:0] bits);
@@ -110,12 +107,11 @@ module frag_intake
   // An arrival takes a slot, a queue entry and a credit together, so it
   // leaves the rooms as they are. A credit is granted while every room is
   // above zero after this cycle, and the grant takes one from each.
-  // The read room bounds the reads that the memory holds at once. With all
-  // 128 slots at the memory, a memory that answers in any order can keep
-  // the next due fragment back for hundreds of cycles.
+  // The queue room counts the store behind the AR register and is returned
+  // when a request moves up, not at its handshake, because the read window
+  // can keep the AR register empty while the store is full.
   assign slot_room_d = slot_room_q + {7'd0, free_valid} - {7'd0, frag_credit_q};
-  assign queue_room_d = queue_room_q + ROOM_BITS'(request_done) - ROOM_BITS'(frag_credit_q);
-  assign read_room_d = read_room_q + READ_ROOM_BITS'(read_done) - READ_ROOM_BITS'(frag_credit_q);
+  assign queue_room_d = queue_room_q + ROOM_BITS'(request_issued) - ROOM_BITS'(frag_credit_q);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -124,8 +120,7 @@ module frag_intake
       candidate_valid_q <= 1'b1;
       outstanding_q <= '0;
       slot_room_q <= 8'(SLOTS);
-      queue_room_q <= ROOM_BITS'(AR_QUEUE_DEPTH);
-      read_room_q <= READ_ROOM_BITS'(READS_IN_FLIGHT);
+      queue_room_q <= ROOM_BITS'(STORE_ENTRIES);
       frag_credit_q <= 1'b0;
     end else begin
       free_q <= free_d;
@@ -136,8 +131,7 @@ module frag_intake
       outstanding_q <= outstanding_d;
       slot_room_q <= slot_room_d;
       queue_room_q <= queue_room_d;
-      read_room_q <= read_room_d;
-      frag_credit_q <= (slot_room_d != '0) && (queue_room_d != '0) && (read_room_d != '0);
+      frag_credit_q <= (slot_room_d != '0) && (queue_room_d != '0);
     end
   end
 

@@ -10,7 +10,7 @@ package gather_pkg;
   localparam int SLOT_BITS = 7;
   localparam int SEQ_BITS = 12;           // beat sequence number per source
   localparam int HEAD_QUEUE_DEPTH = 4;    // beats per way in beat_merge
-  localparam int READS_IN_FLIGHT = 16;    // fragments per way granted, queued or at the memory
+  localparam int READ_WINDOW = 17;        // AR places from the oldest read still at the memory
   localparam int AR_QUEUE_DEPTH = 8;      // AR requests held per way
   localparam int ADDR_BITS = 40;
   localparam int GRANULE_BITS = 34;       // address bits 39:6

@@ -144,11 +144,22 @@ module gather_way
   logic [SLOT_BITS-1:0] read_slot;
   logic read_beat;
   logic read_error;
-  logic request_done;
-  logic read_done_q;                      // a fragment's last R beat, a cycle late
+  logic request_issued;
+
+  // R CAPTURE
+  // The AXI pins leave little of the cycle inside the partition, so the R
+  // beat's control fields go straight into flops here. The beat marks, the
+  // list head compare and the read window all work from this copy.
+  logic capture_valid_q;
+  logic [SLOT_BITS-1:0] capture_slot_q;
+  logic capture_beat_q;
+  logic capture_error_q;
 
   always_ff @(posedge fclk) begin
-    read_done_q <= reset_n & capture_valid & m_axi_rlast;
+    capture_valid_q <= reset_n & capture_valid;
+    capture_slot_q <= m_axi_rid;
+    capture_beat_q <= m_axi_rlast;
+    capture_error_q <= m_axi_rresp[1];
   end
 
   frag_intake u_frag_intake (
@@ -157,8 +168,7 @@ module gather_way
     .frag_valid(frag_valid_q),
     .free_valid(free_valid),
     .free_slot(free_slot),
-    .request_done(request_done),
-    .read_done(read_done_q),
+    .request_issued(request_issued),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .frag_credit(frag_credit),
@@ -184,11 +194,13 @@ module gather_way
     .m_axi_arburst(m_axi_arburst),
     .m_axi_arcache(m_axi_arcache),
     .m_axi_arprot(m_axi_arprot),
-    .request_done(request_done),
+    .request_issued(request_issued),
     .m_axi_rvalid(m_axi_rvalid),
     .m_axi_rready(m_axi_rready),
     .buffer_room(buffer_room),
-    .capture_valid(capture_valid)
+    .capture_valid(capture_valid),
+    .read_done(capture_valid_q && capture_beat_q),
+    .read_done_slot(capture_slot_q)
   );
 
   frag_table u_frag_table (
@@ -216,8 +228,11 @@ module gather_way
     .capture_valid(capture_valid),
     .capture_slot(m_axi_rid),
     .capture_beat(m_axi_rlast),
-    .capture_error(m_axi_rresp[1]),
     .capture_data(m_axi_rdata),
+    .mark_valid(capture_valid_q),
+    .mark_slot(capture_slot_q),
+    .mark_beat(capture_beat_q),
+    .mark_error(capture_error_q),
     .buffer_room(buffer_room),
     .buffer_empty(buffer_empty),
     .alloc_valid(alloc_valid),
@@ -252,9 +267,9 @@ module gather_way
     .token_out_way(tok_out_way),
     .token_out_park(tok_out_park),
     .beat_credit(beat_credit_q),
-    .capture_valid(capture_valid),
-    .capture_slot(m_axi_rid),
-    .capture_beat(m_axi_rlast),
+    .capture_valid(capture_valid_q),
+    .capture_slot(capture_slot_q),
+    .capture_beat(capture_beat_q),
     .lookup_slot(lookup_slot),
     .lookup_present0(lookup_present0),
     .lookup_present1(lookup_present1),

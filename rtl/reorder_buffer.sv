@@ -10,10 +10,15 @@ module reorder_buffer
   input  logic capture_valid,
   input  logic [SLOT_BITS-1:0] capture_slot,
   input  logic capture_beat,
-  input  logic capture_error,
   input  logic [DATA_BITS-1:0] capture_data,
   output logic buffer_room,
   output logic buffer_empty,
+
+  // the same beat from the capture register, a cycle later
+  input  logic mark_valid,
+  input  logic [SLOT_BITS-1:0] mark_slot,
+  input  logic mark_beat,
+  input  logic mark_error,
 
   // slot taken by a new fragment
   input  logic alloc_valid,
@@ -129,6 +134,8 @@ module reorder_buffer
   end
 
   // BEAT STATE
+  // Marked from the capture register, which keeps the 256-way decode off
+  // the AXI input pins.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       present0_q <= '0;
@@ -138,26 +145,26 @@ module reorder_buffer
         present0_q[alloc_slot] <= 1'b0;
         present1_q[alloc_slot] <= 1'b0;
       end
-      if (capture_valid && !capture_beat) begin
-        present0_q[capture_slot] <= 1'b1;
+      if (mark_valid && !mark_beat) begin
+        present0_q[mark_slot] <= 1'b1;
       end
-      if (capture_valid && capture_beat) begin
-        present1_q[capture_slot] <= 1'b1;
+      if (mark_valid && mark_beat) begin
+        present1_q[mark_slot] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    if (capture_valid) begin
-      error_q[{capture_slot, capture_beat}] <= capture_error;
+    if (mark_valid) begin
+      error_q[{mark_slot, mark_beat}] <= mark_error;
     end
   end
 
   assign lookup_present0 = present0_q[lookup_slot];
   assign lookup_present1 = present1_q[lookup_slot];
 
-  // A pushed beat was captured two cycles before its read at the earliest,
-  // so its flag is settled here.
+  // A pushed beat was marked a cycle before its read at the earliest, so
+  // its flag is settled here.
   assign read_error = error_q[{read_slot, read_beat}];
 
   // BEAT STORE

@@ -9,8 +9,8 @@ module gather_way_tb;
   localparam int PARK = 4;                  // token locations 0 to 3 are ways
   localparam int IN_FLIGHT = 5;             // queued on a tok_in_ lane towards this way
   localparam int SLOTS = 128;
-  localparam int AR_ENTRIES = 8;
-  localparam int READS_IN_FLIGHT = 16;
+  localparam int QUEUE_ENTRIES = 7;         // AR requests stored behind the AR register
+  localparam int READ_WINDOW = 17;
 
   // DUT PORTS
   logic fclk = 1'b0;
@@ -150,9 +150,15 @@ module gather_way_tb;
   int granted = 0;                              // frag_credit pulses
   int sent = 0;                                 // fragments sent to this way
   int slots_freed = 0;                          // second beats pushed
-  int requests_done = 0;                        // AR handshakes
-  int reads_done = 0;                           // last R beats, counted at the edge
-  int reads_seen = 0;                           // the same, one edge later
+  int presented = 0;                            // requests placed on AR, in AR order
+  logic ar_held = 1'b0;                         // the request on AR in the last cycle stays there
+  int place_of_slot [128];                      // AR place of the read that holds each slot
+  bit answered [int];                           // places after the oldest whose last R beat was taken
+  int place_cycle [int];                        // cycle in which each place went onto AR
+  int oldest = 0;                               // oldest place still waiting for its last R beat
+  int window_max = 0;                           // widest span from the oldest read to a new request
+  int read_time_max = 0;                        // longest time from AR to a read's last R beat
+  int overtaken_max = 0;                        // most younger reads answered before an older one
   logic reset_sampled = 1'b0;                   // frst_n at the edge before the last
   logic credit_sampled = 1'b0;
   logic [3:0] frag_cache [SOURCES_USED][MAX_FRAGS];
@@ -191,6 +197,7 @@ module gather_way_tb;
   int neighbour_delay_max = 6;
   int cache_change_percent = 2;
   bit in_order_memory = 0;
+  bit youngest_first = 0;
   bit trace = 0;
   logic [3:0] cache_now = 4'd3;
   logic [2:0] prot_now = 3'd0;
@@ -210,45 +217,69 @@ module gather_way_tb;
     end
   endtask
 
-  // CREDIT RULE
-  // Called first in every cycle, before this cycle's frees and AR
-  // handshakes are counted. The way's credit in this cycle follows from the
-  // pulses, frees and handshakes of earlier cycles: it is high exactly while
-  // the credits granted and not yet used stay below the free slots and the
-  // free AR queue entries. A way in reset, one cycle behind frst_n, grants
-  // nothing and forgets every count.
+  // CREDIT RULE AND READ WINDOW
+  // Called first in every cycle, before this cycle's frees are counted. A
+  // request that is new on AR left the store in the cycle before, so the
+  // store entry is free for the credit in this cycle. The way's credit is
+  // high exactly while the credits granted and not yet used stay below the
+  // free slots and the free store entries. A way in reset, one cycle behind
+  // frst_n, grants nothing and forgets every count.
   task automatic check_credit();
     bit expected;
-    expected = reset_sampled && (granted - slots_freed < SLOTS) && (granted - requests_done < AR_ENTRIES) &&
-               (granted - reads_seen < READS_IN_FLIGHT);
+    if (m_axi_arvalid && !ar_held) begin
+      if (presented - oldest >= READ_WINDOW) begin
+        fail($sformatf("request %0d on AR while request %0d waits for its last R beat", presented, oldest));
+      end
+      if (presented - oldest + 1 > window_max) window_max = presented - oldest + 1;
+      place_of_slot[m_axi_arid] = presented;
+      place_cycle[presented] = cycle;
+      presented++;
+    end
+    expected = reset_sampled && (granted - slots_freed < SLOTS) && (granted - presented < QUEUE_ENTRIES);
     if (frag_credit !== expected) begin
-      fail($sformatf("frag_credit %b, expected %b with %0d granted, %0d slots freed, %0d requests done, %0d reads done", frag_credit, expected, granted, slots_freed, requests_done, reads_seen));
+      fail($sformatf("frag_credit %b, expected %b with %0d granted, %0d slots freed, %0d requests on AR", frag_credit, expected, granted, slots_freed, presented));
     end
     if (frag_credit === 1'b1) begin
       granted++;
       credits++;
     end
-    if (granted - slots_freed > SLOTS || granted - requests_done > AR_ENTRIES || granted - reads_seen > READS_IN_FLIGHT) begin
-      fail("credits beyond the free slots, the free AR queue entries or the reads allowed in flight");
+    if (granted - slots_freed > SLOTS || granted - presented > QUEUE_ENTRIES) begin
+      fail("credits beyond the free slots or the free AR queue entries");
     end
     if (sent > granted) fail("more fragments than credits");
     if (!reset_sampled) begin
       granted = 0;
       sent = 0;
       slots_freed = 0;
-      requests_done = 0;
-      reads_done = 0;
-      reads_seen = 0;
+      presented = 0;
+      answered.delete();
+      place_cycle.delete();
+      oldest = 0;
       credits = 0;
     end
     reset_sampled = frst_n;
   endtask
 
-  // A last R beat reaches the read room through one more register than an
-  // AR handshake reaches the queue room, so it is counted an edge later.
+  // The last R beat of a read closes its place in the window.
   always @(posedge fclk) begin
-    reads_seen = reads_done;
-    if (m_axi_rvalid && m_axi_rready && m_axi_rlast) reads_done++;
+    ar_held = m_axi_arvalid && !m_axi_arready;
+    if (m_axi_rvalid && m_axi_rready && m_axi_rlast) begin
+      int place;
+      int overtaken;
+      place = place_of_slot[m_axi_rid];
+      overtaken = 0;
+      foreach (answered[later]) begin
+        if (later > place) overtaken++;
+      end
+      if (overtaken > overtaken_max) overtaken_max = overtaken;
+      if (cycle - place_cycle[place] > read_time_max) read_time_max = cycle - place_cycle[place];
+      answered[place] = 1'b1;
+      while (answered.exists(oldest)) begin
+        answered.delete(oldest);
+        place_cycle.delete(oldest);
+        oldest++;
+      end
+    end
   end
 
   // A cycle with no traffic from the environment.
@@ -257,7 +288,6 @@ module gather_way_tb;
       @(negedge fclk);
       check_credit();
       if (beat_valid && beat_seq[0]) slots_freed++;
-      if (m_axi_arvalid && m_axi_arready) requests_done++;
     end
   endtask
 
@@ -550,7 +580,6 @@ module gather_way_tb;
     last_ar_valid = 0;
     if (m_axi_arvalid) begin
       if (ready_now) begin
-        requests_done++;
         slot = int'(m_axi_arid);
         if (m_axi_arlen != 8'd1 || m_axi_arsize != 3'd5 || m_axi_arburst != 2'b01 || m_axi_araddr[5:0] != 6'd0) fail("AR burst fields");
         if (slot_busy[slot]) fail($sformatf("arid %0d reused while in flight", slot));
@@ -593,7 +622,11 @@ module gather_way_tb;
         r_gap--;
       end else if (request_id.size() > 0 && $urandom_range(0, 99) < r_valid_percent) begin
         int position;
-        position = in_order_memory ? 0 : $urandom_range(0, request_id.size() - 1);
+        if (youngest_first) begin
+          position = request_id.size() - 1;
+        end else begin
+          position = in_order_memory ? 0 : $urandom_range(0, request_id.size() - 1);
+        end
         slot = request_id[position];
         m_axi_rvalid <= 1'b1;
         m_axi_rid <= 7'(slot);
@@ -634,7 +667,7 @@ module gather_way_tb;
   task automatic run(input int limit);
     int start;
     start = cycle;
-    while (!all_done() || credits != AR_ENTRIES || head_queue_fill != 0) begin
+    while (!all_done() || credits != QUEUE_ENTRIES || head_queue_fill != 0) begin
       @(negedge fclk);
       step();
       if (cycle - start > limit) begin
@@ -713,7 +746,7 @@ module gather_way_tb;
       // R beats spaced so that each one is due on arrival
       int start;
       start = cycle;
-      while (!all_done() || credits != AR_ENTRIES || head_queue_fill != 0) begin
+      while (!all_done() || credits != QUEUE_ENTRIES || head_queue_fill != 0) begin
         @(negedge fclk);
         step();
         if (cycle - start > 3000) begin
@@ -766,7 +799,7 @@ module gather_way_tb;
 
     // slow merge: answered fragments pile up, every slot fills and the slot
     // count bounds the credits (a slow memory no longer fills them, because
-    // the reads in flight are bounded first)
+    // the read window bounds the reads at the memory first)
     mode = "slots_full";
     r_valid_percent = 100;
     pop_percent = 2;
@@ -776,6 +809,23 @@ module gather_way_tb;
     run(40000);
     $display("most slots held %0d", held_max);
     if (held_max != SLOTS) fail("the slots never filled");
+
+    // a memory that answers the youngest read first: the window keeps the
+    // oldest read from waiting behind more than READ_WINDOW - 1 others
+    mode = "youngest_first";
+    youngest_first = 1;
+    ar_ready_percent = 100;
+    pop_percent = 100;
+    window_max = 0;
+    read_time_max = 0;
+    overtaken_max = 0;
+    build_traffic(MAX_FRAGS, 0, 1);
+    run(40000);
+    youngest_first = 0;
+    $display("widest read window %0d, most reads answered ahead of an older one %0d, longest read %0d cycles",
+             window_max, overtaken_max, read_time_max);
+    if (window_max != READ_WINDOW) fail($sformatf("the read window reached %0d, expected %0d", window_max, READ_WINDOW));
+    if (overtaken_max != READ_WINDOW - 1) fail($sformatf("%0d younger reads answered ahead of an older one, expected %0d", overtaken_max, READ_WINDOW - 1));
 
     // slow AR channel: the queue fills and the walker runs out of credits
     mode = "ar_stall";
