@@ -5,8 +5,9 @@ The plan was reviewed by reviewers who had no part in it and were given only
 the requirements and the plan. They worked concrete cases through it
 (ordinary traffic, limits, errors and mode changes, budgets and the floorplan)
 and reported only faults that they could show with a failing case.
-A second review of the revised plan found four more faults (S1 to S4). The plan
-and Gather splitter interface carry every fix below.
+A second review of the revised plan found four more faults (S1 to S4), and a
+review of the changes made during the trial netlist found more, listed after
+them. The plan and Gather splitter interface carry every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +132,38 @@ and Gather splitter interface carry every fix below.
      - ``ARCACHE`` and ``ARPROT`` are captured with each request when it is
        queued and held until the handshake.
      - ``registers``
+   * - R10. The read allowance bounds the count of reads at the memory, not
+       the age of the due one
+     - The fabric answers the youngest read first, one fragment per 8 cycles.
+       Each answer frees an allowance, the walker sends the streaming source's
+       next fragment, and that one is answered next. The oldest, due fragment
+       waits until the source's slots are full, about 1,100 cycles, and the
+       return port idles. The integration notes claimed a wait behind at most
+       15 others.
+     - Serious
+     - A read window replaces the allowance. A way puts request ``n`` on AR
+       only while ``n - o < 17``, where ``o`` is its oldest request without
+       its last R beat, so at most 16 younger reads can be answered ahead of a
+       waiting one. Each window entry holds one request's slot, and the next
+       request goes only once the entry that it takes has been answered (a
+       one-hot pointer and a waiting bit per entry, all flops).
+     - ``youngest_first``, the window check on every AR request, and the
+       youngest-first memory of the partition's unit bench
+   * - R11. Sixteen fragments covered about 120 cycles of memory latency, not
+       128
+     - The allowance was counted from the credit. With the credit in cycle 0
+       the fragment is on AR in cycle 6, its last R beat comes in cycle
+       6 + L, and the allowance is free and the credit raised again in cycle
+       8 + L. Full rate needs L + 8 <= 16 x 8, so L <= 120, and at 128 cycles
+       one stream gets 128/136 = 0.94 beats a cycle.
+     - Serious (throughput)
+     - The window is counted from the AR register and is free 3 cycles after
+       the last R beat, so 17 entries cover L + 3 <= 136, or L <= 133. The
+       fabric is asked for 128 cycles. The AR store's room is returned when a
+       request moves to the AR register, because the window can keep that
+       register empty.
+     - ``workload`` and ``stream`` with every last R beat 128 cycles after its
+       AR handshake, at least 0.99 beats a cycle
 
 The reviewers also worked these cases and found no fault: the 12-bit sequence
 window, the partition area at 54%, the pin counts on the spine edge and the
@@ -141,11 +174,12 @@ client port's 358 ps inside the block. The hold-buffer share came out near the
 Later work that changes the architecture gets the same review, and its
 findings are added to this table.
 
-Two changes since the review have not had it yet. The protocol models found
+One change since the review has not had it yet. The protocol models found
 that a token parked with a valid record could be taken by a later fragment of
 the recorded burst, so ``frag_token`` is now given only while no record of the
-source is valid (covered by the ``messages`` model and ``short_bursts``). The
-bench's ``stream`` run showed that 128 fragments at a memory that answers in
-any order starve one source, so each way now keeps at most 16 fragments at the
-memory (the read allowance in Gather splitter interface, Ordering protocol;
-covered by ``stream`` and ``workload``).
+source is valid (covered by the ``messages`` model and ``short_bursts``).
+
+The bench's ``stream`` run showed that 128 fragments at a memory that answers
+in any order starve one source, so each way was given a read allowance of 16
+fragments. Its review gave R10 and R11, and the read window in Gather splitter
+interface, Ordering protocol, now takes its place.

@@ -143,11 +143,16 @@ the cycle there.
 Memory latency
 --------------
 
-Each way keeps at most 16 fragments at the memory (Gather splitter interface,
-Ordering protocol, Way), 64 fragments or 128 beats in all. At one beat a cycle
-to the client this covers a memory round trip of about 128 cycles (142 ns). A
-fabric whose read latency is longer limits the return port below one beat a
-cycle. The fabric may answer the IDs in any order.
+The fabric may answer the IDs in any order. Each way keeps its reads at the
+memory within a window of 17 requests in AR order (Gather splitter interface,
+Ordering protocol, Way), so a fabric that always answers the youngest read
+first still answers a way's oldest read after at most 16 younger ones.
+
+The return port carries one beat a cycle when every fragment's last R beat is
+taken at most 128 cycles (142 ns) after its AR handshake. The window covers up
+to 133 cycles, and the 5 cycles between are left for ``arready`` and
+``rvalid`` gaps (Gather splitter plan, Latency and throughput). A fabric with a
+longer latency limits the return port below one beat a cycle.
 
 Pin orders
 ----------

@@ -82,8 +82,9 @@ Way ``N`` (0 to 3) has an AXI4 read master port with prefix ``mN_axi_``:
 - ``arcache`` and ``arprot`` are the values of ``AXI_ATTR`` captured with the
   request when it is queued, and they hold until the AR handshake. A register
   write applies to later requests.
-- A way has at most 128 requests outstanding, one per slot, so ``arid`` values
-  in flight are distinct.
+- A slot holds one fragment at a time, so ``arid`` values in flight are
+  distinct. At most 17 requests of a way are in flight at once, within its
+  read window (Ordering protocol, Way).
 - R beats may come in any order and interleaving that AXI4 allows: the two
   beats of one ID in order, IDs in any order. The beat index is taken from
   ``rlast`` (0 for the first beat, 1 with ``rlast`` high).
@@ -174,8 +175,10 @@ reported as a separate figure.
 Throughput
 ----------
 
-With fragments spread evenly over the ways (lines aligned to 256 bytes) and the
-client always ready, the return port carries one beat a cycle in steady state.
+With fragments spread evenly over the ways (lines aligned to 256 bytes), the
+client always ready and each memory port taking every fragment's last R beat
+at most 128 cycles after its AR handshake, the return port carries one beat a
+cycle in steady state.
 
 Reset
 -----
@@ -322,17 +325,30 @@ Way
   two cycles, so a beat pushed under the new holder always follows the held
   second beat. A way takes three lanes and a ``frag_token`` in one cycle.
 - A slot is freed when both beats are pushed.
-- A fragment takes a slot and an entry of the way's AR queue (eight entries)
-  when it arrives, and leaves the queue at its AR handshake. The walker starts
-  with no credit. The way counts the credits that it has granted and that no
-  fragment has used yet, and raises ``frag_credit`` (at most once a cycle)
-  while that count is below each of its free slots, its free AR queue
-  entries and its free read allowance. A fragment never arrives without a
-  credit.
-- The read allowance is 16 fragments per way, counted from the credit until
-  the fragment's last R beat. It bounds the reads that the memory holds, so
-  that a memory that answers in any order cannot keep the next due fragment
-  back behind more than 15 others.
+- A fragment takes a slot and an entry of the way's AR queue when it
+  arrives. The queue holds eight requests, seven in a store and one in the AR
+  register that drives ``m_axi_ar*``. A request leaves the store when it moves
+  to the AR register, in the cycle before the first cycle in which
+  ``arvalid`` is high with it. The walker starts with no credit. The way
+  counts the credits that it has granted and that no fragment has used yet,
+  and raises ``frag_credit`` (at most once a cycle) while that count is below
+  both its free slots and its free store entries. A fragment never arrives
+  without a credit.
+- Read window. The way numbers its requests in the order in which they go
+  onto AR, from 0 after reset. Request ``n`` goes onto AR (is first presented
+  with ``arvalid`` high) only while ``n - o < 17``, where ``o`` is the number
+  of the oldest request of the way whose last R beat (``rvalid``, ``rready``
+  and ``rlast`` high, ``rid`` of the request) has not been taken, or ``n``
+  if there is none. The window therefore holds
+  at most 17 reads at the memory, and while a read waits the memory can
+  answer at most 16 reads that are younger than it, whatever order it answers
+  in.
+- The window follows the R channel by three cycles. If the last R beat of
+  request ``n - 17`` is taken in cycle 0 and every older request is already
+  answered, request ``n`` can be on AR from cycle 3 (captured in cycle 1,
+  window freed at its end, moved to the AR register in cycle 2). It is on AR
+  in cycle 3 if it is in the store by cycle 2 and the AR register is empty or
+  handshakes in cycle 2.
 - A read of a due beat wins the reorder buffer's single port over a write.
   R beats wait in a four-beat input buffer, and ``rready`` falls while it is
   full. A due beat may bypass the macros from any input buffer entry.

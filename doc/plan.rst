@@ -208,9 +208,9 @@ cycle 0.
 Cycle Step
 ===== ===========================================================
 0     R beat captured in the way's input register
-1     Reorder buffer write, beat valid set, capture registered in
-      ``delivery``
-2     Beat marked present at its list head
+1     Reorder buffer write, ``rid``, ``rlast`` and ``rresp`` in the way's
+      capture register
+2     Beat marked present at its list head and in the reorder buffer
 3     Delivery decision, reorder buffer read started
 4     Macro data straight to the spine head queue register
 5     ``beat_merge`` compare and pick
@@ -219,11 +219,13 @@ Cycle Step
 8     Beat on the return port
 ===== ===========================================================
 
-This is 8 cycles, at the limit. ``delivery`` takes the R beat a cycle late
-because the compare of its slot against every list head ran straight from
-the AXI pins across the partition and missed setup by 95 ps at placement
-(partition run ``base`` of 2026-12-22 17:51). A beat that bypasses the macros
-skips the write and the read and is on the port in cycle 6.
+This is 8 cycles, at the limit. The way takes the R beat's control fields a
+cycle late because the compare of its slot against every list head ran
+straight from the AXI pins across the partition and missed setup by 95 ps at
+placement (partition run ``base`` of 2026-12-22 17:51). The beat marks of the
+reorder buffer and the read window work from the same capture register, so
+``m_axi_rlast`` and ``m_axi_rid`` end at flops next to the pins. A beat that
+bypasses the macros skips the write and the read and is on the port in cycle 6.
 
 The port must carry one beat a cycle when fragments spread evenly. We hold
 that rate at each stage:
@@ -238,8 +240,39 @@ that rate at each stage:
 - Four head-queue credits cover the credit round trip (push, pick, credit
   flop, decision), so a way that delivers two fragments in a row still streams
   at one beat a cycle.
+- Each way must read one fragment every 8 cycles. Its read window (Gather
+  splitter interface, Ordering protocol, Way) lets request ``n`` onto AR only
+  after the last R beat of request ``n - 17``, so it passes 17 requests in
+  every L + 3 cycles, where L is the memory's latency from the AR handshake to
+  the fragment's last R beat. Full rate needs L + 3 <= 17 x 8 = 136, that is
+  L <= 133 cycles. We state 128 cycles to the fabric, which leaves 5 cycles
+  for ``arready`` and ``rvalid`` gaps.
+- The AR store must hold the next request whenever the window opens. Its
+  credit loop takes 6 cycles, and its seven entries cover that at up to one
+  request a cycle.
 
-The workload run measures the rate and must reach 0.99 beats a cycle.
+The two loops, counted from the RTL:
+
+===== ============================================ ===========================================
+Cycle Read window                                  AR store credit
+===== ============================================ ===========================================
+0     Last R beat of request ``n - 17`` taken      Request moves to the AR register
+1     Capture register, slot compared with the     ``frag_credit`` high
+      window entries, entry freed at the end
+2     Request ``n`` moves to the AR register       Walker's credit register, stage A selects
+3     ``arvalid`` high with request ``n``          Stage B issues the fragment
+4                                                  ``frag_valid`` at the partition pin
+5                                                  Pin register, slot taken, request stored
+6                                                  Request can move to the AR register
+===== ============================================ ===========================================
+
+A window of 16 would cover 125 cycles. The 17th entry costs a 7-bit slot
+register behind its own clock gate, a waiting flop, a pointer flop and a
+7-bit compare. The fragment table and the AR queue do not change with the
+window's size.
+
+The workload run measures the rate and must reach 0.99 beats a cycle, also
+with the memory latency at 128 cycles.
 
 Floorplan
 ---------
@@ -749,6 +782,10 @@ pin:
 - ``beat_source`` needs 1,093 ps in the merge's expect lookup, about 420 ps
   more;
 - ``m_axi_rlast`` needs 631 ps, 71 ps more, so it closes only without skew.
+  The logic behind it was the 256-way decode of the beat marks. ``rid``,
+  ``rlast`` and ``rresp`` now go straight into a capture register at the pin,
+  and the marks work from that register (see Latency and throughput). The
+  path has not been timed on a placed netlist since.
 
 The minimum delays, 0 ps before, are now the earliest outside delay at SS or
 FF less 35 ps, rounded down to 10 ps and never above 0 ps, so the partition
@@ -837,6 +874,7 @@ backpressure and error responses, and it checks:
 - each source's beats on the return port against the reference model, with
   the order between sources free;
 - the way of every AR request against the address hash;
+- each way's read window at every cycle in which ``arvalid`` is high;
 - the 8-cycle rule on every beat that Gather splitter interface, Latency rule
   covers, printing ``FIGURE next_beat_latency_cycles N``, and the maximum under
   contention as a second figure;
@@ -852,10 +890,14 @@ backpressure and error responses, and it checks:
      - Several sources with lines aligned to 256 bytes. It measures beats per
        cycle over its steady-state window and prints
        ``FIGURE beats_per_cycle X`` (at least 0.99), and gives the activity
-       for power.
+       for power. It is also run with every fragment's last R beat 128 cycles
+       after its AR handshake, where it must still reach 0.99.
    * - ``stream``
      - One source streaming while R beats arrive back to back behind a due
-       beat.
+       beat, also at the 128-cycle memory latency.
+   * - ``youngest_first``
+     - Memories that always answer the youngest read that they hold, so that
+       each way's read window fills and its oldest read is answered last.
    * - ``unaligned``
      - Lines that start and end off the 256-byte groups, so that two
        consecutive granules share a way.

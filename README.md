@@ -112,5 +112,5 @@ the figures. In short:
 - The revised budgets leave frag_token, tok_in_source, beat_source and m_axi_rlast longer than the
   cycle (runs/budgets.rst).
 - Five mutants survive at each level, within the bars.
-- The read allowance and the router's `frag_token` rule changed the architecture after the design
-  review and have not had a review of their own.
+- The router's `frag_token` rule changed the architecture after the design review and has not had
+  a review of its own. The read allowance did (R10, R11) and is now a read window.
