@@ -323,3 +323,4 @@ Trial figures
 
 - Counts, ``CONTEXTS``, power and hold-buffer estimates: ``trial_size.rst``
 - Bench, stream throughput and mutants: ``bench_stream.rst``
+- Read window in place of the read allowance: ``read_window.rst``
