@@ -340,10 +340,13 @@ Way
 Merge
 ~~~~~
 
-``beat_merge`` holds four beats for each way. In every cycle it compares the
-head of each queue with the expected sequence number of its source, picks one
-that matches (round robin over the ways), sends it up the return path and
-increments that source's expected number by one. A beat of a source is pushed
+``beat_merge`` holds four beats for each way. A beat on a way's ``beat_``
+pins is written to its queue at the end of that cycle, compared with the
+expected sequence number of its source in the next cycle, and may be picked
+from the cycle after that. In every cycle the merge picks one queue head
+whose number matches (round robin over the ways), sends it up the return
+path and increments that source's expected number by one. ``beat_credit``
+for the picked way follows in the next cycle. A beat of a source is pushed
 only by the way that holds its token. A token moves on only once the beats
 before it have been pushed, or will be in the next cycle, and a token takes
 two cycles to reach another way's decision. So each queue holds each source's

@@ -175,10 +175,13 @@ protocol. In summary:
   walker holds the source's next such fragment until the record is used. A
   parked token stays parked until it is sent, and each way's park lane carries
   one token a cycle.
-- ``beat_merge`` compares each queue head with ``expect[source]``, picks one
-  match a cycle (round robin over the ways) and increments ``expect``. The
-  compare, the pick and the increment close in one cycle with all four queue
-  heads in spine flops.
+- ``beat_merge`` compares each queue entry with ``expect[source]``, picks
+  one due head a cycle (round robin over the ways) and increments
+  ``expect``. A new entry is compared in the cycle after it is written, from
+  flops, and may be picked from the cycle after that. Every entry keeps its
+  distance to ``expect`` and a due bit, which the pick of its source counts
+  down, so the pick and the increment close in one cycle on the due bits
+  alone.
 
 The ordering protocol is a main job of the block, so we model-check it with
 rumur before its RTL is written (see Verification).
@@ -212,11 +215,15 @@ Cycle Step
       ``delivery``
 2     Beat marked present at its list head
 3     Delivery decision, reorder buffer read started
-4     Macro data straight to the spine head queue register
-5     ``beat_merge`` compare and pick
-6     ``return_pipe`` register at mid spine
-7     Skid buffer at the north edge
-8     Beat on the return port
+4     Macro data straight to the spine head queue register, which
+      the ``beat_`` pins reach through no other logic
+5     ``beat_merge`` reads the expected number of the new entry's
+      source and registers its due bit
+6     ``beat_merge`` pick from the due bits
+7     ``return_pipe`` register at mid spine
+8     Return port register at the north edge, loaded straight from
+      the mid-spine register while the skid buffer is empty, so the
+      beat is on the return port
 ===== ===========================================================
 
 This is 8 cycles, at the limit. ``delivery`` takes the R beat a cycle late
@@ -224,6 +231,16 @@ because the compare of its slot against every list head ran straight from
 the AXI pins across the partition and missed setup by 95 ps at placement
 (partition run ``base`` of 2026-12-22 17:51). A beat that bypasses the macros
 skips the write and the read and is on the port in cycle 6.
+
+Cycles 5 and 6 were one cycle until the flat timing of the first pass. The
+merge then read the expected number by ``beat_source`` straight from the
+pins, which needed 1,093 ps outside the partition, and compared it in the
+pick cycle, which missed setup by 110.7 ps into the mid-spine register. We
+moved the read behind the head queue register and kept only due bits in the
+pick. The cycle that this costs is won back in the skid buffer, whose return
+port register now loads from the mid-spine register when the skid buffer
+holds nothing. A register at the ``beat_`` pins instead would have made the
+count 9.
 
 The port must carry one beat a cycle when fragments spread evenly. We hold
 that rate at each stage:
@@ -235,9 +252,11 @@ that rate at each stage:
 - A token passes in one cycle with no register, and a way passes it as soon as
   the first beat is pushed and the second is held. The next way's first beat
   then follows the second beat without a gap.
-- Four head-queue credits cover the credit round trip (push, pick, credit
-  flop, decision), so a way that delivers two fragments in a row still streams
-  at one beat a cycle.
+- A way holds four head-queue credits. The credit loop is five cycles
+  (beat on the pins, due bit, pick, ``beat_credit`` flop, decision and push
+  register), so a way that delivers two fragments in a row streams their
+  four beats at one beat a cycle. With fragments spread evenly a way pushes
+  two beats in every eight cycles.
 
 The workload run measures the rate and must reach 0.99 beats a cycle.
 
@@ -746,9 +765,16 @@ pin:
 
 - ``frag_token`` needs 918 ps outside, 130 ps more than the cycle leaves;
 - ``tok_in_source`` needs 874 ps, 67 ps more;
-- ``beat_source`` needs 1,093 ps in the merge's expect lookup, about 420 ps
+- ``beat_source`` needed 1,093 ps in the merge's expect lookup, about 420 ps
   more;
 - ``m_axi_rlast`` needs 631 ps, 71 ps more, so it closes only without skew.
+
+The ``beat_source`` path was shortened outside the partition and its budget
+stays at 670 ps. The ``beat_`` pins now end in the head queue registers, in
+copies of the number and of the source (decoded as two one-hot halves of
+three bits) and, through the write enable, in the head's source register.
+The expected number is read a cycle later from those copies (see Latency and
+throughput).
 
 The minimum delays, 0 ps before, are now the earliest outside delay at SS or
 FF less 35 ps, rounded down to 10 ps and never above 0 ps, so the partition
@@ -762,8 +788,8 @@ The top repairs hold with 10 ps of margin and the partition with 8 ps,
 because hold inside a block reads 4 to 6 ps worse in flat timing than alone. Flat timing then checks the spine
 to partition paths, where the clocks may differ from the model by up to 20 ps.
 
-We expect these paths to bind: the ``beat_merge`` pick loop (a 12-bit compare
-and the increment), the reorder buffer data from the macros to the head queue
+We expect these paths to bind: the ``beat_merge`` pick loop (the round robin
+over the due bits, the increment and the count-down of the due bits), the reorder buffer data from the macros to the head queue
 registers, the hold side of spine to partition paths, whose wire lengths
 differ between the north and south copies, and the client port.
 
