@@ -37,14 +37,12 @@ module beat_merge
   // due bit says that the distance is zero. Every entry of the picked source
   // counts down with the pick. The pick only sets a pending bit, and the
   // subtraction follows a cycle later, so no carry chain hangs on the pick.
-  // An entry keeps its number plus one, which is the value that expect takes
-  // when the entry is picked.
   logic [DEPTH-1:0] entry_valid [WAYS];
   logic [DEPTH-1:0] entry_due [WAYS];
   logic [DEPTH-1:0] entry_pending [WAYS];
   logic [SEQ_BITS-1:0] entry_distance [WAYS][DEPTH];
   logic [SOURCE_BITS-1:0] entry_source [WAYS][DEPTH];
-  logic [SEQ_BITS-1:0] entry_following [WAYS][DEPTH];
+  logic [SEQ_BITS-1:0] entry_seq [WAYS][DEPTH];
   logic entry_last [WAYS][DEPTH];
   logic entry_error [WAYS][DEPTH];
   logic [DATA_BITS-1:0] entry_data [WAYS][DEPTH];
@@ -52,24 +50,35 @@ module beat_merge
   logic [DEPTH-1:0] read_select [WAYS];  // one-hot head
   logic [WAYS-1:0] head_due;             // the head is valid and due, kept in flops
   logic [WAYS-1:0] fresh;                // an entry was written last cycle
-  logic [WAYS-1:0] head_fresh;           // and it is the head
   logic [WAYS-1:0] fresh_due;            // and it is due
 
   logic [SEQ_BITS-1:0] expect_seq [SOURCES];
 
   // HEADS
   // The head's source is kept in flops of its own, because the source
-  // compares below start the loop.
+  // compares below start the loop. The head's data is selected from flops
+  // alone, so the pick only chooses among four ways.
   logic [SOURCE_BITS-1:0] head_source [WAYS];
+  logic [SEQ_BITS-1:0] head_seq [WAYS];
   logic [SEQ_BITS-1:0] head_following [WAYS];
+  logic [WAYS-1:0] head_last;
+  logic [WAYS-1:0] head_error;
+  logic [DATA_BITS-1:0] head_data [WAYS];
   logic [SOURCES-1:0] head_decoded [WAYS];
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      head_following[way] = '0;
+      head_seq[way] = '0;
+      head_last[way] = 1'b0;
+      head_error[way] = 1'b0;
+      head_data[way] = '0;
       for (int entry = 0; entry < DEPTH; entry++) begin
-        head_following[way] = head_following[way] | ({SEQ_BITS{read_select[way][entry]}} & entry_following[way][entry]);
+        head_seq[way] = head_seq[way] | ({SEQ_BITS{read_select[way][entry]}} & entry_seq[way][entry]);
+        head_last[way] = head_last[way] | (read_select[way][entry] & entry_last[way][entry]);
+        head_error[way] = head_error[way] | (read_select[way][entry] & entry_error[way][entry]);
+        head_data[way] = head_data[way] | ({DATA_BITS{read_select[way][entry]}} & entry_data[way][entry]);
       end
+      head_following[way] = head_seq[way] + 1'b1;
       for (int source = 0; source < SOURCES; source++) begin
         head_decoded[way][source] = head_source[way] == SOURCE_BITS'(source);
       end
@@ -77,16 +86,14 @@ module beat_merge
   end
 
   // SOURCE MATCHES
-  // Every entry and every arriving beat is compared with the four heads
-  // before the pick is known. After the pick only an AND-OR remains, which
-  // keeps the compare out of the one-cycle loop.
+  // Every entry is compared with the four heads before the pick is known.
+  // After the pick only an AND-OR remains, which keeps the compare out of
+  // the one-cycle loop.
   logic [WAYS-1:0] entry_match [WAYS][DEPTH];
-  logic [WAYS-1:0] arrival_match [WAYS];
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       for (int head = 0; head < WAYS; head++) begin
-        arrival_match[way][head] = beat_source[way] == head_source[head];
         for (int entry = 0; entry < DEPTH; entry++) begin
           entry_match[way][entry][head] = entry_source[way][entry] == head_source[head];
         end
@@ -96,7 +103,9 @@ module beat_merge
 
   // PICK
   // Round robin over the ways, starting after the way picked last. The order
-  // is decoded from the flops ahead of the requests.
+  // is decoded from the flops ahead of the requests. A beat written last
+  // cycle is not requested yet, because its due bit is still being worked
+  // out.
   logic [CREDIT_BITS-1:0] return_credits;
   logic [CREDIT_BITS-1:0] return_credits_next;
   logic credit_available;                     // kept in a flop
@@ -105,7 +114,7 @@ module beat_merge
   logic [WAYS-1:0][WAYS-1:0] ahead;  // ahead[other][way]: other comes first
   logic [WAYS-1:0] pick;
 
-  assign request = (head_due | (head_fresh & fresh_due)) & {WAYS{credit_available}};
+  assign request = head_due & {WAYS{credit_available}};
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -156,11 +165,9 @@ module beat_merge
     pick_data = '0;
     for (int way = 0; way < WAYS; way++) begin
       pick_source = pick_source | ({SOURCE_BITS{pick[way]}} & head_source[way]);
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        pick_last = pick_last | (pick[way] & read_select[way][entry] & entry_last[way][entry]);
-        pick_error = pick_error | (pick[way] & read_select[way][entry] & entry_error[way][entry]);
-        pick_data = pick_data | ({DATA_BITS{pick[way] & read_select[way][entry]}} & entry_data[way][entry]);
-      end
+      pick_last = pick_last | (pick[way] & head_last[way]);
+      pick_error = pick_error | (pick[way] & head_error[way]);
+      pick_data = pick_data | ({DATA_BITS{pick[way]}} & head_data[way]);
     end
   end
 
@@ -202,61 +209,86 @@ module beat_merge
     assign expect_seq[source] = value;
   end
 
-  // ARRIVALS
-  // In its arrival cycle a beat only looks up its source's expected number,
-  // because the path starts at a partition pin. The compare follows in the
-  // next cycle from flops, while the entry is fresh. The lookup is an AND-OR
-  // over the decoded source, which maps far smaller than an indexed read.
-  logic [SEQ_BITS-1:0] arrival_expect [WAYS];
-  logic [WAYS-1:0] arrival_counted;
-  logic [DEPTH-1:0] fresh_select [WAYS];
-  logic [WAYS-1:0] fresh_counted;             // its source was picked in its arrival cycle
-  logic [SEQ_BITS-1:0] fresh_expect [WAYS];
-  logic [SEQ_BITS-1:0] fresh_seq [WAYS];
-  logic [SEQ_BITS-1:0] fresh_seq_less [WAYS];   // number minus one
-  logic [SEQ_BITS-1:0] fresh_seq_least [WAYS];  // number minus two
-  logic [WAYS-1:0] fresh_near;
-  logic [SEQ_BITS-1:0] fresh_distance [WAYS];
+  // NEW ENTRIES
+  // The beat_ pins end in the queue registers and in copies of the number
+  // and of the source, the source decoded in two halves. The expected number
+  // of the new entry's source is read from those copies in the next cycle,
+  // so no lookup hangs on a partition pin. A pick in the write cycle is
+  // already in expect by then.
+  localparam int HALF_BITS = SOURCE_BITS / 2;
+  localparam int HALF_CODES = 1 << HALF_BITS;
 
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      arrival_expect[way] = '0;
-      for (int source = 0; source < SOURCES; source++) begin
-        arrival_expect[way] = arrival_expect[way] | ({SEQ_BITS{beat_source[way] == SOURCE_BITS'(source)}} & expect_seq[source]);
-      end
-      arrival_counted[way] = |(pick & arrival_match[way]);
-    end
-  end
+  logic [DEPTH-1:0] fresh_select [WAYS];
+  logic [HALF_CODES-1:0] fresh_source_high [WAYS];  // one-hot of the upper source bits
+  logic [HALF_CODES-1:0] fresh_source_low [WAYS];   // one-hot of the lower source bits
+  logic [SEQ_BITS-1:0] fresh_seq [WAYS];
+  logic [SEQ_BITS-1:0] fresh_expect [WAYS];
+  logic [SEQ_BITS-1:0] fresh_seq_less [WAYS];   // number minus one
+  logic [WAYS-1:0] fresh_near;
 
   always_ff @(posedge clk) begin
     for (int way = 0; way < WAYS; way++) begin
-      fresh_counted[way] <= arrival_counted[way];
-      fresh_expect[way] <= arrival_expect[way];
+      fresh_source_high[way] <= HALF_CODES'(1) << beat_source[way][SOURCE_BITS-1:HALF_BITS];
+      fresh_source_low[way] <= HALF_CODES'(1) << beat_source[way][HALF_BITS-1:0];
       fresh_seq[way] <= beat_seq[way];
-      fresh_seq_less[way] <= beat_seq[way] - SEQ_BITS'(1);
-      fresh_seq_least[way] <= beat_seq[way] - SEQ_BITS'(2);
     end
   end
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      fresh_due[way] = fresh_counted[way] ? fresh_seq_less[way] == fresh_expect[way] : fresh_seq[way] == fresh_expect[way];
-      fresh_near[way] = fresh_counted[way] ? fresh_seq_least[way] == fresh_expect[way] : fresh_seq_less[way] == fresh_expect[way];
-      fresh_distance[way] = fresh_seq[way] - fresh_expect[way];
+      fresh_expect[way] = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        fresh_expect[way] = fresh_expect[way] | ({SEQ_BITS{fresh_source_high[way][source / HALF_CODES] & fresh_source_low[way][source % HALF_CODES]}} & expect_seq[source]);
+      end
+      fresh_seq_less[way] = fresh_seq[way] - SEQ_BITS'(1);
+      fresh_due[way] = fresh_seq[way] == fresh_expect[way];
+      fresh_near[way] = fresh_seq_less[way] == fresh_expect[way];
+    end
+  end
+
+  // SETTLING ENTRIES
+  // The new entry's distance is subtracted one cycle later from the number
+  // read above, because the read and a subtraction do not fit in one cycle.
+  // Until then its near bit comes from compares against that number.
+  logic [WAYS-1:0] settle;                       // the entry was fresh last cycle
+  logic [DEPTH-1:0] settle_select [WAYS];
+  logic [SEQ_BITS-1:0] settle_seq [WAYS];
+  logic [SEQ_BITS-1:0] settle_expect [WAYS];
+  logic [SEQ_BITS-1:0] settle_seq_less [WAYS];   // number minus one
+  logic [SEQ_BITS-1:0] settle_seq_least [WAYS];  // number minus two
+  logic [WAYS-1:0] settle_pending;               // its source was picked while it was fresh
+  logic [WAYS-1:0] settle_near;
+  logic [SEQ_BITS-1:0] settle_distance [WAYS];
+
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < WAYS; way++) begin
+      settle_select[way] <= fresh_select[way];
+      settle_seq[way] <= fresh_seq[way];
+      settle_expect[way] <= fresh_expect[way];
+    end
+  end
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      settle_pending[way] = |(settle_select[way] & entry_pending[way]);
+      settle_seq_less[way] = settle_seq[way] - SEQ_BITS'(1);
+      settle_seq_least[way] = settle_seq[way] - SEQ_BITS'(2);
+      settle_near[way] = settle_pending[way] ? settle_seq_least[way] == settle_expect[way] : settle_seq_less[way] == settle_expect[way];
+      settle_distance[way] = settle_seq[way] - settle_expect[way] - SEQ_BITS'(settle_pending[way]);
     end
   end
 
   // QUEUES
-  // A fresh entry takes its due bit and distance from the staged compare,
-  // and the pick only sets a pending count-down.
+  // A fresh entry takes its due and near bits from the compares above and a
+  // settling entry its distance, and the pick only sets a pending count-down.
   logic [DEPTH-1:0] write_select [WAYS];
   logic [DEPTH-1:0] is_fresh [WAYS];
+  logic [DEPTH-1:0] is_settle [WAYS];
   logic [DEPTH-1:0] count_down [WAYS];
   logic [DEPTH-1:0] valid_next [WAYS];
   logic [DEPTH-1:0] due_now [WAYS];
   logic [DEPTH-1:0] near_now [WAYS];      // one count-down away from due
-  logic [DEPTH-1:0] pending_now [WAYS];
-  logic [SEQ_BITS-1:0] distance_now [WAYS][DEPTH];
+  logic [SEQ_BITS-1:0] distance_next [WAYS][DEPTH];
   logic [DEPTH-1:0] due_next [WAYS];
   logic [DEPTH-1:0] read_next [WAYS];
   logic [DEPTH-1:0] read_after [WAYS];      // the entry behind the head
@@ -268,6 +300,7 @@ module beat_merge
       write_select[way] = '0;
       write_select[way][write_pointer[way]] = beat_valid[way];
       is_fresh[way] = fresh[way] ? fresh_select[way] : '0;
+      is_settle[way] = settle[way] ? settle_select[way] : '0;
       read_after[way] = {read_select[way][DEPTH-2:0], read_select[way][DEPTH-1]};
       read_next[way] = pick[way] ? read_after[way] : read_select[way];
       valid_next[way] = (entry_valid[way] & ~(pick[way] ? read_select[way] : '0)) | write_select[way];
@@ -280,13 +313,15 @@ module beat_merge
         if (is_fresh[way][entry]) begin
           due_now[way][entry] = fresh_due[way];
           near_now[way][entry] = fresh_near[way];
-          pending_now[way][entry] = fresh_counted[way];
-          distance_now[way][entry] = fresh_distance[way];
+          distance_next[way][entry] = entry_distance[way][entry];
+        end else if (is_settle[way][entry]) begin
+          due_now[way][entry] = entry_due[way][entry];
+          near_now[way][entry] = settle_near[way];
+          distance_next[way][entry] = settle_distance[way];
         end else begin
           due_now[way][entry] = entry_due[way][entry];
           near_now[way][entry] = entry_pending[way][entry] ? entry_distance[way][entry] == SEQ_BITS'(2) : entry_distance[way][entry] == SEQ_BITS'(1);
-          pending_now[way][entry] = entry_pending[way][entry];
-          distance_now[way][entry] = entry_distance[way][entry];
+          distance_next[way][entry] = entry_distance[way][entry] - SEQ_BITS'(entry_pending[way][entry]);
         end
         due_next[way][entry] = count_down[way][entry] ? near_now[way][entry] : due_now[way][entry];
       end
@@ -297,7 +332,7 @@ module beat_merge
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
       logic entry_clock;
       logic [SOURCE_BITS-1:0] source;
-      logic [SEQ_BITS-1:0] following;
+      logic [SEQ_BITS-1:0] seq;
       logic last;
       logic error;
       logic [DATA_BITS-1:0] data;
@@ -312,25 +347,25 @@ module beat_merge
 
       always_ff @(posedge entry_clock) begin
         source <= beat_source[way];
-        following <= beat_seq[way] + 1'b1;
+        seq <= beat_seq[way];
         last <= beat_last[way];
         error <= beat_error[way];
         data <= beat_data[way];
       end
 
       always_ff @(posedge clk) begin
-        distance <= distance_now[way][entry] - SEQ_BITS'(pending_now[way][entry]);
+        distance <= distance_next[way][entry];
       end
 
       assign entry_source[way][entry] = source;
-      assign entry_following[way][entry] = following;
+      assign entry_seq[way][entry] = seq;
       assign entry_last[way][entry] = last;
       assign entry_error[way][entry] = error;
       assign entry_data[way][entry] = data;
       assign entry_distance[way][entry] = distance;
     end
 
-    // The due, pending and staging bits and the head's source need no reset,
+    // The due, pending and fresh select bits and the head's source need no reset,
     // because every use is qualified by a valid bit or the pick.
     always_ff @(posedge clk) begin
       entry_due[way] <= due_next[way];
@@ -343,15 +378,15 @@ module beat_merge
       if (!rst_n) begin
         entry_valid[way] <= '0;
         head_due[way] <= 1'b0;
-        head_fresh[way] <= 1'b0;
         fresh[way] <= 1'b0;
+        settle[way] <= 1'b0;
         write_pointer[way] <= '0;
         read_select[way] <= DEPTH'(1);
       end else begin
         entry_valid[way] <= valid_next[way];
         head_due[way] <= |(read_next[way] & valid_next[way] & due_next[way] & ~write_select[way]);
-        head_fresh[way] <= pick[way] ? |(read_after[way] & write_select[way]) : |(read_select[way] & write_select[way]);
         fresh[way] <= beat_valid[way];
+        settle[way] <= fresh[way];
         write_pointer[way] <= write_pointer[way] + POINTER_BITS'(beat_valid[way]);
         read_select[way] <= read_next[way];
       end

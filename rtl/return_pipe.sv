@@ -61,20 +61,28 @@ module return_pipe
 
   // SKID BUFFER
   // beat_merge holds one credit per entry, so a beat from the middle register
-  // always finds a free entry.
+  // always finds a free entry. The entry is written whenever the middle
+  // register holds a beat, but only kept when the beat cannot go straight to
+  // the output register, which keeps ret_ready off the entries' clock gates.
   logic [BEAT_BITS-1:0] slot_beat [RETURN_SLOTS];
   logic [RETURN_SLOTS-1:0] slot_valid;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [RETURN_SLOTS-1:0] write_select;
   logic [RETURN_SLOTS-1:0] read_select;
+  logic skid_empty;
   logic take;
+  logic straight;                 // the middle beat goes to the output register
+  logic keep;                     // the middle beat stays in the skid buffer
+  logic take_slot;
+
+  assign skid_empty = ~|slot_valid;
 
   always_comb begin
     write_select = '0;
     write_select[write_pointer] = middle_valid;
     read_select = '0;
-    read_select[read_pointer] = take;
+    read_select[read_pointer] = take_slot;
   end
 
   for (genvar slot = 0; slot < RETURN_SLOTS; slot++) begin : g_slot
@@ -97,10 +105,17 @@ module return_pipe
 
   // OUTPUT REGISTER
   // ret_ready arrives late in the cycle, so it only reaches the output
-  // register's clock gate, the pointers and single flops.
+  // register's clock gate, the pointers and single flops. While the skid
+  // buffer is empty the output register loads from the middle register,
+  // which saves the cycle that the merge spends on a new entry's compare.
   logic output_clock;
+  logic [BEAT_BITS-1:0] output_beat;
 
-  assign take = slot_valid[read_pointer] & (~ret_valid | ret_ready);
+  assign take = (slot_valid[read_pointer] | (skid_empty & middle_valid)) & (~ret_valid | ret_ready);
+  assign straight = take & skid_empty;
+  assign keep = middle_valid & ~straight;
+  assign take_slot = take & ~skid_empty;
+  assign output_beat = skid_empty ? middle_beat : slot_beat[read_pointer];
 
   always_ff @(posedge clk) begin
     if (!north_rst_n) begin
@@ -112,9 +127,9 @@ module return_pipe
       beat_returned <= 1'b0;
       beat_returned_error <= 1'b0;
     end else begin
-      slot_valid <= (slot_valid & ~read_select) | write_select;
-      write_pointer <= write_pointer + POINTER_BITS'(middle_valid);
-      read_pointer <= read_pointer + POINTER_BITS'(take);
+      slot_valid <= (slot_valid & ~read_select) | (write_select & {RETURN_SLOTS{keep}});
+      write_pointer <= write_pointer + POINTER_BITS'(keep);
+      read_pointer <= read_pointer + POINTER_BITS'(take_slot);
       ret_valid <= take | (ret_valid & ~ret_ready);
       return_credit <= take;
       beat_returned <= ret_valid & ret_ready;
@@ -130,7 +145,7 @@ module return_pipe
   );
 
   always_ff @(posedge output_clock) begin
-    {ret_data, ret_source} <= slot_beat[read_pointer][BEAT_BITS-1:2];
+    {ret_data, ret_source} <= output_beat[BEAT_BITS-1:2];
   end
 
   // ret_last and ret_error have a reset, so that they are never unknown at the port.
@@ -138,7 +153,7 @@ module return_pipe
     if (!north_rst_n) begin
       {ret_last, ret_error} <= 2'b00;
     end else if (take) begin
-      {ret_last, ret_error} <= slot_beat[read_pointer][1:0];
+      {ret_last, ret_error} <= output_beat[1:0];
     end
   end
 
