@@ -192,8 +192,9 @@ module beat_merge_tb;
   end
 
   // CHECKER
-  // The stream run also checks that a due beat is picked in the cycle after
-  // the one in which its way presents it.
+  // The stream run also checks that a due beat is picked two cycles after
+  // the one in which its way presents it: one to write the entry and one to
+  // compare it.
   int expected [SOURCES];
   int picked;
   int picked_window;
@@ -211,7 +212,7 @@ module beat_merge_tb;
       if (pick_data !== data_of(source, expected[source]) || pick_last !== last_of(expected[source]) || pick_error !== error_of(source, expected[source])) begin
         $fatal(1, "source %0d beat %0d out of order or wrong (cycle %0d)", source, expected[source], cycle);
       end
-      if (check_latency && cycle - pushed_at[source][expected[source]] != 2) begin
+      if (check_latency && cycle - pushed_at[source][expected[source]] != 3) begin
         $fatal(1, "source %0d beat %0d picked %0d cycles after it was presented", source, expected[source], cycle - pushed_at[source][expected[source]] - 1);
       end
       expected[source]++;
