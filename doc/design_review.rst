@@ -132,6 +132,26 @@ and Gather splitter interface carry every fix below.
        queued and held until the handshake.
      - ``registers``
 
+   * - R12. Registering the over-budget crossings breaks the latency (beat
+       path)
+     - With the frozen partition port budgets ``beat_source`` needs 1,093 ps
+       outside the partition, through the merge's lookup of the expected
+       number, against a 1,111 ps cycle, and the top's worst setup path is
+       -110.7 ps from ``u_beat_merge/fresh_expect`` into
+       ``u_return_pipe/middle_beat``. A register at the ``beat_`` pins would
+       move head queue capture one cycle later and the next-beat latency from
+       8 to 9 cycles.
+     - Serious
+     - The ``beat_`` pins end in the head queue registers and plain copies of
+       the number and the decoded source. The expected number is read from
+       those copies in the next cycle, the entry's distance is subtracted in
+       the cycle after, and the pick uses due bits from flops and head data
+       selected from flops. The return port register loads straight from the
+       mid-spine register while the skid buffer is empty, which wins the
+       cycle back. The port list and the budgets are unchanged.
+     - Latency checker in every run, ``workload``, ``stream``, and the flat
+       setup of the flow
+
 The reviewers also worked these cases and found no fault: the 12-bit sequence
 window, the partition area at 54%, the pin counts on the spine edge and the
 north edge, the macro-to-head-queue path (about 620 ps of 1,111 ps) and the
@@ -148,4 +168,6 @@ source is valid (covered by the ``messages`` model and ``short_bursts``). The
 bench's ``stream`` run showed that 128 fragments at a memory that answers in
 any order starve one source, so each way now keeps at most 16 fragments at the
 memory (the read allowance in Gather splitter interface, Ordering protocol;
-covered by ``stream`` and ``workload``).
+covered by ``stream`` and ``workload``). The fix of R12 moves the merge's
+compare a cycle ahead of the pick and adds the skid buffer's straight path,
+which is an architecture change that has not had the review either.
