@@ -81,7 +81,9 @@ register of the next cycle from the registers of this one.
   other contexts. Its fragment credits come back one cycle after
   ``frag_credit``.
 - The merge holds four beats per way and takes one due head a cycle, or none
-  while ``ret_ready`` is low.
+  while ``ret_ready`` is low. A beat may be taken from the second cycle after
+  it reaches its queue, because ``beat_merge`` compares it in the cycle
+  between (Gather splitter interface, Merge).
 
 Each run of the delivery model walks five scripts, each a list of fragments
 per source with their ways and burst ends. The ways of the scripts are fixed,
@@ -251,6 +253,30 @@ Run                                    Result               States    Rules     
 ====================================== ==================== ========= ========= =====
 
 The ``_in_order`` runs repeat a variant with the push order check off.
+
+After the merge moved a new entry's compare a cycle ahead of its pick
+(Gather splitter interface, Merge), the delivery model lets a beat be taken
+only from the second cycle after it reaches its queue, and ``make model``
+ran again without ``--slow``. Every run gave the result in the table, and
+the passing message runs gave the same counts. The delivery runs read as
+below.
+The passing variants of ``--slow`` were not run again.
+
+================================ ==================== ========= ========= =====
+Run                              Result               States    Rules     Time
+================================ ==================== ========= ========= =====
+``delivery``                     pass                 3,501,255 5,606,934 185 s
+``delivery_small_inbuf``         pass                 355,337   515,352   14 s
+``delivery_first_one_credit``    push order           3,072,155 4,627,034 44 s
+``delivery_token_at_first``      push order           86,668    95,033    1 s
+``delivery_strict_second``       source blocked       3,125,838 5,004,438 181 s
+``delivery_no_bypass``           push order           1,059,291 1,325,357 13 s
+``delivery_edge_park``           bursts not returned  3,702,905 5,931,850 205 s
+``delivery_one_lane``            two tokens on a lane 174,337   207,003   2 s
+================================ ==================== ========= ========= =====
+
+The traces below are from the run before this change and were not compared
+with the new ones.
 
 Counterexamples
 ---------------

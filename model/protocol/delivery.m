@@ -127,6 +127,7 @@ type
     way : array[way_t] of way_state_t;
     queue : array[way_t] of array[queue_index_t] of beat_t;
     queue_count : array[way_t] of queue_count_t;
+    head_fresh : array[way_t] of boolean;  -- the head landed at the last edge, its compare is not done
     expect : array[source_t] of seq_count_t;
     pushed_next : array[source_t] of seq_count_t;
     walker : array[source_t] of walker_t;
@@ -710,11 +711,13 @@ begin
     n.way[pick].credit_in := true;
   end;
   for w : way_t do
+    n.head_fresh[w] := false;
     if o.way[w].push.valid then
       c := n.queue_count[w];
       assert c < QUEUE "head queue overflow";
       n.queue[w][c] := o.way[w].push;
       n.queue_count[w] := c + 1;
+      n.head_fresh[w] := (c = 0);
     end;
   end;
 end;
@@ -724,7 +727,8 @@ begin
   if pick = WAYS then
     return true;
   end;
-  return o.queue_count[pick] > 0 & o.queue[pick][0].seq = o.expect[o.queue[pick][0].source];
+  return o.queue_count[pick] > 0 & !o.head_fresh[pick] &
+         o.queue[pick][0].seq = o.expect[o.queue[pick][0].source];
 end;
 
 -- CLOCK EDGE
@@ -855,6 +859,7 @@ ruleset n : FIRST_SCENARIO..SCENARIOS-1; run_armed : boolean do
       m.way[w].inbuf_count := 0;
       m.way[w].rready := (w = 0);
       m.queue_count[w] := 0;
+      m.head_fresh[w] := false;
       m.walker_credit[w] := SLOTS;
     end;
     for s : source_t do
