@@ -215,8 +215,7 @@ Cycle Step
       ``delivery``
 2     Beat marked present at its list head
 3     Delivery decision, reorder buffer read started
-4     Macro data straight to the spine head queue register, which
-      the ``beat_`` pins reach through no other logic
+4     Macro data straight to the spine head queue register
 5     ``beat_merge`` reads the expected number of the new entry's
       source and registers its due bit
 6     ``beat_merge`` pick from the due bits
@@ -252,11 +251,13 @@ that rate at each stage:
 - A token passes in one cycle with no register, and a way passes it as soon as
   the first beat is pushed and the second is held. The next way's first beat
   then follows the second beat without a gap.
-- A way holds four head-queue credits. The credit loop is five cycles
-  (beat on the pins, due bit, pick, ``beat_credit`` flop, decision and push
-  register), so a way that delivers two fragments in a row streams their
-  four beats at one beat a cycle. With fragments spread evenly a way pushes
-  two beats in every eight cycles.
+- A way holds four head-queue credits. A beat on the ``beat_`` pins in cycle
+  c is compared in c + 1 and picked in c + 2. Its ``beat_credit`` flop is
+  high in c + 3 and the partition's pin flop in c + 4, when ``delivery`` can
+  grant a beat on it, and that beat is on the pins in c + 6. The loop is
+  six cycles, one more than before the compare cycle. A way that delivers two
+  fragments in a row still streams their four beats at one beat a cycle, and
+  with fragments spread evenly a way pushes two beats in every eight cycles.
 
 The workload run measures the rate and must reach 0.99 beats a cycle.
 
