@@ -145,38 +145,6 @@ R13). The plan and Gather splitter interface carry every fix below.
        ``delivery`` already takes them all (each lane and the intake set
        their own source's token bit), and its unit test now drives the case.
      - ``gather_way`` unit test (five_tokens), bench ``five_tokens``
-   * - R12. The ``frag_token`` and ``tok_in_source`` crossings are over the
-       cycle (router part)
-     - With the revised partition budgets ``frag_token`` needs 918 ps outside
-       the partition and ``tok_in_source`` 874 ps, both longer than the cycle
-       leaves. A register in the router would give 2 beats in 3 cycles on one
-       aligned stream.
-     - Serious
-     - No register. The router keeps "parked with no record" in a flop of
-       its own, so ``frag_token`` is one multiplexer behind flops, and finds
-       the park lane's lowest source with a tree instead of a carry chain.
-       The sender lanes stay wires from ``tok_out_`` to ``tok_in_``. In a
-       synthesis of ``token_router`` alone to ASAP7 cells the park lane's
-       ``tok_in_source`` went from 20 to 9 levels behind the router's flops,
-       and ``frag_token`` from 10 to 8 behind the walker's (run record
-       Token router logic depth). The ``beat_source`` part is open.
-     - ``token_router`` unit test, flat setup on these paths at the next
-       top run
-   * - R13. The ``frag_token`` rule of the interface was not the one the
-       models checked
-     - Source 5 sends 0x080 (way 2), then 0x380, 0x3C0 and 0x400 (ways 1, 0,
-       1). 0x380 records way 1, and 0x3C0 leaves in the cycle in which the
-       token parks. Under the interface's rule it records way 0 over way 1,
-       way 0 pushes beats 4 and 5 first, and 0x400 never gets the token.
-     - Serious
-     - One rule, stated once in the interface and built so: ``frag_token``
-       only while the token is parked with no record, a record only from a
-       fragment that follows a ``next_park`` while the token is not parked,
-       and the walker holds only such a fragment while a record is valid.
-       The message model applies it as built and passes, and the looser
-       rules fail as variants.
-     - ``messages`` model, ``token_router`` unit test, bench
-       ``frag_token_race``
    * - R10. The read allowance bounds the count of reads at the memory, not
        the age of the due one
      - The fabric answers the youngest read first, one fragment per 8 cycles.
@@ -209,6 +177,57 @@ R13). The plan and Gather splitter interface carry every fix below.
        register empty.
      - ``workload`` and ``stream`` with every last R beat 128 cycles after its
        AR handshake, at least 0.99 beats a cycle
+   * - R12. The ``frag_token`` and ``tok_in_source`` crossings are over the
+       cycle (router part)
+     - With the revised partition budgets ``frag_token`` needs 918 ps outside
+       the partition and ``tok_in_source`` 874 ps, both longer than the cycle
+       leaves. A register in the router would give 2 beats in 3 cycles on one
+       aligned stream.
+     - Serious
+     - No register. The router keeps "parked with no record" in a flop of
+       its own, so ``frag_token`` is one multiplexer behind flops, and finds
+       the park lane's lowest source with a tree instead of a carry chain.
+       The sender lanes stay wires from ``tok_out_`` to ``tok_in_``. In a
+       synthesis of ``token_router`` alone to ASAP7 cells the park lane's
+       ``tok_in_source`` went from 20 to 9 levels behind the router's flops,
+       and ``frag_token`` from 10 to 8 behind the walker's (run record
+       Token router logic depth). The ``beat_source`` part is open.
+     - ``token_router`` unit test, flat setup on these paths at the next
+       top run
+   * - R12. Registering the over-budget crossings breaks the latency (beat
+       path)
+     - With the frozen partition port budgets ``beat_source`` needs 1,093 ps
+       outside the partition, through the merge's lookup of the expected
+       number, against a 1,111 ps cycle, and the top's worst setup path is
+       -110.7 ps from ``u_beat_merge/fresh_expect`` into
+       ``u_return_pipe/middle_beat``. A register at the ``beat_`` pins would
+       move head queue capture one cycle later and the next-beat latency from
+       8 to 9 cycles.
+     - Serious
+     - The ``beat_`` pins end in the head queue registers and plain copies of
+       the number and the decoded source. The expected number is read from
+       those copies in the next cycle, the entry's distance is subtracted in
+       the cycle after, and the pick uses due bits from flops and head data
+       selected from flops. The return port register loads straight from the
+       mid-spine register while the skid buffer is empty, which wins the
+       cycle back. The port list and the budgets are unchanged.
+     - Latency checker in every run, ``workload``, ``stream``, and the flat
+       setup of the flow
+   * - R13. The ``frag_token`` rule of the interface was not the one the
+       models checked
+     - Source 5 sends 0x080 (way 2), then 0x380, 0x3C0 and 0x400 (ways 1, 0,
+       1). 0x380 records way 1, and 0x3C0 leaves in the cycle in which the
+       token parks. Under the interface's rule it records way 0 over way 1,
+       way 0 pushes beats 4 and 5 first, and 0x400 never gets the token.
+     - Serious
+     - One rule, stated once in the interface and built so: ``frag_token``
+       only while the token is parked with no record, a record only from a
+       fragment that follows a ``next_park`` while the token is not parked,
+       and the walker holds only such a fragment while a record is valid.
+       The message model applies it as built and passes, and the looser
+       rules fail as variants.
+     - ``messages`` model, ``token_router`` unit test, bench
+       ``frag_token_race``
 
 The reviewers also worked these cases and found no fault: the 12-bit sequence
 window, the partition area at 54%, the pin counts on the spine edge and the
@@ -219,21 +238,10 @@ client port's 358 ps inside the block. The hold-buffer share came out near the
 Later work that changes the architecture gets the same review, and its
 findings are added to this table.
 
-Two changes were made between the first reviews and the review of the trial
-netlist changes, which then worked both. The protocol models found that a
-token parked with a valid record could be taken by a later fragment of the
-recorded burst, so ``frag_token`` is given only while no record of the source
-is valid (row R13). The bench's ``stream`` run showed that 128 fragments at a
-memory that answers in any order starve one source, so each way now keeps at
-most 16 fragments at the memory (the read allowance in Gather splitter
-interface, Ordering protocol, covered by ``stream`` and ``workload``). The
-review's finding on the read allowance (R10) is not yet fixed.
-One change since the review has not had it yet. The protocol models found
-that a token parked with a valid record could be taken by a later fragment of
-the recorded burst, so ``frag_token`` is now given only while no record of the
-source is valid (covered by the ``messages`` model and ``short_bursts``).
-
-The bench's ``stream`` run showed that 128 fragments at a memory that answers
-in any order starve one source, so each way was given a read allowance of 16
-fragments. Its review gave R10 and R11, and the read window in Gather splitter
-interface, Ordering protocol, now takes its place.
+The review of the trial netlist changes worked the two changes made after the
+first reviews: ``frag_token`` given only while no record of the source is
+valid (row R13), and the read allowance that replaced 128 fragments at the
+memory (rows R10 and R11, now the read window). The fixes of R9 to R13 have
+not had a review of their own. Among them, the fix of R12 moves the merge's
+compare a cycle ahead of the pick and adds the skid buffer's straight path,
+and the read window replaces the allowance.
