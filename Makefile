@@ -19,6 +19,8 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/
 
 all: way-place top-place
 
+.DELETE_ON_ERROR:
+
 # FUNCTION
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module gather_splitter \
@@ -72,13 +74,14 @@ way-route:
 WAY_VIEW_SOURCE ?= $(firstword $(foreach stage,6_final 4_cts 3_place 3_3_place_gp,\
   $(if $(wildcard $(WAY_RESULTS)/$(stage).odb),$(stage))))
 WAY_VIEW_FILES := $(WAY_VIEWS)/gather_way.lef $(foreach corner,slow typ fast,$(WAY_VIEWS)/gather_way_$(corner).lib)
+VIEW_CORES ?= 2
 
 way-views:
 	$(MAKE) -j3 $(WAY_VIEW_FILES)
 
 $(WAY_VIEWS)/gather_way_%.lib: $(WAY_RESULTS)/$(WAY_VIEW_SOURCE).odb flow/gather_way/views.tcl \
   constraints/gather_way.sdc constraints/gather_way_scan.sdc
-	$(ORFS_WAY) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/flow/gather_way/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	$(ORFS_WAY) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/gather_way/views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  VIEW_CORNER=$* VIEW_SOURCE=$(WAY_VIEW_SOURCE)
 
 $(WAY_RESULTS)/%.odb:

@@ -89,12 +89,18 @@ puts "Marked $constants constant outputs in $model"
 
 # CLOCK INSERTION
 # The model carries one clock tree path, so the arrivals at the flops and at the SRAM clock pins are
-# stated apart, in picoseconds from the clock port.
-proc arrival_summary {pins} {
+# stated apart. They count from the earliest root buffer input on the clock pin's net, as flat timing
+# does, because the partition pin has no arrival of its own there. The wire from the pin to the root
+# buffers (about 29 ps here, driven by an ideal source) would otherwise be counted only on this side.
+proc late_arrivals {pins} {
   set values {}
   foreach pin $pins {
     lappend values [expr {[get_property $pin arrival_max_rise] * 1.0}]
   }
+  return $values
+}
+
+proc arrival_summary {values offset} {
   if {[llength $values] == 0} {
     utl::error FLW 752 "No clock pins to state the insertion of"
   }
@@ -103,9 +109,17 @@ proc arrival_summary {pins} {
   foreach value $values {
     set sum [expr {$sum + $value}]
   }
-  return [format "%d %.1f %.1f %.1f" [llength $values] [lindex $values 0] \
-    [expr {$sum / [llength $values]}] [lindex $values end]]
+  return [format "%d %.1f %.1f %.1f" [llength $values] [expr {[lindex $values 0] - $offset}] \
+    [expr {$sum / [llength $values] - $offset}] [expr {[lindex $values end] - $offset}]]
 }
+
+set clock_net [[[ord::get_db_block] findBTerm fclk] getNet]
+set root_inputs [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction == input"]
+set root_arrivals [late_arrivals $root_inputs]
+if {![llength $root_arrivals]} {
+  utl::error FLW 753 "The clock pin fclk drives no cell"
+}
+set root [tcl::mathfunc::min {*}$root_arrivals]
 
 set flop_clocks {}
 set sram_clocks {}
@@ -120,9 +134,10 @@ foreach pin [get_pins -hierarchical */clk] {
   }
 }
 set file [open $views/gather_way_$corner.insertion w]
-puts $file "# pins count min_ps mean_ps max_ps, from $source.odb at the $corner corner"
-puts $file "flop [arrival_summary $flop_clocks]"
-puts $file "sram [arrival_summary $sram_clocks]"
+puts $file "# pins count min_ps mean_ps max_ps after the root buffer inputs (root: from the pin), from $source.odb at the $corner corner"
+puts $file "root [arrival_summary $root_arrivals 0.0]"
+puts $file "flop [arrival_summary [late_arrivals $flop_clocks] $root]"
+puts $file "sram [arrival_summary [late_arrivals $sram_clocks] $root]"
 close $file
 
 if {$corner eq "slow"} {
