@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Run as: openroad -python -exit checks/floorplan_check.py --odb PLACED.odb --config flow/gather_way/config.mk
+# Run as: openroad -python -exit checks/floorplan_check.py --odb PLACED.odb [--config flow/gather_way/config.mk]
+#   [--pins RESULTS/DESIGN_pins.txt]
 import argparse
 import os
 import re
@@ -108,22 +109,108 @@ def is_scan_flop(inst):
     return inst.getMaster().getName().startswith("SDFH")
 
 
+# PIN ORDER
+# The placed design against the pin order that the pin script wrote: every signal pin on its edge, on
+# its layer, and in its rank along the edge, or inside its range where the pin placer chose the place.
+EDGES = ("left", "right", "bottom", "top")
+
+
+def read_pin_order(path):
+    order = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 5 or words[1] not in EDGES or words[0] in order:
+                raise ValueError(f"line {number}: {line.strip()}")
+            name, edge, layer, rank, place = words
+            if layer == "*":
+                low, high = (float(value) for value in place.split("-"))
+                order[name] = (edge, None, None, (low, high))
+            else:
+                order[name] = (edge, layer, int(rank), float(place))
+    if not order:
+        raise ValueError("no pins listed")
+    return order
+
+
+def placed_pins(block, dbu):
+    die = box_um(block.getDieArea(), dbu)
+    pins = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not boxes:
+            pins[bterm.getName()] = None
+            continue
+        box = box_um(boxes[0], dbu)
+        edges = [edge for edge, touches in zip(EDGES, (box[0] <= die[0], box[2] >= die[2], box[1] <= die[1],
+                                                        box[3] >= die[3])) if touches]
+        along = (box[1] + box[3]) / 2 if edges[:1] in (["left"], ["right"]) else (box[0] + box[2]) / 2
+        pins[bterm.getName()] = (edges, boxes[0].getTechLayer().getName(), along)
+    return pins
+
+
+def pin_order_checks(block, dbu, path):
+    try:
+        order = read_pin_order(path)
+    except (OSError, ValueError) as error:
+        check("pin order", False, f"cannot read {path}: {error}")
+        return
+    placed = placed_pins(block, dbu)
+    unlisted = sorted(set(placed) - set(order))
+    absent = sorted(set(order) - set(placed))
+    check("pin order listing", not unlisted and not absent,
+          f"{len(order)} pins listed in {path}, {len(unlisted)} placed pins not listed {unlisted[:3]}, "
+          f"{len(absent)} listed pins not in the design {absent[:3]}")
+    for edge in EDGES:
+        listed = [(name, entry) for name, entry in order.items() if entry[0] == edge and name in placed]
+        if not listed:
+            continue
+        wrong_edge = [name for name, _ in listed if placed[name] is None or edge not in placed[name][0]]
+        check(f"pin edge {edge}", not wrong_edge,
+              f"{len(listed)} pins, {len(wrong_edge)} off the edge {wrong_edge[:3]}")
+        ranked = sorted(((entry[2], name, entry) for name, entry in listed
+                         if entry[1] is not None and name not in wrong_edge))
+        if ranked:
+            wrong_layer = [name for _, name, entry in ranked if placed[name][1] != entry[1]]
+            check(f"pin layer {edge}", not wrong_layer,
+                  f"{len(ranked)} placed by the script, {len(wrong_layer)} off their layer {wrong_layer[:3]}")
+            places = [placed[name][2] for _, name, _ in ranked]
+            swapped = [(ranked[index][1], ranked[index + 1][1]) for index in range(len(ranked) - 1)
+                       if places[index] >= places[index + 1]]
+            check(f"pin rank {edge}", not swapped,
+                  f"{len(ranked)} pins in rank order along the edge, {len(swapped)} out of order {swapped[:2]}")
+        ranged = [(name, entry[3]) for name, entry in listed if entry[1] is None and name not in wrong_edge]
+        outside = [name for name, (low, high) in ranged if not low <= placed[name][2] <= high]
+        if ranged:
+            check(f"pin range {edge}", not outside,
+                  f"{len(ranged)} left to the pin placer, {len(outside)} outside their range {outside[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", help="the partition's flow settings; the partition's floorplan targets are checked")
+    parser.add_argument("--pins", help="the pin order that the pin script wrote; the placed pins are held to it")
     args = parser.parse_args()
+    if not args.config and not args.pins:
+        parser.error("give --config, --pins or both")
 
     # INPUTS
-    try:
-        settings = read_settings(args.config)
-    except OSError as error:
-        check("settings", False, f"cannot read {args.config}: {error}")
-        return 1
-    missing = [name for name in SETTINGS if not settings.get(name)]
-    check("settings", not missing, f"missing {missing}" if missing else f"{len(SETTINGS)} read from {args.config}")
-    if missing:
-        return 1
+    settings = {}
+    if args.config:
+        try:
+            settings = read_settings(args.config)
+        except OSError as error:
+            check("settings", False, f"cannot read {args.config}: {error}")
+            return 1
+        missing = [name for name in SETTINGS if not settings.get(name)]
+        check("settings", not missing, f"missing {missing}" if missing else f"{len(SETTINGS)} read from {args.config}")
+        if missing:
+            return 1
     if not os.path.isfile(args.odb):
         check("database", False, f"{args.odb} does not exist")
         return 1
@@ -136,6 +223,16 @@ def main():
         return 1
     check("database", True, args.odb)
     dbu = block.getDbUnitsPerMicron()
+    if args.pins:
+        pin_order_checks(block, dbu, args.pins)
+    if args.config:
+        partition_checks(db, block, dbu, settings)
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+def partition_checks(db, block, dbu, settings):
     die = box_um(block.getDieArea(), dbu)
     core = box_um(block.getCoreArea(), dbu)
     insts = block.getInsts()
@@ -334,10 +431,6 @@ def main():
     spread = max(lengths) - min(lengths) if lengths else None
     check("scan chain balance", spread is not None and spread <= CHAIN_SPREAD,
           f"lengths {lengths}, spread {spread} (at most {CHAIN_SPREAD})")
-
-    failed = results.count(False)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -122,3 +122,10 @@ build = "openroad -python -exit tests/faults/rotate_macro.py build/flow/results/
 command = "openroad -python -exit checks/floorplan_check.py --odb build/flow/results/asap7/gather_way/base/3_place.odb --config flow/gather_way/config.mk"
 needs = ["build/flow/results/asap7/gather_way/base/3_place.odb"]
 says = "FAIL reorder buffer orientation"
+
+[[fault]]
+name = "swapped_spine_pins"
+build = "openroad -python -exit tests/faults/swap_pins.py build/flow/results/asap7/gather_way/base/3_place.odb build/flow/results/asap7/gather_way/base/3_place.odb"
+command = "openroad -python -exit checks/floorplan_check.py --odb build/flow/results/asap7/gather_way/base/3_place.odb --pins build/flow/results/asap7/gather_way/base/gather_way_pins.txt"
+needs = ["build/flow/results/asap7/gather_way/base/3_place.odb", "build/flow/results/asap7/gather_way/base/gather_way_pins.txt"]
+says = "FAIL pin rank right"

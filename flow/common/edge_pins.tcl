@@ -61,6 +61,53 @@ proc place_edge_pins {names edge low high layer} {
       top    { set location [list $along [expr {$top - 0.15}]]; set size [list $width 0.3] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    note_pin $name $edge $layer $along
     incr index
   }
+}
+
+# PIN ORDER
+# Every pin that the floorplan places is noted with its edge, layer and place along the edge, and
+# every pin left to the pin placer with its edge and range. write_pin_order lists them for the
+# hand-off, and the floorplan check holds the placed design to that list.
+set ::pin_order {}
+
+proc note_pin {name edge layer along} {
+  lappend ::pin_order [list $name $edge $layer $along]
+}
+
+proc note_pin_range {names edge low high} {
+  foreach name $names {
+    lappend ::pin_order [list $name $edge * [format "%.3f-%.3f" $low $high]]
+  }
+}
+
+# One line a pin: name, edge, layer and its rank along the edge, counted from the bottom or the left
+# edge's start, with the place in um. A pin in a range has * for its layer and rank.
+proc write_pin_order {path} {
+  set placed {}
+  set ranged {}
+  foreach entry $::pin_order {
+    if {[lindex $entry 2] eq "*"} {
+      lappend ranged $entry
+    } else {
+      lappend placed $entry
+    }
+  }
+  set file [open $path w]
+  puts $file "# pin edge layer rank place_um of [[ord::get_db_block] getName]"
+  foreach edge {left right bottom top} {
+    set rank 0
+    foreach entry [lsort -real -index 3 [lsearch -all -inline -index 1 $placed $edge]] {
+      lassign $entry name edge layer along
+      puts $file [format "%s %s %s %d %.3f" $name $edge $layer $rank $along]
+      incr rank
+    }
+    foreach entry [lsearch -all -inline -index 1 $ranged $edge] {
+      lassign $entry name edge layer range
+      puts $file "$name $edge * * $range"
+    }
+  }
+  close $file
+  utl::info FLW 722 "Wrote the order of [llength $::pin_order] pins to $path"
 }

@@ -1,3 +1,5 @@
+source $::env(COMMON_DIR)/edge_pins.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -12,6 +14,7 @@ set track_offset 0.012
 set track_pitch 0.048
 set centre [expr {$track_offset + round(($die_width / 2.0 - $track_offset) / $track_pitch) * $track_pitch}]
 place_pin -pin_name fclk -layer M5 -location [list $centre $die_height] -pin_size {0.024 0.2} -force_to_die_boundary
+note_pin fclk top M5 $centre
 
 # MEMORY PORTS
 # Each mN_axi_ port sits on the die edge beside u_wayN, level with the partition pin that its net reaches.
@@ -35,6 +38,7 @@ foreach bterm [$block getBTerms] {
   set layer [[lindex [[lindex [[$partition_pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
   place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list $x $y] -pin_size {0.2 0.024} \
     -force_to_die_boundary
+  note_pin [$bterm getName] [expr {$x == 0.0 ? "left" : "right"}] [$layer getName] $y
   incr memory_ports
 }
 puts "Placed $memory_ports memory port pins beside their partitions"
@@ -47,6 +51,7 @@ foreach port $tied_ports {
   set edge [expr {[$box xMin] < [$die dx] / 2 ? "left" : "right"}]
   set_io_pin_constraint -pin_names [get_ports $port] \
     -region $edge:[expr {[$box yMin] / double($dbu)}]-[expr {[$box yMax] / double($dbu)}]
+  note_pin_range [list $port] $edge [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
 }
 if {[llength $tied_ports] > 0} {
   puts "Kept [llength $tied_ports] tied memory port pins on their partitions' edges"
@@ -55,7 +60,11 @@ if {[llength $tied_ports] > 0} {
 # CLIENT PORT AND RESET OVER THE NORTH END OF THE SPINE
 set north_pins [concat [get_ports cmd_*] [get_ports ret_*] [get_ports frst_n]]
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
+note_pin_range [lmap port $north_pins {get_full_name $port}] top [expr {$spine_west + 1}] [expr {$spine_east - 1}]
 
 # REGISTER AND SCAN PORTS UNDER THE SOUTH END OF THE SPINE
 set south_pins [concat [get_ports ahb_*] [get_ports scan_*]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
+note_pin_range [lmap port $south_pins {get_full_name $port}] bottom [expr {$spine_west + 1}] [expr {$spine_east - 1}]
+
+write_pin_order $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_pins.txt

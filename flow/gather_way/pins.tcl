@@ -23,3 +23,5 @@ set spine [concat \
   [ports_matching {frag_*}] [ports_matching {cfg_* stat_*}] \
   [ports_matching {frst_n scan_en}] [ports_matching {scan_in* scan_out*}]]
 place_edge_pins $spine right [expr {$core_bottom + 1.0}] $middle M4
+
+write_pin_order $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_pins.txt
