@@ -15,9 +15,13 @@ measured* are filled from the sign-off runs of the delivered database.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The partition's views are
-written from its routed database, one corner per session, from constraints
-without ``set_driving_cell``.
+The Makefile builds every view from a clean checkout, and ``make handoff``
+collects them in ``build/handoff`` with a listing of each file's size, checksum
+and commit. The partition's views are written from its routed database, one
+corner per session, from constraints without ``set_driving_cell``. ASAP7 has
+one set of extraction rules, so the SPEF of every corner holds the same
+parasitics. The SDC of each mode is the one that sign-off read at each corner,
+because the port budgets count from a register picked at that corner.
 
 .. list-table::
    :header-rows: 1
@@ -34,22 +38,32 @@ without ``set_driving_cell``.
      - Pins on M4 and M6, supply pins on M6, obstructions on M1 to M6
    * - Liberty, SS, TT and FF
      - ``gather_way``
-     - One file per corner. Each states the insertion delay from ``fclk`` to
-       the partition's flops and to its SRAM clock pins separately.
+     - One file per corner. A file beside each states the insertion delay to
+       the partition's flops and to its SRAM clock pins separately, from the
+       root buffer inputs, and the delay from ``fclk`` to those inputs
+   * - Pin order
+     - both
+     - Edge, layer and rank of every pin that the floorplan places, and the
+       edge and range of those left to the pin placer
    * - GDS
      - ``gather_splitter``
      - The assembled block, with the four partitions merged in
    * - Netlists
      - both
      - Final netlists after scan insertion and repair
-   * - SPEF, SS, TT and FF
+   * - SPEF, SS and FF (TT for ``gather_way`` too)
      - both
      - Extracted parasitics of each level. The top's SPEF holds the spine and
        the top-level wiring only, and each partition copy is read with the
        partition's SPEF.
    * - SDC, ``func`` and ``shift``
      - both
-     - The constraints that sign-off reads, by mode
+     - The constraints that sign-off reads, by mode and corner
+   * - Flat result
+     - ``gather_splitter``
+     - Both final netlists in one file, one SPEF of the four-copy assembly
+       with each partition net under its copy's path, and the reports of the
+       flat timing and clock checks at SS and FF
 
 Clock
 -----

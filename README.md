@@ -82,6 +82,7 @@ that target). `build/` holds every result and is not committed.
 | `make way-route`, `make top-route` | Each level to GDS. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. It takes hours and runs outside CI. |
 | `make signoff-own` | The project's own sign-off scripts on the final databases: scan shift, four-state, flat timing and clock, model insertion, hold-buffer and SLVT shares, floorplan, and the IR drop of both levels. `make signoff` runs them after the two `signoff run`s. |
+| `make handoff` | The hand-off views in `build/handoff/` from the final databases, the partition views and the sign-off runs that `make signoff` leaves, with a listing `views.txt` (size, checksum, commit). The pin order of each level is checked against its final database first. Nothing in the flow runs again. |
 | `make images`, `make images-routed` | Layout pictures of both levels, placed or routed, for `runs/`. |
 | `make coverage` | Signoff's line and branch coverage over every bench run. |
 | `make model` | The ordering protocol models (outside CI). |
