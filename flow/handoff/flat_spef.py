@@ -7,6 +7,7 @@ are written once for each copy, under the copy's path, after the other two parts
 """
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -14,6 +15,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "checks" / "signoff
 from flat_parasitics import OUTPUTS  # noqa: E402
 
 INSTANCES = ["u_way0", "u_way1", "u_way2", "u_way3"]
+# The partition's netlist is flat, and a name such as u_delivery/net6176 is one escaped name there.
+# Under the copy's path its divider must be escaped, or the name is taken as a path inside the copy.
+DIVIDER = re.compile(r"(?<!\\)/")
 
 
 def head_and_nets(path):
@@ -45,10 +49,13 @@ def partition_ports(head):
 def copy_nets(first, rest, instance, ports, output):
     """The partition's nets under the copy's path. A port node becomes the copy's hierarchical pin,
     as in the joined boundary nets, and the port's own connection line is left out."""
+    def inside(token):
+        return instance + "/" + DIVIDER.sub(r"\\/", token)
+
     def renamed(token):
         if ":" not in token and token in ports:
             return f"{instance}:{token}"
-        return f"{instance}/{token}"
+        return inside(token)
 
     section = None
     for line in [first] + rest.splitlines(keepends=True):
@@ -58,7 +65,7 @@ def copy_nets(first, rest, instance, ports, output):
             continue
         head = words[0]
         if head == "*D_NET":
-            output.write(f"*D_NET {instance}/{words[1]} {' '.join(words[2:])}\n")
+            output.write(f"*D_NET {inside(words[1])} {' '.join(words[2:])}\n")
         elif head in ("*CONN", "*CAP", "*RES", "*END"):
             section = head
             output.write(line)
