@@ -312,6 +312,8 @@ Records
 - Revised budgets, partition clock edits tried, top rebuilt: ``second_pass.rst``
 - Partition second pass: scan re-walk by clock leaf, clock split by the column,
   fragment table grids tried: ``way_second_pass.rst``
+- Partition views against flat clock insertion: ``model_insertion.rst``
+- Hand-off views from the first pass's final databases: ``handoff.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
