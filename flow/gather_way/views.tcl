@@ -20,8 +20,55 @@ foreach sdc $::env(SCAN_SDC_FILE) {
   read_sdc $sdc
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+set clock_net [[[ord::get_db_block] findBTerm fclk] getNet]
 if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
   read_spef $::env(RESULTS_DIR)/$source.spef
+
+  # CLOCK PORT NET
+  # The top takes the whole capacitance of the clock pin's net as the pin's, and times the wire to the
+  # pin with it. Counted in the model as well, the wire from the pin to the root buffers (about 28 ps
+  # from an ideal source) would be counted twice, so its resistance is read again as next to nothing.
+  # The root buffers keep the slew that the wire gives them, as the pin's input transition.
+  report_worst_slack -max
+  set root_slew 0.0
+  foreach pin [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction == input"] {
+    set root_slew [expr {max($root_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  set file [open $::env(RESULTS_DIR)/$source.spef r]
+  set text [read $file]
+  close $file
+  set net_name [$clock_net getName]
+  set net_start [string first "\n*D_NET $net_name " $text]
+  set names_end [string first "\n*PORTS" $text]
+  set header_end [string first "\n*NAME_MAP" $text]
+  if {$header_end >= 0 && [regexp -start $header_end "\n\\*(\\d+) [string map {[ \\[ ] \\]} $net_name]\n" $text -> id]} {
+    set net_start [string first "\n*D_NET *$id " $text]
+  } else {
+    set header_end $names_end
+  }
+  set net_end [string first "\n*END" $text $net_start]
+  if {$net_start < 0 || $net_end < 0 || $names_end < 0} {
+    utl::error FLW 754 "No parasitics of $net_name in $source.spef"
+  }
+  set lines {}
+  set section ""
+  foreach line [split [string range $text $net_start+1 $net_end+4] "\n"] {
+    if {[regexp {^(\*[A-Z_]+)} $line -> word]} {
+      set section $word
+    } elseif {$section eq "*RES"} {
+      regsub {\S+\s*$} $line 0.001 line
+    }
+    lappend lines $line
+  }
+  set clock_spef $::env(OBJECTS_DIR)/views_${corner}_clock_net.spef
+  set file [open $clock_spef w]
+  puts $file [string range $text 0 $names_end]
+  puts $file [join $lines "\n"]
+  close $file
+  unset text
+  read_spef $clock_spef
+  set_input_transition $root_slew [get_ports fclk]
+  puts [format "Clock pin net read without resistance, %.1f ps of slew at the root buffers" $root_slew]
 } else {
   estimate_parasitics -placement
 }
@@ -113,7 +160,6 @@ proc arrival_summary {values offset} {
     [expr {$sum / [llength $values] - $offset}] [expr {[lindex $values end] - $offset}]]
 }
 
-set clock_net [[[ord::get_db_block] findBTerm fclk] getNet]
 set root_inputs [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction == input"]
 set root_arrivals [late_arrivals $root_inputs]
 if {![llength $root_arrivals]} {
