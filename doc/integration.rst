@@ -38,9 +38,10 @@ because the port budgets count from a register picked at that corner.
      - Pins on M4 and M6, supply pins on M6, obstructions on M1 to M6
    * - Liberty, SS, TT and FF
      - ``gather_way``
-     - One file per corner. A file beside each states the insertion delay to
-       the partition's flops and to its SRAM clock pins separately, from the
-       root buffer inputs, and the delay from ``fclk`` to those inputs
+     - One file per corner. The clock pin's capacitance holds the wire to the
+       root buffers, whose delay the model leaves to the top. A file beside
+       each states the insertion delay to the partition's flops and to its
+       SRAM clock pins separately, from the root buffer inputs
    * - Pin order
      - both
      - Edge, layer and rank of every pin that the floorplan places, and the

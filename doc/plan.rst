@@ -526,10 +526,12 @@ things in the flow move the model away from flat timing. The view writer
 counts the clock port's driving cell into every arc (25 ps), so we write the
 views from constraints without ``set_driving_cell``. Views written with several
 corners loaded get the slow clock-to-output, so we write each corner in a
-session of its own, from the routed partition. Flat timing has no arrival at
-the partition pin, so it counts a copy's insertion from the root buffer
-inputs. The views state the flop and SRAM insertion from the same point, and
-the wire from the pin to the root buffers on a line of its own.
+session of its own, from the routed partition. The top times the wire
+from the clock pin to the partition's root buffers with the pin's capacitance,
+so the views read that net without resistance, and the root buffers get the
+slew that the wire would give them. Flat timing has no arrival at the
+partition pin, so both it and the views count a copy's insertion from the
+root buffer inputs.
 
 The hold buffers must stay within 10% of the standard-cell area. The 348 SRAM
 inputs of a partition need about five buffers each for their 50 ps hold,

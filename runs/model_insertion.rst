@@ -38,32 +38,56 @@ gives them.
 Fix
 ---
 
-``views.tcl`` now states the flop and SRAM insertion from the earliest root
-buffer input, as flat timing counts it, and writes the arrivals at the root
-buffers from the pin on a line of their own (``root``). The Liberty models are
-unchanged, byte for byte, and their clock tree path still counts from the
-pin. The three views were written again from the first pass's
+Counting both sides from the root buffers would pass the check, and the first
+change to ``views.tcl`` did only that. A top timed on those views still puts the
+partition's flops late, because the wire is counted twice there. The Liberty
+gives ``fclk`` the whole capacitance of that net (23.45 fF at SS), so the top
+already times the wire up to the pin with it. The model's clock tree path then
+adds the same wire again from an ideal source. In a top session on the views
+the pin arrives at 193.5 to 206.3 ps at SS and 120.2 to 132.6 ps at FF, about
+where flat timing reaches the root buffers (185.0 to 191.8 and 122.8 to
+129.3 ps).
+
+``views.tcl`` now reads the clock pin's net again after the SPEF, with every
+resistance at 0.001 ohm and the capacitance kept, and gives the pin the slew
+that the wire gave the root buffers (86.9 ps at SS, 90.1 ps at FF) as its
+input transition. The model's clock paths then start at the root buffers, and
+its ``max_clock_tree_path`` at SS falls from 443.4 to 416.0 ps. The pin
+capacitance is unchanged. The insertion statement counts from the root buffer
+inputs, as flat timing does, and lists their arrival from the pin (now 0 ps)
+on its own line. The three views were written again from the first pass's
 ``6_final.odb``, one session a corner.
 
 Result
 ------
 
 The model insertion check on the rebuilt views, with flat timing from the
-first pass's final netlists and SPEFs of both levels (``build/own_signoff/timing``):
+first pass's final netlists and SPEFs of both levels (``build/own_signoff/timing``),
+and the earliest flop of each copy as a top on the views sees it (pin arrival
+plus the view's insertion) against flat timing:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Figure
      - Views before
      - Views after
-   * - SS
-     - 20.9 to 22.5 ps above flat
-     - 4.6 to 6.2 ps below flat
-   * - FF
-     - 26.4 to 27.2 ps above flat
-     - 0.8 to 1.6 ps below flat
+   * - Model insertion check, SS
+     - views 20.9 to 22.5 ps above flat
+     - views 6.5 to 7.7 ps below flat
+   * - Model insertion check, FF
+     - views 26.4 to 27.2 ps above flat
+     - views 2.5 to 3.3 ps below flat
+   * - Top on the views against flat, earliest flop, SS
+     - +31.9 to +36.1 ps
+     - +2.2 to +6.9 ps
+   * - Top on the views against flat, earliest flop, FF
+     - +24.6 to +29.8 ps
+     - -5.3 to -0.1 ps
 
-The check passes at both corners. The root wire itself is still long, with
-82 to 87 ps of slew at the root buffer inputs at SS even from an ideal source,
-so the root buffers would sit better near the port.
+The check passes at both corners. The top's own timing on the new views was
+not run, only its arrival at the partition pins. The top was built and
+balanced on the old views, so its next build will see the partition flops
+about 28 ps earlier. The root wire itself is still long, with 87 to 90 ps of
+slew at the root buffers even from an ideal source, so the root buffers would
+sit better near the port.

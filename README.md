@@ -48,7 +48,7 @@ and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
 | Clock skew, flat | 100 ps or less | 186.7 ps at SS (spine flops 533.1 to 585.2 ps, partition flops 449.5 to 636.2 ps), 154.0 ps at FF | the same |
 | Hold buffers | 10% of cell area or less | 8.5% partition, 9.6% top, 8.8% flat; the top's tree stage inserted 8,171 and its global route 328 (2,901 at the tree stage with the scan re-walk, trial `t2`) | own `area_share` on the final databases, 2026-12-23 09:20 |
 | SLVT share of cells | 25% or less | 7.9% partition, 11.1% top, 8.6% flat | the same |
-| Model insertion against flat | within 20 ps | the views state 4.6 to 6.2 ps less than flat at SS and 0.8 to 1.6 ps less at FF, both from the root buffer inputs (20.9 to 27.2 ps more before, when the views counted the pin-to-root wire) | own model insertion on the views rebuilt from `6_final`, 2026-12-23 18:51 ([runs/model_insertion.rst](runs/model_insertion.rst)) |
+| Model insertion against flat | within 20 ps | the views state 6.5 to 7.7 ps less than flat at SS and 2.5 to 3.3 ps less at FF (20.9 to 27.2 ps more before, when the model also counted the wire from the clock pin to the root buffers) | own model insertion on the views rebuilt from `6_final`, 2026-12-23 ([runs/model_insertion.rst](runs/model_insertion.rst)) |
 | Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 1.63% VSS, 1.12% VDD; top pass; added 3.56% VSS, 3.16% VDD | whole sign-off runs and own IR sum, 2026-12-23 |
 | Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own`, 2026-12-23 |
 | Control outputs known after reset, four-state | none unknown | 0 failed | `make signoff-own`, 2026-12-23 |
