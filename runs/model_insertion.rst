@@ -79,10 +79,10 @@ plus the view's insertion) against flat timing:
      - views 26.4 to 27.2 ps above flat
      - views 2.5 to 3.3 ps below flat
    * - Top on the views against flat, earliest flop, SS
-     - +31.9 to +36.1 ps
+     - +30.9 to +35.6 ps
      - +2.2 to +6.9 ps
    * - Top on the views against flat, earliest flop, FF
-     - +24.6 to +29.8 ps
+     - +24.5 to +29.8 ps
      - -5.3 to -0.1 ps
 
 The check passes at both corners. The top's own timing on the new views was
