@@ -52,6 +52,12 @@ and the same worst setup and hold slack (-110.65 and -21.15 ps).
        clock arrivals at SS and FF, the three checks' summaries
      - 1,000 MB
 
+The partition views in the hand-off are the ones rebuilt with the clock pin's
+wire left to the top, whose clock tree path is about 28 ps shorter than that of
+the views that the top was built on and that its sign-off run of 12:19 read.
+That run's SPEF and SDC do not depend on the partition's Liberty, but its
+timing figures do, and the top has not been timed again on the new views.
+
 What was not done: the listing names the commit of the checkout that made the
 hand-off, since a database does not record the commit that built it. For these
 databases, which earlier commits built, that commit is not theirs. The SPEFs of
