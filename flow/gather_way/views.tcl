@@ -137,8 +137,7 @@ puts "Marked $constants constant outputs in $model"
 # CLOCK INSERTION
 # The model carries one clock tree path, so the arrivals at the flops and at the SRAM clock pins are
 # stated apart. They count from the earliest root buffer input on the clock pin's net, as flat timing
-# does, because the partition pin has no arrival of its own there. The wire from the pin to the root
-# buffers (about 29 ps here, driven by an ideal source) would otherwise be counted only on this side.
+# does, because the partition pin has no arrival of its own there.
 proc late_arrivals {pins} {
   set values {}
   foreach pin $pins {
