@@ -314,6 +314,8 @@ Records
   fragment table grids tried: ``way_second_pass.rst``
 - Beat path behind the head queue registers, with the skid buffer's straight
   path: ``beat_path.rst``
+- Partition views against flat clock insertion: ``model_insertion.rst``
+- Hand-off views from the first pass's final databases: ``handoff.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
