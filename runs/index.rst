@@ -312,6 +312,7 @@ Records
 - Revised budgets, partition clock edits tried, top rebuilt: ``second_pass.rst``
 - Partition second pass: scan re-walk by clock leaf, clock split by the column,
   fragment table grids tried: ``way_second_pass.rst``
+- Partition IR drop at the fragment table: ``way_ir.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
