@@ -177,9 +177,11 @@ for the grid only:
 Not checked
 -----------
 
-- No routed database was built with this grid, so the router's and the DRC
-  deck's verdict on the wider straps and their vias is not known, and the
-  whole sign-off run of the partition still stands on the first pass's grid.
+- No routed database was built with this grid, and the whole sign-off run of
+  the partition still stands on the first pass's grid. The router's checker
+  (``drt::check_drc``) found no marker on the grid and the placed cells in the
+  table's region or at the column's west face of ``ir1``'s placed database, nor
+  of ``ir0``'s, but the DRC deck was not run on the new straps and vias.
 - The centred pair helps because the static analysis draws each macro's
   current at the middle of its pin bars. The current of the real macro is not
   known, since the kit ships only an abstract and a typical Liberty view.
