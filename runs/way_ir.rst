@@ -35,7 +35,8 @@ The current map of the static analysis showed a second effect: each macro's
 current is drawn at the middle of each pin bar and runs along the bar to the
 nearest M5 straps, whose vias to M6 had two cuts each. With the halo overlap
 removed, the via of the strap 0.485 um from the middle carried 1.05 mA of the
-lower bank's 5.36 mA on VSS, and the strap two further out 0.50 mA.
+lower bank's 5.36 mA on VSS, and those of the next two straps 0.74 and
+0.50 mA.
 
 Hidden behind the table was a third miss on VDD. The clock buffers on the west
 face of the reorder buffer column dropped 4.10 mV (0.586%) in the same run
