@@ -316,6 +316,7 @@ Records
   path: ``beat_path.rst``
 - Partition views against flat clock insertion: ``model_insertion.rst``
 - Hand-off views from the first pass's final databases: ``handoff.rst``
+- Partition IR drop at the fragment table: ``way_ir.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
