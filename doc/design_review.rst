@@ -191,7 +191,7 @@ R13). The plan and Gather splitter interface carry every fix below.
        synthesis of ``token_router`` alone to ASAP7 cells the park lane's
        ``tok_in_source`` went from 20 to 9 levels behind the router's flops,
        and ``frag_token`` from 10 to 8 behind the walker's (run record
-       Token router logic depth). The ``beat_source`` part is open.
+       Token router logic depth). The ``beat_source`` part is the next row.
      - ``token_router`` unit test, flat setup on these paths at the next
        top run
    * - R12. Registering the over-budget crossings breaks the latency (beat
