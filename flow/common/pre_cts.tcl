@@ -59,9 +59,9 @@ if {[info exists ::env(CLOCK_SPLIT_MASTER)] && $::env(CLOCK_SPLIT_MASTER) ne ""}
   # With CLOCK_SPLIT_CLONE_FLOPS set, a clock gate goes to the side where most of its flops are, at
   # their centre, so that the gated net does not cross the column: in a trial of 23 December the
   # fragment intake's gate stood on the east face and its flops to the west, and its leaf nets
-  # reached 461 ps of slew. Legalization at the tree stage finds the gate a site. The partition
-  # leaves it unset: with it, the routed tree of its trial came out at 415.0 to 561.9 ps against
-  # 342.4 to 444.5 ps without (run record "Partition second pass").
+  # reached 461 ps of slew. Legalization at the tree stage finds the gate a site. With trees below
+  # every gate, the clones made the trial-route tree worse (415.0 to 561.9 ps against 342.4 to 444.5);
+  # with small gates driving their flops directly they took it from 280.0-399.4 to 284.6-322.8 ps.
   set gate_insts {}
   if {[info exists ::env(CLOCK_SPLIT_CLONE_FLOPS)] && $::env(CLOCK_SPLIT_CLONE_FLOPS) ne ""} {
     set gate_insts [$block getInsts]

@@ -85,6 +85,7 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CLOCK_SPLIT_MASTER = fakeram_256x128
 export CLOCK_SPLIT_NET = fclk
+export CLOCK_SPLIT_CLONE_FLOPS = 8
 export CLOCK_GATE_TREE_CELL = ICGx3_ASAP7_75t_L
 export CLOCK_GATE_DIRECT_SINKS = 12
 export CLOCK_GATE_DIRECT_SPAN = 25
@@ -101,9 +102,6 @@ export SETUP_SLACK_MARGIN = 5
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The router takes 19 to 40 minutes a round here at 12 threads (second pass, 23 December: 22,690
-# violations after the first round). Both passes stop it after three rounds to reach GDS within a
-# working session, and skip the antenna repair after it (each repair reruns the router); what is
-# left stands in the sign-off record.
-export DETAILED_ROUTE_END_ITERATION = 2
+# The router runs its normal schedule. Antenna repair after it is skipped: each repair reruns the
+# router, and the global route stage repairs antennas already.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
