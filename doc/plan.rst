@@ -531,33 +531,46 @@ clock pins are taken off the tree builder's macro tree before CTS and hung on
 the register tree after it, because the tree builder otherwise clocks SRAMs
 apart from the flops.
 
-The spine's registers near the root would otherwise clock some 300 ps before
-the partition flops. We give their leaf nets delay so that they land with the
-partition flops, at about 450 ps. The merge, walker and skid buffer flops then
-see the same clock as the partition registers they talk to.
+Every flop and SRAM clock pin of the die must land inside one window of
+100 ps that ends at 595 ps from the ``fclk`` port at SS. We budget the window
+from the partition's tree, which is the larger part and the harder to move,
+and land the spine's registers inside it. The spine's registers near the
+root would otherwise clock some 250 ps early, so their leaf nets get delay.
+The merge, walker and skid buffer flops then see the same clock as the
+partition registers they talk to.
 
 .. list-table::
    :header-rows: 1
    :widths: 55 15 15
 
-   * - Segment
-     - Plan
+   * - Segment (SS)
+     - Budget
      - Limit
-   * - ``fclk`` port to partition clock pin (136 um of trunk and branch)
-     - 150 ps
+   * - ``fclk`` port to each partition clock pin (136 um of trunk and
+       branch), the same for all four within 10 ps
+     - 190 to 210 ps
      -
-   * - Partition clock pin to flops and SRAM clock pins
-     - 300 ps
+   * - Partition clock pin to its flops and SRAM clock pins
+     - 280 to 330 ps
      -
-   * - Port driver (``BUFx2`` in the constraints)
-     - 25 ps
+   * - Partition flops and SRAM pins, flat
+     - 470 to 540 ps
+     -
+   * - Spine flops and clock gate outputs, flat
+     - 480 to 540 ps
      -
    * - Port to any flop or SRAM clock pin, flat
-     - 480 ps
+     - 540 ps
      - 595 ps
    * - Skew over all flops and SRAM clock pins, flat
      - 70 ps
      - 100 ps
+   * - SRAM clock pins against the flops of their own partition
+     - within the partition's window
+     -
+   * - Leaf clock slew at TT
+     - 60 ps
+     - 60 ps
    * - Flat extracted insertion against the partition's model
      -
      - 20 ps
@@ -565,16 +578,54 @@ see the same clock as the partition registers they talk to.
      -
      - 10% of cell area
 
-The 150 ps covers three ``BUFx12`` stages about 45 um apart with the wire
-between them *(estimate)*. The 300 ps follows the sign-off tool's notes on
-closing, where a ``BUFx12`` tree with its wires on M5 reached about 300 ps at
-52,000 cells in this kit. A partition has under half as many. The sum,
-150 + 300 + 25 = 475 ps, is planned as 480 ps and leaves 115 ps under the
-limit for the 5% late derate and the 20 ps rule.
+The port-to-pin figure is what the top's tree reached on its trunk and the
+four branches (193.5 to 206.3 ps at SS on the partition views, top run
+``base`` of 2026-12-23 06:06). The partition's figure is its trial-route
+tree after the changes below (284.6 to 322.8 ps at SS, variant ``c3`` of
+2026-12-23 on the first-pass placement). The 55 ps left under the insertion
+limit covers the 5% late derate on about 540 ps (27 ps) and the difference
+between trial route and extraction.
 
-We split the 70 ps of skew as 40 ps inside a partition, 10 ps between the four
-branches and 20 ps between the spine's registers and the partitions'. That
-leaves 30 ps under the limit for variation between corners.
+The reorder buffer macros get no offset from the flops. Their read data reach
+the spine's head-queue registers through the bypass or the macro in about
+620 ps of the 1,111 ps cycle, so a late macro clock costs setup only at the
+edge of the window. The return buses from those macros run into spine flops
+clocked inside the same window, so hold on them rests on the macros'
+clock-to-output (218 ps in the typical-only view, which stands for every
+corner, *estimate*) and not on a clock offset. A macro clock pin anywhere in
+the partition's window serves both.
+
+Inside the partition the tree is built to that window as follows. The reorder
+buffer column stands in the middle, so the register tree is split by its side:
+one tap buffer on each side at the centre of that side's sinks, and the clock
+net into the taps is the only register net that crosses the column. A clock
+gate whose flops lie on both sides, 8 or more on the smaller side, is cloned
+so that each side has its own. The 140 or so gates of 12 flops or fewer within
+25 um drive their flops themselves, as the LVT ``ICGx3`` cell, with no buffer
+below them; larger gated groups get a tree of their own. The tree is then
+balanced on placement estimates, timed again on a trial global route, and its
+late branches moved to earlier nets. The table shows what each step gave on
+the first-pass placement (SS, from the partition pin).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Partition tree
+     - Balanced tree
+     - Trial route
+   * - One tree, stock gates (first pass)
+     - 379.7 to 459.1 ps
+     - 406.0 to 601.8 ps
+   * - Split by the column (``p9``)
+     - 346.3 to 383.6 ps
+     - 361.8 to 417.2 ps
+   * - Small gates drive their flops, ``ICGx3`` (``c2``)
+     - 267.0 to 301.6 ps
+     - 280.0 to 399.4 ps
+   * - Gates cloned across the column (``c3``)
+     - 272.9 to 307.8 ps
+     - 284.6 to 322.8 ps
 
 Each partition's Liberty states its insertion to flops and to SRAM clock pins
 separately, and the flat extracted values must land within 20 ps of them. Two
