@@ -35,6 +35,7 @@ module axi_memory
     logic [39:0] addr;
     logic        second;
     int unsigned ready_cycle;
+    int unsigned issue_cycle;
   } request_t;
 
   // The fabric takes frst_n through four stages, so it leaves reset with the way. The bench starts in reset.
@@ -45,6 +46,11 @@ module axi_memory
   int          order [$];                       // ids in AR order
   int unsigned attr_cycles [$];
   logic [6:0]  attr_values [$];
+
+  int unsigned next_first_cycle = 0;             // earliest cycle for a fragment's first beat
+  int unsigned overtaken = 0;                    // fragments finished while the oldest waits
+  int unsigned overtaken_max = 0;
+  int unsigned oldest_wait_max = 0;              // AR handshake to last beat of the oldest
 
   logic        ar_waiting = 1'b0;
   logic [6:0]  held_arid;
@@ -129,6 +135,7 @@ module axi_memory
     request.addr = araddr;
     request.second = 1'b0;
     request.ready_cycle = cycle + 1 + random_range(settings.latency_min, settings.latency_max);
+    request.issue_cycle = cycle;
     requests[int'(arid)] = request;
     order.push_back(int'(arid));
   endfunction
@@ -144,6 +151,7 @@ module axi_memory
       else
         requests[id].ready_cycle = cycle + 1 + random_range(0, settings.second_gap_max);
     end else begin
+      watch_overtaking(id);
       requests.delete(id);
       foreach (order[index]) begin
         if (order[index] == id) begin
@@ -154,20 +162,57 @@ module axi_memory
     end
   endfunction
 
+  // The oldest request still lacking its last beat, and how many others finish meanwhile
+  function automatic void watch_overtaking(int id);
+    if (order.size() == 0) return;
+    if (id != order[0]) begin
+      overtaken++;
+      if (overtaken > overtaken_max) overtaken_max = overtaken;
+      if (settings.overtake_limit != 0 && overtaken > settings.overtake_limit)
+        bench_fail($sformatf("%s id %0d finished while id %0d (0x%010h, requested in cycle %0d) still waits, %0d fragments ahead of it, at most %0d allowed",
+                             where(), id, order[0], requests[order[0]].addr, requests[order[0]].issue_cycle, overtaken,
+                             settings.overtake_limit));
+    end else begin
+      overtaken = 0;
+      if (cycle - requests[id].issue_cycle > oldest_wait_max) oldest_wait_max = cycle - requests[id].issue_cycle;
+    end
+  endfunction
+
+  function automatic logic may_start(int id);
+    return requests[id].second || cycle + 1 >= next_first_cycle;
+  endfunction
+
+  // Youngest first: a fragment that has begun finishes, else the youngest ready one begins.
+  function automatic int youngest_ready();
+    foreach (order[index]) begin
+      if (requests[order[index]].second && requests[order[index]].ready_cycle <= cycle + 1) return order[index];
+    end
+    for (int index = order.size() - 1; index >= 0; index--) begin
+      if (requests[order[index]].ready_cycle <= cycle + 1 && may_start(order[index])) return order[index];
+    end
+    return -1;
+  endfunction
+
   function automatic void present_beat();
     int candidates [$];
     int id;
     logic [39:0] address;
     rvalid <= 1'b0;
     if (settings.hold || ($urandom % 100) >= settings.rvalid_percent) return;
-    foreach (order[index]) begin
-      if (requests[order[index]].ready_cycle <= cycle + 1) begin
-        candidates.push_back(order[index]);
-        if (candidates.size() == settings.pick_depth) break;
+    if (settings.youngest) begin
+      id = youngest_ready();
+      if (id < 0) return;
+    end else begin
+      foreach (order[index]) begin
+        if (requests[order[index]].ready_cycle <= cycle + 1 && may_start(order[index])) begin
+          candidates.push_back(order[index]);
+          if (candidates.size() == settings.pick_depth) break;
+        end
       end
+      if (candidates.size() == 0) return;
+      id = candidates[$urandom % candidates.size()];
     end
-    if (candidates.size() == 0) return;
-    id = candidates[$urandom % candidates.size()];
+    if (!requests[id].second) next_first_cycle = cycle + 1 + settings.answer_gap;
     address = requests[id].addr + (requests[id].second ? 40'd32 : 40'd0);
     rvalid <= 1'b1;
     rid <= 7'(id);
@@ -184,6 +229,8 @@ module axi_memory
       expected_cycle.delete();
       requests.delete();
       order.delete();
+      overtaken = 0;
+      next_first_cycle = 0;
       attr_values.delete();
       attr_cycles.delete();
       ar_waiting <= 1'b0;

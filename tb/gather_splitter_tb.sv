@@ -13,6 +13,9 @@ module gather_splitter_tb;
   localparam logic [6:0] ATTR_RESET = 7'h03;
   localparam int unsigned INITIAL_RESET_CYCLES = 12;
   localparam int unsigned STALL_LIMIT = 3000;         // cycles without a beat while beats are owed
+  localparam int unsigned RUN_CYCLES = 20000;         // watchdog for each test of a run
+  localparam int unsigned COVERED_LATENCY = 128;      // memory latency that the read allowance covers
+  localparam int unsigned READ_ALLOWANCE = 16;
 
   // CLOCK AND RESET
   logic        fclk = 1'b0;
@@ -311,7 +314,7 @@ module gather_splitter_tb;
   int unsigned window_first_cycle = 0;
   int unsigned window_last_cycle = 0;
   logic        watch_stall = 1'b1;
-  int unsigned watchdog_cycles = 20000;
+  int unsigned watchdog_cycles = RUN_CYCLES;
 
   typedef struct {
     int unsigned cycle;
@@ -689,7 +692,13 @@ module gather_splitter_tb;
     end
   endtask
 
+  // A test that follows another in the same run starts from a reset of its own.
   task automatic start(command_t first);
+    if (frst_n) begin
+      send(first);
+      reset_block(INITIAL_RESET_CYCLES, 1'b0);
+      return;
+    end
     send(first, INITIAL_RESET_CYCLES + 1);
     wait_cycle(INITIAL_RESET_CYCLES);
     frst_n <= 1'b1;
@@ -745,6 +754,8 @@ module gather_splitter_tb;
     $display("FIGURE steady_end_ns %0d", int'((real'(window_last_cycle) + 0.5) * period_ns));
     drain();
     check_idle_registers();
+    $display("activity for power: sign-off takes it from the whole of this run, %0d cycles with %0d beats returned and %0d AR requests",
+             cycle, returned_beats, requests_sent[0] + requests_sent[1] + requests_sent[2] + requests_sent[3]);
   endtask
 
   task automatic run_stream();
@@ -801,6 +812,7 @@ module gather_splitter_tb;
     end
     first_beat = returned_beats;
     measure_throughput("stream_beats_per_cycle", first_beat + 200, first_beat + planned - 200);
+    $display("activity for power: not from this run; sign-off takes it from the workload run");
     drain();
 
     // Two fragments in a row from one way (granules 7 and 8 of each 1 KB block), all held in the
@@ -1368,7 +1380,7 @@ module gather_splitter_tb;
     int recent [$];
     set_memories(default_memory());
     set_client(100);
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 2 * RUN_CYCLES;
     source = random_source();
     start(make_command(source, 2, 1024, 24'h01_0000, 256, 1'b0));
     send(make_command(source, 4, 4, 512, 256, 1'b0));
@@ -1438,6 +1450,7 @@ module gather_splitter_tb;
     // Reset in full flow, with commands waiting and an AHB write during reset
     while (u_scoreboard.beat_count < 200) @(negedge fclk);
     for (int extra = 0; extra < 6; extra++) send(random_command(sources[$urandom % sources.size()], 1'b0, 3, 6));
+    expect_traffic(1'b1);
     reset_block(10, 1'b1);
     expect_value(ATTR_ADDR, {25'd0, ATTR_RESET});
     expect_value(CTRL_ADDR, 32'h1);
@@ -1457,6 +1470,15 @@ module gather_splitter_tb;
     for (int extra = 0; extra < 6; extra++) send(random_command(sources[$urandom % sources.size()], 1'b1, 3, 8));
     wait_cycles(60);
     for (int extra = 0; extra < 6; extra++) send(random_command(sources[$urandom % sources.size()], 1'b0, 3, 6));
+    begin
+      int unsigned deadline;
+      deadline = cycle + 400;
+      while (!arvalid[2] || !ret_valid) begin
+        @(negedge fclk);
+        if (cycle > deadline) bench_fail($sformatf("cycle %0d: no AR waiting on m2_axi and no beat waiting", cycle));
+      end
+    end
+    expect_traffic(1'b0);
     reset_block(8 + $urandom % 4, 1'b0);
     set_memories(default_memory());
     set_client(100);
@@ -1465,6 +1487,14 @@ module gather_splitter_tb;
     drain();
     check_idle_registers();
   endtask
+
+  // A reset in mid-traffic has commands waiting, beats owed and, in full flow, reads at the memories.
+  function automatic void expect_traffic(logic reads);
+    if (command_queue.size() == 0 || !u_scoreboard.busy() || (reads && memories_idle()))
+      bench_fail($sformatf("cycle %0d: reset came with %0d commands waiting, %0d beats owed, memories %s", cycle,
+                           command_queue.size(), u_scoreboard.expected_beats - u_scoreboard.beat_count,
+                           memories_idle() ? "idle" : "busy"));
+  endfunction
 
   task automatic run_late_beat();
     memory_settings_t settings;
@@ -1513,35 +1543,286 @@ module gather_splitter_tb;
     check_idle_registers();
   endtask
 
+  // TOKEN RACES
+  // Sources 1 to 3 hand their tokens to way 0 from ways 1 to 3, source 4's token parks with a
+  // record for way 0, and source 5 sends a first fragment to way 0 while its token is parked
+  // with no record. The answer delays of ways 1 to 3 and the spacing of source 5's command are
+  // swept, so that in some rounds way 0 is handed all five tokens in one cycle.
+  task automatic run_five_tokens();
+    memory_settings_t settings;
+    int unsigned round;
+    settings = default_memory();
+    settings.latency_min = 2;
+    settings.latency_max = 2;
+    settings.arready_percent = 100;
+    settings.rvalid_percent = 100;
+    settings.second_gap_max = 0;
+    settings.pick_depth = 1;
+    settings.hold = 1'b1;
+    set_memories(settings);
+    set_client(100);
+    round = 0;
+    for (int lead = -1; lead <= 3; lead++) begin
+      for (int spacing = -4; spacing <= 8; spacing++) begin
+        int unsigned earlier [4];
+        int unsigned release_at;
+        int delay [4];
+        for (int way = 0; way < 4; way++) earlier[way] = requests_sent[way];
+
+        // Source 4 first, so that way 0 answers it before the others
+        if (round == 0) start(command_for_ways(4, '{0}));
+        else send(command_for_ways(4, '{0}));
+        wait_requests(0, earlier[0] + 1);
+        for (int sender = 1; sender <= 3; sender++) send(command_for_ways(sender, '{sender, 0}));
+        for (int sender = 1; sender <= 3; sender++) wait_requests(sender, earlier[sender] + 1);
+        wait_requests(0, earlier[0] + 4);
+
+        // Its next burst records way 0 while the token is out
+        send(command_for_ways(4, '{0}));
+        wait_requests(0, earlier[0] + 5);
+
+        // One way in three is a cycle off the others
+        for (int way = 1; way < 4; way++) delay[way] = lead + ((round % 3 == 1 && way == 2) ? 1 : 0)
+                                                            - ((round % 3 == 2 && way == 3) ? 1 : 0);
+        release_at = cycle + 8;
+        send(command_for_ways(5, '{0}), int'(release_at) + spacing);
+        for (int step = -2; step <= 5; step++) begin
+          wait_cycle(int'(release_at) + step);
+          if (step == 0) set_hold(0, 1'b0);
+          for (int way = 1; way < 4; way++) begin
+            if (delay[way] == step) set_hold(way, 1'b0);
+          end
+        end
+        drain();
+        for (int way = 0; way < 4; way++) set_hold(way, 1'b1);
+        round++;
+      end
+    end
+    for (int way = 0; way < 4; way++) set_hold(way, 1'b0);
+    check_idle_registers();
+  endtask
+
+  // A 4 KB page on a fresh region whose granules hash as their offsets alone
+  function automatic logic [39:0] quiet_page();
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      logic [39:0] page;
+      page = random_address() & ~40'hFFF;
+      page[13:12] = page[13:12] ^ way_of(page);
+      if (region_free(shaped(0, page, 1, 64, 4096, 1'b0))) return page;
+    end
+    bench_fail("bench found no free page");
+    return '0;
+  endfunction
+
+  // Source 5 reads 0x080 (way 2) alone, then 0x380, 0x3C0 and 0x400 (ways 1, 0, 1) while its
+  // token is out. Way 2's answer is swept so that 0x3C0 leaves the walker around the cycle in
+  // which the token parks. Every beat must come back in raster order and the burst complete.
+  task automatic run_frag_token_race();
+    memory_settings_t settings;
+    settings = default_memory();
+    settings.latency_min = 2;
+    settings.latency_max = 2;
+    settings.arready_percent = 100;
+    settings.rvalid_percent = 100;
+    settings.second_gap_max = 0;
+    settings.hold = 1'b1;
+    set_memories(settings);
+    set_client(100);
+    for (int offset = -6; offset <= 14; offset++) begin
+      logic [39:0] page;
+      command_t alone;
+      command_t line;
+      int unsigned earlier;
+      int unsigned release_at;
+      page = quiet_page();
+      alone = shaped(5, page + 40'h080, 1, 1, 64, 1'b0);
+      line = shaped(5, page + 40'h380, 1, 3, 192, 1'b0);
+      claim(alone);
+      claim(line);
+      earlier = requests_sent[2];
+      if (offset == -6) start(alone);
+      else send(alone);
+      wait_requests(2, earlier + 1);
+      release_at = cycle + 12;
+      send(line, int'(release_at) + offset);
+      wait_cycle(release_at);
+      for (int way = 0; way < 4; way++) set_hold(way, 1'b0);
+      drain();
+      for (int way = 0; way < 4; way++) set_hold(way, 1'b1);
+    end
+    for (int way = 0; way < 4; way++) set_hold(way, 1'b0);
+    check_idle_registers();
+  endtask
+
+  // READ ALLOWANCE
+  // The memory answers the youngest outstanding read first, one fragment every 8 cycles on each
+  // way, while one source streams. No way may let more than READ_ALLOWANCE - 1 fragments finish
+  // while its oldest one waits.
+  task automatic run_youngest_first();
+    memory_settings_t settings;
+    int source;
+    int unsigned planned;
+    int unsigned waits [4];
+    int unsigned overtaken [4];
+    int unsigned wait_max;
+    int unsigned overtaken_max;
+    logic [1:0] last_way;
+    settings = default_memory();
+    settings.latency_min = 4;
+    settings.latency_max = 4;
+    settings.arready_percent = 100;
+    settings.rvalid_percent = 100;
+    settings.second_gap_max = 0;
+    settings.youngest = 1'b1;
+    settings.answer_gap = 8;
+    settings.overtake_limit = READ_ALLOWANCE - 1;
+    set_memories(settings);
+    set_client(100);
+    source = random_source();
+    last_way = 2'(random_range(0, 3));
+    start(spread_command(source, last_way));
+    planned = 0;
+    while (planned < 1600) begin
+      command_t command;
+      command = spread_command(source, last_way);
+      planned += beats_of(command);
+      send(command);
+    end
+    drain();
+    waits = '{g_memory[0].u_memory.oldest_wait_max, g_memory[1].u_memory.oldest_wait_max,
+              g_memory[2].u_memory.oldest_wait_max, g_memory[3].u_memory.oldest_wait_max};
+    overtaken = '{g_memory[0].u_memory.overtaken_max, g_memory[1].u_memory.overtaken_max,
+                  g_memory[2].u_memory.overtaken_max, g_memory[3].u_memory.overtaken_max};
+    wait_max = waits.max()[0];
+    overtaken_max = overtaken.max()[0];
+    $display("FIGURE oldest_fragment_wait_cycles %0d", wait_max);
+    $display("youngest_first: at most %0d fragments finished on one way while its oldest waited", overtaken_max);
+    set_memories(default_memory());
+    check_idle_registers();
+  endtask
+
+  // The memory answers every read exactly COVERED_LATENCY cycles after its AR handshake, and is
+  // otherwise always ready, so the read allowance alone sets the rate.
+  function automatic memory_settings_t covered_memory();
+    memory_settings_t settings;
+    settings = default_memory();
+    settings.latency_min = COVERED_LATENCY - 1;       // a beat goes out the cycle after it is ready
+    settings.latency_max = COVERED_LATENCY - 1;
+    settings.arready_percent = 100;
+    settings.rvalid_percent = 100;
+    settings.second_gap_max = 0;
+    return settings;
+  endfunction
+
+  task automatic run_latency_spread();
+    int sources [$];
+    int unsigned planned;
+    int unsigned first_beat;
+    set_memories(covered_memory());
+    set_client(100);
+    $display("latency_spread: memory latency %0d cycles", COVERED_LATENCY);
+    pick_sources(sources, 6);
+    start(random_command(sources[0], 1'b1, 4, 8));
+    planned = 0;
+    while (planned < 3600) begin
+      command_t command;
+      command = random_command(sources[$urandom % sources.size()], 1'b1, 4, 8);
+      planned += beats_of(command);
+      send(command);
+    end
+    first_beat = returned_beats;
+    measure_throughput("latency_spread_beats_per_cycle", first_beat + 500, first_beat + planned - 300);
+    $display("activity for power: not from this run; sign-off takes it from the workload run");
+    drain();
+    set_memories(default_memory());
+    check_idle_registers();
+  endtask
+
+  task automatic run_latency_stream();
+    int source;
+    int unsigned planned;
+    int unsigned first_beat;
+    logic [1:0] last_way;
+    set_memories(covered_memory());
+    set_client(100);
+    $display("latency_stream: memory latency %0d cycles", COVERED_LATENCY);
+    source = random_source();
+    last_way = 2'(random_range(0, 3));
+    start(spread_command(source, last_way));
+    planned = 0;
+    while (planned < 2400) begin
+      command_t command;
+      command = spread_command(source, last_way);
+      planned += beats_of(command);
+      send(command);
+    end
+    first_beat = returned_beats;
+    measure_throughput("latency_stream_beats_per_cycle", first_beat + 400, first_beat + planned - 200);
+    $display("activity for power: not from this run; sign-off takes it from the workload run");
+    drain();
+    set_memories(default_memory());
+    check_idle_registers();
+  endtask
+
   // MAIN
+  // A run names one test or several separated by commas, which follow each other with a reset
+  // between them. The bench may have twelve runs, so related tests share one.
+  function automatic void split_tests(string list, ref string tests [$]);
+    int first;
+    first = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        tests.push_back(list.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+  endfunction
+
   initial begin
-    string test;
+    string list;
+    string tests [$];
     int unsigned seed;
+    logic latency_required;
     for (int way = 0; way < 4; way++) begin
       memory_settings[way] = default_memory();
       requests_sent[way] = 0;
     end
     foreach (source_returned[source]) source_returned[source] = 0;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("test=%s", list)) list = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    $display("run %s, clock period %0.3f ns", test, period_ns);
-    case (test)
-      "workload": run_workload();
-      "stream": run_stream();
-      "unaligned": run_unaligned();
-      "short_bursts": run_short_bursts();
-      "mixed": run_mixed();
-      "backpressure": run_backpressure();
-      "errors": run_errors();
-      "registers": run_registers();
-      "contexts": run_contexts();
-      "wrap": run_wrap();
-      "reset": run_reset();
-      "late_beat": run_late_beat();
-      default: bench_fail($sformatf("unknown test %s", test));
-    endcase
-    u_scoreboard.check_drained();
-    u_latency.report(test == "workload" || test == "stream" || test == "late_beat");
+    $display("run %s, clock period %0.3f ns", list, period_ns);
+    split_tests(list, tests);
+    latency_required = 1'b0;
+    foreach (tests[index]) begin
+      string test;
+      test = tests[index];
+      watchdog_cycles = cycle + RUN_CYCLES;
+      if (tests.size() > 1) $display("test %s from cycle %0d", test, cycle);
+      if (index != 0 && test == "registers") bench_fail("registers must be the first test of a run");
+      case (test)
+        "workload": run_workload();
+        "stream": run_stream();
+        "unaligned": run_unaligned();
+        "short_bursts": run_short_bursts();
+        "mixed": run_mixed();
+        "backpressure": run_backpressure();
+        "errors": run_errors();
+        "registers": run_registers();
+        "contexts": run_contexts();
+        "wrap": run_wrap();
+        "reset": run_reset();
+        "late_beat": run_late_beat();
+        "five_tokens": run_five_tokens();
+        "frag_token_race": run_frag_token_race();
+        "youngest_first": run_youngest_first();
+        "latency_spread": run_latency_spread();
+        "latency_stream": run_latency_stream();
+        default: bench_fail($sformatf("unknown test %s", test));
+      endcase
+      u_scoreboard.check_drained();
+      latency_required |= test inside {"workload", "stream", "late_beat", "latency_spread", "latency_stream"};
+    end
+    u_latency.report(latency_required);
     $display("FIGURE cycles %0d", cycle);
     $display("%0d beats returned, %0d with errors", u_scoreboard.total_beats, u_scoreboard.total_errors);
     $display("BENCH PASS");

@@ -21,6 +21,9 @@ package gather_tb_pkg;
     int unsigned rvalid_percent;
     int unsigned second_gap_max;     // extra cycles before a fragment's second beat
     int unsigned pick_depth;         // pick among the oldest ready requests, 0 for all
+    logic        youngest;           // answer the youngest ready request, one fragment at a time
+    int unsigned answer_gap;         // cycles between the first beats of two fragments, 0 for none
+    int unsigned overtake_limit;     // fragments that may finish while the oldest waits, 0 for no check
     logic        hold;               // no new R beat
     logic        hold_ar;            // arready low
     logic        errors;             // SLVERR and DECERR on chosen addresses
@@ -63,6 +66,9 @@ package gather_tb_pkg;
     settings.rvalid_percent = 85;
     settings.second_gap_max = 3;
     settings.pick_depth = 0;
+    settings.youngest = 1'b0;
+    settings.answer_gap = 0;
+    settings.overtake_limit = 0;
     settings.hold = 1'b0;
     settings.hold_ar = 1'b0;
     settings.errors = 1'b0;
