@@ -120,7 +120,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list $(CTS_BUF_LIST) -clk_nets fclk
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_clock_tree.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/post_clock_tree.tcl
-export CLOCK_GATE_CLONE_CELL = ICGx2_ASAP7_75t_L
+# An ICGx2 clone ahead of 16 flops gave its flops 69.6 ps of clock slew at TT (limit 60 ps) in the
+# sign-off of 23 December. ICGx4 has the same setup time on ENA.
+export CLOCK_GATE_CLONE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_CLONE_FLOPS = 16
 export CLOCK_GATE_CLONE_SPAN = 24
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
