@@ -106,6 +106,10 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/release_units.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place_repair.tcl
 export TNS_END_PERCENT = 100
+# Routed nets come out slower than their placement and global-route estimates: at the sign-off of
+# 23 December 217 pins were over the 320 ps slew limit at SS that global route's repair had passed.
+# Repairs aim 20% under the limit.
+export SLEW_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -99,6 +99,21 @@ foreach gate $gates {
 global_connect
 utl::info FLW 770 "Cloned clock gates: [llength $gates] gates, $clones clones"
 
+# ENABLE NETS OF THE CLONES
+# Every clone hangs on its gate's ENA and SE nets, which placement has already buffered for the gate
+# alone, and no later step before global route repairs them: in the top of 23 December the scan_en
+# leaves drove up to 132 gate SE pins and ENA nets up to 26 clones (651 ps and 853 ps of slew at SS).
+# They are repaired here, with the slew margin that global route also uses, and the tree builder's
+# legalization places the new buffers.
+# The partition's Liberty sets no slew limit on its pins, so no repair saw the long nets into them
+# (frag_addr into the south pair reached 432 ps at SS at the tree stage). Sign-off holds every pin to
+# the cells' 320 ps, and so does the flow from here on.
+set_max_transition 320 [current_design]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+global_connect
+
 # PARTITION CLOCK PINS
 # The partitions are clocked from a trunk of their own (post_clock_tree.tcl), so the tree builder
 # balances the spine alone.
