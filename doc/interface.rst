@@ -107,9 +107,10 @@ Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``fclk`` and ``frst_n`` (active low, synchronous) enter at the north end.
-``scan_en``, ``scan_in[39:0]`` and ``scan_out[39:0]`` are at the south end.
 Chains 0 to 7 are the spine's, and chains ``8 + 8N`` to ``15 + 8N`` run
-through partition ``u_wayN``. ``scan_en`` is held low in functional mode.
+through partition ``u_wayN``. ``scan_en`` and the scan ports of chains 0 to 7
+and 24 to 39 are at the south end. The scan ports of chains 8 to 23, which run
+through the north pair, are at the north end. ``scan_en`` is held low in functional mode.
 
 Registers
 ---------

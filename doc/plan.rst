@@ -435,7 +435,10 @@ clock pin face the die centre.
      - ``fclk``
      - North edge at the spine's centre line, M5
    * - ``gather_splitter``
-     - ``ahb_``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_in``, ``scan_out`` of the chains through ``u_way0`` and ``u_way1``
+     - North edge within the spine, M5
+   * - ``gather_splitter``
+     - ``ahb_``, ``scan_en``, the other ``scan_in`` and ``scan_out``
      - South edge within the spine, M5
    * - ``gather_splitter``
      - ``m0_axi_``, ``m2_axi_`` (``m1_axi_``, ``m3_axi_``)

@@ -52,10 +52,34 @@ if {[llength $tied_ports] > 0} {
   puts "Kept [llength $tied_ports] tied memory port pins on their partitions' edges"
 }
 
+# PARTITION SCAN PORTS
+# A partition's chains run straight through to the top's scan ports, and each partition's scan pins
+# face the spine about 67 um from its own die edge. The north pair's ports go on the north edge:
+# from the south edge, the clock-to-output inside the partition and 200 um of wire left scan_out[15]
+# and scan_out[23] 20.2 ps short in the sign-off of 23 December.
+set north_scan_ports {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "gather_way" && [[$inst getBBox] yMin] > [$die dy] / 2} {
+      lappend north_scan_ports [$bterm getName]
+      break
+    }
+  }
+}
+puts "Placed [llength $north_scan_ports] scan ports of the north partitions on the north edge"
+
 # CLIENT PORT AND RESET OVER THE NORTH END OF THE SPINE
-set north_pins [concat [get_ports cmd_*] [get_ports ret_*] [get_ports frst_n]]
+set north_pins [concat [get_ports cmd_*] [get_ports ret_*] [get_ports frst_n] [get_ports $north_scan_ports]]
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
 
 # REGISTER AND SCAN PORTS UNDER THE SOUTH END OF THE SPINE
-set south_pins [concat [get_ports ahb_*] [get_ports scan_*]]
+set south_scan_ports {}
+foreach port [get_ports scan_*] {
+  if {[get_full_name $port] ni $north_scan_ports} {
+    lappend south_scan_ports $port
+  }
+}
+set south_pins [concat [get_ports ahb_*] $south_scan_ports]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
