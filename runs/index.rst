@@ -312,6 +312,8 @@ Records
 - Revised budgets, partition clock edits tried, top rebuilt: ``second_pass.rst``
 - Partition second pass: scan re-walk by clock leaf, clock split by the column,
   fragment table grids tried: ``way_second_pass.rst``
+- Top tree-stage fixes for slew, clock slew and scan outputs, router band
+  tried: ``top_tree_fixes.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
