@@ -98,9 +98,10 @@ What did not work
   worst 381.3 ps). Only ``all_fix``, whose placement also repaired with
   ``SLEW_MARGIN = 20``, is clean. So the tree-stage repair alone does not
   close the SE nets, and global route's repair still has to.
-- Global route of ``all_fix`` was started at one thread. It was still in
-  congestion iterations (20 of 30, against 9 for ``base``) when this was
-  written, so no global-route figure is given.
+- Global route of ``all_fix`` was started at one thread at 20:03. It was
+  still in its extra congestion iterations (22 of 30, against 9 for
+  ``base``) at 20:55 and was stopped there, so no global-route figure is
+  given. Whether the extra buffers or the router band crowd it is not known.
 
 Not run: global route to completion, detailed routing, extraction and
 sign-off. The partition views of ``base`` were rebuilt at 20:25 during this
