@@ -317,6 +317,8 @@ Records
 - Partition views against flat clock insertion: ``model_insertion.rst``
 - Hand-off views from the first pass's final databases: ``handoff.rst``
 - Partition IR drop at the fragment table: ``way_ir.rst``
+- Top tree-stage fixes for slew, clock slew and scan outputs, router band
+  tried: ``top_tree_fixes.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
