@@ -1,19 +1,21 @@
 Runs
 ====
 
-Every run below is on 2026-12-22, named by its flow variant and start time,
-but the last four, which are on 2026-12-23.
-Runs since 02:22 share the build folder ``build/flow`` for both levels; the
-top runs before 02:43 had a build folder of their own.
+Runs are named by their flow variant and start time. Those without a date are
+on 2026-12-22; the others carry theirs. Runs since 2026-12-22 02:22 share the
+build folder ``build/flow`` for both levels; the top runs before 02:43 had a
+build folder of their own.
 
 Slack is at SS with ideal clocks, in the functional mode (``scan_en`` held
 low), after the setup repair that follows detailed placement, unless the
-stage says otherwise. Hold is the worst hold slack with ideal clocks, so it
-says little before the clock tree. Overflow is the share of overflowed tiles
-in global placement's routability estimate, in the snapshot that it kept,
-with the last figure it printed in brackets. Nothing has been routed, so
-there is no DRC count yet. Area is the standard-cell area with taps, and
-cells are placed cells without taps.
+stage or a note says otherwise. Hold is the worst hold slack with ideal
+clocks, so it says little before the clock tree. Overflow is the share of
+overflowed tiles in global placement's routability estimate, in the snapshot
+that it kept, with the last figure it printed in brackets, or the overflowed
+edges of global routing where the run reached it. DRC is the detailed
+router's violation count after its last round; runs that stopped before
+detailed routing say "not routed". Area is the standard-cell area with taps,
+and cells are placed cells without taps.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +263,24 @@ cells are placed cells without taps.
      - 5,807 :sup:`12`
      - 5,890
      -
+   * - ``gather_way`` ``c2`` 2026-12-23 19:32
+     - global route, repaired :sup:`16`
+     - -1.7 :sup:`8`
+     - -1.7 :sup:`8`
+     - -25.4 :sup:`8`
+     - 0 edges
+     - not routed
+     - 5,830
+     - 41,459
+   * - ``gather_way`` ``c3`` 2026-12-23 20:02
+     - global route, repaired :sup:`16`
+     - -22.0 :sup:`8`
+     - -1,531 :sup:`8`
+     - +8.1 :sup:`8`
+     - 0 edges
+     - not routed
+     - 5,726
+     - 40,585
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -289,6 +309,10 @@ cells are placed cells without taps.
     14:57. The scan re-walk had moved logic onto another flop on two
     chains; the figures are sign-off's for the layout, not a sign-off result
     (runs/way_second_pass.rst).
+16. From the first pass's placement, the tree stage and global route at 4
+    threads, with the partition clock tree changes of
+    runs/way_clock_tree_budget.rst; cells and area are standard cells at the
+    end of the stage.
 
 Records
 -------
@@ -317,6 +341,7 @@ Records
 - Partition views against flat clock insertion: ``model_insertion.rst``
 - Hand-off views from the first pass's final databases: ``handoff.rst``
 - Partition IR drop at the fragment table: ``way_ir.rst``
+- Partition clock tree to the flat budget: ``way_clock_tree_budget.rst``
 - Top tree-stage fixes for slew, clock slew and scan outputs, router band
   tried: ``top_tree_fixes.rst``
 
