@@ -51,6 +51,7 @@ module axi_memory
   int unsigned overtaken = 0;                    // fragments finished while the oldest waits
   int unsigned overtaken_max = 0;
   int unsigned oldest_wait_max = 0;              // AR handshake to last beat of the oldest
+  int unsigned last_wait_max = 0;                // AR handshake to last beat of any read
 
   logic        ar_waiting = 1'b0;
   logic [6:0]  held_arid;
@@ -151,6 +152,7 @@ module axi_memory
       else
         requests[id].ready_cycle = cycle + 1 + random_range(0, settings.second_gap_max);
     end else begin
+      if (cycle - requests[id].issue_cycle > last_wait_max) last_wait_max = cycle - requests[id].issue_cycle;
       watch_overtaking(id);
       requests.delete(id);
       foreach (order[index]) begin
@@ -230,6 +232,7 @@ module axi_memory
       requests.delete();
       order.delete();
       overtaken = 0;
+      last_wait_max = 0;
       next_first_cycle = 0;
       attr_values.delete();
       attr_cycles.delete();

@@ -14,8 +14,8 @@ module gather_splitter_tb;
   localparam int unsigned INITIAL_RESET_CYCLES = 12;
   localparam int unsigned STALL_LIMIT = 3000;         // cycles without a beat while beats are owed
   localparam int unsigned RUN_CYCLES = 20000;         // watchdog for each test of a run
-  localparam int unsigned COVERED_LATENCY = 128;      // memory latency that the read allowance covers
-  localparam int unsigned READ_ALLOWANCE = 16;
+  localparam int unsigned COVERED_LATENCY = 128;      // AR handshake to last R beat that the read window covers
+  localparam int unsigned READ_WINDOW = 17;
 
   // CLOCK AND RESET
   logic        fclk = 1'b0;
@@ -316,6 +316,14 @@ module gather_splitter_tb;
   logic        watch_stall = 1'b1;
   int unsigned watchdog_cycles = RUN_CYCLES;
 
+  // Read window, requests numbered in AR order on each way
+  logic        ar_pending [4] = '{default: 1'b0};
+  int unsigned window_next [4] = '{default: 0};    // number of the next request onto AR
+  int unsigned window_oldest [4] = '{default: 0};  // oldest request whose last R beat is not taken
+  int unsigned window_spread_max [4] = '{default: 0};
+  int unsigned request_number [4][int];            // AR id to request number
+  logic        request_done [4][int unsigned];     // answered requests newer than the oldest
+
   typedef struct {
     int unsigned cycle;
     int          way;
@@ -373,6 +381,39 @@ module gather_splitter_tb;
       if (arvalid[way] && arready[way]) begin
         requests_sent[way]++;
         if (log_requests) request_log.push_back('{cycle, way, araddr[way], {arprot[way], arcache[way]}});
+      end
+    end
+
+    // Read window: request n goes onto AR only while n - o < 17
+    for (int way = 0; way < 4; way++) begin
+      if (!frst_n || !stage[5]) begin
+        ar_pending[way] = 1'b0;
+        window_next[way] = 0;
+        window_oldest[way] = 0;
+        request_number[way].delete();
+        request_done[way].delete();
+        continue;
+      end
+      if (arvalid[way] && !ar_pending[way]) begin
+        int unsigned spread;
+        spread = window_next[way] - window_oldest[way];
+        if (spread > window_spread_max[way]) window_spread_max[way] = spread;
+        if (spread >= READ_WINDOW)
+          bench_fail($sformatf("cycle %0d: m%0d_axi request %0d went onto AR while request %0d was unanswered, window %0d",
+                               cycle, way, window_next[way], window_oldest[way], READ_WINDOW));
+      end
+      ar_pending[way] = arvalid[way] && !arready[way];
+      if (arvalid[way] && arready[way]) begin
+        request_number[way][int'(arid[way])] = window_next[way];
+        window_next[way]++;
+      end
+      if (rvalid[way] && rready[way] && rlast[way] && request_number[way].exists(int'(rid[way]))) begin
+        request_done[way][request_number[way][int'(rid[way])]] = 1'b1;
+        request_number[way].delete(int'(rid[way]));
+        while (request_done[way].exists(window_oldest[way])) begin
+          request_done[way].delete(window_oldest[way]);
+          window_oldest[way]++;
+        end
       end
     end
 
@@ -692,10 +733,12 @@ module gather_splitter_tb;
     end
   endtask
 
-  // A test that follows another in the same run starts from a reset of its own.
+  // A test that follows another in the same run starts from a reset of its own. Its first
+  // command is presented from cycle 2 of the reset, because cmd_ready may still be high in
+  // cycles 0 and 1 and a command taken then is dropped with the rest of the traffic.
   task automatic start(command_t first);
     if (frst_n) begin
-      send(first);
+      send(first, cycle + 3);
       reset_block(INITIAL_RESET_CYCLES, 1'b0);
       return;
     end
@@ -837,8 +880,8 @@ module gather_splitter_tb;
     send(make_command(other, 4, 16, 1024 * random_range(1, 3), 1024, 1'b0));
     for (int way = 0; way < 4; way++) earlier_requests[way] = requests_sent[way];
 
-    // Way 0 holds the blocker as well, so its read allowance stops the walk at its sixteenth
-    // fragment and a way whose last granule comes later in the line gets only 15.
+    // Way 0 holds the blocker as well, so its read window fills first and stops the walk. A way
+    // whose last granule comes later in the line may then have sent only 15.
     for (int way = 0; way < 4; way++) wait_requests(way, earlier_requests[way] + 15);
     wait_cycles(20);
     settings.hold = 1'b0;
@@ -1001,7 +1044,7 @@ module gather_splitter_tb;
 
     // Every source records a way, and neighbouring source numbers record
     // different ways, so each parked token must find its own record. Sources
-    // go in halves of 32, which fit the ways' read allowance.
+    // go in halves of 32, which fit the ways' read windows.
     for (int half = 0; half < 2; half++) begin
       wait_cycles(4);
       for (int source = 32 * half; source < 32 * half + 32; source++) begin
@@ -1654,10 +1697,10 @@ module gather_splitter_tb;
     check_idle_registers();
   endtask
 
-  // READ ALLOWANCE
+  // READ WINDOW
   // The memory answers the youngest outstanding read first, one fragment every 8 cycles on each
-  // way, while one source streams. No way may let more than READ_ALLOWANCE - 1 fragments finish
-  // while its oldest one waits.
+  // way, while one source streams. At most READ_WINDOW - 1 reads of a way may finish while its
+  // oldest one waits, and with the walk always ahead some way must reach that many.
   task automatic run_youngest_first();
     memory_settings_t settings;
     int source;
@@ -1675,7 +1718,7 @@ module gather_splitter_tb;
     settings.second_gap_max = 0;
     settings.youngest = 1'b1;
     settings.answer_gap = 8;
-    settings.overtake_limit = READ_ALLOWANCE - 1;
+    settings.overtake_limit = READ_WINDOW - 1;
     set_memories(settings);
     set_client(100);
     source = random_source();
@@ -1697,21 +1740,35 @@ module gather_splitter_tb;
     overtaken_max = overtaken.max()[0];
     $display("FIGURE oldest_fragment_wait_cycles %0d", wait_max);
     $display("youngest_first: at most %0d fragments finished on one way while its oldest waited", overtaken_max);
+    if (overtaken_max != READ_WINDOW - 1)
+      bench_fail($sformatf("youngest_first: at most %0d reads finished ahead of a way's oldest, expected %0d", overtaken_max,
+                           READ_WINDOW - 1));
     set_memories(default_memory());
     check_idle_registers();
   endtask
 
-  // The memory answers every read exactly COVERED_LATENCY cycles after its AR handshake, and is
-  // otherwise always ready, so the read allowance alone sets the rate.
+  // The memory gives a read's last R beat COVERED_LATENCY cycles after its AR handshake, oldest
+  // read first, and is otherwise always ready, so the read window alone sets the rate.
   function automatic memory_settings_t covered_memory();
     memory_settings_t settings;
     settings = default_memory();
-    settings.latency_min = COVERED_LATENCY - 1;       // a beat goes out the cycle after it is ready
-    settings.latency_max = COVERED_LATENCY - 1;
+    settings.latency_min = COVERED_LATENCY - 2;       // first beat a cycle ahead of the last
+    settings.latency_max = COVERED_LATENCY - 2;
     settings.arready_percent = 100;
     settings.rvalid_percent = 100;
     settings.second_gap_max = 0;
+    settings.pick_depth = 1;
     return settings;
+  endfunction
+
+  function automatic void report_memory_latency(string test);
+    int unsigned waits [4];
+    int unsigned longest;
+    waits = '{g_memory[0].u_memory.last_wait_max, g_memory[1].u_memory.last_wait_max,
+              g_memory[2].u_memory.last_wait_max, g_memory[3].u_memory.last_wait_max};
+    longest = waits.max()[0];
+    $display("%s: memory latency %0d cycles planned, AR handshake to last R beat at most %0d", test,
+             COVERED_LATENCY, longest);
   endfunction
 
   task automatic run_latency_spread();
@@ -1720,7 +1777,6 @@ module gather_splitter_tb;
     int unsigned first_beat;
     set_memories(covered_memory());
     set_client(100);
-    $display("latency_spread: memory latency %0d cycles", COVERED_LATENCY);
     pick_sources(sources, 6);
     start(random_command(sources[0], 1'b1, 4, 8));
     planned = 0;
@@ -1732,6 +1788,7 @@ module gather_splitter_tb;
     end
     first_beat = returned_beats;
     measure_throughput("latency_spread_beats_per_cycle", first_beat + 500, first_beat + planned - 300);
+    report_memory_latency("latency_spread");
     $display("activity for power: not from this run; sign-off takes it from the workload run");
     drain();
     set_memories(default_memory());
@@ -1745,7 +1802,6 @@ module gather_splitter_tb;
     logic [1:0] last_way;
     set_memories(covered_memory());
     set_client(100);
-    $display("latency_stream: memory latency %0d cycles", COVERED_LATENCY);
     source = random_source();
     last_way = 2'(random_range(0, 3));
     start(spread_command(source, last_way));
@@ -1758,6 +1814,7 @@ module gather_splitter_tb;
     end
     first_beat = returned_beats;
     measure_throughput("latency_stream_beats_per_cycle", first_beat + 400, first_beat + planned - 200);
+    report_memory_latency("latency_stream");
     $display("activity for power: not from this run; sign-off takes it from the workload run");
     drain();
     set_memories(default_memory());
@@ -1823,6 +1880,8 @@ module gather_splitter_tb;
       latency_required |= test inside {"workload", "stream", "late_beat", "latency_spread", "latency_stream"};
     end
     u_latency.report(latency_required);
+    $display("read window: at most %0d requests of a way ahead of its oldest unanswered one when going onto AR",
+             window_spread_max.max()[0]);
     $display("FIGURE cycles %0d", cycle);
     $display("%0d beats returned, %0d with errors", u_scoreboard.total_beats, u_scoreboard.total_errors);
     $display("BENCH PASS");
