@@ -974,9 +974,13 @@ backpressure and error responses, and it checks:
   contention as a second figure;
 - the AXI and AHB-Lite handshake rules at every port.
 
+The bench has twelve runs. A run names one test or several, and each test
+after the first starts from a reset of its own, so that chained tests also
+check the reset table's quiet and accept cycles.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
    * - Run
      - What it covers
@@ -984,23 +988,23 @@ backpressure and error responses, and it checks:
      - Several sources with lines aligned to 256 bytes. It measures beats per
        cycle over its steady-state window and prints
        ``FIGURE beats_per_cycle X`` (at least 0.99), and gives the activity
-       for power. It is also run with every fragment's last R beat 128 cycles
-       after its AR handshake, where it must still reach 0.99.
-   * - ``stream``
+       for power.
+   * - ``stream,latency_stream``
      - One source streaming while R beats arrive back to back behind a due
-       beat, also at the 128-cycle memory latency.
-   * - ``youngest_first``
-     - Memories that always answer the youngest read that they hold, so that
-       each way's read window fills and its oldest read is answered last.
+       beat (at least 0.99), then the same source with every read's last R
+       beat 128 cycles after its AR handshake (at least 0.99).
    * - ``unaligned``
      - Lines that start and end off the 256-byte groups, so that two
        consecutive granules share a way.
-   * - ``short_bursts``
+   * - ``short_bursts,frag_token_race``
      - Three or more back-to-back one-line bursts from one source, so that
-       tokens park and first fragments leave while the token is out.
-   * - ``mixed``
+       tokens park and first fragments leave while the token is out, then a
+       fragment sent in each cycle around the one in which its token parks.
+   * - ``mixed,five_tokens``
      - Random sources and burst shapes, with beats of two sources crossing in
-       the head queues and tokens parking in the same cycle.
+       the head queues and tokens parking in the same cycle, then way 0
+       handed tokens on all four ``tok_in_`` lanes and ``frag_token`` in
+       one cycle.
    * - ``backpressure``
      - ``ret_ready`` low in random patterns, with ``arready`` and ``rvalid``
        stalls.
@@ -1018,9 +1022,13 @@ backpressure and error responses, and it checks:
    * - ``reset``
      - Reset in mid-traffic, each port's quiet and accept cycles, and an AHB
        access and a command in the first cycle that each port allows.
-   * - ``late_beat``
+   * - ``late_beat,youngest_first,latency_spread``
      - A fragment whose second beat arrives late while other sources wait in
-       the same way.
+       the same way. Then memories that always answer the youngest read that
+       they hold, so that each way's read window fills and 16 younger reads
+       finish while the oldest waits, never more. Then several sources
+       spread evenly with every read's last R beat 128 cycles after its AR
+       handshake (at least 0.99).
 
 The bench runs on the RTL and on the netlists. The 8-cycle checker has a fault
 test of its own, a delayed beat that it must report.

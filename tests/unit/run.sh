@@ -56,9 +56,11 @@ fi
 
 # TOKEN HOLDERS
 # The top-level bench with a checker bound inside the design, which the sign-off bench may not
-# do: every token has exactly one holder in every cycle of the token race tests.
+# do: every token has exactly one holder in every cycle of the token race tests. It is built at
+# -O0 in two groups, because at -O1 the bench's main process alone took 15 minutes to compile;
+# each run then takes a few seconds.
 top_files=$(python3 -c "import json; d = json.load(open('designs/gather_splitter.json')); print(' '.join(d['files'] + d['bench']['files']))")
-if (ulimit -v 8388608 && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 2 --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 -Irtl -Itb tests/unit/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv $top_files tests/unit/token_holder_check.sv --top-module gather_splitter_tb --Mdir "$out/token_holders" -o sim) > "$out/token_holders.build.log" 2>&1; then
+if (ulimit -v 8388608 && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 2 --output-groups 2 --output-split-cfuncs 1000 -CFLAGS -O0 -Irtl -Itb tests/unit/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv $top_files tests/unit/token_holder_check.sv --top-module gather_splitter_tb --Mdir "$out/token_holders" -o sim) > "$out/token_holders.build.log" 2>&1; then
   for test in "five_tokens +expect_handed=5" "frag_token_race +expect_race" "short_bursts" "mixed"; do
     name=${test%% *}
     log="$out/token_holders.$name.log"
