@@ -342,6 +342,7 @@ Records
 - Hand-off views from the first pass's final databases: ``handoff.rst``
 - Partition IR drop at the fragment table: ``way_ir.rst``
 - Partition clock tree to the flat budget: ``way_clock_tree_budget.rst``
+- Top tree stage on the RTL with the review fixes: ``top_tree_stage_t4.rst``
 - Top tree-stage fixes for slew, clock slew and scan outputs, router band
   tried: ``top_tree_fixes.rst``
 
