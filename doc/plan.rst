@@ -957,6 +957,19 @@ at the top, 169,145 in all, 1.5 times the estimate. The counts, the power and
 hold-buffer estimates recounted from them, and the runs that gave them are in
 the trial size record under ``runs/``.
 
+The planned size is therefore about 36,000 cells in each partition and
+45,000 at the top, some 190,000 placed in all, and not the first estimate. The
+partition run ``base`` of 2026-12-23 20:20 placed 36,216 cells in
+``gather_way`` (standard cells with taps, before the clock tree), and the top
+run ``t4`` of 21:02 placed 44,585 in the spine. The partition is larger
+because ``delivery`` keeps the per-source list heads, tails and token bits in
+flops (about 4,300), and the read window and the R capture register add
+about 200 more. The spine is larger because of the head queues (4,416 flops),
+the merge's per-entry due bits and copies of the expected number, and the
+return port's straight path. Sign-off's size check counts logic cells
+without buffers and ties against 1.5 times the planned figure; the top's
+whole run of 2026-12-23 12:19 counted 31,880 against at most 48,000.
+
 Verification
 ------------
 
