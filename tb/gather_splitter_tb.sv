@@ -966,6 +966,11 @@ module gather_splitter_tb;
     check_idle_registers();
   endtask
 
+  // Changing one bit of the source number always changes the parity, so it changes the way.
+  function automatic int recorded_way(int source, int round);
+    return ($countones(source) % 2 + 2 * ((source >> 1) % 2) + round) % 4;
+  endfunction
+
   task automatic run_short_bursts();
     memory_settings_t settings;
     int source;
@@ -1042,21 +1047,33 @@ module gather_splitter_tb;
       for (int way = 0; way < 4; way++) set_hold(way, 1'b1);
     end
 
-    // Every source records a way, and neighbouring source numbers record
-    // different ways, so each parked token must find its own record. Sources
-    // go in halves of 32, which fit the ways' read windows.
-    for (int half = 0; half < 2; half++) begin
-      wait_cycles(4);
-      for (int source = 32 * half; source < 32 * half + 32; source++) begin
-        int recorded;
-        recorded = (source >> 2) % 4;
-        send(command_for_ways(source, '{(recorded + 3) % 4}));
-        send(command_for_ways(source, '{recorded}));
+    // Every source records a way, and sources whose numbers differ in one bit record different
+    // ways, so each parked token must find its own record. A source's second burst is sent once
+    // the read of its first is out, so that the first carried next_park and the second records.
+    // Over four rounds each source records every way. Sources go in quarters of 16, which fit
+    // the ways' read windows while the memories hold their answers.
+    for (int round = 0; round < 4; round++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        int unsigned expected [4];
+        wait_cycles(4);
+        for (int way = 0; way < 4; way++) expected[way] = requests_sent[way];
+        for (int source = 16 * quarter; source < 16 * quarter + 16; source++) begin
+          int first;
+          first = (recorded_way(source, round) + 1 + source % 3) % 4;
+          send(command_for_ways(source, '{first}));
+          expected[first]++;
+        end
+        for (int way = 0; way < 4; way++) wait_requests(way, expected[way]);
+        for (int source = 16 * quarter; source < 16 * quarter + 16; source++) begin
+          send(command_for_ways(source, '{recorded_way(source, round)}));
+          expected[recorded_way(source, round)]++;
+        end
+        for (int way = 0; way < 4; way++) wait_requests(way, expected[way]);
+        wait_cycles(8);
+        for (int way = 0; way < 4; way++) set_hold(way, 1'b0);
+        drain();
+        for (int way = 0; way < 4; way++) set_hold(way, 1'b1);
       end
-      wait_cycles(150);
-      for (int way = 0; way < 4; way++) set_hold(way, 1'b0);
-      drain();
-      for (int way = 0; way < 4; way++) set_hold(way, 1'b1);
     end
     for (int way = 0; way < 4; way++) set_hold(way, 1'b0);
     check_idle_registers();
