@@ -175,8 +175,8 @@ R13). The plan and Gather splitter interface carry every fix below.
        fabric is asked for 128 cycles. The AR store's room is returned when a
        request moves to the AR register, because the window can keep that
        register empty.
-     - ``workload`` and ``stream`` with every last R beat 128 cycles after its
-       AR handshake, at least 0.99 beats a cycle
+     - ``latency_spread`` and ``latency_stream``, with every last R beat 128
+       cycles after its AR handshake, at least 0.99 beats a cycle
    * - R12. The ``frag_token`` and ``tok_in_source`` crossings are over the
        cycle (router part)
      - With the revised partition budgets ``frag_token`` needs 918 ps outside

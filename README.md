@@ -86,7 +86,7 @@ that target). `build/` holds every result and is not committed.
 | `make images`, `make images-routed` | Layout pictures of both levels, placed or routed, for `runs/`. |
 | `make coverage` | Signoff's line and branch coverage over every bench run. |
 | `make model` | The ordering protocol models (outside CI). |
-| `make unit` | Unit tests of the merge, router, walker and partition. |
+| `make unit` | Unit tests of the merge, router, walker and partition, and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
 
 ## Open items
 
