@@ -8,25 +8,32 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 ![gather_splitter placed](runs/gather_splitter_placed.png)
 
-**Status: RTL frozen; both levels reach GDS, and `signoff run` has run with every check on each.
-Not signed off.** The RTL froze at commit "Return pipe resets ret_last and ret_error" (see the plan,
-Floorplan). The partition is still the first pass's run `base` of 2026-12-23 00:18, whose router
-was stopped after three rounds with 6,170 violations; two ways of mending its clock tree were tried
-in the second pass and not kept. The top was built again from synthesis on that partition's routed
-views (run `base` of 2026-12-23 06:06, 21 router rounds, 4 violations left, no antenna violation).
-The partition port budgets were revised once from flat timing. The partition's whole run of 07:38
-ends SIGNOFF OPEN; the top's, repeated from 12:19 once a stale pending row for its macros check was
-removed, ends SIGNOFF OPEN with 23 checks passed. Every miss stands in `signoff/pending` with its
-figure, and in the list below.
-A second partition pass (scan chains walked again by clock leaf after the tree, the clock split by
-the side of the reorder buffer column) was built from 12:39 and routed from 14:57. It measured
-better on setup, hold, clock slew and port skew, but sign-off's equivalence check failed its
-netlist: the scan re-walk had moved logic onto another flop on two chains. The procedure is mended and checked on the tree stage; the
-pass has not been routed again, so the partition in use is still the first pass's
-([runs/way_second_pass.rst](runs/way_second_pass.rst)).
+**Status: not signed off.** The RTL was frozen at commit "Return pipe resets ret_last and
+ret_error" (see the plan, Floorplan) and has since changed only for the five review findings R9 to
+R13 (doc/design_review.rst): the token router keeps "parked with no record" in a flop of its own,
+the read allowance is a read window of 17 requests on AR age with the R channel's control captured
+at the pins, and the merge compares a new head-queue entry a cycle before its pick, with a straight
+path through the empty skid buffer that keeps the next-beat latency at 8. The bench checks each case
+(`five_tokens`, `frag_token_race`, `youngest_first`, `latency_spread`, `latency_stream`) and a read
+window and a one-holder-per-token check in every run.
+
+The partition was rebuilt from synthesis on this RTL with a new clock tree (small clock gates drive
+their flops, gates cloned across the reorder buffer column, LVT `ICGx3`) and a new fragment table
+grid (run `base` of 2026-12-23 20:20; [runs/way_clock_tree_budget.rst](runs/way_clock_tree_budget.rst),
+[runs/way_ir.rst](runs/way_ir.rst)). Its router ran three rounds, set on the command line to reach
+GDS within the session; the committed flow runs the router's normal schedule. Its whole sign-off
+run of 23:28 ends SIGNOFF FAIL with 22 checks passed: equivalence, gate-level simulation, the bench
+and IR drop (0.36%, limit 0.5%) pass; routing, DRC, LVS, slack, clocks and electrical are open; and
+the partition's own mutant set catches 25 of 30 (83.3%, at least 85%), which fails and stands in
+`signoff/pending`.
+The top has not been rebuilt to GDS on this RTL: its trial `t4` reached the tree stage
+([runs/top_tree_stage_t4.rst](runs/top_tree_stage_t4.rst)), where the merge into the return pipe
+has +16.5 ps and the other crossings of R12 have 18 ps or more at SS on placement estimates. The
+top's routed database and whole sign-off run (12:19, SIGNOFF OPEN) are still those of the RTL before
+the review fixes, and so are the top's rows in `signoff/pending` and the own scripts' figures.
 [runs/first_pass.rst](runs/first_pass.rst), [runs/second_pass.rst](runs/second_pass.rst),
-[runs/budgets.rst](runs/budgets.rst) and [runs/signoff.rst](runs/signoff.rst) describe the passes
-and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
+[runs/budgets.rst](runs/budgets.rst) and [runs/signoff.rst](runs/signoff.rst) describe the earlier
+passes and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
 
 ![gather_way routed](runs/gather_way_routed.png)
 
@@ -37,19 +44,19 @@ and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
 | Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload`, whole sign-off runs of 2026-12-23 |
 | Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream`, the same runs |
 | Next-beat latency, R handshake to return port | 8 cycles | 8 (26 under contention) | bench, every run |
-| Mutants caught, all / control | 85% / 70% | 90% / 90% at both levels | whole sign-off runs of 2026-12-23 |
+| Mutants caught, all / control | 85% / 70% | top 93.3% / 85%; partition 83.3% (25 of 30, a miss) | top: `--only mutants` on the bench of commit ebd4b61; partition: sign-off 2026-12-23 23:28 |
 | Line and branch coverage | 90% | 100% of lines and branches | the same runs |
 | Partition utilization | 54% | 54.19% at the floorplan; 61.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-23 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
-| Partition setup / hold, extracted | no violation | -72.2 ps at SS / -51.0 ps at SS, -49.5 ps at FF on the AXI read inputs against the revised -60 ps minimum (not repaired for it); -43.1 ps at FF in shift | `gather_way` sign-off 2026-12-23 07:38 |
+| Partition setup / hold, extracted | no violation | -167.2 ps at SS (output `beat_seq`), -135.4 ps into `u_delivery/beat_error` / -30.1 ps at SS, -49.0 ps at FF (AXI read inputs) | `gather_way` sign-off 2026-12-23 23:28 (run `base` 20:20) |
 | Top setup / hold, extracted | no violation | -110.7 ps at SS / -1.2 ps at FF on the views; flat -110.7 ps setup, -21.1 ps hold at SS, -43.1 ps hold at FF | `gather_splitter` sign-off 2026-12-23 08:50, the same at 12:19; own flat timing after the first |
-| Clock skew inside the partition | 40 ps planned | 178.6 ps at SS over flop clock pins (286.9 to 465.5 ps from the partition pin) | partition views from `6_final`, 2026-12-23 |
+| Clock skew inside the partition | 40 ps planned | 172.3 ps clock skew as sign-off reports it, port registers 80.4 ps from the mean (limit 55.6 ps); trial-route tree 331.7 to 396.3 ps from the pin | `gather_way` sign-off 2026-12-23 23:28; global route stage of run `base` 20:20 |
 | Clock insertion, flat | 595 ps or less | 636.2 ps at SS (u_way2 frag_granule_q[30]), 429.5 ps at FF | own flat clock on the final netlists and SPEFs, 2026-12-23 09:00 |
 | Clock skew, flat | 100 ps or less | 186.7 ps at SS (spine flops 533.1 to 585.2 ps, partition flops 449.5 to 636.2 ps), 154.0 ps at FF | the same |
 | Hold buffers | 10% of cell area or less | 8.5% partition, 9.6% top, 8.8% flat; the top's tree stage inserted 8,171 and its global route 328 (2,901 at the tree stage with the scan re-walk, trial `t2`) | own `area_share` on the final databases, 2026-12-23 09:20 |
 | SLVT share of cells | 25% or less | 7.9% partition, 11.1% top, 8.6% flat | the same |
 | Model insertion against flat | within 20 ps | the views state 6.5 to 7.7 ps less than flat at SS and 2.5 to 3.3 ps less at FF (20.9 to 27.2 ps more before, when the model also counted the wire from the clock pin to the root buffers) | own model insertion on the views rebuilt from `6_final`, 2026-12-23 ([runs/model_insertion.rst](runs/model_insertion.rst)) |
-| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 1.63% VSS, 1.12% VDD; top pass; added 3.56% VSS, 3.16% VDD | whole sign-off runs and own IR sum, 2026-12-23 |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% (pass); top and the sum are from the RTL before the review fixes: top pass, added 3.56% VSS, 3.16% VDD | `gather_way` sign-off 2026-12-23 23:28; top and own IR sum, 2026-12-23 morning |
 | Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own`, 2026-12-23 |
 | Control outputs known after reset, four-state | none unknown | 0 failed | `make signoff-own`, 2026-12-23 |
 
@@ -90,28 +97,35 @@ that target). `build/` holds every result and is not committed.
 
 ## Open items
 
-`signoff/pending` holds a row for each check that fails in the whole runs; runs/second_pass.rst has
-the figures. In short:
+`signoff/pending` holds a row for each check that fails in the whole runs. In short:
 
-- Partition: the middle of its register tree sits in the reorder buffer column, so half the tree
-  crosses it twice (flops 286.9 to 465.5 ps from the pin at SS, port skew 123.3 ps, 476 ps of slew
-  at leaf buffer inputs). Its router was stopped after three rounds (6,170 violations, 197 LVS
-  shorts, 246 deck violations), more than half of them in the crowded south-east corner. Setup
-  misses by 72.2 ps, hold by 51.0 ps at the AXI inputs against the revised budgets, IR drop is
-  1.63% against 0.5%, all of it at the two fragment table macros. The second pass's flow (split
-  tree, scan re-walk) has to be routed again and signed off; on its layout of 12:39 setup was
-  -54.4 ps, hold -2.0 ps and port skew 56.8 ps, but the router still left 5,807 violations after
-  three rounds, one gated net (the fragment intake's) still crosses the column with 392 ps of clock
-  slew, and two denser grids that lowered the table macros' drop cost 6 to 10% more wire, so IR
-  stays open.
-- Top: setup -110.7 ps on the merge into the return pipe, clock slew 69.6 ps at TT, 217 slew misses,
-  one VDD to VSS short, deck violations near u_beat_merge. The top's trace reads the partition's GDS,
-  and the partition's own run lists a short that joins VDD, VSS and two u_delivery clock nets; that
-  this is the same short has not been shown.
-- Flat: insertion 636.2 ps and skew 186.7 ps, set by the partition's tree; model insertion 21 to 27
-  ps off; IR sum 3.16% and 3.56%.
-- The revised budgets leave frag_token, tok_in_source, beat_source and m_axi_rlast longer than the
-  cycle (runs/budgets.rst).
-- Five mutants survive at each level, within the bars.
-- The router's `frag_token` rule changed the architecture after the design review and has not had
-  a review of its own. The read allowance did (R10, R11) and is now a read window.
+- Partition (run `base` of 2026-12-23 20:20, sign-off 23:28): setup -167.2 ps at SS on the
+  `beat_seq` outputs and -135.4 ps into `u_delivery/beat_error`, hold -49.0 ps at FF on the AXI
+  read inputs, port-register spread 80.4 ps (limit 55.6 ps), clock slew 131.2 ps at TT on the
+  fragment port registers' gate clone, 205 slew pins at SS, 237 LVS shorts, 153 deck violations,
+  five surviving mutants of the partition's own set. The net from the clock pin into the
+  west tap buffer crosses the reorder buffer column and took 162.3 ps at the global-route stage
+  (29.8 ps on the same tree in trial `c3`), so the west side clocks late, the trial-route tree spread
+  from 331.7 to 396.3 ps, and setup at that stage was -82.8 ps into `u_delivery/ready_second_q`.
+  That net needs its own repeater or upper-layer route before the next run.
+- Router: three rounds left 7,689 violations in this run; the committed flow runs the router's
+  normal schedule, which has not been run to its end on this partition.
+- Top: not rebuilt on the review-fixed RTL. At the tree stage of trial `t4` the worst setup is
+  -52.5 ps from `ret_ready` into the return port's output clock gate clones, which clock 93 ps
+  before the flops that the input budget refers to; its global route was still in rounds against
+  overflow when it was stopped. The earlier top's misses (clock slew 69.6 ps at TT, 217 slew
+  misses, `scan_out` setup, one VDD to VSS short) have flow fixes judged at the tree stage only
+  ([runs/top_tree_fixes.rst](runs/top_tree_fixes.rst)).
+- Flat: insertion, skew, flat setup and hold, IR sum and the shares are from the RTL before the
+  review fixes; the views now count insertion as flat timing does
+  ([runs/model_insertion.rst](runs/model_insertion.rst)).
+- Five mutants survive at the top in the bench's mutant run on the review-fixed RTL (93.3% of all,
+  85% of control, `signoff run --only mutants` on the bench of commit ebd4b61, 2026-12-23): `IDLE` ignoring the intake and
+  walker (it may lag by up to 8 cycles), way 3's `push_q` and `push_forced_q` without reset (reloaded
+  from reset flops by reset cycle 2), `head_d` written for a source no longer listed (not read before
+  the next intake), a table read blocked by any write (delays head loads; no timed sweep reaches a
+  broken 8-cycle rule yet) and way 2's `cfg_way_q[1]` stuck at 1 (its own value). The fourth has no
+  test yet.
+- `make lint` fails on five unused-signal warnings (scan_in, `m_axi_rresp[0]`, `frag_seq[0]`,
+  `granule[33]` in the walker's hash, unused table word bits); it is not part of CI.
+- The fixes of R9 to R13 change the architecture and have not had a review of their own.
