@@ -281,6 +281,15 @@ and cells are placed cells without taps.
      - not routed
      - 5,726
      - 40,585
+   * - ``gather_way`` ``base`` 2026-12-23 20:20
+     - GDS, three router rounds :sup:`17`
+     - -167.2 :sup:`11`
+     - 
+     - -49.0 :sup:`11`
+     - 0 edges
+     - 7,689 :sup:`12`
+     - 5,986 :sup:`18`
+     - 40,559 :sup:`18`
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -313,6 +322,11 @@ and cells are placed cells without taps.
     threads, with the partition clock tree changes of
     runs/way_clock_tree_budget.rst; cells and area are standard cells at the
     end of the stage.
+17. The RTL with the review fixes, from synthesis at 10 threads, detailed
+    route at 11 with three rounds set on the command line; whole sign-off
+    of 23:28 (SIGNOFF FAIL, 22 passed).
+18. Standard-cell area at the global-route stage; placed cells as sign-off
+    counts them.
 
 Records
 -------
@@ -349,7 +363,7 @@ Records
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
 ``gather_way_routed.png`` and ``gather_splitter_routed.png`` by ``make images-routed``
-from the final databases of 2026-12-23.
+from the final databases of 2026-12-23 (the partition's from run ``base`` of 20:20).
 
 Trial figures
 -------------
