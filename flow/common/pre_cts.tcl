@@ -179,6 +179,52 @@ if {[info exists ::env(CLOCK_SPLIT_MASTER)] && $::env(CLOCK_SPLIT_MASTER) ne ""}
     utl::info FLW 766 [format "Clock tap %s at (%.1f, %.1f) um drives %d sinks" $side \
       [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] [llength $iterms]]
   }
+
+  # ROOT BUFFER
+  # The pin's driver sees only the root buffer beside the pin. With the taps on the pin's net, the
+  # repair after global routing hung a BUFx6f on that net, and the far tap's input came 162.3 ps
+  # after the pin (run base of 23 December 20:20). A tap more than CLOCK_ROOT_REPEAT_UM away along
+  # the net's L-shaped path gets a repeater at the middle of that path.
+  set pin_box [[$block findBTerm $::env(CLOCK_SPLIT_NET)] getBBox]
+  set core [$block getCoreArea]
+  set px [expr {max([$core xMin], min([$core xMax] - [$tap_master getWidth], [$pin_box xMin]))}]
+  set py [expr {max([$core yMin], min([$core yMax] - [$tap_master getHeight], [$pin_box yMin]))}]
+  set root [odb::dbInst_create $block $tap_master clkroot]
+  set root_net [odb::dbNet_create $block $::env(CLOCK_SPLIT_NET)_root]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $clock_net
+  [$root findITerm Y] connect $root_net
+  $root setLocation $px $py
+  $root setPlacementStatus PLACED
+  foreach side {west east} {
+    set tap [$block findInst clktap_$side]
+    [$tap findITerm A] disconnect
+    lassign [$tap getLocation] tx ty
+    set length [expr {(abs($tx - $px) + abs($ty - $py)) / 1000.0}]
+    if {$length <= $::env(CLOCK_ROOT_REPEAT_UM)} {
+      [$tap findITerm A] connect $root_net
+      utl::info FLW 772 [format "Clock tap %s %.1f um from the root buffer" $side $length]
+      continue
+    }
+    set half [expr {($length * 1000.0) / 2}]
+    if {$half <= abs($tx - $px)} {
+      set rx [expr {int($px + ($tx > $px ? 1 : -1) * $half)}]
+      set ry $py
+    } else {
+      set rx $tx
+      set ry [expr {int($py + ($ty > $py ? 1 : -1) * ($half - abs($tx - $px)))}]
+    }
+    set repeater [odb::dbInst_create $block $tap_master clkrepeat_$side]
+    set repeat_net [odb::dbNet_create $block $::env(CLOCK_SPLIT_NET)_repeat_$side]
+    $repeat_net setSigType CLOCK
+    [$repeater findITerm A] connect $root_net
+    [$repeater findITerm Y] connect $repeat_net
+    [$tap findITerm A] connect $repeat_net
+    $repeater setLocation $rx $ry
+    $repeater setPlacementStatus PLACED
+    utl::info FLW 773 [format "Clock tap %s %.1f um from the root buffer, repeater at (%.1f, %.1f) um" \
+      $side $length [expr {$rx / 1000.0}] [expr {$ry / 1000.0}]]
+  }
   global_connect
 
   # The builder gets the taps' nets and every clock gate's output net, as one string of names: it

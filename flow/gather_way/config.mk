@@ -80,12 +80,14 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
 # LVT BUFx12 trees for the flops and the four SRAMs, which join its leaves after it is built. The
 # sinks are split by the side of the reorder buffer column, with a tap buffer on each side
 # (pre_cts.tcl), so that the net into the taps and the gated nets whose flops lie on both sides are
-# all that cross the column. The port budgets follow the tree, so timing is repaired only after the
+# all that cross the column. A root buffer at the pin drives the taps, through a repeater for a tap
+# more than 100 um away. The port budgets follow the tree, so timing is repaired only after the
 # SDC is read again.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CLOCK_SPLIT_MASTER = fakeram_256x128
 export CLOCK_SPLIT_NET = fclk
 export CLOCK_SPLIT_CLONE_FLOPS = 8
+export CLOCK_ROOT_REPEAT_UM = 100
 export CLOCK_GATE_TREE_CELL = ICGx3_ASAP7_75t_L
 export CLOCK_GATE_DIRECT_SINKS = 12
 export CLOCK_GATE_DIRECT_SPAN = 25

@@ -20,6 +20,11 @@ foreach sdc $::env(SCAN_SDC_FILE) {
   read_sdc $sdc
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Clock nets get wire parasitics only once the clock is propagated, so that comes first.
+if {[string match {[456]_*} $source]} {
+  set_propagated_clock [all_clocks]
+}
 set clock_net [[[ord::get_db_block] findBTerm fclk] getNet]
 if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
   read_spef $::env(RESULTS_DIR)/$source.spef
@@ -70,10 +75,11 @@ if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
   set_input_transition $root_slew [get_ports fclk]
   puts [format "Clock pin net read without resistance, %.1f ps of slew at the root buffers" $root_slew]
 } else {
+  # The flow's own wire estimate, with the clock on M5. Estimated before the clock was propagated,
+  # the clock nets had no wires, and the tree-stage view stated 235.5 ps of mean insertion at SS
+  # where the stage had built about 335 ps.
+  source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
-}
-if {[string match {[456]_*} $source]} {
-  set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 
