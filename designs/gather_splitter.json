@@ -13,10 +13,10 @@
                       "tb/scoreboard.sv", "tb/latency_checker.sv", "tb/gather_splitter_tb.sv"],
             "inc": [],
             "seconds": 40,
-            "plusargs": ["+test=workload", "+test=stream,latency_stream", "+test=unaligned",
+            "plusargs": ["+test=workload", "+test=stream,latency_stream", "+test=unaligned,same_way",
                          "+test=short_bursts,frag_token_race", "+test=mixed,five_tokens", "+test=backpressure",
-                         "+test=errors", "+test=registers", "+test=contexts", "+test=wrap", "+test=reset",
-                         "+test=late_beat,youngest_first,latency_spread"]},
+                         "+test=errors", "+test=registers,idle_lag", "+test=contexts,ar_queue", "+test=wrap", "+test=reset",
+                         "+test=late_beat,youngest_first,latency_spread,head_load"]},
   "spec": "doc/interface.rst",
   "model": "model/gather_splitter.py",
   "macros": ["fakeram_256x128", "fakeram7_64x28", "gather_way"],

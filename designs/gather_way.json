@@ -49,17 +49,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stream",
-      "+test=unaligned",
-      "+test=short_bursts",
-      "+test=mixed",
+      "+test=stream,latency_stream",
+      "+test=unaligned,same_way",
+      "+test=short_bursts,frag_token_race",
+      "+test=mixed,five_tokens",
       "+test=backpressure",
       "+test=errors",
-      "+test=registers",
-      "+test=contexts",
+      "+test=registers,idle_lag",
+      "+test=contexts,ar_queue",
       "+test=wrap",
       "+test=reset",
-      "+test=late_beat"
+      "+test=late_beat,youngest_first,latency_spread,head_load"
     ]
   },
   "spec": "doc/interface.rst",

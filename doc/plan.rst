@@ -1009,9 +1009,12 @@ check the reset table's quiet and accept cycles.
      - One source streaming while R beats arrive back to back behind a due
        beat (at least 0.99), then the same source with every read's last R
        beat 128 cycles after its AR handshake (at least 0.99).
-   * - ``unaligned``
+   * - ``unaligned,same_way``
      - Lines that start and end off the 256-byte groups, so that two
-       consecutive granules share a way.
+       consecutive granules share a way. Then every source sends three
+       fragments in a row to each way in turn, the first with a late second
+       beat, so that the way pushes the other two back to back while it keeps
+       the token.
    * - ``short_bursts,frag_token_race``
      - Three or more back-to-back one-line bursts from one source, so that
        tokens park and first fragments leave while the token is out, then a
@@ -1027,12 +1030,16 @@ check the reset table's quiet and accept cycles.
    * - ``errors``
      - SLVERR and DECERR responses, ``ret_error``, ``MEM_ERROR`` and
        ``ERROR_COUNT``.
-   * - ``registers``
+   * - ``registers,idle_lag``
      - Every register's reset value and access type, unmapped and non-word
        accesses, ``ENABLE`` cleared during a burst, and ``AXI_ATTR`` written
-       while AR requests wait.
-   * - ``contexts``
+       while AR requests wait. Then a ``STATUS`` read whose data phase ends 9
+       cycles after a command's handshake, which must see ``IDLE`` clear
+       while the burst waits for slow memories.
+   * - ``contexts,ar_queue``
      - Every burst context in use, with ``cmd_ready`` low while none is free.
+       Then ``arready`` held low on every way, until each ``OUTSTANDINGn``
+       reads 8 (seven requests in the store and one in the AR register).
    * - ``wrap``
      - Sequence numbers wrapping past 4,095 within and across bursts.
    * - ``reset``
@@ -1044,7 +1051,12 @@ check the reset table's quiet and accept cycles.
        they hold, so that each way's read window fills and 16 younger reads
        finish while the oldest waits, never more. Then several sources
        spread evenly with every read's last R beat 128 cycles after its AR
-       handshake (at least 0.99).
+       handshake (at least 0.99). Then a source reads granules in ways
+       ``w``, ``w + 1`` and ``w`` again, while another source's burst sends
+       way ``w`` a fragment in nearly every cycle and none of its beats is
+       due. The answer to the third granule is swept around the cycle in
+       which it becomes due, so that its beats fall under the 8-cycle rule
+       while the way is still taking the other source's fragments.
 
 The bench runs on the RTL and on the netlists. The 8-cycle checker has a fault
 test of its own, a delayed beat that it must report.

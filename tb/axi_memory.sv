@@ -136,6 +136,8 @@ module axi_memory
     request.addr = araddr;
     request.second = 1'b0;
     request.ready_cycle = cycle + 1 + random_range(settings.latency_min, settings.latency_max);
+    if (settings.late_on && settings.late_first && araddr == settings.late_addr)
+      request.ready_cycle = cycle + settings.late_cycles;
     request.issue_cycle = cycle;
     requests[int'(arid)] = request;
     order.push_back(int'(arid));
@@ -147,7 +149,7 @@ module axi_memory
     id = int'(rid);
     if (!requests[id].second) begin
       requests[id].second = 1'b1;
-      if (settings.late_on && requests[id].addr == settings.late_addr)
+      if (settings.late_on && !settings.late_first && requests[id].addr == settings.late_addr)
         requests[id].ready_cycle = cycle + settings.late_cycles;
       else
         requests[id].ready_cycle = cycle + 1 + random_range(0, settings.second_gap_max);

@@ -16,6 +16,8 @@ module gather_splitter_tb;
   localparam int unsigned RUN_CYCLES = 20000;         // watchdog for each test of a run
   localparam int unsigned COVERED_LATENCY = 128;      // AR handshake to last R beat that the read window covers
   localparam int unsigned READ_WINDOW = 17;
+  localparam int unsigned AR_QUEUE_DEPTH = 8;         // seven in the store, one in the AR register
+  localparam int unsigned IDLE_LAG = 8;               // cycles by which STATUS.IDLE may trail the block
 
   // CLOCK AND RESET
   logic        fclk = 1'b0;
@@ -303,6 +305,7 @@ module gather_splitter_tb;
   logic [11:0] write_addr;
   int unsigned release_cycle = INITIAL_RESET_CYCLES;
   int unsigned first_take_cycle = 0;
+  int unsigned last_take_cycle = 0;
   int unsigned commands_taken = 0;
   int unsigned blocked_cycles = 0;
   int unsigned returned_beats = 0;
@@ -363,6 +366,7 @@ module gather_splitter_tb;
       bench_fail($sformatf("cycle %0d: cmd_ready high two cycles after ENABLE was cleared", cycle));
     if (cmd_valid && cmd_ready) begin
       commands_taken++;
+      last_take_cycle = cycle;
       if (first_take_cycle == 0) first_take_cycle = cycle;
     end
     if (cmd_valid && !cmd_ready && enable_shadow && enable_before && stage[5]) blocked_cycles++;
@@ -1432,6 +1436,69 @@ module gather_splitter_tb;
     check_idle_registers();
   endtask
 
+  // STATUS.IDLE may trail the block by IDLE_LAG cycles. A command is in the block from the cycle
+  // after its handshake, and with slow memories its burst is still there when a read ends its data
+  // phase IDLE_LAG + 1 cycles after the handshake, so that read must see IDLE clear.
+  task automatic run_idle_lag();
+    memory_settings_t settings;
+    settings = default_memory();
+    settings.latency_min = 60;
+    settings.latency_max = 60;
+    set_memories(settings);
+    set_client(100);
+    for (int way = 0; way < 4; way++) begin
+      logic [31:0] value;
+      logic error;
+      int unsigned waits;
+      int unsigned data_cycle;
+      int unsigned taken;
+      command_t command;
+      command = command_for_ways(random_source(), '{way});
+      taken = commands_taken;
+      if (way == 0) start(command);
+      else send(command);
+      while (commands_taken == taken) @(negedge fclk);
+      ahb_access(1'b0, STATUS_ADDR, 32'd0, 3'd2, value, error, waits, data_cycle, last_take_cycle + IDLE_LAG);
+      if (error || data_cycle != last_take_cycle + IDLE_LAG + 1)
+        bench_fail($sformatf("cycle %0d: STATUS read ended its data phase %0d cycles after the handshake, expected %0d",
+                             cycle, data_cycle - last_take_cycle, IDLE_LAG + 1));
+      if (value[0])
+        bench_fail($sformatf("cycle %0d: STATUS.IDLE read 1 %0d cycles after a command's handshake, with its burst still in the block",
+                             cycle, IDLE_LAG + 1));
+      drain();
+      check_idle_registers();
+    end
+    set_memories(default_memory());
+  endtask
+
+  // With arready low on every way, the walker gives each way fragments until its AR queue is
+  // full, so every OUTSTANDINGn settles at the queue depth.
+  task automatic run_ar_queue();
+    memory_settings_t settings;
+    settings = default_memory();
+    settings.hold_ar = 1'b1;
+    set_memories(settings);
+    set_client(100);
+
+    // Sixteen fragments a way, more than any queue holds
+    start(make_command(random_source(), 4, 16, 1024 * random_range(1, 4), 256, 1'b0));
+    for (int way = 0; way < 4; way++) begin
+      int unsigned deadline;
+      deadline = cycle + 200;
+      while (!arvalid[way]) begin
+        @(negedge fclk);
+        if (cycle > deadline) bench_fail($sformatf("cycle %0d: no AR request on m%0d_axi", cycle, way));
+      end
+    end
+    wait_cycles(100);
+    for (int way = 0; way < 4; way++) expect_value(OUTSTANDING_ADDR + 12'(4 * way), AR_QUEUE_DEPTH);
+
+    settings.hold_ar = 1'b0;
+    set_memories(settings);
+    drain();
+    check_idle_registers();
+  endtask
+
   task automatic run_wrap();
     int source;
     int unsigned planned [SOURCES];
@@ -1598,6 +1665,104 @@ module gather_splitter_tb;
         bench_fail($sformatf("cycle %0d: source %0d returned %0d beats while its second beat was held, expected 1",
                              cycle, sources[0], source_returned[sources[0]] - late_base));
       drain();
+    end
+    set_memories(default_memory());
+    check_idle_registers();
+  endtask
+
+  // THREE FRAGMENTS IN ONE WAY
+  // Each source sends three fragments in a row to one way, and the first fragment's second beat
+  // comes late. The way pushes the first beat and keeps the token, and by the time the late beat
+  // arrives both beats of the other two fragments are held, so all three go back to back while
+  // the token stays in the way. Every source takes every way once, four sources at a time.
+  task automatic run_same_way();
+    memory_settings_t settings;
+    settings = default_memory();
+    settings.latency_min = 4;
+    settings.latency_max = 8;
+    settings.arready_percent = 100;
+    settings.rvalid_percent = 100;
+    settings.second_gap_max = 0;
+    settings.late_on = 1'b1;
+    settings.late_cycles = 40;
+    set_client(100);
+    for (int round = 0; round < SOURCES; round++) begin
+      command_t bursts [4];
+      for (int way = 0; way < 4; way++) begin
+        bursts[way] = command_for_ways((round + 16 * way) % SOURCES, '{way, way, way});
+        settings.late_addr = granule_address(bursts[way], 0, 0);
+        memory_settings[way] <= settings;
+      end
+      if (round == 0) start(bursts[0]);
+      else send(bursts[0]);
+      for (int way = 1; way < 4; way++) send(bursts[way]);
+      drain();
+    end
+    set_memories(default_memory());
+    check_idle_registers();
+  endtask
+
+
+  // HEAD LOAD UNDER A FRAGMENT STREAM
+  // Source A reads one granule in the target way, one in the next way and one in the target way
+  // again. Source B's burst starts with a granule whose answer is late in a third way, followed
+  // by a line a granule in the target way, so that the target way takes one of B's fragments in
+  // nearly every cycle while none of B's beats is due. A's third granule is answered late, swept
+  // around the cycle in which it becomes due, so that its beats fall under the latency rule
+  // while the way is still taking B's fragments.
+  localparam logic [23:0] SAME_WAY_PITCH = 24'h00_FF00;   // keeps the hash for 40 lines from a 16 MB boundary
+
+  function automatic command_t stream_command(int source, int first_way, int rest_way, int unsigned lines);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      logic [39:0] start_line;
+      command_t command;
+      start_line = random_address() & ~40'hFF_FFFF;
+      start_line[25:24] = start_line[25:24] ^ way_of(start_line) ^ 2'(rest_way);
+      command = shaped(source, start_line - 40'(SAME_WAY_PITCH), lines, 1, SAME_WAY_PITCH, 1'b0);
+      if (way_of(command.addr) == 2'(first_way) && region_free(command)) begin
+        claim(command);
+        return command;
+      end
+    end
+    bench_fail("bench found no stream burst");
+    return '0;
+  endfunction
+
+  task automatic run_head_load();
+    memory_settings_t settings;
+    logic first;
+    settings = default_memory();
+    settings.latency_min = 4;
+    settings.latency_max = 4;
+    settings.arready_percent = 100;
+    settings.rvalid_percent = 100;
+    settings.second_gap_max = 0;
+    settings.pick_depth = 1;
+    settings.late_on = 1'b1;
+    settings.late_first = 1'b1;
+    set_client(100);
+    first = 1'b1;
+    for (int target = 0; target < 4; target++) begin
+      for (int delay = 10; delay <= 22; delay++) begin
+        int sources [$];
+        command_t reader;
+        command_t stream;
+        pick_sources(sources, 2);
+        reader = command_for_ways(sources[0], '{target, (target + 1) % 4, target});
+        stream = stream_command(sources[1], (target + 2) % 4, target, 32);
+        set_memories(settings);
+        settings.late_addr = granule_address(reader, 2, 0);
+        settings.late_cycles = delay;
+        memory_settings[target] <= settings;
+        settings.late_addr = granule_address(stream, 0, 0);
+        settings.late_cycles = 100;
+        memory_settings[(target + 2) % 4] <= settings;
+        if (first) start(reader);
+        else send(reader);
+        first = 1'b0;
+        send(stream);
+        drain();
+      end
     end
     set_memories(default_memory());
     check_idle_registers();
@@ -1883,9 +2048,13 @@ module gather_splitter_tb;
         "errors": run_errors();
         "registers": run_registers();
         "contexts": run_contexts();
+        "ar_queue": run_ar_queue();
+        "idle_lag": run_idle_lag();
         "wrap": run_wrap();
         "reset": run_reset();
         "late_beat": run_late_beat();
+        "same_way": run_same_way();
+        "head_load": run_head_load();
         "five_tokens": run_five_tokens();
         "frag_token_race": run_frag_token_race();
         "youngest_first": run_youngest_first();

@@ -30,6 +30,7 @@ package gather_tb_pkg;
     logic        late_on;
     logic [39:0] late_addr;          // granule whose second beat comes late
     int unsigned late_cycles;
+    logic        late_first;         // its first beat instead, late_cycles after the AR handshake
   } memory_settings_t;
 
   typedef struct packed {
@@ -75,6 +76,7 @@ package gather_tb_pkg;
     settings.late_on = 1'b0;
     settings.late_addr = '0;
     settings.late_cycles = 0;
+    settings.late_first = 1'b0;
     return settings;
   endfunction
 
