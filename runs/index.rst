@@ -372,3 +372,4 @@ Trial figures
 - Bench, stream throughput and mutants: ``bench_stream.rst``
 - Token router logic depth, alone before and after the free flop: ``token_router_depth.rst``
 - Read window in place of the read allowance: ``read_window.rst``
+- Tests for the surviving mutants of both levels: ``mutant_survivors.rst``

@@ -24,8 +24,10 @@ grid (run `base` of 2026-12-23 20:20; [runs/way_clock_tree_budget.rst](runs/way_
 GDS within the session; the committed flow runs the router's normal schedule. Its whole sign-off
 run of 23:28 ends SIGNOFF FAIL with 22 checks passed: equivalence, gate-level simulation, the bench
 and IR drop (0.36%, limit 0.5%) pass; routing, DRC, LVS, slack, clocks and electrical are open; and
-the partition's own mutant set catches 25 of 30 (83.3%, at least 85%), which fails and stands in
-`signoff/pending`.
+the partition's own mutant set caught 25 of 30 (83.3%, at least 85%). The bench has since gained
+tests for those survivors, and on the bench of commit 77ca5b7 the partition's mutant run
+(`--only lock,design,bench,mutants`, 2026-12-24 02:12) catches 28 of 30 (93.3%) and 20 of 20 in
+control logic ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 The top has not been rebuilt to GDS on this RTL: its trial `t4` reached the tree stage
 ([runs/top_tree_stage_t4.rst](runs/top_tree_stage_t4.rst)), where the merge into the return pipe
 has +16.5 ps and the other crossings of R12 have 18 ps or more at SS on placement estimates. The
@@ -44,7 +46,7 @@ passes and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
 | Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload`, whole sign-off runs of 2026-12-23 |
 | Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream`, the same runs |
 | Next-beat latency, R handshake to return port | 8 cycles | 8 (26 under contention) | bench, every run |
-| Mutants caught, all / control | 85% / 70% | top 93.3% / 85%; partition 83.3% (25 of 30, a miss) | top: `--only mutants` on the bench of commit ebd4b61; partition: sign-off 2026-12-23 23:28 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 93.3% / 100% (28 of 30, 20 of 20) | `--only lock,design,bench,mutants` on the bench of commit 77ca5b7, 2026-12-24 02:15 (top) and 02:12 (partition) |
 | Line and branch coverage | 90% | 100% of lines and branches | the same runs |
 | Partition utilization | 54% | 54.19% at the floorplan; 61.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-23 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
@@ -102,8 +104,8 @@ that target). `build/` holds every result and is not committed.
 - Partition (run `base` of 2026-12-23 20:20, sign-off 23:28): setup -167.2 ps at SS on the
   `beat_seq` outputs and -135.4 ps into `u_delivery/beat_error`, hold -49.0 ps at FF on the AXI
   read inputs, port-register spread 80.4 ps (limit 55.6 ps), clock slew 131.2 ps at TT on the
-  fragment port registers' gate clone, 205 slew pins at SS, 237 LVS shorts, 153 deck violations,
-  five surviving mutants of the partition's own set. The net from the clock pin into the
+  fragment port registers' gate clone, 205 slew pins at SS, 237 LVS shorts and 153 deck
+  violations. The net from the clock pin into the
   west tap buffer crosses the reorder buffer column and took 162.3 ps at the global-route stage
   (29.8 ps on the same tree in trial `c3`), so the west side clocks late, the trial-route tree spread
   from 331.7 to 396.3 ps, and setup at that stage was -82.8 ps into `u_delivery/ready_second_q`.
@@ -119,13 +121,19 @@ that target). `build/` holds every result and is not committed.
 - Flat: insertion, skew, flat setup and hold, IR sum and the shares are from the RTL before the
   review fixes; the views now count insertion as flat timing does
   ([runs/model_insertion.rst](runs/model_insertion.rst)).
-- Five mutants survive at the top in the bench's mutant run on the review-fixed RTL (93.3% of all,
-  85% of control, `signoff run --only mutants` on the bench of commit ebd4b61, 2026-12-23): `IDLE` ignoring the intake and
-  walker (it may lag by up to 8 cycles), way 3's `push_q` and `push_forced_q` without reset (reloaded
-  from reset flops by reset cycle 2), `head_d` written for a source no longer listed (not read before
-  the next intake), a table read blocked by any write (delays head loads; no timed sweep reaches a
-  broken 8-cycle rule yet) and way 2's `cfg_way_q[1]` stuck at 1 (its own value). The fourth has no
-  test yet.
+- Mutants (runs of 2026-12-24 on the bench of commit 77ca5b7,
+  [runs/mutant_survivors.rst](runs/mutant_survivors.rst)): the tests `ar_queue` and `same_way`
+  catch three of the partition's five survivors (the AR queue room's reset, a head loaded with its
+  own way as `next_way`, `loaded` left set at a token release), and `idle_lag` and `head_load` catch
+  two of the top's five (`IDLE` blind to the intake and walker, a table read blocked by any write).
+  Five survive, and none changes an output that the interface specifies: in the partition,
+  `present0` set for a source whose list has emptied (read only with `loaded`, which an intake or
+  promotion sets while writing `present0` again) and sources 3 to 7 always first in the way's round
+  robin (the order between sources is free, and every beat it delays has another source's due beat
+  inside the block); at the top, way 3's `push_forced_q` without reset (a copy of the reset
+  `forced_q`, so 0 from reset cycle 2 while the way's valid outputs are held in reset), way 2's
+  `head` written for a source no longer listed (not read before the next intake writes it) and way
+  2's `cfg_way_q[1]` stuck at 1 (its own value from the first clock edge).
 - `make lint` fails on five unused-signal warnings (scan_in, `m_axi_rresp[0]`, `frag_seq[0]`,
   `granule[33]` in the walker's hash, unused table word bits); it is not part of CI.
 - The fixes of R9 to R13 change the architecture and have not had a review of their own.
