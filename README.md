@@ -47,7 +47,7 @@ passes and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
 | Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream`, the same runs |
 | Next-beat latency, R handshake to return port | 8 cycles | 8 (26 under contention) | bench, every run |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 93.3% / 100% (28 of 30, 20 of 20) | `--only lock,design,bench,mutants` on the bench of commit 77ca5b7, 2026-12-24 02:15 (top) and 02:12 (partition) |
-| Line and branch coverage | 90% | 100% of lines and branches | the same runs |
+| Line and branch coverage | 90% | 100% of lines and branches at both levels | `--only coverage` on the bench of commit 77ca5b7, 2026-12-24 02:30 |
 | Partition utilization | 54% | 54.19% at the floorplan; 61.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-23 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
 | Partition setup / hold, extracted | no violation | -167.2 ps at SS (output `beat_seq`), -135.4 ps into `u_delivery/beat_error` / -30.1 ps at SS, -49.0 ps at FF (AXI read inputs) | `gather_way` sign-off 2026-12-23 23:28 (run `base` 20:20) |
