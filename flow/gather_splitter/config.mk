@@ -139,6 +139,8 @@ export CLOCK_BALANCE_TOLERANCE_PS = 10
 export CLOCK_BALANCE_PERCENTILE = 0.9
 export CLOCK_BALANCE_LATE_PS = 30
 export CLOCK_BALANCE_ROUNDS = 6
+export CLOCK_GATE_SKEW_ROUNDS = 4
+export CLOCK_GATE_SKEW_MARGIN_PS = 10
 # The planned partition insertion, used until the partition's view states its own.
 export PARTITION_INSERTION_PS = 250
 export SKIP_CTS_REPAIR_TIMING = 1

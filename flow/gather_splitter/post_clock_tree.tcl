@@ -309,6 +309,50 @@ foreach sdc $::env(FLOW_SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 
+# GATE ENABLE SKEW
+# A clock gate clocks ahead of its flops, and an input budget counts from the flops' mean clock, so an
+# enable from a late port can miss setup at the gate while the paths from its flops have slack. The
+# return port's output gate clones, enabled from ret_ready, missed by up to 35.3 ps at the tree stage
+# of run base of 24 December with 26.6 ps left on ret_data. Such a gate gets a delay buffer ahead of
+# its clock, a round at a time, while every path from its flops keeps CLOCK_GATE_SKEW_MARGIN_PS.
+estimate_parasitics -placement
+set skew_master [$db findMaster [lindex $delay_cells 0]]
+for {set round 0} {$round < $::env(CLOCK_GATE_SKEW_ROUNDS)} {incr round} {
+  set delayed 0
+  set held 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable_slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    if {$enable_slack >= 0} {
+      continue
+    }
+    set output_slack 1e9
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == output"] {
+        set output_slack [expr {min($output_slack, [get_property $pin slack_max])}]
+      }
+    }
+    if {$output_slack < $::env(CLOCK_GATE_SKEW_MARGIN_PS) - $enable_slack} {
+      incr held
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    delay_loads [$clock getNet] [list $clock] $skew_master clock_skew_delay
+    incr delayed
+  }
+  utl::info FLW 776 "Enable skew round $round: $delayed clock gates delayed, $held held by their flops' slack"
+  if {$delayed == 0} {
+    break
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
 # TIMING REPAIR
 global_connect
 estimate_parasitics -placement
