@@ -14,8 +14,8 @@ ORFS_WAY = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_way/confi
 ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_VIEWS)
 
-.PHONY: all ci lint unit model-test model bench early way-synth way-gp way-place way-route way-views \
-  top-synth top-place top-route floorplan-check images images-routed signoff signoff-way signoff-top signoff-own clean
+.PHONY: all ci lint unit model-test model bench early way-synth way-gp way-place way-route way-eco way-views \
+  top-synth top-place top-route top-eco floorplan-check images images-routed signoff signoff-way signoff-top signoff-own clean
 
 all: way-place top-place
 
@@ -67,6 +67,12 @@ floorplan-check: way-place
 way-route:
 	$(ORFS_WAY) finish
 
+# The last setup and hold misses of a routed level are repaired on its extracted parasitics and
+# routed again in place, before the final report and the GDS are written again.
+way-eco:
+	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_WAY) do-6_report do-gds
+
 # PARTITION VIEWS
 # The top reads the partition as an abstract LEF and one Liberty model per corner, written from the
 # final database, else from the clock tree stage or the latest placed one, or from global placement
@@ -102,6 +108,10 @@ top-place: way-views
 top-route: way-views
 	$(ORFS_TOP) finish
 
+top-eco:
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_TOP) do-6_report do-gds
+
 # LAYOUT PICTURES
 # Small PNGs of the placed levels for runs/ and the README, units in colour.
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui $(CURDIR)/flow/common/layout_image.tcl
@@ -130,8 +140,10 @@ early: way-place top-synth
 # project's own scripts. A level's run ends OPEN while misses stand in signoff/pending.
 signoff: way-place
 	$(MAKE) way-route
+	$(MAKE) way-eco
 	$(MAKE) way-views WAY_VIEW_SOURCE=6_final
 	$(MAKE) top-route
+	$(MAKE) top-eco
 	$(MAKE) -k signoff-way signoff-top signoff-own
 
 signoff-way:
