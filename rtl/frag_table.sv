@@ -25,7 +25,11 @@ module frag_table
 
   logic [ENTRY_BITS-1:0] write_entry;
   logic [ENTRY_BITS-1:0] read_entry [2];
+  // The source (bits 5:0) and link (bits 27:21) fields are not read back. Delivery
+  // reads a slot from its own list of that source, and keeps the links in registers.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ENTRY_BITS-1:0] read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic read_bank_q;
 
   // ENTRY

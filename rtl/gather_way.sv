@@ -5,7 +5,10 @@ module gather_way
   input  logic fclk,
   input  logic frst_n,
   input  logic scan_en,
+  // The chains are stitched from scan_in at scan insertion, so the RTL reads none of it.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0] scan_out,
 
   output logic m_axi_arvalid,
@@ -21,13 +24,19 @@ module gather_way
   output logic m_axi_rready,
   input  logic [6:0] m_axi_rid,
   input  logic [255:0] m_axi_rdata,
+  // Bit 1 alone marks SLVERR and DECERR. Bit 0 only tells EXOKAY from OKAY, and no exclusive read is issued.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0] m_axi_rresp,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic m_axi_rlast,
 
   input  logic frag_valid,
   input  logic [39:6] frag_addr,
   input  logic [5:0] frag_source,
+  // A fragment's first sequence number is even, so bit 0 is always 0 and is not registered.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] frag_seq,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0] frag_next_way,
   input  logic frag_next_park,
   input  logic frag_last,

@@ -59,8 +59,11 @@ module stride_walker
   // Change of the way hash across an increment. The increment flips the
   // trailing ones and the zero above them, and the fold of those bits only
   // depends on the zero's position modulo four. At the top of the address
-  // space all 34 bits flip, which folds like a zero at bit 33.
+  // space all 34 bits flip, which folds like a zero at bit 33. The first zero is
+  // found from bits 32:0 alone, so the top bit of granule is never read.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [WAY_BITS-1:0] increment_change(input logic [GRANULE_BITS-1:0] granule);
+  /* verilator lint_on UNUSEDSIGNAL */
     logic [GRANULE_BITS-1:0] ones_below;
     logic [GRANULE_BITS-1:0] first_zero;
     logic [WAY_BITS-1:0] change;
