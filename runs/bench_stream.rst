@@ -76,7 +76,7 @@ of 30 and 17 of 20. These survivors remain and are open for better tests:
   number already has that bit set.
 
 The 8-cycle checker was seen to fail on the planted fault
-``tests/faults/delayed_beat.patch`` (two extra return-path stages)::
+``tests/cases/faults/delayed_beat.patch`` (two extra return-path stages)::
 
    fail run/test=workload: BENCH FAIL latency checker cycle 83: source 16 beat 0 was due at its R handshake in cycle 75 and has not left after 8 cycles
 

@@ -19,7 +19,7 @@ database to its list::
     gather_splitter  16 passed, 0 failed (1,273 pins in rank order, 604 in their ranges)
 
 With two spine pins swapped in the partition's placed database
-(``tests/faults/swap_pins.py``) the check fails::
+(``tests/cases/faults/swap_pins.py``) the check fails::
 
     FAIL pin rank right: 413 pins in rank order along the edge, 1 out of order [('beat_data[204]', 'beat_data[205]')]
 

@@ -118,14 +118,14 @@ reason = "rresp marks an error by bit 1 alone, and the first beat's sequence num
 name = "rotated_reorder_buffer"
 # The build turns the macro in the project copy's placed database, which the command checks; the
 # clean run checks the same database untouched.
-build = "openroad -python -exit tests/faults/rotate_macro.py build/flow/results/asap7/gather_way/base/3_place.odb build/flow/results/asap7/gather_way/base/3_place.odb"
+build = "openroad -python -exit tests/cases/faults/rotate_macro.py build/flow/results/asap7/gather_way/base/3_place.odb build/flow/results/asap7/gather_way/base/3_place.odb"
 command = "openroad -python -exit checks/floorplan_check.py --odb build/flow/results/asap7/gather_way/base/3_place.odb --config flow/gather_way/config.mk"
 needs = ["build/flow/results/asap7/gather_way/base/3_place.odb"]
 says = "FAIL reorder buffer orientation"
 
 [[fault]]
 name = "swapped_spine_pins"
-build = "openroad -python -exit tests/faults/swap_pins.py build/flow/results/asap7/gather_way/base/3_place.odb build/flow/results/asap7/gather_way/base/3_place.odb"
+build = "openroad -python -exit tests/cases/faults/swap_pins.py build/flow/results/asap7/gather_way/base/3_place.odb build/flow/results/asap7/gather_way/base/3_place.odb"
 command = "openroad -python -exit checks/floorplan_check.py --odb build/flow/results/asap7/gather_way/base/3_place.odb --pins build/flow/results/asap7/gather_way/base/gather_way_pins.txt"
 needs = ["build/flow/results/asap7/gather_way/base/3_place.odb", "build/flow/results/asap7/gather_way/base/gather_way_pins.txt"]
 says = "FAIL pin rank right"

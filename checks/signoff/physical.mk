@@ -26,10 +26,10 @@ signoff-physical:
 # Each damaged database must make its check fail on the figure that the damage moves.
 signoff-physical-faults:
 	@mkdir -p $(PHYSICAL_FAULTS)
-	openroad -python -exit tests/faults/hold_share.py $(PHYSICAL_WAY_ODB) $(PHYSICAL_FAULTS)/hold_share.odb
-	openroad -python -exit tests/faults/slvt_share.py $(PHYSICAL_WAY_ODB) $(PHYSICAL_FAULTS)/slvt_share.odb
-	openroad -python -exit tests/faults/moved_partition.py $(PHYSICAL_TOP_ODB) $(PHYSICAL_FAULTS)/moved_partition.odb
-	openroad -python -exit tests/faults/cut_straps.py $(PHYSICAL_TOP_ODB) $(PHYSICAL_FAULTS)/cut_straps.odb
+	openroad -python -exit tests/cases/faults/hold_share.py $(PHYSICAL_WAY_ODB) $(PHYSICAL_FAULTS)/hold_share.odb
+	openroad -python -exit tests/cases/faults/slvt_share.py $(PHYSICAL_WAY_ODB) $(PHYSICAL_FAULTS)/slvt_share.odb
+	openroad -python -exit tests/cases/faults/moved_partition.py $(PHYSICAL_TOP_ODB) $(PHYSICAL_FAULTS)/moved_partition.odb
+	openroad -python -exit tests/cases/faults/cut_straps.py $(PHYSICAL_TOP_ODB) $(PHYSICAL_FAULTS)/cut_straps.odb
 	@status=0; \
 	for fault in "area_share $(PHYSICAL_ODBS) --way-odb $(PHYSICAL_FAULTS)/hold_share.odb|flat hold share" \
 	             "area_share $(PHYSICAL_ODBS) --way-odb $(PHYSICAL_FAULTS)/slvt_share.odb|gather_way SLVT share" \

@@ -3,7 +3,7 @@ import argparse
 import re
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
+ROOT = Path(__file__).resolve().parents[3]
 RESULTS = ROOT / "build" / "flow" / "results" / "asap7"
 DELAY_CELL = "HB4xp67_ASAP7_75t_R"
 
