@@ -19,7 +19,8 @@ clocks, electrical``, with faults and record passed and the same figures. Passed
 bench (15 of 15), coverage (100% of lines and branches), mutants (90% of 30,
 90% of 20 in control logic), gatesim, size, equiv, rtl, structure (with the
 AR fields and unread inputs that the interface fixes under ``[[allow]]``),
-crossings, placement, macros, grid, power (33.8 mW), corners, parasitics, sdc,
+crossings, placement, macros, grid, power (33.8 mW, on the final netlist with the activity of the
+bench's ``workload`` run), corners, parasitics, sdc,
 constrained, exceptions. Not applicable: frozen, rebuilt, antenna (the kit
 has no antenna rules), levels, goals.
 
@@ -50,7 +51,7 @@ gather_splitter
 
 The run of 03:47 ended FAIL. Passed: lock, design, bench, coverage, mutants (90%
 and 90%), gatesim, size, equiv, rtl, crossings, placement, grid, power
-(19.9 mW for the spine), ir (0.97%), corners, parasitics, sdc, constrained,
+(19.9 mW for the spine, also from the workload run's activity), ir (0.97%), corners, parasitics, sdc, constrained,
 exceptions, goals, faults. Structure failed on the AR fields and unread
 inputs that are now allowed; record had no row yet. The rerun with
 ``--record`` and ``signoff/pending`` (04:40 to 05:26, ``build/signoff/gather_splitter``)

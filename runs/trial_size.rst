@@ -87,7 +87,8 @@ typical-only views)*:
 
 On the trial die of 322.368 x 262.104 um (0.0845 mm²) that is 1.05 W/mm²,
 below the 1.22 W/mm² that the plan's IR split assumed. Sign-off's power check
-on the routed workload replaces this figure.
+replaces this figure. It simulates the bench's ``workload`` run on the final
+netlist and takes the activity from the whole of that run.
 
 Hold-buffer estimate
 --------------------
