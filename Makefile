@@ -148,4 +148,4 @@ ci:
 clean:
 	rm -rf $(WORK) $(BUILD)/signoff $(BUILD)/venv
 
-include checks/scan.mk checks/signoff/timing.mk checks/signoff/physical.mk flow/handoff.mk
+include checks/scan.mk checks/signoff/timing.mk checks/signoff/physical.mk checks/faults.mk flow/handoff.mk

@@ -373,3 +373,4 @@ Trial figures
 - Token router logic depth, alone before and after the free flop: ``token_router_depth.rst``
 - Read window in place of the read allowance: ``read_window.rst``
 - Tests for the surviving mutants of both levels: ``mutant_survivors.rst``
+- The project's own checks on their fault cases: ``check_faults.rst``

@@ -6,6 +6,15 @@ out=${1:-build/unit}
 mkdir -p "$out"
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 
+# UNIT_GROUPS picks some of: merge router walker way token_holders
+groups=" ${UNIT_GROUPS:-merge router walker way token_holders} "
+wanted() {
+  case "$groups" in
+    *" $1 "*) return 0 ;;
+  esac
+  return 1
+}
+
 common="--binary --timing -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -j 2 -Irtl rtl/gather_pkg.sv tests/unit/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv"
 status=0
 
@@ -22,36 +31,44 @@ run() {
   fi
 }
 
-run beat_merge rtl/beat_merge.sv tests/unit/beat_merge_tb.sv --top-module beat_merge_tb
-run token_router rtl/token_router.sv tests/unit/token_router_tb.sv --top-module token_router_tb
-run stride_walker_8 -GCONTEXTS=8 rtl/stride_walker.sv tests/unit/stride_walker_tb.sv --top-module stride_walker_tb
-run stride_walker_32 -GCONTEXTS=32 rtl/stride_walker.sv tests/unit/stride_walker_tb.sv --top-module stride_walker_tb
+if wanted merge; then
+  run beat_merge rtl/beat_merge.sv tests/unit/beat_merge_tb.sv --top-module beat_merge_tb
+fi
+if wanted router; then
+  run token_router rtl/token_router.sv tests/unit/token_router_tb.sv --top-module token_router_tb
+fi
+if wanted walker; then
+  run stride_walker_8 -GCONTEXTS=8 rtl/stride_walker.sv tests/unit/stride_walker_tb.sv --top-module stride_walker_tb
+  run stride_walker_32 -GCONTEXTS=32 rtl/stride_walker.sv tests/unit/stride_walker_tb.sv --top-module stride_walker_tb
+fi
 
 # GATHER WAY
 # The partition's C++ is split and built at -O1 under an 8 GB limit per
 # process, because one unsplit compile of it once took 42 GB.
-way_files="rtl/rob_ram.sv rtl/frag_table_ram.sv rtl/frag_intake.sv rtl/axi_read_master.sv rtl/frag_table.sv rtl/reorder_buffer.sv rtl/delivery.sv rtl/gather_way.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv tests/unit/gather_way_tb.sv"
-way_seeds=${WAY_SEEDS:-60}
-if (ulimit -v 8388608 && verilator $common -Wno-INITIALDLY --timescale 1ns/1ps --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 $way_files --top-module gather_way_tb --Mdir "$out/gather_way" -o sim) > "$out/gather_way.build.log" 2>&1; then
-  failed=0
-  for seed in $(seq 1 "$way_seeds"); do
-    log="$out/gather_way.$seed.log"
-    if ! "$out/gather_way/sim" +seed="$seed" > "$log" 2>&1 || grep -q 'BENCH FAIL' "$log" || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
-      grep 'BENCH FAIL' "$log" | head -5
-      echo "FAIL: gather_way seed $seed"
-      failed=$((failed + 1))
+if wanted way; then
+  way_files="rtl/rob_ram.sv rtl/frag_table_ram.sv rtl/frag_intake.sv rtl/axi_read_master.sv rtl/frag_table.sv rtl/reorder_buffer.sv rtl/delivery.sv rtl/gather_way.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv tests/unit/gather_way_tb.sv"
+  way_seeds=${WAY_SEEDS:-60}
+  if (ulimit -v 8388608 && verilator $common -Wno-INITIALDLY --timescale 1ns/1ps --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 $way_files --top-module gather_way_tb --Mdir "$out/gather_way" -o sim) > "$out/gather_way.build.log" 2>&1; then
+    failed=0
+    for seed in $(seq 1 "$way_seeds"); do
+      log="$out/gather_way.$seed.log"
+      if ! "$out/gather_way/sim" +seed="$seed" > "$log" 2>&1 || grep -q 'BENCH FAIL' "$log" || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+        grep 'BENCH FAIL' "$log" | head -5
+        echo "FAIL: gather_way seed $seed"
+        failed=$((failed + 1))
+      fi
+    done
+    if [ "$failed" -eq 0 ]; then
+      grep -v '^- ' "$out/gather_way.1.log"
+      echo "gather_way: $way_seeds seeds passed"
+    else
+      status=1
     fi
-  done
-  if [ "$failed" -eq 0 ]; then
-    grep -v '^- ' "$out/gather_way.1.log"
-    echo "gather_way: $way_seeds seeds passed"
   else
+    tail -20 "$out/gather_way.build.log"
+    echo "FAIL: gather_way build"
     status=1
   fi
-else
-  tail -20 "$out/gather_way.build.log"
-  echo "FAIL: gather_way build"
-  status=1
 fi
 
 # TOKEN HOLDERS
@@ -59,23 +76,25 @@ fi
 # do: every token has exactly one holder in every cycle of the token race tests. It is built at
 # -O0 in two groups, because at -O1 the bench's main process alone took 15 minutes to compile;
 # each run then takes a few seconds.
-top_files=$(python3 -c "import json; d = json.load(open('designs/gather_splitter.json')); print(' '.join(d['files'] + d['bench']['files']))")
-if (ulimit -v 8388608 && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 2 --output-groups 2 --output-split-cfuncs 1000 -CFLAGS -O0 -Irtl -Itb tests/unit/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv $top_files tests/unit/token_holder_check.sv --top-module gather_splitter_tb --Mdir "$out/token_holders" -o sim) > "$out/token_holders.build.log" 2>&1; then
-  for test in "five_tokens +expect_handed=5" "frag_token_race +expect_race" "short_bursts" "mixed"; do
-    name=${test%% *}
-    log="$out/token_holders.$name.log"
-    if "$out/token_holders/sim" +test=$test > "$log" 2>&1 && ! grep -q 'BENCH FAIL' "$log" && grep -q '^BENCH PASS' "$log"; then
-      grep '^token holders' "$log" | sed "s/^/$name: /"
-    else
-      grep 'BENCH FAIL' "$log" | head -5
-      echo "FAIL: token holders $name"
-      status=1
-    fi
-  done
-else
-  tail -20 "$out/token_holders.build.log"
-  echo "FAIL: token holders build"
-  status=1
+if wanted token_holders; then
+  top_files=$(python3 -c "import json; d = json.load(open('designs/gather_splitter.json')); print(' '.join(d['files'] + d['bench']['files']))")
+  if (ulimit -v 8388608 && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 2 --output-groups 2 --output-split-cfuncs 1000 -CFLAGS -O0 -Irtl -Itb tests/unit/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv $top_files tests/unit/token_holder_check.sv --top-module gather_splitter_tb --Mdir "$out/token_holders" -o sim) > "$out/token_holders.build.log" 2>&1; then
+    for test in "five_tokens +expect_handed=5" "frag_token_race +expect_race" "short_bursts" "mixed"; do
+      name=${test%% *}
+      log="$out/token_holders.$name.log"
+      if "$out/token_holders/sim" +test=$test > "$log" 2>&1 && ! grep -q 'BENCH FAIL' "$log" && grep -q '^BENCH PASS' "$log"; then
+        grep '^token holders' "$log" | sed "s/^/$name: /"
+      else
+        grep 'BENCH FAIL' "$log" | head -5
+        echo "FAIL: token holders $name"
+        status=1
+      fi
+    done
+  else
+    tail -20 "$out/token_holders.build.log"
+    echo "FAIL: token holders build"
+    status=1
+  fi
 fi
 
 exit $status

@@ -1,0 +1,75 @@
+# OWN CHECKS ON FAULT CASES
+# Each case in tests/cases/faults damages one input, and its check must fail with the line that names
+# the damage. check-faults needs no routed database: the scan shift and four-state checks read the
+# netlist written from the partition's placed database, and the token-holder check rebuilds the
+# top-level bench from a patched copy of the sources. check-faults-routed needs the final netlists and
+# SPEFs of both levels, and signoff-physical-faults the final databases.
+FAULT_WORK ?= $(BUILD)/faults
+FAULT_WAY_NETLIST ?= $(SCAN_WORK)/gather_way_placed.v
+FAULT_CASES := tests/cases/faults
+
+.PHONY: check-faults check-faults-routed
+
+check-faults: $(FAULT_WAY_NETLIST)
+	@mkdir -p $(FAULT_WORK)
+	$(PYTHON) $(FAULT_CASES)/break_scan_chain.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/broken_chain.v --mode break
+	$(PYTHON) $(FAULT_CASES)/break_scan_chain.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/inverted_chain.v --mode invert
+	$(PYTHON) $(FAULT_CASES)/scan_chain_order.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/unbalanced_chains.v --mode balance
+	$(PYTHON) $(FAULT_CASES)/scan_chain_order.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/joined_chains.v --mode count
+	$(PYTHON) $(FAULT_CASES)/unreset_control_flop.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/unreset_flop.v
+	rm -rf $(FAULT_WORK)/kept_token
+	mkdir -p $(FAULT_WORK)/kept_token
+	cp -r rtl tb tests designs $(FAULT_WORK)/kept_token/
+	patch -d $(FAULT_WORK)/kept_token -p1 --quiet < $(FAULT_CASES)/kept_token.patch
+	@status=0; \
+	for fault in "scan_shift --way $(FAULT_WORK)/broken_chain.v|FAIL gather_way chain .*reaches nothing" \
+	             "scan_shift --way $(FAULT_WORK)/inverted_chain.v|FAIL gather_way chain .* odd number of inverters" \
+	             "scan_shift --way $(FAULT_WORK)/unbalanced_chains.v|FAIL gather_way chains of .* differ by more than" \
+	             "scan_shift --way $(FAULT_WORK)/joined_chains.v|FAIL gather_way .* chains traced" \
+	             "four_state --way $(FAULT_WORK)/unreset_flop.v|FAIL gather_way beat_valid"; do \
+	  arguments=$${fault%%|*}; expected=$${fault#*|}; check=$${arguments%% *}; \
+	  name=$$(basename $${arguments##* } .v); \
+	  TMPDIR=/tmp $(PYTHON) checks/$$check.py --level gather_way $${arguments#* } --flow-home $(FLOW_HOME) \
+	    --out $(FAULT_WORK)/$$name > $(FAULT_WORK)/$$name.txt 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q "^$$expected" $(FAULT_WORK)/$$name.txt; then \
+	    echo "fault caught by $$check: $$name: $$(grep -m1 "^$$expected" $(FAULT_WORK)/$$name.txt)"; \
+	  else \
+	    echo "fault missed by $$check: $$name exited $$code without '$$expected', see $(FAULT_WORK)/$$name.txt"; status=1; \
+	  fi; \
+	done; \
+	(cd $(FAULT_WORK)/kept_token && UNIT_GROUPS=token_holders bash tests/unit/run.sh build/unit) \
+	  > $(FAULT_WORK)/kept_token.txt 2>&1; \
+	code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "^BENCH FAIL token holders cycle .* holders" $(FAULT_WORK)/kept_token.txt; then \
+	  echo "fault caught by token_holder_check: kept_token: $$(grep -m1 "^BENCH FAIL token holders" $(FAULT_WORK)/kept_token.txt)"; \
+	else \
+	  echo "fault missed by token_holder_check: kept_token exited $$code, see $(FAULT_WORK)/kept_token.txt"; status=1; \
+	fi; \
+	exit $$status
+
+# The flat checks on damaged copies of the final netlists and SPEFs. Each case names the check that
+# must fail, and a failure other than "cannot run" must be printed.
+check-faults-routed:
+	@mkdir -p $(FAULT_WORK)/flat
+	@status=0; \
+	for fault in "boundary-spef|flat_timing" "data-delay|flat_timing" "clock-delay|flat_clock" \
+	             "sram-clock-delay|model_insertion"; do \
+	  name=$${fault%%|*}; check=$${fault#*|}; \
+	  if ! $(PYTHON) $(FAULT_CASES)/flat_timing_faults.py $$name --way-netlist $(FLAT_WAY_NETLIST) \
+	    --way-spef $(FLAT_WAY_SPEF) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	    --out $(FAULT_WORK)/flat/$$name > $(FAULT_WORK)/flat/$$name.inputs 2>&1; then \
+	    echo "fault case $$name could not be built, see $(FAULT_WORK)/flat/$$name.inputs"; status=1; continue; \
+	  fi; \
+	  inputs=$$(tail -1 $(FAULT_WORK)/flat/$$name.inputs); \
+	  extra=; [ $$check = model_insertion ] && extra="--views $(FLAT_VIEWS) --view-source $(FLAT_VIEW_SOURCE)"; \
+	  FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/signoff/$$check.py $$inputs $$extra --sessions $(OWN_SESSIONS) \
+	    --threads $(OWN_THREADS) --work $(FAULT_WORK)/flat/$$name > $(FAULT_WORK)/flat/$$name.txt 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep "^  failed: " $(FAULT_WORK)/flat/$$name.txt | grep -vq "cannot run"; then \
+	    echo "fault caught by $$check: $$name: $$(grep -m1 "^  failed: " $(FAULT_WORK)/flat/$$name.txt)"; \
+	  else \
+	    echo "fault missed by $$check: $$name exited $$code, see $(FAULT_WORK)/flat/$$name.txt"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
