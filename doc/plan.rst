@@ -1042,9 +1042,18 @@ check the reset table's quiet and accept cycles.
        reads 8 (seven requests in the store and one in the AR register).
    * - ``wrap``
      - Sequence numbers wrapping past 4,095 within and across bursts.
-   * - ``reset``
+   * - ``reset,reset_access``
      - Reset in mid-traffic, each port's quiet and accept cycles, and an AHB
-       access and a command in the first cycle that each port allows.
+       access and a command in the first cycle that each port allows. Then
+       three more resets in mid-traffic, the shortest of 8 cycles among them.
+       After each, a register access has its address phase in cycle 1 (a
+       read of ``AXI_ATTR`` or ``STATUS`` that must give its reset value, or a
+       write of ``AXI_ATTR`` that the first AR requests must carry), the
+       ``ENABLE`` write follows in cycle 2, the waiting command is taken in
+       cycle 5, ``ret_ready`` is high from cycle 0 and each way's first R beat
+       is taken in the cycle it is offered. The register port's response in
+       reset (``hreadyout`` high, OKAY, ``hrdata`` 0) is checked in every run,
+       ``hrdata`` by this test alone.
    * - ``late_beat,youngest_first,latency_spread``
      - A fragment whose second beat arrives late while other sources wait in
        the same way. Then memories that always answer the youngest read that
@@ -1058,8 +1067,16 @@ check the reset table's quiet and accept cycles.
        which it becomes due, so that its beats fall under the 8-cycle rule
        while the way is still taking the other source's fragments.
 
+The block has one reset, ``frst_n``. Each partition's own ``frst_n`` comes from
+the spine's third reset stage, so the partition's reset alone is tested in
+its unit bench: a reset in mid-traffic, then a fragment with its token in the
+first cycle that the way's credit allows.
+
 The bench runs on the RTL and on the netlists. The 8-cycle checker has a fault
-test of its own, a delayed beat that it must report.
+test of its own, a delayed beat that it must report. Every other check that we
+wrote has a fault case in ``tests/cases/faults`` on which it must fail:
+``make check-faults`` runs those that need no routed database,
+``make check-faults-routed`` and ``make signoff-physical-faults`` the rest.
 
 Two rumur models check the ordering protocol at the smallest size at which
 requests collide. ``messages`` models the messages between walker, token

@@ -304,6 +304,9 @@ module gather_splitter_tb;
   logic        write_pending = 1'b0;
   logic [11:0] write_addr;
   int unsigned release_cycle = INITIAL_RESET_CYCLES;
+  int unsigned assertion_cycle = 0;
+  int unsigned reset_hrdata_misses = 0;           // cycles in reset with hrdata other than 0
+  string       reset_hrdata_first;
   int unsigned first_take_cycle = 0;
   int unsigned last_take_cycle = 0;
   int unsigned commands_taken = 0;
@@ -357,6 +360,18 @@ module gather_splitter_tb;
     if (!stage[1] || !stage[2]) begin
       enable_shadow <= 1'b0;
       attr_shadow <= ATTR_RESET;
+    end
+
+    // Register port: the slave's reset response, from cycle 2 of reset to cycle 1 after release.
+    // Read data in reset is judged by reset_access alone, at its end.
+    if (cycle >= 2 && !stage[2] && (!ahb_hreadyout || ahb_hresp))
+      bench_fail($sformatf("cycle %0d: hreadyout %0d hresp %0d while the register port is in reset, expected 1 and OKAY",
+                           cycle, ahb_hreadyout, ahb_hresp));
+    if (cycle >= 2 && !stage[2] && ahb_hrdata != 32'd0) begin
+      if (reset_hrdata_misses == 0)
+        reset_hrdata_first = $sformatf("cycle %0d (cycle %0d after assertion): hrdata 0x%08h", cycle,
+                                       cycle - assertion_cycle, ahb_hrdata);
+      reset_hrdata_misses++;
     end
 
     // Command port: quiet in reset, and only while ENABLE allows
@@ -708,6 +723,7 @@ module gather_splitter_tb;
     int unsigned assertion;
     @(negedge fclk);
     assertion = cycle;
+    assertion_cycle = cycle;
     frst_n <= 1'b0;
     if (probe_ahb) begin
       push_blind_write(ATTR_ADDR, 32'h7F, assertion + 2);
@@ -1615,6 +1631,163 @@ module gather_splitter_tb;
     check_idle_registers();
   endtask
 
+  // FIRST ACCESS AFTER RESET
+  function automatic void push_access(logic write, logic [11:0] addr, logic [31:0] wdata, int unsigned start_cycle);
+    ahb_request_t request;
+    request.select = 1'b1;
+    request.trans = 2'b10;
+    request.write = write;
+    request.addr = addr;
+    request.size = 3'd2;
+    request.wdata = wdata;
+    request.waits = 0;
+    request.blind = 1'b0;
+    request.start_cycle = start_cycle;
+    u_ahb.push(request);
+  endfunction
+
+  // The result of the next access that is not blind, which must be a zero-wait OKAY ending in `data_cycle`
+  task automatic expect_access(int unsigned data_cycle, output logic [31:0] rdata);
+    int unsigned deadline;
+    deadline = cycle + 200;
+    while (u_ahb.results.size() == 0 || u_ahb.results[0].request.blind) begin
+      if (u_ahb.results.size() != 0) void'(u_ahb.results.pop_front());
+      else @(negedge fclk);
+      if (cycle > deadline) bench_fail($sformatf("cycle %0d: AHB access after reset never completed", cycle));
+    end
+    rdata = u_ahb.results[0].rdata;
+    if (u_ahb.results[0].error || u_ahb.results[0].wait_cycles != 0 || u_ahb.results[0].data_cycle != data_cycle)
+      bench_fail($sformatf("cycle %0d: %s of 0x%03h ended its data phase in cycle %0d after release with error %0d and %0d wait states, expected cycle %0d, OKAY, no wait",
+                           cycle, u_ahb.results[0].request.write ? "write" : "read", u_ahb.results[0].request.addr,
+                           u_ahb.results[0].data_cycle - release_cycle, u_ahb.results[0].error,
+                           u_ahb.results[0].wait_cycles, data_cycle - release_cycle));
+    void'(u_ahb.results.pop_front());
+  endtask
+
+  // Reset for `length` cycles in mid-traffic. After release, a register access with its address
+  // phase in cycle 1 (a write of `value`, or a read that must return `value`), the ENABLE write in
+  // cycle 2, the waiting command taken in cycle 5 and each way's first R beat taken when offered.
+  task automatic reset_first_access(int unsigned length, logic write, logic [11:0] addr, logic [31:0] value,
+                                    memory_settings_t after);
+    logic [31:0] rdata;
+    logic        offered [4];
+    int unsigned deadline;
+    expect_traffic(1'b1);
+    @(negedge fclk);
+    assertion_cycle = cycle;
+    frst_n <= 1'b0;
+    wait_cycle(assertion_cycle + length - 1);
+    set_memories(after);
+    set_client(100);
+    wait_cycle(assertion_cycle + length);
+    frst_n <= 1'b1;
+    release_cycle = cycle;
+    first_take_cycle = 0;
+    push_access(write, addr, value, release_cycle + 1);
+    push_access(1'b1, CTRL_ADDR, 32'd1, release_cycle + 2);
+    expect_access(release_cycle + 2, rdata);
+    if (!write && rdata != value)
+      bench_fail($sformatf("cycle %0d: read of 0x%03h in cycle 1 after release gave 0x%08h, expected 0x%08h", cycle, addr,
+                           rdata, value));
+    expect_access(release_cycle + 3, rdata);
+
+    offered = '{default: 1'b0};
+    deadline = release_cycle + 400;
+    while (!(offered[0] && offered[1] && offered[2] && offered[3])) begin
+      for (int way = 0; way < 4; way++) begin
+        if (rvalid[way] && !offered[way]) begin
+          offered[way] = 1'b1;
+          if (!rready[way])
+            bench_fail($sformatf("cycle %0d: m%0d_axi first R beat after reset not taken when offered", cycle, way));
+        end
+      end
+      if (cycle == release_cycle + 6 && first_take_cycle != release_cycle + 5)
+        bench_fail($sformatf("cycle %0d: first command after reset taken in cycle %0d after release, expected 5", cycle,
+                             first_take_cycle == 0 ? -1 : int'(first_take_cycle - release_cycle)));
+      if (cycle > deadline)
+        bench_fail($sformatf("cycle %0d: R beats after reset offered on ways %b only", cycle,
+                             {offered[3], offered[2], offered[1], offered[0]}));
+      @(negedge fclk);
+    end
+  endtask
+
+  task automatic send_traffic(int sources [$], int unsigned beats, logic aligned);
+    int unsigned planned;
+    planned = 0;
+    while (planned < beats) begin
+      command_t command;
+      command = random_command(sources[$urandom % sources.size()], aligned, 4, 8);
+      planned += beats_of(command);
+      send(command);
+    end
+  endtask
+
+  task automatic run_reset_access();
+    memory_settings_t settings;
+    memory_settings_t fastest;
+    int sources [$];
+    logic [31:0] value;
+    reset_hrdata_misses = 0;
+    set_memories(default_memory());
+    set_client(100);
+    pick_sources(sources, 8);
+    start(random_command(sources[0], 1'b1, 2, 8));
+    fastest = default_memory();
+    fastest.latency_min = 0;
+    fastest.latency_max = 0;
+    fastest.arready_percent = 100;
+    fastest.rvalid_percent = 100;
+    fastest.second_gap_max = 0;
+
+    // Shortest reset in full flow, AXI_ATTR read in cycle 1 and the fastest memories after
+    reg_write(ATTR_ADDR, 32'h5A);
+    send_traffic(sources, 1200, 1'b1);
+    while (u_scoreboard.beat_count < 150) @(negedge fclk);
+    reset_first_access(8, 1'b0, ATTR_ADDR, {25'd0, ATTR_RESET}, fastest);
+    wait_cycles(100);
+    check_registers();
+    drain();
+
+    // Client stalled on a beat and an AR waiting at assertion, client ready from cycle 0 after
+    // release and AXI_ATTR written in cycle 1, so that the first requests carry the new value
+    settings = default_memory();
+    settings.hold_ar = 1'b1;
+    memory_settings[1] <= settings;
+    set_client(0);
+    send_traffic(sources, 800, 1'b0);
+    wait_stalled_ports();
+    reset_first_access(20, 1'b1, ATTR_ADDR, 32'h29, default_memory());
+    expect_value(ATTR_ADDR, 32'h29);
+    wait_cycles(100);
+    check_registers();
+    drain();
+
+    // Error responses before the reset, STATUS read in cycle 1 with MEM_ERROR clear
+    settings = default_memory();
+    settings.errors = 1'b1;
+    set_memories(settings);
+    send_traffic(sources, 1200, 1'b1);
+    while (!u_scoreboard.mem_error || u_scoreboard.beat_count < 150) @(negedge fclk);
+    reset_first_access(8 + $urandom % 4, 1'b0, STATUS_ADDR, 32'h1, fastest);
+    expect_value(ERROR_COUNT_ADDR, 32'h0);
+    drain();
+    check_idle_registers();
+
+    // The interface gives hrdata 0 while the slave is in reset
+    if (reset_hrdata_misses != 0)
+      bench_fail($sformatf("hrdata was not 0 in %0d cycles of reset, first in %s", reset_hrdata_misses,
+                           reset_hrdata_first));
+  endtask
+
+  task automatic wait_stalled_ports();
+    int unsigned deadline;
+    deadline = cycle + 400;
+    while (!arvalid[1] || !ret_valid) begin
+      @(negedge fclk);
+      if (cycle > deadline) bench_fail($sformatf("cycle %0d: no AR waiting on m1_axi and no beat waiting", cycle));
+    end
+  endtask
+
   // A reset in mid-traffic has commands waiting, beats owed and, in full flow, reads at the memories.
   function automatic void expect_traffic(logic reads);
     if (command_queue.size() == 0 || !u_scoreboard.busy() || (reads && memories_idle()))
@@ -2052,6 +2225,7 @@ module gather_splitter_tb;
         "idle_lag": run_idle_lag();
         "wrap": run_wrap();
         "reset": run_reset();
+        "reset_access": run_reset_access();
         "late_beat": run_late_beat();
         "same_way": run_same_way();
         "head_load": run_head_load();

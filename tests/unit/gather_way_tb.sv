@@ -708,6 +708,8 @@ module gather_way_tb;
   // frst_n falls before rising edge 0, the way's own reset register takes
   // it there, and from cycle 2 every handshake output must be low.
   task automatic reset_in_traffic();
+    int first_credit;
+    int first_fragment;
     mode = "reset";
     build_traffic(60, 3, SOURCES_USED);
     for (int i = 0; i < 150; i++) begin
@@ -731,13 +733,35 @@ module gather_way_tb;
       end
     end
     frst_n <= 1'b1;
-    for (int i = 0; i < 4; i++) begin
+
+    // the walker sends a fragment of its own way, with its parked token, in the
+    // cycle of the first frag_credit pulse, the first that the credit allows
+    mode = "after_reset";
+    walk_percent = 100;
+    build_traffic(50, 0, SOURCES_USED);
+    first_credit = -1;
+    first_fragment = -1;
+    // cycle i + 1 after the edge that takes frst_n high
+    for (int i = 0; i < 8; i++) begin
       @(negedge fclk);
-      check_credit();
+      step();
       if (i == 0 && m_axi_rready) fail("rready high in cycle 1 after release");
       if (i == 1 && !m_axi_rready) fail("rready low in cycle 2 after release");
+      if (i == 0 && (!stat_idle || stat_outstanding != 0)) fail("state held after reset");
+      // the walker's drive in step() is seen at once, as Verilator makes it blocking
+      if (first_credit < 0 && frag_credit === 1'b1) first_credit = i + 1;
+      if (frag_valid && first_fragment < 0) begin
+        first_fragment = i + 1;
+        if (!frag_token || first_fragment != first_credit) begin
+          fail($sformatf("first fragment after release in cycle %0d, token %b, first credit in cycle %0d", first_fragment,
+                         frag_token, first_credit));
+        end
+      end
     end
-    if (!stat_idle || stat_outstanding != 0) fail("state held after reset");
+    if (first_fragment < 0) fail("no fragment in the first 8 cycles after release");
+    $display("after reset: first frag_credit in cycle %0d, first fragment with its token in cycle %0d", first_credit,
+             first_fragment);
+    run(20000);
   endtask
 
   initial begin
@@ -874,9 +898,8 @@ module gather_way_tb;
     if (five_at_once == 0) fail("five tokens never reached the way in one cycle");
 
     // reset in mid-traffic, then a new run
-    reset_in_traffic();
-    mode = "after_reset";
     pop_percent = 70;
+    reset_in_traffic();
     build_traffic(50, 3, SOURCES_USED);
     run(20000);
 
