@@ -74,6 +74,9 @@ partition's tree stage, and its sign-off read the routed partition's views.
 - `constraints/`: SDC by level and mode. `flow/`: OpenROAD-flow-scripts configuration and hooks for
   both levels. `signoff/`: sign-off configurations and the locked limits. `checks/`: the project's
   own checks. `runs/`: run records, the runs table and layout pictures.
+- `tests/`: the unit benches, the model test and, in `tests/cases/faults/`, the fault cases on
+  which each of the project's own checks must fail. No test input is taken from elsewhere, so there
+  is no `tests/fixtures/`.
 
 ## Tools
 
@@ -95,7 +98,9 @@ that target). `build/` holds every result and is not committed.
 | `make images`, `make images-routed` | Layout pictures of both levels, placed or routed, for `runs/`. |
 | `make coverage` | Signoff's line and branch coverage over every bench run. |
 | `make model` | The ordering protocol models (outside CI). |
-| `make unit` | Unit tests of the merge, router, walker and partition, and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
+| `make unit` | Unit tests of the merge, router, walker and partition (with a reset of the partition alone in mid-traffic and a fragment in the first cycle that its credit allows), and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
+| `make check-faults` | Each own check that needs no routed database, run on its fault cases in `tests/cases/faults/`: scan shift and four-state on the partition's placed netlist, the token-holder check on a patched copy. Every case must fail with its message ([runs/check_faults.rst](runs/check_faults.rst)). |
+| `make check-faults-routed`, `make signoff-physical-faults` | The same for the flat timing, clock and model checks and for the physical checks, on the final netlists, SPEFs and databases. |
 
 ## Open items
 
@@ -134,6 +139,12 @@ that target). `build/` holds every result and is not committed.
   `forced_q`, so 0 from reset cycle 2 while the way's valid outputs are held in reset), way 2's
   `head` written for a source no longer listed (not read before the next intake writes it) and way
   2's `cfg_way_q[1]` stuck at 1 (its own value from the first clock edge).
-- `make lint` fails on five unused-signal warnings (scan_in, `m_axi_rresp[0]`, `frag_seq[0]`,
-  `granule[33]` in the walker's hash, unused table word bits); it is not part of CI.
+- The bench's `reset,reset_access` run fails: while the register port is in reset,
+  `hrdata` shows the register under the last captured address (0x4753_0001 or 0x0000_0003 in these
+  runs), where Gather splitter interface, AHB-Lite register port, gives 0. Either the read
+  multiplexer is gated in reset or the interface drops the rule. Every other check of that run
+  passes first. Because the run fails with no mutant on, sign-off draws no mutant and measures no
+  coverage until this is settled, so the mutant and coverage rows of the targets table are those
+  of the bench before `reset_access`. The run, mutants and coverage stand in `signoff/pending` for
+  both levels; gate-level simulation will fail on the same run and has not been run since.
 - The fixes of R9 to R13 change the architecture and have not had a review of their own.
