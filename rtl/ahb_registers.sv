@@ -58,13 +58,15 @@ module ahb_registers
   assign word = hsize == 3'b010;
   assign mapped = (haddr <= ADDR_BEAT_COUNT || (haddr >= ADDR_OUTSTANDING0 && haddr <= ADDR_OUTSTANDING3)) && haddr[1:0] == 2'b00;
 
-  // The address phase is captured without reset, so an access in the first
-  // cycle after reset release is taken like any other.
+  // In reset the captured word points at no register, so hrdata reads 0. An
+  // access in the first cycle after reset release is captured like any other.
   logic [3:0] word_index;
   logic write_phase;
 
   always_ff @(posedge clk) begin
-    if (hready) begin
+    if (!rst_n) begin
+      word_index <= 4'hF;
+    end else if (hready) begin
       word_index <= haddr[5:2];
     end
   end
