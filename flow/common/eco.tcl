@@ -52,6 +52,11 @@ foreach inst [$block getInsts] {
 # The fillers make room for the new and resized cells. Every cell that was there stays where it is.
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The routing's guides are loaded for the incremental router, which the repair then keeps up to date.
+if {![grt::have_routes]} {
+  utl::error FLW 791 "No global routing guides in 6_final.odb"
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
