@@ -35,6 +35,11 @@ if {[info exists ::env(CLOCK_GATE_TREE_CELL)]} {
   utl::info FLW 771 "$swapped clock gates take $::env(CLOCK_GATE_TREE_CELL)"
 }
 
+# With CLOCK_GATE_CLONE_FLOPS set in a partition, each gate is split into clones by placement cluster.
+if {[info exists ::env(CLOCK_SPLIT_MASTER)] && [info exists ::env(CLOCK_GATE_CLONE_FLOPS)]} {
+  source $::env(COMMON_DIR)/clone_gates.tcl
+}
+
 # SPLIT BY THE MACRO COLUMN
 # With CLOCK_SPLIT_MASTER set, the clock's sinks are split by the side of the column that those macros
 # form, and each side gets a tap buffer at the centre of its sinks. The tree builder then builds a tree

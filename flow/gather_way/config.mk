@@ -89,7 +89,13 @@ export CLOCK_SPLIT_NET = fclk
 export CLOCK_SPLIT_CLONE_FLOPS = 8
 export CLOCK_ROOT_REPEAT_UM = 100
 export CLOCK_GATE_TREE_CELL = ICGx3_ASAP7_75t_L
-export CLOCK_GATE_DIRECT_SINKS = 12
+# Every gate is split into clones of at most 16 flops within 24 um, which drive their flops
+# directly. Gates placed at the centres of flops spread over a whole side, with their own trees
+# below them, had put 140 clock cells into one 10 um tile at the west tap (86% cell density).
+export CLOCK_GATE_CLONE_FLOPS = 16
+export CLOCK_GATE_CLONE_SPAN = 24
+export CLOCK_GATE_CLONE_CELL = ICGx3_ASAP7_75t_L
+export CLOCK_GATE_DIRECT_SINKS = 16
 export CLOCK_GATE_DIRECT_SPAN = 25
 export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
