@@ -601,14 +601,16 @@ the partition's window serves both.
 Inside the partition the tree is built to that window as follows. The reorder
 buffer column stands in the middle, so the register tree is split by its side:
 one tap buffer on each side at the centre of that side's sinks, and the clock
-net into the taps is the only register net that crosses the column. A clock
-gate whose flops lie on both sides, 8 or more on the smaller side, is cloned
-so that each side has its own. The 140 or so gates of 12 flops or fewer within
-25 um drive their flops themselves, as the LVT ``ICGx3`` cell, with no buffer
-below them; larger gated groups get a tree of their own. The tree is then
-balanced on placement estimates, timed again on a trial global route, and its
-late branches moved to earlier nets. The table shows what each step gave on
-the first-pass placement (SS, from the partition pin).
+net into the taps is the only register net that crosses the column. A root
+buffer beside the clock pin drives the taps, with a repeater half-way to the
+west tap, which is 170 um from the pin. Every clock gate is split into clones of
+at most 16 flops within 24 um, each an LVT ``ICGx3`` at its flops' centre that
+drives them with no buffer below it, so the tree builder builds only the two
+tap trees. The tree is then balanced on placement estimates, timed again on a
+trial global route, and its late branches moved to earlier nets. The table
+shows what each step gave (SS, from the partition pin); the first four rows are
+on the first-pass placement, the last two on the placement of run ``base`` of
+2026-12-24 01:19.
 
 .. list-table::
    :header-rows: 1
@@ -629,6 +631,16 @@ the first-pass placement (SS, from the partition pin).
    * - Gates cloned across the column (``c3``)
      - 272.9 to 307.8 ps
      - 284.6 to 322.8 ps
+   * - Root buffer and repeater, trees below large gates (``base`` 01:19)
+     - 331.6 to 363.2 ps
+     - 342.3 to 405.3 ps
+   * - Every gate in clones of 16 flops or fewer (``cl``)
+     - 290.9 to 318.5 ps
+     - 301.3 to 335.7 ps
+
+With trees below the large gates, the gates stood at the centres of flops
+spread over a whole side, next to the tap, and that corner of the block held
+140 clock cells in 100 um² (run record "Partition routing: the clock hub at the west tap").
 
 Each partition's Liberty states its insertion to flops and to SRAM clock pins
 separately, and the flat extracted values must land within 20 ps of them. Two

@@ -3,7 +3,7 @@ Top return port: gate enable skew
 
 Run ``gather_splitter`` ``base`` of 2026-12-24 01:28, from synthesis at 4
 threads, on the partition's views from its tree stage (run ``base`` of 01:19,
-views written after the fix of runs/way_clock_root.rst: 329.1 ps of mean flop
+views written after the fix recorded in "Partition clock root and tree-stage views": 329.1 ps of mean flop
 insertion at SS). Figures are OpenSTA at SS in the functional mode with
 placement parasitics at the tree stage and global-route parasitics after it.
 
