@@ -13,6 +13,8 @@ ORFS_WAY = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_way/confi
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base
 ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_VIEWS)
+ORFS_TOP_PLACE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_RESULTS)/views_ideal
 
 .PHONY: all ci lint unit model-test model bench early way-synth way-gp way-place way-route way-eco way-views \
   top-synth top-place top-route top-eco floorplan-check images images-routed signoff signoff-way signoff-top signoff-own clean
@@ -80,15 +82,29 @@ way-eco:
 WAY_VIEW_SOURCE ?= $(firstword $(foreach stage,6_final 4_cts 3_place 3_3_place_gp,\
   $(if $(wildcard $(WAY_RESULTS)/$(stage).odb),$(stage))))
 WAY_VIEW_FILES := $(WAY_VIEWS)/gather_way.lef $(foreach corner,slow typ fast,$(WAY_VIEWS)/gather_way_$(corner).lib)
+# The top's synthesis and placement read views written with an ideal clock, as the top's own clock
+# is ideal until its tree is built.
+WAY_PLACE_VIEWS := $(WAY_RESULTS)/views_ideal
+WAY_PLACE_VIEW_FILES := $(WAY_PLACE_VIEWS)/gather_way.lef \
+  $(foreach corner,slow typ fast,$(WAY_PLACE_VIEWS)/gather_way_$(corner).lib)
 VIEW_CORES ?= 2
 
 way-views:
 	$(MAKE) -j3 $(WAY_VIEW_FILES)
+	$(MAKE) -j3 $(WAY_PLACE_VIEW_FILES)
 
 $(WAY_VIEWS)/gather_way_%.lib: $(WAY_RESULTS)/$(WAY_VIEW_SOURCE).odb flow/gather_way/views.tcl \
   constraints/gather_way.sdc constraints/gather_way_scan.sdc
 	$(ORFS_WAY) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/gather_way/views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  VIEW_CORNER=$* VIEW_SOURCE=$(WAY_VIEW_SOURCE)
+
+$(WAY_PLACE_VIEWS)/gather_way_%.lib: $(WAY_RESULTS)/$(WAY_VIEW_SOURCE).odb flow/gather_way/views.tcl \
+  constraints/gather_way.sdc constraints/gather_way_scan.sdc
+	$(ORFS_WAY) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/gather_way/views.tcl \
+	  RUN_LOG_NAME_STEM=views_ideal_$* VIEW_CORNER=$* VIEW_SOURCE=$(WAY_VIEW_SOURCE) VIEW_CLOCK=ideal
+
+$(WAY_PLACE_VIEWS)/gather_way.lef: $(WAY_PLACE_VIEWS)/gather_way_slow.lib
+	test -f $@
 
 $(WAY_RESULTS)/%.odb:
 	@echo "$@ is missing: run make way-gp or make way-place first"
@@ -100,12 +116,14 @@ $(WAY_VIEWS)/gather_way.lef: $(WAY_VIEWS)/gather_way_slow.lib
 
 # TOP FLOW
 top-synth: way-views
-	$(ORFS_TOP) synth
+	$(ORFS_TOP_PLACE) synth
 
 top-place: way-views
-	$(ORFS_TOP) place
+	$(ORFS_TOP_PLACE) place
 
-top-route: way-views
+# From the tree on, the top reads the partition's propagated-clock views. The placed database is
+# newer than those views, so the placement is not made again.
+top-route: top-place
 	$(ORFS_TOP) finish
 
 top-eco:

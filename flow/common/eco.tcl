@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The fillers make room for the new and resized cells. Every cell that was there stays where it is.
+# The fillers make room for the new and resized cells. Every other cell stays where it is.
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -61,7 +61,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach inst [$block getInsts] {
-  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }

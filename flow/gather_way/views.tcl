@@ -1,6 +1,17 @@
 set corner $::env(VIEW_CORNER)
 set source $::env(VIEW_SOURCE)
 set views $::env(RESULTS_DIR)/views
+
+# IDEAL-CLOCK VIEWS
+# The top places its cells before its own tree exists, on partition views written with an ideal
+# clock. Placed on the tree-stage views instead, the top's global route needed twice the wire and
+# overflowed (19,019 edges after thirty rounds, run base of 2026-12-24 03:33), where the same netlist
+# placed on ideal views routed with one extra round.
+set ideal [expr {[info exists ::env(VIEW_CLOCK)] && $::env(VIEW_CLOCK) eq "ideal"}]
+if {$ideal} {
+  set views $::env(RESULTS_DIR)/views_ideal
+}
+set propagated [expr {[string match {[456]_*} $source] && !$ideal}]
 file mkdir $views
 
 # LIBRARIES
@@ -22,7 +33,7 @@ foreach sdc $::env(SCAN_SDC_FILE) {
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Clock nets get wire parasitics only once the clock is propagated, so that comes first.
-if {[string match {[456]_*} $source]} {
+if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 set clock_net [[[ord::get_db_block] findBTerm fclk] getNet]
@@ -91,7 +102,7 @@ write_timing_model -library_name gather_way_$corner -cell_name gather_way $model
 # still the delay of the unbuffered clock gate nets (near 800 ps at SS). Under an ideal clock the top
 # takes that path off every clock to output arc, so it is set to zero here: the placed views state
 # zero insertion.
-if {![string match {[456]_*} $source]} {
+if {!$propagated} {
   set file [open $model r]
   set text [read $file]
   close $file
