@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 CORES ?= 8
 PYTHON ?= /usr/bin/python3
+# The Python that has the klayout module.
+PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 
 BUILD := $(CURDIR)/build
@@ -17,7 +19,7 @@ ORFS_TOP_PLACE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_spl
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_RESULTS)/views_ideal
 
 .PHONY: all ci lint unit model-test model bench early way-synth way-gp way-place way-route way-eco way-views \
-  top-synth top-place top-route top-eco floorplan-check images images-routed signoff signoff-way signoff-top signoff-own clean
+  top-synth top-place top-route top-eco floorplan-check images images-routed images-gds signoff signoff-way signoff-top signoff-own clean
 
 all: way-place top-place
 
@@ -147,6 +149,10 @@ images-routed:
 	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/runs/gather_splitter_routed.png IMAGE_PIXELS=900 IMAGE_WIRES=1 \
 	  IMAGE_GROUPS="u_stride_walker/* u_beat_merge/* u_token_router/* u_return_pipe/* u_cmd_intake/* u_ahb_registers/*" \
 	  $(IMAGE)
+
+# The assembled top from its merged GDS, with the partitions' own layout inside, for the README.
+images-gds:
+	$(PYTHON_EXE) flow/common/gds_image.py $(TOP_RESULTS)/6_final.gds $(CURDIR)/runs/gather_splitter_gds.png 600
 
 # CONSTRAINTS BEFORE ROUTING
 early: way-place top-synth

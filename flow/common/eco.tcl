@@ -58,6 +58,10 @@ if {![grt::have_routes]} {
   utl::error FLW 791 "No global routing guides in 6_final.odb"
 }
 global_route -start_incremental
+# Scan flops are not resized (SDF* is kept out of repair), so long nets behind their QN are
+# buffered here for slew before timing is repaired.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach inst [$block getInsts] {

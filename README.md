@@ -6,38 +6,29 @@ order on one 256-bit port. It is built on ASAP7 at 900 MHz (`fclk`, 1.111 ns) as
 level (`gather_splitter`) and four mirrored copies of one hardened partition (`gather_way`), each with
 two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
-![gather_splitter placed](runs/gather_splitter_placed.png)
+![gather_splitter routed, partitions merged](runs/gather_splitter_gds.png)
 
 **Status: not signed off.** The RTL was frozen at commit "Return pipe resets ret_last and
-ret_error" (see the plan, Floorplan) and has since changed only for the five review findings R9 to
-R13 (doc/design_review.rst): the token router keeps "parked with no record" in a flop of its own,
-the read allowance is a read window of 17 requests on AR age with the R channel's control captured
-at the pins, and the merge compares a new head-queue entry a cycle before its pick, with a straight
-path through the empty skid buffer that keeps the next-beat latency at 8. The bench checks each case
-(`five_tokens`, `frag_token_race`, `youngest_first`, `latency_spread`, `latency_stream`) and a read
-window and a one-holder-per-token check in every run.
+ret_error" (see the plan, Floorplan) and has since changed for the five review findings R9 to R13
+(doc/design_review.rst) and for one failing bench test: the register port now reads 0 while it is
+in reset, as the interface states.
 
-The partition was rebuilt from synthesis on this RTL with a new clock tree (small clock gates drive
-their flops, gates cloned across the reorder buffer column, LVT `ICGx3`) and a new fragment table
-grid (run `base` of 2026-12-23 20:20; [runs/way_clock_tree_budget.rst](runs/way_clock_tree_budget.rst),
-[runs/way_ir.rst](runs/way_ir.rst)). Its router ran three rounds, set on the command line to reach
-GDS within the session; the committed flow runs the router's normal schedule. Its whole sign-off
-run of 23:28 ends SIGNOFF FAIL with 22 checks passed: equivalence, gate-level simulation, the bench
-and IR drop (0.36%, limit 0.5%) pass; routing, DRC, LVS, slack, clocks and electrical are open; and
-the partition's own mutant set caught 25 of 30 (83.3%, at least 85%). The bench has since gained
-tests for those survivors, and on the bench of commit 77ca5b7 the partition's mutant run
-(`--only lock,design,bench,mutants`, 2026-12-24 02:12) catches 28 of 30 (93.3%) and 20 of 20 in
-control logic ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
-The top has not been rebuilt to GDS on this RTL: its trial `t4` reached the tree stage
-([runs/top_tree_stage_t4.rst](runs/top_tree_stage_t4.rst)), where the merge into the return pipe
-has +16.5 ps and the other crossings of R12 have 18 ps or more at SS on placement estimates. The
-top's routed database and whole sign-off run (12:19, SIGNOFF OPEN) are still those of the RTL before
-the review fixes, and so are the top's rows in `signoff/pending` and the own scripts' figures.
-[runs/first_pass.rst](runs/first_pass.rst), [runs/second_pass.rst](runs/second_pass.rst),
-[runs/budgets.rst](runs/budgets.rst) and [runs/signoff.rst](runs/signoff.rst) describe the earlier
-passes and sign-off runs; [runs/index.rst](runs/index.rst) lists every run.
+The partition was rebuilt from synthesis on this RTL on 2026-12-24 (run `base` from 01:19, its
+clock tree and routing as trial `cl`, then two ECO rounds). Its whole sign-off run of 05:34 ends
+SIGNOFF FAIL with 26 checks passed: routing (0 router violations), DRC (no class beyond a stock
+block's), LVS, clocks (port-register skew 21.8 ps, clock slew 56.3 ps at TT), IR drop (0.36%),
+equivalence, gate-level simulation, the bench, coverage (100%) and mutants (93.3%) pass. Setup
+misses by 2.8 ps at SS on one endpoint and 31 pins are over the slew limit (open), and the run's
+record check fails on a stale pending row and the figures it compares with `runs/signoff.csv`.
+Three changes brought it there ([runs/way_clock_root.rst](runs/way_clock_root.rst),
+[runs/way_route_hub.rst](runs/way_route_hub.rst), [runs/way_eco.rst](runs/way_eco.rst)): a root
+buffer at the clock pin, clock gates split into clones that drive their flops directly (the gates
+and their trees had stacked 140 clock cells beside the west tap, where the router spent its
+rounds), and an ECO stage that repairs the routed database on its extracted parasitics.
 
-![gather_way routed](runs/gather_way_routed.png)
+TOP_STATUS
+
+[runs/index.rst](runs/index.rst) lists every run.
 
 ## Targets
 
