@@ -73,8 +73,11 @@ way-route:
 
 # The last setup and hold misses of a routed level are repaired on its extracted parasitics and
 # routed again in place, before the final report and the GDS are written again.
+# The partition takes two rounds: the second repairs what the first round's routes left.
 way-eco:
 	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_WAY) do-6_report
+	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
 	$(ORFS_WAY) do-6_report do-gds
 
 # PARTITION VIEWS

@@ -9,8 +9,8 @@ registers are given in Gather splitter interface, and its floorplan, clocking,
 power and budgets in Gather splitter plan. These notes give what chip
 integration needs beyond them.
 
-No figure in these notes has been measured yet. Entries marked *to be
-measured* are filled from the sign-off runs of the delivered database.
+Entries marked *to be measured* are filled from the sign-off runs of the
+delivered database; the others name the run that gave them.
 
 Hand-off views
 --------------
@@ -93,13 +93,13 @@ with the partitions' flops.
    * - Partition clock pin to flops (Liberty)
      - 300 ps
      -
-     - to be measured
-     - to be measured
+     - 271.9 to 313.9 ps, mean 288.1 ps
+     - 164.3 to 195.1 ps, mean 176.8 ps
    * - Partition clock pin to SRAM clock pins (Liberty)
      - 300 ps
      -
-     - to be measured
-     - to be measured
+     - 284.3 to 296.5 ps
+     - 177.4 to 179.6 ps
    * - ``fclk`` port to any flop or SRAM clock pin, flat
      - 480 ps
      - 595 ps
@@ -120,6 +120,11 @@ with the partitions' flops.
      -
      - to be measured
      - to be measured
+
+The partition figures are those that its views state, written from the routed
+partition of 2026-12-24 (run ``base``, two ECO rounds), counted from the root
+buffer's input beside the clock pin. The top has not had its flat clock run on
+that partition yet.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the ``fclk`` port. The SoC's registers that talk to the

@@ -290,6 +290,60 @@ and cells are placed cells without taps.
      - 7,689 :sup:`12`
      - 5,986 :sup:`18`
      - 40,559 :sup:`18`
+   * - ``gather_way`` ``base`` 2026-12-24 01:19
+     - detailed route, stopped in round 3 :sup:`19`
+     - -30.3 :sup:`20`
+     - -103.9 :sup:`20`
+     - 
+     - 0 edges
+     - 6,771 :sup:`21`
+     - 
+     - 
+   * - ``gather_way`` ``pad`` 2026-12-24 02:25
+     - detailed route, stopped after round 0 :sup:`22`
+     - -23.4 :sup:`20`
+     - -1,388.7 :sup:`20`
+     - 
+     - 0 edges
+     - 21,063 :sup:`21`
+     - 
+     - 
+   * - ``gather_way`` ``cl`` 2026-12-24 03:35, then ``base``
+     - GDS, two ECO rounds :sup:`23`
+     - -2.8 :sup:`24`
+     - -2.8 :sup:`24`
+     - +3.8 :sup:`24`
+     - 0 edges
+     - 0
+     - 5,691 :sup:`24`
+     - 38,154 :sup:`24`
+   * - ``gather_splitter`` ``base`` 2026-12-24 01:28
+     - global route :sup:`25`
+     - -9.9 :sup:`20`
+     - -11.1 :sup:`20`
+     - 
+     - 0 edges
+     - not routed
+     - 
+     - 
+   * - ``gather_splitter`` ``base`` 2026-12-24 03:33
+     - global route failed :sup:`26`
+     - 
+     - 
+     - 
+     - 19,019 edges
+     - not routed
+     - 
+     - 
+   * - ``gather_splitter`` ``tp`` 2026-12-24 04:10, then ``base``
+     - GDS, no ECO round :sup:`27`
+     - met :sup:`28`
+     - 0 :sup:`28`
+     - -3.8 :sup:`28`
+     - 0 edges
+     - 0
+     - 
+     - 
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -327,6 +381,27 @@ and cells are placed cells without taps.
     of 23:28 (SIGNOFF FAIL, 22 passed).
 18. Standard-cell area at the global-route stage; placed cells as sign-off
     counts them.
+19. The RTL of the review fixes from synthesis at 8 threads, with the root
+    buffer at the clock pin; stopped when trial ``cl`` took over (run records
+    ``way_clock_root.rst`` and ``way_route_hub.rst``).
+20. Global-route stage, after its repair, from the flow's report.
+21. The router's count after its last full round.
+22. One site of cell padding in both placements, from run ``base``'s floorplan.
+23. From run ``base``'s placement with every clock gate split into clones; six
+    router rounds to 0, then two ECO rounds (``way_eco.rst``). Its results became
+    ``base``.
+24. Whole sign-off run of 2026-12-24 05:34: setup at SS, hold at FF, standard-cell
+    area and placed cells as sign-off counts them.
+25. The review-fixed RTL before the register port's reset fix, placed on the
+    partition's placed views; the gate enable skew was judged on it
+    (``top_enable_skew.rst``). Stopped for the RTL fix.
+26. Placed on the partition's tree-stage views; thirty extra global-route rounds
+    left 19,019 overflowed edges (``GRT-0116``).
+27. Placed on views without insertion, tree on the partition's tree-stage views,
+    routed in six router rounds to 0 at 6 threads (63 min); its ECO round on
+    the routed partition's views stopped in the router (``DRT-1231``).
+28. Sign-off run of 2026-12-24 06:22 with ``--only`` (no DRC, mutants,
+    coverage or gate-level simulation): setup at every corner, hold at SS.
 
 Records
 -------
@@ -359,11 +434,18 @@ Records
 - Top tree stage on the RTL with the review fixes: ``top_tree_stage_t4.rst``
 - Top tree-stage fixes for slew, clock slew and scan outputs, router band
   tried: ``top_tree_fixes.rst``
+- Partition clock root buffer and tree-stage views: ``way_clock_root.rst``
+- Partition routing and the clock hub at the west tap, trials ``pad`` and ``cl``:
+  ``way_route_hub.rst``
+- Partition route and ECO rounds: ``way_eco.rst``
+- Top return port gate enable skew: ``top_enable_skew.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
 ``gather_way_routed.png`` and ``gather_splitter_routed.png`` by ``make images-routed``
-from the final databases of 2026-12-23 (the partition's from run ``base`` of 20:20).
+from the final databases of 2026-12-24 (the partition's run ``base`` with two ECO
+rounds, the top's run ``tp``), and ``gather_splitter_gds.png`` by ``make images-gds``
+from the top's merged GDS of the same day.
 
 Trial figures
 -------------

@@ -57,6 +57,13 @@ are the flow's final report (OpenRCX, SS for setup) unless sign-off is named.
      - -2.77 / -2.77 ps
      - 35 min
 
+A third round (``eco3``, on a copy of round 2's database) repaired slew 20%
+under the limit: 181 buffers in 171 nets, 380 nets routed again (router 7,359
+to 0). The new routes detoured through the crowded rows (a ``BUFx3`` on the worst
+path drove 55.4 fF), and the final report fell to -134.31 ps setup (TNS
+-49,807 ps) with 209 slew lines. It was not kept, and the slew repair aims at the
+limit itself. The partition's ``base`` is round 2's database.
+
 The first round's legalization stopped with ``DPL-0033``: resized cells had
 been held in place with the rest and overlapped their neighbours. Only cells
 whose master is unchanged are held now.
@@ -71,4 +78,8 @@ coverage and mutants passed. Open were setup (-33.1 ps at SS on 60 of 14,183
 endpoints, ``u_delivery/listed_q[35]`` to ``u_delivery/successor_q[12]``) and
 slew (181 pins over 0.32 ns at SS, worst 394 ps on a scan input). The flow's
 own parasitics in the ECO had shown 37 pins over the limit, so the slew repair
-now aims 20% under it (``ECO_SLEW_MARGIN``).
+was tried 20% under it in round 3 (above).
+
+``make way-eco`` now runs two rounds, each with the slew repair at the limit.
+The partition's ``base`` had its first round from the script before the slew
+repair was added, so a rebuild from the committed flow differs from it there.

@@ -59,9 +59,10 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 # Scan flops are not resized (SDF* is kept out of repair), so long nets behind their QN are
-# buffered here for slew before timing is repaired.
-set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
-repair_design -slew_margin $slew_margin -verbose
+# buffered here for slew before timing is repaired. Aimed 20% under the limit, the repair put 181
+# buffers into the crowded rows, the new routes detoured, and setup fell from -2.8 ps to -134.3 ps
+# (partition, 24 December), so it aims at the limit itself.
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach inst [$block getInsts] {

@@ -157,8 +157,3 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # finds a violation.
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/hold_cells.tcl
-
-# ECO
-# Sign-off read 181 pins over the 0.32 ns slew limit at SS on the partition where the ECO's own
-# parasitics showed 37 (24 December), so the ECO repairs slew 20% under the limit.
-export ECO_SLEW_MARGIN = 20

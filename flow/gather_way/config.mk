@@ -113,8 +113,3 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The router runs its normal schedule. Antenna repair after it is skipped: each repair reruns the
 # router, and the global route stage repairs antennas already.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# ECO
-# Sign-off read 181 pins over the 0.32 ns slew limit at SS on the partition where the ECO's own
-# parasitics showed 37 (24 December), so the ECO repairs slew 20% under the limit.
-export ECO_SLEW_MARGIN = 20

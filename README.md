@@ -26,7 +26,16 @@ buffer at the clock pin, clock gates split into clones that drive their flops di
 and their trees had stacked 140 clock cells beside the west tap, where the router spent its
 rounds), and an ECO stage that repairs the routed database on its extracted parasitics.
 
-TOP_STATUS
+The top was rebuilt on this RTL and routed (run `tp` of 2026-12-24, which became `base`): placed
+on partition views with an ideal clock, since the tree-stage views had doubled its global-route
+demand, with the return port's gate enables clocked later where their flops have slack
+([runs/top_enable_skew.rst](runs/top_enable_skew.rst)), routed in six router rounds to 0 and merged
+with the routed partition's GDS (the picture above). A sign-off run of 06:22 without DRC, mutants,
+coverage and gate-level simulation (`--only`, SIGNOFF PARTIAL) found setup met at every corner,
+hold -3.8 ps at SS on one scan input, one pin 5 ps over the slew limit, routing and IR passing, and
+four LVS shorts, two of them where the top's clock leaves reach into partitions: the top was routed
+on the partition's tree-stage abstract and the routed partition's layout differs from it. It has
+no ECO round yet (`make top-eco` stopped in the router).
 
 [runs/index.rst](runs/index.rst) lists every run.
 
@@ -39,17 +48,17 @@ TOP_STATUS
 | Next-beat latency, R handshake to return port | 8 cycles | 8 (26 under contention) | bench, every run |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 93.3% / 100% (28 of 30, 20 of 20) | `--only lock,design,bench,mutants` on the bench of commit 77ca5b7, 2026-12-24 02:15 (top) and 02:12 (partition) |
 | Line and branch coverage | 90% | 100% of lines and branches at both levels | `--only coverage` on the bench of commit 77ca5b7, 2026-12-24 02:30 |
-| Partition utilization | 54% | 54.19% at the floorplan; 61.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-23 |
+| Partition utilization | 54% | 54.19% at the floorplan; 58.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-24 05:34 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
-| Partition setup / hold, extracted | no violation | -167.2 ps at SS (output `beat_seq`), -135.4 ps into `u_delivery/beat_error` / -30.1 ps at SS, -49.0 ps at FF (AXI read inputs) | `gather_way` sign-off 2026-12-23 23:28 (run `base` 20:20) |
+| Partition setup / hold, extracted | no violation | -2.8 ps at SS on one endpoint (`tok_in_source_q[20]` to `u_delivery/advance_next_q[3]`) / +3.8 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 05:34 (run `base`, trial `cl` with two ECO rounds, commit e9e4d78) |
 | Top setup / hold, extracted | no violation | -110.7 ps at SS / -1.2 ps at FF on the views; flat -110.7 ps setup, -21.1 ps hold at SS, -43.1 ps hold at FF | `gather_splitter` sign-off 2026-12-23 08:50, the same at 12:19; own flat timing after the first |
-| Clock skew inside the partition | 40 ps planned | 172.3 ps clock skew as sign-off reports it, port registers 80.4 ps from the mean (limit 55.6 ps); trial-route tree 331.7 to 396.3 ps from the pin | `gather_way` sign-off 2026-12-23 23:28; global route stage of run `base` 20:20 |
+| Clock skew inside the partition | 40 ps planned | 36.5 ps clock skew as sign-off reports it, port registers 21.8 ps from the mean (limit 55.6 ps), clock slew 56.3 ps at TT (limit 60 ps); insertion 281.6 ps at SS | `gather_way` sign-off 2026-12-24 05:34 |
 | Clock insertion, flat | 595 ps or less | 636.2 ps at SS (u_way2 frag_granule_q[30]), 429.5 ps at FF | own flat clock on the final netlists and SPEFs, 2026-12-23 09:00 |
 | Clock skew, flat | 100 ps or less | 186.7 ps at SS (spine flops 533.1 to 585.2 ps, partition flops 449.5 to 636.2 ps), 154.0 ps at FF | the same |
 | Hold buffers | 10% of cell area or less | 8.5% partition, 9.6% top, 8.8% flat; the top's tree stage inserted 8,171 and its global route 328 (2,901 at the tree stage with the scan re-walk, trial `t2`) | own `area_share` on the final databases, 2026-12-23 09:20 |
 | SLVT share of cells | 25% or less | 7.9% partition, 11.1% top, 8.6% flat | the same |
 | Model insertion against flat | within 20 ps | the views state 6.5 to 7.7 ps less than flat at SS and 2.5 to 3.3 ps less at FF (20.9 to 27.2 ps more before, when the model also counted the wire from the clock pin to the root buffers) | own model insertion on the views rebuilt from `6_final`, 2026-12-23 ([runs/model_insertion.rst](runs/model_insertion.rst)) |
-| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% (pass); top and the sum are from the RTL before the review fixes: top pass, added 3.56% VSS, 3.16% VDD | `gather_way` sign-off 2026-12-23 23:28; top and own IR sum, 2026-12-23 morning |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% (pass); top and the sum are from the RTL before the review fixes: top pass, added 3.56% VSS, 3.16% VDD | `gather_way` sign-off 2026-12-24 05:34; top and own IR sum, 2026-12-23 morning |
 | Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own`, 2026-12-23 |
 | Control outputs known after reset, four-state | none unknown | 0 failed | `make signoff-own`, 2026-12-23 |
 
@@ -82,11 +91,12 @@ that target). `build/` holds every result and is not committed.
 | `make ci` | The test command: unit tests, the model test, `signoff run --only lock,design,bench,mutants` on the top, coverage, the partition flow through global placement with the floorplan check, top synthesis, and `signoff run --early` on both levels. `.ci/run` calls it. |
 | `make bench` | The top-level bench through `signoff`. |
 | `make way-place`, `make way-views`, `make top-place` | The partition through placement, its abstract and Liberty, and the top through placement. |
-| `make way-route`, `make top-route` | Each level to GDS. |
+| `make way-route`, `make top-route` | Each level to GDS. The top is synthesized and placed on partition views written with an ideal clock, and reads the propagated-clock views from its tree stage on. |
+| `make way-eco`, `make top-eco` | The ECO stage on a routed level: slew, setup and hold repaired on the final report's parasitics, touched nets routed again, the final report and GDS written again. `make signoff` runs both. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. It takes hours and runs outside CI. |
 | `make signoff-own` | The project's own sign-off scripts on the final databases: scan shift, four-state, flat timing and clock, model insertion, hold-buffer and SLVT shares, floorplan, and the IR drop of both levels. `make signoff` runs them after the two `signoff run`s. |
 | `make handoff` | The hand-off views in `build/handoff/` from the final databases, the partition views and the sign-off runs that `make signoff` leaves, with a listing `views.txt` (size, checksum, commit). The pin order of each level is checked against its final database first. Nothing in the flow runs again. |
-| `make images`, `make images-routed` | Layout pictures of both levels, placed or routed, for `runs/`. |
+| `make images`, `make images-routed`, `make images-gds` | Layout pictures of both levels, placed or routed, for `runs/`, and the assembled top from its merged GDS. |
 | `make coverage` | Signoff's line and branch coverage over every bench run. |
 | `make model` | The ordering protocol models (outside CI). |
 | `make unit` | Unit tests of the merge, router, walker and partition (with a reset of the partition alone in mid-traffic and a fragment in the first cycle that its credit allows), and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
@@ -97,26 +107,22 @@ that target). `build/` holds every result and is not committed.
 
 `signoff/pending` holds a row for each check that fails in the whole runs. In short:
 
-- Partition (run `base` of 2026-12-23 20:20, sign-off 23:28): setup -167.2 ps at SS on the
-  `beat_seq` outputs and -135.4 ps into `u_delivery/beat_error`, hold -49.0 ps at FF on the AXI
-  read inputs, port-register spread 80.4 ps (limit 55.6 ps), clock slew 131.2 ps at TT on the
-  fragment port registers' gate clone, 205 slew pins at SS, 237 LVS shorts and 153 deck
-  violations. The net from the clock pin into the
-  west tap buffer crosses the reorder buffer column and took 162.3 ps at the global-route stage
-  (29.8 ps on the same tree in trial `c3`), so the west side clocks late, the trial-route tree spread
-  from 331.7 to 396.3 ps, and setup at that stage was -82.8 ps into `u_delivery/ready_second_q`.
-  That net needs its own repeater or upper-layer route before the next run.
-- Router: three rounds left 7,689 violations in this run; the committed flow runs the router's
-  normal schedule, which has not been run to its end on this partition.
-- Top: not rebuilt on the review-fixed RTL. At the tree stage of trial `t4` the worst setup is
-  -52.5 ps from `ret_ready` into the return port's output clock gate clones, which clock 93 ps
-  before the flops that the input budget refers to; its global route was still in rounds against
-  overflow when it was stopped. The earlier top's misses (clock slew 69.6 ps at TT, 217 slew
-  misses, `scan_out` setup, one VDD to VSS short) have flow fixes judged at the tree stage only
-  ([runs/top_tree_fixes.rst](runs/top_tree_fixes.rst)).
-- Flat: insertion, skew, flat setup and hold, IR sum and the shares are from the RTL before the
-  review fixes; the views now count insertion as flat timing does
-  ([runs/model_insertion.rst](runs/model_insertion.rst)).
+- Partition (sign-off of 2026-12-24 05:34 on run `base`): setup -2.8 ps at SS on one endpoint
+  and 31 pins over the slew limit at SS, the worst on the ENA pins of one `delivery` gate's clones,
+  whose enable net the ECO's own parasitics passed. A third ECO round that aimed the slew repair
+  20% under the limit made setup worse (-134.3 ps), so the next step is a repair of those enable
+  nets at the tree stage, where the clones are made ([runs/way_eco.rst](runs/way_eco.rst)).
+- `make way-eco` now runs two rounds with the slew repair in both; the partition's `base` had its
+  first round without it, so a rebuild differs there. `make signoff` from a clean checkout has not
+  been run on this commit.
+- Top (run `tp` of 2026-12-24, then `base`): routed to 0 router violations and merged with the
+  partition's GDS; the flow's final report has setup met at SS and its ECO round read hold
+  -10.2 ps at FF on the routed partition's views. `make top-eco` stopped in the router with
+  `DRT-1231` (a scan enable pin without an access point after the repair's legalization), so the
+  top has no ECO round and `make signoff` stops there until the ECO tears up such nets and routes
+  again.
+- Flat timing, flat clock, model insertion, the IR sum and the shares have not been run on this
+  RTL; the pending rows for them are from the RTL before the review fixes.
 - Mutants (runs of 2026-12-24 on the bench of commit 77ca5b7,
   [runs/mutant_survivors.rst](runs/mutant_survivors.rst)): the tests `ar_queue` and `same_way`
   catch three of the partition's five survivors (the AR queue room's reset, a head loaded with its
@@ -130,12 +136,4 @@ that target). `build/` holds every result and is not committed.
   `forced_q`, so 0 from reset cycle 2 while the way's valid outputs are held in reset), way 2's
   `head` written for a source no longer listed (not read before the next intake writes it) and way
   2's `cfg_way_q[1]` stuck at 1 (its own value from the first clock edge).
-- The bench's `reset,reset_access` run fails: while the register port is in reset,
-  `hrdata` shows the register under the last captured address (0x4753_0001 or 0x0000_0003 in these
-  runs), where Gather splitter interface, AHB-Lite register port, gives 0. Either the read
-  multiplexer is gated in reset or the interface drops the rule. Every other check of that run
-  passes first. Because the run fails with no mutant on, sign-off draws no mutant and measures no
-  coverage until this is settled, so the mutant and coverage rows of the targets table are those
-  of the bench before `reset_access`. The run, mutants and coverage stand in `signoff/pending` for
-  both levels; gate-level simulation will fail on the same run and has not been run since.
 - The fixes of R9 to R13 change the architecture and have not had a review of their own.
