@@ -971,9 +971,9 @@ the trial size record under ``runs/``.
 
 The planned size is therefore about 36,000 cells in each partition and
 45,000 at the top, some 190,000 placed in all, and not the first estimate. The
-partition run ``base`` of 2026-12-23 20:20 placed 36,216 cells in
-``gather_way`` (standard cells with taps, before the clock tree), and the top
-run ``t4`` of 21:02 placed 44,585 in the spine. The partition is larger
+partition run ``base`` of 2026-12-24 (routed, with two ECO rounds) holds 38,154
+placed cells as sign-off counts them, 29,960 of them logic cells, and the top
+run ``t4`` of 2026-12-23 21:02 placed 44,585 in the spine. The partition is larger
 because ``delivery`` keeps the per-source list heads, tails and token bits in
 flops (about 4,300), and the read window and the R capture register add
 about 200 more. The spine is larger because of the head queues (4,416 flops),

@@ -390,7 +390,8 @@ and cells are placed cells without taps.
 23. From run ``base``'s placement with every clock gate split into clones; six
     router rounds to 0, then two ECO rounds (``way_eco.rst``). Its results became
     ``base``.
-24. Whole sign-off run of 2026-12-24 05:34: setup at SS, hold at FF, standard-cell
+24. Whole sign-off runs of 2026-12-24 05:34 and 06:20 (``--record``), SIGNOFF OPEN
+    with 27 passed: setup at SS, hold at FF, standard-cell
     area and placed cells as sign-off counts them.
 25. The review-fixed RTL before the register port's reset fix, placed on the
     partition's placed views; the gate enable skew was judged on it

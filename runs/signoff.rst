@@ -120,3 +120,33 @@ SPEFs (``build/logs/signoff_own.log``)::
 
 ``make signoff-own`` therefore failed: flat timing, flat clock, model
 insertion and IR sum, each a row in ``signoff/pending`` under ``own:``.
+
+Runs of 2026-12-24
+------------------
+
+The partition rebuilt on the RTL with the review fixes and the register port's
+reset fix (run ``base``, trial ``cl`` with two ECO rounds, see the runs table)
+was run whole at 05:34 and again at 06:20 with ``--record``, which wrote the
+figures in ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF OPEN gather_way (not signed off): 27 passed; open: slack, electrical;
+  not applicable: frozen, antenna, rebuilt, levels, record
+
+  OPEN  slack  setup/func/SS: -0.002767 ns, tok_in_source_q[20]$_DFF_P_/QN to
+               u_delivery/advance_next_q[3]$_DFF_P_/D; 1 of 14183 endpoints miss
+  OPEN  electrical  slew/func/SS: 31 pins over; worst u_delivery/_40918__clone2/ENA 0.6096 ns
+
+The 05:34 run gave the same figures; its verdict was SIGNOFF FAIL only because
+rows for routing, DRC, LVS and clocks still stood in ``signoff/pending`` with
+nothing failing under them, and they were removed.
+
+The top routed the same day was run at 06:22 with ``--only`` (DRC, mutants,
+coverage and gate-level simulation left out). Setup met at every corner; hold
+missed by 3.8 ps at SS on one scan input; one pin was 5.4 ps over the slew
+limit; routing and IR passed; LVS found four shorts, two of them from the top's
+clock leaves into partitions, since the top was routed on the partition's
+tree-stage abstract; the partition macro check found the same abstract
+differing from the routed partition's in 12 layers' obstructions. The project's
+own scripts (``make signoff-own``) were not run on these databases.

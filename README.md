@@ -14,12 +14,12 @@ ret_error" (see the plan, Floorplan) and has since changed for the five review f
 in reset, as the interface states.
 
 The partition was rebuilt from synthesis on this RTL on 2026-12-24 (run `base` from 01:19, its
-clock tree and routing as trial `cl`, then two ECO rounds). Its whole sign-off run of 05:34 ends
-SIGNOFF FAIL with 26 checks passed: routing (0 router violations), DRC (no class beyond a stock
-block's), LVS, clocks (port-register skew 21.8 ps, clock slew 56.3 ps at TT), IR drop (0.36%),
-equivalence, gate-level simulation, the bench, coverage (100%) and mutants (93.3%) pass. Setup
-misses by 2.8 ps at SS on one endpoint and 31 pins are over the slew limit (open), and the run's
-record check fails on a stale pending row and the figures it compares with `runs/signoff.csv`.
+clock tree and routing as trial `cl`, then two ECO rounds). Its whole sign-off run of 06:20 with
+`--record` ends SIGNOFF OPEN with 27 checks passed: routing (0 router violations), DRC (no class
+beyond a stock block's), LVS, clocks (port-register skew 21.8 ps, clock slew 56.3 ps at TT), IR
+drop (0.36%), equivalence, gate-level simulation, the bench, coverage (100%) and mutants (93.3%)
+pass. Open, in `signoff/pending`: setup misses by 2.8 ps at SS on one endpoint, and 31 pins are
+over the slew limit. (The run of 05:34 on the same database gave the same figures.)
 Three changes brought it there ([runs/way_clock_root.rst](runs/way_clock_root.rst),
 [runs/way_route_hub.rst](runs/way_route_hub.rst), [runs/way_eco.rst](runs/way_eco.rst)): a root
 buffer at the clock pin, clock gates split into clones that drive their flops directly (the gates
@@ -48,17 +48,17 @@ no ECO round yet (`make top-eco` stopped in the router).
 | Next-beat latency, R handshake to return port | 8 cycles | 8 (26 under contention) | bench, every run |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 93.3% / 100% (28 of 30, 20 of 20) | `--only lock,design,bench,mutants` on the bench of commit 77ca5b7, 2026-12-24 02:15 (top) and 02:12 (partition) |
 | Line and branch coverage | 90% | 100% of lines and branches at both levels | `--only coverage` on the bench of commit 77ca5b7, 2026-12-24 02:30 |
-| Partition utilization | 54% | 54.19% at the floorplan; 58.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-24 05:34 |
+| Partition utilization | 54% | 54.19% at the floorplan; 58.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-24 06:20 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
-| Partition setup / hold, extracted | no violation | -2.8 ps at SS on one endpoint (`tok_in_source_q[20]` to `u_delivery/advance_next_q[3]`) / +3.8 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 05:34 (run `base`, trial `cl` with two ECO rounds, commit e9e4d78) |
+| Partition setup / hold, extracted | no violation | -2.8 ps at SS on one endpoint (`tok_in_source_q[20]` to `u_delivery/advance_next_q[3]`) / +3.8 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 06:20 (run `base`, trial `cl` with two ECO rounds; database built from the scripts of commit e9e4d78 and before) |
 | Top setup / hold, extracted | no violation | -110.7 ps at SS / -1.2 ps at FF on the views; flat -110.7 ps setup, -21.1 ps hold at SS, -43.1 ps hold at FF | `gather_splitter` sign-off 2026-12-23 08:50, the same at 12:19; own flat timing after the first |
-| Clock skew inside the partition | 40 ps planned | 36.5 ps clock skew as sign-off reports it, port registers 21.8 ps from the mean (limit 55.6 ps), clock slew 56.3 ps at TT (limit 60 ps); insertion 281.6 ps at SS | `gather_way` sign-off 2026-12-24 05:34 |
+| Clock skew inside the partition | 40 ps planned | 36.5 ps clock skew as sign-off reports it, port registers 21.8 ps from the mean (limit 55.6 ps), clock slew 56.3 ps at TT (limit 60 ps); insertion 281.6 ps at SS | `gather_way` sign-off 2026-12-24 06:20 |
 | Clock insertion, flat | 595 ps or less | 636.2 ps at SS (u_way2 frag_granule_q[30]), 429.5 ps at FF | own flat clock on the final netlists and SPEFs, 2026-12-23 09:00 |
 | Clock skew, flat | 100 ps or less | 186.7 ps at SS (spine flops 533.1 to 585.2 ps, partition flops 449.5 to 636.2 ps), 154.0 ps at FF | the same |
 | Hold buffers | 10% of cell area or less | 8.5% partition, 9.6% top, 8.8% flat; the top's tree stage inserted 8,171 and its global route 328 (2,901 at the tree stage with the scan re-walk, trial `t2`) | own `area_share` on the final databases, 2026-12-23 09:20 |
 | SLVT share of cells | 25% or less | 7.9% partition, 11.1% top, 8.6% flat | the same |
 | Model insertion against flat | within 20 ps | the views state 6.5 to 7.7 ps less than flat at SS and 2.5 to 3.3 ps less at FF (20.9 to 27.2 ps more before, when the model also counted the wire from the clock pin to the root buffers) | own model insertion on the views rebuilt from `6_final`, 2026-12-23 ([runs/model_insertion.rst](runs/model_insertion.rst)) |
-| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% (pass); top and the sum are from the RTL before the review fixes: top pass, added 3.56% VSS, 3.16% VDD | `gather_way` sign-off 2026-12-24 05:34; top and own IR sum, 2026-12-23 morning |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% (pass); top and the sum are from the RTL before the review fixes: top pass, added 3.56% VSS, 3.16% VDD | `gather_way` sign-off 2026-12-24 06:20; top and own IR sum, 2026-12-23 morning |
 | Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own`, 2026-12-23 |
 | Control outputs known after reset, four-state | none unknown | 0 failed | `make signoff-own`, 2026-12-23 |
 
@@ -107,7 +107,7 @@ that target). `build/` holds every result and is not committed.
 
 `signoff/pending` holds a row for each check that fails in the whole runs. In short:
 
-- Partition (sign-off of 2026-12-24 05:34 on run `base`): setup -2.8 ps at SS on one endpoint
+- Partition (sign-off of 2026-12-24 06:20 on run `base`): setup -2.8 ps at SS on one endpoint
   and 31 pins over the slew limit at SS, the worst on the ENA pins of one `delivery` gate's clones,
   whose enable net the ECO's own parasitics passed. A third ECO round that aimed the slew repair
   20% under the limit made setup worse (-134.3 ps), so the next step is a repair of those enable
