@@ -148,5 +148,7 @@ missed by 3.8 ps at SS on one scan input; one pin was 5.4 ps over the slew
 limit; routing and IR passed; LVS found four shorts, two of them from the top's
 clock leaves into partitions, since the top was routed on the partition's
 tree-stage abstract; the partition macro check found the same abstract
-differing from the routed partition's in 12 layers' obstructions. The project's
-own scripts (``make signoff-own``) were not run on these databases.
+differing from the routed partition's in 12 layers' obstructions. Its clock,
+exception, constraint and SDC checks were still running when this record was
+written, so that run has no verdict here. The project's own scripts
+(``make signoff-own``) were not run on these databases.

@@ -31,7 +31,8 @@ on partition views with an ideal clock, since the tree-stage views had doubled i
 demand, with the return port's gate enables clocked later where their flops have slack
 ([runs/top_enable_skew.rst](runs/top_enable_skew.rst)), routed in six router rounds to 0 and merged
 with the routed partition's GDS (the picture above). A sign-off run of 06:22 without DRC, mutants,
-coverage and gate-level simulation (`--only`, SIGNOFF PARTIAL) found setup met at every corner,
+coverage and gate-level simulation (`--only`; its clock, exception and constraint checks had not
+finished when this was written) found setup met at every corner,
 hold -3.8 ps at SS on one scan input, one pin 5 ps over the slew limit, routing and IR passing, and
 four LVS shorts, two of them where the top's clock leaves reach into partitions: the top was routed
 on the partition's tree-stage abstract and the routed partition's layout differs from it. It has
