@@ -52,7 +52,7 @@ no ECO round yet (`make top-eco` stopped in the router).
 | Partition utilization | 54% | 54.19% at the floorplan; 58.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-24 06:20 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
 | Partition setup / hold, extracted | no violation | -2.8 ps at SS on one endpoint (`tok_in_source_q[20]` to `u_delivery/advance_next_q[3]`) / +3.8 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 06:20 (run `base`, trial `cl` with two ECO rounds; database built from the scripts of commit e9e4d78 and before) |
-| Top setup / hold, extracted | no violation | -110.7 ps at SS / -1.2 ps at FF on the views; flat -110.7 ps setup, -21.1 ps hold at SS, -43.1 ps hold at FF | `gather_splitter` sign-off 2026-12-23 08:50, the same at 12:19; own flat timing after the first |
+| Top setup / hold, extracted | no violation | setup met at every corner / -3.8 ps at SS on one scan input, on the routed partition's views; flat timing not run on this RTL (flat -110.7 ps setup, -21.1 ps and -43.1 ps hold on the RTL before the review fixes) | `gather_splitter` run of 2026-12-24 06:22 with `--only` on run `tp`; own flat timing of 2026-12-23 |
 | Clock skew inside the partition | 40 ps planned | 36.5 ps clock skew as sign-off reports it, port registers 21.8 ps from the mean (limit 55.6 ps), clock slew 56.3 ps at TT (limit 60 ps); insertion 281.6 ps at SS | `gather_way` sign-off 2026-12-24 06:20 |
 | Clock insertion, flat | 595 ps or less | 636.2 ps at SS (u_way2 frag_granule_q[30]), 429.5 ps at FF | own flat clock on the final netlists and SPEFs, 2026-12-23 09:00 |
 | Clock skew, flat | 100 ps or less | 186.7 ps at SS (spine flops 533.1 to 585.2 ps, partition flops 449.5 to 636.2 ps), 154.0 ps at FF | the same |
