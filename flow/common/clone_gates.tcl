@@ -101,7 +101,15 @@ utl::info FLW 789 "Cloned clock gates: [llength $gates] gates, $clones clones"
 
 # ENABLE NETS OF THE CLONES
 # The clones hang on their gate's ENA and SE nets, which placement buffered for the gate alone.
+# These nets run from the enable logic to the gates across the reorder buffer column, and the
+# routed wire goes round the macros: one delivery enable was estimated here at 31 fF and 226 ps of
+# slew at SS and came out of the router at 37 to 44 fF and 316 to 610 ps (partition, 24 December).
+# The repair therefore keeps the flow's slew margin (SLEW_MARGIN).
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_design -verbose
+set margin_args {}
+if {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne ""} {
+  set margin_args [list -slew_margin $::env(SLEW_MARGIN)]
+}
+repair_design {*}$margin_args -verbose
 global_connect

@@ -58,12 +58,95 @@ if {![grt::have_routes]} {
   utl::error FLW 791 "No global routing guides in 6_final.odb"
 }
 global_route -start_incremental
-# Scan flops are not resized (SDF* is kept out of repair), so long nets behind their QN are
-# buffered here for slew before timing is repaired. Aimed 20% under the limit, the repair put 181
-# buffers into the crowded rows, the new routes detoured, and setup fell from -2.8 ps to -134.3 ps
-# (partition, 24 December), so it aims at the limit itself.
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# SLEW
+# Nets that a repair makes get no parasitics in this session: the resizer falls back to wire load
+# models (EST-0027), that is, to no wire at all, and the extracted parasitics cannot be mixed with
+# its own estimates (EST-0104). repair_design therefore judged its buffers without their wires: in
+# the partition's first round of 24 December it put a BUFx2 beside the driver of a 90 um clock gate
+# enable net, whose slew at SS then rose from 0.32 to 0.61 ns. Slew is repaired here by sizing up
+# the drivers of the pins over the limit, on the extracted parasitics, which keep every net as
+# routed. A driver that has no larger cell of its family (a scan flop) is listed.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc larger_master {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> family drive suffix vt]} {
+    return NULL
+  }
+  foreach size {2 3 4 5 6 8 10 11 12 13 16 24} {
+    if {$size <= $drive} {
+      continue
+    }
+    foreach candidate [list ${family}x${size}${suffix}_$vt ${family}x${size}f_$vt ${family}x${size}_$vt] {
+      set larger [[ord::get_db] findMaster $candidate]
+      if {$larger ne "NULL" && [sta::find_liberty_cell $candidate] ne "NULL"} {
+        set cell [lindex [get_lib_cells $candidate] 0]
+        if {![get_property $cell dont_use]} {
+          return $larger
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+set resized {}
+set unsized {}
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set violators [slew_violators]
+  utl::info FLW 792 "Slew pass $pass: [llength $violators] pins over the limit"
+  set drivers {}
+  foreach pin $violators {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } elseif {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers [$other getInst]
+        }
+      }
+    }
+  }
+  set changed 0
+  foreach inst [lsort -unique $drivers] {
+    set larger [larger_master [$inst getMaster]]
+    if {$larger eq "NULL"} {
+      lappend unsized [$inst getName]
+      continue
+    }
+    replace_cell [$inst getName] [$larger getName]
+    lappend resized [$inst getName]
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+utl::info FLW 793 "Slew: [llength [lsort -unique $resized]] drivers sized up;\
+  no larger cell for [llength [lsort -unique $unsized]]: [lrange [lsort -unique $unsized] 0 19]"
+
+# TIMING
+# Setup is repaired by sizing and threshold swaps only, which keep every net and its extracted
+# parasitics. Hold buffers make short nets beside their loads, where the missing wire counts for
+# little.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering \
+  -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -120,7 +203,35 @@ utl::info FLW 790 "ECO: [llength $touched] nets to route again"
 
 # ROUTING
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# An ECO route can stop with DRT-1231 on a pin of a cell that did not move, where a new neighbour
+# took its access points, on a net whose wire was kept (the top's first ECO of 24 December, on a
+# scan enable). The wire of that pin's net is destroyed as well and the route run again.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {[llength $pins] == 0 || [incr attempts] > 3} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set pin [string map {\\ ""} $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 794 "DRT-1231 names $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 795 "Route again: destroyed the wire of [$net getName] for $pin"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -106,6 +106,10 @@ export FLOW_SDC_FILES = $(SDC_FILE) $(SCAN_SDC_FILE)
 # (run base 18:46), so it is 8.
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
+# Slew is repaired 30% under the limit before routing. Routed nets came out with up to 1.4 times
+# the slew estimated at the tree stage (202 pins over the limit after the route of trial cl, 24
+# December, against 15 at its tree stage), and the ECO on the routed database can only size drivers.
+export SLEW_MARGIN = 30
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
