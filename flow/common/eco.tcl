@@ -27,8 +27,7 @@ report_worst_slack -min
 report_tns
 
 # SNAPSHOT
-# Each net's pins and each cell's place and master, so that only what the repair touched is routed
-# again.
+# Each net's pins and each cell's place and master, so that the log states what the repair changed.
 proc net_pins {net} {
   set names {}
   foreach iterm [$net getITerms] {
@@ -193,45 +192,28 @@ foreach net [$block getNets] {
   }
 }
 set touched [lsort -unique $touched]
-foreach name $touched {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 790 "ECO: [llength $touched] nets to route again"
+utl::info FLW 790 "ECO: [llength $touched] nets changed"
 
 # ROUTING
-global_route -end_incremental
-
-# An ECO route can stop with DRT-1231 on a pin of a cell that did not move, where a new neighbour
-# took its access points, on a net whose wire was kept (the top's first ECO of 24 December, on a
-# scan enable). The wire of that pin's net is destroyed as well and the route run again.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# Every signal wire is destroyed and the whole level routed again on the updated guides. Routing the
+# changed nets alone stopped with DRT-1231 (a pin without an access point) in every ECO round of
+# 24 December, on pins of cells that had not moved (a flop's D and SE pins in the partition, a scan
+# enable in the top); a second detailed_route in the same session then started over with 19,402
+# violations and stopped at 93 shorts. A whole route from the guides converges as the stage's own did.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
   }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {[llength $pins] == 0 || [incr attempts] > 3} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    set pin [string map {\\ ""} $pin]
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 794 "DRT-1231 names $pin, which has no net"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 795 "Route again: destroyed the wire of [$net getName] for $pin"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
+utl::info FLW 795 "ECO: wires of $destroyed nets destroyed for the route"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -1,4 +1,22 @@
 source $::env(COMMON_DIR)/global_route_layers.tcl
+
+# EDGE BANDS
+# The top routes along the partitions' top and bottom edges, beside the 6 um channel between the
+# north and south pairs: the abstract obstructs each layer only over the box of the partition's
+# shapes. The partition's router had used the band below its first row (156 wire segments down to
+# 0.053 um, run base of 24 December), which closed that band to the top, and the top's global route
+# then overflowed (77,481 edges after 30 extra rounds, 24 December 09:53, against none with the
+# band open). Signal routing stays inside the rows' span.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+foreach layer {M2 M3 M4 M5 M6} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  odb::dbObstruction_create $block $tech_layer [$die xMin] [$die yMin] [$die xMax] [$core yMin]
+  odb::dbObstruction_create $block $tech_layer [$die xMin] [$core yMax] [$die xMax] [$die yMax]
+}
+utl::info FLW 796 "Routing obstructions below [expr {[$core yMin] / double($dbu)}] um and above [expr {[$core yMax] / double($dbu)}] um on M2 to M6"
 source $::env(COMMON_DIR)/hold_cells.tcl
 source $::env(COMMON_DIR)/clock_tree_walk.tcl
 

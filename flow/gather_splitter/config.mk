@@ -137,10 +137,20 @@ export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 export CLOCK_LEAF_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE_PS = 10
 export CLOCK_BALANCE_PERCENTILE = 0.9
-export CLOCK_BALANCE_LATE_PS = 30
+# The partitions land on the spine's 90th percentile. Nearer the latest spine flop (within 30 ps of
+# it), one clone of 15 flops in u_beat_merge at 478.5 ps set the target where the rest of the spine
+# lay at 370.6 to 427.3 ps, and leaf balancing spent 2,437 delay buffers lifting it (tree stage of
+# 24 December, 08:40); global route then needed more than 15 extra rounds. The flat window allows
+# those flops where they are, so the late bound is off.
+export CLOCK_BALANCE_LATE_PS = 1000
 export CLOCK_BALANCE_ROUNDS = 6
 export CLOCK_GATE_SKEW_ROUNDS = 4
 export CLOCK_GATE_SKEW_MARGIN_PS = 10
+# The flat clock's 100 ps window: the spine's leaf groups are lifted to within 30 ps before the
+# partition flops' mean, and a gate delayed for its enable stops 25 ps after it (one delay step may
+# follow), with the partition flops 16 ps either side of their mean at SS.
+export CLOCK_LEAF_EARLY_PS = 30
+export CLOCK_GATE_SKEW_LATE_PS = 25
 # The planned partition insertion, used until the partition's view states its own.
 export PARTITION_INSERTION_PS = 250
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -213,9 +213,13 @@ for {set round 0} {$round < 12} {incr round} {
 set target [expr {[mean_arrival [partition_pins]] + $partition_insertion}]
 
 # LEAF BALANCING
-# Every group of flops on one leaf net whose mean lands early of the partition flops gets a delay
-# buffer ahead of the cell that drives it, so that each step is small. Ahead of a clock gate, the
-# buffer also gives the gate's enable that much more time.
+# Every group of flops on one leaf net whose mean lands more than CLOCK_LEAF_EARLY_PS early of the
+# partition flops gets a delay buffer ahead of the cell that drives it, so that each step is small.
+# Ahead of a clock gate, the buffer also gives the gate's enable that much more time. The window is
+# the flat clock's: every flop and SRAM pin of the assembly inside 100 ps. Lifted to within the
+# trunk's 10 ps instead, the spine took 4,007 delay buffers in four rounds on the routed partition's
+# views (24 December, 08:20), doubled its clock nets to 6,546 and did not clear global route's
+# overflow in 22 rounds.
 set cell [lindex $delay_cells 0]
 set cell_master [$db findMaster $cell]
 set leaf_master [$db findMaster $::env(CLOCK_LEAF_DELAY_CELL)]
@@ -231,7 +235,7 @@ for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     if {$error > $tolerance} {
       incr late
     }
-    if {$error >= -$tolerance} {
+    if {$error >= -$::env(CLOCK_LEAF_EARLY_PS)} {
       continue
     }
     set net [get_nets -of_objects [lindex $pins 0]]
@@ -329,15 +333,25 @@ for {set round 0} {$round < $::env(CLOCK_GATE_SKEW_ROUNDS)} {incr round} {
       continue
     }
     set output_slack 1e9
+    set gated_clocks {}
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
+      lappend gated_clocks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == output"] {
         set output_slack [expr {min($output_slack, [get_property $pin slack_max])}]
       }
     }
     if {$output_slack < $::env(CLOCK_GATE_SKEW_MARGIN_PS) - $enable_slack} {
+      incr held
+      continue
+    }
+    # The flat clock's window bounds the delay too: in the top of 24 December 06:22 the return port's
+    # output flops behind delayed gates came to 572.6 ps at SS, against partition flops from 432.4 ps,
+    # and the flat skew to 140.2 ps. A gate whose flops already land CLOCK_GATE_SKEW_LATE_PS after
+    # the partition flops is held, and its enable is left to timing repair.
+    if {[llength $gated_clocks] && [mean_arrival $gated_clocks] > $target + $::env(CLOCK_GATE_SKEW_LATE_PS)} {
       incr held
       continue
     }

@@ -203,31 +203,11 @@ puts $file "sram [arrival_summary [late_arrivals $sram_clocks] $root]"
 close $file
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/gather_way.lef
-
-  # WHOLE-OUTLINE OBSTRUCTIONS
-  # The abstract obstructs each occupied layer over the box of its shapes, which moves with the
-  # partition's routing: the tree-stage abstract began 1.057 um above the bottom edge, the routed
-  # partition's at 0.053 um, and the top routed its clock leaves into that band (two of the four LVS
-  # shorts of the top's run of 24 December). Every obstruction is widened to the whole outline, so
-  # that the abstract depends only on the outline and the pins.
-  set box [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set outline [format "RECT  %g %g %g %g ;" [expr {[$box xMin] / double($dbu)}] \
-    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  set file [open $views/gather_way.lef r]
-  set text [read $file]
-  close $file
-  set start [string first "\n  OBS\n" $text]
-  set end [string first "\n  END\n" $text $start]
-  if {$start < 0 || $end < 0} {
-    utl::error FLW 755 "No obstructions in $views/gather_way.lef"
+  # The routing obstructions of the edge bands (routed_clock.tcl) steer the partition's router only.
+  # Left in, they would make the abstract obstruct the whole outline and close the bands to the top.
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
   }
-  set obstructions [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} \
-    [string range $text $start $end] $outline]
-  set text "[string range $text 0 [expr {$start - 1}]]$obstructions[string range $text [expr {$end + 1}] end]"
-  set file [open $views/gather_way.lef w]
-  puts -nonewline $file $text
-  close $file
+  write_abstract_lef -bloat_occupied_layers $views/gather_way.lef
 }
 puts "Wrote the $corner view of $source.odb to $views"
