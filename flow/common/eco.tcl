@@ -102,14 +102,25 @@ proc larger_master {master} {
 
 set resized {}
 set unsized {}
+set last_count -1
 for {set pass 1} {$pass <= 6} {incr pass} {
   set violators [slew_violators]
   utl::info FLW 792 "Slew pass $pass: [llength $violators] pins over the limit"
+  # A pass that fixed nothing is not repeated: those nets are wire-bound (below).
+  if {[llength $violators] == $last_count} {
+    break
+  }
+  set last_count [llength $violators]
   set drivers {}
   foreach pin $violators {
+    # The report prints names as written; the database keeps the brackets of flattened names
+    # escaped (u_delivery/present1_q\[28\]$_SDFF_PN0_/QN).
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} {
-      continue
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {$iterm eq "NULL"} {
+      utl::error FLW 797 "Slew: no pin $pin in the database"
     }
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
@@ -139,6 +150,99 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 }
 utl::info FLW 793 "Slew: [llength [lsort -unique $resized]] drivers sized up;\
   no larger cell for [llength [lsort -unique $unsized]]: [lrange [lsort -unique $unsized] 0 19]"
+
+# WIRE-BOUND NETS
+# Where sizing the driver does not bring a net's far pins under the limit, its wire dominates (a
+# BUFx5 with 50 loads over 30.6 fF of wire had 434 ps at its far loads in trial p3 of 24 December,
+# and stayed there at every larger size). Its loads are split into clusters by place, each driven by
+# a buffer at its centre, so that each new net is short. The new nets have no parasitics in this
+# session, so a net is split only where the path through it has ECO_SPLIT_SLACK_PS of setup slack
+# to spare for the buffer; the rest are listed.
+proc split_by_place {iterms limit span} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] == 1 || ([llength $iterms] <= $limit && $width + $height <= $span)} {
+    return [list $iterms]
+  }
+  set axis [expr {$width > $height ? 1 : 2}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_place [lrange $sorted $half end] $limit $span]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_CELL)]
+set split_nets {}
+set unsplit {}
+set split_buffers 0
+set wire_bound {}
+foreach pin [slew_violators] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+  }
+  if {$iterm ne "NULL" && ![$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+      [[$iterm getNet] getSigType] eq "SIGNAL"} {
+    lappend wire_bound [$iterm getNet]
+  }
+}
+foreach net [lsort -unique $wire_bound] {
+  set driver ""
+  set loads {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    } elseif {[$other isInputSignal]} {
+      lappend loads $other
+    }
+  }
+  set driver_pin [get_pins [string map {\\ ""} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+  if {$driver eq "" || [llength $loads] < 2 ||
+      [get_property $driver_pin slack_max] < $::env(ECO_SPLIT_SLACK_PS)} {
+    lappend unsplit [$net getName]
+    continue
+  }
+  lappend split_nets [$net getName]
+  foreach cluster [split_by_place $loads $::env(ECO_SPLIT_LOADS) [expr {$::env(ECO_SPLIT_SPAN_UM) * $dbu}]] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $cluster {
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "eco_split_$split_buffers"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set branch [odb::dbNet_create $block "eco_split_net_$split_buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach load $cluster {
+      $load disconnect
+      $load connect $branch
+    }
+    $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+}
+global_connect
+utl::info FLW 798 "Wire-bound nets: [llength $split_nets] split with $split_buffers buffers;\
+  [llength $unsplit] left with too little slack: [lrange $unsplit 0 9]"
 
 # TIMING
 # Setup is repaired by sizing and threshold swaps only, which keep every net and its extracted

@@ -117,3 +117,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The router runs its normal schedule. Antenna repair after it is skipped: each repair reruns the
 # router, and the global route stage repairs antennas already.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ECO: wire-bound nets over the slew limit are split into clusters of at most 12 loads within
+# 30 um, each behind a BUFx4f, where the path has 60 ps of setup slack to spare (flow/common/eco.tcl).
+export ECO_SPLIT_CELL = BUFx4f_ASAP7_75t_L
+export ECO_SPLIT_LOADS = 12
+export ECO_SPLIT_SPAN_UM = 30
+export ECO_SPLIT_SLACK_PS = 60
