@@ -146,3 +146,41 @@ mean (``CLOCK_GATE_SKEW_LATE_PS``):
 That tree stage ended at -29.8 ps setup and +6.2 ps hold after repair. Its
 global route also overflowed: it was the first run on the whole-outline
 abstract above.
+
+Top on the routed partition's views: global route still overflows
+-----------------------------------------------------------------
+
+With the band open again (the abstract of the partition's tree stage, whose
+pins and obstructions equal those that run ``tp`` was built on, and the
+ideal-clock Liberty models of run ``base``'s final database), the top was
+built again from synthesis at 10:21. Its global route failed as well:
+
+::
+
+  Total          3209310       1657582           51.65%            25 / 22 / 36360
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+against 0.69 million units of demand and no overflow in run ``tp``. The
+resources were now those of ``tp`` (596,312 against 596,481 on M2), so the
+whole-outline abstract had cost 6% of them. The difference is already in the
+placement stage's repair, before any clock tree:
+
+::
+
+  tp    3_4  [INFO RSZ-0034] Found 20 slew violations.
+             [INFO RSZ-0038] Inserted 2 buffers in 20 nets.
+             legalized HPWL         299301.6 u
+  base  3_4  [INFO RSZ-0034] Found 864 slew violations.
+             [INFO RSZ-0038] Inserted 1740 buffers in 845 nets.
+             legalized HPWL         440574.2 u
+
+and the repair after detailed placement then found 1,211 endpoints over
+setup where ``tp`` found none. ``tp`` was placed on ideal-clock models written
+from the partition's placed database; these came from its routed database
+with its extracted parasitics. Which arcs or pin figures of those models
+drive the repair is not yet found. The overflow sits at the partitions'
+spine-side pin rows (x 100 to 140 um and 180 to 220 um, y 100 to 140 um and
+240 to 260 um), where the gates of ``u_beat_merge`` also took 732 delay
+buffers for their enables (64 in ``tp``). A first try on ideal models
+written from the partition's tree stage stopped in global placement
+(``GPL-0305``, the step length diverged).

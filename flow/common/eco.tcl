@@ -211,9 +211,13 @@ foreach net [lsort -unique $wire_bound] {
       lappend loads $other
     }
   }
-  set driver_pin [get_pins [string map {\\ ""} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-  if {$driver eq "" || [llength $loads] < 2 ||
-      [get_property $driver_pin slack_max] < $::env(ECO_SPLIT_SLACK_PS)} {
+  if {$driver eq "" || [llength $loads] < 2} {
+    lappend unsplit [$net getName]
+    continue
+  }
+  set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  if {[catch {get_property [get_pins [string map {\\ ""} $driver_name]] slack_max} driver_slack] ||
+      $driver_slack < $::env(ECO_SPLIT_SLACK_PS)} {
     lappend unsplit [$net getName]
     continue
   }
