@@ -71,8 +71,9 @@ floorplan-check: way-place
 way-route:
 	$(ORFS_WAY) finish
 
-# The last setup and hold misses of a routed level are repaired on its extracted parasitics and
-# routed again in place, before the final report and the GDS are written again.
+# The last slew, setup and hold misses of a routed level are repaired on its extracted parasitics,
+# and the whole level is routed again from its guides, before the final report and the GDS are
+# written again (flow/common/eco.tcl).
 # The partition takes two rounds: the second repairs what the first round's routes left.
 way-eco:
 	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco

@@ -184,3 +184,56 @@ spine-side pin rows (x 100 to 140 um and 180 to 220 um, y 100 to 140 um and
 buffers for their enables (64 in ``tp``). A first try on ideal models
 written from the partition's tree stage stopped in global placement
 (``GPL-0305``, the step length diverged).
+
+Partition trial ``p3``: the route and two whole-route ECO rounds
+----------------------------------------------------------------
+
+From ``p2``'s tree stage, with the routing obstructions of the edge bands
+(``FLW-0796``); global route met setup (+4.92 ps) with no overflow. Router
+counts per round and the flow's final report after each step (SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Router rounds
+     - Router time
+     - Setup WNS / TNS
+     - Slew pins over
+     - Hold
+   * - route (8 threads)
+     - 19,853 / 4,074 / 3,291 / 150 / 7 / 0
+     - 33.0 min
+     - -51.96 / -3,304.0 ps
+     - 51
+     - met
+   * - ECO round 1 (8 threads)
+     - 20,008 / 4,141 / 3,403 / 131 / 35 / 4 / 1 / 1 / 0
+     - 35.5 min
+     - -15.49 / -98.8 ps
+     - 49
+     - met
+   * - ECO round 2 (12 threads)
+     - 19,763 / 4,060 / 3,496 / 136 / 19 / 1 / 1 / 0
+     - 21.3 min
+     - -5.70 / -31.2 ps
+     - 0
+     - met
+
+Round 1's repair read +5.56 ps after sizing and threshold swaps; its whole
+route lost 21 ps of that. Round 1 ran before the split of wire-bound nets
+existed and left the 50-load net over the limit; round 2 split it into six
+clusters:
+
+::
+
+  [INFO FLW-0792] Slew pass 1: 50 pins over the limit
+  [INFO FLW-0793] Slew: 0 drivers sized up; no larger cell for 1: u_delivery/place7754
+  [INFO FLW-0798] Wire-bound nets: 1 split with 6 buffers; 0 left with too little slack:
+  worst slack max 5.20
+
+Round 1 also stopped after its fill step (``invalid command name "]"``):
+its script had been edited while it ran, and OpenROAD reads a script as it
+runs it. Its database had been written; the final report was run on it by
+hand and round 2 ran from a copy of the script. The results of ``p3``
+became the partition's ``base``.

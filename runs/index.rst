@@ -308,7 +308,7 @@ and cells are placed cells without taps.
      - 21,063 :sup:`21`
      - 
      - 
-   * - ``gather_way`` ``cl`` 2026-12-24 03:35, then ``base``
+   * - ``gather_way`` ``cl`` 2026-12-24 03:35, then ``base`` until 11:42
      - GDS, two ECO rounds :sup:`23`
      - -2.8 :sup:`24`
      - -2.8 :sup:`24`
@@ -342,6 +342,51 @@ and cells are placed cells without taps.
      - -3.8 :sup:`28`
      - 0 edges
      - 0
+     - 
+     - 
+   * - ``gather_way`` ``p2`` 2026-12-24 07:40
+     - routed, ECO rounds stopped :sup:`29`
+     - -35.2 :sup:`30`
+     - -1,939.9 :sup:`30`
+     - 
+     - 0 edges
+     - 0
+     - 
+     - 
+   * - ``gather_way`` ``p3`` 2026-12-24 10:04, then ``base``
+     - GDS, two ECO rounds :sup:`31`
+     - -5.7 :sup:`24`
+     - -31.2 :sup:`24`
+     - +3.4 :sup:`24`
+     - 0 edges
+     - 0
+     - 5,768 :sup:`24`
+     - 
+   * - ``gather_splitter`` ``base`` 2026-12-24 07:42 and 08:32
+     - global route stopped :sup:`32`
+     - 
+     - 
+     - 
+     - more than 22 rounds
+     - not routed
+     - 
+     - 
+   * - ``gather_splitter`` ``base`` 2026-12-24 09:04
+     - global route failed :sup:`33`
+     - -29.8 :sup:`5`
+     - 
+     - +6.2 :sup:`5`
+     - 77,481 edges
+     - not routed
+     - 
+     - 
+   * - ``gather_splitter`` ``base`` 2026-12-24 10:21
+     - global route failed :sup:`34`
+     - -112.3 :sup:`5`
+     - 
+     - +7.1 :sup:`5`
+     - 36,360 edges
+     - not routed
      - 
      - 
 
@@ -391,8 +436,8 @@ and cells are placed cells without taps.
     router rounds to 0, then two ECO rounds (``way_eco.rst``). Its results became
     ``base``.
 24. Whole sign-off runs of 2026-12-24 05:34 and 06:20 (``--record``), SIGNOFF OPEN
-    with 27 passed: setup at SS, hold at FF, standard-cell
-    area and placed cells as sign-off counts them.
+    with 27 passed, for ``cl``; of 12:22 and 12:34 for ``p3``: setup at SS, hold at
+    FF, standard-cell area and placed cells as sign-off counts them.
 25. The review-fixed RTL before the register port's reset fix, placed on the
     partition's placed views; the gate enable skew was judged on it
     (``top_enable_skew.rst``). Stopped for the RTL fix.
@@ -403,6 +448,21 @@ and cells are placed cells without taps.
     the routed partition's views stopped in the router (``DRT-1231``).
 28. Sign-off run of 2026-12-24 06:22 with ``--only`` (no DRC, mutants,
     coverage or gate-level simulation): setup at every corner, hold at SS.
+29. From run ``base``'s placement (01:19) with the slew repaired 30% under the
+    limit from the placement resize on; routed to 0 in 27.5 minutes. Both ECO
+    rounds stopped in the router (``DRT-1231``) and were abandoned
+    (``eco_route_bands.rst``).
+30. The flow's final report after the route, before any ECO.
+31. From ``p2``'s tree stage, with the partition's router kept inside its rows'
+    span; two ECO rounds, each routing the whole level again. Whole sign-off of 2026-12-24 12:34 with ``--record``: SIGNOFF OPEN, 27 passed, open slack and clocks (``signoff.rst``).
+32. On the routed partition's views with the abstract widened to the whole
+    outline: leaf balancing put 4,007 and then 2,437 delay buffers into the
+    spine's tree; both stopped in global route's extra rounds.
+33. The same abstract, leaf balancing to a 30 ps window (361 delay buffers);
+    ``GRT-0116`` after 30 extra rounds.
+34. From synthesis on the tree-stage abstract (band open) and ideal models
+    from the routed partition; the placement repair inserted 1,740 buffers;
+    ``GRT-0116`` after 30 extra rounds (``eco_route_bands.rst``).
 
 Records
 -------
@@ -440,12 +500,14 @@ Records
   ``way_route_hub.rst``
 - Partition route and ECO rounds: ``way_eco.rst``
 - Top return port gate enable skew: ``top_enable_skew.rst``
+- Slew margin, ECO on extracted parasitics, edge bands, the top's clock window
+  and its global route on the routed partition's views: ``eco_route_bands.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
 ``gather_way_routed.png`` and ``gather_splitter_routed.png`` by ``make images-routed``
-from the final databases of 2026-12-24 (the partition's run ``base`` with two ECO
-rounds, the top's run ``tp``), and ``gather_splitter_gds.png`` by ``make images-gds``
+from the final databases of 2026-12-24 (the partition's run ``base`` from trial
+``p3`` with two ECO rounds, drawn at 12:24; the top's run ``tp``), and ``gather_splitter_gds.png`` by ``make images-gds``
 from the top's merged GDS of the same day.
 
 Trial figures

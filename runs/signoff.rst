@@ -152,3 +152,35 @@ differing from the routed partition's in 12 layers' obstructions. Its clock,
 exception, constraint and SDC checks were still running when this record was
 written, so that run has no verdict here. The project's own scripts
 (``make signoff-own``) were not run on these databases.
+
+Partition of the afternoon of 2026-12-24
+----------------------------------------
+
+Run ``base`` from trial ``p3`` (``eco_route_bands.rst``), two ECO rounds that
+route the whole level, scripts of commit d9d7f24. The first whole run (12:22,
+``--record``) ended SIGNOFF FAIL only because the clock slew miss had no row in
+``signoff/pending``; with that row added, the run of 12:34 with ``--record``
+(about seven minutes, ``build/signoff/gather_way``) wrote ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF OPEN gather_way (not signed off): 27 passed; open: slack, clocks; not
+  applicable: frozen, antenna, rebuilt, levels, record
+
+  setup/func/SS  -0.005705 ns (at least 0), u_delivery/advance_more_q$_DFF_P_/QN to
+                 u_delivery/successor_q[32]$_DFF_P_/D; 9 of 14180 endpoints miss,
+                 by 0.03119 ns in all
+  slew/func/TT   62.387 ps (at most 60), u_delivery/next_way_q[87]$_DFF_P_/CLK;
+                 2 of 6707 pins over
+
+Passed among the rest: electrical (0 pins over; worst 0.299 ns at SS on
+``u_delivery/_40927__clone1/ENA``), routing (0 violations, 0 shorts, 0 opens of
+39,122 nets), DRC (258 rules), LVS, IR (0.36% on each rail, 2.5 mV at a
+fragment table macro), port-register skew 14.8 ps at SS (at most 55.6), hold
++3.4 ps at FF, power 33.73 mW (the workload run's activity, TT), bench,
+coverage, mutants, gate-level simulation. Figures: 29,960 cells without
+buffers and ties, 5,767.5 um2 of standard cells, 458,720 um of wire, clock
+insertion 282.8 ps at SS, clock skew 39.0 ps.
+
+The top was not run against this partition: its rebuilds on the routed
+partition's views did not pass global route (``eco_route_bands.rst``).

@@ -13,30 +13,33 @@ ret_error" (see the plan, Floorplan) and has since changed for the five review f
 (doc/design_review.rst) and for one failing bench test: the register port now reads 0 while it is
 in reset, as the interface states.
 
-The partition was rebuilt from synthesis on this RTL on 2026-12-24 (run `base` from 01:19, its
-clock tree and routing as trial `cl`, then two ECO rounds). Its whole sign-off run of 06:20 with
-`--record` ends SIGNOFF OPEN with 27 checks passed: routing (0 router violations), DRC (no class
-beyond a stock block's), LVS, clocks (port-register skew 21.8 ps, clock slew 56.3 ps at TT), IR
-drop (0.36%), equivalence, gate-level simulation, the bench, coverage (100%) and mutants (93.3%)
-pass. Open, in `signoff/pending`: setup misses by 2.8 ps at SS on one endpoint, and 31 pins are
-over the slew limit. (The run of 05:34 on the same database gave the same figures.)
-Three changes brought it there ([runs/way_clock_root.rst](runs/way_clock_root.rst),
-[runs/way_route_hub.rst](runs/way_route_hub.rst), [runs/way_eco.rst](runs/way_eco.rst)): a root
-buffer at the clock pin, clock gates split into clones that drive their flops directly (the gates
-and their trees had stacked 140 clock cells beside the west tap, where the router spent its
-rounds), and an ECO stage that repairs the routed database on its extracted parasitics.
+The partition was rebuilt on this RTL on 2026-12-24 (run `base`: the placement of 01:19, then
+trial `p3` from its clock tree on, with two ECO rounds). Its whole sign-off run of 12:34
+with `--record` ends SIGNOFF OPEN with 27 checks passed, among them routing (0 router
+violations), DRC, LVS, electrical (no pin over the slew limit; worst 0.299 ns), IR drop (0.36%),
+port-register skew (14.8 ps) and the bench, coverage and mutants. Open, in `signoff/pending`:
+setup misses by 5.7 ps at SS on 9 of 14,180 endpoints, and 2 clock pins are at 62.4 ps of slew at
+TT against 60 ps.
+Four changes of that day brought it there
+([runs/eco_route_bands.rst](runs/eco_route_bands.rst)): slew repaired 30% under the limit before
+routing (after the route, trial `p2` had 2 pins over the limit where trial `cl` had 202; `p3` had 51, all on one wire-bound net); an ECO that sizes drivers
+and repairs setup on the extracted parasitics, where the flow's repair had judged its new nets
+without wire; wire-bound nets split into clusters behind buffers; and every ECO round routing the
+whole level again from its guides, since routing the changed nets alone stopped with `DRT-1231`
+in every round. The partition's router now also stays inside its rows' span, which keeps the band
+along its edges, beside the channel between the partition pairs, open to the top.
 
-The top was rebuilt on this RTL and routed (run `tp` of 2026-12-24, which became `base`): placed
-on partition views with an ideal clock, since the tree-stage views had doubled its global-route
-demand, with the return port's gate enables clocked later where their flops have slack
-([runs/top_enable_skew.rst](runs/top_enable_skew.rst)), routed in six router rounds to 0 and merged
-with the routed partition's GDS (the picture above). A sign-off run of 06:22 without DRC, mutants,
-coverage and gate-level simulation (`--only`; its clock, exception and constraint checks had not
-finished when this was written) found setup met at every corner,
-hold -3.8 ps at SS on one scan input, one pin 5 ps over the slew limit, routing and IR passing, and
-four LVS shorts, two of them where the top's clock leaves reach into partitions: the top was routed
-on the partition's tree-stage abstract and the routed partition's layout differs from it. It has
-no ECO round yet (`make top-eco` stopped in the router).
+The latest routed top is still run `tp` of 2026-12-24 04:10 (the picture above): placed on
+partition views with an ideal clock written from the partition's placed database, routed to 0
+router violations and merged with the then routed partition's GDS. Its sign-off run of 06:22
+without DRC, mutants, coverage and gate-level simulation found setup met at every corner, hold
+-3.8 ps at SS on one scan input, one pin 5 ps over the slew limit and four LVS shorts, two of
+them from the top's clock leaves into partitions (routed on the partition's tree-stage abstract).
+Four rebuilds of the top on the routed partition's views that day did not pass global route: two
+were stopped in its extra rounds and two failed (77,481 and 36,360 overflowed edges); the first
+three on an abstract widened to the whole outline (reverted), the last with the placement repair inserting 1,740 buffers on 845 nets where `tp`'s
+inserted 2 ([runs/eco_route_bands.rst](runs/eco_route_bands.rst)). Its cause in those views is
+not yet found, so the top has no ECO round and no sign-off on the final partition.
 
 [runs/index.rst](runs/index.rst) lists every run.
 
@@ -49,17 +52,17 @@ no ECO round yet (`make top-eco` stopped in the router).
 | Next-beat latency, R handshake to return port | 8 cycles | 8 (26 under contention) | bench, every run |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 93.3% / 100% (28 of 30, 20 of 20) | `--only lock,design,bench,mutants` on the bench of commit 77ca5b7, 2026-12-24 02:15 (top) and 02:12 (partition) |
 | Line and branch coverage | 90% | 100% of lines and branches at both levels | `--only coverage` on the bench of commit 77ca5b7, 2026-12-24 02:30 |
-| Partition utilization | 54% | 54.19% at the floorplan; 58.5% routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-24 06:20 |
+| Partition utilization | 54% | 54.19% at the floorplan; 5,767.5 um2 of standard cells routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-24 12:34 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
-| Partition setup / hold, extracted | no violation | -2.8 ps at SS on one endpoint (`tok_in_source_q[20]` to `u_delivery/advance_next_q[3]`) / +3.8 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 06:20 (run `base`, trial `cl` with two ECO rounds; database built from the scripts of commit e9e4d78 and before) |
-| Top setup / hold, extracted | no violation | setup met at every corner / -3.8 ps at SS on one scan input, on the routed partition's views; flat timing not run on this RTL (flat -110.7 ps setup, -21.1 ps and -43.1 ps hold on the RTL before the review fixes) | `gather_splitter` run of 2026-12-24 06:22 with `--only` on run `tp`; own flat timing of 2026-12-23 |
-| Clock skew inside the partition | 40 ps planned | 36.5 ps clock skew as sign-off reports it, port registers 21.8 ps from the mean (limit 55.6 ps), clock slew 56.3 ps at TT (limit 60 ps); insertion 281.6 ps at SS | `gather_way` sign-off 2026-12-24 06:20 |
-| Clock insertion, flat | 595 ps or less | 636.2 ps at SS (u_way2 frag_granule_q[30]), 429.5 ps at FF | own flat clock on the final netlists and SPEFs, 2026-12-23 09:00 |
-| Clock skew, flat | 100 ps or less | 186.7 ps at SS (spine flops 533.1 to 585.2 ps, partition flops 449.5 to 636.2 ps), 154.0 ps at FF | the same |
+| Partition setup / hold, extracted | no violation | -5.7 ps at SS on 9 of 14,180 endpoints (`u_delivery/advance_more_q` to `successor_q[32]`), -31.2 ps in all / +3.4 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 12:34 (run `base`, trial `p3` with two ECO rounds; scripts of commit d9d7f24) |
+| Top setup / hold, extracted | no violation | setup met at every corner / -3.8 ps at SS on one scan input, on the routed partition's views; flat: setup -2.8 ps at SS (6 endpoints, among them the partition's own -2.8 ps miss in each of the four copies and the output ret_data[61] at -1.2 ps), hold -24.4 ps at SS (4 endpoints, spine scan inputs), met at FF in both modes | `gather_splitter` run of 2026-12-24 06:22 with `--only` on run `tp`; own flat timing of 2026-12-24 07:45 on run `tp` and the partition database of 06:20 (before the runs of `p3`) |
+| Clock skew inside the partition | 40 ps planned | 39.0 ps clock skew as sign-off reports it, port registers 14.8 ps from the mean (limit 55.6 ps), clock slew 62.4 ps at TT on 2 pins (limit 60 ps); insertion 282.8 ps at SS | `gather_way` sign-off 2026-12-24 12:34 |
+| Clock insertion, flat | 595 ps or less | 572.6 ps at SS (u_return_pipe ret_data[61], behind a gate delayed for its enable), 310.7 ps at FF | own flat clock of 2026-12-24 07:45, the same assembly |
+| Clock skew, flat | 100 ps or less | 140.2 ps at SS (partition flops 432.4 to 474.6 ps; spine 467.1 to 495.5 ps for 90% of its flops, 148 return port flops up to 572.6 ps), 58.5 ps at FF | the same; the top's tree now bounds those gate delays ([runs/eco_route_bands.rst](runs/eco_route_bands.rst)), not yet on a routed top |
 | Hold buffers | 10% of cell area or less | 8.5% partition, 9.6% top, 8.8% flat; the top's tree stage inserted 8,171 and its global route 328 (2,901 at the tree stage with the scan re-walk, trial `t2`) | own `area_share` on the final databases, 2026-12-23 09:20 |
 | SLVT share of cells | 25% or less | 7.9% partition, 11.1% top, 8.6% flat | the same |
-| Model insertion against flat | within 20 ps | the views state 6.5 to 7.7 ps less than flat at SS and 2.5 to 3.3 ps less at FF (20.9 to 27.2 ps more before, when the model also counted the wire from the clock pin to the root buffers) | own model insertion on the views rebuilt from `6_final`, 2026-12-23 ([runs/model_insertion.rst](runs/model_insertion.rst)) |
-| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% (pass); top and the sum are from the RTL before the review fixes: top pass, added 3.56% VSS, 3.16% VDD | `gather_way` sign-off 2026-12-24 06:20; top and own IR sum, 2026-12-23 morning |
+| Model insertion against flat | within 20 ps | the views state up to 9.9 ps less than flat at SS and 4.7 ps less at FF, the same in every copy (pass) | own model insertion of 2026-12-24 07:45 on the partition's views from its database of 06:20 |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% VDD, 0.36% VSS (pass); top and the sum are from the RTL before the review fixes: top pass, added 3.56% VSS, 3.16% VDD | `gather_way` sign-off 2026-12-24 12:34; top and own IR sum, 2026-12-23 morning |
 | Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own`, 2026-12-23 |
 | Control outputs known after reset, four-state | none unknown | 0 failed | `make signoff-own`, 2026-12-23 |
 
@@ -93,7 +96,7 @@ that target). `build/` holds every result and is not committed.
 | `make bench` | The top-level bench through `signoff`. |
 | `make way-place`, `make way-views`, `make top-place` | The partition through placement, its abstract and Liberty, and the top through placement. |
 | `make way-route`, `make top-route` | Each level to GDS. The top is synthesized and placed on partition views written with an ideal clock, and reads the propagated-clock views from its tree stage on. |
-| `make way-eco`, `make top-eco` | The ECO stage on a routed level: slew, setup and hold repaired on the final report's parasitics, touched nets routed again, the final report and GDS written again. `make signoff` runs both. |
+| `make way-eco`, `make top-eco` | The ECO stage on a routed level: slew repaired by sizing drivers and splitting wire-bound nets, setup by sizing and threshold swaps, hold by buffers, all on the final report's parasitics; then every signal wire destroyed and the whole level routed again from the updated guides, and the final report and GDS written again. The partition takes two rounds. `make signoff` runs both. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. It takes hours and runs outside CI. |
 | `make signoff-own` | The project's own sign-off scripts on the final databases: scan shift, four-state, flat timing and clock, model insertion, hold-buffer and SLVT shares, floorplan, and the IR drop of both levels. `make signoff` runs them after the two `signoff run`s. |
 | `make handoff` | The hand-off views in `build/handoff/` from the final databases, the partition views and the sign-off runs that `make signoff` leaves, with a listing `views.txt` (size, checksum, commit). The pin order of each level is checked against its final database first. Nothing in the flow runs again. |
@@ -108,22 +111,27 @@ that target). `build/` holds every result and is not committed.
 
 `signoff/pending` holds a row for each check that fails in the whole runs. In short:
 
-- Partition (sign-off of 2026-12-24 06:20 on run `base`): setup -2.8 ps at SS on one endpoint
-  and 31 pins over the slew limit at SS, the worst on the ENA pins of one `delivery` gate's clones,
-  whose enable net the ECO's own parasitics passed. A third ECO round that aimed the slew repair
-  20% under the limit made setup worse (-134.3 ps), so the next step is a repair of those enable
-  nets at the tree stage, where the clones are made ([runs/way_eco.rst](runs/way_eco.rst)).
-- `make way-eco` now runs two rounds with the slew repair in both; the partition's `base` had its
-  first round without it, so a rebuild differs there. `make signoff` from a clean checkout has not
-  been run on this commit.
-- Top (run `tp` of 2026-12-24, then `base`): routed to 0 router violations and merged with the
-  partition's GDS; the flow's final report has setup met at SS and its ECO round read hold
-  -10.2 ps at FF on the routed partition's views. `make top-eco` stopped in the router with
-  `DRT-1231` (a scan enable pin without an access point after the repair's legalization), so the
-  top has no ECO round and `make signoff` stops there until the ECO tears up such nets and routes
-  again.
-- Flat timing, flat clock, model insertion, the IR sum and the shares have not been run on this
-  RTL; the pending rows for them are from the RTL before the review fixes.
+- Partition: setup -5.7 ps at SS on 9 endpoints and clock slew 62.4 ps at TT on
+  2 pins (sign-off of 2026-12-24 12:34 on run `base`, trial `p3`). The second ECO round's sizing
+  repair read +5.2 ps and its whole route lost 11 ps of it; the route also re-routed the clock
+  nets. The next steps are a setup margin in the ECO's repair for what its route loses, and the
+  clock nets kept as routed.
+- Top: no routed top on the final partition yet. Three rebuilds on the routed partition's views
+  overflowed global route; on the last, the placement repair inserted 1,740 buffers on 845 nets
+  (2 in run `tp`, placed on models from the partition's placed database), and the overflow sits at
+  the partitions' spine-side pin rows, where `u_beat_merge`'s gates also took 732 enable delay
+  buffers. Which figures of the routed partition's models drive that repair is the next thing to
+  find ([runs/eco_route_bands.rst](runs/eco_route_bands.rst)). Until then the top's rows are from
+  its run of 06:22 on `tp`.
+- The ECO now routes the whole level again (about 35 minutes a round for the partition at 8 to 12
+  threads), so `make signoff` from a clean checkout takes longer than before; it has not been run
+  from a clean checkout on this commit, and release 1.0 has not been made.
+- Flat (own scripts, 2026-12-24 07:45 on run `tp` and the partition database of 06:20): setup
+  -2.8 ps and hold -24.4 ps at SS, skew 140.2 ps at SS; insertion and model insertion pass. The IR
+  sum, the shares, scan shift and four-state have not been run since 2026-12-23.
+- `flow/gather_splitter/pre_clock_tree.tcl` still carries its own copy of the clock gate clone
+  code that `flow/common/clone_gates.tcl` holds for the partition (the two differ in the clone
+  nets' signal type and the slew limit), found by `duplicates`.
 - Mutants (runs of 2026-12-24 on the bench of commit 77ca5b7,
   [runs/mutant_survivors.rst](runs/mutant_survivors.rst)): the tests `ar_queue` and `same_way`
   catch three of the partition's five survivors (the AR queue room's reset, a head loaded with its
