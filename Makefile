@@ -74,11 +74,14 @@ way-route:
 # The last slew, setup and hold misses of a routed level are repaired on its extracted parasitics,
 # and the whole level is routed again from its guides, before the final report and the GDS are
 # written again (flow/common/eco.tcl).
-# The partition takes two rounds: the second repairs what the first round's routes left.
+# The partition takes two rounds: the second repairs what the first round's routes left. The last
+# setup misses are then taken by threshold swaps that keep every wire (flow/common/vt_swap.tcl).
 way-eco:
 	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS_WAY) do-6_report
 	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
+	$(ORFS_WAY) do-6_report
+	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	$(ORFS_WAY) do-6_report do-gds
 
 # PARTITION VIEWS
@@ -134,6 +137,8 @@ top-route: top-place
 
 top-eco:
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_TOP) do-6_report
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	$(ORFS_TOP) do-6_report do-gds
 
 # LAYOUT PICTURES

@@ -151,6 +151,55 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 utl::info FLW 793 "Slew: [llength [lsort -unique $resized]] drivers sized up;\
   no larger cell for [llength [lsort -unique $unsized]]: [lrange [lsort -unique $unsized] 0 19]"
 
+# CLOCK PIN SLEW
+# The clock pin slew limit applies at TT, which this session does not load. On the partition's
+# sign-off of 24 December 12:34, clock pins above 50 ps at TT had 1.30 to 1.45 times that slew at
+# SS, so a clock sink over ECO_CLOCK_SLEW_PS at the slow corner has its driver sized up one step.
+# The one leaf over the limit there (62.4 ps at TT) was load-bound: a BUFx12f with 66 fF, two SRAM
+# clock pins and ten flops on 5 fF of wire.
+set clock_resized {}
+set clock_unsized {}
+set clock_drivers {}
+foreach clock_net [$block getNets] {
+  if {[$clock_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  foreach iterm [$clock_net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ ""} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$driver ne "" && $worst > $::env(ECO_CLOCK_SLEW_PS)} {
+    lappend clock_drivers [list $driver $worst [$clock_net getName]]
+  }
+}
+foreach entry $clock_drivers {
+  lassign $entry inst worst net_name
+  set larger [larger_master [$inst getMaster]]
+  if {$larger eq "NULL"} {
+    lappend clock_unsized "$net_name ([format %.1f $worst] ps)"
+    continue
+  }
+  utl::info FLW 789 "Clock pin slew [format %.1f $worst] ps at the slow corner on $net_name:\
+    [[$inst getMaster] getName] -> [$larger getName]"
+  replace_cell [$inst getName] [$larger getName]
+  lappend clock_resized [$inst getName]
+}
+utl::info FLW 788 "Clock pin slew: [llength $clock_resized] drivers sized up;\
+  no larger cell for [llength $clock_unsized]: [lrange $clock_unsized 0 9]"
+
 # WIRE-BOUND NETS
 # Where sizing the driver does not bring a net's far pins under the limit, its wire dominates (a
 # BUFx5 with 50 loads over 30.6 fF of wire had 434 ps at its far loads in trial p3 of 24 December,
@@ -251,8 +300,13 @@ utl::info FLW 798 "Wire-bound nets: [llength $split_nets] split with $split_buff
 # TIMING
 # Setup is repaired by sizing and threshold swaps only, which keep every net and its extracted
 # parasitics. Hold buffers make short nets beside their loads, where the missing wire counts for
-# little.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering \
+# little. The resizer drops the extracted parasitics of each net that a change touches and times it
+# with no wire (EST-0027), so it reads too much slack: in the partition's rounds of 24 December it
+# read +5.2 and +20.5 ps, and the routed results were -5.7 and -3.6 ps (the path to
+# u_delivery/successor_q[57] had lost the 18 fF of wire on its 85-load net in the repair's view). It
+# aims ECO_SETUP_MARGIN_PS above zero, and the threshold swap after the last route
+# (flow/common/vt_swap.tcl), which keeps every wire, takes what is left.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach inst [$block getInsts] {

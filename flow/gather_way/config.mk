@@ -124,3 +124,12 @@ export ECO_SPLIT_CELL = BUFx4f_ASAP7_75t_L
 export ECO_SPLIT_LOADS = 12
 export ECO_SPLIT_SPAN_UM = 30
 export ECO_SPLIT_SLACK_PS = 60
+# ECO: setup is repaired 20 ps above zero, since the resizer reads the nets it touches without
+# wire (the partition's third round of 24 December read +20.5 ps and routed to -3.6 ps), and a clock
+# pin over 75 ps at SS, about 54 ps at TT, has its driver sized up (flow/common/eco.tcl).
+export ECO_SETUP_MARGIN_PS = 20
+export ECO_CLOCK_SLEW_PS = 75
+# The threshold swap after the last route takes setup to 3 ps above zero on the extracted
+# parasitics, and keeps the worst hold slack at or above 2 ps, or where it was (flow/common/vt_swap.tcl).
+export ECO_VT_SETUP_MARGIN_PS = 3
+export ECO_VT_HOLD_FLOOR_PS = 2
