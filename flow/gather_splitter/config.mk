@@ -101,7 +101,19 @@ export SCAN_CHAINS = 8
 export SCAN_IN_PORTS = scan_in
 export SCAN_OUT_PORTS = scan_out
 export SCAN_RESET_PORT = frst_n
-export PLACE_DENSITY = 0.45
+# The cells may stand only in the spine column (54 x 260 um) and the thin rings round the partitions:
+# 7,021 um2 of cells fill about half of the column. At a target density of 0.45 global placement
+# pushed the rest into the rings and the channel between the partition pairs in its last hundred
+# iterations (HPWL 270k to 425k um, run base of 2026-12-24 10:21), and placement repair then found
+# 864 slew violations and buffered 845 nets along the partitions' pin rows, which global route could
+# not take (36,360 overflowed edges). The timing-driven passes buffer nets while the cells are still
+# spreading; with them on, global placement diverged near overflow 0.2 in runs tp and t6 (run tp was
+# kept only because the placer went back to an earlier iteration). At 0.60 and without those passes
+# it converged (trial t7: overflow 0.098, HPWL 296k um; placement repair 175 slew violations,
+# 569 buffers; 143 setup endpoints after placement against 1,211; global route with no overflow,
+# 0.72 M of demand against 1.66 M).
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/release_units.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place_repair.tcl
