@@ -240,7 +240,13 @@ set split_nets {}
 set unsplit {}
 set split_buffers 0
 set wire_bound {}
-foreach pin [slew_violators] {
+set wire_bound_pins [slew_violators]
+# From here to the hold repair the level is timed in its functional mode (ECO_FUNC_SDC holds scan_en
+# low), as sign-off times setup: with scan_en free against fclk, the scan enable tree's own setup
+# misses (-36.9 ps into a clock gate's SE pin on the top routed on 24 December, 16:25) would keep its
+# wire-bound nets from being split and send the setup repair after paths that never switch at speed.
+read_sdc $::env(ECO_FUNC_SDC)
+foreach pin $wire_bound_pins {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} {
     set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
@@ -308,6 +314,8 @@ utl::info FLW 798 "Wire-bound nets: [llength $split_nets] split with $split_buff
 # (flow/common/vt_swap.tcl), which keeps every wire, takes what is left.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -verbose
+# Hold is repaired with scan_en free again, so that the scan paths are repaired too.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -13,6 +13,7 @@
 # A swap is kept only if it raises the path's endpoint slack and leaves the level's worst hold
 # slack at the fast corner at or above the lower of its value before the swap and
 # ECO_VT_HOLD_FLOOR_PS. Flops, clock gates and clock tree cells are not swapped.
+# Setup is read in the functional mode, hold with scan_en free (below).
 
 # LIBRARIES
 define_corners slow fast
@@ -37,8 +38,14 @@ foreach corner {slow fast} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Setup is read in the functional mode (ECO_FUNC_SDC holds scan_en low), as sign-off times it; hold
+# with scan_en free, so that the scan paths count too.
+read_sdc $::env(ECO_FUNC_SDC)
 proc worst_hold {} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  unset_case_analysis [get_ports scan_en]
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  read_sdc $::env(ECO_FUNC_SDC)
+  return $slack
 }
 proc worst_setup {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]

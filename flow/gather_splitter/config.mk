@@ -195,3 +195,6 @@ export ECO_CLOCK_SLEW_PS = 75
 # parasitics, and keeps the worst hold slack at or above 2 ps, or where it was (flow/common/vt_swap.tcl).
 export ECO_VT_SETUP_MARGIN_PS = 3
 export ECO_VT_HOLD_FLOOR_PS = 2
+# Setup is repaired, and the slack of a net to be split is read, in the functional mode, as sign-off
+# times setup there (scan_en held low; shift runs at 100 MHz). Hold is repaired with scan_en free.
+export ECO_FUNC_SDC = $(PROJECT_ROOT)/constraints/gather_splitter_func_mode.sdc
