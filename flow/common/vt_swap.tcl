@@ -47,6 +47,14 @@ proc worst_hold {} {
   read_sdc $::env(ECO_FUNC_SDC)
   return $slack
 }
+# An endpoint is a pin, or a port of the level.
+proc endpoint_object {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  return $object
+}
 proc worst_setup {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
@@ -100,7 +108,7 @@ for {set round 1} {$round <= 20} {incr round} {
   set changed 0
   foreach endpoint $endpoints {
     # The path is read again for each endpoint, since earlier swaps may have moved it.
-    set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay max -to [endpoint_object $endpoint] -group_path_count 1] 0]
     if {$path eq ""} {
       continue
     }
@@ -136,7 +144,7 @@ for {set round 1} {$round <= 20} {incr round} {
       }
       set hold_before [worst_hold]
       $db_inst swapMaster [[ord::get_db] findMaster $to]
-      set new_path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -group_path_count 1] 0]
+      set new_path [lindex [find_timing_paths -path_delay max -to [endpoint_object $endpoint] -group_path_count 1] 0]
       set new_slack [get_property $new_path slack]
       set hold_after [worst_hold]
       if {$new_slack <= $slack + 0.1 || $hold_after < min($hold_before, $floor)} {
