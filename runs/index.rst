@@ -362,6 +362,15 @@ and cells are placed cells without taps.
      - 0
      - 5,768 :sup:`24`
      - 
+   * - ``gather_way`` ``p3`` 2026-12-24 14:40, then ``base``
+     - GDS, third ECO round and threshold swap, SIGNOFF PASS :sup:`35`
+     - +4.7 :sup:`35`
+     - 0 :sup:`35`
+     - +4.1 :sup:`35`
+     - 0 edges
+     - 0
+     - 5,768 :sup:`35`
+     - 
    * - ``gather_splitter`` ``base`` 2026-12-24 07:42 and 08:32
      - global route stopped :sup:`32`
      - 
@@ -388,6 +397,33 @@ and cells are placed cells without taps.
      - 36,360 edges
      - not routed
      - 
+     - 
+   * - ``gather_splitter`` ``t6`` 2026-12-24 14:50
+     - global placement diverged, stopped :sup:`36`
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 
+   * - ``gather_splitter`` ``t8`` 2026-12-24 14:58
+     - placed :sup:`36`
+     - 
+     - 
+     - 
+     - (0.198)
+     - not routed
+     - 
+     - 
+   * - ``gather_splitter`` ``t7`` 2026-12-24 14:58, then ``base``
+     - GDS, one ECO round and the threshold swap :sup:`37`
+     - +4.9 :sup:`38`
+     - 0 :sup:`38`
+     - +7.6 :sup:`38`
+     - 0 edges
+     - 0
+     - 7,700 :sup:`38`
      - 
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
@@ -463,6 +499,24 @@ and cells are placed cells without taps.
 34. From synthesis on the tree-stage abstract (band open) and ideal models
     from the routed partition; the placement repair inserted 1,740 buffers;
     ``GRT-0116`` after 30 extra rounds (``eco_route_bands.rst``).
+35. The same database: a third ECO round with the clock pin slew pass and a
+    20 ps setup margin (router to 0), then the threshold swap of three cells
+    without routing. Whole sign-off of 2026-12-24 15:34 with ``--record``:
+    SIGNOFF PASS, 29 passed (``way_signoff_pass.rst``).
+36. Synthesis and floorplan of ``t6``, on the ideal-clock views of the
+    partition's second ECO round. ``t6``: target density 0.60 with the
+    timing-driven passes, diverged after iteration 860 (HPWL 1.9 M um).
+    ``t8``: density 0.45 with the passes, stopped at overflow 0.2; placement
+    repair 963 buffers (``top_t7.rst``).
+37. Density 0.60 without the timing-driven passes (overflow 0.098 at the end
+    of global placement); tree and global route at 3 and 6 threads on the
+    partition's second-round views, router to 0 in 8 rounds (34 min at 12
+    threads), then the ECO round (router to 0) and the threshold swap
+    (``top_t7.rst``).
+38. Sign-off run of 2026-12-24 17:39 with ``--only`` on every check bar DRC,
+    clocks, constraints, exceptions and the bench group: setup at SS, hold at
+    SS, standard-cell area as sign-off counts it; the whole run with
+    ``--record`` is in ``signoff.rst``.
 
 Records
 -------
@@ -502,13 +556,18 @@ Records
 - Top return port gate enable skew: ``top_enable_skew.rst``
 - Slew margin, ECO on extracted parasitics, edge bands, the top's clock window
   and its global route on the routed partition's views: ``eco_route_bands.rst``
+- Partition to SIGNOFF PASS, clock pin slew pass and threshold swap:
+  ``way_signoff_pass.rst``
+- Top rebuilt on the signed-off partition, its placement density and ECO:
+  ``top_t7.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
 ``gather_way_routed.png`` and ``gather_splitter_routed.png`` by ``make images-routed``
 from the final databases of 2026-12-24 (the partition's run ``base`` from trial
-``p3`` with two ECO rounds, drawn at 12:24; the top's run ``tp``), and ``gather_splitter_gds.png`` by ``make images-gds``
-from the top's merged GDS of the same day.
+``p3`` with three ECO rounds and the threshold swap; the top's run ``base`` from
+trial ``t7``, drawn at 18:20), and ``gather_splitter_gds.png`` by ``make images-gds``
+from the top's merged GDS of the same run.
 
 Trial figures
 -------------

@@ -184,3 +184,87 @@ insertion 282.8 ps at SS, clock skew 39.0 ps.
 
 The top was not run against this partition: its rebuilds on the routed
 partition's views did not pass global route (``eco_route_bands.rst``).
+
+Partition signed off, 2026-12-24 15:34
+--------------------------------------
+
+The same database after a third ECO round with the clock pin slew pass and the
+threshold swap (``way_signoff_pass.rst``), scripts of commit 9d5710c. The
+whole run with ``--record`` (10 min 22 s) wrote ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS gather_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+  setup/func/SS  0.004748 ns (at least 0), u_delivery/advance_more_q$_DFF_P_/QN to
+                 u_delivery/successor_q[151]$_DFF_P_/D
+  hold/func/FF   0.0041 ns (at least 0), m_axi_rvalid to
+                 u_reorder_buffer/g_entry[1].u_gate.u_cell_clone21/ENA
+  slew/func/TT   53.091 ps (at most 60), u_delivery/next_way_q[87]$_DFF_P_/CLK; 0 of 6707 pins over
+  port_skew/func/SS/fclk  0.014438 ns (at most 0.05555); 0 of 1326 port registers over
+  drop/VDD       0.36071 % (at most 0.5), 2.52 mV at u_frag_table/g_bank[1].u_ram.u_macro
+
+Top on the signed-off partition, 2026-12-24 from 17:39
+------------------------------------------------------
+
+Run ``base`` from trial ``t7`` (``top_t7.rst``), one ECO round and the
+threshold swap, read against the partition's final views and GDS.
+
+``--only`` every check bar DRC, the clock checks, constraints, exceptions and
+the bench group (17:39, 10 min 56 s, ``build/signoff/top_fast``): every check
+that ran passed; the run ended SIGNOFF FAIL only on the pending rows of the
+earlier top (macros, LVS, slack, electrical, levels), which had nothing left
+under them and were removed.
+
+::
+
+  figures: synth_cells=35437 die_area_um2=84494 core_area_um2=83160 cell_area_um2=7700.3
+  wire_length_um=4.2452e+05 power_mw=150.77 period_ns=1.111 setup_slack_ns=0.004865
+  hold_slack_ns=0.007607
+
+``--only drc`` (17:39, 21 min 56 s, ``build/signoff/top_drc``):
+
+::
+
+  fail rule/M4.W.3: 202 of 'M4 vertical width may not be an even integer multiple of its
+  minimum width' at (190.92, 205.01) in gather_splitter, (191.13, 205.01) in gather_splitter,
+  (194.74, 205.01) in gather_splitter and 199 more; stock blocks have none
+  note: the deck ran on 179 of the die's 891 windows; --seed draws others
+
+Read from the windows' marker files: 220 marker entries of that rule, at x
+127.6 to 135.0 um and 190.0 to 194.7 um, the partitions' spine-side pin
+columns. ``--only slack,electrical,clocks`` on the routed database before the
+ECO (16:27) found one clock pin at 61.756 ps at TT
+(``u_reset_pipe/way_rst_n``); an analysis session after the ECO read 60.7 ps
+at TT on it.
+
+The whole run with ``--record`` (18:09 to 18:52, ``build/signoff/gather_splitter``)
+wrote ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF FAIL gather_splitter (not signed off): 27 passed; failed: gatesim; open: drc,
+  clocks; not applicable: frozen, antenna, rebuilt, record
+
+  fail final/test=reset,reset_access: fails from seed3: BENCH FAIL cycle 2584: reset came with
+  29 commands waiting, 174 beats owed, memories idle, after: test reset_access from cycle 1957
+  fail slew/func/TT: 60.69 ps (at most 60), u_reset_pipe/way_rst_n$_DFF_P_/CLK; 1 of 11338 pins over
+  OPEN  drc          3 of 4 items passed
+  figures: setup_slack_ns=0.004865 hold_slack_ns=0.007607 cell_area_um2=7700.3
+  power_mw=150.767 wire_length_um=424521
+
+Gate-level simulation's seed 3 runs the final netlist with random initial
+values (``+verilator+rand+reset+2 +verilator+seed+3``). The RTL bench binary of
+the same run, given the same arguments, fails the same test the same way
+(cycle 2513, 26 commands waiting, 182 beats owed, memories idle), and with seed
+2 as well; with seed 1 it passes. The row added to ``signoff/pending`` after
+the run says so; the run had no row for it, hence FAIL rather than OPEN.
+
+The project's own scripts on the same databases (``make signoff-own`` from
+17:39; the IR sum again at 18:53, since it reads the top's power table of the
+whole run): scan shift 48 of 48 chains, four-state 0 failed, model insertion
+10.5 ps at SS and 5.1 ps at FF (pass), hold-buffer shares 3.5 / 1.1 / 2.9%,
+SLVT 9.1 / 15.3 / 10.4% (pass), IR sum 2.39% VDD and 2.29% VSS (pass); flat
+setup -18.0 ps at SS on two flops fed by ``ret_ready`` (hold met), flat skew
+106.3 ps at SS (insertion 473.1 ps passes), and the floorplan check's
+partition utilization 54.76% against 53.5 to 54.5% fail, each with its row.

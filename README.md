@@ -8,38 +8,42 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 ![gather_splitter routed, partitions merged](runs/gather_splitter_gds.png)
 
-**Status: not signed off.** The RTL was frozen at commit "Return pipe resets ret_last and
+**Status: not signed off.** The partition is SIGNOFF PASS; the top is not. The RTL was frozen at commit "Return pipe resets ret_last and
 ret_error" (see the plan, Floorplan) and has since changed for the five review findings R9 to R13
 (doc/design_review.rst) and for one failing bench test: the register port now reads 0 while it is
 in reset, as the interface states.
 
-The partition was rebuilt on this RTL on 2026-12-24 (run `base`: the placement of 01:19, then
-trial `p3` from its clock tree on, with two ECO rounds). Its whole sign-off run of 12:34
-with `--record` ends SIGNOFF OPEN with 27 checks passed, among them routing (0 router
-violations), DRC, LVS, electrical (no pin over the slew limit; worst 0.299 ns), IR drop (0.36%),
-port-register skew (14.8 ps) and the bench, coverage and mutants. Open, in `signoff/pending`:
-setup misses by 5.7 ps at SS on 9 of 14,180 endpoints, and 2 clock pins are at 62.4 ps of slew at
-TT against 60 ps.
-Four changes of that day brought it there
-([runs/eco_route_bands.rst](runs/eco_route_bands.rst)): slew repaired 30% under the limit before
-routing (after the route, trial `p2` had 2 pins over the limit where trial `cl` had 202; `p3` had 51, all on one wire-bound net); an ECO that sizes drivers
-and repairs setup on the extracted parasitics, where the flow's repair had judged its new nets
-without wire; wire-bound nets split into clusters behind buffers; and every ECO round routing the
-whole level again from its guides, since routing the changed nets alone stopped with `DRT-1231`
-in every round. The partition's router now also stays inside its rows' span, which keeps the band
-along its edges, beside the channel between the partition pairs, open to the top.
+The partition is signed off: its whole sign-off run of 2026-12-24 15:34 with `--record` ends
+**SIGNOFF PASS** with 29 checks passed (run `base`: the placement of 01:19, then trial `p3` from its
+clock tree on, with three ECO rounds and a threshold swap; scripts of commit 9d5710c). Setup +4.7 ps
+at SS, hold +4.1 ps at FF, clock pin slew 53.1 ps at TT, port-register skew 14.4 ps, no pin over the
+slew limit (worst 0.296 ns), IR drop 0.36%, 0 router violations, DRC and LVS pass
+([runs/way_signoff_pass.rst](runs/way_signoff_pass.rst)). The last steps were a clock pin slew pass
+in the ECO (the one leaf over the limit was load-bound: a BUFx12f with two SRAM clock pins, sized up)
+and a threshold swap on the routed database, which keeps every wire: the resizer's own repair in the
+ECO times each net it touches without wire (`EST-0027`) and read +20.5 ps where the routed result
+was -3.6 ps. Earlier changes of that day ([runs/eco_route_bands.rst](runs/eco_route_bands.rst)):
+slew repaired 30% under the limit before routing, an ECO that sizes drivers and repairs on the
+extracted parasitics, wire-bound nets split into clusters behind buffers, and every ECO round routing
+the whole level again from its guides, since routing the changed nets alone stopped with `DRT-1231`
+in every round. The partition's router stays inside its rows' span, which keeps the band along its
+edges, beside the channel between the partition pairs, open to the top.
 
-The latest routed top is still run `tp` of 2026-12-24 04:10 (the picture above): placed on
-partition views with an ideal clock written from the partition's placed database, routed to 0
-router violations and merged with the then routed partition's GDS. Its sign-off run of 06:22
-without DRC, mutants, coverage and gate-level simulation found setup met at every corner, hold
--3.8 ps at SS on one scan input, one pin 5 ps over the slew limit and four LVS shorts, two of
-them from the top's clock leaves into partitions (routed on the partition's tree-stage abstract).
-Four rebuilds of the top on the routed partition's views that day did not pass global route: two
-were stopped in its extra rounds and two failed (77,481 and 36,360 overflowed edges); the first
-three on an abstract widened to the whole outline (reverted), the last with the placement repair inserting 1,740 buffers on 845 nets where `tp`'s
-inserted 2 ([runs/eco_route_bands.rst](runs/eco_route_bands.rst)). Its cause in those views is
-not yet found, so the top has no ECO round and no sign-off on the final partition.
+The top was rebuilt from synthesis on the signed-off partition's views (run `base` from trial
+`t7`, 2026-12-24; [runs/top_t7.rst](runs/top_t7.rst)). The rebuilds of the morning had failed
+global route because global placement, at a target density of 0.45 where the spine column is about
+half full, pushed cells into the rings round the partitions in its last iterations (HPWL 270k to
+425k um); run `tp` had escaped that only because its placer diverged and went back to an earlier
+snapshot. At 0.60 and without the timing-driven passes, placement converged at 296k um, global
+route had no overflow, the router reached 0 in eight rounds, and one ECO round (scan enable tree
+split, clock root driver sized, 61 hold buffers) was routed to 0 again. Its whole sign-off run of
+18:09 with `--record` ended **SIGNOFF FAIL** with 27 checks passed (setup +4.9 ps, hold +7.6 ps, no
+pin over the slew limit, LVS, routing, macros, IR drop, levels, bench, mutants, coverage): failed
+gate-level simulation (test `reset_access` at one seed with random initial values, which had no row
+in `signoff/pending` when the run read it; row added since), open the clock checks (one clock pin at
+60.69 ps of slew at TT, a flop 75 um from the rest of its leaf) and DRC (202 markers of one deck
+rule, M4.W.3, where the top's M4 wires meet the partitions' pins)
+([runs/signoff.rst](runs/signoff.rst)).
 
 [runs/index.rst](runs/index.rst) lists every run.
 
@@ -52,22 +56,23 @@ not yet found, so the top has no ECO round and no sign-off on the final partitio
 | Next-beat latency, R handshake to return port | 8 cycles | 8 (26 under contention) | bench, every run |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 93.3% / 100% (28 of 30, 20 of 20) | `--only lock,design,bench,mutants` on the bench of commit 77ca5b7, 2026-12-24 02:15 (top) and 02:12 (partition) |
 | Line and branch coverage | 90% | 100% of lines and branches at both levels | `--only coverage` on the bench of commit 77ca5b7, 2026-12-24 02:30 |
-| Partition utilization | 54% | 54.19% at the floorplan; 5,767.5 um2 of standard cells routed with repair and tree cells | `gather_way` 2026-12-22 18:46; sign-off 2026-12-24 12:34 |
+| Partition utilization | 54% | 54.76% at the floorplan, over the 53.5 to 54.5% band since the RTL fixes of R9 to R13 (54.19% before them); 5,768.2 um2 of standard cells routed with repair and tree cells | own floorplan check of `make signoff-own`, 2026-12-24 17:39; `gather_way` sign-off 15:34 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
-| Partition setup / hold, extracted | no violation | -5.7 ps at SS on 9 of 14,180 endpoints (`u_delivery/advance_more_q` to `successor_q[32]`), -31.2 ps in all / +3.4 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 12:34 (run `base`, trial `p3` with two ECO rounds; scripts of commit d9d7f24) |
-| Top setup / hold, extracted | no violation | setup met at every corner / -3.8 ps at SS on one scan input, on the routed partition's views; flat: setup -2.8 ps at SS (6 endpoints, among them the partition's own -2.8 ps miss in each of the four copies and the output ret_data[61] at -1.2 ps), hold -24.4 ps at SS (4 endpoints, spine scan inputs), met at FF in both modes | `gather_splitter` run of 2026-12-24 06:22 with `--only` on run `tp`; own flat timing of 2026-12-24 07:45 on run `tp` and the partition database of 06:20 (before the runs of `p3`) |
-| Clock skew inside the partition | 40 ps planned | 39.0 ps clock skew as sign-off reports it, port registers 14.8 ps from the mean (limit 55.6 ps), clock slew 62.4 ps at TT on 2 pins (limit 60 ps); insertion 282.8 ps at SS | `gather_way` sign-off 2026-12-24 12:34 |
-| Clock insertion, flat | 595 ps or less | 572.6 ps at SS (u_return_pipe ret_data[61], behind a gate delayed for its enable), 310.7 ps at FF | own flat clock of 2026-12-24 07:45, the same assembly |
-| Clock skew, flat | 100 ps or less | 140.2 ps at SS (partition flops 432.4 to 474.6 ps; spine 467.1 to 495.5 ps for 90% of its flops, 148 return port flops up to 572.6 ps), 58.5 ps at FF | the same; the top's tree now bounds those gate delays ([runs/eco_route_bands.rst](runs/eco_route_bands.rst)), not yet on a routed top |
-| Hold buffers | 10% of cell area or less | 8.5% partition, 9.6% top, 8.8% flat; the top's tree stage inserted 8,171 and its global route 328 (2,901 at the tree stage with the scan re-walk, trial `t2`) | own `area_share` on the final databases, 2026-12-23 09:20 |
-| SLVT share of cells | 25% or less | 7.9% partition, 11.1% top, 8.6% flat | the same |
-| Model insertion against flat | within 20 ps | the views state up to 9.9 ps less than flat at SS and 4.7 ps less at FF, the same in every copy (pass) | own model insertion of 2026-12-24 07:45 on the partition's views from its database of 06:20 |
-| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% VDD, 0.36% VSS (pass); top and the sum are from the RTL before the review fixes: top pass, added 3.56% VSS, 3.16% VDD | `gather_way` sign-off 2026-12-24 12:34; top and own IR sum, 2026-12-23 morning |
-| Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own`, 2026-12-23 |
-| Control outputs known after reset, four-state | none unknown | 0 failed | `make signoff-own`, 2026-12-23 |
+| Partition setup / hold, extracted | no violation | +4.7 ps at SS (`u_delivery/advance_more_q` to `successor_q[151]`) / +4.1 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 15:34, SIGNOFF PASS (run `base`, trial `p3` with three ECO rounds and the threshold swap; scripts of commit 9d5710c) |
+| Top setup / hold, extracted | no violation | +4.9 ps at SS / +7.6 ps at SS, every mode and corner met; flat: setup -18.0 ps at SS on 2 endpoints (the input `ret_ready` to `u_return_pipe/ret_error` and `ret_last`), hold met (+0.6 ps at FF) | `gather_splitter` `--only` run of 2026-12-24 17:39 on run `base` (trial `t7`, one ECO round); own flat timing of `make signoff-own` 17:39 on the same databases |
+| Clock skew inside the partition | 40 ps planned | 41.4 ps clock skew as sign-off reports it, port registers 14.4 ps from the mean (limit 55.6 ps), clock pin slew 53.1 ps at TT (limit 60 ps); insertion 282.7 ps at SS | `gather_way` sign-off 2026-12-24 15:34 |
+| Clock insertion, flat | 595 ps or less | 473.1 ps at SS (`u_way0/u_delivery/tail_q[9]`), 293.8 ps at FF | own flat clock of `make signoff-own`, 2026-12-24 17:39 |
+| Clock skew, flat | 100 ps or less | 106.3 ps at SS (spine flops 366.8 to 447.0 ps, partition flops 428.0 to 473.1 ps in every copy), 81.2 ps at FF | the same |
+| Hold buffers | 10% of cell area or less | 3.5% partition (2,804), 1.1% top (1,178), 2.9% flat | own `area_share` of `make signoff-own`, 2026-12-24 17:39 |
+| SLVT share of cells | 25% or less | 9.1% partition, 15.3% top, 10.4% flat | the same |
+| Model insertion against flat | within 20 ps | the views state 10.3 to 10.5 ps less than flat at SS and 4.9 to 5.1 ps less at FF, the same in every copy (pass) | own model insertion of `make signoff-own`, 2026-12-24 17:39, on the views from the partition's final database |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% VDD, 0.36% VSS (pass); top pass; both levels added 2.39% VDD, 2.29% VSS (pass) | `gather_way` sign-off 2026-12-24 15:34; `gather_splitter` whole run of 18:09; own IR sum 18:53 |
+| Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own`, 2026-12-24 17:39 |
+| Control outputs known after reset, four-state | none unknown | 0 failed | `make signoff-own`, 2026-12-24 17:39 |
 
-Flow figures rest on the typical-only memory views. The top was built on partition views from the
-partition's tree stage, and its sign-off read the routed partition's views.
+Flow figures rest on the typical-only memory views. The top was placed on the partition's
+ideal-clock views and built from its tree stage on the propagated-clock views, all written from the
+routed partition's final database; its sign-off read the final ones.
 
 ## Layout
 
@@ -96,7 +101,7 @@ that target). `build/` holds every result and is not committed.
 | `make bench` | The top-level bench through `signoff`. |
 | `make way-place`, `make way-views`, `make top-place` | The partition through placement, its abstract and Liberty, and the top through placement. |
 | `make way-route`, `make top-route` | Each level to GDS. The top is synthesized and placed on partition views written with an ideal clock, and reads the propagated-clock views from its tree stage on. |
-| `make way-eco`, `make top-eco` | The ECO stage on a routed level: slew repaired by sizing drivers and splitting wire-bound nets, setup by sizing and threshold swaps, hold by buffers, all on the final report's parasitics; then every signal wire destroyed and the whole level routed again from the updated guides, and the final report and GDS written again. The partition takes two rounds. `make signoff` runs both. |
+| `make way-eco`, `make top-eco` | The ECO stage on a routed level: slew repaired by sizing drivers and splitting wire-bound nets, the drivers of clock pins over 75 ps at SS sized up, setup by sizing and threshold swaps 20 ps above zero, hold by buffers, all on the final report's parasitics; then every signal wire destroyed and the whole level routed again from the updated guides. The partition takes two such rounds. After the last, a threshold swap on the failing paths (`flow/common/vt_swap.tcl`), which keeps every wire, and the final report and GDS written again. `make signoff` runs both. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. It takes hours and runs outside CI. |
 | `make signoff-own` | The project's own sign-off scripts on the final databases: scan shift, four-state, flat timing and clock, model insertion, hold-buffer and SLVT shares, floorplan, and the IR drop of both levels. `make signoff` runs them after the two `signoff run`s. |
 | `make handoff` | The hand-off views in `build/handoff/` from the final databases, the partition views and the sign-off runs that `make signoff` leaves, with a listing `views.txt` (size, checksum, commit). The pin order of each level is checked against its final database first. Nothing in the flow runs again. |
@@ -111,24 +116,32 @@ that target). `build/` holds every result and is not committed.
 
 `signoff/pending` holds a row for each check that fails in the whole runs. In short:
 
-- Partition: setup -5.7 ps at SS on 9 endpoints and clock slew 62.4 ps at TT on
-  2 pins (sign-off of 2026-12-24 12:34 on run `base`, trial `p3`). The second ECO round's sizing
-  repair read +5.2 ps and its whole route lost 11 ps of it; the route also re-routed the clock
-  nets. The next steps are a setup margin in the ECO's repair for what its route loses, and the
-  clock nets kept as routed.
-- Top: no routed top on the final partition yet. Three rebuilds on the routed partition's views
-  overflowed global route; on the last, the placement repair inserted 1,740 buffers on 845 nets
-  (2 in run `tp`, placed on models from the partition's placed database), and the overflow sits at
-  the partitions' spine-side pin rows, where `u_beat_merge`'s gates also took 732 enable delay
-  buffers. Which figures of the routed partition's models drive that repair is the next thing to
-  find ([runs/eco_route_bands.rst](runs/eco_route_bands.rst)). Until then the top's rows are from
-  its run of 06:22 on `tp`.
-- The ECO now routes the whole level again (about 35 minutes a round for the partition at 8 to 12
-  threads), so `make signoff` from a clean checkout takes longer than before; it has not been run
-  from a clean checkout on this commit, and release 1.0 has not been made.
-- Flat (own scripts, 2026-12-24 07:45 on run `tp` and the partition database of 06:20): setup
-  -2.8 ps and hold -24.4 ps at SS, skew 140.2 ps at SS; insertion and model insertion pass. The IR
-  sum, the shares, scan shift and four-state have not been run since 2026-12-23.
+- Top (run `base` from trial `t7`): one clock pin at 60.69 ps of slew at TT against 60 ps
+  (`u_reset_pipe/way_rst_n`, a flop at the die's north edge 75 um from the rest of its leaf; the
+  ECO's clock pass sizes drivers only above 75 ps at SS, and sizing would not shorten that wire),
+  and 202 markers of the deck rule M4.W.3 (an M4 shape whose width is an even multiple of the
+  minimum), all at the partitions' spine-side pin columns, where the top's M4 wires meet the
+  partitions' M4 pins; the shapes there have not been read yet.
+- Top gate-level simulation (whole run of 18:09): test `reset_access` fails at seed 3 with random
+  initial values; the bench's precondition for a reset in full flow (reads at the memories) found
+  the memories idle with 174 beats owed. The RTL bench run with the same random initial values
+  (`+verilator+rand+reset+2`, seeds 2 and 3) fails the same way, so the netlist is not the cause;
+  whether un-reset state in the design or the bench's own randomised state stops the reads is the
+  next thing to find.
+- Own scripts (`make signoff-own`, 17:39): flat setup -18.0 ps at SS on two flops fed by the input
+  `ret_ready` (the input budget is set from the clock's mean arrival, which the flat assembly takes
+  over every flop; the two flops are clocked 69 ps before the spine's mean), flat skew 106.3 ps
+  against 100 ps (spine flops from 366.8 ps, partition flops to 473.1 ps), and the partition's
+  utilization at the floorplan, 54.76% against 54% since the RTL fixes of R9 to R13. Scan shift
+  (48 of 48 chains), four-state, model insertion, the hold-buffer and SLVT shares and the IR sum
+  (2.39% VDD, 2.29% VSS, run at 18:53 after the top's whole run) pass.
+- A probe of the partition's views found that 20 of its outputs reach their pins through 10 to
+  35 fF of wire from their output buffers (`scan_out[7]` 35 fF; `beat_data[187]` 27 fF, 213 ps of
+  slew at the pin at SS). The views carry that wire as the pins' capacitance, correctly; the top's
+  functional output setup on `scan_out[15]`, fed by `u_way0/scan_out[7]`, is met by 1.2 ps only.
+- `make way-eco` now runs two whole-route rounds with the clock pin slew pass and then the threshold
+  swap; the signed-off partition had two rounds before that pass existed and a third with it. `make
+  signoff` from a clean checkout has not been run on this commit, and release 1.0 has not been made.
 - `flow/gather_splitter/pre_clock_tree.tcl` still carries its own copy of the clock gate clone
   code that `flow/common/clone_gates.tcl` holds for the partition (the two differ in the clone
   nets' signal type and the slew limit), found by `duplicates`.
