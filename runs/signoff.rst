@@ -268,3 +268,6 @@ SLVT 9.1 / 15.3 / 10.4% (pass), IR sum 2.39% VDD and 2.29% VSS (pass); flat
 setup -18.0 ps at SS on two flops fed by ``ret_ready`` (hold met), flat skew
 106.3 ps at SS (insertion 473.1 ps passes), and the floorplan check's
 partition utilization 54.76% against 53.5 to 54.5% fail, each with its row.
+
+With the row in place, ``--only gatesim`` (18:55, ``build/signoff/top_gatesim``)
+read ``OPEN  gatesim      23 of 24 items passed`` on the same netlist.
