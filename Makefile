@@ -76,12 +76,14 @@ way-route:
 # written again (flow/common/eco.tcl).
 # The partition takes two rounds: the second repairs what the first round's routes left. The last
 # setup misses are then taken by threshold swaps that keep every wire (flow/common/vt_swap.tcl).
+# A database whose power grid predates the fragment table's split vias gets them (flow/gather_way/table_vias.tcl).
 way-eco:
 	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS_WAY) do-6_report
 	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
 	$(ORFS_WAY) do-6_report
 	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco_vt
+	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/gather_way/table_vias_eco.tcl RUN_LOG_NAME_STEM=6_eco_table_vias
 	$(ORFS_WAY) do-6_report do-gds
 
 # PARTITION VIEWS

@@ -58,6 +58,7 @@ export MACRO_PLACE_HALO = 2 1.08
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(COMMON_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/table_vias.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
