@@ -1593,7 +1593,7 @@ module gather_splitter_tb;
     // Reset in full flow, with commands waiting and an AHB write during reset
     while (u_scoreboard.beat_count < 200) @(negedge fclk);
     for (int extra = 0; extra < 6; extra++) send(random_command(sources[$urandom % sources.size()], 1'b0, 3, 6));
-    expect_traffic(1'b1);
+    wait_mid_traffic(1'b1);
     reset_block(10, 1'b1);
     expect_value(ATTR_ADDR, {25'd0, ATTR_RESET});
     expect_value(CTRL_ADDR, 32'h1);
@@ -1621,7 +1621,7 @@ module gather_splitter_tb;
         if (cycle > deadline) bench_fail($sformatf("cycle %0d: no AR waiting on m2_axi and no beat waiting", cycle));
       end
     end
-    expect_traffic(1'b0);
+    wait_mid_traffic(1'b0);
     reset_block(8 + $urandom % 4, 1'b0);
     set_memories(default_memory());
     set_client(100);
@@ -1672,8 +1672,7 @@ module gather_splitter_tb;
     logic [31:0] rdata;
     logic        offered [4];
     int unsigned deadline;
-    expect_traffic(1'b1);
-    @(negedge fclk);
+    wait_mid_traffic(1'b1);
     assertion_cycle = cycle;
     frst_n <= 1'b0;
     wait_cycle(assertion_cycle + length - 1);
@@ -1751,6 +1750,7 @@ module gather_splitter_tb;
     // Client stalled on a beat and an AR waiting at assertion, client ready from cycle 0 after
     // release and AXI_ATTR written in cycle 1, so that the first requests carry the new value
     settings = default_memory();
+    set_memories(settings);
     settings.hold_ar = 1'b1;
     memory_settings[1] <= settings;
     set_client(0);
@@ -1789,12 +1789,19 @@ module gather_splitter_tb;
   endtask
 
   // A reset in mid-traffic has commands waiting, beats owed and, in full flow, reads at the memories.
-  function automatic void expect_traffic(logic reads);
-    if (command_queue.size() == 0 || !u_scoreboard.busy() || (reads && memories_idle()))
-      bench_fail($sformatf("cycle %0d: reset came with %0d commands waiting, %0d beats owed, memories %s", cycle,
-                           command_queue.size(), u_scoreboard.expected_beats - u_scoreboard.beat_count,
-                           memories_idle() ? "idle" : "busy"));
-  endfunction
+  // Answer delays are random and a memory at zero latency holds a read for two cycles only, so the
+  // bench waits for a falling edge at which all of this holds rather than resetting at a fixed event.
+  task automatic wait_mid_traffic(logic reads);
+    int unsigned deadline;
+    deadline = cycle + 400;
+    do begin
+      @(negedge fclk);
+      if (cycle > deadline)
+        bench_fail($sformatf("cycle %0d: no moment for a reset in mid-traffic, %0d commands waiting, %0d beats owed, memories %s",
+                             cycle, command_queue.size(), u_scoreboard.expected_beats - u_scoreboard.beat_count,
+                             memories_idle() ? "idle" : "busy"));
+    end while (command_queue.size() == 0 || !u_scoreboard.busy() || (reads && memories_idle()));
+  endtask
 
   task automatic run_late_beat();
     memory_settings_t settings;

@@ -122,12 +122,12 @@ that target). `build/` holds every result and is not committed.
   and 202 markers of the deck rule M4.W.3 (an M4 shape whose width is an even multiple of the
   minimum), all at the partitions' spine-side pin columns, where the top's M4 wires meet the
   partitions' M4 pins; the shapes there have not been read yet.
-- Top gate-level simulation (whole run of 18:09): test `reset_access` fails at seed 3 with random
-  initial values; the bench's precondition for a reset in full flow (reads at the memories) found
-  the memories idle with 174 beats owed. The RTL bench run with the same random initial values
-  (`+verilator+rand+reset+2`, seeds 2 and 3) fails the same way, so the netlist is not the cause;
-  whether un-reset state in the design or the bench's own randomised state stops the reads is the
-  next thing to find.
+- Top gate-level simulation (whole run of 18:09): test `reset_access` failed at seed 3, where the
+  bench's precondition for a reset in full flow (reads at the memories) found the memories idle
+  with 174 beats owed. The cause was the bench's choice of reset moment, not the design: the RTL
+  bench fails the same way at seeds 2 and 3 whatever the random initial values, and passes at
+  seeds 1 to 3 since the bench waits for a cycle with reads outstanding. The gate-level run has not
+  been repeated since.
 - Own scripts (`make signoff-own`, 17:39): flat setup -18.0 ps at SS on two flops fed by the input
   `ret_ready` (the input budget is set from the clock's mean arrival, which the flat assembly takes
   over every flop; the two flops are clocked 69 ps before the spine's mean), flat skew 106.3 ps
