@@ -13,7 +13,7 @@
                       "tb/scoreboard.sv", "tb/latency_checker.sv", "tb/gather_splitter_tb.sv"],
             "inc": [],
             "seconds": 40,
-            "plusargs": ["+test=workload", "+test=stream,latency_stream", "+test=unaligned,same_way",
+            "plusargs": ["+test=workload", "+test=stream,latency_stream", "+test=unaligned,same_way,way_turns",
                          "+test=short_bursts,frag_token_race", "+test=mixed,five_tokens", "+test=backpressure",
                          "+test=errors", "+test=registers,idle_lag", "+test=contexts,ar_queue", "+test=wrap", "+test=reset,reset_access",
                          "+test=late_beat,youngest_first,latency_spread,head_load"]},

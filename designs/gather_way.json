@@ -50,7 +50,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stream,latency_stream",
-      "+test=unaligned,same_way",
+      "+test=unaligned,same_way,way_turns",
       "+test=short_bursts,frag_token_race",
       "+test=mixed,five_tokens",
       "+test=backpressure",

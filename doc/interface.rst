@@ -150,6 +150,7 @@ Ordering and resource conflicts
 Where requests meet                                  Outcome
 ==================================================== ===============================================================
 Beats of two sources due at the merge in one cycle   One is returned, round robin over the ways; order between sources is free
+Beats of two sources able to go in one way           One is pushed, and the sources take turns (Way, below)
 Read and write of one reorder buffer in one cycle    The read of a due beat wins, the R beat waits in the input buffer
 Several tokens for one way in one cycle              All five are taken: three sender lanes, the park lane and ``frag_token``
 A fragment sent in the cycle its token parks         It records its way if it follows a ``next_park``, else takes nothing
@@ -341,6 +342,13 @@ Way
   read priority and the bypass. If it is not held, the way may push other
   sources' beats meanwhile, but keeps ``s``'s token until the second beat is
   pushed.
+- The way pushes at most one beat a cycle. Sources that hold their tokens in
+  the way and may push take turns in source order, by a round robin whose
+  position moves past a chosen source one cycle after the choice. A source
+  whose token arrives on a ``tok_in_`` lane in that cycle is chosen on a path
+  of its own, which alternates with them. Of two sources that hold their
+  tokens in one way and may push, neither is therefore passed by more than
+  one further fragment of the other.
 - After the second beat is pushed, or once the first is pushed and the second
   is held, the token moves on: it stays in the way if ``next_way`` is the way
   itself, goes out on ``tok_out_`` to ``next_way``, or parks if ``next_park``.

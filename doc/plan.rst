@@ -1021,12 +1021,14 @@ check the reset table's quiet and accept cycles.
      - One source streaming while R beats arrive back to back behind a due
        beat (at least 0.99), then the same source with every read's last R
        beat 128 cycles after its AR handshake (at least 0.99).
-   * - ``unaligned,same_way``
+   * - ``unaligned,same_way,way_turns``
      - Lines that start and end off the 256-byte groups, so that two
        consecutive granules share a way. Then every source sends three
        fragments in a row to each way in turn, the first with a late second
        beat, so that the way pushes the other two back to back while it keeps
-       the token.
+       the token. Then every source streams 24 granules through one way while
+       another source's fragment joins it there, and the way must take that
+       fragment in turn (Gather splitter interface, Ordering protocol, Way).
    * - ``short_bursts,frag_token_race``
      - Three or more back-to-back one-line bursts from one source, so that
        tokens park and first fragments leave while the token is out, then a

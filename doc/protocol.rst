@@ -459,7 +459,7 @@ What the models leave out
 - Throughput, the 8-cycle latency rule and the round robin of the merge are not
   checked. The liveness properties say that every burst can finish, not that a
   fair arbiter finishes it, so starvation by an unfair pick is left to the
-  bench.
+  bench (run ``way_turns`` for the turns inside a way).
 - The address hash is not modelled. The message model lets each fragment go
   to any way, which covers every hash, and the delivery model fixes five
   scripts.

@@ -1948,6 +1948,103 @@ module gather_splitter_tb;
     check_idle_registers();
   endtask
 
+  // TURNS IN ONE WAY
+  // In every way a stream source reads 24 granules, all in that way, and once its beats flow a
+  // turn source reads one granule there. Both hold their tokens in the way, so the way must
+  // take the turn source's fragment after at most one more fragment of the stream. Every source
+  // streams once, four at a time.
+  // The turn's second R beat is taken in cycle 0, and its fragment can be decided from cycle 3.
+  // A stream beat that leaves from cycle 0 on was picked from cycle -2 on (five up to cycle 2)
+  // or holds one of the way's four credits in cycle 3, and one further fragment may go before
+  // the turn's: 5 + 4 + 2 beats.
+  localparam int unsigned TURN_LINES = 24;
+  localparam int unsigned TURN_OVERTAKE = 11;
+
+  task automatic run_way_turns();
+    memory_settings_t settings;
+    settings = default_memory();
+    settings.latency_min = 4;
+    settings.latency_max = 4;
+    settings.arready_percent = 100;
+    settings.rvalid_percent = 100;
+    settings.second_gap_max = 0;
+    settings.pick_depth = 1;
+    set_memories(settings);
+    set_client(100);
+    for (int round = 0; round < SOURCES / 4; round++) begin
+      command_t streams [4];
+      command_t turns [4];
+      int stream_sources [4];
+      int turn_sources [4];
+      int unsigned stream_base [4];
+      logic [39:0] turn_addr [4];
+      int turn_id [4];
+      logic turn_held [4];
+      logic turn_left [4];
+      int unsigned overtaken [4];
+      int unsigned deadline;
+      logic waiting;
+      for (int way = 0; way < 4; way++) begin
+        stream_sources[way] = (round + 16 * way) % SOURCES;
+        turn_sources[way] = (round + 16 * way + 8) % SOURCES;
+        stream_base[way] = source_returned[stream_sources[way]];
+        streams[way] = stream_command(stream_sources[way], way, way, TURN_LINES);
+        turns[way] = command_for_ways(turn_sources[way], '{way});
+        turn_addr[way] = granule_address(turns[way], 0, 0);
+        turn_id[way] = -1;
+        turn_held[way] = 1'b0;
+        turn_left[way] = 1'b0;
+        overtaken[way] = 0;
+      end
+      if (round == 0) start(streams[0]);
+      else send(streams[0]);
+      for (int way = 1; way < 4; way++) send(streams[way]);
+
+      // Turn sources join once every stream is under way
+      deadline = cycle + 1000;
+      for (int way = 0; way < 4; way++) begin
+        while (source_returned[stream_sources[way]] < stream_base[way] + 8) begin
+          @(negedge fclk);
+          if (cycle > deadline) bench_fail($sformatf("way_turns: source %0d's stream did not start", stream_sources[way]));
+        end
+      end
+      for (int way = 0; way < 4; way++) send(turns[way]);
+
+      // Handshakes of the cycle, sampled before its closing edge
+      deadline = cycle + 2000;
+      do begin
+        @(negedge fclk);
+        if (cycle > deadline) bench_fail("way_turns: a turn source's first beat did not return");
+        for (int way = 0; way < 4; way++) begin
+          if (arvalid[way] && arready[way] && araddr[way] == turn_addr[way]) turn_id[way] = int'(arid[way]);
+          if (rvalid[way] && rready[way] && rlast[way] && int'(rid[way]) == turn_id[way]) turn_held[way] = 1'b1;
+          if (ret_valid && ret_ready && turn_held[way] && !turn_left[way]) begin
+            if (int'(ret_source) == stream_sources[way]) begin
+              overtaken[way]++;
+              if (overtaken[way] > TURN_OVERTAKE)
+                bench_fail($sformatf("way_turns cycle %0d: source %0d returned %0d beats from way %0d after source %0d's fragment was held there, and source %0d none, at most %0d allowed",
+                                     cycle, stream_sources[way], overtaken[way], way, turn_sources[way],
+                                     turn_sources[way], TURN_OVERTAKE));
+            end
+            if (int'(ret_source) == turn_sources[way]) begin
+              turn_left[way] = 1'b1;
+              if (source_returned[stream_sources[way]] >= stream_base[way] + 2 * TURN_LINES)
+                bench_fail($sformatf("way_turns cycle %0d: source %0d's stream in way %0d ended before source %0d's turn came",
+                                     cycle, stream_sources[way], way, turn_sources[way]));
+            end
+          end
+        end
+        waiting = 1'b0;
+        for (int way = 0; way < 4; way++) waiting |= !turn_left[way];
+      end while (waiting);
+      $display("way_turns round %0d: stream beats after the turn was held %0d %0d %0d %0d", round, overtaken[0],
+               overtaken[1], overtaken[2], overtaken[3]);
+      drain();
+    end
+    set_memories(default_memory());
+    check_idle_registers();
+  endtask
+
   // TOKEN RACES
   // Sources 1 to 3 hand their tokens to way 0 from ways 1 to 3, source 4's token parks with a
   // record for way 0, and source 5 sends a first fragment to way 0 while its token is parked
@@ -2236,6 +2333,7 @@ module gather_splitter_tb;
         "late_beat": run_late_beat();
         "same_way": run_same_way();
         "head_load": run_head_load();
+        "way_turns": run_way_turns();
         "five_tokens": run_five_tokens();
         "frag_token_race": run_frag_token_race();
         "youngest_first": run_youngest_first();
