@@ -107,15 +107,6 @@ test.
   set for a source with no list until an intake to the head or a promotion,
   and both write ``present0`` in the same cycle. No output of the way
   changes.
-- Partition 22: sources 3 to 7 always count as after the last grant in the
-  way's round robin, so they go before higher sources whenever they are
-  ready. This changes only the order of different sources' beats on
-  ``beat_`` and on the return port, which the interface leaves free. The way
-  still pushes in every cycle in which some source is ready, so throughput
-  is unchanged. A source that is ready in a way holds its token with a beat
-  present, so its oldest beat still in the block has been pushed and is due.
-  Every beat that the changed pick delays therefore has another source's due
-  beat inside the block, and the 8-cycle rule does not cover it.
 - Top 21: ``push_forced_q`` of way 3 without its reset. The flop copies
   ``forced_q``, which is reset, so it is 0 from the second cycle of a reset.
   In the first it steers only the way's beat fields, the reorder buffer's
@@ -129,3 +120,84 @@ test.
 - Top 108: way 2's copy of ``cfg_way`` with bit 1 stuck at 1. The top ties
   way 2's ``cfg_way`` to 2, so the flop holds 1 in bit 1 from the first clock
   edge. The two differ only before that edge, before any reset.
+
+Turns inside a way
+------------------
+
+Runs of 2026-12-24 from the branch's own checkout, with the same
+``--only lock,design,bench,mutants`` and each level in its own ``--out``
+folder. Before the change the partition (``way_mut``, 21:51) kept survivors 13
+and 22, and the top (``top_mut``, 21:33) kept survivors 21, 94 and 108.
+
+An earlier reading of partition 22 had sources 3 to 7 always after the last
+grant. The netlist builds each bit of ``within_above`` from its own chain of
+ORs, and the stuck gate is the first of the chain for bit 7 of the lowest
+group, so only source 7 always counts as after the last grant. Whenever source
+7 is ready it goes before every source above it, also right after its own
+grant, so another source that holds its token in the same way waits until
+source 7 has nothing ready there, however long that is. The interface had left
+the way's choice between sources open, so we stated it (Gather splitter
+interface, Ordering protocol, Way): the sources that hold their tokens take
+turns by round robin, and of two such sources neither is passed by more than
+one further fragment of the other.
+
+``way_turns`` checks that at the ports. In each of 16 rounds every way gets a
+stream of 24 granules from one source, all in that way, and once 8 of its
+beats have returned another source reads one granule there. Every source
+streams once. The memories answer in 4 cycles, oldest first, so the stream
+always has beats ready. From the cycle of the joining fragment's last R
+handshake to its first beat on the return port, the stream may return at most
+11 beats: five picked in the cycles before the fragment can be decided, four
+holding the way's credits then, and two of one further fragment. In the bench
+run of ``way_mut2`` the stream returns 4 or 5. The run joins
+``unaligned,same_way`` in both design files, and its 16 rounds add 3,780
+cycles and about 0.5 s to that run.
+
+With the mutant applied by hand to a copy of the RTL (``within_above[7]``
+forced to 1 in group 0), the bench run of 23:02 (``--only design,bench``)
+fails, and the sign-off mutant run ``way_mut2`` fails the same way::
+
+   BENCH FAIL way_turns cycle 9976: source 7 returned 12 beats from way 0 after source 15's fragment was held there, and source 15 none, at most 11 allowed
+
+Partition 13 still survives, and it changes no output. It sets ``present0``
+of source 35 in the cycle in which that source's list in the way empties.
+``present0`` is read only into ``ready_first`` and ``ready_token``, and there
+only with ``loaded`` or a load start. Both are clear when the list empties,
+since the release a cycle before clears ``loaded``, ``need_load`` is clear and
+a direct load needs a promotion. The next event that can set either is an
+intake to the head, which clears ``present0`` in the same cycle, or a
+promotion, which writes it. The bench with the change applied by hand to
+every source passes all twelve runs (run of 22:39). Top 21, 94 and 108 stay
+for the reasons given above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - All
+     - Control
+     - Survivors
+   * - ``gather_way``
+     - ``way_mut``, 21:51, before
+     - 28 of 30 (93.3%)
+     - 20 of 20
+     - 13, 22
+   * - ``gather_way``
+     - ``way_mut2``, 22:40, commit 863f9f6
+     - 29 of 30 (96.7%)
+     - 20 of 20
+     - 13
+   * - ``gather_splitter``
+     - ``top_mut``, 21:33, before
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - 21, 94, 108
+   * - ``gather_splitter``
+     - ``top_mut2``, 22:45, commit 863f9f6
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - 21, 94, 108
+
+The top keeps its three survivors, which change no output for the reasons
+given above, and its bench passes with the new run (``top_mut2``).
