@@ -172,6 +172,13 @@ foreach clock_net [$block getNets] {
       set driver [$iterm getInst]
       continue
     }
+    # Registers, clock gates and macros only. Sizing the top's root delay buffer for the slew at the
+    # input of the buffer that it drives (241.9 ps, then 185.4 ps at SS, both ECO rounds of 24 December)
+    # made the whole spine earlier, away from the partitions' flops.
+    set sink_master [[$iterm getInst] getMaster]
+    if {![$sink_master isSequential] && ![$sink_master isBlock]} {
+      continue
+    }
     set pin [get_pins -quiet [string map {\\ ""} $name]]
     if {$pin eq ""} {
       continue
@@ -199,6 +206,148 @@ foreach entry $clock_drivers {
 }
 utl::info FLW 788 "Clock pin slew: [llength $clock_resized] drivers sized up;\
   no larger cell for [llength $clock_unsized]: [lrange $clock_unsized 0 9]"
+
+# FAR CLOCK SINKS
+# A register that placement left far from the rest of its leaf hangs on the end of a long leaf wire,
+# which sizing the leaf driver does not cure: on the top routed on 24 December,
+# u_reset_pipe/way_rst_n stood 81 um from its BUFx12f and had 60.69 ps at TT against 60, and it
+# read under 75 ps at SS, so the pass above left it. A register over ECO_CLOCK_FAR_UM from its
+# leaf driver gets a buffer of its own beside it.
+set far_buffers {}
+if {[info exists ::env(ECO_CLOCK_FAR_UM)]} {
+  set far_master [[ord::get_db] findMaster $::env(ECO_CLOCK_FAR_CELL)]
+  set far_limit [expr {$::env(ECO_CLOCK_FAR_UM) * [$block getDbUnitsPerMicron]}]
+  set far_sinks {}
+  foreach clock_net [$block getNets] {
+    if {[$clock_net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$clock_net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock] || ![$master isSequential]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+        lappend far_sinks $iterm
+      }
+    }
+  }
+  foreach iterm $far_sinks {
+    set clock_net [$iterm getNet]
+    set index [llength $far_buffers]
+    set buffer [odb::dbInst_create $block $far_master "eco_clock_far_$index"]
+    set branch [odb::dbNet_create $block "eco_clock_far_net_$index"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $branch
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend far_buffers "[[$iterm getInst] getName] on [$clock_net getName]"
+  }
+  utl::info FLW 803 "Far clock sinks: [llength $far_buffers] given their own buffer: $far_buffers"
+}
+
+# FLAT CLOCK WINDOW
+# Every flop and SRAM clock pin of the assembly must arrive within 100 ps of each other. A partition's
+# flops land at its clock pin's arrival plus the mean flop insertion of its view, the tree stage's
+# target. A leaf whose earliest flop lies over ECO_CLOCK_EARLY_PS before that target gets a delay
+# buffer ahead of its driver. On the top routed on 24 December the spine's flops began at 366.8 ps
+# and the partitions' ended at 473.1 ps (flat skew 106.3 ps at SS) against a target of 441.6 ps.
+set early_buffers 0
+if {[info exists ::env(ECO_CLOCK_EARLY_PS)]} {
+  set insertion ""
+  set stream [open $::env(WAY_VIEWS)/gather_way_slow.insertion r]
+  foreach line [split [read $stream] "\n"] {
+    if {[lindex $line 0] eq "flop"} {
+      set insertion [lindex $line 3]
+    }
+  }
+  close $stream
+  if {$insertion eq ""} {
+    utl::error FLW 804 "No flop line in $::env(WAY_VIEWS)/gather_way_slow.insertion"
+  }
+  set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == gather_way"] -filter "name == fclk"]
+  set sum 0.0
+  foreach pin $partition_clock_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set target [expr {$sum / [llength $partition_clock_pins] + $insertion}]
+  set floor [expr {$target - $::env(ECO_CLOCK_EARLY_PS)}]
+  set delay_master [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY_CELL)]
+  for {set round 0} {$round < 2} {incr round} {
+    set earliest [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {\\ ""} "[$inst getName]/CLK"]]
+      if {$pin eq ""} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      set net_name [[$clock_pin getNet] getName]
+      if {![dict exists $earliest $net_name] || $arrival < [dict get $earliest $net_name]} {
+        dict set earliest $net_name $arrival
+      }
+    }
+    set lifted 0
+    dict for {net_name arrival} $earliest {
+      if {$arrival >= $floor} {
+        continue
+      }
+      set driver ""
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set upper [$input getNet]
+      set buffer [odb::dbInst_create $block $delay_master "eco_clock_early_$early_buffers"]
+      set delayed [odb::dbNet_create $block "eco_clock_early_net_$early_buffers"]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $upper
+      [$buffer findITerm Y] connect $delayed
+      $input disconnect
+      $input connect $delayed
+      lassign [$input getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr early_buffers
+      incr lifted
+    }
+    utl::info FLW 805 [format "Flat clock window, round %d: target %.1f ps, floor %.1f ps, %d leaves lifted" \
+      $round $target $floor $lifted]
+    if {$lifted == 0} {
+      break
+    }
+  }
+}
 
 # WIRE-BOUND NETS
 # Where sizing the driver does not bring a net's far pins under the limit, its wire dominates (a

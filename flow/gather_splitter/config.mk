@@ -191,6 +191,14 @@ export ECO_SPLIT_SLACK_PS = 60
 # pin over 75 ps at SS, about 54 ps at TT, has its driver sized up (flow/common/eco.tcl).
 export ECO_SETUP_MARGIN_PS = 20
 export ECO_CLOCK_SLEW_PS = 75
+# A register over 60 um from its leaf driver, where no other leaf reaches, gets its own BUFx4f.
+export ECO_CLOCK_FAR_UM = 60
+export ECO_CLOCK_FAR_CELL = BUFx4f_ASAP7_75t_L
+# Flat clock window: a spine leaf whose earliest flop lies over 63 ps before the partition flops'
+# mean gets a BUFx2 ahead of its driver. The partitions' latest flops land about 31.5 ps after that
+# mean (473.1 ps flat against 441.6 ps), so the spine then starts within 95 ps of them.
+export ECO_CLOCK_EARLY_PS = 63
+export ECO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 # The threshold swap after the last route takes setup to 3 ps above zero on the extracted
 # parasitics, and keeps the worst hold slack at or above 2 ps, or where it was (flow/common/vt_swap.tcl).
 export ECO_VT_SETUP_MARGIN_PS = 3
