@@ -425,6 +425,33 @@ and cells are placed cells without taps.
      - 0
      - 7,700 :sup:`38`
      - 
+   * - ``gather_way`` ``p3`` as ``base``, 2026-12-24 20:42
+     - GDS again with the fragment table's split supply vias :sup:`39`
+     - +4.7 :sup:`39`
+     - 0
+     - +4.1 :sup:`39`
+     - 
+     - 0
+     - 5,768
+     - 
+   * - ``gather_splitter`` ``base`` (``t7``), 2026-12-24 20:16, then ``base_eco2``
+     - GDS, second ECO round (far clock sinks) and the threshold swap :sup:`40`
+     - +7.8 :sup:`40`
+     - 0
+     - +4.1 :sup:`40`
+     - 
+     - 0
+     - 7,702 :sup:`40`
+     - 
+   * - ``gather_splitter`` ``e3`` 2026-12-24 21:26, then ``base``
+     - GDS, a third ECO round from ``base`` with the flat clock window :sup:`41`
+     - -0.5 :sup:`41`
+     - 
+     - +5.7 :sup:`41`
+     - 
+     - 0
+     - 
+     - 
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -517,6 +544,21 @@ and cells are placed cells without taps.
     clocks, constraints, exceptions and the bench group: setup at SS, hold at
     SS, standard-cell area as sign-off counts it; the whole run with
     ``--record`` is in ``signoff.rst``.
+39. The same routed database with the split supply vias over the fragment
+    tables as an ECO stage (``table_vias.rst``), then the final report and GDS.
+    Whole sign-off of 2026-12-24 20:52 with ``--record``: SIGNOFF PASS, 29
+    passed; setup at SS, hold at FF.
+40. From the final database of 18:09: far clock sinks (5 BUFx4f), 11 hold
+    buffers, the whole level routed again to 0 in nine router rounds at 8
+    threads, the swap found nothing (``top_eco_clock.rst``). Whole sign-off of
+    2026-12-24 22:29 with ``--record``: SIGNOFF PASS, 30 passed; setup and hold
+    at SS, standard-cell area as sign-off counts it.
+41. A copy of ``base`` after note 40: 11 spine leaves lifted by a BUFx2 each,
+    router to 0 in eight rounds; the flow's final report in the functional mode (setup at SS on
+    ``scan_out[15]``, hold the swap's reading at FF). Flat skew 94.6 ps at SS
+    (``top_eco_clock.rst``). Became run ``base`` at 2026-12-25 00:00; whole
+    sign-off of 00:00 with ``--record``: SIGNOFF PASS, 30 passed, setup +8.2 ps
+    at SS, hold +9.0 ps at FF.
 
 Records
 -------
@@ -526,6 +568,8 @@ Records
 - Partition before the AR queue shrink: ``way_before_queue_shrink.rst``
 - Partition after the AR queue shrink: ``way_queue_shrink.rst``
 - Top level on a stub partition: ``top_stub.rst``
+- Fragment table supply vias and M4.W.3: ``table_vias.rst``
+- Top's far clock sinks, flat clock window and the last sign-off misses: ``top_eco_clock.rst``
 - Partition pins off the top's tracks: ``top_pin_layers.rst``
 - Placed partition views with a clock tree path: ``top_views_clock_path.rst``
 - Top level on the placed partition views: ``top_placed.rst``

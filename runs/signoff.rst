@@ -271,3 +271,54 @@ partition utilization 54.76% against 53.5 to 54.5% fail, each with its row.
 
 With the row in place, ``--only gatesim`` (18:55, ``build/signoff/top_gatesim``)
 read ``OPEN  gatesim      23 of 24 items passed`` on the same netlist.
+
+Both levels signed off (evening of 2026-12-24)
+----------------------------------------------
+
+The partition got the split supply vias on its fragment tables
+(``table_vias.rst``) as an ECO stage on run ``base``, then its final report and
+GDS again; its views came out unchanged. Its whole run with ``--record``
+(20:52 to 21:09, ``build/signoff/gather_way``)::
+
+  PASS  ir           2 of 2 items passed, 853 s
+  PASS  gatesim      24 of 24 items passed, 857 s
+  SIGNOFF PASS gather_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  figures: setup_slack_ns=0.004748 hold_slack_ns=0.0041 cell_area_um2=5768.2 power_mw=33.729
+
+An earlier whole run of 20:16 on ``VIA45`` arrays over the tables failed IR
+drop (0.61% VSS, 0.62% VDD) and is not kept.
+
+The top's second ECO round (``top_eco_clock.rst``: far clock sinks, 11 hold
+buffers, router to 0) on run ``base``, with its GDS merged again from the
+partition's, and the bench that waits for traffic before a reset. The whole
+run of 21:26 with ``--record`` failed gatesim, clocks and drc on their pending
+rows alone, with nothing failing under them. With those three rows removed,
+the whole run with ``--record`` (22:29 to 23:27, ``build/signoff/gather_splitter``)::
+
+  PASS  gatesim      24 of 24 items passed, 1403 s
+  PASS  clocks       10 of 10 items passed, 2559 s
+  slew/func/TT pass 38.403 ps (at most 60), u_stride_walker/g_context[14].fields[25]$_DFF_P_/CLK; 0 of 11338 pins over
+  deck pass ran 258 rules; 148297 markers lie in 17 rules that stock blocks break too, and are not judged
+  SIGNOFF PASS gather_splitter: 30 passed; not applicable: frozen, antenna, rebuilt, record
+  figures: setup_slack_ns=0.007811 hold_slack_ns=0.004071 cell_area_um2=7701.7 power_mw=150.78
+
+Both runs' bench is the one before the test ``way_turns`` was added.
+
+The top's third ECO round (trial ``e3``, the flat clock window of
+``top_eco_clock.rst``) then became run ``base``, and its whole run with
+``--record`` (2026-12-25 00:00 to 00:53, ``build/signoff/gather_splitter``, on
+the bench with ``way_turns``) wrote ``runs/signoff.csv``::
+
+  PASS  drc          3 of 3 items passed, 2976 s
+  PASS  mutants      2 of 2 items passed, 3013 s
+  SIGNOFF PASS gather_splitter: 30 passed; not applicable: frozen, antenna, rebuilt, record
+  figures: setup_slack_ns=0.008171 hold_slack_ns=0.00902 cell_area_um2=7703.4 power_mw=150.79
+  wire_length_um=4.2464e+05
+
+The project's own scripts on that database and the partition's (the steps of
+``make signoff-own`` from 00:00 and 00:47): scan shift 48 of 48 chains,
+four-state 0 failed, flat clock 94.6 ps at SS (pass), model insertion 10.4 ps at
+SS and 5.0 ps at FF (pass), hold-buffer shares 3.5 / 1.1 / 2.9%, SLVT 9.1 /
+15.3 / 10.4% (pass), IR sum 2.39% VDD and 2.29% VSS (pass); flat setup -16.7 ps
+at SS on the two flops fed by ``ret_ready`` and the partition's utilization at
+the floorplan, 54.76%, fail, each with its row in ``signoff/pending``.

@@ -8,42 +8,39 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 ![gather_splitter routed, partitions merged](runs/gather_splitter_gds.png)
 
-**Status: not signed off.** The partition is SIGNOFF PASS; the top is not. The RTL was frozen at commit "Return pipe resets ret_last and
-ret_error" (see the plan, Floorplan) and has since changed for the five review findings R9 to R13
-(doc/design_review.rst) and for one failing bench test: the register port now reads 0 while it is
-in reset, as the interface states.
+**Status: both levels are SIGNOFF PASS; the design is not yet signed off as a whole.** The
+partition's whole sign-off run of 2026-12-24 20:52 and the top's of 2026-12-25 00:00, both with
+`--record`, end SIGNOFF PASS. One of the project's own checks still fails on the assembled design
+(flat setup on the input `ret_ready`) and one on the partition's floorplan utilization, so
+`signoff/pending` is not empty, and release 1.0 (a `make signoff` from a clean checkout) has not been
+made. The RTL was frozen at commit "Return pipe resets ret_last and ret_error" (see the plan,
+Floorplan) and has since changed for the five review findings R9 to R13 (doc/design_review.rst)
+and for one failing bench test: the register port now reads 0 while it is in reset, as the
+interface states.
 
-The partition is signed off: its whole sign-off run of 2026-12-24 15:34 with `--record` ends
-**SIGNOFF PASS** with 29 checks passed (run `base`: the placement of 01:19, then trial `p3` from its
-clock tree on, with three ECO rounds and a threshold swap; scripts of commit 9d5710c). Setup +4.7 ps
-at SS, hold +4.1 ps at FF, clock pin slew 53.1 ps at TT, port-register skew 14.4 ps, no pin over the
+The partition (run `base`: the placement of 01:19, then trial `p3` from its clock tree on, with
+three ECO rounds, a threshold swap and the fragment table's split supply vias): setup +4.7 ps at
+SS, hold +4.1 ps at FF, clock pin slew 53.1 ps at TT, port-register skew 14.4 ps, no pin over the
 slew limit (worst 0.296 ns), IR drop 0.36%, 0 router violations, DRC and LVS pass
-([runs/way_signoff_pass.rst](runs/way_signoff_pass.rst)). The last steps were a clock pin slew pass
-in the ECO (the one leaf over the limit was load-bound: a BUFx12f with two SRAM clock pins, sized up)
-and a threshold swap on the routed database, which keeps every wire: the resizer's own repair in the
-ECO times each net it touches without wire (`EST-0027`) and read +20.5 ps where the routed result
-was -3.6 ps. Earlier changes of that day ([runs/eco_route_bands.rst](runs/eco_route_bands.rst)):
-slew repaired 30% under the limit before routing, an ECO that sizes drivers and repairs on the
-extracted parasitics, wire-bound nets split into clusters behind buffers, and every ECO round routing
-the whole level again from its guides, since routing the changed nets alone stopped with `DRT-1231`
-in every round. The partition's router stays inside its rows' span, which keeps the band along its
-edges, beside the channel between the partition pairs, open to the top.
+([runs/way_signoff_pass.rst](runs/way_signoff_pass.rst),
+[runs/table_vias.rst](runs/table_vias.rst)). The split vias came from the top's DRC: the table
+grid's generated vias drew a 96 nm tall M4 pad at every crossing with the macros' supply bars
+(M4.W.3), which the partition's own DRC had not drawn a window over. The resizer's own repair in the
+ECO times each net it touches without wire (`EST-0027`), so the last setup misses are taken by a
+threshold swap that keeps every wire ([runs/eco_route_bands.rst](runs/eco_route_bands.rst)).
 
-The top was rebuilt from synthesis on the signed-off partition's views (run `base` from trial
-`t7`, 2026-12-24; [runs/top_t7.rst](runs/top_t7.rst)). The rebuilds of the morning had failed
-global route because global placement, at a target density of 0.45 where the spine column is about
-half full, pushed cells into the rings round the partitions in its last iterations (HPWL 270k to
-425k um); run `tp` had escaped that only because its placer diverged and went back to an earlier
-snapshot. At 0.60 and without the timing-driven passes, placement converged at 296k um, global
-route had no overflow, the router reached 0 in eight rounds, and one ECO round (scan enable tree
-split, clock root driver sized, 61 hold buffers) was routed to 0 again. Its whole sign-off run of
-18:09 with `--record` ended **SIGNOFF FAIL** with 27 checks passed (setup +4.9 ps, hold +7.6 ps, no
-pin over the slew limit, LVS, routing, macros, IR drop, levels, bench, mutants, coverage): failed
-gate-level simulation (test `reset_access` at one seed with random initial values, which had no row
-in `signoff/pending` when the run read it; row added since), open the clock checks (one clock pin at
-60.69 ps of slew at TT, a flop 75 um from the rest of its leaf) and DRC (202 markers of one deck
-rule, M4.W.3, where the top's M4 wires meet the partitions' pins)
-([runs/signoff.rst](runs/signoff.rst)).
+The top (run `base`, trial `e3` from trial `t7`: placement at a target density of 0.60 without the
+timing-driven passes, router to 0 in eight rounds, three ECO rounds and the threshold swap;
+[runs/top_t7.rst](runs/top_t7.rst), [runs/top_eco_clock.rst](runs/top_eco_clock.rst)): setup
++8.2 ps at SS (`u_way0/scan_out[7]` to `scan_out[15]`), hold +9.0 ps at FF, clock pin slew 38.0 ps
+at TT, port-register skew 40.6 ps against 55.6 ps, LVS and DRC pass, IR drop 2.21% VDD and 2.09% VSS
+against 2.5%, and gate-level simulation passes from three random starts and from all ones. The
+second ECO round gave each register more than 60 um from its leaf driver a buffer of its own (the
+one failing clock pin, `u_reset_pipe/way_rst_n`, stood 81 um from its leaf), the third lifted the
+spine's earliest leaves by a buffer each, which took the flat clock skew from 102.5 to 94.6 ps, and
+the bench now
+waits for reads in flight before it resets in mid-traffic, which had made `reset_access` depend on
+its seed ([runs/signoff.rst](runs/signoff.rst)).
 
 [runs/index.rst](runs/index.rst) lists every run.
 
@@ -53,22 +50,22 @@ rule, M4.W.3, where the top's M4 wires meet the partitions' pins)
 |---|---|---|---|
 | Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload`, whole sign-off runs of 2026-12-23 |
 | Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream`, the same runs |
-| Next-beat latency, R handshake to return port | 8 cycles | 8 (26 under contention) | bench, every run |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 93.3% / 100% (28 of 30, 20 of 20) | `--only lock,design,bench,mutants` on the bench of commit 77ca5b7, 2026-12-24 02:15 (top) and 02:12 (partition) |
-| Line and branch coverage | 90% | 100% of lines and branches at both levels | `--only coverage` on the bench of commit 77ca5b7, 2026-12-24 02:30 |
-| Partition utilization | 54% | 54.76% at the floorplan, over the 53.5 to 54.5% band since the RTL fixes of R9 to R13 (54.19% before them); 5,768.2 um2 of standard cells routed with repair and tree cells | own floorplan check of `make signoff-own`, 2026-12-24 17:39; `gather_way` sign-off 15:34 |
+| Next-beat latency, R handshake to return port | 8 cycles | 8 (39 under contention) | bench, whole sign-off of 2026-12-25 00:00 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 96.7% / 100% (29 of 30, 20 of 20) | top: whole sign-off of 2026-12-25 00:00; partition: `--only lock,design,bench,mutants` of 2026-12-24 22:40 on the bench with `way_turns` ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)) |
+| Line and branch coverage | 90% | 100% of lines and branches at both levels | whole sign-off runs of 2026-12-24 20:52 (partition) and 2026-12-25 00:00 (top) |
+| Partition utilization | 54% | 54.76% at the floorplan, over the 53.5 to 54.5% band since the RTL fixes of R9 to R13 (54.19% before them); 5,768.2 um2 of standard cells routed with repair and tree cells | own floorplan check of `make signoff-own` steps, 2026-12-25 00:47; `gather_way` sign-off 20:52 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
-| Partition setup / hold, extracted | no violation | +4.7 ps at SS (`u_delivery/advance_more_q` to `successor_q[151]`) / +4.1 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 15:34, SIGNOFF PASS (run `base`, trial `p3` with three ECO rounds and the threshold swap; scripts of commit 9d5710c) |
-| Top setup / hold, extracted | no violation | +4.9 ps at SS / +7.6 ps at SS, every mode and corner met; flat: setup -18.0 ps at SS on 2 endpoints (the input `ret_ready` to `u_return_pipe/ret_error` and `ret_last`), hold met (+0.6 ps at FF) | `gather_splitter` `--only` run of 2026-12-24 17:39 on run `base` (trial `t7`, one ECO round); own flat timing of `make signoff-own` 17:39 on the same databases |
-| Clock skew inside the partition | 40 ps planned | 41.4 ps clock skew as sign-off reports it, port registers 14.4 ps from the mean (limit 55.6 ps), clock pin slew 53.1 ps at TT (limit 60 ps); insertion 282.7 ps at SS | `gather_way` sign-off 2026-12-24 15:34 |
-| Clock insertion, flat | 595 ps or less | 473.1 ps at SS (`u_way0/u_delivery/tail_q[9]`), 293.8 ps at FF | own flat clock of `make signoff-own`, 2026-12-24 17:39 |
-| Clock skew, flat | 100 ps or less | 106.3 ps at SS (spine flops 366.8 to 447.0 ps, partition flops 428.0 to 473.1 ps in every copy), 81.2 ps at FF | the same |
-| Hold buffers | 10% of cell area or less | 3.5% partition (2,804), 1.1% top (1,178), 2.9% flat | own `area_share` of `make signoff-own`, 2026-12-24 17:39 |
+| Partition setup / hold, extracted | no violation | +4.7 ps at SS (`u_delivery/advance_more_q` to `successor_q[151]`) / +4.1 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 20:52, SIGNOFF PASS (run `base`, trial `p3` with three ECO rounds, the threshold swap and the split table vias) |
+| Top setup / hold, extracted | no violation | +8.2 ps at SS (`u_way0/scan_out[7]` to `scan_out[15]`) / +9.0 ps at FF, every mode and corner met; flat: setup -16.7 ps at SS on 2 endpoints (the input `ret_ready` to `u_return_pipe/ret_error` and `ret_last`), hold met | `gather_splitter` sign-off 2026-12-25 00:00, SIGNOFF PASS (run `base`, trial `e3`); own flat timing on the same databases, `make signoff-own` steps from 2026-12-25 00:00 |
+| Clock skew inside the partition | 40 ps planned | 41.4 ps clock skew as sign-off reports it, port registers 14.4 ps from the mean (limit 55.6 ps), clock pin slew 53.1 ps at TT (limit 60 ps); insertion 282.7 ps at SS | `gather_way` sign-off 2026-12-24 20:52 |
+| Clock insertion, flat | 595 ps or less | 472.8 ps at SS (`u_way0/u_delivery/tail_q[9]`), 293.5 ps at FF | own flat clock on top run `base` (trial `e3`), `make signoff-own` steps from 2026-12-25 00:00 |
+| Clock skew, flat | 100 ps or less | 94.6 ps at SS (spine flops 378.2 to 450.7 ps, partition flops 428.1 to 472.8 ps in every copy), 73.8 ps at FF | the same |
+| Hold buffers | 10% of cell area or less | 3.5% partition (2,804), 1.1% top (1,201), 2.9% flat | own `area_share` of `make signoff-own` steps, 2026-12-25 00:47 |
 | SLVT share of cells | 25% or less | 9.1% partition, 15.3% top, 10.4% flat | the same |
-| Model insertion against flat | within 20 ps | the views state 10.3 to 10.5 ps less than flat at SS and 4.9 to 5.1 ps less at FF, the same in every copy (pass) | own model insertion of `make signoff-own`, 2026-12-24 17:39, on the views from the partition's final database |
-| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% VDD, 0.36% VSS (pass); top pass; both levels added 2.39% VDD, 2.29% VSS (pass) | `gather_way` sign-off 2026-12-24 15:34; `gather_splitter` whole run of 18:09; own IR sum 18:53 |
-| Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own`, 2026-12-24 17:39 |
-| Control outputs known after reset, four-state | none unknown | 0 failed | `make signoff-own`, 2026-12-24 17:39 |
+| Model insertion against flat | within 20 ps | the views state at most 10.4 ps less than flat at SS and 5.0 ps less at FF, the same in every copy (pass) | own model insertion, the same run |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% VDD, 0.36% VSS (pass); top 2.21% VDD, 2.09% VSS against 2.5% (pass); both levels added 2.39% VDD, 2.29% VSS (pass) | `gather_way` sign-off 2026-12-24 20:52; `gather_splitter` sign-off 2026-12-25 00:00; own IR sum 00:47 |
+| Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own` steps, 2026-12-25 00:00 |
+| Control outputs known after reset, four-state | none unknown | 0 failed | the same |
 
 Flow figures rest on the typical-only memory views. The top was placed on the partition's
 ideal-clock views and built from its tree stage on the propagated-clock views, all written from the
@@ -101,7 +98,7 @@ that target). `build/` holds every result and is not committed.
 | `make bench` | The top-level bench through `signoff`. |
 | `make way-place`, `make way-views`, `make top-place` | The partition through placement, its abstract and Liberty, and the top through placement. |
 | `make way-route`, `make top-route` | Each level to GDS. The top is synthesized and placed on partition views written with an ideal clock, and reads the propagated-clock views from its tree stage on. |
-| `make way-eco`, `make top-eco` | The ECO stage on a routed level: slew repaired by sizing drivers and splitting wire-bound nets, the drivers of clock pins over 75 ps at SS sized up, setup by sizing and threshold swaps 20 ps above zero, hold by buffers, all on the final report's parasitics; then every signal wire destroyed and the whole level routed again from the updated guides. The partition takes two such rounds. After the last, a threshold swap on the failing paths (`flow/common/vt_swap.tcl`), which keeps every wire, and the final report and GDS written again. `make signoff` runs both. |
+| `make way-eco`, `make top-eco` | The ECO stage on a routed level: slew repaired by sizing drivers and splitting wire-bound nets, the drivers of register, gate and macro clock pins over 75 ps at SS sized up, at the top a buffer of its own for each register over 60 um from its leaf driver and a delay buffer ahead of each spine leaf that starts over 63 ps before the partitions' flops, setup by sizing and threshold swaps 20 ps above zero, hold by buffers, all on the final report's parasitics; then every signal wire destroyed and the whole level routed again from the updated guides. The partition takes two such rounds. After the last, a threshold swap on the failing paths (`flow/common/vt_swap.tcl`), which keeps every wire, then, in the partition, the fragment table's split supply vias where the database predates them, and the final report and GDS written again. `make signoff` runs both. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. It takes hours and runs outside CI. |
 | `make signoff-own` | The project's own sign-off scripts on the final databases: scan shift, four-state, flat timing and clock, model insertion, hold-buffer and SLVT shares, floorplan, and the IR drop of both levels. `make signoff` runs them after the two `signoff run`s. |
 | `make handoff` | The hand-off views in `build/handoff/` from the final databases, the partition views and the sign-off runs that `make signoff` leaves, with a listing `views.txt` (size, checksum, commit). The pin order of each level is checked against its final database first. Nothing in the flow runs again. |
@@ -114,48 +111,33 @@ that target). `build/` holds every result and is not committed.
 
 ## Open items
 
-`signoff/pending` holds a row for each check that fails in the whole runs. In short:
+`signoff/pending` holds a row for each check that fails. In short:
 
-- Top (run `base` from trial `t7`): one clock pin at 60.69 ps of slew at TT against 60 ps
-  (`u_reset_pipe/way_rst_n`, a flop at the die's north edge 75 um from the rest of its leaf; the
-  ECO's clock pass sizes drivers only above 75 ps at SS, and sizing would not shorten that wire),
-  and 202 markers of the deck rule M4.W.3 (an M4 shape whose width is an even multiple of the
-  minimum), all at the partitions' spine-side pin columns, where the top's M4 wires meet the
-  partitions' M4 pins; the shapes there have not been read yet.
-- Top gate-level simulation (whole run of 18:09): test `reset_access` failed at seed 3, where the
-  bench's precondition for a reset in full flow (reads at the memories) found the memories idle
-  with 174 beats owed. The cause was the bench's choice of reset moment, not the design: the RTL
-  bench fails the same way at seeds 2 and 3 whatever the random initial values, and passes at
-  seeds 1 to 3 since the bench waits for a cycle with reads outstanding. The gate-level run has not
-  been repeated since.
-- Own scripts (`make signoff-own`, 17:39): flat setup -18.0 ps at SS on two flops fed by the input
-  `ret_ready` (the input budget is set from the clock's mean arrival, which the flat assembly takes
-  over every flop; the two flops are clocked 69 ps before the spine's mean), flat skew 106.3 ps
-  against 100 ps (spine flops from 366.8 ps, partition flops to 473.1 ps), and the partition's
-  utilization at the floorplan, 54.76% against 54% since the RTL fixes of R9 to R13. Scan shift
-  (48 of 48 chains), four-state, model insertion, the hold-buffer and SLVT shares and the IR sum
-  (2.39% VDD, 2.29% VSS, run at 18:53 after the top's whole run) pass.
+- Flat setup, own script: -16.7 ps at SS on two flops of `u_return_pipe` fed by the input
+  `ret_ready`. The input budget counts from the clock's mean arrival, which the flat assembly takes
+  over every flop (436 ps) and the top's sign-off over the spine's alone (about 400 ps); the spine
+  lands about 46 ps before the partitions' flops. A delay at the spine's clock root to bring the two
+  means together has not been tried. The top's own sign-off meets the path.
+- Partition utilization at the floorplan: 54.76% against 54% (53.5 to 54.5%) since the RTL fixes
+  of R9 to R13; the outline is frozen.
+- Release 1.0 has not been made. `make signoff` from a clean checkout has not been run on this
+  commit: the signed-off databases had three ECO rounds at each level where `make way-eco` runs two
+  and `make top-eco` one, the partition got its split table vias as an ECO stage where a clean run
+  builds them in the power grid stage, and the top's flat clock window ran in its third round only.
 - A probe of the partition's views found that 20 of its outputs reach their pins through 10 to
   35 fF of wire from their output buffers (`scan_out[7]` 35 fF; `beat_data[187]` 27 fF, 213 ps of
   slew at the pin at SS). The views carry that wire as the pins' capacitance, correctly; the top's
-  functional output setup on `scan_out[15]`, fed by `u_way0/scan_out[7]`, is met by 1.2 ps only.
-- `make way-eco` now runs two whole-route rounds with the clock pin slew pass and then the threshold
-  swap; the signed-off partition had two rounds before that pass existed and a third with it. `make
-  signoff` from a clean checkout has not been run on this commit, and release 1.0 has not been made.
+  worst setup path (`u_way0/scan_out[7]` to `scan_out[15]`, +8.2 ps) runs through one of them.
 - `flow/gather_splitter/pre_clock_tree.tcl` still carries its own copy of the clock gate clone
   code that `flow/common/clone_gates.tcl` holds for the partition (the two differ in the clone
   nets' signal type and the slew limit), found by `duplicates`.
-- Mutants (runs of 2026-12-24 on the bench of commit 77ca5b7,
-  [runs/mutant_survivors.rst](runs/mutant_survivors.rst)): the tests `ar_queue` and `same_way`
-  catch three of the partition's five survivors (the AR queue room's reset, a head loaded with its
-  own way as `next_way`, `loaded` left set at a token release), and `idle_lag` and `head_load` catch
-  two of the top's five (`IDLE` blind to the intake and walker, a table read blocked by any write).
-  Five survive, and none changes an output that the interface specifies: in the partition,
-  `present0` set for a source whose list has emptied (read only with `loaded`, which an intake or
-  promotion sets while writing `present0` again) and sources 3 to 7 always first in the way's round
-  robin (the order between sources is free, and every beat it delays has another source's due beat
-  inside the block); at the top, way 3's `push_forced_q` without reset (a copy of the reset
-  `forced_q`, so 0 from reset cycle 2 while the way's valid outputs are held in reset), way 2's
-  `head` written for a source no longer listed (not read before the next intake writes it) and way
-  2's `cfg_way_q[1]` stuck at 1 (its own value from the first clock edge).
-- The fixes of R9 to R13 change the architecture and have not had a review of their own.
+- Mutants ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)): the test `way_turns` catches
+  the partition's survivor 22 (source 7 always first in the way's round robin) against a rule that
+  the interface now states, that sources holding their tokens in one way take turns. Four survive,
+  and none changes an output: in the partition, `present0` set for a source whose list has emptied
+  (read only with `loaded`, which is rewritten with it); at the top, way 3's `push_forced_q`
+  without reset (differs only inside reset, while the outputs are held), way 2's `head` written for
+  a source no longer listed (rewritten before it is read) and way 2's `cfg_way_q[1]` stuck at 1
+  (the value that its tie sets).
+- The fixes of R9 to R13 and the interface's new round-robin rule for a way have not had a review
+  of their own.
