@@ -19,7 +19,7 @@ ORFS_TOP_PLACE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_spl
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_RESULTS)/views_ideal
 
 .PHONY: all ci lint unit model-test model bench early way-synth way-gp way-place way-route way-eco way-views \
-  top-synth top-place top-route top-eco floorplan-check images images-routed images-gds signoff signoff-way signoff-top signoff-own clean
+  top-synth top-place top-route top-eco top-layout floorplan-check images images-routed images-gds signoff signoff-way signoff-top signoff-own clean
 
 all: way-place top-place
 
@@ -72,17 +72,23 @@ way-route:
 	$(ORFS_WAY) finish
 
 # The last slew, setup and hold misses of a routed level are repaired on its extracted parasitics,
-# and the whole level is routed again from its guides, before the final report and the GDS are
-# written again (flow/common/eco.tcl).
-# The partition takes two rounds: the second repairs what the first round's routes left. The last
-# setup misses are then taken by threshold swaps that keep every wire (flow/common/vt_swap.tcl).
-# A database whose power grid predates the fragment table's split vias gets them (flow/gather_way/table_vias.tcl).
+# and the whole level is routed again from its guides (flow/common/eco.tcl). The resizer reads the
+# nets it touches without wire, so the misses that the route leaves are taken by threshold swaps
+# that keep every wire (flow/common/vt_swap.tcl). A round that finds nothing to repair leaves the
+# database as it is. Each final report extracts the parasitics that the next step reads.
+define eco_round
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(2)
+	$(1) do-6_report
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=$(2)_vt
+	$(1) do-6_report
+endef
+
+# Each level takes three rounds. A partition database whose power grid predates the fragment
+# table's split vias gets them (flow/gather_way/table_vias.tcl).
 way-eco:
-	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ORFS_WAY) do-6_report
-	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
-	$(ORFS_WAY) do-6_report
-	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco_vt
+	$(call eco_round,$(ORFS_WAY),6_eco)
+	$(call eco_round,$(ORFS_WAY),6_eco_2)
+	$(call eco_round,$(ORFS_WAY),6_eco_3)
 	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/gather_way/table_vias_eco.tcl RUN_LOG_NAME_STEM=6_eco_table_vias
 	$(ORFS_WAY) do-6_report do-gds
 
@@ -138,10 +144,10 @@ top-route: top-place
 	$(ORFS_TOP) finish
 
 top-eco:
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ORFS_TOP) do-6_report
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco_vt
-	$(ORFS_TOP) do-6_report do-gds
+	$(call eco_round,$(ORFS_TOP),6_eco)
+	$(call eco_round,$(ORFS_TOP),6_eco_2)
+	$(call eco_round,$(ORFS_TOP),6_eco_3)
+	$(ORFS_TOP) do-gds
 
 # LAYOUT PICTURES
 # Small PNGs of the placed levels for runs/ and the README, units in colour.
@@ -172,20 +178,30 @@ early: way-place top-synth
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the command on each level with every check, and the
-# project's own scripts. A level's run ends OPEN while misses stand in signoff/pending.
+# project's own scripts. The partition's sign-off runs beside the top's layout, and the top's beside
+# the own timing and scan scripts; the own physical checks read the top's sign-off power. A level's
+# run ends OPEN while misses stand in signoff/pending; make signoff fails if any part fails.
+SIGNOFF_CORES ?= 6
+TOP_CORES ?= 9
 signoff: way-place
 	$(MAKE) way-route
 	$(MAKE) way-eco
 	$(MAKE) way-views WAY_VIEW_SOURCE=6_final
+	status=0; \
+	$(MAKE) -k -j2 signoff-way top-layout CORES=$(TOP_CORES) || status=1; \
+	$(MAKE) -k -j4 signoff-top scan-shift four-state signoff-timing || status=1; \
+	$(MAKE) signoff-physical || status=1; \
+	exit $$status
+
+top-layout:
 	$(MAKE) top-route
 	$(MAKE) top-eco
-	$(MAKE) -k signoff-way signoff-top signoff-own
 
 signoff-way:
-	$(SIGNOFF) run signoff/gather_way.toml --out $(BUILD)/signoff/gather_way
+	$(SIGNOFF) run signoff/gather_way.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gather_way
 
 signoff-top:
-	$(SIGNOFF) run signoff/gather_splitter.toml --out $(BUILD)/signoff/gather_splitter
+	$(SIGNOFF) run signoff/gather_splitter.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gather_splitter
 
 signoff-own: scan-shift four-state signoff-timing signoff-physical
 

@@ -461,6 +461,30 @@ utl::info FLW 798 "Wire-bound nets: [llength $split_nets] split with $split_buff
 # u_delivery/successor_q[57] had lost the 18 fF of wire on its 85-load net in the repair's view). It
 # aims ECO_SETUP_MARGIN_PS above zero, and the threshold swap after the last route
 # (flow/common/vt_swap.tcl), which keeps every wire, takes what is left.
+if {[info exists ::env(ECO_FLAT_INPUT_REFERENCE)] && $::env(ECO_FLAT_INPUT_REFERENCE)} {
+  source $::env(COMMON_DIR)/flat_inputs.tcl
+  flat_input_reference $block
+}
+
+# NOTHING TO REPAIR
+# Where the passes above changed no cell and setup (functional mode) and hold (scan_en free) are met
+# on the extracted parasitics, the routed database stands and the round ends here.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] ||
+      [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
+  }
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+unset_case_analysis [get_ports scan_en]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+read_sdc $::env(ECO_FUNC_SDC)
+if {$changed == 0 && $setup >= 0 && $hold >= 0} {
+  utl::info FLW 814 [format "ECO: setup %.1f ps, hold %.1f ps, no cell changed: the routed database stands" $setup $hold]
+  exit
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -verbose
 # Hold is repaired with scan_en free again, so that the scan paths are repaired too.
@@ -518,7 +542,10 @@ utl::info FLW 790 "ECO: [llength $touched] nets changed"
 # changed nets alone stopped with DRT-1231 (a pin without an access point) in every ECO round of
 # 24 December, on pins of cells that had not moved (a flop's D and SE pins in the partition, a scan
 # enable in the top); a second detailed_route in the same session then started over with 19,402
-# violations and stopped at 93 shorts. A whole route from the guides converges as the stage's own did.
+# violations and stopped at 93 shorts. Routed in a fresh session with the nets of every cell within
+# 1 um of a changed cell as well (trials i1 and e4 of 25 December), it stopped the same way, in the
+# partition after 37 minutes at its second iteration, whose first had cost as much as a whole route's.
+# A whole route from the guides converges as the stage's own did.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {

@@ -41,6 +41,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Setup is read in the functional mode (ECO_FUNC_SDC holds scan_en low), as sign-off times it; hold
 # with scan_en free, so that the scan paths count too.
 read_sdc $::env(ECO_FUNC_SDC)
+if {[info exists ::env(ECO_FLAT_INPUT_REFERENCE)] && $::env(ECO_FLAT_INPUT_REFERENCE)} {
+  source $::env(COMMON_DIR)/flat_inputs.tcl
+  flat_input_reference $block
+}
 proc worst_hold {} {
   unset_case_analysis [get_ports scan_en]
   set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -206,3 +206,6 @@ export ECO_VT_HOLD_FLOOR_PS = 2
 # Setup is repaired, and the slack of a net to be split is read, in the functional mode, as sign-off
 # times setup there (scan_en held low; shift runs at 100 MHz). Hold is repaired with scan_en free.
 export ECO_FUNC_SDC = $(PROJECT_ROOT)/constraints/gather_splitter_func_mode.sdc
+# ECO: input paths into the spine are repaired against the flat mean clock arrival as well
+# (flow/common/flat_inputs.tcl).
+export ECO_FLAT_INPUT_REFERENCE = 1
