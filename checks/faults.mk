@@ -1,12 +1,18 @@
 # OWN CHECKS ON FAULT CASES
 # Each case in tests/cases/faults damages one input, and its check must fail with the line that names
 # the damage. check-faults needs no routed database: the scan shift and four-state checks read the
-# netlist written from the partition's placed database, and the token-holder check rebuilds the
-# top-level bench from a patched copy of the sources. check-faults-routed needs the final netlists and
+# netlist written from the partition's placed database, and the token-holder check and the partition's
+# unit bench are rebuilt from patched copies of the sources. check-faults-routed needs the final netlists and
 # SPEFs of both levels, and signoff-physical-faults the final databases.
 FAULT_WORK ?= $(BUILD)/faults
 FAULT_WAY_NETLIST ?= $(SCAN_WORK)/gather_way_placed.v
 FAULT_CASES := tests/cases/faults
+
+# RTL patches for the unit benches: patch, unit group, failing line
+UNIT_FAULTS := \
+  "kept_token|token_holders|BENCH FAIL token holders cycle .* holders" \
+  "late_token_lanes|way|BENCH FAIL cycle .* token on lane .* after release was not used" \
+  "rready_after_idle|way|BENCH FAIL cycle .* first R beat after release .* not taken"
 
 .PHONY: check-faults check-faults-routed
 
@@ -17,10 +23,12 @@ check-faults: $(FAULT_WAY_NETLIST)
 	$(PYTHON) $(FAULT_CASES)/scan_chain_order.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/unbalanced_chains.v --mode balance
 	$(PYTHON) $(FAULT_CASES)/scan_chain_order.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/joined_chains.v --mode count
 	$(PYTHON) $(FAULT_CASES)/unreset_control_flop.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/unreset_flop.v
-	rm -rf $(FAULT_WORK)/kept_token
-	mkdir -p $(FAULT_WORK)/kept_token
-	cp -r rtl tb tests designs $(FAULT_WORK)/kept_token/
-	patch -d $(FAULT_WORK)/kept_token -p1 --quiet < $(FAULT_CASES)/kept_token.patch
+	for case in $(UNIT_FAULTS); do \
+	  name=$${case%%|*}; \
+	  rm -rf $(FAULT_WORK)/$$name && mkdir -p $(FAULT_WORK)/$$name && \
+	  cp -r rtl tb tests designs $(FAULT_WORK)/$$name/ && \
+	  patch -d $(FAULT_WORK)/$$name -p1 --quiet < $(FAULT_CASES)/$$name.patch || exit 1; \
+	done
 	@status=0; \
 	for fault in "scan_shift --way $(FAULT_WORK)/broken_chain.v|FAIL gather_way chain .*reaches nothing" \
 	             "scan_shift --way $(FAULT_WORK)/inverted_chain.v|FAIL gather_way chain .* odd number of inverters" \
@@ -38,14 +46,17 @@ check-faults: $(FAULT_WAY_NETLIST)
 	    echo "fault missed by $$check: $$name exited $$code without '$$expected', see $(FAULT_WORK)/$$name.txt"; status=1; \
 	  fi; \
 	done; \
-	(cd $(FAULT_WORK)/kept_token && UNIT_GROUPS=token_holders bash tests/unit/run.sh build/unit) \
-	  > $(FAULT_WORK)/kept_token.txt 2>&1; \
-	code=$$?; \
-	if [ $$code -ne 0 ] && grep -q "^BENCH FAIL token holders cycle .* holders" $(FAULT_WORK)/kept_token.txt; then \
-	  echo "fault caught by token_holder_check: kept_token: $$(grep -m1 "^BENCH FAIL token holders" $(FAULT_WORK)/kept_token.txt)"; \
-	else \
-	  echo "fault missed by token_holder_check: kept_token exited $$code, see $(FAULT_WORK)/kept_token.txt"; status=1; \
-	fi; \
+	for case in $(UNIT_FAULTS); do \
+	  name=$${case%%|*}; rest=$${case#*|}; group=$${rest%%|*}; expected=$${rest#*|}; \
+	  (cd $(FAULT_WORK)/$$name && UNIT_GROUPS=$$group WAY_SEEDS=1 bash tests/unit/run.sh build/unit) \
+	    > $(FAULT_WORK)/$$name.txt 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q "^$$expected" $(FAULT_WORK)/$$name.txt; then \
+	    echo "fault caught by the $$group unit bench: $$name: $$(grep -m1 "^$$expected" $(FAULT_WORK)/$$name.txt)"; \
+	  else \
+	    echo "fault missed by the $$group unit bench: $$name exited $$code, see $(FAULT_WORK)/$$name.txt"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 # The flat checks on damaged copies of the final netlists and SPEFs. Each case names the check that

@@ -250,8 +250,25 @@ Signal                    Dir   Meaning
 
 Lane ``k`` of ``tok_in_`` carries tokens sent by way ``k``. The lane whose
 number equals the way's own number carries tokens sent from the park.
-``tok_out_way`` has no meaning while ``tok_out_park`` is high. The way takes
-no spine input before cycle 4 after reset is released.
+``tok_out_way`` has no meaning while ``tok_out_park`` is high.
+
+The way's reset tables, with cycles counted as in Reset above from the way's
+own ``frst_n``:
+
+============== =============================================== ====================================
+Port           Quiet from (after assertion)                    Accepts from (after release)
+============== =============================================== ====================================
+``frag_``      ``frag_credit`` low from cycle 2                the cycle of the first ``frag_credit``
+                                                               pulse (cycle 2)
+``tok_in_``    tokens ignored from cycle 1                     cycle 1
+``beat_``      ``beat_valid`` low from cycle 2                 ``beat_credit`` from cycle 1
+``tok_out_``   ``tok_out_valid`` low from cycle 2              (it only presents tokens)
+``m_axi_``     ``arvalid``, ``rready`` low from cycle 2        ``rready`` high from cycle 2
+============== =============================================== ====================================
+
+In the assembly the way's ``frst_n`` is the spine's third reset stage, so
+its cycle 0 is the block's cycle 3, and the spine sends the way nothing
+before the way's cycle 4.
 
 Ordering protocol
 -----------------

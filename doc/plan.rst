@@ -1081,10 +1081,57 @@ check the reset table's quiet and accept cycles.
        which it becomes due, so that its beats fall under the 8-cycle rule
        while the way is still taking the other source's fragments.
 
-The block has one reset, ``frst_n``. Each partition's own ``frst_n`` comes from
-the spine's third reset stage, so the partition's reset alone is tested in
-its unit bench: a reset in mid-traffic, then a fragment with its token in the
-first cycle that the way's credit allows.
+There are two reset inputs: the block's ``frst_n`` and the partition's own
+``frst_n``, which the spine drives from its third reset stage. The sign-off
+bench cannot reset a partition alone, so the partition's reset is tested in
+its unit bench (``make unit``). Each reset is asserted in mid-traffic, and
+every port that takes transfers then gets one in the first cycle that the
+reset tables of Gather splitter interface allow. Ports that only present
+(``ret_``, AR) are checked for quiet cycles in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 24 36
+
+   * - Reset
+     - Port
+     - First transfer after release
+     - Test
+   * - ``frst_n`` of ``gather_splitter``
+     - ``cmd_``
+     - command taken in cycle 5
+     - ``reset`` (two resets) and ``reset_access`` (three), each in
+       mid-traffic with a command waiting
+   * - ``frst_n`` of ``gather_splitter``
+     - ``ahb_``
+     - address phase in cycle 1
+     - ``reset_access``: a read or write of ``AXI_ATTR`` or ``STATUS`` in
+       cycle 1 after each of its three resets; ``reset``: writes in cycle 2 of
+       reset and in cycle 0 after release are ignored
+   * - ``frst_n`` of ``gather_splitter``
+     - ``mN_axi_`` R, all four
+     - ``rready`` high from cycle 5, first R beat taken when offered
+     - ``reset_access`` with memories at zero latency; the memory model fails
+       any run in which ``rready`` is low in cycle 5
+   * - ``frst_n`` of ``gather_way``
+     - ``frag_``
+     - first ``frag_credit`` in cycle 2, fragment with its token in that cycle
+     - unit bench, ``after_reset``
+   * - ``frst_n`` of ``gather_way``
+     - ``tok_in_``, sender lanes
+     - cycle 1
+     - unit bench, ``after_reset``: three tokens on the three sender lanes in
+       cycle 1, ahead of their fragments, which must be pushed
+   * - ``frst_n`` of ``gather_way``
+     - ``m_axi_`` R
+     - ``rready`` high from cycle 2, first R beat taken when offered
+     - unit bench, ``after_reset``
+
+The partition's park lane and ``beat_credit`` cannot carry a transfer in the
+first cycles after its reset: a park-lane token needs a record made by a
+fragment sent after the reset, and a credit needs a beat pushed after it. Both
+are used later in the same unit bench run, whose credit and token checks
+cover them.
 
 The bench runs on the RTL and on the netlists. The 8-cycle checker has a fault
 test of its own, a delayed beat that it must report. Every other check that we

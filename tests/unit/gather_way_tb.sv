@@ -171,6 +171,9 @@ module gather_way_tb;
   int last_second_cycle [SOURCES_USED];
   int forced_source = -1;
   int release_check [SOURCES_USED];
+  int release_cycle = 0;                        // cycle 0 of the last reset release
+  int first_r_offer = -1;                       // cycle after release of the first R beat offered
+  int first_pick = -1;                          // source that the walker tries first, once
 
   // modelled neighbours, memory and merge
   int lane_queue [4][$];
@@ -543,6 +546,7 @@ module gather_way_tb;
     sent_frag = 0;
     if ($urandom_range(0, 99) < walk_percent) begin
       pick = $urandom_range(0, SOURCES_USED - 1);
+      if (first_pick >= 0) pick = first_pick;
       if (walked[pick] < frag_count[pick] && frag_way[pick][walked[pick]] == OWN && credits == 0) credit_waits++;
       for (int tries = 0; tries < SOURCES_USED && !sent_frag; tries++) begin
         s = (pick + tries) % SOURCES_USED;
@@ -566,6 +570,7 @@ module gather_way_tb;
           end
           walked[s]++;
           sent_frag = 1;
+          first_pick = -1;
           if (frag_way[s][frag] == OWN) begin
             credits--;
             sent++;
@@ -660,6 +665,10 @@ module gather_way_tb;
         if (!m_axi_rready) begin
           r_pending = 1;
         end
+        if (mode == "after_reset" && first_r_offer < 0) begin
+          first_r_offer = cycle - release_cycle;
+          if (!m_axi_rready) fail($sformatf("first R beat after release offered in cycle %0d and not taken", first_r_offer));
+        end
         r_gap = r_spacing;
       end
     end
@@ -733,6 +742,7 @@ module gather_way_tb;
       end
     end
     frst_n <= 1'b1;
+    release_cycle = cycle;
 
     // the walker sends a fragment of its own way, with its parked token, in the
     // cycle of the first frag_credit pulse, the first that the credit allows
@@ -741,6 +751,20 @@ module gather_way_tb;
     build_traffic(50, 0, SOURCES_USED);
     first_credit = -1;
     first_fragment = -1;
+    first_r_offer = -1;
+
+    // The first fragments of sources 0 to 2 went to the other three ways, which were not
+    // reset, and their tokens come back on the three sender lanes in cycle 1, ahead of the
+    // fragments that they are for
+    for (int s = 0; s < 3; s++) begin
+      frag_way[s][0] = (OWN + 1 + s) % 4;
+      walked[s] = 1;
+      expect_beat[s] = 2;
+      token_frag[s] = 1;
+      token_at[s] = IN_FLIGHT;
+      lane_queue[frag_way[s][0]].push_back(s);
+    end
+    first_pick = 3;
     // cycle i + 1 after the edge that takes frst_n high
     for (int i = 0; i < 8; i++) begin
       @(negedge fclk);
@@ -748,6 +772,7 @@ module gather_way_tb;
       if (i == 0 && m_axi_rready) fail("rready high in cycle 1 after release");
       if (i == 1 && !m_axi_rready) fail("rready low in cycle 2 after release");
       if (i == 0 && (!stat_idle || stat_outstanding != 0)) fail("state held after reset");
+      if (i == 0 && tok_in_valid != 4'b1111 - 4'(1 << OWN)) fail($sformatf("tok_in_valid %b in cycle 1 after release", tok_in_valid));
       // the walker's drive in step() is seen at once, as Verilator makes it blocking
       if (first_credit < 0 && frag_credit === 1'b1) first_credit = i + 1;
       if (frag_valid && first_fragment < 0) begin
@@ -762,6 +787,14 @@ module gather_way_tb;
     $display("after reset: first frag_credit in cycle %0d, first fragment with its token in cycle %0d", first_credit,
              first_fragment);
     run(20000);
+    for (int s = 0; s < 3; s++) begin
+      if (expect_beat[s] < 4) begin
+        fail($sformatf("source %0d's token on lane %0d in cycle 1 after release was not used", source_id[s], frag_way[s][0]));
+      end
+    end
+    if (first_r_offer < 0) fail("no R beat offered after release");
+    $display("after reset: tokens on lanes %0d %0d %0d in cycle 1 used, first R beat offered and taken in cycle %0d",
+             frag_way[0][0], frag_way[1][0], frag_way[2][0], first_r_offer);
   endtask
 
   initial begin
