@@ -947,40 +947,78 @@ not.
 Size
 ----
 
-The estimate is about 24,000 cells in each partition and 16,000 in the spine,
-112,000 placed. The sign-off ceilings are 48,000 cells for ``gather_way`` and
-32,000 for ``gather_splitter``.
+The planned size is about 38,600 placed cells in each partition and 41,200
+in the spine, some 195,600 placed in all, with 16 burst contexts. These are
+the counts of the signed-off databases below. They are the landed runs'
+counts and are to be replaced by those of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 12 13 12 15
+
+   * - Level
+     - Placed cells
+     - Logic cells
+     - Registers
+     - Synthesized
+     - Cell area (um²)
+     - Run
+   * - ``gather_way``, each copy
+     - 38,615
+     - 29,960
+     - 6,707
+     - 33,173
+     - 5,768.2
+     - sign-off of 2026-12-24 20:52, run ``base``
+   * - ``gather_splitter``, spine
+     - 41,162
+     - 32,828
+     - 11,338
+     - 35,437
+     - 7,703.4
+     - sign-off of 2026-12-25 00:00, run ``base`` (trial ``e3``)
+   * - Whole block
+     - 195,622
+     - 152,668
+     - 38,166
+     -
+     -
+     - the two runs, four copies
+
+Logic cells are sign-off's count without buffers and ties. Placed cells
+include the buffers of placement and timing repair, the hold buffers and the
+clock tree, which is why they exceed the synthesized count.
+
+The first estimate was about 24,000 cells in each partition and 16,000 in the
+spine, 112,000 placed. It counted about 3,000 flops in a partition and 7,800
+in the spine outside the contexts. Both levels came out larger for the same
+kind of reason, state that the first count did not hold in flops:
+
+- The partition has 6,707 registers. ``delivery`` keeps, for each of the 64
+  sources, its list head and tail and its token bit in flops, about 4,300 of
+  them, because every source's head must be compared with each arriving beat
+  in one cycle. The read window and the R capture register add about 200
+  more.
+- The spine has 11,338 registers. The merge's head queues alone are 4 ways x 4
+  beats x 276 bits = 4,416 flops, and each entry also keeps its distance to
+  its source's expected number and a due bit, so that the pick closes in one
+  cycle. The walker's 16 contexts take about 120 flops each.
+
+Sign-off's size check counts logic cells against the planned figures in the
+locked limits, 48,000 for ``gather_way`` and 32,000 for ``gather_splitter``,
+and passes up to 1.5 times them (72,000 and 48,000). The partition is well
+under its figure. The spine's 32,828 is 2.6% over its 32,000 and passes.
 
 The sizing parameter is ``CONTEXTS``, the number of concurrent burst contexts
-in ``stride_walker``. It is planned at 32 and allowed from 16 to 48. It is set
-in one place in the RTL, after the first synthesis, to the value that comes
-nearest the spine's estimate, and the run table records it.
-
-Our flop count from the widths in this plan is about 7,800 flops in the spine
-outside the contexts (the head queues are 4,416 of them) and about 120 a
-context, 11,600 at 32 contexts *(estimate)*. Wide registers need little logic
-around them, but the spine is likely to come out above 16,000 cells at 32
-contexts. Each step of 16 contexts moves the spine by about 1,900 flops.
-
-At the first synthesis the spine came to 27,463 cells at 16 contexts, 32,702
-at 32 and 37,598 at 48 (Yosys, RVT, SS, partitions as black boxes), so we set
-``CONTEXTS = 16``. The trial placed 33,219 cells in each partition and 36,269
-at the top, 169,145 in all, 1.5 times the estimate. The counts, the power and
-hold-buffer estimates recounted from them, and the runs that gave them are in
-the trial size record under ``runs/``.
-
-The planned size is therefore about 36,000 cells in each partition and
-45,000 at the top, some 190,000 placed in all, and not the first estimate. The
-partition run ``base`` of 2026-12-24 (routed, with two ECO rounds) holds 38,154
-placed cells as sign-off counts them, 29,960 of them logic cells, and the top
-run ``t4`` of 2026-12-23 21:02 placed 44,585 in the spine. The partition is larger
-because ``delivery`` keeps the per-source list heads, tails and token bits in
-flops (about 4,300), and the read window and the R capture register add
-about 200 more. The spine is larger because of the head queues (4,416 flops),
-the merge's per-entry due bits and copies of the expected number, and the
-return port's straight path. Sign-off's size check counts logic cells
-without buffers and ties against 1.5 times the planned figure; the top's
-whole run of 2026-12-23 12:19 counted 31,880 against at most 48,000.
+in ``stride_walker``. It was planned at 32 and allowed from 16 to 48, to be
+set after the first synthesis to the value that comes nearest the spine's
+estimate. At the first synthesis the spine came to 27,463 cells at 16
+contexts, 32,702 at 32 and 37,598 at 48 (Yosys, RVT, SS, partitions as black
+boxes), already above the estimate at every setting, so we set
+``CONTEXTS = 16`` in ``gather_splitter``. The trial then placed 33,219 cells
+in each partition and 36,269 at the top, 169,145 in all, and the trial size
+record under ``runs/`` gives the power and hold-buffer estimates recounted
+from those counts.
 
 Verification
 ------------
