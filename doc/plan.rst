@@ -749,6 +749,16 @@ The SRAMs alone give 45.6 mW, 0.75 W/mm² on the die. The total gives
 11,600 in the spine (see Size). Leakage at TT is small against these. The total
 is estimated again at the first synthesis and measured on the workload run.
 
+Sign-off measured 150.8 mW at TT for the whole block, 33.73 mW for each
+partition copy with 21.78 mW of it in its four SRAMs (``gather_splitter``
+sign-off of 2026-12-25 00:00 and ``gather_way`` sign-off of 2026-12-24 20:52,
+to be replaced by the release run's). The activity is that of the bench's
+``workload`` run on the final netlist, averaged over the whole run (3,816 ns),
+not over the steady window of 517 to 3,406 ns in which the run measures the
+return port's rate, so it includes the run's start and drain. The partition's
+figure is ``u_way0``'s activity, and the top counts every copy at it. The
+SRAM part rests on their typical-only views and is an estimate.
+
 Timing budgets
 --------------
 

@@ -322,3 +322,12 @@ SS and 5.0 ps at FF (pass), hold-buffer shares 3.5 / 1.1 / 2.9%, SLVT 9.1 /
 15.3 / 10.4% (pass), IR sum 2.39% VDD and 2.29% VSS (pass); flat setup -16.7 ps
 at SS on the two flops fed by ``ret_ready`` and the partition's utilization at
 the floorplan, 54.76%, fail, each with its row in ``signoff/pending``.
+
+The power figures of these two runs (``power_mw``) are sign-off's, at TT, on
+the activity of the bench's ``workload`` run on the final netlist over the
+whole run (3,816 ns, 3,426 cycles), which also measures the return port's
+rate over its steady window (517 to 3,406 ns). Neither configuration sets a
+power window, so the start of the run and its drain are averaged in::
+
+  total  150.8 mW on the run test=workload, mode func, corner TT
+  note   each gather_way counts with the 33.73 mW of its own run

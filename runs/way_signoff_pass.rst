@@ -130,6 +130,9 @@ Sign-off
      - 33.73 mW
      -
 
+Power is sign-off's at TT, on the activity of ``u_way0`` in the bench's
+``workload`` run over the whole run, and rests on the SRAMs' typical-only views.
+
 ``make way-eco`` now runs two whole-route rounds, each with the clock pin slew
 pass and the 20 ps margin, and the threshold swap after them. This database
 had its first two rounds before the clock pass and margin existed, hence its
