@@ -1,0 +1,207 @@
+Gather splitter release 1.0 notes (draft)
+=========================================
+
+Release 1.0 hands off the gather splitter, ``gather_splitter``, on ASAP7 at
+900 MHz: a spine and four mirrored copies of the hardened partition
+``gather_way``, which together take 2D read bursts from the imaging DMA
+masters, read them as 64-byte fragments over four AXI4 memory ports and
+return the data to each master in raster order on one 256-bit port.
+
+This is a draft. The release run (``make signoff`` from a clean checkout, then
+``make handoff``) has not been made. Each place that needs a figure of that
+run is marked *release run: to fill*, and the figure beside it is the last
+landed one, with the run that made it.
+
+Contents
+--------
+
+- The RTL, one module per file, and its self-checking top-level testbench,
+  unit benches, reference model and the two rumur models of the ordering
+  protocol.
+- Constraints for the ``func`` and ``shift`` modes of both levels, the flow
+  scripts from synthesis to the ECO stage, and the sign-off configurations.
+- The hand-off views that ``make handoff`` collects in ``build/handoff``:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 70
+
+     * - Level
+       - Views
+     * - ``gather_way``
+       - GDS, LEF abstract, Liberty at SS, TT and FF with the insertion file
+         of each, final netlist, SPEF at SS, TT and FF, SDC of each mode and
+         corner, pin order
+     * - ``gather_splitter``
+       - GDS with the four partitions merged, final netlist, SPEF at SS and
+         FF, SDC of each mode and corner, pin order
+     * - Flat assembly
+       - Both netlists in one file, one SPEF of the four-copy assembly, and the
+         flat timing and clock reports at SS and FF
+
+- The documents: the plan, the interface, the ordering protocol notes, the
+  design review table and the integration notes, and ``runs/`` with the run
+  table and a record of each run that decided something.
+
+The RTL was frozen at commit "Return pipe resets ret_last and ret_error" and
+has since changed for the review findings R9 to R13 and for one failing bench
+test (the register port reads 0 while it is in reset).
+
+Release run
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release run
+     - Last landed
+   * - Commit
+     - *release run: to fill*
+     - the databases below were built from several commits, with ECO rounds
+       run by hand (see Open items)
+   * - ``gather_way`` verdict
+     - *release run: to fill*
+     - SIGNOFF PASS, 29 passed, whole run of 2026-12-24 20:52
+   * - ``gather_splitter`` verdict
+     - *release run: to fill*
+     - SIGNOFF PASS, 30 passed, whole run of 2026-12-25 00:00
+   * - Own scripts (``make signoff-own``)
+     - *release run: to fill*
+     - 2026-12-25 00:00 and 00:47: scan shift, four-state, flat clock, model
+       insertion, shares and IR sum pass; flat timing and floorplan fail
+   * - ``make handoff`` listing (``views.txt``)
+     - *release run: to fill*
+     - not built
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - Target
+     - Limit
+     - Release run
+     - Last landed (run)
+   * - Return port rate, even spread
+     - 0.99 beats a cycle
+     - *to fill*
+     - 1.000 (bench ``workload``, whole sign-off of 2026-12-25 00:00)
+   * - Next-beat latency
+     - 8 cycles
+     - *to fill*
+     - 8, 39 under contention (the same)
+   * - Setup / hold, partition
+     - no violation
+     - *to fill*
+     - +4.7 ps SS / +4.1 ps FF (``gather_way`` 2026-12-24 20:52)
+   * - Setup / hold, top
+     - no violation
+     - *to fill*
+     - +8.2 ps SS / +9.0 ps FF (``gather_splitter`` 2026-12-25 00:00)
+   * - Setup / hold, flat
+     - no violation
+     - *to fill*
+     - -16.7 ps SS on 2 endpoints / met (own flat timing, 2026-12-25 00:00)
+   * - Clock insertion, flat
+     - 595 ps
+     - *to fill*
+     - 472.8 ps SS (own flat clock, the same)
+   * - Clock skew, flat
+     - 100 ps
+     - *to fill*
+     - 94.6 ps SS (the same)
+   * - Model against flat insertion
+     - 20 ps
+     - *to fill*
+     - 10.4 ps SS, 5.0 ps FF (own model insertion, the same)
+   * - Hold buffers
+     - 10% of cell area
+     - *to fill*
+     - 3.5% partition, 1.1% top, 2.9% flat (own shares, 2026-12-25 00:47)
+   * - SLVT share
+     - 25% of cells
+     - *to fill*
+     - 9.1% partition, 15.3% top, 10.4% flat (the same)
+   * - IR drop
+     - 0.5% + 2.5%, 3% added
+     - *to fill*
+     - 0.36% partition, 2.21% top, 2.39% added, VDD (sign-off runs and own IR
+       sum, 00:47)
+   * - Partition utilization
+     - 54%
+     - *to fill*
+     - 54.76% at the floorplan (own floorplan check, 00:47)
+   * - Channel between partitions
+     - 12 um
+     - *to fill*
+     - 6.024 um (the same)
+   * - Scan shift, four-state
+     - every chain, no unknown
+     - *to fill*
+     - 48 of 48 chains, 0 unknown (``make signoff-own``, 00:00)
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - *to fill*
+     - top 96.7% / 90%, partition 96.7% / 100%
+   * - Line and branch coverage
+     - 90%
+     - *to fill*
+     - 100% at both levels
+
+Power is sign-off's at TT, 150.8 mW for the whole block (*release run: to
+fill*), taken from the activity of the bench's ``workload`` run over the whole
+run rather than over its steady window, so the start and drain of the run are
+averaged in. The SRAM part rests on typical-only views and is an estimate.
+
+What was run for this draft
+---------------------------
+
+On branch ``release-docs``, from the landed databases of the runs above:
+
+- the partition's unit bench with its new reset tests, 60 seeds
+  (``make unit``, group ``way``), all passing;
+- the project's own checks on their fault cases, recorded in the run record
+  "Own checks on their fault cases" under ``runs/``.
+
+The sign-off bench was not run again, because no test of it changed. No
+flow step was run.
+
+Open items
+----------
+
+These stand in ``signoff/pending`` or in the README, and are open at this
+draft:
+
+- Flat setup misses by 16.7 ps at SS on two flops of ``u_return_pipe`` fed by
+  the input ``ret_ready``. The flat reference arrival is the mean over every
+  flop of the assembly, about 30 ps later than the top's own, which meets the
+  path. A delay at the spine's clock root has not been tried.
+- The partition's utilization at the floorplan is 54.76% against 54% (53.5 to
+  54.5%) since the RTL fixes of R9 to R13, and the outline is frozen.
+- The signed-off databases were not built by one ``make signoff``: they had
+  three ECO rounds at each level where ``make way-eco`` runs two and
+  ``make top-eco`` one, the partition got its split table vias as an ECO
+  stage, and the top's flat clock window ran in its third round only. The
+  release run is the first clean build with the current scripts.
+- Twenty partition outputs reach their pins through 10 to 35 fF of wire from
+  their output buffers. The views carry it correctly, and the top's worst
+  setup path runs through one of them.
+- ``flow/gather_splitter/pre_clock_tree.tcl`` keeps its own copy of the clock
+  gate clone code that ``flow/common/clone_gates.tcl`` holds.
+- Four mutants survive, none of which changes an output (the run record of
+  the mutant survivors gives each).
+- The fixes of R9 to R13 and the way's round-robin rule have not had a review
+  of their own.
+- Neither sign-off configuration sets a power window, so the power figure
+  averages the workload run's start and drain with its steady traffic.
+- The SoC's bump map is not known, so the IR drop rests on an assumed bump
+  array and must be run again. Current density is not checked, and no scan
+  test patterns are delivered.
+
+The design is not signed off until one ``make signoff`` from a clean
+checkout gives SIGNOFF PASS at both levels and the project's own scripts
+pass.
