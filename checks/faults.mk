@@ -1,9 +1,9 @@
 # OWN CHECKS ON FAULT CASES
 # Each case in tests/cases/faults damages one input, and its check must fail with the line that names
 # the damage. check-faults needs no routed database: the scan shift and four-state checks read the
-# netlist written from the partition's placed database, and the token-holder check and the partition's
-# unit bench are rebuilt from patched copies of the sources. check-faults-routed needs the final netlists and
-# SPEFs of both levels, and signoff-physical-faults the final databases.
+# netlist written from the partition's placed database, and the unit benches (the token-holder check
+# among them) and the model test run on patched copies of the sources. check-faults-routed needs the
+# final netlists and SPEFs of both levels, and signoff-physical-faults the final databases.
 FAULT_WORK ?= $(BUILD)/faults
 FAULT_WAY_NETLIST ?= $(SCAN_WORK)/gather_way_placed.v
 FAULT_CASES := tests/cases/faults
@@ -12,11 +12,14 @@ FAULT_CASES := tests/cases/faults
 UNIT_FAULTS := \
   "kept_token|token_holders|BENCH FAIL token holders cycle .* holders" \
   "late_token_lanes|way|BENCH FAIL cycle .* token on lane .* after release was not used" \
-  "rready_after_idle|way|BENCH FAIL cycle .* first R beat after release .* not taken"
+  "rready_after_idle|way|BENCH FAIL cycle .* first R beat after release .* not taken" \
+  "skipped_expect|merge|.*%Fatal: .* out of order or wrong" \
+  "token_with_record|router|.*%Fatal: .* frag_token for a token already held" \
+  "swapped_hash|walker|.*%Fatal: .* fragment sent to the wrong way"
 
 .PHONY: check-faults check-faults-routed
 
-check-faults: $(FAULT_WAY_NETLIST)
+check-faults: $(FAULT_WAY_NETLIST) $(BUILD)/venv/bin/pytest
 	@mkdir -p $(FAULT_WORK)
 	$(PYTHON) $(FAULT_CASES)/break_scan_chain.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/broken_chain.v --mode break
 	$(PYTHON) $(FAULT_CASES)/break_scan_chain.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/inverted_chain.v --mode invert
@@ -29,6 +32,9 @@ check-faults: $(FAULT_WAY_NETLIST)
 	  cp -r rtl tb tests designs $(FAULT_WORK)/$$name/ && \
 	  patch -d $(FAULT_WORK)/$$name -p1 --quiet < $(FAULT_CASES)/$$name.patch || exit 1; \
 	done
+	rm -rf $(FAULT_WORK)/short_model_hash && mkdir -p $(FAULT_WORK)/short_model_hash
+	cp -r model tests $(FAULT_WORK)/short_model_hash/
+	patch -d $(FAULT_WORK)/short_model_hash -p1 --quiet < $(FAULT_CASES)/short_model_hash.patch
 	@status=0; \
 	for fault in "scan_shift --way $(FAULT_WORK)/broken_chain.v|FAIL gather_way chain .*reaches nothing" \
 	             "scan_shift --way $(FAULT_WORK)/inverted_chain.v|FAIL gather_way chain .* odd number of inverters" \
@@ -57,6 +63,14 @@ check-faults: $(FAULT_WAY_NETLIST)
 	    echo "fault missed by the $$group unit bench: $$name exited $$code, see $(FAULT_WORK)/$$name.txt"; status=1; \
 	  fi; \
 	done; \
+	(cd $(FAULT_WORK)/short_model_hash && $(BUILD)/venv/bin/pytest -q tests/test_model.py) \
+	  > $(FAULT_WORK)/short_model_hash.txt 2>&1; \
+	code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "^FAILED tests/test_model.py::test_way_hash" $(FAULT_WORK)/short_model_hash.txt; then \
+	  echo "fault caught by the model test: short_model_hash: $$(grep -m1 "^FAILED" $(FAULT_WORK)/short_model_hash.txt)"; \
+	else \
+	  echo "fault missed by the model test: short_model_hash exited $$code, see $(FAULT_WORK)/short_model_hash.txt"; status=1; \
+	fi; \
 	exit $$status
 
 # The flat checks on damaged copies of the final netlists and SPEFs. Each case names the check that
@@ -84,3 +98,26 @@ check-faults-routed:
 	  fi; \
 	done; \
 	exit $$status
+
+# HAND-OFF LISTING
+# make handoff lists the views only if each level's sign-off run read the final database that is
+# handed off. A copy of the partition's database with one byte appended must be refused.
+HANDOFF_FAULT_WORK ?= $(FAULT_WORK)/handoff
+HANDOFF_FAULT_DATABASE ?= $(WAY_RESULTS)/6_final.odb
+
+.PHONY: check-faults-handoff
+
+check-faults-handoff:
+	@mkdir -p $(HANDOFF_FAULT_WORK)/views $(HANDOFF_FAULT_WORK)/gather_way/changed
+	cp $(HANDOFF_FAULT_DATABASE) $(HANDOFF_FAULT_WORK)/gather_way/changed/6_final.odb
+	printf x >> $(HANDOFF_FAULT_WORK)/gather_way/changed/6_final.odb
+	echo view > $(HANDOFF_FAULT_WORK)/views/view.txt
+	@$(PYTHON) flow/handoff/listing.py --folder $(HANDOFF_FAULT_WORK)/views --commit fault \
+	  --signoff $(HANDOFF_SIGNOFF)/gather_way --database $(HANDOFF_FAULT_WORK)/gather_way/changed/6_final.odb \
+	  > $(HANDOFF_FAULT_WORK)/listing.txt 2>&1; \
+	code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "did not read" $(HANDOFF_FAULT_WORK)/listing.txt; then \
+	  echo "fault caught by the hand-off listing: changed database: $$(grep -m1 "did not read" $(HANDOFF_FAULT_WORK)/listing.txt)"; \
+	else \
+	  echo "fault missed by the hand-off listing: changed database exited $$code, see $(HANDOFF_FAULT_WORK)/listing.txt"; exit 1; \
+	fi

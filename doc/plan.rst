@@ -1159,8 +1159,9 @@ reset tables of Gather splitter interface allow. Ports that only present
    * - ``frst_n`` of ``gather_splitter``
      - ``mN_axi_`` R, all four
      - ``rready`` high from cycle 5, first R beat taken when offered
-     - ``reset_access`` with memories at zero latency; the memory model fails
-       any run in which ``rready`` is low in cycle 5
+     - ``reset_access``, after each of its three resets (two of them with
+       memories at zero latency); the memory model fails any run in which
+       ``rready`` is low in cycle 5
    * - ``frst_n`` of ``gather_way``
      - ``frag_``
      - first ``frag_credit`` in cycle 2, fragment with its token in that cycle
@@ -1225,7 +1226,7 @@ Each level has a sign-off configuration that includes its limits:
    :widths: 28 18 14 20 20
 
    * - Level
-     - Cell ceiling
+     - Planned cells
      - IR share
      - Signal layers
      - Supply layers
