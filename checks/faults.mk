@@ -74,13 +74,19 @@ check-faults: $(FAULT_WAY_NETLIST) $(BUILD)/venv/bin/pytest
 	exit $$status
 
 # The flat checks on damaged copies of the final netlists and SPEFs. Each case names the check that
-# must fail, and a failure other than "cannot run" must be printed.
+# must fail and the line, in that check's output, that shows the damage: the clean assembly already
+# fails flat setup, so a failure alone proves nothing.
+FLAT_FAULTS ?= \
+  "boundary-spef|flat_timing|failed: .* loaded nets without parasitics" \
+  "data-delay|flat_timing|-[0-9.]+ +func slow +.*-> u_way0/frag_valid_q" \
+  "clock-delay|flat_clock|failed: clock skew" \
+  "sram-clock-delay|model_insertion|failed: largest flat to view difference"
+
 check-faults-routed:
 	@mkdir -p $(FAULT_WORK)/flat
 	@status=0; \
-	for fault in "boundary-spef|flat_timing" "data-delay|flat_timing" "clock-delay|flat_clock" \
-	             "sram-clock-delay|model_insertion"; do \
-	  name=$${fault%%|*}; check=$${fault#*|}; \
+	for fault in $(FLAT_FAULTS); do \
+	  name=$${fault%%|*}; rest=$${fault#*|}; check=$${rest%%|*}; expected=$${rest#*|}; \
 	  if ! $(PYTHON) $(FAULT_CASES)/flat_timing_faults.py $$name --way-netlist $(FLAT_WAY_NETLIST) \
 	    --way-spef $(FLAT_WAY_SPEF) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	    --out $(FAULT_WORK)/flat/$$name > $(FAULT_WORK)/flat/$$name.inputs 2>&1; then \
@@ -91,10 +97,10 @@ check-faults-routed:
 	  FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/signoff/$$check.py $$inputs $$extra --sessions $(OWN_SESSIONS) \
 	    --threads $(OWN_THREADS) --work $(FAULT_WORK)/flat/$$name > $(FAULT_WORK)/flat/$$name.txt 2>&1; \
 	  code=$$?; \
-	  if [ $$code -ne 0 ] && grep "^  failed: " $(FAULT_WORK)/flat/$$name.txt | grep -vq "cannot run"; then \
-	    echo "fault caught by $$check: $$name: $$(grep -m1 "^  failed: " $(FAULT_WORK)/flat/$$name.txt)"; \
+	  if [ $$code -ne 0 ] && grep -Eq -- "$$expected" $(FAULT_WORK)/flat/$$name.txt; then \
+	    echo "fault caught by $$check: $$name: $$(grep -Em1 -- "$$expected" $(FAULT_WORK)/flat/$$name.txt)"; \
 	  else \
-	    echo "fault missed by $$check: $$name exited $$code, see $(FAULT_WORK)/flat/$$name.txt"; status=1; \
+	    echo "fault missed by $$check: $$name exited $$code without '$$expected', see $(FAULT_WORK)/flat/$$name.txt"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

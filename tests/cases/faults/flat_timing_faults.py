@@ -17,6 +17,23 @@ def verilog_name(spef_name):
     return re.sub(r"\\(.)", r"\1", spef_name)
 
 
+def name_map(text):
+    """The SPEF's *NAME_MAP as index to name and name to index, both empty when it has none."""
+    found = re.search(r"^\*NAME_MAP\n(.*?)\n(?=\*[A-Z])", text, re.M | re.S)
+    indices = {}
+    if found:
+        for line in found.group(1).splitlines():
+            parts = line.split(None, 1)
+            if len(parts) == 2:
+                indices[parts[0]] = parts[1].strip()
+    return indices, {name: index for index, name in indices.items()}
+
+
+def spef_reference(text, name):
+    """How the SPEF writes an instance or net: its *NAME_MAP index where it has one."""
+    return name_map(text)[1].get(name, name)
+
+
 def verilog_token(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
 
@@ -47,7 +64,8 @@ def insert_chain(netlist, spef, module, instance, pin, count, prefix):
     cells = [f"wire {net};" for net in nets]
     source = connection.group(1).strip()
     for index, net in enumerate(nets):
-        cells.append(f" {DELAY_CELL} {prefix}_cell_{index} (.A({source}), .Y({net}));")
+        # An escaped net name ends at white space, so one is kept before the parenthesis.
+        cells.append(f" {DELAY_CELL} {prefix}_cell_{index} (.A({source} ), .Y({net}));")
         source = net
     text = netlist_text[:start] + block + netlist_text[end:]
     closing = re.search(rf"^module {module}\b.*?^endmodule", text, re.M | re.S)
@@ -55,7 +73,7 @@ def insert_chain(netlist, spef, module, instance, pin, count, prefix):
     netlist.write_text(text)
 
     # PARASITICS
-    node = f"{instance}:{pin}"
+    node = f"{spef_reference(spef_text, instance)}:{pin}"
     for net_start, net_end in spef_nets(spef_text):
         body = spef_text[net_start:net_end]
         if re.search(rf"^\*I {re.escape(node)} ", body, re.M):
@@ -78,12 +96,13 @@ def insert_chain(netlist, spef, module, instance, pin, count, prefix):
 def drop_boundary(spef, instance, damaged):
     """The top's SPEF without the nets that reach one partition copy, as if its pins had not been extracted."""
     text = spef.read_text()
+    reference = spef_reference(text, instance)
     kept = []
     last = 0
     dropped = 0
     for start, end in spef_nets(text):
         kept.append(text[last:start])
-        if re.search(rf"^\*I {re.escape(instance)}:", text[start:end], re.M):
+        if re.search(rf"^\*I {re.escape(reference)}:", text[start:end], re.M):
             dropped += 1
         else:
             kept.append(text[start:end])
@@ -94,10 +113,11 @@ def drop_boundary(spef, instance, damaged):
 
 
 def first_pin(spef, pattern):
-    found = re.search(pattern, spef.read_text(), re.M)
+    text = spef.read_text()
+    found = re.search(pattern, text, re.M)
     if not found:
         raise SystemExit(f"no pin like {pattern} in {spef}")
-    return found.group(1), found.group(2)
+    return name_map(text)[0].get(found.group(1), found.group(1)), found.group(2)
 
 
 def main():
