@@ -388,7 +388,10 @@ functional mode.
      - 838 or 839
      - south edge
 
-``scan_en`` is on the south edge. The kit's scan flop has only a QN output, so
+The spine's chain lengths are from the top's scan report (run ``base``,
+*landed run*), and the partition's, 6,707 flops in 8 chains, from the scan
+shift check. ``scan_en`` is on
+the south edge. The kit's scan flop has only a QN output, so
 each flop inverts on the scan path and a chain of odd length inverts. A shift
 simulation of the final netlists passed 48 of 48 chains, the 8 of the
 partition alone and the 40 of the block (``make signoff-own``, 2026-12-25

@@ -1185,8 +1185,11 @@ cover them.
 The bench runs on the RTL and on the netlists. The 8-cycle checker has a fault
 test of its own, a delayed beat that it must report. Every other check that we
 wrote has a fault case in ``tests/cases/faults`` on which it must fail:
-``make check-faults`` runs those that need no routed database,
-``make check-faults-routed`` and ``make signoff-physical-faults`` the rest.
+``make check-faults`` runs those that need no routed database (the scan
+shift and four-state checks, every unit bench and the model test), and
+``make check-faults-routed``, ``make signoff-physical-faults`` and
+``make check-faults-handoff`` the rest. The run record "Own checks on their
+fault cases" lists each check with its failing line.
 
 Two rumur models check the ordering protocol at the smallest size at which
 requests collide. ``messages`` models the messages between walker, token

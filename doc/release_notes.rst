@@ -70,7 +70,7 @@ Release run
    * - Own scripts (``make signoff-own``)
      - *release run: to fill*
      - 2026-12-25 00:00 and 00:47: scan shift, four-state, flat clock, model
-       insertion, shares and IR sum pass; flat timing and floorplan fail
+       insertion, shares and IR sum pass, and flat timing and floorplan fail
    * - ``make handoff`` listing (``views.txt``)
      - *release run: to fill*
      - not built
@@ -160,15 +160,19 @@ averaged in. The SRAM part rests on typical-only views and is an estimate.
 What was run for this draft
 ---------------------------
 
-On branch ``release-docs``, from the landed databases of the runs above:
+On branch ``release-docs``, on the landed databases of the runs above:
 
-- the partition's unit bench with its new reset tests, 60 seeds
-  (``make unit``, group ``way``), all passing;
-- the project's own checks on their fault cases, recorded in the run record
-  "Own checks on their fault cases" under ``runs/``.
+- ``make unit`` on clean sources, every group passing, with the partition's
+  new reset tests (tokens on the three sender lanes in cycle 1 after its
+  reset, the first R beat taken when offered) on 60 seeds;
+- the model test, 8 of 8;
+- every own check on its fault cases: ``make check-faults`` (12 cases),
+  ``make signoff-physical-faults`` (4), ``make check-faults-handoff`` (1) and
+  ``make check-faults-routed`` (4), as the run record "Own checks on their
+  fault cases" gives.
 
-The sign-off bench was not run again, because no test of it changed. No
-flow step was run.
+The sign-off bench was not run again, because no test of it changed. No flow
+step and no ``signoff run`` was made.
 
 Open items
 ----------

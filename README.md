@@ -76,7 +76,7 @@ routed partition's final database; its sign-off read the final ones.
 - `rtl/`: the RTL, one module per file. `tb/`: the self-checking top-level bench and the macro
   models. `model/`: the Python reference model and the rumur models of the ordering protocol.
 - `doc/`: the specification (the plan, the interface and the ordering protocol notes), the design
-  review table and the integration notes.
+  review table, the integration notes and the draft release notes for 1.0.
 - `constraints/`: SDC by level and mode. `flow/`: OpenROAD-flow-scripts configuration and hooks for
   both levels. `signoff/`: sign-off configurations and the locked limits. `checks/`: the project's
   own checks. `runs/`: run records, the runs table and layout pictures.
@@ -141,3 +141,6 @@ that target). `build/` holds every result and is not committed.
   (the value that its tie sets).
 - The fixes of R9 to R13 and the interface's new round-robin rule for a way have not had a review
   of their own.
+- Power (150.8 mW at TT, top sign-off of 2026-12-25 00:00) comes from the bench's `workload` run,
+  which also measures the return port's rate, but is averaged over the whole run (3,816 ns) and not
+  over its steady window (517 to 3,406 ns): neither sign-off configuration sets a power window.
