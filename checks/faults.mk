@@ -80,7 +80,7 @@ FLAT_FAULTS ?= \
   "boundary-spef|flat_timing|failed: .* loaded nets without parasitics" \
   "data-delay|flat_timing|-[0-9.]+ +func slow +.*-> u_way0/frag_valid_q" \
   "clock-delay|flat_clock|failed: clock skew" \
-  "sram-clock-delay|model_insertion|failed: largest flat to view difference"
+  "sram-clock-delay|model_insertion|failed: .* sram .* insertion is .* off the view's"
 
 check-faults-routed:
 	@mkdir -p $(FAULT_WORK)/flat

@@ -82,13 +82,17 @@ def insert_chain(netlist, spef, module, instance, pin, count, prefix):
         raise SystemExit(f"no net reaches {node} in {spef}")
     changed = re.sub(rf"^\*I {re.escape(node)} I.*$", f"*I {prefix}_cell_0:A I *D {DELAY_CELL}", body, flags=re.M)
     changed = re.sub(rf"(?<=\s){re.escape(node)}(?=\s)", f"{prefix}_cell_0:A", changed)
+    # Half a femtofarad on each new net, in the SPEF's own capacitance unit
+    unit = re.search(r"^\*C_UNIT (\S+) (PF|FF)", spef_text, re.M)
+    femtofarad = 1.0 if unit is None else (1e-3 if unit.group(2) == "PF" else 1.0) / float(unit.group(1))
+    cap = f"{0.5 * femtofarad:g}"
     added = []
     for index, net in enumerate(nets):
         load = f"{prefix}_cell_{index + 1}:A" if index + 1 < count else node
         cell = DELAY_CELL if index + 1 < count else re.search(rf"^\*I {re.escape(node)} I.*\*D (\S+)", body, re.M).group(1)
         added.append("\n".join([
-            f"*D_NET {net} 0.5", "*CONN", f"*I {prefix}_cell_{index}:Y O *D {DELAY_CELL}", f"*I {load} I *D {cell}",
-            "*CAP", f"1 {net}:1 0.5", "*RES", f"1 {prefix}_cell_{index}:Y {net}:1 0.01", f"2 {net}:1 {load} 0.01",
+            f"*D_NET {net} {cap}", "*CONN", f"*I {prefix}_cell_{index}:Y O *D {DELAY_CELL}", f"*I {load} I *D {cell}",
+            "*CAP", f"1 {net}:1 {cap}", "*RES", f"1 {prefix}_cell_{index}:Y {net}:1 0.01", f"2 {net}:1 {load} 0.01",
             "*END", ""]))
     spef.write_text(spef_text[:net_start] + changed + "\n\n" + "\n".join(added) + spef_text[net_end:])
 
