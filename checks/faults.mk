@@ -1,26 +1,40 @@
 # OWN CHECKS ON FAULT CASES
 # Each case in tests/cases/faults damages one input, and its check must fail with the line that names
 # the damage. check-faults needs no routed database: the scan shift and four-state checks read the
-# netlist written from the partition's placed database, and the token-holder check rebuilds the
-# top-level bench from a patched copy of the sources. check-faults-routed needs the final netlists and
-# SPEFs of both levels, and signoff-physical-faults the final databases.
+# netlist written from the partition's placed database, and the unit benches (the token-holder check
+# among them) and the model test run on patched copies of the sources. check-faults-routed needs the
+# final netlists and SPEFs of both levels, and signoff-physical-faults the final databases.
 FAULT_WORK ?= $(BUILD)/faults
 FAULT_WAY_NETLIST ?= $(SCAN_WORK)/gather_way_placed.v
 FAULT_CASES := tests/cases/faults
 
+# RTL patches for the unit benches: patch, unit group, failing line
+UNIT_FAULTS := \
+  "kept_token|token_holders|BENCH FAIL token holders cycle .* holders" \
+  "late_token_lanes|way|BENCH FAIL cycle .* token on lane .* after release was not used" \
+  "rready_after_idle|way|BENCH FAIL cycle .* first R beat after release .* not taken" \
+  "skipped_expect|merge|.*%Fatal: .* out of order or wrong" \
+  "token_with_record|router|.*%Fatal: .* frag_token for a token already held" \
+  "swapped_hash|walker|.*%Fatal: .* fragment sent to the wrong way"
+
 .PHONY: check-faults check-faults-routed
 
-check-faults: $(FAULT_WAY_NETLIST)
+check-faults: $(FAULT_WAY_NETLIST) $(BUILD)/venv/bin/pytest
 	@mkdir -p $(FAULT_WORK)
 	$(PYTHON) $(FAULT_CASES)/break_scan_chain.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/broken_chain.v --mode break
 	$(PYTHON) $(FAULT_CASES)/break_scan_chain.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/inverted_chain.v --mode invert
 	$(PYTHON) $(FAULT_CASES)/scan_chain_order.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/unbalanced_chains.v --mode balance
 	$(PYTHON) $(FAULT_CASES)/scan_chain_order.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/joined_chains.v --mode count
 	$(PYTHON) $(FAULT_CASES)/unreset_control_flop.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/unreset_flop.v
-	rm -rf $(FAULT_WORK)/kept_token
-	mkdir -p $(FAULT_WORK)/kept_token
-	cp -r rtl tb tests designs $(FAULT_WORK)/kept_token/
-	patch -d $(FAULT_WORK)/kept_token -p1 --quiet < $(FAULT_CASES)/kept_token.patch
+	for case in $(UNIT_FAULTS); do \
+	  name=$${case%%|*}; \
+	  rm -rf $(FAULT_WORK)/$$name && mkdir -p $(FAULT_WORK)/$$name && \
+	  cp -r rtl tb tests designs $(FAULT_WORK)/$$name/ && \
+	  patch -d $(FAULT_WORK)/$$name -p1 --quiet < $(FAULT_CASES)/$$name.patch || exit 1; \
+	done
+	rm -rf $(FAULT_WORK)/short_model_hash && mkdir -p $(FAULT_WORK)/short_model_hash
+	cp -r model tests $(FAULT_WORK)/short_model_hash/
+	patch -d $(FAULT_WORK)/short_model_hash -p1 --quiet < $(FAULT_CASES)/short_model_hash.patch
 	@status=0; \
 	for fault in "scan_shift --way $(FAULT_WORK)/broken_chain.v|FAIL gather_way chain .*reaches nothing" \
 	             "scan_shift --way $(FAULT_WORK)/inverted_chain.v|FAIL gather_way chain .* odd number of inverters" \
@@ -38,24 +52,41 @@ check-faults: $(FAULT_WAY_NETLIST)
 	    echo "fault missed by $$check: $$name exited $$code without '$$expected', see $(FAULT_WORK)/$$name.txt"; status=1; \
 	  fi; \
 	done; \
-	(cd $(FAULT_WORK)/kept_token && UNIT_GROUPS=token_holders bash tests/unit/run.sh build/unit) \
-	  > $(FAULT_WORK)/kept_token.txt 2>&1; \
+	for case in $(UNIT_FAULTS); do \
+	  name=$${case%%|*}; rest=$${case#*|}; group=$${rest%%|*}; expected=$${rest#*|}; \
+	  (cd $(FAULT_WORK)/$$name && UNIT_GROUPS=$$group WAY_SEEDS=1 bash tests/unit/run.sh build/unit) \
+	    > $(FAULT_WORK)/$$name.txt 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q "^$$expected" $(FAULT_WORK)/$$name.txt; then \
+	    echo "fault caught by the $$group unit bench: $$name: $$(grep -m1 "^$$expected" $(FAULT_WORK)/$$name.txt)"; \
+	  else \
+	    echo "fault missed by the $$group unit bench: $$name exited $$code, see $(FAULT_WORK)/$$name.txt"; status=1; \
+	  fi; \
+	done; \
+	(cd $(FAULT_WORK)/short_model_hash && $(BUILD)/venv/bin/pytest -q tests/test_model.py) \
+	  > $(FAULT_WORK)/short_model_hash.txt 2>&1; \
 	code=$$?; \
-	if [ $$code -ne 0 ] && grep -q "^BENCH FAIL token holders cycle .* holders" $(FAULT_WORK)/kept_token.txt; then \
-	  echo "fault caught by token_holder_check: kept_token: $$(grep -m1 "^BENCH FAIL token holders" $(FAULT_WORK)/kept_token.txt)"; \
+	if [ $$code -ne 0 ] && grep -q "^FAILED tests/test_model.py::test_way_hash" $(FAULT_WORK)/short_model_hash.txt; then \
+	  echo "fault caught by the model test: short_model_hash: $$(grep -m1 "^FAILED" $(FAULT_WORK)/short_model_hash.txt)"; \
 	else \
-	  echo "fault missed by token_holder_check: kept_token exited $$code, see $(FAULT_WORK)/kept_token.txt"; status=1; \
+	  echo "fault missed by the model test: short_model_hash exited $$code, see $(FAULT_WORK)/short_model_hash.txt"; status=1; \
 	fi; \
 	exit $$status
 
 # The flat checks on damaged copies of the final netlists and SPEFs. Each case names the check that
-# must fail, and a failure other than "cannot run" must be printed.
+# must fail and the line, in that check's output, that shows the damage: the clean assembly already
+# fails flat setup, so a failure alone proves nothing.
+FLAT_FAULTS ?= \
+  "boundary-spef|flat_timing|failed: .* loaded nets without parasitics" \
+  "data-delay|flat_timing|-[0-9.]+ +func slow +.*-> u_way0/frag_valid_q" \
+  "clock-delay|flat_clock|failed: clock skew" \
+  "sram-clock-delay|model_insertion|failed: .* sram .* insertion is .* off the view's"
+
 check-faults-routed:
 	@mkdir -p $(FAULT_WORK)/flat
 	@status=0; \
-	for fault in "boundary-spef|flat_timing" "data-delay|flat_timing" "clock-delay|flat_clock" \
-	             "sram-clock-delay|model_insertion"; do \
-	  name=$${fault%%|*}; check=$${fault#*|}; \
+	for fault in $(FLAT_FAULTS); do \
+	  name=$${fault%%|*}; rest=$${fault#*|}; check=$${rest%%|*}; expected=$${rest#*|}; \
 	  if ! $(PYTHON) $(FAULT_CASES)/flat_timing_faults.py $$name --way-netlist $(FLAT_WAY_NETLIST) \
 	    --way-spef $(FLAT_WAY_SPEF) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	    --out $(FAULT_WORK)/flat/$$name > $(FAULT_WORK)/flat/$$name.inputs 2>&1; then \
@@ -66,10 +97,33 @@ check-faults-routed:
 	  FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/signoff/$$check.py $$inputs $$extra --sessions $(OWN_SESSIONS) \
 	    --threads $(OWN_THREADS) --work $(FAULT_WORK)/flat/$$name > $(FAULT_WORK)/flat/$$name.txt 2>&1; \
 	  code=$$?; \
-	  if [ $$code -ne 0 ] && grep "^  failed: " $(FAULT_WORK)/flat/$$name.txt | grep -vq "cannot run"; then \
-	    echo "fault caught by $$check: $$name: $$(grep -m1 "^  failed: " $(FAULT_WORK)/flat/$$name.txt)"; \
+	  if [ $$code -ne 0 ] && grep -Eq -- "$$expected" $(FAULT_WORK)/flat/$$name.txt; then \
+	    echo "fault caught by $$check: $$name: $$(grep -Em1 -- "$$expected" $(FAULT_WORK)/flat/$$name.txt)"; \
 	  else \
-	    echo "fault missed by $$check: $$name exited $$code, see $(FAULT_WORK)/flat/$$name.txt"; status=1; \
+	    echo "fault missed by $$check: $$name exited $$code without '$$expected', see $(FAULT_WORK)/flat/$$name.txt"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
+
+# HAND-OFF LISTING
+# make handoff lists the views only if each level's sign-off run read the final database that is
+# handed off. A copy of the partition's database with one byte appended must be refused.
+HANDOFF_FAULT_WORK ?= $(FAULT_WORK)/handoff
+HANDOFF_FAULT_DATABASE ?= $(WAY_RESULTS)/6_final.odb
+
+.PHONY: check-faults-handoff
+
+check-faults-handoff:
+	@mkdir -p $(HANDOFF_FAULT_WORK)/views $(HANDOFF_FAULT_WORK)/gather_way/changed
+	cp $(HANDOFF_FAULT_DATABASE) $(HANDOFF_FAULT_WORK)/gather_way/changed/6_final.odb
+	printf x >> $(HANDOFF_FAULT_WORK)/gather_way/changed/6_final.odb
+	echo view > $(HANDOFF_FAULT_WORK)/views/view.txt
+	@$(PYTHON) flow/handoff/listing.py --folder $(HANDOFF_FAULT_WORK)/views --commit fault \
+	  --signoff $(HANDOFF_SIGNOFF)/gather_way --database $(HANDOFF_FAULT_WORK)/gather_way/changed/6_final.odb \
+	  > $(HANDOFF_FAULT_WORK)/listing.txt 2>&1; \
+	code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "did not read" $(HANDOFF_FAULT_WORK)/listing.txt; then \
+	  echo "fault caught by the hand-off listing: changed database: $$(grep -m1 "did not read" $(HANDOFF_FAULT_WORK)/listing.txt)"; \
+	else \
+	  echo "fault missed by the hand-off listing: changed database exited $$code, see $(HANDOFF_FAULT_WORK)/listing.txt"; exit 1; \
+	fi

@@ -749,6 +749,16 @@ The SRAMs alone give 45.6 mW, 0.75 W/mm² on the die. The total gives
 11,600 in the spine (see Size). Leakage at TT is small against these. The total
 is estimated again at the first synthesis and measured on the workload run.
 
+Sign-off measured 150.8 mW at TT for the whole block, 33.73 mW for each
+partition copy with 21.78 mW of it in its four SRAMs (``gather_splitter``
+sign-off of 2026-12-25 00:00 and ``gather_way`` sign-off of 2026-12-24 20:52,
+to be replaced by the release run's). The activity is that of the bench's
+``workload`` run on the final netlist, averaged over the whole run (3,816 ns),
+not over the steady window of 517 to 3,406 ns in which the run measures the
+return port's rate, so it includes the run's start and drain. The partition's
+figure is ``u_way0``'s activity, and the top counts every copy at it. The
+SRAM part rests on their typical-only views and is an estimate.
+
 Timing budgets
 --------------
 
@@ -947,40 +957,78 @@ not.
 Size
 ----
 
-The estimate is about 24,000 cells in each partition and 16,000 in the spine,
-112,000 placed. The sign-off ceilings are 48,000 cells for ``gather_way`` and
-32,000 for ``gather_splitter``.
+The planned size is about 38,600 placed cells in each partition and 41,200
+in the spine, some 195,600 placed in all, with 16 burst contexts. These are
+the counts of the signed-off databases below. They are the landed runs'
+counts and are to be replaced by those of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 12 13 12 15
+
+   * - Level
+     - Placed cells
+     - Logic cells
+     - Registers
+     - Synthesized
+     - Cell area (um²)
+     - Run
+   * - ``gather_way``, each copy
+     - 38,615
+     - 29,960
+     - 6,707
+     - 33,173
+     - 5,768.2
+     - sign-off of 2026-12-24 20:52, run ``base``
+   * - ``gather_splitter``, spine
+     - 41,162
+     - 32,828
+     - 11,338
+     - 35,437
+     - 7,703.4
+     - sign-off of 2026-12-25 00:00, run ``base`` (trial ``e3``)
+   * - Whole block
+     - 195,622
+     - 152,668
+     - 38,166
+     -
+     -
+     - the two runs, four copies
+
+Logic cells are sign-off's count without buffers and ties. Placed cells
+include the buffers of placement and timing repair, the hold buffers and the
+clock tree, which is why they exceed the synthesized count.
+
+The first estimate was about 24,000 cells in each partition and 16,000 in the
+spine, 112,000 placed. It counted about 3,000 flops in a partition and 7,800
+in the spine outside the contexts. Both levels came out larger for the same
+kind of reason, state that the first count did not hold in flops:
+
+- The partition has 6,707 registers. ``delivery`` keeps, for each of the 64
+  sources, its list head and tail and its token bit in flops, about 4,300 of
+  them, because every source's head must be compared with each arriving beat
+  in one cycle. The read window and the R capture register add about 200
+  more.
+- The spine has 11,338 registers. The merge's head queues alone are 4 ways x 4
+  beats x 276 bits = 4,416 flops, and each entry also keeps its distance to
+  its source's expected number and a due bit, so that the pick closes in one
+  cycle. The walker's 16 contexts take about 120 flops each.
+
+Sign-off's size check counts logic cells against the planned figures in the
+locked limits, 48,000 for ``gather_way`` and 32,000 for ``gather_splitter``,
+and passes up to 1.5 times them (72,000 and 48,000). The partition is well
+under its figure. The spine's 32,828 is 2.6% over its 32,000 and passes.
 
 The sizing parameter is ``CONTEXTS``, the number of concurrent burst contexts
-in ``stride_walker``. It is planned at 32 and allowed from 16 to 48. It is set
-in one place in the RTL, after the first synthesis, to the value that comes
-nearest the spine's estimate, and the run table records it.
-
-Our flop count from the widths in this plan is about 7,800 flops in the spine
-outside the contexts (the head queues are 4,416 of them) and about 120 a
-context, 11,600 at 32 contexts *(estimate)*. Wide registers need little logic
-around them, but the spine is likely to come out above 16,000 cells at 32
-contexts. Each step of 16 contexts moves the spine by about 1,900 flops.
-
-At the first synthesis the spine came to 27,463 cells at 16 contexts, 32,702
-at 32 and 37,598 at 48 (Yosys, RVT, SS, partitions as black boxes), so we set
-``CONTEXTS = 16``. The trial placed 33,219 cells in each partition and 36,269
-at the top, 169,145 in all, 1.5 times the estimate. The counts, the power and
-hold-buffer estimates recounted from them, and the runs that gave them are in
-the trial size record under ``runs/``.
-
-The planned size is therefore about 36,000 cells in each partition and
-45,000 at the top, some 190,000 placed in all, and not the first estimate. The
-partition run ``base`` of 2026-12-24 (routed, with two ECO rounds) holds 38,154
-placed cells as sign-off counts them, 29,960 of them logic cells, and the top
-run ``t4`` of 2026-12-23 21:02 placed 44,585 in the spine. The partition is larger
-because ``delivery`` keeps the per-source list heads, tails and token bits in
-flops (about 4,300), and the read window and the R capture register add
-about 200 more. The spine is larger because of the head queues (4,416 flops),
-the merge's per-entry due bits and copies of the expected number, and the
-return port's straight path. Sign-off's size check counts logic cells
-without buffers and ties against 1.5 times the planned figure; the top's
-whole run of 2026-12-23 12:19 counted 31,880 against at most 48,000.
+in ``stride_walker``. It was planned at 32 and allowed from 16 to 48, to be
+set after the first synthesis to the value that comes nearest the spine's
+estimate. At the first synthesis the spine came to 27,463 cells at 16
+contexts, 32,702 at 32 and 37,598 at 48 (Yosys, RVT, SS, partitions as black
+boxes), already above the estimate at every setting, so we set
+``CONTEXTS = 16`` in ``gather_splitter``. The trial then placed 33,219 cells
+in each partition and 36,269 at the top, 169,145 in all, and the trial size
+record under ``runs/`` gives the power and hold-buffer estimates recounted
+from those counts.
 
 Verification
 ------------
@@ -1081,16 +1129,67 @@ check the reset table's quiet and accept cycles.
        which it becomes due, so that its beats fall under the 8-cycle rule
        while the way is still taking the other source's fragments.
 
-The block has one reset, ``frst_n``. Each partition's own ``frst_n`` comes from
-the spine's third reset stage, so the partition's reset alone is tested in
-its unit bench: a reset in mid-traffic, then a fragment with its token in the
-first cycle that the way's credit allows.
+There are two reset inputs: the block's ``frst_n`` and the partition's own
+``frst_n``, which the spine drives from its third reset stage. The sign-off
+bench cannot reset a partition alone, so the partition's reset is tested in
+its unit bench (``make unit``). Each reset is asserted in mid-traffic, and
+every port that takes transfers then gets one in the first cycle that the
+reset tables of Gather splitter interface allow. Ports that only present
+(``ret_``, AR) are checked for quiet cycles in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 24 36
+
+   * - Reset
+     - Port
+     - First transfer after release
+     - Test
+   * - ``frst_n`` of ``gather_splitter``
+     - ``cmd_``
+     - command taken in cycle 5
+     - ``reset`` (two resets) and ``reset_access`` (three), each in
+       mid-traffic with a command waiting
+   * - ``frst_n`` of ``gather_splitter``
+     - ``ahb_``
+     - address phase in cycle 1
+     - ``reset_access``: a read or write of ``AXI_ATTR`` or ``STATUS`` in
+       cycle 1 after each of its three resets; ``reset``: writes in cycle 2 of
+       reset and in cycle 0 after release are ignored
+   * - ``frst_n`` of ``gather_splitter``
+     - ``mN_axi_`` R, all four
+     - ``rready`` high from cycle 5, first R beat taken when offered
+     - ``reset_access``, after each of its three resets (two of them with
+       memories at zero latency); the memory model fails any run in which
+       ``rready`` is low in cycle 5
+   * - ``frst_n`` of ``gather_way``
+     - ``frag_``
+     - first ``frag_credit`` in cycle 2, fragment with its token in that cycle
+     - unit bench, ``after_reset``
+   * - ``frst_n`` of ``gather_way``
+     - ``tok_in_``, sender lanes
+     - cycle 1
+     - unit bench, ``after_reset``: three tokens on the three sender lanes in
+       cycle 1, ahead of their fragments, which must be pushed
+   * - ``frst_n`` of ``gather_way``
+     - ``m_axi_`` R
+     - ``rready`` high from cycle 2, first R beat taken when offered
+     - unit bench, ``after_reset``
+
+The partition's park lane and ``beat_credit`` cannot carry a transfer in the
+first cycles after its reset: a park-lane token needs a record made by a
+fragment sent after the reset, and a credit needs a beat pushed after it. Both
+are used later in the same unit bench run, whose credit and token checks
+cover them.
 
 The bench runs on the RTL and on the netlists. The 8-cycle checker has a fault
 test of its own, a delayed beat that it must report. Every other check that we
 wrote has a fault case in ``tests/cases/faults`` on which it must fail:
-``make check-faults`` runs those that need no routed database,
-``make check-faults-routed`` and ``make signoff-physical-faults`` the rest.
+``make check-faults`` runs those that need no routed database (the scan
+shift and four-state checks, every unit bench and the model test), and
+``make check-faults-routed``, ``make signoff-physical-faults`` and
+``make check-faults-handoff`` the rest. The run record "Own checks on their
+fault cases" lists each check with its failing line.
 
 Two rumur models check the ordering protocol at the smallest size at which
 requests collide. ``messages`` models the messages between walker, token
@@ -1130,7 +1229,7 @@ Each level has a sign-off configuration that includes its limits:
    :widths: 28 18 14 20 20
 
    * - Level
-     - Cell ceiling
+     - Planned cells
      - IR share
      - Signal layers
      - Supply layers

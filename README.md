@@ -76,7 +76,7 @@ routed partition's final database; its sign-off read the final ones.
 - `rtl/`: the RTL, one module per file. `tb/`: the self-checking top-level bench and the macro
   models. `model/`: the Python reference model and the rumur models of the ordering protocol.
 - `doc/`: the specification (the plan, the interface and the ordering protocol notes), the design
-  review table and the integration notes.
+  review table, the integration notes and the draft release notes for 1.0.
 - `constraints/`: SDC by level and mode. `flow/`: OpenROAD-flow-scripts configuration and hooks for
   both levels. `signoff/`: sign-off configurations and the locked limits. `checks/`: the project's
   own checks. `runs/`: run records, the runs table and layout pictures.
@@ -105,9 +105,9 @@ that target). `build/` holds every result and is not committed.
 | `make images`, `make images-routed`, `make images-gds` | Layout pictures of both levels, placed or routed, for `runs/`, and the assembled top from its merged GDS. |
 | `make coverage` | Signoff's line and branch coverage over every bench run. |
 | `make model` | The ordering protocol models (outside CI). |
-| `make unit` | Unit tests of the merge, router, walker and partition (with a reset of the partition alone in mid-traffic and a fragment in the first cycle that its credit allows), and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
-| `make check-faults` | Each own check that needs no routed database, run on its fault cases in `tests/cases/faults/`: scan shift and four-state on the partition's placed netlist, the token-holder check on a patched copy. Every case must fail with its message ([runs/check_faults.rst](runs/check_faults.rst)). |
-| `make check-faults-routed`, `make signoff-physical-faults` | The same for the flat timing, clock and model checks and for the physical checks, on the final netlists, SPEFs and databases. |
+| `make unit` | Unit tests of the merge, router, walker and partition (with a reset of the partition alone in mid-traffic, then tokens on its three sender lanes in cycle 1, a fragment in the first cycle that its credit allows and the first R beat taken when offered), and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
+| `make check-faults` | Each own check that needs no routed database, run on its fault cases in `tests/cases/faults/`: scan shift and four-state on the partition's netlist, every unit bench (the token-holder check among them) and the model test on patched copies. Every case must fail with its message ([runs/check_faults.rst](runs/check_faults.rst)). |
+| `make check-faults-routed`, `make signoff-physical-faults`, `make check-faults-handoff` | The same for the flat timing, clock and model checks, for the physical checks and for the hand-off listing's database check, on the final netlists, SPEFs and databases. |
 
 ## Open items
 
@@ -141,3 +141,6 @@ that target). `build/` holds every result and is not committed.
   (the value that its tie sets).
 - The fixes of R9 to R13 and the interface's new round-robin rule for a way have not had a review
   of their own.
+- Power (150.8 mW at TT, top sign-off of 2026-12-25 00:00) comes from the bench's `workload` run,
+  which also measures the return port's rate, but is averaged over the whole run (3,816 ns) and not
+  over its steady window (517 to 3,406 ns): neither sign-off configuration sets a power window.
