@@ -383,6 +383,14 @@ of partition run ``base`` of 2026-12-22 18:46. The die that follows is
 **322.368 x 262.104 um, 84,494 um²** (top run ``base`` of 2026-12-22 20:01).
 Later RTL changes need a reason from a report, a review or a failing test.
 
+The read window of review findings R10 and R11 added 153 flops to
+``axi_read_master`` and took the partition to 54.76% at the floorplan. We
+kept the outline and changed the mapping instead. ``delivery``, which holds
+every critical path, is mapped in one pass at its best delay, and the
+reorder buffer and the partition's own logic with area recovery, which
+gives 54.28% (partition run ``area`` of 2026-12-25 02:32, run record
+Partition utilization at the floorplan).
+
 Inside the master partition the two reorder buffer macros stand side by side
 as a column across the middle, between the AXI side (west) and the spine side
 (east). The fragment table macros sit on the spine side near ``delivery``. The

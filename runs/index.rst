@@ -452,6 +452,51 @@ and cells are placed cells without taps.
      - 0
      - 
      - 
+   * - ``gather_way`` ``base`` 2026-12-25 01:34, mapping trial build
+     - placement, repaired :sup:`42`
+     - -1.8
+     - -3.5
+     - -56.9
+     - 14.2% (17.5%)
+     - not routed
+     - 5,324
+     - 34,168
+   * - ``gather_way`` ``c2`` 2026-12-25 01:56
+     - placement, repaired :sup:`43`
+     - -1.8
+     - -1.8
+     - -53.1
+     - 17.0% (19.1%)
+     - not routed
+     - 5,254
+     - 33,532
+   * - ``gather_way`` ``c3`` 2026-12-25 01:56
+     - placement, repaired :sup:`43`
+     - -1.2
+     - -1.2
+     - -56.8
+     - 16.3% (17.6%)
+     - not routed
+     - 5,163
+     - 32,878
+   * - ``gather_way`` ``c4`` 2026-12-25 02:10
+     - placement, repaired :sup:`43`
+     - -5.7
+     - -35.7
+     - -56.7
+     - 17.7% (18.3%)
+     - not routed
+     - 5,238
+     - 33,545
+   * - ``gather_way`` ``area`` 2026-12-25 02:32
+     - placement, repaired :sup:`44`
+     - -4.1
+     - -12.5
+     - -49.7
+     - 14.8% (15.8%)
+     - not routed
+     - 5,223
+     - 33,216
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -559,6 +604,15 @@ and cells are placed cells without taps.
     (``top_eco_clock.rst``). Became run ``base`` at 2026-12-25 00:00; whole
     sign-off of 00:00 with ``--record``: SIGNOFF PASS, 30 passed, setup +8.2 ps
     at SS, hold +9.0 ps at FF.
+42. The current RTL with the stock ABC script, synthesized and placed on 3
+    threads in a build of its own, as the reference of the mapping trials
+    (``way_utilization.rst``). Floorplan utilization 54.76%.
+43. Mapping trials in the same build: ``c2`` relaxed the reorder buffer, the
+    fragment table and the partition top (54.46% at the floorplan), ``c3``
+    and ``c4`` every module (53.99% and 54.23%).
+44. The mapping that was kept: ``delivery`` in a single pass, the reorder
+    buffer and the partition top relaxed (54.28% at the floorplan). Placed
+    again on 2 threads as ``area2``, with the same figures.
 
 Records
 -------
@@ -604,6 +658,8 @@ Records
   ``way_signoff_pass.rst``
 - Top rebuilt on the signed-off partition, its placement density and ECO:
   ``top_t7.rst``
+- Partition utilization at the floorplan and the partition's ABC mapping:
+  ``way_utilization.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
