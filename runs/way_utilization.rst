@@ -234,8 +234,11 @@ Not checked
   the top built on it were not rebuilt, and our floorplan check in the main
   build still reads the signed-off run until they are. Clock tree, route,
   ECO rounds and sign-off of the new netlist were not run.
-- Equivalence of the new netlist with the RTL was not run. The RTL is
-  unchanged, so the bench, unit tests and lint were not run again.
+- Sign-off's equivalence checks were not run on the new netlist. A yosys
+  ``equiv_simple`` run of the ``area`` netlist against the ``base`` one,
+  flattened and matched by register, proved 12,480 of its 105,331 points and
+  failed none before it was stopped after 37 minutes. The RTL is unchanged,
+  so the bench, unit tests and lint were not run again.
 - Placed timing rests on one placement of each netlist. The placement is
   deterministic: runs ``main2`` and ``area2`` placed the same two netlists
   on 2 threads and gave the same figures to the last digit, so they are no
