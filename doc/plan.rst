@@ -384,11 +384,11 @@ of partition run ``base`` of 2026-12-22 18:46. The die that follows is
 Later RTL changes need a reason from a report, a review or a failing test.
 
 The read window of review findings R10 and R11 added 153 flops to
-``axi_read_master`` and took the partition to 54.76% at the floorplan. We
-kept the outline and changed the mapping instead. ``delivery``, which holds
-every critical path, is mapped in one pass at its best delay, and the
-reorder buffer and the partition's own logic with area recovery, which
-gives 54.28% (partition run ``area`` of 2026-12-25 02:32, run record
+``axi_read_master`` and took the partition to 54.76% at the floorplan,
+against 54% with a rounding band of 0.5 points. A mapping by module (``delivery``
+in one pass at its best delay, the reorder buffer and the partition's own
+logic with area recovery) gave 54.28%, but its global route overflowed, so the
+partition keeps the stock mapping and this figure stays open (run record
 Partition utilization at the floorplan).
 
 Inside the master partition the two reorder buffer macros stand side by side

@@ -497,6 +497,42 @@ and cells are placed cells without taps.
      - not routed
      - 5,223
      - 33,216
+   * - ``gather_way`` ``i1`` 2026-12-25 01:34
+     - ECO round on ``p3``'s route, router stopped :sup:`45`
+     - 
+     - 
+     - 
+     - 
+     - 1,344 (second iteration)
+     - 
+     - 
+   * - ``gather_splitter`` ``e4`` 2026-12-25 01:36, then ``base``
+     - GDS, a fourth ECO round with the flat input reference :sup:`46`
+     - +7.6 :sup:`46`
+     - 0
+     - +9.6 :sup:`46`
+     - 
+     - 0
+     - 
+     - 
+   * - ``gather_way`` ``base`` 2026-12-25 03:14, clean checkout of ``0a78f2d``
+     - detailed route, stopped by hand :sup:`47`
+     - 
+     - 
+     - 
+     - 0 edges
+     - not routed
+     - 
+     - 
+   * - ``gather_way`` ``base`` 2026-12-25 03:56, clean checkout of ``5478cfe``
+     - global route, failed :sup:`48`
+     - +4.8 (tree stage)
+     - 
+     - +7.8 (tree stage)
+     - 274 edges
+     - not routed
+     - 
+     - 
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -610,9 +646,26 @@ and cells are placed cells without taps.
 43. Mapping trials in the same build: ``c2`` relaxed the reorder buffer, the
     fragment table and the partition top (54.46% at the floorplan), ``c3``
     and ``c4`` every module (53.99% and 54.23%).
-44. The mapping that was kept: ``delivery`` in a single pass, the reorder
+44. The mapping that was chosen: ``delivery`` in a single pass, the reorder
     buffer and the partition top relaxed (54.28% at the floorplan). Placed
-    again on 2 threads as ``area2``, with the same figures.
+    again on 2 threads as ``area2``, with the same figures. Taken out again
+    after note 48.
+45. The changed nets and the nets of the cells within 1 um of each changed
+    cell routed again in a session of their own, 4 threads; ``DRT-1231`` in
+    the router's third iteration after 37 minutes (``eco_changed_nets.rst``).
+46. A copy of ``base`` (``e3``): the same route of the changed nets stopped
+    twice with ``DRT-1231``, then the whole level was routed again to 0 at 8
+    threads; the swap found nothing. Setup and hold from ``signoff run --only
+    slack,clocks,electrical`` (all passed); flat setup +4.8 ps at SS
+    (``top_flat_inputs.rst``). Became run ``base`` at 04:25.
+47. ``make signoff`` from a clean checkout of the commit with three ECO rounds
+    a level, 8 threads, in a build of its own. Its global route printed the
+    same figures as ``p3``'s (552,689 and 538,619 um). Stopped in detailed
+    routing to free the cores for note 48 and the top's sign-off.
+48. The partition alone from a clean checkout with the mapping of note 44, 6
+    threads: floorplan check 42 passed (54.28%), tree stage setup +4.8 ps,
+    then ``GRT-0116`` with 274 overflowed edges and 611,391 um of wire
+    (``way_utilization.rst``).
 
 Records
 -------
@@ -678,3 +731,5 @@ Trial figures
 - Read window in place of the read allowance: ``read_window.rst``
 - Tests for the surviving mutants of both levels: ``mutant_survivors.rst``
 - The project's own checks on their fault cases: ``check_faults.rst``
+- ECO route of the changed nets alone: ``eco_changed_nets.rst``
+- Top input budgets against the flat mean clock arrival: ``top_flat_inputs.rst``

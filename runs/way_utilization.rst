@@ -12,7 +12,9 @@ review findings R9 to R13 our floorplan check reads 54.76%, over the 53.5 to
    failed: gather_way utilization at the floorplan 54.76 % outside 53.5 to 54.5 %
 
 We changed how ABC maps the partition and left the outline, the RTL and the
-check as they were. The figure is now 54.28%.
+check as they were. The figure came to 54.28%, but the new netlist's global
+route overflowed (below), so the mapping was taken out again and the figure
+stays at 54.76%.
 
 Where the area went
 -------------------
@@ -227,13 +229,36 @@ floorplan, in every unit. Relaxing
 repair then had to find, so we kept ``delivery`` at its best delay. A
 relaxed ``frag_table`` saved 0.4 um² and was left out.
 
+Global route of the kept mapping
+--------------------------------
+
+The mapping was merged and the partition built from a clean checkout of
+commit ``5478cfe`` with the committed flow on 6 threads (2026-12-25 03:56).
+The floorplan check read 54.28% and every other floorplan target passed,
+but global routing ended in congestion:
+
+::
+
+  [INFO GRT-0101] Running extra iterations to remove overflow.
+  Total          1733347        865885           49.95%             4 /  6 / 274
+  [INFO GRT-0018] Total wirelength: 611391 um
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+A clean checkout of the commit before it (``0a78f2d``, stock mapping) went
+through the same stage on 8 threads at 03:14 and printed exactly the figures
+of the signed-off trial ``p3`` (552,689 um after the extra rounds, 538,619 um
+after the repair, no overflow). The thread counts differ (6 against 8), so
+one sample each does not separate the mapping from the placement's spread, but
+the mapping is the only change in the netlist.
+It was taken out of the flow again, and the partition's utilization at the
+floorplan stays at 54.76%, open. The congestion map of the failed stage
+was not read.
+
 Not checked
 -----------
 
-- The change moves the partition's netlist, so the signed-off partition and
-  the top built on it were not rebuilt, and our floorplan check in the main
-  build still reads the signed-off run until they are. Clock tree, route,
-  ECO rounds and sign-off of the new netlist were not run.
+- The new netlist reached global route once (above) and no further; the
+  signed-off partition and the top built on it were not rebuilt.
 - Sign-off's equivalence checks were not run on the new netlist. A yosys
   ``equiv_simple`` run of the ``area`` netlist against the ``base`` one,
   flattened and matched by register, proved 12,480 of its 105,331 points and

@@ -36,21 +36,7 @@ techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
-
-# Modules that the design names are mapped with ABC scripts of their own, the rest with the
-# platform's.
-set own_modules {}
-foreach {modules script} [env_var_or_empty SYNTH_ABC_MODULE_SCRIPTS] {
-  abc {*}[lreplace $abc_args 1 1 $script] $modules
-  lappend own_modules $modules
-}
-if {[llength $own_modules]} {
-  select -set own_modules {*}$own_modules
-  abc {*}$abc_args @own_modules %n
-} else {
-  abc {*}$abc_args
-}
-
+abc {*}$abc_args
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

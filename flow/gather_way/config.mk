@@ -40,15 +40,6 @@ export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA CLK GCLK SE
 export CLOCK_GATE_MIN_FLOPS = 4
 export POST_SYNTH_TCL = $(COMMON_DIR)/read_scan_sdc.tcl
-# Delivery holds every critical path, so ABC maps it in one pass at its best delay, without the
-# stock script's four further rounds of delay-driven restructuring. The reorder buffer and the
-# partition's own logic (the AXI read master and the pin registers) keep over 200 ps of setup slack
-# before placement, so they are mapped with area recovery inside 1.5 times the best delay. The
-# floorplan utilization went from 54.76% to 54.28% (run record Partition utilization at the floorplan).
-export SYNTH_ABC_MODULE_SCRIPTS = \
-  delivery* $(COMMON_DIR)/abc_single_pass.script \
-  reorder_buffer* $(COMMON_DIR)/abc_area_recovery.script \
-  gather_way $(COMMON_DIR)/abc_area_recovery.script
 
 # FLOORPLAN
 # 54% of the core holds the scan netlist (5,013 um2 after the flop swap), taps (62 um2) and the four
