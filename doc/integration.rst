@@ -236,12 +236,13 @@ placements.
      - half the period
      - 0 ps
 
-Flat timing of the assembly (``make signoff-own``, 2026-12-25 00:00,
-*landed run*) leaves at least 50.9 ps of setup and 5.9 ps of hold on every
-path that crosses a partition pin. It misses setup by 16.7 ps at SS on two
-flops of ``u_return_pipe`` fed by the input ``ret_ready``, which the top's own
-sign-off meets, because the flat reference arrival is later than the top's.
-That miss is open (see the README).
+Flat timing of the assembly (``make signoff-timing`` on top run ``base``,
+trial ``e4``, 2026-12-25 04:01, *landed run*) meets setup by 4.8 ps at SS and
+hold by 4.4 ps at FF, and leaves at least 50.6 ps of setup and 4.4 ps of hold
+on every path that crosses a partition pin. The input budgets count from the
+mean clock arrival at the registers, which flat timing takes over every flop
+and the top's own sign-off over the spine's alone, about 25 to 32 ps earlier.
+The top's ECO therefore repairs its inputs against both references.
 
 Reset
 -----

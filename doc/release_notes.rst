@@ -66,11 +66,11 @@ Release run
      - SIGNOFF PASS, 29 passed, whole run of 2026-12-24 20:52
    * - ``gather_splitter`` verdict
      - *release run: to fill*
-     - SIGNOFF PASS, 30 passed, whole run of 2026-12-25 00:00
+     - SIGNOFF PASS, 30 passed, whole run of 2026-12-25 05:02
    * - Own scripts (``make signoff-own``)
      - *release run: to fill*
-     - 2026-12-25 00:00 and 00:47: scan shift, four-state, flat clock, model
-       insertion, shares and IR sum pass, and flat timing and floorplan fail
+     - steps of 2026-12-25 04:01 to 05:59: scan shift, four-state, flat timing,
+       flat clock, model insertion, shares and IR sum pass, and floorplan fails
    * - ``make handoff`` listing (``views.txt``)
      - *release run: to fill*
      - not built
@@ -89,7 +89,7 @@ Targets
    * - Return port rate, even spread
      - 0.99 beats a cycle
      - *to fill*
-     - 1.000 (bench ``workload``, whole sign-off of 2026-12-25 00:00)
+     - 1.000 (bench ``workload``, whole sign-off of 2026-12-25 05:02)
    * - Next-beat latency
      - 8 cycles
      - *to fill*
@@ -101,23 +101,23 @@ Targets
    * - Setup / hold, top
      - no violation
      - *to fill*
-     - +8.2 ps SS / +9.0 ps FF (``gather_splitter`` 2026-12-25 00:00)
+     - +7.6 ps SS / +9.6 ps FF (``gather_splitter`` 2026-12-25 05:02)
    * - Setup / hold, flat
      - no violation
      - *to fill*
-     - -16.7 ps SS on 2 endpoints / met (own flat timing, 2026-12-25 00:00)
+     - +4.8 ps SS / +4.4 ps FF (own flat timing, 2026-12-25 04:01)
    * - Clock insertion, flat
      - 595 ps
      - *to fill*
-     - 472.8 ps SS (own flat clock, the same)
+     - 473.5 ps SS (own flat clock, the same)
    * - Clock skew, flat
      - 100 ps
      - *to fill*
-     - 94.6 ps SS (the same)
+     - 94.7 ps SS (the same)
    * - Model against flat insertion
      - 20 ps
      - *to fill*
-     - 10.4 ps SS, 5.0 ps FF (own model insertion, the same)
+     - 10.6 ps SS, 5.1 ps FF (own model insertion, the same)
    * - Hold buffers
      - 10% of cell area
      - *to fill*
@@ -142,7 +142,7 @@ Targets
    * - Scan shift, four-state
      - every chain, no unknown
      - *to fill*
-     - 48 of 48 chains, 0 unknown (``make signoff-own``, 00:00)
+     - 48 of 48 chains, 0 unknown (``make scan-shift`` and ``four-state``, 04:26)
    * - Mutants caught, all / control
      - 85% / 70%
      - *to fill*
@@ -180,17 +180,15 @@ Open items
 These stand in ``signoff/pending`` or in the README, and are open at this
 draft:
 
-- Flat setup misses by 16.7 ps at SS on two flops of ``u_return_pipe`` fed by
-  the input ``ret_ready``. The flat reference arrival is the mean over every
-  flop of the assembly, about 30 ps later than the top's own, which meets the
-  path. A delay at the spine's clock root has not been tried.
 - The partition's utilization at the floorplan is 54.76% against 54% (53.5 to
-  54.5%) since the RTL fixes of R9 to R13, and the outline is frozen.
-- The signed-off databases were not built by one ``make signoff``: they had
-  three ECO rounds at each level where ``make way-eco`` runs two and
-  ``make top-eco`` one, the partition got its split table vias as an ECO
-  stage, and the top's flat clock window ran in its third round only. The
-  release run is the first clean build with the current scripts.
+  54.5%) since the read window of R10 and R11, and the outline is frozen. A
+  mapping by module reached 54.28% but overflowed global route.
+- The signed-off databases were not built by one ``make signoff``: the
+  partition had three ECO rounds and one threshold swap, the top four rounds
+  with a swap after each, run by hand, where ``make way-eco`` and
+  ``make top-eco`` now run three rounds, each with the swap. The partition
+  also got its split table vias as an ECO stage. The release run is the
+  first clean build with the current scripts.
 - Twenty partition outputs reach their pins through 10 to 35 fF of wire from
   their output buffers. The views carry it correctly, and the top's worst
   setup path runs through one of them.

@@ -331,3 +331,39 @@ power window, so the start of the run and its drain are averaged in::
 
   total  150.8 mW on the run test=workload, mode func, corner TT
   note   each gather_way counts with the 33.73 mW of its own run
+
+Top against the flat input reference (morning of 2026-12-25)
+-----------------------------------------------------------
+
+The top's fourth ECO round (trial ``e4``, ``top_flat_inputs.rst``) repaired
+its inputs against the flat assembly's mean clock arrival as well, and became
+run ``base`` at 04:25. Its first whole run with ``--record`` (04:25) failed LVS
+(0 of 3 items): the trial had written the final report but not the GDS, so the
+GDS was the one of ``e3``. It was stopped, the GDS merged again from the new
+database, and the whole run with ``--record`` (05:02 to 05:58,
+``build/signoff/gather_splitter``) wrote ``runs/signoff.csv``::
+
+  PASS  lvs          7 of 7 items passed, 647 s
+  PASS  clocks       10 of 10 items passed, 2735 s
+  PASS  drc          3 of 3 items passed, 2765 s
+  PASS  mutants      2 of 2 items passed, 2802 s
+  SIGNOFF PASS gather_splitter: 30 passed; not applicable: frozen, antenna, rebuilt, record
+  figures: setup_slack_ns=0.007598 hold_slack_ns=0.009635 cell_area_um2=7705.3 power_mw=150.79
+  wire_length_um=4.2471e+05
+
+Setup at SS is now +44.1 ps from ``ret_ready`` to ``u_return_pipe/ret_error``
+and +7.6 ps on ``u_way0/scan_out[7]`` to ``scan_out[15]``; clock pin slew
+38.5 ps at TT, port-register skew 40.4 ps at SS, IR drop 2.21% VDD and 2.09%
+VSS, mutants 29 of 30 and 18 of 20. The deck's 148,053 markers lie in the 17
+rules that stock blocks break too.
+
+The project's own scripts on this database and the partition's: flat setup
++4.8 ps at SS (was -16.7), hold +4.4 ps at FF, flat insertion 473.5 ps and
+skew 94.7 ps at SS, model insertion 10.6 ps at SS and 5.1 ps at FF (``make
+signoff-timing`` on the same netlist and SPEF as trial ``e4``, 04:01, all
+pass); scan shift 48 of 48 chains and four-state 0 failed (04:26);
+hold-buffer shares 3.5 / 1.2 / 3.0%, SLVT 9.1 / 15.3 / 10.4% and IR sum
+2.39% VDD and 2.29% VSS pass, and the partition's floorplan utilization,
+54.76%, fails with its row in ``signoff/pending`` (``make signoff-physical``,
+05:59).
+

@@ -9,14 +9,16 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 ![gather_splitter routed, partitions merged](runs/gather_splitter_gds.png)
 
 **Status: both levels are SIGNOFF PASS; the design is not yet signed off as a whole.** The
-partition's whole sign-off run of 2026-12-24 20:52 and the top's of 2026-12-25 00:00, both with
-`--record`, end SIGNOFF PASS. One of the project's own checks still fails on the assembled design
-(flat setup on the input `ret_ready`) and one on the partition's floorplan utilization, so
-`signoff/pending` is not empty, and release 1.0 (a `make signoff` from a clean checkout) has not been
-made. The RTL was frozen at commit "Return pipe resets ret_last and ret_error" (see the plan,
-Floorplan) and has since changed for the five review findings R9 to R13 (doc/design_review.rst)
-and for one failing bench test: the register port now reads 0 while it is in reset, as the
-interface states.
+partition's whole sign-off run of 2026-12-24 20:52 and the top's of 2026-12-25 05:02, both with
+`--record`, end SIGNOFF PASS, and every one of the project's own checks passes on the assembled
+design but one: the partition's floorplan utilization (54.76% against 53.5 to 54.5%), so
+`signoff/pending` is not empty. Release 1.0 (a `make signoff` from a clean checkout) has not been
+made: a clean checkout's `make signoff` reproduced the signed-off partition's global route figure
+for figure and was stopped in detailed routing, and the ECO stage as committed (three rounds a
+level, each with the threshold swap) has not yet run to its end on either level. The RTL was
+frozen at commit "Return pipe resets ret_last and ret_error" (see the plan, Floorplan) and has
+since changed for the five review findings R9 to R13 (doc/design_review.rst) and for one failing
+bench test: the register port now reads 0 while it is in reset, as the interface states.
 
 The partition (run `base`: the placement of 01:19, then trial `p3` from its clock tree on, with
 three ECO rounds, a threshold swap and the fragment table's split supply vias): setup +4.7 ps at
@@ -29,16 +31,19 @@ grid's generated vias drew a 96 nm tall M4 pad at every crossing with the macros
 ECO times each net it touches without wire (`EST-0027`), so the last setup misses are taken by a
 threshold swap that keeps every wire ([runs/eco_route_bands.rst](runs/eco_route_bands.rst)).
 
-The top (run `base`, trial `e3` from trial `t7`: placement at a target density of 0.60 without the
-timing-driven passes, router to 0 in eight rounds, three ECO rounds and the threshold swap;
-[runs/top_t7.rst](runs/top_t7.rst), [runs/top_eco_clock.rst](runs/top_eco_clock.rst)): setup
-+8.2 ps at SS (`u_way0/scan_out[7]` to `scan_out[15]`), hold +9.0 ps at FF, clock pin slew 38.0 ps
-at TT, port-register skew 40.6 ps against 55.6 ps, LVS and DRC pass, IR drop 2.21% VDD and 2.09% VSS
+The top (run `base`, trial `e4` from trial `t7`: placement at a target density of 0.60 without the
+timing-driven passes, router to 0 in eight rounds, four ECO rounds and the threshold swap;
+[runs/top_t7.rst](runs/top_t7.rst), [runs/top_eco_clock.rst](runs/top_eco_clock.rst),
+[runs/top_flat_inputs.rst](runs/top_flat_inputs.rst)): setup
++7.6 ps at SS (`u_way0/scan_out[7]` to `scan_out[15]`), hold +9.6 ps at FF, clock pin slew 38.5 ps
+at TT, port-register skew 40.4 ps against 55.6 ps, LVS and DRC pass, IR drop 2.21% VDD and 2.09% VSS
 against 2.5%, and gate-level simulation passes from three random starts and from all ones. The
 second ECO round gave each register more than 60 um from its leaf driver a buffer of its own (the
 one failing clock pin, `u_reset_pipe/way_rst_n`, stood 81 um from its leaf), the third lifted the
-spine's earliest leaves by a buffer each, which took the flat clock skew from 102.5 to 94.6 ps, and
-the bench now
+spine's earliest leaves by a buffer each, which took the flat clock skew from 102.5 to 94.6 ps,
+the fourth repaired the inputs against the flat assembly's mean clock arrival as well, which the
+partitions' later flops put about 32 ps after the spine's (flat setup on `ret_ready` from -16.7 to
++4.8 ps), and the bench now
 waits for reads in flight before it resets in mid-traffic, which had made `reset_access` depend on
 its seed ([runs/signoff.rst](runs/signoff.rst)).
 
@@ -50,22 +55,22 @@ its seed ([runs/signoff.rst](runs/signoff.rst)).
 |---|---|---|---|
 | Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload`, whole sign-off runs of 2026-12-23 |
 | Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream`, the same runs |
-| Next-beat latency, R handshake to return port | 8 cycles | 8 (39 under contention) | bench, whole sign-off of 2026-12-25 00:00 |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 96.7% / 100% (29 of 30, 20 of 20) | top: whole sign-off of 2026-12-25 00:00; partition: `--only lock,design,bench,mutants` of 2026-12-24 22:40 on the bench with `way_turns` ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)) |
-| Line and branch coverage | 90% | 100% of lines and branches at both levels | whole sign-off runs of 2026-12-24 20:52 (partition) and 2026-12-25 00:00 (top) |
-| Partition utilization | 54% | 54.76% at the floorplan, over the 53.5 to 54.5% band since the RTL fixes of R9 to R13 (54.19% before them); 5,768.2 um2 of standard cells routed with repair and tree cells | own floorplan check of `make signoff-own` steps, 2026-12-25 00:47; `gather_way` sign-off 20:52 |
+| Next-beat latency, R handshake to return port | 8 cycles | 8 (39 under contention) | bench, whole sign-off of 2026-12-25 05:02 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 96.7% / 100% (29 of 30, 20 of 20) | top: whole sign-off of 2026-12-25 05:02; partition: `--only lock,design,bench,mutants` of 2026-12-24 22:40 on the bench with `way_turns` ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)) |
+| Line and branch coverage | 90% | 100% of lines and branches at both levels | whole sign-off runs of 2026-12-24 20:52 (partition) and 2026-12-25 05:02 (top) |
+| Partition utilization | 54% | 54.76% at the floorplan, over the 53.5 to 54.5% band since the read window of R10 and R11 (54.19% before it); a mapping by module gave 54.28% but overflowed global route and was taken out ([runs/way_utilization.rst](runs/way_utilization.rst)); 5,768.2 um2 of standard cells routed with repair and tree cells | own floorplan check of `make signoff-physical`, 2026-12-25 05:59; `gather_way` sign-off 2026-12-24 20:52 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
 | Partition setup / hold, extracted | no violation | +4.7 ps at SS (`u_delivery/advance_more_q` to `successor_q[151]`) / +4.1 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 20:52, SIGNOFF PASS (run `base`, trial `p3` with three ECO rounds, the threshold swap and the split table vias) |
-| Top setup / hold, extracted | no violation | +8.2 ps at SS (`u_way0/scan_out[7]` to `scan_out[15]`) / +9.0 ps at FF, every mode and corner met; flat: setup -16.7 ps at SS on 2 endpoints (the input `ret_ready` to `u_return_pipe/ret_error` and `ret_last`), hold met | `gather_splitter` sign-off 2026-12-25 00:00, SIGNOFF PASS (run `base`, trial `e3`); own flat timing on the same databases, `make signoff-own` steps from 2026-12-25 00:00 |
+| Top setup / hold, extracted | no violation | +7.6 ps at SS (`u_way0/scan_out[7]` to `scan_out[15]`) / +9.6 ps at FF, every mode and corner met; flat: setup +4.8 ps at SS (was -16.7 ps on `ret_ready`), hold +4.4 ps at FF | `gather_splitter` sign-off 2026-12-25 05:02, SIGNOFF PASS (run `base`, trial `e4`); own flat timing on the same netlist and SPEF, `make signoff-timing` of 04:01 |
 | Clock skew inside the partition | 40 ps planned | 41.4 ps clock skew as sign-off reports it, port registers 14.4 ps from the mean (limit 55.6 ps), clock pin slew 53.1 ps at TT (limit 60 ps); insertion 282.7 ps at SS | `gather_way` sign-off 2026-12-24 20:52 |
-| Clock insertion, flat | 595 ps or less | 472.8 ps at SS (`u_way0/u_delivery/tail_q[9]`), 293.5 ps at FF | own flat clock on top run `base` (trial `e3`), `make signoff-own` steps from 2026-12-25 00:00 |
-| Clock skew, flat | 100 ps or less | 94.6 ps at SS (spine flops 378.2 to 450.7 ps, partition flops 428.1 to 472.8 ps in every copy), 73.8 ps at FF | the same |
-| Hold buffers | 10% of cell area or less | 3.5% partition (2,804), 1.1% top (1,201), 2.9% flat | own `area_share` of `make signoff-own` steps, 2026-12-25 00:47 |
+| Clock insertion, flat | 595 ps or less | 473.5 ps at SS (`u_way0/u_delivery/tail_q[9]`) | own flat clock on top run `base` (trial `e4`), `make signoff-timing` of 2026-12-25 04:01 |
+| Clock skew, flat | 100 ps or less | 94.7 ps at SS (spine flops 378.8 to 450.4 ps, partition flops 428.2 to 473.5 ps) | the same |
+| Hold buffers | 10% of cell area or less | 3.5% partition (2,804), 1.2% top (1,226), 3.0% flat | own `area_share` of `make signoff-physical`, 2026-12-25 05:59 |
 | SLVT share of cells | 25% or less | 9.1% partition, 15.3% top, 10.4% flat | the same |
-| Model insertion against flat | within 20 ps | the views state at most 10.4 ps less than flat at SS and 5.0 ps less at FF, the same in every copy (pass) | own model insertion, the same run |
-| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% VDD, 0.36% VSS (pass); top 2.21% VDD, 2.09% VSS against 2.5% (pass); both levels added 2.39% VDD, 2.29% VSS (pass) | `gather_way` sign-off 2026-12-24 20:52; `gather_splitter` sign-off 2026-12-25 00:00; own IR sum 00:47 |
-| Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make signoff-own` steps, 2026-12-25 00:00 |
-| Control outputs known after reset, four-state | none unknown | 0 failed | the same |
+| Model insertion against flat | within 20 ps | the views state at most 10.6 ps less than flat at SS and 5.1 ps less at FF, the same in every copy (pass) | own model insertion, `make signoff-timing` of 2026-12-25 04:01 |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% VDD, 0.36% VSS (pass); top 2.21% VDD, 2.09% VSS against 2.5% (pass); both levels added 2.39% VDD, 2.29% VSS (pass) | `gather_way` sign-off 2026-12-24 20:52; `gather_splitter` sign-off 2026-12-25 05:02; own IR sum 05:59 |
+| Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (8 in the partition alone, 40 at the top) | `make scan-shift` on run `base` (trial `e4`), 2026-12-25 04:26 |
+| Control outputs known after reset, four-state | none unknown | 0 failed | `make four-state` on the same netlists, 2026-12-25 04:36 |
 
 Flow figures rest on the typical-only memory views. The top was placed on the partition's
 ideal-clock views and built from its tree stage on the propagated-clock views, all written from the
@@ -113,21 +118,22 @@ that target). `build/` holds every result and is not committed.
 
 `signoff/pending` holds a row for each check that fails. In short:
 
-- Flat setup, own script: -16.7 ps at SS on two flops of `u_return_pipe` fed by the input
-  `ret_ready`. The input budget counts from the clock's mean arrival, which the flat assembly takes
-  over every flop (436 ps) and the top's sign-off over the spine's alone (about 400 ps); the spine
-  lands about 46 ps before the partitions' flops. A delay at the spine's clock root to bring the two
-  means together has not been tried. The top's own sign-off meets the path.
-- Partition utilization at the floorplan: 54.76% against 54% (53.5 to 54.5%) since the RTL fixes
-  of R9 to R13; the outline is frozen.
-- Release 1.0 has not been made. `make signoff` from a clean checkout has not been run on this
-  commit: the signed-off databases had three ECO rounds at each level where `make way-eco` runs two
-  and `make top-eco` one, the partition got its split table vias as an ECO stage where a clean run
-  builds them in the power grid stage, and the top's flat clock window ran in its third round only.
+- Partition utilization at the floorplan: 54.76% against 54% (53.5 to 54.5%) since the read
+  window of R10 and R11; the outline is frozen. One attempt so far: ABC mapping by module reached
+  54.28% but its global route overflowed (274 edges) and it was taken out
+  ([runs/way_utilization.rst](runs/way_utilization.rst)).
+- Release 1.0 has not been made, and `make signoff` has not been run to its end from a clean
+  checkout. The committed ECO stage (three rounds a level, each followed by the threshold swap, a
+  round that finds nothing to repair leaving the database as it stands) differs from the rounds by
+  which the signed-off databases were made (partition: three rounds and one swap; top: four rounds
+  with a swap after each, run by hand), so the release run's databases will not be these. A whole
+  ECO round routes the whole level again and takes about 50 minutes at 8 threads in the partition;
+  routing only the changed nets stopped on pins without access points
+  ([runs/eco_changed_nets.rst](runs/eco_changed_nets.rst)).
 - A probe of the partition's views found that 20 of its outputs reach their pins through 10 to
   35 fF of wire from their output buffers (`scan_out[7]` 35 fF; `beat_data[187]` 27 fF, 213 ps of
   slew at the pin at SS). The views carry that wire as the pins' capacitance, correctly; the top's
-  worst setup path (`u_way0/scan_out[7]` to `scan_out[15]`, +8.2 ps) runs through one of them.
+  worst setup path (`u_way0/scan_out[7]` to `scan_out[15]`, +7.6 ps) runs through one of them.
 - `flow/gather_splitter/pre_clock_tree.tcl` still carries its own copy of the clock gate clone
   code that `flow/common/clone_gates.tcl` holds for the partition (the two differ in the clone
   nets' signal type and the slew limit), found by `duplicates`.
@@ -141,6 +147,6 @@ that target). `build/` holds every result and is not committed.
   (the value that its tie sets).
 - The fixes of R9 to R13 and the interface's new round-robin rule for a way have not had a review
   of their own.
-- Power (150.8 mW at TT, top sign-off of 2026-12-25 00:00) comes from the bench's `workload` run,
+- Power (150.8 mW at TT, top sign-off of 2026-12-25 05:02) comes from the bench's `workload` run,
   which also measures the return port's rate, but is averaged over the whole run (3,816 ns) and not
   over its steady window (517 to 3,406 ns): neither sign-off configuration sets a power window.
