@@ -524,6 +524,15 @@ and cells are placed cells without taps.
      - not routed
      - 
      - 
+   * - ``gather_way`` ``i2`` 2026-12-25 05:03
+     - ECO rounds as committed from ``p3``'s route, stopped in round 2 :sup:`49`
+     - +5.2 :sup:`49`
+     - 0
+     - +7.6 :sup:`49`
+     - 
+     - 0 (round 1)
+     - 
+     - 
    * - ``gather_way`` ``base`` 2026-12-25 03:56, clean checkout of ``5478cfe``
      - global route, failed :sup:`48`
      - +4.8 (tree stage)
@@ -666,6 +675,14 @@ and cells are placed cells without taps.
     threads: floorplan check 42 passed (54.28%), tree stage setup +4.8 ps,
     then ``GRT-0116`` with 274 overflowed edges and 611,391 um of wire
     (``way_utilization.rst``).
+49. ``make way-eco`` as committed at ``ea764cc`` (three rounds, each with the
+    threshold swap), 8 threads, on the final report of ``p3``'s route, which
+    the clean checkout of note 47 reproduced up to global route. Round 1: 461
+    nets changed, whole level routed to 0, 54 minutes with the report; the
+    swap then took 5 cells, and the flow read setup +5.2 ps and hold +7.6 ps.
+    Round 2 routed the whole level again, since one pin stayed over the slew
+    limit behind a wire-bound net (``net8429``) with too little slack to split
+    and its driver was sized up; stopped at the landing of 2026-12-25.
 
 Records
 -------

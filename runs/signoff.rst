@@ -367,3 +367,7 @@ hold-buffer shares 3.5 / 1.2 / 3.0%, SLVT 9.1 / 15.3 / 10.4% and IR sum
 54.76%, fails with its row in ``signoff/pending`` (``make signoff-physical``,
 05:59).
 
+
+The landing checks (``.ci/run``) from an empty build with an empty ``HOME`` on
+commit ``ea764cc``, the last change to the flow and checks: 9 passed, 0 failed,
+in 1,406 s (05:59 to 06:22).
