@@ -525,12 +525,12 @@ and cells are placed cells without taps.
      - 
      - 
    * - ``gather_way`` ``i2`` 2026-12-25 05:03
-     - ECO rounds as committed from ``p3``'s route, stopped in round 2 :sup:`49`
-     - +5.2 :sup:`49`
+     - ECO rounds as committed from ``p3``'s route, stopped in round 3 :sup:`49`
+     - +6.3 :sup:`49`
      - 0
-     - +7.6 :sup:`49`
+     - +7.4 :sup:`49`
      - 
-     - 0 (round 1)
+     - 0 (rounds 1, 2)
      - 
      - 
    * - ``gather_way`` ``base`` 2026-12-25 03:56, clean checkout of ``5478cfe``
@@ -682,7 +682,10 @@ and cells are placed cells without taps.
     swap then took 5 cells, and the flow read setup +5.2 ps and hold +7.6 ps.
     Round 2 routed the whole level again, since one pin stayed over the slew
     limit behind a wire-bound net (``net8429``) with too little slack to split
-    and its driver was sized up; stopped at the landing of 2026-12-25.
+    and its driver was sized up: 44 minutes, then setup +6.3 ps and hold
+    +7.4 ps, the swap taking nothing. Round 3 found the same pin and 20
+    changed nets and routed again; stopped at the landing of 2026-12-25. The
+    rule that lets a round stand did not apply in any round.
 
 Records
 -------
