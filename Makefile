@@ -76,19 +76,22 @@ way-route:
 # nets it touches without wire, so the misses that the route leaves are taken by threshold swaps
 # that keep every wire (flow/common/vt_swap.tcl). A round that finds nothing to repair leaves the
 # database as it is. Each final report extracts the parasitics that the next step reads.
+# A round whose passes find nothing to change, with setup and hold met, leaves the file eco_stands
+# (flow/common/eco.tcl): that round's reports and swap and the rounds after it are skipped.
 define eco_round
-	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(2)
-	$(1) do-6_report
-	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=$(2)_vt
-	$(1) do-6_report
+	test -f $(3)/eco_stands || $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(2)
+	test -f $(3)/eco_stands || $(1) do-6_report
+	test -f $(3)/eco_stands || $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=$(2)_vt
+	test -f $(3)/eco_stands || $(1) do-6_report
 endef
 
 # Each level takes three rounds. A partition database whose power grid predates the fragment
 # table's split vias gets them (flow/gather_way/table_vias.tcl).
 way-eco:
-	$(call eco_round,$(ORFS_WAY),6_eco)
-	$(call eco_round,$(ORFS_WAY),6_eco_2)
-	$(call eco_round,$(ORFS_WAY),6_eco_3)
+	rm -f $(WAY_RESULTS)/eco_stands
+	$(call eco_round,$(ORFS_WAY),6_eco,$(WAY_RESULTS))
+	$(call eco_round,$(ORFS_WAY),6_eco_2,$(WAY_RESULTS))
+	$(call eco_round,$(ORFS_WAY),6_eco_3,$(WAY_RESULTS))
 	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/gather_way/table_vias_eco.tcl RUN_LOG_NAME_STEM=6_eco_table_vias
 	$(ORFS_WAY) do-6_report do-gds
 
@@ -144,9 +147,10 @@ top-route: top-place
 	$(ORFS_TOP) finish
 
 top-eco:
-	$(call eco_round,$(ORFS_TOP),6_eco)
-	$(call eco_round,$(ORFS_TOP),6_eco_2)
-	$(call eco_round,$(ORFS_TOP),6_eco_3)
+	rm -f $(TOP_RESULTS)/eco_stands
+	$(call eco_round,$(ORFS_TOP),6_eco,$(TOP_RESULTS))
+	$(call eco_round,$(ORFS_TOP),6_eco_2,$(TOP_RESULTS))
+	$(call eco_round,$(ORFS_TOP),6_eco_3,$(TOP_RESULTS))
 	$(ORFS_TOP) do-gds
 
 # LAYOUT PICTURES

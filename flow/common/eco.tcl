@@ -100,6 +100,22 @@ proc larger_master {master} {
   return NULL
 }
 
+# NEW CELLS
+# A buffer that this round adds is named PREFIX_N and its output net PREFIX_net_N, with N the first
+# number that no earlier round has used: a name taken makes odb::dbInst_create return NULL.
+proc new_buffer {block master prefix} {
+  set index 0
+  while {[$block findInst "${prefix}_$index"] ne "NULL" || [$block findNet "${prefix}_net_$index"] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+  set net [odb::dbNet_create $block "${prefix}_net_$index"]
+  if {$buffer eq "NULL" || $net eq "NULL"} {
+    utl::error FLW 816 "Could not create ${prefix}_$index or its net"
+  }
+  return [list $buffer $net]
+}
+
 set resized {}
 set unsized {}
 set last_count -1
@@ -245,9 +261,7 @@ if {[info exists ::env(ECO_CLOCK_FAR_UM)]} {
   }
   foreach iterm $far_sinks {
     set clock_net [$iterm getNet]
-    set index [llength $far_buffers]
-    set buffer [odb::dbInst_create $block $far_master "eco_clock_far_$index"]
-    set branch [odb::dbNet_create $block "eco_clock_far_net_$index"]
+    lassign [new_buffer $block $far_master eco_clock_far] buffer branch
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $clock_net
     [$buffer findITerm Y] connect $branch
@@ -328,8 +342,7 @@ if {[info exists ::env(ECO_CLOCK_EARLY_PS)]} {
         continue
       }
       set upper [$input getNet]
-      set buffer [odb::dbInst_create $block $delay_master "eco_clock_early_$early_buffers"]
-      set delayed [odb::dbNet_create $block "eco_clock_early_net_$early_buffers"]
+      lassign [new_buffer $block $delay_master eco_clock_early] buffer delayed
       $delayed setSigType CLOCK
       [$buffer findITerm A] connect $upper
       [$buffer findITerm Y] connect $delayed
@@ -388,8 +401,10 @@ set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_CELL)]
 set split_nets {}
 set unsplit {}
 set split_buffers 0
+set far_buffers_placed {}
 set wire_bound {}
 set wire_bound_pins [slew_violators]
+set far_pins [dict create]
 # From here to the hold repair the level is timed in its functional mode (ECO_FUNC_SDC holds scan_en
 # low), as sign-off times setup: with scan_en free against fclk, the scan enable tree's own setup
 # misses (-36.9 ps into a clock gate's SE pin on the top routed on 24 December, 16:25) would keep its
@@ -403,6 +418,7 @@ foreach pin $wire_bound_pins {
   if {$iterm ne "NULL" && ![$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
       [[$iterm getNet] getSigType] eq "SIGNAL"} {
     lappend wire_bound [$iterm getNet]
+    dict lappend far_pins [[$iterm getNet] getName] $iterm
   }
 }
 foreach net [lsort -unique $wire_bound] {
@@ -415,14 +431,43 @@ foreach net [lsort -unique $wire_bound] {
       lappend loads $other
     }
   }
-  if {$driver eq "" || [llength $loads] < 2} {
+  if {$driver eq ""} {
     lappend unsplit [$net getName]
     continue
   }
   set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-  if {[catch {get_property [get_pins [string map {\\ ""} $driver_name]] slack_max} driver_slack] ||
+  if {[llength $loads] < 2 ||
+      [catch {get_property [get_pins [string map {\\ ""} $driver_name]] slack_max} driver_slack] ||
       $driver_slack < $::env(ECO_SPLIT_SLACK_PS)} {
-    lappend unsplit [$net getName]
+    # FAR LOADS
+    # The net as a whole has one load or too little slack for a buffer, but a pin over the limit may
+    # lie on a path that has it: such a pin gets a buffer of its own halfway along the wire from the
+    # driver, which halves the wire on each side. In the partition's ECO rounds of 25 December (trial i2) one pin of
+    # net8429 (u_delivery/_21780_/B1, 77 um from its BUFx8, 65.6 ps of setup slack) stayed at 344 ps
+    # against 320, and its driver was sized up again in every round, so no round could stand.
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set isolated 0
+    foreach load [dict get $far_pins [$net getName]] {
+      set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      if {[catch {get_property [get_pins [string map {\\ ""} $load_name]] slack_max} load_slack] ||
+          $load_slack < $::env(ECO_SPLIT_SLACK_PS)} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      lassign [new_buffer $block $split_master eco_split] buffer branch
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $load disconnect
+      $load connect $branch
+      $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+      $buffer setPlacementStatus PLACED
+      lappend far_buffers_placed $load_name
+      incr split_buffers
+      incr isolated
+    }
+    if {$isolated == 0} {
+      lappend unsplit [$net getName]
+    }
     continue
   }
   lappend split_nets [$net getName]
@@ -434,9 +479,7 @@ foreach net [lsort -unique $wire_bound] {
       incr sum_x $x
       incr sum_y $y
     }
-    set name "eco_split_$split_buffers"
-    set buffer [odb::dbInst_create $block $split_master $name]
-    set branch [odb::dbNet_create $block "eco_split_net_$split_buffers"]
+    lassign [new_buffer $block $split_master eco_split] buffer branch
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
     foreach load $cluster {
@@ -449,8 +492,9 @@ foreach net [lsort -unique $wire_bound] {
   }
 }
 global_connect
-utl::info FLW 798 "Wire-bound nets: [llength $split_nets] split with $split_buffers buffers;\
-  [llength $unsplit] left with too little slack: [lrange $unsplit 0 9]"
+utl::info FLW 798 "Wire-bound nets: [llength $split_nets] split, [llength $far_buffers_placed] far pins\
+  buffered, $split_buffers buffers; [llength $unsplit] left with too little slack: [lrange $unsplit 0 9]"
+utl::info FLW 815 "Far pins buffered halfway from their driver: [lrange $far_buffers_placed 0 19]"
 
 # TIMING
 # Setup is repaired by sizing and threshold swaps only, which keep every net and its extracted
@@ -483,6 +527,11 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 read_sdc $::env(ECO_FUNC_SDC)
 if {$changed == 0 && $setup >= 0 && $hold >= 0} {
   utl::info FLW 814 [format "ECO: setup %.1f ps, hold %.1f ps, no cell changed: the routed database stands" $setup $hold]
+  # The make target reads this file and skips the round's reports, its threshold swap and the rounds
+  # after it, which would read the same database.
+  set stands [open $::env(RESULTS_DIR)/eco_stands w]
+  puts $stands [format "setup %.1f ps, hold %.1f ps" $setup $hold]
+  close $stands
   exit
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffering \
