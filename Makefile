@@ -185,14 +185,18 @@ early: way-place top-synth
 # project's own scripts. The partition's sign-off runs beside the top's layout, and the top's beside
 # the own timing and scan scripts; the own physical checks read the top's sign-off power. A level's
 # run ends OPEN while misses stand in signoff/pending; make signoff fails if any part fails.
+# The partition's sign-off (17 minutes at 6 threads, run of 2026-12-24 20:52) is short beside the
+# top's layout (91 minutes to the first route at 12 threads, then the ECO rounds), so the top takes
+# most of the cores while both run.
 SIGNOFF_CORES ?= 6
-TOP_CORES ?= 9
+WAY_SIGNOFF_CORES ?= 3
+TOP_CORES ?= 12
 signoff: way-place
 	$(MAKE) way-route
 	$(MAKE) way-eco
 	$(MAKE) way-views WAY_VIEW_SOURCE=6_final
 	status=0; \
-	$(MAKE) -k -j2 signoff-way top-layout CORES=$(TOP_CORES) || status=1; \
+	$(MAKE) -k -j2 signoff-way top-layout CORES=$(TOP_CORES) SIGNOFF_CORES=$(WAY_SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k -j4 signoff-top scan-shift four-state signoff-timing || status=1; \
 	$(MAKE) signoff-physical || status=1; \
 	exit $$status
