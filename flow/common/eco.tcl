@@ -66,17 +66,23 @@ global_route -start_incremental
 # enable net, whose slew at SS then rose from 0.32 to 0.61 ns. Slew is repaired here by sizing up
 # the drivers of the pins over the limit, on the extracted parasitics, which keep every net as
 # routed. A driver that has no larger cell of its family (a scan flop) is listed.
-proc slew_violators {} {
+proc slew_violations {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  set pins {}
+  set slews [dict create]
   foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      if {![dict exists $slews $pin] || $slew > [dict get $slews $pin]} {
+        dict set slews $pin $slew
+      }
     }
   }
-  return [lsort -unique $pins]
+  return $slews
+}
+
+proc slew_violators {} {
+  return [lsort [dict keys [slew_violations]]]
 }
 
 proc larger_master {master} {
@@ -116,28 +122,72 @@ proc new_buffer {block master prefix} {
   return [list $buffer $net]
 }
 
+# A driver is sized up one step a pass while that brings its net's worst pin down. A step that takes
+# less than ECO_SLEW_STEP_GAIN of it off is taken back and the driver left alone, since the wire sets
+# the slew there (WIRE-BOUND NETS, below). Kept at the larger cell, such a driver was sized again in
+# every later round, so that no round could stand.
+proc iterm_of {block pin} {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+  }
+  if {$iterm eq "NULL"} {
+    utl::error FLW 797 "Slew: no pin $pin in the database"
+  }
+  return $iterm
+}
+
+proc net_worst_slews {block slews} {
+  set worst [dict create]
+  dict for {pin slew} $slews {
+    set net [[iterm_of $block $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $worst $name] || $slew > [dict get $worst $name]} {
+      dict set worst $name $slew
+    }
+  }
+  return $worst
+}
+
+proc output_net_name {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  return ""
+}
+
 set resized {}
 set unsized {}
-set last_count -1
-for {set pass 1} {$pass <= 6} {incr pass} {
-  set violators [slew_violators]
-  utl::info FLW 792 "Slew pass $pass: [llength $violators] pins over the limit"
-  # A pass that fixed nothing is not repeated: those nets are wire-bound (below).
-  if {[llength $violators] == $last_count} {
+set set_back {}
+set pass_sized {}
+for {set pass 1} {$pass <= 7} {incr pass} {
+  set slews [slew_violations]
+  set worst [net_worst_slews $block $slews]
+  foreach entry $pass_sized {
+    lassign $entry inst master before
+    set net_name [output_net_name $inst]
+    if {[dict exists $worst $net_name] &&
+        [dict get $worst $net_name] > (1.0 - $::env(ECO_SLEW_STEP_GAIN)) * $before} {
+      replace_cell [$inst getName] $master
+      lappend set_back [$inst getName]
+    } else {
+      lappend resized [$inst getName]
+    }
+  }
+  set pass_sized {}
+  if {$pass == 7} {
     break
   }
-  set last_count [llength $violators]
+  set violators [lsort [dict keys $slews]]
+  utl::info FLW 792 "Slew pass $pass: [llength $violators] pins over the limit"
   set drivers {}
   foreach pin $violators {
-    # The report prints names as written; the database keeps the brackets of flattened names
-    # escaped (u_delivery/present1_q\[28\]$_SDFF_PN0_/QN).
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
-    }
-    if {$iterm eq "NULL"} {
-      utl::error FLW 797 "Slew: no pin $pin in the database"
-    }
+    set iterm [iterm_of $block $pin]
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
       lappend drivers [$iterm getInst]
@@ -149,22 +199,26 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       }
     }
   }
-  set changed 0
   foreach inst [lsort -unique $drivers] {
+    if {[$inst getName] in $set_back} {
+      continue
+    }
     set larger [larger_master [$inst getMaster]]
     if {$larger eq "NULL"} {
       lappend unsized [$inst getName]
       continue
     }
+    set net_name [output_net_name $inst]
+    set before [expr {[dict exists $worst $net_name] ? [dict get $worst $net_name] : 0.0}]
+    lappend pass_sized [list $inst [[$inst getMaster] getName] $before]
     replace_cell [$inst getName] [$larger getName]
-    lappend resized [$inst getName]
-    incr changed
   }
-  if {$changed == 0} {
+  if {[llength $pass_sized] == 0} {
     break
   }
 }
 utl::info FLW 793 "Slew: [llength [lsort -unique $resized]] drivers sized up;\
+  [llength [lsort -unique $set_back]] set back, their nets wire-bound: [lrange [lsort -unique $set_back] 0 9];\
   no larger cell for [llength [lsort -unique $unsized]]: [lrange [lsort -unique $unsized] 0 19]"
 
 # CLOCK PIN SLEW
@@ -401,7 +455,7 @@ set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_CELL)]
 set split_nets {}
 set unsplit {}
 set split_buffers 0
-set far_buffers_placed {}
+set far_nets {}
 set wire_bound {}
 set wire_bound_pins [slew_violators]
 set far_pins [dict create]
@@ -439,35 +493,7 @@ foreach net [lsort -unique $wire_bound] {
   if {[llength $loads] < 2 ||
       [catch {get_property [get_pins [string map {\\ ""} $driver_name]] slack_max} driver_slack] ||
       $driver_slack < $::env(ECO_SPLIT_SLACK_PS)} {
-    # FAR LOADS
-    # The net as a whole has one load or too little slack for a buffer, but a pin over the limit may
-    # lie on a path that has it: such a pin gets a buffer of its own halfway along the wire from the
-    # driver, which halves the wire on each side. In the partition's ECO rounds of 25 December (trial i2) one pin of
-    # net8429 (u_delivery/_21780_/B1, 77 um from its BUFx8, 65.6 ps of setup slack) stayed at 344 ps
-    # against 320, and its driver was sized up again in every round, so no round could stand.
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set isolated 0
-    foreach load [dict get $far_pins [$net getName]] {
-      set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
-      if {[catch {get_property [get_pins [string map {\\ ""} $load_name]] slack_max} load_slack] ||
-          $load_slack < $::env(ECO_SPLIT_SLACK_PS)} {
-        continue
-      }
-      lassign [$load getAvgXY] found x y
-      lassign [new_buffer $block $split_master eco_split] buffer branch
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-      $load disconnect
-      $load connect $branch
-      $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
-      $buffer setPlacementStatus PLACED
-      lappend far_buffers_placed $load_name
-      incr split_buffers
-      incr isolated
-    }
-    if {$isolated == 0} {
-      lappend unsplit [$net getName]
-    }
+    lappend far_nets [list $net $driver]
     continue
   }
   lappend split_nets [$net getName]
@@ -492,9 +518,10 @@ foreach net [lsort -unique $wire_bound] {
   }
 }
 global_connect
-utl::info FLW 798 "Wire-bound nets: [llength $split_nets] split, [llength $far_buffers_placed] far pins\
-  buffered, $split_buffers buffers; [llength $unsplit] left with too little slack: [lrange $unsplit 0 9]"
-utl::info FLW 815 "Far pins buffered halfway from their driver: [lrange $far_buffers_placed 0 19]"
+set far_names [lmap entry $far_nets {[lindex $entry 0] getName}]
+utl::info FLW 798 "Wire-bound nets: [llength $split_nets] split with $split_buffers buffers;\
+  [llength $far_nets] left to the far pin pass: [lrange $far_names 0 9];\
+  [llength $unsplit] without a driver: [lrange $unsplit 0 9]"
 
 # TIMING
 # Setup is repaired by sizing and threshold swaps only, which keep every net and its extracted
@@ -511,8 +538,9 @@ if {[info exists ::env(ECO_FLAT_INPUT_REFERENCE)] && $::env(ECO_FLAT_INPUT_REFER
 }
 
 # NOTHING TO REPAIR
-# Where the passes above changed no cell and setup (functional mode) and hold (scan_en free) are met
-# on the extracted parasitics, the routed database stands and the round ends here.
+# Where the passes above changed no cell, no far pin has the slack for its buffer, and setup
+# (functional mode) and hold (scan_en free) are met on the extracted parasitics, the routed database
+# stands and the round ends here.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -521,11 +549,23 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
+# A far pin that the pass after the setup repair would buffer keeps the round going.
+set far_ready 0
+foreach entry $far_nets {
+  set net [lindex $entry 0]
+  foreach load [dict get $far_pins [$net getName]] {
+    set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    if {![catch {get_property [get_pins [string map {\\ ""} $load_name]] slack_max} load_slack] &&
+        $load_slack >= $::env(ECO_SPLIT_SLACK_PS)} {
+      incr far_ready
+    }
+  }
+}
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 unset_case_analysis [get_ports scan_en]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 read_sdc $::env(ECO_FUNC_SDC)
-if {$changed == 0 && $setup >= 0 && $hold >= 0} {
+if {$changed == 0 && $far_ready == 0 && $setup >= 0 && $hold >= 0} {
   utl::info FLW 814 [format "ECO: setup %.1f ps, hold %.1f ps, no cell changed: the routed database stands" $setup $hold]
   # The make target reads this file and skips the round's reports, its threshold swap and the rounds
   # after it, which would read the same database.
@@ -536,6 +576,41 @@ if {$changed == 0 && $setup >= 0 && $hold >= 0} {
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -verbose
+
+# FAR PINS
+# A wire-bound net with one load or too little slack for a split may still have a far pin over the
+# limit on a path that has slack to spare: that pin gets a buffer of its own halfway between the
+# driver and the pin, which halves the wire on each side. Its slack is read after the setup repair,
+# as the route will see it. In the partition's ECO rounds of 25 December (trial i2) one pin of
+# net8429 (u_delivery/_21780_/B1, 77 um from its BUFx8) stayed at 344 ps against 320 and had 65.6 ps
+# of slack only once the first round's repair was routed, and its driver was sized up again in every
+# round, so no round could stand.
+set far_buffered {}
+set far_left {}
+foreach entry $far_nets {
+  lassign $entry net driver
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach load [dict get $far_pins [$net getName]] {
+    set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    if {[catch {get_property [get_pins [string map {\\ ""} $load_name]] slack_max} load_slack] ||
+        $load_slack < $::env(ECO_SPLIT_SLACK_PS)} {
+      lappend far_left $load_name
+      continue
+    }
+    lassign [$load getAvgXY] found x y
+    lassign [new_buffer $block $split_master eco_split] buffer branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $load disconnect
+    $load connect $branch
+    $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend far_buffered $load_name
+  }
+}
+global_connect
+utl::info FLW 815 "Far pins: [llength $far_buffered] buffered halfway from their driver: [lrange $far_buffered 0 9];\
+  [llength $far_left] left with too little slack: [lrange $far_left 0 9]"
 # Hold is repaired with scan_en free again, so that the scan paths are repaired too.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

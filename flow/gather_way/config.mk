@@ -125,6 +125,8 @@ export ECO_SPLIT_CELL = BUFx4f_ASAP7_75t_L
 export ECO_SPLIT_LOADS = 12
 export ECO_SPLIT_SPAN_UM = 30
 export ECO_SPLIT_SLACK_PS = 60
+# A driver step that takes less than 5% off its net's worst pin is taken back: the wire sets it.
+export ECO_SLEW_STEP_GAIN = 0.05
 # ECO: setup is repaired 20 ps above zero, since the resizer reads the nets it touches without
 # wire (the partition's third round of 24 December read +20.5 ps and routed to -3.6 ps), and a clock
 # pin over 75 ps at SS, about 54 ps at TT, has its driver sized up (flow/common/eco.tcl).
