@@ -19,7 +19,7 @@ ORFS_TOP_PLACE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_spl
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_RESULTS)/views_ideal
 
 .PHONY: all ci lint unit model-test model bench early way-synth way-gp way-place way-route way-eco way-views \
-  top-synth top-place top-route top-eco top-layout floorplan-check images images-routed images-gds signoff signoff-way signoff-top signoff-own clean
+  way-route-views way-close top-route-early top-synth top-place top-route top-eco top-layout floorplan-check images images-routed images-gds signoff signoff-way signoff-top signoff-own clean
 
 all: way-place top-place
 
@@ -134,6 +134,40 @@ $(WAY_RESULTS)/%.odb:
 $(WAY_VIEWS)/gather_way.lef: $(WAY_VIEWS)/gather_way_slow.lib
 	test -f $@
 
+# ROUTED PARTITION VIEWS
+# While the partition's ECO rounds run, the top is laid out from views of the routed partition as it
+# stood before them, and the top's own ECO rounds then read the final views. The ECO leaves the
+# partition's pins and outline as they are.
+WAY_ROUTE_VIEWS := $(WAY_RESULTS)/views_route
+WAY_ROUTE_IDEAL_VIEWS := $(WAY_RESULTS)/views_route_ideal
+
+way-route-views:
+	cp $(WAY_RESULTS)/6_final.odb $(WAY_RESULTS)/6_route.odb
+	cp $(WAY_RESULTS)/6_final.spef $(WAY_RESULTS)/6_route.spef
+	cp $(WAY_RESULTS)/6_final.gds $(WAY_RESULTS)/6_route.gds
+	$(MAKE) -j3 $(foreach corner,slow typ fast,$(WAY_ROUTE_VIEWS)/gather_way_$(corner).lib)
+	$(MAKE) -j3 $(foreach corner,slow typ fast,$(WAY_ROUTE_IDEAL_VIEWS)/gather_way_$(corner).lib)
+
+$(WAY_ROUTE_VIEWS)/gather_way_%.lib: $(WAY_RESULTS)/6_route.odb flow/gather_way/views.tcl \
+  constraints/gather_way.sdc constraints/gather_way_scan.sdc
+	$(ORFS_WAY) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/gather_way/views.tcl \
+	  RUN_LOG_NAME_STEM=views_route_$* VIEW_CORNER=$* VIEW_SOURCE=6_route VIEW_DIR=$(WAY_ROUTE_VIEWS)
+
+$(WAY_ROUTE_IDEAL_VIEWS)/gather_way_%.lib: $(WAY_RESULTS)/6_route.odb flow/gather_way/views.tcl \
+  constraints/gather_way.sdc constraints/gather_way_scan.sdc
+	$(ORFS_WAY) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/gather_way/views.tcl \
+	  RUN_LOG_NAME_STEM=views_route_ideal_$* VIEW_CORNER=$* VIEW_SOURCE=6_route VIEW_CLOCK=ideal \
+	  VIEW_DIR=$(WAY_ROUTE_IDEAL_VIEWS)
+
+# The top's placement, tree and route on the routed partition's views, with its GDS as it stood.
+top-route-early:
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk WORK_HOME=$(WORK) \
+	  NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_ROUTE_IDEAL_VIEWS) \
+	  WAY_GDS=$(WAY_RESULTS)/6_route.gds place
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk WORK_HOME=$(WORK) \
+	  NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_ROUTE_VIEWS) \
+	  WAY_GDS=$(WAY_RESULTS)/6_route.gds finish
+
 # TOP FLOW
 top-synth: way-views
 	$(ORFS_TOP_PLACE) synth
@@ -185,21 +219,28 @@ early: way-place top-synth
 # project's own scripts. The partition's sign-off runs beside the top's layout, and the top's beside
 # the own timing and scan scripts; the own physical checks read the top's sign-off power. A level's
 # run ends OPEN while misses stand in signoff/pending; make signoff fails if any part fails.
-# The partition's sign-off (17 minutes at 6 threads, run of 2026-12-24 20:52) is short beside the
-# top's layout (91 minutes to the first route at 12 threads, then the ECO rounds), so the top takes
-# most of the cores while both run.
+# The partition's ECO, views and sign-off (about 40 minutes for a whole-route round at 14 threads,
+# 17 minutes for the sign-off at 6) run beside the top's layout to its first route (91 minutes at
+# 12 threads on 24 December); the top's ECO rounds then take every core.
 SIGNOFF_CORES ?= 6
-WAY_SIGNOFF_CORES ?= 3
-TOP_CORES ?= 12
+WAY_CLOSE_CORES ?= 6
+TOP_EARLY_CORES ?= 9
+TOP_ECO_CORES ?= 14
 signoff: way-place
 	$(MAKE) way-route
-	$(MAKE) way-eco
-	$(MAKE) way-views WAY_VIEW_SOURCE=6_final
+	$(MAKE) way-route-views
 	status=0; \
-	$(MAKE) -k -j2 signoff-way top-layout CORES=$(TOP_CORES) SIGNOFF_CORES=$(WAY_SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k -j2 way-close top-route-early CORES=$(TOP_EARLY_CORES) || status=1; \
+	$(MAKE) top-eco CORES=$(TOP_ECO_CORES) || status=1; \
 	$(MAKE) -k -j4 signoff-top scan-shift four-state signoff-timing || status=1; \
 	$(MAKE) signoff-physical || status=1; \
 	exit $$status
+
+# The partition's ECO rounds, its final views and its sign-off, beside the top's early layout.
+way-close:
+	$(MAKE) way-eco CORES=$(WAY_CLOSE_CORES)
+	$(MAKE) way-views WAY_VIEW_SOURCE=6_final
+	$(MAKE) signoff-way SIGNOFF_CORES=$(WAY_CLOSE_CORES)
 
 top-layout:
 	$(MAKE) top-route

@@ -11,6 +11,9 @@ set ideal [expr {[info exists ::env(VIEW_CLOCK)] && $::env(VIEW_CLOCK) eq "ideal
 if {$ideal} {
   set views $::env(RESULTS_DIR)/views_ideal
 }
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(VIEW_DIR)
+}
 set propagated [expr {[string match {[456]_*} $source] && !$ideal}]
 file mkdir $views
 
