@@ -1,0 +1,411 @@
+// Directed cases for gather_way: the delivery round robin and a head load that loses the table port.
+`timescale 1ns / 1ps
+
+module way_directed_tb;
+
+  localparam int OWN = 0;
+
+  // DUT PORTS
+  logic fclk = 1'b0;
+  logic frst_n = 1'b0;
+  logic m_axi_arvalid;
+  logic m_axi_arready = 1'b1;
+  logic [6:0] m_axi_arid;
+  logic [39:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic [2:0] m_axi_arsize;
+  logic [1:0] m_axi_arburst;
+  logic [3:0] m_axi_arcache;
+  logic [2:0] m_axi_arprot;
+  logic m_axi_rvalid = 1'b0;
+  logic m_axi_rready;
+  logic [6:0] m_axi_rid = '0;
+  logic [255:0] m_axi_rdata = '0;
+  logic [1:0] m_axi_rresp = '0;
+  logic m_axi_rlast = 1'b0;
+  logic frag_valid = 1'b0;
+  logic [39:6] frag_addr = '0;
+  logic [5:0] frag_source = '0;
+  logic [11:0] frag_seq = '0;
+  logic [1:0] frag_next_way = '0;
+  logic frag_next_park = 1'b0;
+  logic frag_last = 1'b0;
+  logic frag_token = 1'b0;
+  logic frag_credit;
+  logic [3:0] tok_in_valid = '0;
+  logic [23:0] tok_in_source = '0;
+  logic tok_out_valid;
+  logic [5:0] tok_out_source;
+  logic [1:0] tok_out_way;
+  logic tok_out_park;
+  logic beat_valid;
+  logic [5:0] beat_source;
+  logic [11:0] beat_seq;
+  logic beat_last;
+  logic beat_error;
+  logic [255:0] beat_data;
+  logic beat_credit = 1'b0;
+  logic [7:0] stat_outstanding;
+  logic stat_error;
+  logic stat_idle;
+  logic [7:0] scan_out;
+
+  always #0.5556 fclk = ~fclk;
+
+  gather_way dut (
+    .fclk(fclk),
+    .frst_n(frst_n),
+    .scan_en(1'b0),
+    .scan_in(8'd0),
+    .scan_out(scan_out),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_arcache(m_axi_arcache),
+    .m_axi_arprot(m_axi_arprot),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .frag_valid(frag_valid),
+    .frag_addr(frag_addr),
+    .frag_source(frag_source),
+    .frag_seq(frag_seq),
+    .frag_next_way(frag_next_way),
+    .frag_next_park(frag_next_park),
+    .frag_last(frag_last),
+    .frag_token(frag_token),
+    .frag_credit(frag_credit),
+    .tok_in_valid(tok_in_valid),
+    .tok_in_source(tok_in_source),
+    .tok_out_valid(tok_out_valid),
+    .tok_out_source(tok_out_source),
+    .tok_out_way(tok_out_way),
+    .tok_out_park(tok_out_park),
+    .beat_valid(beat_valid),
+    .beat_source(beat_source),
+    .beat_seq(beat_seq),
+    .beat_last(beat_last),
+    .beat_error(beat_error),
+    .beat_data(beat_data),
+    .beat_credit(beat_credit),
+    .cfg_way(2'(OWN)),
+    .cfg_arcache(4'd3),
+    .cfg_arprot(3'd0),
+    .stat_outstanding(stat_outstanding),
+    .stat_error(stat_error),
+    .stat_idle(stat_idle)
+  );
+
+  // FRAGMENTS TO SEND
+  typedef struct {
+    int source;
+    int seq;
+    bit park;
+    bit token;
+    int earliest;                 // first cycle in which it may be sent
+  } fragment_t;
+
+  fragment_t pending [$];
+  int cycle = 0;
+  int credits = 0;
+  int errors = 0;
+  string mode;
+
+  // MEMORY
+  // Every AR is taken at once. Reads of held sources stay unanswered until
+  // release_cycle of their slot; the rest come back in order.
+  int slot_source [128];
+  int slot_seq [128];
+  int answer_cycle [128];         // cycle from which the slot's beats may go on R, -1 never
+  int r_list [$];                 // slot * 2 + beat, in the order they go on R
+  int r_handshake [int];          // key source * 4096 + seq
+  int beat_cycle [int];           // cycle of beat_valid, same key
+  int push_order [$];             // source * 4096 + seq, in push order
+  int credit_due [$];             // cycles of beat_credit pulses
+  int hold_source [int];          // sources whose reads wait for answer_cycle
+  int hold_until [int];
+  int table_writes [$];           // cycles of fragment intake (table writes)
+
+  int lane_cycle [$];
+  int lane_number [$];
+  int lane_source [$];
+
+  function automatic int key(input int source, input int seq);
+    return source * 4096 + seq;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("DIRECTED FAIL cycle %0d %s: %s", cycle, mode, message);
+  endtask
+
+  // One cycle, at the falling edge of cycle n: the outputs seen here are
+  // those of cycle n, and the inputs set here are taken at the rising edge
+  // that ends cycle n, so they are cycle n's inputs too.
+  bit trace = 0;
+
+  task automatic step();
+    int entry;
+    int r_slot;
+    int r_beat;
+    bit r_now;
+    cycle++;
+
+    if (trace && mode == "table_port" && cycle > 295 && cycle < 325) begin
+      $display("cycle %0d table: read_valid %b slot %0d grant %b, write_valid %b slot %0d, need_load of 3 %b, loaded of 3 %b, present0 of 3 %b, token of 3 %b, head of 3 %0d, ready_token of 3 %b",
+               cycle, dut.u_frag_table.read_valid, dut.u_frag_table.read_slot, dut.u_frag_table.read_grant, dut.u_frag_table.write_valid, dut.u_frag_table.write_slot,
+               dut.u_delivery.need_load_q[3], dut.u_delivery.loaded_q[3], dut.u_delivery.present0_q[3], dut.u_delivery.token_q[3], dut.u_delivery.head_q[3], dut.u_delivery.ready_token_q[3]);
+    end
+    if (trace && mode == "round_robin" && (dut.u_delivery.any_ready || dut.u_delivery.forced_q || dut.u_delivery.lane_ready != 0)) begin
+      $display("cycle %0d decision: ready 5/10/20 %b%b%b, lane_ready %b, rr_any %b, lane_any %b, lane_first %b, take_lane %b, forced %b, first_allowed %b, grant %0d, rr pointer above 5/10/20 %b%b%b",
+               cycle, dut.u_delivery.ready[5], dut.u_delivery.ready[10], dut.u_delivery.ready[20], dut.u_delivery.lane_ready, dut.u_delivery.rr_any,
+               dut.u_delivery.lane_any, dut.u_delivery.lane_first_q, dut.u_delivery.take_lane, dut.u_delivery.forced_q, dut.u_delivery.first_allowed,
+               dut.u_delivery.grant_source, dut.u_delivery.priority_q[5], dut.u_delivery.priority_q[10], dut.u_delivery.priority_q[20]);
+    end
+
+    if (frag_credit) credits++;
+
+    // AR, taken at once. The slot of each fragment is learnt from its request.
+    if (m_axi_arvalid) begin
+      int slot;
+      int source;
+      slot = int'(m_axi_arid);
+      source = int'(m_axi_araddr[39:16]);
+      slot_source[slot] = source;
+      slot_seq[slot] = int'(m_axi_araddr[15:6]);
+      answer_cycle[slot] = hold_source.exists(source) ? hold_until[source] + 0 : cycle + 1;
+      for (int beat = 0; beat < 2; beat++) r_list.push_back(slot * 2 + beat);
+    end
+
+    // beats
+    if (beat_valid) begin
+      beat_cycle[key(int'(beat_source), int'(beat_seq))] = cycle;
+      push_order.push_back(key(int'(beat_source), int'(beat_seq)));
+      credit_due.push_back(cycle + 3);
+    end
+    beat_credit <= 1'b0;
+    if (credit_due.size() > 0 && credit_due[0] == cycle) begin
+      void'(credit_due.pop_front());
+      beat_credit <= 1'b1;
+    end
+
+    // R beat of this cycle: the first in the list whose slot may be
+    // answered. A slot's second beat never overtakes its first.
+    r_now = 0;
+    r_slot = 0;
+    r_beat = 0;
+    for (int index = 0; index < r_list.size(); index++) begin
+      int slot;
+      slot = r_list[index] / 2;
+      if (answer_cycle[slot] >= 0 && cycle >= answer_cycle[slot]) begin
+        entry = r_list[index];
+        r_now = 1;
+        r_slot = slot;
+        r_beat = entry % 2;
+        if (m_axi_rready) r_list.delete(index);
+        break;
+      end
+    end
+    m_axi_rvalid <= r_now;
+    m_axi_rid <= 7'(r_slot);
+    m_axi_rlast <= r_beat[0];
+    m_axi_rdata <= {8{32'(r_slot * 2 + r_beat)}};
+    if (r_now && m_axi_rready) r_handshake[key(slot_source[r_slot], slot_seq[r_slot] + r_beat)] = cycle;
+
+    // tokens on the lanes
+    tok_in_valid <= '0;
+    for (int index = 0; index < lane_cycle.size(); index++) begin
+      if (lane_cycle[index] == cycle) begin
+        tok_in_valid[lane_number[index]] <= 1'b1;
+        tok_in_source[6*lane_number[index] +: 6] <= 6'(lane_source[index]);
+      end
+    end
+
+    // fragments, one per credit
+    frag_valid <= 1'b0;
+    if (pending.size() > 0 && credits > 0 && cycle >= pending[0].earliest) begin
+      fragment_t fragment;
+      fragment = pending.pop_front();
+      credits--;
+      frag_valid <= 1'b1;
+      frag_addr <= 34'(fragment.source * 1024 + fragment.seq);
+      frag_source <= 6'(fragment.source);
+      frag_seq <= 12'(fragment.seq);
+      frag_next_way <= 2'(OWN);
+      frag_next_park <= fragment.park;
+      frag_last <= fragment.park;
+      frag_token <= fragment.token;
+      table_writes.push_back(cycle + 1);
+    end
+  endtask
+
+  task automatic add(input int source, input int seq, input bit park, input bit token, input int earliest);
+    fragment_t fragment;
+    fragment.source = source;
+    fragment.seq = seq;
+    fragment.park = park;
+    fragment.token = token;
+    fragment.earliest = earliest;
+    pending.push_back(fragment);
+  endtask
+
+  task automatic lane(input int at, input int number, input int source);
+    lane_cycle.push_back(at);
+    lane_number.push_back(number);
+    lane_source.push_back(source);
+  endtask
+
+  task automatic run_until(input int last);
+    while (cycle < last) begin
+      @(negedge fclk);
+      step();
+    end
+  endtask
+
+  // ROUND ROBIN
+  // Source 10 holds its token here with ten fragments whose beats are all in
+  // the buffer. Source 20's token arrives on lane 1 and source 5's on lane 2,
+  // each with two fragments here. The interface allows source 10 to be
+  // passed by at most one further fragment of another source.
+  task automatic round_robin(input int d_offset, input int a_offset);
+    int start;
+    int a_run;
+    int d_run;
+    int worst_a;
+    int worst_d;
+    bit b_started;
+    start = 200;
+    for (int f = 0; f < 2; f++) add(5, 2 * f, f == 1, 0, 0);
+    for (int f = 0; f < 2; f++) add(20, 2 * f, f == 1, 0, 0);
+    for (int f = 0; f < 10; f++) add(10, 2 * f, f == 9, 0, 0);
+    lane(start, 3, 10);
+    lane(start + d_offset, 1, 20);
+    lane(start + a_offset, 2, 5);
+    run_until(400);
+
+    // fragments of 5 and 20 between two fragments of 10
+    a_run = 0;
+    d_run = 0;
+    worst_a = 0;
+    worst_d = 0;
+    b_started = 0;
+    foreach (push_order[index]) begin
+      int source;
+      int seq;
+      source = push_order[index] / 4096;
+      seq = push_order[index] % 4096;
+      if (seq % 2 != 0) continue;
+      if (source == 10) begin
+        if (b_started && seq <= 18) begin
+          if (a_run > worst_a) worst_a = a_run;
+          if (d_run > worst_d) worst_d = d_run;
+        end
+        b_started = 1;
+        a_run = 0;
+        d_run = 0;
+      end else if (source == 5) begin
+        a_run++;
+      end else if (source == 20) begin
+        d_run++;
+      end
+    end
+    $write("round_robin d_offset %0d a_offset %0d: first beats", d_offset, a_offset);
+    foreach (push_order[index]) begin
+      if (push_order[index] % 2 == 0) $write(" %0d/%0d@%0d", push_order[index] / 4096, push_order[index] % 4096, beat_cycle[push_order[index]]);
+    end
+    $display("");
+    $display("round_robin d_offset %0d a_offset %0d: source 10 passed by at most %0d fragments of source 5 and %0d of source 20", d_offset, a_offset, worst_a, worst_d);
+    if (push_order.size() != 28) fail($sformatf("%0d beats pushed, expected 28", push_order.size()));
+    if (worst_a > 1 || worst_d > 1) fail("source 10 passed by more than one further fragment of another source");
+  endtask
+
+  // TABLE PORT
+  // Sources 1 and 2 take slots 0 to 39 in turn; source 1 is delivered, so
+  // its even slots come free, and source 2 keeps the odd ones (its token is
+  // elsewhere). Source 3 then takes slots 40 and 0, and source 4 streams
+  // fragments into slots 2, 4, 6 and so on, all in bank 0, while source 3's
+  // second fragment becomes the list head. Source 4's reads stay at the
+  // memory, so it has no beat in the way.
+  task automatic table_port(input int r_offset);
+    int start;
+    int s1_r;
+    int s0_second;
+    start = 300;
+    hold_source[4] = 1;
+    hold_until[4] = 100000;
+    hold_source[3] = 1;
+    hold_until[3] = 100000;
+    lane(100, 2, 1);
+    for (int f = 0; f < 20; f++) begin
+      add(1, 2 * f, f == 19, 0, 0);
+      add(2, 2 * f, 0, 0, 0);
+    end
+    run_until(start - 60);
+    add(3, 0, 0, 0, 0);
+    add(3, 2, 1, 0, 0);
+    run_until(start - 30);
+    // source 3: first fragment answered now, second fragment held
+    foreach (slot_source[slot]) begin
+      if (slot_source[slot] == 3 && slot_seq[slot] == 0) answer_cycle[slot] = 0;
+      if (slot_source[slot] == 3 && slot_seq[slot] == 2) answer_cycle[slot] = start + r_offset;
+    end
+    lane(start, 1, 3);
+    for (int f = 0; f < 24; f++) add(4, 2 * f, 0, 0, start - 4);
+    run_until(start + 120);
+
+    $write("table_port: slots of source 3 and 4:");
+    foreach (slot_source[slot]) begin
+      if (slot_source[slot] == 3 || slot_source[slot] == 4) $write(" %0d/%0d:%0d", slot_source[slot], slot_seq[slot], slot);
+    end
+    $display("");
+    s0_second = beat_cycle.exists(key(3, 1)) ? beat_cycle[key(3, 1)] : -1;
+    s1_r = r_handshake.exists(key(3, 2)) ? r_handshake[key(3, 2)] : -1;
+    $write("table_port r_offset %0d: table writes in cycles", r_offset);
+    foreach (table_writes[index]) begin
+      if (table_writes[index] > start - 8 && table_writes[index] < start + 60) $write(" %0d", table_writes[index]);
+    end
+    $display("");
+    $display("table_port r_offset %0d: source 3 beat 1 on the beat_ pins in cycle %0d (its R in %0d); beat 2 R handshake in cycle %0d, on the beat_ pins in cycle %0d, %0d cycles after its R handshake",
+             r_offset, s0_second, r_handshake.exists(key(3, 1)) ? r_handshake[key(3, 1)] : -1, s1_r,
+             beat_cycle.exists(key(3, 2)) ? beat_cycle[key(3, 2)] : -1,
+             beat_cycle.exists(key(3, 2)) ? beat_cycle[key(3, 2)] - s1_r : -1);
+    if (s1_r < 0 || !beat_cycle.exists(key(3, 2))) begin
+      fail("source 3 beat 2 was not pushed");
+    end else begin
+      // Beat 1 leaves the return port 4 cycles after it is on the beat_
+      // pins, so beat 2 is due at its R handshake from that cycle on.
+      if (s1_r < s0_second + 5) fail($sformatf("R handshake of beat 2 in cycle %0d is before beat 1 has left the return port (cycle %0d)", s1_r, s0_second + 4));
+      if (beat_cycle[key(3, 2)] - s1_r != 4) fail($sformatf("beat 2 on the beat_ pins %0d cycles after its R handshake, the plan counts 4", beat_cycle[key(3, 2)] - s1_r));
+    end
+  endtask
+
+  initial begin
+    int d_offset;
+    int a_offset;
+    int r_offset;
+    foreach (slot_source[slot]) begin
+      slot_source[slot] = -1;
+      answer_cycle[slot] = -1;
+    end
+    if (!$value$plusargs("mode=%s", mode)) mode = "round_robin";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("d_offset=%d", d_offset)) d_offset = 1;
+    if (!$value$plusargs("a_offset=%d", a_offset)) a_offset = 5;
+    if (!$value$plusargs("r_offset=%d", r_offset)) r_offset = 9;
+    frst_n = 1'b0;
+    run_until(10);
+    frst_n = 1'b1;
+    if (mode == "round_robin") round_robin(d_offset, a_offset);
+    if (mode == "table_port") table_port(r_offset);
+    if (errors == 0) $display("DIRECTED PASS %s", mode);
+    $finish;
+  end
+
+endmodule
