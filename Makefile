@@ -11,11 +11,14 @@ WAY_RESULTS := $(WORK)/results/asap7/gather_way/base
 TOP_RESULTS := $(WORK)/results/asap7/gather_splitter/base
 WAY_VIEWS := $(WAY_RESULTS)/views
 
-ORFS_WAY = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_way/config.mk \
+# ORFS is run serially: under the jobserver of a parallel make signoff, the top's floorplan stage
+# was asked for 2_1_floorplan.sdc before the step that writes it (run of 2026-12-25 07:36).
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME)
+ORFS_WAY = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/gather_way/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base
-ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk \
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_VIEWS)
-ORFS_TOP_PLACE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk \
+ORFS_TOP_PLACE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_RESULTS)/views_ideal
 
 .PHONY: all ci lint unit model-test model bench early way-synth way-gp way-place way-route way-eco way-views \
@@ -161,10 +164,10 @@ $(WAY_ROUTE_IDEAL_VIEWS)/gather_way_%.lib: $(WAY_RESULTS)/6_route.odb flow/gathe
 
 # The top's placement, tree and route on the routed partition's views, with its GDS as it stood.
 top-route-early:
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk WORK_HOME=$(WORK) \
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk WORK_HOME=$(WORK) \
 	  NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_ROUTE_IDEAL_VIEWS) \
 	  WAY_GDS=$(WAY_RESULTS)/6_route.gds place
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk WORK_HOME=$(WORK) \
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/gather_splitter/config.mk WORK_HOME=$(WORK) \
 	  NUM_CORES=$(CORES) FLOW_VARIANT=base WAY_VIEWS=$(WAY_ROUTE_VIEWS) \
 	  WAY_GDS=$(WAY_RESULTS)/6_route.gds finish
 
