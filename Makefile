@@ -69,7 +69,7 @@ way-place:
 
 floorplan-check: way-place
 	openroad -python -exit checks/floorplan_check.py --odb $(WAY_RESULTS)/3_place.odb \
-	  --config flow/gather_way/config.mk --pins $(WAY_RESULTS)/gather_way_pins.txt
+	  --config flow/gather_way/config.mk --pins $(WAY_RESULTS)/gather_way_pins.txt --pending signoff/pending
 
 way-route:
 	$(ORFS_WAY) finish

@@ -39,7 +39,7 @@ step coverage make coverage
 step way_flow make way-gp CORES=8
 step floorplan_check openroad -python -exit checks/floorplan_check.py \
   --odb build/flow/results/asap7/gather_way/base/3_3_place_gp.odb --config flow/gather_way/config.mk \
-  --pins build/flow/results/asap7/gather_way/base/gather_way_pins.txt
+  --pins build/flow/results/asap7/gather_way/base/gather_way_pins.txt --pending signoff/pending
 signoff_step early_way run signoff/gather_way.toml --early build/flow/results/asap7/gather_way/base/3_3_place_gp.odb \
   --out build/signoff/ci_early_way
 

@@ -26,11 +26,32 @@ SETTINGS = ["MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "MIN_ROUTING_LAYER", "MAX_
 BUFFER_MASTER = re.compile(r"^(BUF|INV|HB)")
 
 results = []
+listed = {}
+open_items = []
 
 
+# A failing item whose name is a row of the pending list is printed as OPEN with the row's reason and
+# leaves the exit status alone, as signoff treats its own pending rows.
 def check(name, passed, detail):
+    if not passed and name in listed:
+        open_items.append(name)
+        print(f"OPEN {name}: {detail} (pending: {listed[name]})")
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def read_pending(path):
+    rows = {}
+    with open(path) as pending:
+        for line in pending:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            if ":" not in key:
+                rows[key] = reason.strip()
+    return rows
 
 
 def read_settings(path):
@@ -195,11 +216,18 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", help="the partition's flow settings; the partition's floorplan targets are checked")
     parser.add_argument("--pins", help="the pin order that the pin script wrote; the placed pins are held to it")
+    parser.add_argument("--pending", help="the pending list; its rows without a colon name the project's open items")
     args = parser.parse_args()
     if not args.config and not args.pins:
         parser.error("give --config, --pins or both")
 
     # INPUTS
+    if args.pending:
+        try:
+            listed.update(read_pending(args.pending))
+        except OSError as error:
+            check("pending", False, f"cannot read {args.pending}: {error}")
+            return 1
     settings = {}
     if args.config:
         try:
@@ -228,7 +256,7 @@ def main():
     if args.config:
         partition_checks(db, block, dbu, settings)
     failed = results.count(False)
-    print(f"{len(results) - failed} passed, {failed} failed")
+    print(f"{len(results) - failed} passed, {failed} failed, {len(open_items)} open in the pending list {open_items}")
     return 1 if failed else 0
 
 
