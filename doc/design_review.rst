@@ -7,8 +7,7 @@ the requirements and the plan. They worked concrete cases through it
 and reported only faults that they could show with a failing case.
 A second review of the revised plan found four more faults (S1 to S4), and a
 review of the changes made during the trial netlist found five more (R9 to
-R13). A review of those fixes found four more (R14 to R17). The plan and
-Gather splitter interface carry every fix below.
+R13). The plan and Gather splitter interface carry every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -229,70 +228,6 @@ Gather splitter interface carry every fix below.
        rules fail as variants.
      - ``messages`` model, ``token_router`` unit test, bench
        ``frag_token_race``
-   * - R14. A list head's table read can lose its bank to fragment writes in
-       every cycle
-     - Source 2 holds the odd slots 1 to 39 with its token elsewhere, so the
-       free slots below 40 are even. Source 4 streams a fragment a cycle into
-       slots 2, 4, 6 and so on while source 3's second fragment, in slot 0,
-       becomes its list head in cycle 302. A write won its bank, so the
-       head's table read was refused from 302 to 316, and its first beat
-       reached the ``beat_`` pins 11 cycles after its R handshake instead of
-       4, the return port about 15 cycles after it instead of 8.
-     - Serious
-     - ``frag_intake`` gives consecutive fragments slots in alternate banks,
-       and a credit needs a free slot in each bank, so no bank is written in
-       two consecutive cycles (a way then holds 127 fragments at most). A
-       waiting head that holds its token and whose first beat is captured
-       reads at once and wins its bank over a write, which goes a cycle
-       later from ``delivery``'s intake register. Six flops and no buffer. A
-       one-entry buffer per bank with the read always winning does not
-       suffice, since heads can be promoted to one bank in consecutive
-       cycles.
-     - ``gather_way`` unit test ``table_port`` at the seven R handshake
-       offsets that failed, and in 165 runs with an early first beat, 10 of
-       which fail without the urgent read; the partition bench's per-bank
-       credit model and its slot bank check on every AR
-   * - R15. The way's round robin lets one source pass another by two
-       fragments
-     - Sources 5, 10 and 20 in way 0 with every beat buffered. Source 10
-       holds its token. Source 20's token arrives in cycle 203 and loses to
-       the round robin, source 5's arrives in 208 and wins on the lane path,
-       20 is chosen in 210 and the round robin then comes to 5 first in 215.
-       Source 10, able to push since 208, is passed by two fragments of
-       source 5, and the interface allowed one.
-     - Minor
-     - No RTL change. Moving the round-robin position past a lane grant was
-       tried and still fails in 6 of 256 offset pairs, because a lane grant
-       of a lower source moves the position back below a source that the
-       round robin has just chosen, which then goes again. The interface now
-       states the bound that the RTL gives: while a source may push, the
-       round robin chooses each other source at most once, and the lane path
-       adds at most one fragment of a source for each arrival of its token.
-     - ``gather_way`` unit test ``round_robin`` at all 256 pairs of lane
-       offsets from 0 to 15, with the two paths counted apart
-   * - R16. The interface claimed a 6-cycle bypass, and the plan's latency
-       table was a cycle late in the way
-     - The reorder buffer's bypass is selected by flops set in the read
-       cycle, as the macro read is, so both beats reach the ``beat_`` pins
-       in cycle 4 and the return port in cycle 8. The plan put the delivery
-       decision in cycle 3, where the RTL decides in cycle 2 and reads in
-       cycle 3.
-     - Minor
-     - The interface gives 8 cycles for both. The plan's table marks the
-       beat at the end of cycle 1, decides in cycle 2 and reads in cycle 3.
-     - Latency checker in every bench run, ``gather_way`` unit test
-       ``table_port`` (4 cycles from the R handshake to the ``beat_`` pins)
-   * - R17. The sequence window left out two beats of the return path
-     - With ``ret_ready`` low the merge's four return credits fill the
-       mid-spine register and the skid buffer, and the return port register
-       holds a fifth beat, whose credit came back when it loaded. The plan
-       counted three.
-     - Minor
-     - The plan counts five. Those beats are already picked, so their numbers
-       lie below ``expect`` and are never compared. The beats still to be
-       compared lie from ``expect`` to ``expect + 1,039``, and all 1,045 in a
-       window of 1,045 numbers, so 12 bits stay.
-     - Arithmetic, bench ``wrap`` and ``backpressure``
 
 The reviewers also worked these cases and found no fault: the 12-bit sequence
 window, the partition area at 54%, the pin counts on the spine edge and the
@@ -306,13 +241,7 @@ findings are added to this table.
 The review of the trial netlist changes worked the two changes made after the
 first reviews: ``frag_token`` given only while no record of the source is
 valid (row R13), and the read allowance that replaced 128 fragments at the
-memory (rows R10 and R11, now the read window). The fixes of R9 to R13 were
-then reviewed in turn. Besides rows R14 to R17, that review worked five
-tokens in one cycle, a park-lane token before and with its fragment, the
-read window at 16 and 17 entries with a memory that answers the youngest
-read first, the AR store's credit loop, the merge's entry states and head
-queue credit loop, the straight path and back-pressure of the return pipe,
-the 8-cycle count without a table conflict, the ``frag_token`` rule, and the
-way's and the block's reset tables, and found no fault. The fixes of R14 to
-R17 have not had a review of their own. Among them, the fix of R14 changes
-the intake's slot order and credit rule and adds an urgent table read.
+memory (rows R10 and R11, now the read window). The fixes of R9 to R13 have
+not had a review of their own. Among them, the fix of R12 moves the merge's
+compare a cycle ahead of the pick and adds the skid buffer's straight path,
+and the read window replaces the allowance.
