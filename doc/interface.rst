@@ -152,7 +152,6 @@ Where requests meet                                  Outcome
 Beats of two sources due at the merge in one cycle   One is returned, round robin over the ways; order between sources is free
 Beats of two sources able to go in one way           One is pushed, and the sources take turns (Way, below)
 Read and write of one reorder buffer in one cycle    The read of a due beat wins, the R beat waits in the input buffer
-Head's table read and a table write in one bank      The write wins, unless the head holds its token and its first beat is captured; then the read wins and the write follows a cycle later
 Several tokens for one way in one cycle              All five are taken: three sender lanes, the park lane and ``frag_token``
 A fragment sent in the cycle its token parks         It records its way if it follows a ``next_park``, else takes nothing
 Fragment while its token is parked with a record     It takes nothing, and the park lane sends the token to the recorded way
@@ -172,8 +171,9 @@ port at most 8 cycles after its R handshake (the R handshake is cycle 0), if
 at any time between the two. This is the rule for a beat that is next in
 raster order and has no other due beat ahead of it in its head queue or at the
 merge, stated at the ports: a due beat of another source inside the block may
-be ahead of it at the merge. The planned figure is 8 cycles, whether the beat
-is read from the reorder buffer macros or from the input buffer. Under contention from other sources' due beats the latency is longer and is
+be ahead of it at the merge. The
+planned figure is 8 cycles through the reorder buffer and 6 by its bypass.
+Under contention from other sources' due beats the latency is longer and is
 reported as a separate figure.
 
 Throughput
@@ -361,16 +361,11 @@ Way
   pushed.
 - The way pushes at most one beat a cycle. Sources that hold their tokens in
   the way and may push take turns in source order, by a round robin whose
-  position moves past a source that it chooses one cycle after the choice. A
-  source whose token arrives on a ``tok_in_`` lane in that cycle is chosen on
-  a path of its own, which alternates with the round robin while both have a
-  candidate and leaves its position where it is. While a source may push,
-  the round robin therefore chooses each other source for at most one
-  fragment, and the lane path adds at most one fragment of a source for each
-  time that source's token arrives on a lane. A source that holds its token
-  with fragments waiting can so be passed by two fragments of a source whose
-  token arrives meanwhile: the first from the lane and the second from the
-  round robin, which may come to that source first.
+  position moves past a chosen source one cycle after the choice. A source
+  whose token arrives on a ``tok_in_`` lane in that cycle is chosen on a path
+  of its own, which alternates with them. Of two sources that hold their
+  tokens in one way and may push, neither is therefore passed by more than
+  one further fragment of the other.
 - After the second beat is pushed, or once the first is pushed and the second
   is held, the token moves on: it stays in the way if ``next_way`` is the way
   itself, goes out on ``tok_out_`` to ``next_way``, or parks if ``next_park``.
@@ -384,10 +379,6 @@ Way
   source. None is lost, and a lane's token may be used in the cycle in
   which its ``tok_in_`` flop is valid, as above.
 - A slot is freed when both beats are pushed.
-- The fragment table keeps slots of even and odd number in two banks. The
-  n-th fragment that a way takes after reset (n from 0) gets a slot whose
-  bit 0 is n mod 2, the lowest free one of that bank, so fragments in
-  consecutive cycles never write one bank twice.
 - A fragment takes a slot and an entry of the way's AR queue when it
   arrives. The queue holds eight requests, seven in a store and one in the AR
   register that drives ``m_axi_ar*``. A request leaves the store when it moves
@@ -395,13 +386,8 @@ Way
   ``arvalid`` is high with it. The walker starts with no credit. The way
   counts the credits that it has granted and that no fragment has used yet,
   and raises ``frag_credit`` (at most once a cycle) while that count is below
-  the free slots of each table bank and its free store entries. A fragment
-  on the ``frag_`` pins in cycle m takes its slot in cycle m + 1, and
-  ``frag_credit`` counts that slot as taken from cycle m + 2 and as free again
-  from the cycle after the fragment's second beat is on the ``beat_`` pins. A
-  fragment never arrives without a credit, and a way holds at most 127
-  fragments, since the last free slot of a bank cannot be used once the other
-  bank is full.
+  both its free slots and its free store entries. A fragment never arrives
+  without a credit.
 - Read window. The way numbers its requests in the order in which they go
   onto AR, from 0 after reset. Request ``n`` goes onto AR (is first presented
   with ``arvalid`` high) only while ``n - o < 17``, where ``o`` is the number
@@ -420,12 +406,6 @@ Way
 - A read of a due beat wins the reorder buffer's single port over a write.
   R beats wait in a four-beat input buffer, and ``rready`` falls while it is
   full. A due beat may bypass the macros from any input buffer entry.
-- A new list head reads its fragment table entry before it can be chosen.
-  The read waits while a fragment writes the same bank, except in the cycle
-  after the head's first R beat, if the head holds its token then; that read
-  wins and the write follows in the next cycle, when no fragment can write
-  that bank. The head is therefore chosen in the cycle after, as the latency
-  rule needs.
 
 Merge
 ~~~~~

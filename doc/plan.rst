@@ -70,8 +70,8 @@ The spine holds these units:
 
 Each ``gather_way`` holds these units:
 
-- ``frag_intake`` takes descriptors from the spine, allocates a slot in the
-  other table bank from the last one and writes the fragment table.
+- ``frag_intake`` takes descriptors from the spine, allocates a slot and
+  writes the fragment table.
 - ``axi_read_master`` sends one AR request per fragment and takes R beats in
   any order and interleaving that AXI4 allows.
 - ``frag_table`` wraps the two 64x28 banks, one entry per slot.
@@ -111,32 +111,6 @@ fragment or a park flag (3 bits), the burst's last-fragment flag (1 bit) and
 the link to the source's next slot in this way (7 bits), 28 bits in all. The
 granule address is not kept there. It goes from ``frag_intake`` straight to
 the AR request queue.
-
-Each bank of the fragment table has one port, which a fragment's write and a
-new list head's read share. The write wins its bank and the head retries. A
-walker can send one fragment a cycle to one way for many cycles, so two rules
-keep a head from waiting past the 8-cycle count:
-
-- ``frag_intake`` takes the next slot from the other bank after every
-  fragment, so no bank is written in two consecutive cycles. A credit stands
-  for a free slot in each bank, so that bank always has one, and a way holds
-  at most 127 fragments.
-- A waiting head that holds its token and whose first beat is in the capture
-  register reads its entry at once (by the captured slot) and wins its bank
-  over a write. That write goes in the next cycle from ``delivery``'s intake
-  register, which still holds the fragment, and wins its bank over every
-  read. The bank that it needs is the one that the next fragment cannot use.
-
-The held write is one flop, and the two bank rooms replace the 8-bit slot
-room and the candidate's valid flop, so the fix adds six flops and no data
-buffer. A buffer per bank with the read always winning would not do: heads
-can be promoted in consecutive cycles (late second beats of two sources) to
-the bank that every fragment writes, so a one-entry buffer can overflow, and
-a buffer that lets the read wait while it is full brings back the starvation.
-Only a read that is urgent in this way may hold a write, and under the
-latency rule's conditions no other urgent read can come in the cycle before
-(such a head would have a due beat inside the block), so the urgent read
-always finds its bank free of held writes.
 
 The two reorder buffer macros share one address, so a read and a write cannot
 happen in the same cycle. A read of a due beat wins. R beats wait in a
@@ -222,17 +196,12 @@ The merge compares sequence numbers for equality only, so the width must
 exceed the spread of a source's beats inside the block. The walker sends a
 fragment only against a slot credit, so a source holds at most
 4 ways x 128 slots x 2 beats = 1,024 beats in the ways. Beats whose slot is
-already freed sit in the head queues (4 x 4 = 16) until the merge picks them,
-and the merge increments ``expect`` at the pick. Every beat that is still to
-be compared therefore has a number from ``expect`` to ``expect + 1,039``.
-Picked beats stay in the return path until the port takes them: four under
-the merge's return credits in the mid-spine register and the skid buffer,
-and a fifth in the return port register, whose credit was returned when it
-loaded. Their numbers lie just below ``expect`` and are never compared. All
-1,045 beats of a source inside the block lie in a window of 1,045 numbers,
-far shorter than 2^12 = 4,096, so no beat other than the expected one can
-match ``expect`` modulo 4,096. We keep 12 bits, which leaves a factor of
-almost four, and store 11 of them in the fragment table.
+already freed sit in the head queues (4 x 4 = 16) or in the pick, return pipe
+and skid registers (at most 3 more). Every beat of a source inside the block
+therefore has a number in the window from ``expect`` to ``expect + 1,042``.
+That window is shorter than 2^12 = 4,096, so no beat other than the expected
+one can match ``expect`` modulo 4,096. We keep 12 bits, which leaves a factor
+of almost four, and store 11 of them in the fragment table.
 
 Latency and throughput
 ----------------------
@@ -244,13 +213,12 @@ cycle 0.
 ===== ===========================================================
 Cycle Step
 ===== ===========================================================
-0     R beat captured in the way's input buffer
-1     ``rid``, ``rlast`` and ``rresp`` in the way's capture register, beat
-      marked present at its list head and in the reorder buffer at the end
-      of the cycle, and a waiting list head's table read
-2     Delivery decision
-3     Reorder buffer read, from the macros or the input buffer
-4     Beat data straight to the spine head queue register
+0     R beat captured in the way's input register
+1     Reorder buffer write, ``rid``, ``rlast`` and ``rresp`` in the way's
+      capture register
+2     Beat marked present at its list head and in the reorder buffer
+3     Delivery decision, reorder buffer read started
+4     Macro data straight to the spine head queue register
 5     ``beat_merge`` reads the expected number of the new entry's
       source and registers its due bit
 6     ``beat_merge`` pick from the due bits
@@ -265,11 +233,8 @@ cycle late because the compare of its slot against every list head ran
 straight from the AXI pins across the partition and missed setup by 95 ps at
 placement (partition run ``base`` of 2026-12-22 17:51). The beat marks of the
 reorder buffer and the read window work from the same capture register, so
-``m_axi_rlast`` and ``m_axi_rid`` end at flops next to the pins. A beat read
-from the input buffer takes the same cycles as one read from the macros,
-because both are selected by flops set in the read cycle. A list head that
-still waits for its table entry in cycle 1 reads it then with priority (see
-Memories), so the decision in cycle 2 holds for it too.
+``m_axi_rlast`` and ``m_axi_rid`` end at flops next to the pins. A beat that
+bypasses the macros skips the write and the read and is on the port in cycle 6.
 
 Cycles 5 and 6 were one cycle until the flat timing of the first pass. The
 merge then read the expected number by ``beat_source`` straight from the
@@ -1224,16 +1189,6 @@ first cycles after its reset: a park-lane token needs a record made by a
 fragment sent after the reset, and a credit needs a beat pushed after it. Both
 are used later in the same unit bench run, whose credit and token checks
 cover them.
-
-``make unit`` also runs directed cases of the partition. In ``table_port`` a
-fragment stream writes the table while a list head waits for its entry, and
-the head's beat must reach the ``beat_`` pins 4 cycles after its R
-handshake. It is swept over the cycle of that R beat and the start of the
-stream, and checks that no fragment writes a bank that a held write takes and
-that consecutive fragments alternate banks. In ``round_robin`` two tokens
-arrive on lanes at every pair of offsets from 0 to 15 cycles while a third
-source streams, and no source that may push is passed by more fragments than
-Gather splitter interface, Way allows.
 
 The bench runs on the RTL and on the netlists. The 8-cycle checker has a fault
 test of its own, a delayed beat that it must report. Every other check that we
