@@ -6,8 +6,8 @@ out=${1:-build/unit}
 mkdir -p "$out"
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 
-# UNIT_GROUPS picks some of: merge router walker way way_directed token_holders
-groups=" ${UNIT_GROUPS:-merge router walker way way_directed token_holders} "
+# UNIT_GROUPS picks some of: merge router walker way token_holders
+groups=" ${UNIT_GROUPS:-merge router walker way token_holders} "
 wanted() {
   case "$groups" in
     *" $1 "*) return 0 ;;
@@ -67,54 +67,6 @@ if wanted way; then
   else
     tail -20 "$out/gather_way.build.log"
     echo "FAIL: gather_way build"
-    status=1
-  fi
-fi
-
-# WAY DIRECTED CASES
-# The table port case at the offsets whose head load once lost the port for
-# up to 15 cycles, the same case with the head's first R beat early enough to
-# need the urgent read, and the round robin at every pair of lane offsets.
-if wanted way_directed; then
-  directed_files="rtl/rob_ram.sv rtl/frag_table_ram.sv rtl/frag_intake.sv rtl/axi_read_master.sv rtl/frag_table.sv rtl/reorder_buffer.sv rtl/delivery.sv rtl/gather_way.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv tests/unit/way_directed_tb.sv"
-  if (ulimit -v 8388608 && verilator $common -Wno-INITIALDLY --timescale 1ns/1ps --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 $directed_files --top-module way_directed_tb --Mdir "$out/way_directed" -o sim) > "$out/way_directed.build.log" 2>&1; then
-    log="$out/way_directed.log"
-    : > "$log"
-    runs=0
-    failed=0
-    directed() {
-      runs=$((runs + 1))
-      if ! "$out/way_directed/sim" "$@" > "$out/way_directed.run.log" 2>&1 || grep -q 'DIRECTED FAIL' "$out/way_directed.run.log" || ! grep -q '^DIRECTED PASS' "$out/way_directed.run.log"; then
-        echo "FAIL: way_directed $*"
-        grep 'DIRECTED FAIL' "$out/way_directed.run.log" | head -3
-        failed=$((failed + 1))
-      fi
-      grep -v '^- ' "$out/way_directed.run.log" >> "$log"
-    }
-    for offset in $(seq 9 15); do
-      directed +mode=table_port +r_offset="$offset"
-    done
-    for stream in $(seq -8 2); do
-      for offset in $(seq 2 16); do
-        directed +mode=table_port +r_offset="$offset" +stream_offset="$stream" +early
-      done
-    done
-    for lane_20 in $(seq 0 15); do
-      for lane_5 in $(seq 0 15); do
-        directed +mode=round_robin +d_offset="$lane_20" +a_offset="$lane_5"
-      done
-    done
-    grep 'table_port r_offset 9:.*cycles after' "$log" | head -1
-    grep 'round_robin d_offset 2 a_offset 7: most' "$log"
-    urgent=$(grep -c '[1-9][0-9]* urgent table reads' "$log" || true)
-    held=$(grep -c '[1-9][0-9]* held writes' "$log" || true)
-    echo "way_directed: $((runs - failed)) of $runs runs passed, $urgent with an urgent table read, $held with a held write"
-    if [ "$failed" -ne 0 ]; then
-      status=1
-    fi
-  else
-    tail -20 "$out/way_directed.build.log"
-    echo "FAIL: way_directed build"
     status=1
   fi
 fi

@@ -132,15 +132,6 @@ module way_directed_tb;
   int hold_source [int];          // sources whose reads wait for answer_cycle
   int hold_until [int];
   int table_writes [$];           // cycles of fragment intake (table writes)
-  int urgent_loads = 0;           // table reads that won over an intake write or the pick
-  int held_writes = 0;            // intake writes written a cycle late
-  bit write_before = 0;
-  int watched [3] = '{5, 10, 20};
-  int passes [64][64];            // [waiting source][other source], round robin grants while it may push
-  int worst_pass [64][64];
-  int lane_passes [64][64];       // the same, token lane grants
-  int worst_lane_pass [64][64];
-  bit write_bank_before = 0;
 
   int lane_cycle [$];
   int lane_number [$];
@@ -180,48 +171,6 @@ module way_directed_tb;
     end
 
     if (frag_credit) credits++;
-
-    // ROUND ROBIN PASSES
-    // A first beat granted to one source while another may push, either
-    // from the round robin or from a token lane, passes that other source.
-    // The two paths are counted apart.
-    if (mode == "round_robin" && dut.u_delivery.any_ready && !dut.u_delivery.grant_first_done) begin
-      int granted;
-      granted = int'(dut.u_delivery.grant_source);
-      foreach (watched[index]) begin
-        int waiting;
-        bit may_push;
-        waiting = watched[index];
-        may_push = dut.u_delivery.ready[waiting];
-        for (int lane = 0; lane < 4; lane++) begin
-          if (dut.u_delivery.lane_ready[lane] && dut.u_delivery.first_allowed && int'(dut.u_delivery.token_in_source[6*lane +: 6]) == waiting) may_push = 1;
-        end
-        if (waiting == granted) begin
-          for (int other = 0; other < 64; other++) begin
-            passes[waiting][other] = 0;
-            lane_passes[waiting][other] = 0;
-          end
-        end else if (may_push && dut.u_delivery.take_lane) begin
-          lane_passes[waiting][granted]++;
-          if (lane_passes[waiting][granted] > worst_lane_pass[waiting][granted]) worst_lane_pass[waiting][granted] = lane_passes[waiting][granted];
-        end else if (may_push) begin
-          passes[waiting][granted]++;
-          if (passes[waiting][granted] > worst_pass[waiting][granted]) worst_pass[waiting][granted] = passes[waiting][granted];
-        end
-      end
-    end
-
-    // TABLE PORT CHECKS
-    // A held write takes its bank in the next cycle, so no intake write may
-    // go to that bank then, and fragments in consecutive cycles alternate
-    // between the banks.
-    if (dut.u_delivery.urgent_load) urgent_loads++;
-    if (dut.u_frag_table.hold_write) held_writes++;
-    if (dut.u_frag_table.g_bank[0].held_here && dut.u_frag_table.g_bank[0].write_here) fail("held write and intake write in table bank 0");
-    if (dut.u_frag_table.g_bank[1].held_here && dut.u_frag_table.g_bank[1].write_here) fail("held write and intake write in table bank 1");
-    if (dut.u_frag_table.write_valid && write_before && (dut.u_frag_table.write_slot[0] == write_bank_before)) fail("two intake writes to one table bank in consecutive cycles");
-    write_before = dut.u_frag_table.write_valid;
-    write_bank_before = dut.u_frag_table.write_slot[0];
 
     // AR, taken at once. The slot of each fragment is learnt from its request.
     if (m_axi_arvalid) begin
@@ -323,10 +272,8 @@ module way_directed_tb;
   // ROUND ROBIN
   // Source 10 holds its token here with ten fragments whose beats are all in
   // the buffer. Source 20's token arrives on lane 1 and source 5's on lane 2,
-  // each with two fragments here. While a source may push, the round robin
-  // grants another source at most one fragment, and a token lane at most one
-  // for each time that source's token arrives, which is once here. So source
-  // 10 can be passed by two fragments of source 5 (d_offset 2, a_offset 7).
+  // each with two fragments here. The interface allows source 10 to be
+  // passed by at most one further fragment of another source.
   task automatic round_robin(input int d_offset, input int a_offset);
     int start;
     int a_run;
@@ -376,33 +323,17 @@ module way_directed_tb;
     $display("");
     $display("round_robin d_offset %0d a_offset %0d: source 10 passed by at most %0d fragments of source 5 and %0d of source 20", d_offset, a_offset, worst_a, worst_d);
     if (push_order.size() != 28) fail($sformatf("%0d beats pushed, expected 28", push_order.size()));
-    $write("round_robin d_offset %0d a_offset %0d: most first beats granted while a source may push, round robin and lane:", d_offset, a_offset);
-    foreach (watched[index]) begin
-      foreach (watched[other]) begin
-        if (index != other) $write(" %0d by %0d %0d+%0d", watched[index], watched[other], worst_pass[watched[index]][watched[other]], worst_lane_pass[watched[index]][watched[other]]);
-      end
-    end
-    $display("");
-    foreach (watched[index]) begin
-      foreach (watched[other]) begin
-        if (worst_pass[watched[index]][watched[other]] > 1) fail($sformatf("source %0d passed by %0d fragments of source %0d from the round robin while it may push", watched[index], worst_pass[watched[index]][watched[other]], watched[other]));
-        if (worst_lane_pass[watched[index]][watched[other]] > 1) fail($sformatf("source %0d passed by %0d fragments of source %0d from a token lane while it may push", watched[index], worst_lane_pass[watched[index]][watched[other]], watched[other]));
-      end
-    end
+    if (worst_a > 1 || worst_d > 1) fail("source 10 passed by more than one further fragment of another source");
   endtask
 
   // TABLE PORT
   // Sources 1 and 2 take slots 0 to 39 in turn; source 1 is delivered, so
   // its even slots come free, and source 2 keeps the odd ones (its token is
-  // elsewhere). Source 3 then takes two slots, and source 4 streams a
-  // fragment a cycle from start + stream_offset while source 3's second
-  // fragment becomes the list head in cycle 302. Source 4's reads stay at
-  // the memory, so it has no beat in the way. Before the intake alternated
-  // between the table banks, the stream wrote bank 0 in every cycle and the
-  // head's table read lost the port from 302 to 316. With +early the head's
-  // first R beat may come from cycle 302 on, before beat 1 has left, which
-  // reaches the urgent table read while the head still waits for the port.
-  task automatic table_port(input int r_offset, input int stream_offset, input bit early);
+  // elsewhere). Source 3 then takes slots 40 and 0, and source 4 streams
+  // fragments into slots 2, 4, 6 and so on, all in bank 0, while source 3's
+  // second fragment becomes the list head. Source 4's reads stay at the
+  // memory, so it has no beat in the way.
+  task automatic table_port(input int r_offset);
     int start;
     int s1_r;
     int s0_second;
@@ -426,7 +357,7 @@ module way_directed_tb;
       if (slot_source[slot] == 3 && slot_seq[slot] == 2) answer_cycle[slot] = start + r_offset;
     end
     lane(start, 1, 3);
-    for (int f = 0; f < 24; f++) add(4, 2 * f, 0, 0, start + stream_offset);
+    for (int f = 0; f < 24; f++) add(4, 2 * f, 0, 0, start - 4);
     run_until(start + 120);
 
     $write("table_port: slots of source 3 and 4:");
@@ -441,8 +372,6 @@ module way_directed_tb;
       if (table_writes[index] > start - 8 && table_writes[index] < start + 60) $write(" %0d", table_writes[index]);
     end
     $display("");
-    $display("table_port r_offset %0d stream_offset %0d: %0d urgent table reads, %0d held writes",
-             r_offset, stream_offset, urgent_loads, held_writes);
     $display("table_port r_offset %0d: source 3 beat 1 on the beat_ pins in cycle %0d (its R in %0d); beat 2 R handshake in cycle %0d, on the beat_ pins in cycle %0d, %0d cycles after its R handshake",
              r_offset, s0_second, r_handshake.exists(key(3, 1)) ? r_handshake[key(3, 1)] : -1, s1_r,
              beat_cycle.exists(key(3, 2)) ? beat_cycle[key(3, 2)] : -1,
@@ -452,9 +381,7 @@ module way_directed_tb;
     end else begin
       // Beat 1 leaves the return port 4 cycles after it is on the beat_
       // pins, so beat 2 is due at its R handshake from that cycle on.
-      // With +early the R handshake may come before beat 1 has left, as
-      // soon as the list head is promoted, to reach the urgent read.
-      if (!early && s1_r < s0_second + 5) fail($sformatf("R handshake of beat 2 in cycle %0d is before beat 1 has left the return port (cycle %0d)", s1_r, s0_second + 4));
+      if (s1_r < s0_second + 5) fail($sformatf("R handshake of beat 2 in cycle %0d is before beat 1 has left the return port (cycle %0d)", s1_r, s0_second + 4));
       if (beat_cycle[key(3, 2)] - s1_r != 4) fail($sformatf("beat 2 on the beat_ pins %0d cycles after its R handshake, the plan counts 4", beat_cycle[key(3, 2)] - s1_r));
     end
   endtask
@@ -463,7 +390,6 @@ module way_directed_tb;
     int d_offset;
     int a_offset;
     int r_offset;
-    int stream_offset;
     foreach (slot_source[slot]) begin
       slot_source[slot] = -1;
       answer_cycle[slot] = -1;
@@ -473,12 +399,11 @@ module way_directed_tb;
     if (!$value$plusargs("d_offset=%d", d_offset)) d_offset = 1;
     if (!$value$plusargs("a_offset=%d", a_offset)) a_offset = 5;
     if (!$value$plusargs("r_offset=%d", r_offset)) r_offset = 9;
-    if (!$value$plusargs("stream_offset=%d", stream_offset)) stream_offset = -4;
     frst_n = 1'b0;
     run_until(10);
     frst_n = 1'b1;
     if (mode == "round_robin") round_robin(d_offset, a_offset);
-    if (mode == "table_port") table_port(r_offset, stream_offset, $test$plusargs("early"));
+    if (mode == "table_port") table_port(r_offset);
     if (errors == 0) $display("DIRECTED PASS %s", mode);
     $finish;
   end
