@@ -17,14 +17,6 @@ module delivery
   input  logic intake_last,
   input  logic intake_token,
 
-  // intake register, which the fragment table writes from when it held a write
-  output logic [SLOT_BITS-1:0] prior_slot,
-  output logic [SOURCE_BITS-1:0] prior_source,
-  output logic [SEQ_BITS-2:0] prior_seq,
-  output logic [WAY_BITS-1:0] prior_next_way,
-  output logic prior_next_park,
-  output logic prior_last,
-
   // tokens from the pin registers
   input  logic [WAYS-1:0] token_in_valid,
   input  logic [WAYS*SOURCE_BITS-1:0] token_in_source,
@@ -48,7 +40,6 @@ module delivery
   // fragment table read of a new list head
   output logic table_read_valid,
   output logic [SLOT_BITS-1:0] table_read_slot,
-  output logic table_read_urgent,
   input  logic table_read_grant,
   input  logic [SEQ_BITS-2:0] table_seq,
   input  logic [WAY_BITS-1:0] table_next_way,
@@ -551,64 +542,24 @@ module delivery
   // TABLE LOADS
   // A head whose table read lost the port waits in need_load_q; one of
   // them is picked into a register and retried until the read goes ahead.
-  // A waiting head that holds its token and whose first beat is captured
-  // now must be loaded in this cycle to keep the 8-cycle count, so its read
-  // is urgent. It goes before the pick and the promotion, by the captured
-  // slot so that no per-source select sits on the table address, and wins
-  // its bank over an intake write.
-  logic [SOURCES-1:0] capture_hit;
-  logic [SOURCES-1:0] pick_one_hot;
-  logic [SOURCES-1:0] urgent_hit;
-  logic urgent;
-  logic urgent_load;
-  logic ordinary_grant;
   logic direct_load;
   logic [SOURCES-1:0] load_start;
   logic pick_done;
   logic [SOURCES-1:0] pick_next;
 
-  always_comb begin
-    for (int source = 0; source < SOURCES; source++) begin
-      capture_hit[source] = capture_valid && listed_q[source] && (head_q[source] == capture_slot);
-    end
-  end
-
-  assign pick_one_hot = decode(pick_source_q) & {SOURCES{pick_q}};
-  assign urgent_hit = capture_hit & {SOURCES{!capture_beat}} & token_q & (need_load_q | pick_one_hot);
-  assign urgent = (urgent_hit != '0);
-
-  assign table_read_valid = urgent || pick_q || promote;
-  assign table_read_urgent = urgent;
-
-  always_comb begin
-    if (urgent) begin
-      table_read_slot = capture_slot;
-    end else if (pick_q) begin
-      table_read_slot = pick_slot_q;
-    end else begin
-      table_read_slot = promote_slot;
-    end
-  end
-
-  assign urgent_load = urgent && table_read_grant;
-  assign ordinary_grant = !urgent && table_read_grant;
-  assign direct_load = !pick_q && promote && ordinary_grant;
-  // An urgent read of the picked head completes the pick. Otherwise the
-  // pick register holds while an urgent read has the port, so it never
-  // picks the head that the urgent read is loading.
-  assign pick_done = urgent ? (urgent_load && ((urgent_hit & pick_one_hot) != '0)) : (!pick_q || table_read_grant);
+  assign table_read_valid = pick_q || promote;
+  assign table_read_slot = pick_q ? pick_slot_q : promote_slot;
+  assign direct_load = !pick_q && promote && table_read_grant;
+  assign pick_done = !pick_q || table_read_grant;
   assign pick_next = first_one(need_load_q);
 
   always_comb begin
     load_start = '0;
-    if (pick_q && ordinary_grant) begin
-      load_start = pick_one_hot;
+    if (pick_q && table_read_grant) begin
+      load_start = decode(pick_source_q);
     end
     if (direct_load) begin
       load_start = decode(advance_source_q);
-    end
-    if (urgent_load) begin
-      load_start = urgent_hit;
     end
   end
 
@@ -638,13 +589,7 @@ module delivery
       pick_source_q <= encode(pick_next);
       pick_slot_q <= pick_slot;
     end
-    if (urgent) begin
-      load_one_hot_q <= urgent_hit;
-    end else if (pick_q) begin
-      load_one_hot_q <= pick_one_hot;
-    end else begin
-      load_one_hot_q <= advance_one_hot_q;
-    end
+    load_one_hot_q <= pick_q ? decode(pick_source_q) : advance_one_hot_q;
   end
 
   // INTAKE
@@ -744,7 +689,7 @@ module delivery
     last_d = last_q;
 
     for (int source = 0; source < SOURCES; source++) begin
-      if (capture_hit[source]) begin
+      if (capture_valid && listed_q[source] && (head_q[source] == capture_slot)) begin
         if (capture_beat) begin
           present1_d[source] = 1'b1;
         end else begin
@@ -790,9 +735,6 @@ module delivery
       end
 
       if (pick_done && pick_next[source]) begin
-        need_load_d[source] = 1'b0;
-      end
-      if (urgent_load && urgent_hit[source]) begin
         need_load_d[source] = 1'b0;
       end
 
@@ -905,11 +847,5 @@ module delivery
   assign token_out_park = token_out_park_q;
   assign free_valid = free_valid_q;
   assign free_slot = free_slot_q;
-  assign prior_slot = intake_slot_q;
-  assign prior_source = intake_source_q;
-  assign prior_seq = intake_seq_q;
-  assign prior_next_way = intake_next_way_q;
-  assign prior_next_park = intake_next_park_q;
-  assign prior_last = intake_last_q;
 
 endmodule

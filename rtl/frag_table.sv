@@ -12,17 +12,8 @@ module frag_table
   input  logic write_next_park,
   input  logic write_last,
 
-  // the same write a cycle later, from delivery's intake register
-  input  logic [SLOT_BITS-1:0] prior_slot,
-  input  logic [SOURCE_BITS-1:0] prior_source,
-  input  logic [SEQ_BITS-2:0] prior_seq,
-  input  logic [WAY_BITS-1:0] prior_next_way,
-  input  logic prior_next_park,
-  input  logic prior_last,
-
   input  logic read_valid,
   input  logic [SLOT_BITS-1:0] read_slot,
-  input  logic read_urgent,                 // a head's first beat is captured now
   output logic read_grant,
   output logic [SEQ_BITS-2:0] read_seq,             // the cycle after a granted read
   output logic [WAY_BITS-1:0] read_next_way,
@@ -33,7 +24,6 @@ module frag_table
   localparam int ENTRY_BITS = 28;
 
   logic [ENTRY_BITS-1:0] write_entry;
-  logic [ENTRY_BITS-1:0] prior_entry;
   logic [ENTRY_BITS-1:0] read_entry [2];
   // The source (bits 5:0) and link (bits 27:21) fields are not read back. Delivery
   // reads a slot from its own list of that source, and keeps the links in registers.
@@ -41,10 +31,6 @@ module frag_table
   logic [ENTRY_BITS-1:0] read_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic read_bank_q;
-  logic held_q;                             // last cycle's write lost its bank to an urgent read
-  logic held_bank;
-  logic write_conflict;
-  logic hold_write;
 
   // ENTRY
   // Bits 27:21 are the link field. The link to the next slot of a source is
@@ -52,53 +38,31 @@ module frag_table
   // and the macro writes whole words, so the list links are kept in
   // delivery's registers and the field is written 0.
   assign write_entry = {7'd0, write_last, write_next_park, write_next_way, write_seq, write_source};
-  assign prior_entry = {7'd0, prior_last, prior_next_park, prior_next_way, prior_seq, prior_source};
 
   // PORTS
-  // An intake write wins its bank over an ordinary read, and a read of the
-  // other bank goes ahead in the same cycle. An urgent read wins over the
-  // write, which is then written in the next cycle from the intake
-  // register, and that held write wins its bank over every read. The intake
-  // never writes one bank in two consecutive cycles, so the held write
-  // always finds its bank free of new writes.
-  assign held_bank = prior_slot[0];
-  assign write_conflict = write_valid && (write_slot[0] == read_slot[0]);
-  assign read_grant = read_valid && !(held_q && (held_bank == read_slot[0])) && (read_urgent || !write_conflict);
-  assign hold_write = write_conflict && read_grant;
+  // A write from the intake wins its bank; a read to the other bank goes
+  // ahead in the same cycle.
+  assign read_grant = read_valid && !(write_valid && (write_slot[0] == read_slot[0]));
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic held_here;
     logic write_here;
     logic read_here;
-    logic [5:0] address;
 
-    assign held_here = held_q && (held_bank == bank[0]);
-    assign write_here = write_valid && (write_slot[0] == bank[0]) && !hold_write;
+    assign write_here = write_valid && (write_slot[0] == bank[0]);
     assign read_here = read_grant && (read_slot[0] == bank[0]);
-
-    always_comb begin
-      if (held_here) begin
-        address = prior_slot[SLOT_BITS-1:1];
-      end else if (write_here) begin
-        address = write_slot[SLOT_BITS-1:1];
-      end else begin
-        address = read_slot[SLOT_BITS-1:1];
-      end
-    end
 
     frag_table_ram u_ram (
       .clock(clock),
-      .chip_enable(held_here || write_here || read_here),
-      .write_enable(held_here || write_here),
-      .address(address),
-      .write_data(held_here ? prior_entry : write_entry),
+      .chip_enable(write_here || read_here),
+      .write_enable(write_here),
+      .address(write_here ? write_slot[SLOT_BITS-1:1] : read_slot[SLOT_BITS-1:1]),
+      .write_data(write_entry),
       .read_data(read_entry[bank])
     );
   end
 
   always_ff @(posedge clock) begin
     read_bank_q <= read_slot[0];
-    held_q <= hold_write;
   end
 
   assign read_word = read_bank_q ? read_entry[1] : read_entry[0];

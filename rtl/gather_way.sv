@@ -142,15 +142,8 @@ module gather_way
   logic [SLOT_BITS-1:0] lookup_slot;
   logic lookup_present0;
   logic lookup_present1;
-  logic [SLOT_BITS-1:0] prior_slot;
-  logic [SOURCE_BITS-1:0] prior_source;
-  logic [SEQ_BITS-2:0] prior_seq;
-  logic [WAY_BITS-1:0] prior_next_way;
-  logic prior_next_park;
-  logic prior_last;
   logic table_read_valid;
   logic [SLOT_BITS-1:0] table_read_slot;
-  logic table_read_urgent;
   logic table_read_grant;
   logic [SEQ_BITS-2:0] table_seq;
   logic [WAY_BITS-1:0] table_next_way;
@@ -228,15 +221,8 @@ module gather_way
     .write_next_way(frag_next_way_q),
     .write_next_park(frag_next_park_q),
     .write_last(frag_last_q),
-    .prior_slot(prior_slot),
-    .prior_source(prior_source),
-    .prior_seq(prior_seq),
-    .prior_next_way(prior_next_way),
-    .prior_next_park(prior_next_park),
-    .prior_last(prior_last),
     .read_valid(table_read_valid),
     .read_slot(table_read_slot),
-    .read_urgent(table_read_urgent),
     .read_grant(table_read_grant),
     .read_seq(table_seq),
     .read_next_way(table_next_way),
@@ -283,12 +269,6 @@ module gather_way
     .intake_next_park(frag_next_park_q),
     .intake_last(frag_last_q),
     .intake_token(frag_token_q),
-    .prior_slot(prior_slot),
-    .prior_source(prior_source),
-    .prior_seq(prior_seq),
-    .prior_next_way(prior_next_way),
-    .prior_next_park(prior_next_park),
-    .prior_last(prior_last),
     .token_in_valid(tok_in_valid_q),
     .token_in_source(tok_in_source_q),
     .token_out_valid(tok_out_valid),
@@ -304,7 +284,6 @@ module gather_way
     .lookup_present1(lookup_present1),
     .table_read_valid(table_read_valid),
     .table_read_slot(table_read_slot),
-    .table_read_urgent(table_read_urgent),
     .table_read_grant(table_read_grant),
     .table_seq(table_seq),
     .table_next_way(table_next_way),
