@@ -7,7 +7,8 @@ the requirements and the plan. They worked concrete cases through it
 and reported only faults that they could show with a failing case.
 A second review of the revised plan found four more faults (S1 to S4), and a
 review of the changes made during the trial netlist found five more (R9 to
-R13). The plan and Gather splitter interface carry every fix below.
+R13), and a review of their fixes four more (R14 to R17). The plan and Gather
+splitter interface carry every fix below. R14 is open.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +229,66 @@ R13). The plan and Gather splitter interface carry every fix below.
        rules fail as variants.
      - ``messages`` model, ``token_router`` unit test, bench
        ``frag_token_race``
+   * - R14. A list head's fragment table read can lose its bank to intake
+       writes in every cycle
+     - Source 3 gets slots 40 and 0 while source 4 streams one fragment a
+       cycle into slots 2, 4, ..., 40, all in bank 0. Slot 0 becomes source
+       3's list head in cycle 302, and its table read is refused in every
+       cycle from 302 to 316, since a same-bank intake write always wins the
+       port. Beat 2, whose R handshake is in cycle 309 and which is due then,
+       is on the ``beat_`` pins in cycle 320, 11 cycles after its R handshake
+       against the plan's 4, so it leaves the return port about 15 cycles
+       after it entered the way.
+     - Serious, open
+     - A fix was built and passed the unit benches and the sign-off bench:
+       consecutive fragments take slots in alternate banks, a waiting head
+       that holds its token and whose first beat is captured reads at once
+       and wins its bank, and the losing write follows a cycle later from
+       the intake register. It adds 91.5 um² (55.37% at the floorplan) and
+       its partition build overflowed global route (150 edges, 641,241 um of
+       wire against 552,689 um), so it was taken out. The fix must fit the
+       frozen outline first.
+     - ``make unit`` runs ``table_port`` at R offsets 9 to 15 as a listed
+       miss, each run failing with the beat 5 to 11 cycles after its R
+       handshake
+   * - R15. The way's round robin lets one source pass another by more
+       than the one fragment that the interface stated
+     - Sources 5, 10 and 20 hold their tokens in way 0 with their beats
+       buffered. Source 5's token arrives on a lane in cycle 208 and is chosen
+       there, which leaves the round robin's position above 10, and the round
+       robin then chooses 20 and, wrapping round, 5 again in cycle 215, while
+       10 has been able to push since cycle 208. With random answer cycles a
+       late second beat of a third source moves the position back, and a
+       source is passed twice by the round robin alone (34 of 60 random
+       seeds).
+     - Minor
+     - No RTL change. The interface states the bound that the RTL gives,
+       with its argument: while a source waits, the round robin chooses
+       another source for at most one fragment plus one for each late second
+       beat that it chooses meanwhile, and the lane path once for each
+       arrival of that source's token on a lane.
+     - ``make unit``: ``round_robin`` at all 256 pairs of lane offsets and
+       ``rr_random`` on 60 seeds, both holding every wait to that bound (a
+       bound one lower fails in the first pair)
+   * - R16. The interface promised a 6-cycle bypass
+     - A beat read from the input buffer is selected by the same flops, set in
+       the read cycle, as one read from the macros, so it is on the
+       ``beat_`` pins in cycle 4 either way and on the port in cycle 8. The
+       plan's latency table also put the delivery decision a cycle late.
+     - Minor
+     - The interface gives 8 cycles for both, and the plan's table marks the
+       beat at the end of cycle 1, decides in cycle 2 and reads in cycle 3.
+     - Latency checker in every bench run
+   * - R17. The sequence window undercounted the return path
+     - With ``ret_ready`` low, the merge's four return credits fill the
+       mid-spine register and the skid buffer, and the return port register
+       holds a fifth beat, where the plan allowed three.
+     - Minor
+     - The plan counts five picked beats, whose numbers lie below
+       ``expect``, so beats still to be compared span ``expect`` to
+       ``expect + 1,039`` and all 1,045 fit a window of 1,045 numbers. Twelve
+       bits stay enough.
+     - Reasoning in the plan (Sequence number width)
 
 The reviewers also worked these cases and found no fault: the 12-bit sequence
 window, the partition area at 54%, the pin counts on the spine edge and the
@@ -241,7 +302,17 @@ findings are added to this table.
 The review of the trial netlist changes worked the two changes made after the
 first reviews: ``frag_token`` given only while no record of the source is
 valid (row R13), and the read allowance that replaced 128 fragments at the
-memory (rows R10 and R11, now the read window). The fixes of R9 to R13 have
-not had a review of their own. Among them, the fix of R12 moves the merge's
-compare a cycle ahead of the pick and adds the skid buffer's straight path,
-and the read window replaces the allowance.
+memory (rows R10 and R11, now the read window).
+
+A review of the fixes of R9 to R13 found R14 to R17. It worked these cases
+without a fault: five tokens in one cycle and a park-lane token before or
+with its fragment (R9), the read window at 16 and 17 requests behind the
+oldest read and a memory that answers the youngest read first (R10), the
+window's loop of L + 3 cycles (R11), the merge's fresh, settling and normal
+entries, the straight path under back-pressure and the router's free flop
+(R12), the ``frag_token`` rule (R13), the token hand-off with a held second
+beat, the head queues' deadlock argument, and the reset tables of the way and
+the top cycle by cycle. A second review, of the fixes of R14 to R17, found
+that the round robin's first restated bound did not hold either, which the
+R15 row now gives as the RTL builds it. Its other findings were about the
+fix of R14, which was taken out. R15 to R17 have had no review since.

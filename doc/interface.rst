@@ -171,9 +171,8 @@ port at most 8 cycles after its R handshake (the R handshake is cycle 0), if
 at any time between the two. This is the rule for a beat that is next in
 raster order and has no other due beat ahead of it in its head queue or at the
 merge, stated at the ports: a due beat of another source inside the block may
-be ahead of it at the merge. The
-planned figure is 8 cycles through the reorder buffer and 6 by its bypass.
-Under contention from other sources' due beats the latency is longer and is
+be ahead of it at the merge. The planned figure is 8 cycles, whether the beat
+is read from the reorder buffer macros or from the input buffer. Under contention from other sources' due beats the latency is longer and is
 reported as a separate figure.
 
 Throughput
@@ -360,12 +359,36 @@ Way
   sources' beats meanwhile, but keeps ``s``'s token until the second beat is
   pushed.
 - The way pushes at most one beat a cycle. Sources that hold their tokens in
-  the way and may push take turns in source order, by a round robin whose
-  position moves past a chosen source one cycle after the choice. A source
-  whose token arrives on a ``tok_in_`` lane in that cycle is chosen on a path
-  of its own, which alternates with them. Of two sources that hold their
-  tokens in one way and may push, neither is therefore passed by more than
-  one further fragment of the other.
+  the way and may push take turns in source order, by a round robin. It
+  chooses the lowest such source above its position, or the lowest of all if
+  none is above. Every choice of the round robin sets the position to the
+  chosen source, a late second beat as well as a first beat, and the choice
+  in cycle c is first used in cycle c + 2. A held second beat, pushed in the
+  next cycle, leaves the position where it is. A source whose token arrives
+  on a ``tok_in_`` lane in that cycle is chosen on a path of its own, which
+  alternates with the round robin while both have a candidate and also
+  leaves the position where it is.
+- Fairness. Take a source ``w`` from the first cycle in which it may push a
+  beat until the way chooses ``w``, and let ``n`` be the number of late
+  second beats of other sources that the round robin chooses in that time.
+  The round robin then chooses another source ``s`` for at most ``1 + n``
+  fragments, and the lane path chooses ``s`` once at most for each arrival
+  of ``s``'s token on a lane in that time. With every second beat held,
+  ``n`` is 0. The reason is as follows. After the round robin chooses a
+  fragment of ``s``, the token of ``s`` moves on with that first beat if its
+  second is held, or else with the late second beat, which the round robin
+  also chooses. The next fragment of ``s`` can be chosen two cycles after
+  that choice at the earliest, so the position is then ``s`` or a later
+  choice. Only the choice of
+  a source that lies after ``w`` and before ``s``, counting upward from
+  ``w`` and from 63 round to 0, can bring ``s`` ahead of ``w`` again. While
+  ``w`` may push, every choice lies after the position and no later than
+  ``w``. Such a choice is therefore either a late second beat chosen in a
+  cycle in which no first beat may go, or the choice in the cycle after
+  ``s``'s own late second beat, which still uses the older position (after
+  a held second beat that cycle carries the held beat). Each further
+  fragment of ``s`` needs a late second beat between its choice and the one
+  before.
 - After the second beat is pushed, or once the first is pushed and the second
   is held, the token moves on: it stays in the way if ``next_way`` is the way
   itself, goes out on ``tok_out_`` to ``next_way``, or parks if ``next_park``.

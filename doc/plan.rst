@@ -196,12 +196,17 @@ The merge compares sequence numbers for equality only, so the width must
 exceed the spread of a source's beats inside the block. The walker sends a
 fragment only against a slot credit, so a source holds at most
 4 ways x 128 slots x 2 beats = 1,024 beats in the ways. Beats whose slot is
-already freed sit in the head queues (4 x 4 = 16) or in the pick, return pipe
-and skid registers (at most 3 more). Every beat of a source inside the block
-therefore has a number in the window from ``expect`` to ``expect + 1,042``.
-That window is shorter than 2^12 = 4,096, so no beat other than the expected
-one can match ``expect`` modulo 4,096. We keep 12 bits, which leaves a factor
-of almost four, and store 11 of them in the fragment table.
+already freed sit in the head queues (4 x 4 = 16) until the merge picks them,
+and the merge increments ``expect`` at the pick. Every beat that is still to
+be compared therefore has a number from ``expect`` to ``expect + 1,039``.
+Picked beats stay in the return path until the port takes them: four under
+the merge's return credits in the mid-spine register and the skid buffer,
+and a fifth in the return port register, whose credit was returned when it
+loaded. Their numbers lie just below ``expect`` and are never compared. All
+1,045 beats of a source inside the block lie in a window of 1,045 numbers,
+far shorter than 2^12 = 4,096, so no beat other than the expected one can
+match ``expect`` modulo 4,096. We keep 12 bits, which leaves a factor of
+almost four, and store 11 of them in the fragment table.
 
 Latency and throughput
 ----------------------
@@ -213,12 +218,13 @@ cycle 0.
 ===== ===========================================================
 Cycle Step
 ===== ===========================================================
-0     R beat captured in the way's input register
-1     Reorder buffer write, ``rid``, ``rlast`` and ``rresp`` in the way's
-      capture register
-2     Beat marked present at its list head and in the reorder buffer
-3     Delivery decision, reorder buffer read started
-4     Macro data straight to the spine head queue register
+0     R beat captured in the way's input buffer
+1     ``rid``, ``rlast`` and ``rresp`` in the way's capture register, beat
+      marked present at its list head and in the reorder buffer at the end
+      of the cycle
+2     Delivery decision
+3     Reorder buffer read, from the macros or the input buffer
+4     Beat data straight to the spine head queue register
 5     ``beat_merge`` reads the expected number of the new entry's
       source and registers its due bit
 6     ``beat_merge`` pick from the due bits
@@ -233,8 +239,9 @@ cycle late because the compare of its slot against every list head ran
 straight from the AXI pins across the partition and missed setup by 95 ps at
 placement (partition run ``base`` of 2026-12-22 17:51). The beat marks of the
 reorder buffer and the read window work from the same capture register, so
-``m_axi_rlast`` and ``m_axi_rid`` end at flops next to the pins. A beat that
-bypasses the macros skips the write and the read and is on the port in cycle 6.
+``m_axi_rlast`` and ``m_axi_rid`` end at flops next to the pins. A beat read
+from the input buffer takes the same cycles as one read from the macros,
+because both are selected by flops set in the read cycle.
 
 Cycles 5 and 6 were one cycle until the flat timing of the first pass. The
 merge then read the expected number by ``beat_source`` straight from the
@@ -1189,6 +1196,19 @@ first cycles after its reset: a park-lane token needs a record made by a
 fragment sent after the reset, and a credit needs a beat pushed after it. Both
 are used later in the same unit bench run, whose credit and token checks
 cover them.
+
+``make unit`` also runs directed cases of the partition. In ``round_robin``
+two tokens arrive on lanes at every pair of offsets from 0 to 15 cycles while
+a third source streams. In ``rr_random`` five sources hold their tokens with
+three fragments each, and every beat is answered at a random cycle, so some
+second beats are late. It runs 60 seeds. Both check in every cycle that no
+source that may push is passed by more fragments than the fairness bound of
+Gather splitter interface, Way allows, counting the late second beats and lane
+arrivals of each wait. In ``table_port`` a fragment stream writes one table
+bank in every cycle while a list head waits for its entry, and the head's beat
+must reach the ``beat_`` pins 4 cycles after its R handshake. It fails at
+every R offset from 9 to 15 (design review row R14, open), and ``make unit``
+requires it to fail so and prints each run as a listed miss.
 
 The bench runs on the RTL and on the netlists. The 8-cycle checker has a fault
 test of its own, a delayed beat that it must report. Every other check that we

@@ -6,8 +6,8 @@ out=${1:-build/unit}
 mkdir -p "$out"
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 
-# UNIT_GROUPS picks some of: merge router walker way token_holders
-groups=" ${UNIT_GROUPS:-merge router walker way token_holders} "
+# UNIT_GROUPS picks some of: merge router walker way way_directed token_holders
+groups=" ${UNIT_GROUPS:-merge router walker way way_directed token_holders} "
 wanted() {
   case "$groups" in
     *" $1 "*) return 0 ;;
@@ -93,6 +93,64 @@ if wanted token_holders; then
   else
     tail -20 "$out/token_holders.build.log"
     echo "FAIL: token holders build"
+    status=1
+  fi
+fi
+
+# WAY DIRECTED CASES
+# The way's round robin at every pair of lane offsets and with random answer cycles and late second
+# beats, held to the fairness bound of the interface. The table port case is a listed miss: it is
+# an open row of the design review (R14), so each run must still fail with its known message and is
+# printed as such; a run that passes fails the unit run, so that the row is closed.
+if wanted way_directed; then
+  directed_files="rtl/rob_ram.sv rtl/frag_table_ram.sv rtl/frag_intake.sv rtl/axi_read_master.sv rtl/frag_table.sv rtl/reorder_buffer.sv rtl/delivery.sv rtl/gather_way.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv tests/unit/way_directed_tb.sv"
+  if (ulimit -v 8388608 && verilator $common -Wno-INITIALDLY --timescale 1ns/1ps --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 $directed_files --top-module way_directed_tb --Mdir "$out/way_directed" -o sim) > "$out/way_directed.build.log" 2>&1; then
+    log="$out/way_directed.log"
+    : > "$log"
+    runs=0
+    failed=0
+    directed() {
+      runs=$((runs + 1))
+      if ! "$out/way_directed/sim" "$@" > "$out/way_directed.run.log" 2>&1 || grep -q 'DIRECTED FAIL' "$out/way_directed.run.log" || ! grep -q '^DIRECTED PASS' "$out/way_directed.run.log"; then
+        echo "FAIL: way_directed $*"
+        grep 'DIRECTED FAIL' "$out/way_directed.run.log" | head -3
+        failed=$((failed + 1))
+      fi
+      grep -v '^- ' "$out/way_directed.run.log" >> "$log"
+    }
+    for lane_20 in $(seq 0 15); do
+      for lane_5 in $(seq 0 15); do
+        directed +mode=round_robin +d_offset="$lane_20" +a_offset="$lane_5"
+      done
+    done
+    rr_seeds=${RR_SEEDS:-60}
+    for seed in $(seq 1 "$rr_seeds"); do
+      directed +mode=rr_random +seed="$seed"
+    done
+    grep 'round_robin d_offset 2 a_offset 7: most' "$log"
+    twice=$(grep -c '^rr_random seed .*: most.* by [0-9]* [2-9]+' "$log" || true)
+    grep '^rr_random seed .* late second' "$log" | awk -v seeds="$rr_seeds" -v twice="$twice" '
+      $4 > late { late = $4 }
+      $18 > beyond { beyond = $18 }
+      END { print "rr_random: " seeds " seeds, at most " late " late second beats in one wait, round robin passes beyond them at most " beyond ", " twice " seeds in which one source passed another more than once" }'
+    echo "way_directed: $((runs - failed)) of $runs runs passed"
+    if [ "$failed" -ne 0 ]; then
+      status=1
+    fi
+    for offset in 9 10 11 12 13 14 15; do
+      miss="$out/way_directed.table_port.$offset.log"
+      "$out/way_directed/sim" +mode=table_port +r_offset="$offset" > "$miss" 2>&1 || true
+      if grep -q 'DIRECTED FAIL.*the plan counts 4' "$miss"; then
+        echo "listed miss R14: $(grep 'DIRECTED FAIL.*the plan counts 4' "$miss" | head -1)"
+      else
+        tail -5 "$miss"
+        echo "FAIL: table_port r_offset $offset no longer fails as listed (design review row R14)"
+        status=1
+      fi
+    done
+  else
+    tail -20 "$out/way_directed.build.log"
+    echo "FAIL: way_directed build"
     status=1
   fi
 fi

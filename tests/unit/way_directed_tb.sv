@@ -132,6 +132,24 @@ module way_directed_tb;
   int hold_source [int];          // sources whose reads wait for answer_cycle
   int hold_until [int];
   int table_writes [$];           // cycles of fragment intake (table writes)
+  int watched [$] = '{5, 10, 20};
+  int second_answer [128];        // cycle from which a slot's second beat may go on R, -1 with the first
+  int passes [64][64];            // [waiting source][other source], round robin grants while it may push
+  int worst_pass [64][64];
+  int lane_passes [64][64];       // the same, token lane grants
+  int worst_lane_pass [64][64];
+  bit waiting_now [64];           // the source may push and has not been chosen since
+  int late_seconds [64];          // round robin grants of other sources' second beats in that time
+  int arrivals [64][64];          // lane arrivals of the other source's token in that time
+  int worst_excess = 0;           // most round robin passes beyond the late second beats
+  int worst_lane_excess = 0;      // most lane passes beyond the arrivals
+  int most_late = 0;
+
+  // Fairness bound of the way. While a source may push, the round robin
+  // chooses another source for at most RR_BOUND fragments plus one for each
+  // late second beat chosen meanwhile, and the lane path for at most one
+  // per arrival of that source's token.
+  localparam int RR_BOUND = 1;
 
   int lane_cycle [$];
   int lane_number [$];
@@ -170,7 +188,76 @@ module way_directed_tb;
                dut.u_delivery.grant_source, dut.u_delivery.priority_q[5], dut.u_delivery.priority_q[10], dut.u_delivery.priority_q[20]);
     end
 
+    if (trace && mode == "rr_random" && (dut.u_delivery.any_ready || dut.u_delivery.forced_q || dut.u_delivery.ready_token_q != 0 || dut.u_delivery.ready_second_q != 0)) begin
+      $display("cycle %0d: ready_token 3/5/6/8/9 %b%b%b%b%b second %b%b%b%b%b first_allowed %b forced %b any %b grant %0d first_done %b pointer above 3/5/6/8/9 %b%b%b%b%b",
+               cycle, dut.u_delivery.ready_token_q[3], dut.u_delivery.ready_token_q[5], dut.u_delivery.ready_token_q[6], dut.u_delivery.ready_token_q[8], dut.u_delivery.ready_token_q[9],
+               dut.u_delivery.ready_second_q[3], dut.u_delivery.ready_second_q[5], dut.u_delivery.ready_second_q[6], dut.u_delivery.ready_second_q[8], dut.u_delivery.ready_second_q[9],
+               dut.u_delivery.first_allowed, dut.u_delivery.forced_q, dut.u_delivery.any_ready, dut.u_delivery.grant_source, dut.u_delivery.grant_first_done,
+               dut.u_delivery.priority_q[3], dut.u_delivery.priority_q[5], dut.u_delivery.priority_q[6], dut.u_delivery.priority_q[8], dut.u_delivery.priority_q[9]);
+    end
+
     if (frag_credit) credits++;
+
+    // ROUND ROBIN PASSES
+    // A first beat granted to one source while another may push, either
+    // from the round robin or from a token lane, passes that other source.
+    // The two paths are counted apart, and so are the late second beats and
+    // lane arrivals that the bound allows for, from the cycle in which the
+    // waiting source may first push until it is chosen. A late second beat
+    // that may go counts as a wait of its own.
+    if (mode == "round_robin" || mode == "rr_random") begin
+      int granted;
+      bit first_grant;
+      bit second_grant;
+      granted = int'(dut.u_delivery.grant_source);
+      first_grant = dut.u_delivery.any_ready && !dut.u_delivery.grant_first_done;
+      second_grant = dut.u_delivery.any_ready && dut.u_delivery.grant_first_done;
+      foreach (watched[index]) begin
+        int waiting;
+        bit may_push;
+        waiting = watched[index];
+        may_push = dut.u_delivery.ready[waiting];
+        for (int lane = 0; lane < 4; lane++) begin
+          if (dut.u_delivery.lane_ready[lane] && dut.u_delivery.first_allowed && int'(dut.u_delivery.token_in_source[6*lane +: 6]) == waiting) may_push = 1;
+        end
+        if (may_push) waiting_now[waiting] = 1;
+        if (!waiting_now[waiting]) continue;
+
+        for (int lane = 0; lane < 4; lane++) begin
+          if (dut.u_delivery.token_in_valid[lane]) arrivals[waiting][int'(dut.u_delivery.token_in_source[6*lane +: 6])]++;
+        end
+        if (second_grant && granted != waiting) begin
+          late_seconds[waiting]++;
+          if (late_seconds[waiting] > most_late) most_late = late_seconds[waiting];
+        end
+
+        if (dut.u_delivery.any_ready && waiting == granted) begin
+          waiting_now[waiting] = 0;
+          late_seconds[waiting] = 0;
+          for (int other = 0; other < 64; other++) begin
+            passes[waiting][other] = 0;
+            lane_passes[waiting][other] = 0;
+            arrivals[waiting][other] = 0;
+          end
+        end else if (first_grant && may_push && dut.u_delivery.take_lane) begin
+          lane_passes[waiting][granted]++;
+          if (lane_passes[waiting][granted] > worst_lane_pass[waiting][granted]) worst_lane_pass[waiting][granted] = lane_passes[waiting][granted];
+          if (lane_passes[waiting][granted] - arrivals[waiting][granted] > worst_lane_excess) worst_lane_excess = lane_passes[waiting][granted] - arrivals[waiting][granted];
+          if (lane_passes[waiting][granted] > arrivals[waiting][granted]) begin
+            fail($sformatf("source %0d passed by %0d fragments of source %0d from a token lane while it may push, with %0d arrivals of that token meanwhile",
+                           waiting, lane_passes[waiting][granted], granted, arrivals[waiting][granted]));
+          end
+        end else if (first_grant && may_push) begin
+          passes[waiting][granted]++;
+          if (passes[waiting][granted] > worst_pass[waiting][granted]) worst_pass[waiting][granted] = passes[waiting][granted];
+          if (passes[waiting][granted] - late_seconds[waiting] > worst_excess) worst_excess = passes[waiting][granted] - late_seconds[waiting];
+          if (passes[waiting][granted] > RR_BOUND + late_seconds[waiting]) begin
+            fail($sformatf("source %0d passed by %0d fragments of source %0d from the round robin while it may push, with %0d late second beats chosen meanwhile (bound %0d + %0d)",
+                           waiting, passes[waiting][granted], granted, late_seconds[waiting], RR_BOUND, late_seconds[waiting]));
+          end
+        end
+      end
+    end
 
     // AR, taken at once. The slot of each fragment is learnt from its request.
     if (m_axi_arvalid) begin
@@ -204,7 +291,7 @@ module way_directed_tb;
     for (int index = 0; index < r_list.size(); index++) begin
       int slot;
       slot = r_list[index] / 2;
-      if (answer_cycle[slot] >= 0 && cycle >= answer_cycle[slot]) begin
+      if (answer_cycle[slot] >= 0 && cycle >= answer_cycle[slot] && (r_list[index] % 2 == 0 || second_answer[slot] < 0 || cycle >= second_answer[slot])) begin
         entry = r_list[index];
         r_now = 1;
         r_slot = slot;
@@ -272,8 +359,11 @@ module way_directed_tb;
   // ROUND ROBIN
   // Source 10 holds its token here with ten fragments whose beats are all in
   // the buffer. Source 20's token arrives on lane 1 and source 5's on lane 2,
-  // each with two fragments here. The interface allows source 10 to be
-  // passed by at most one further fragment of another source.
+  // each with two fragments here. Every second beat is held, so no late
+  // second beat moves the round robin back, and another source can take one
+  // fragment from the round robin and one from its single lane arrival. So
+  // source 10 can be passed by two fragments of source 5 (d_offset 2,
+  // a_offset 7).
   task automatic round_robin(input int d_offset, input int a_offset);
     int start;
     int a_run;
@@ -323,17 +413,28 @@ module way_directed_tb;
     $display("");
     $display("round_robin d_offset %0d a_offset %0d: source 10 passed by at most %0d fragments of source 5 and %0d of source 20", d_offset, a_offset, worst_a, worst_d);
     if (push_order.size() != 28) fail($sformatf("%0d beats pushed, expected 28", push_order.size()));
-    if (worst_a > 1 || worst_d > 1) fail("source 10 passed by more than one further fragment of another source");
+    $write("round_robin d_offset %0d a_offset %0d: most first beats granted while a source may push, round robin and lane:", d_offset, a_offset);
+    foreach (watched[index]) begin
+      foreach (watched[other]) begin
+        if (index != other) $write(" %0d by %0d %0d+%0d", watched[index], watched[other], worst_pass[watched[index]][watched[other]], worst_lane_pass[watched[index]][watched[other]]);
+      end
+    end
+    $display("");
+    $display("round_robin d_offset %0d a_offset %0d: %0d late second beats in one wait at most, round robin passes beyond them %0d (bound %0d), lane passes beyond the arrivals %0d",
+             d_offset, a_offset, most_late, worst_excess, RR_BOUND, worst_lane_excess);
   endtask
 
   // TABLE PORT
   // Sources 1 and 2 take slots 0 to 39 in turn; source 1 is delivered, so
   // its even slots come free, and source 2 keeps the odd ones (its token is
-  // elsewhere). Source 3 then takes slots 40 and 0, and source 4 streams
-  // fragments into slots 2, 4, 6 and so on, all in bank 0, while source 3's
-  // second fragment becomes the list head. Source 4's reads stay at the
-  // memory, so it has no beat in the way.
-  task automatic table_port(input int r_offset);
+  // elsewhere). Source 3 then takes two slots, and source 4 streams a
+  // fragment a cycle from start + stream_offset while source 3's second
+  // fragment becomes the list head in cycle 302. Source 4's reads stay at
+  // the memory, so it has no beat in the way. The stream writes bank 0 in
+  // every cycle, and the head's table read loses the port from 302 to 316.
+  // With +early the head's first R beat may come from cycle 302 on, before
+  // beat 1 has left.
+  task automatic table_port(input int r_offset, input int stream_offset, input bit early);
     int start;
     int s1_r;
     int s0_second;
@@ -357,7 +458,7 @@ module way_directed_tb;
       if (slot_source[slot] == 3 && slot_seq[slot] == 2) answer_cycle[slot] = start + r_offset;
     end
     lane(start, 1, 3);
-    for (int f = 0; f < 24; f++) add(4, 2 * f, 0, 0, start - 4);
+    for (int f = 0; f < 24; f++) add(4, 2 * f, 0, 0, start + stream_offset);
     run_until(start + 120);
 
     $write("table_port: slots of source 3 and 4:");
@@ -381,29 +482,77 @@ module way_directed_tb;
     end else begin
       // Beat 1 leaves the return port 4 cycles after it is on the beat_
       // pins, so beat 2 is due at its R handshake from that cycle on.
-      if (s1_r < s0_second + 5) fail($sformatf("R handshake of beat 2 in cycle %0d is before beat 1 has left the return port (cycle %0d)", s1_r, s0_second + 4));
+      // With +early the R handshake may come before beat 1 has left, as
+      // soon as the list head is promoted.
+      if (!early && s1_r < s0_second + 5) fail($sformatf("R handshake of beat 2 in cycle %0d is before beat 1 has left the return port (cycle %0d)", s1_r, s0_second + 4));
       if (beat_cycle[key(3, 2)] - s1_r != 4) fail($sformatf("beat 2 on the beat_ pins %0d cycles after its R handshake, the plan counts 4", beat_cycle[key(3, 2)] - s1_r));
     end
+  endtask
+
+  // RANDOM ROUND ROBIN
+  // Five sources hold their tokens here, three fragments each, and every
+  // beat comes back at a random cycle, so that some second beats are late
+  // and the round robin grants in consecutive cycles. A late second beat
+  // chosen while a source waits can move the position back below a source
+  // that has already passed it, which may then pass it once more.
+  task automatic rr_random(input int seed);
+    int start;
+    int sources [5] = '{3, 5, 6, 8, 9};
+    void'($urandom(seed));
+    start = 200;
+    watched = '{3, 5, 6, 8, 9};
+    foreach (sources[index]) hold_source[sources[index]] = 1;
+    foreach (sources[index]) hold_until[sources[index]] = 100000;
+    for (int f = 0; f < 3; f++) begin
+      foreach (sources[index]) add(sources[index], 2 * f, f == 2, 0, 0);
+    end
+    foreach (sources[index]) lane(100 + index, 1, sources[index]);
+    run_until(start - 20);
+    foreach (slot_source[slot]) begin
+      if (slot_source[slot] >= 0) begin
+        answer_cycle[slot] = start + int'($urandom_range(0, 40));
+        second_answer[slot] = answer_cycle[slot] + int'($urandom_range(0, 12));
+      end
+    end
+    run_until(start + 200);
+    if (push_order.size() != 30) fail($sformatf("%0d beats pushed, expected 30", push_order.size()));
+    $write("rr_random seed %0d: most first beats granted while a source may push, round robin and lane:", seed);
+    foreach (watched[index]) begin
+      foreach (watched[other]) begin
+        if (index != other) $write(" %0d by %0d %0d+%0d", watched[index], watched[other], worst_pass[watched[index]][watched[other]], worst_lane_pass[watched[index]][watched[other]]);
+      end
+    end
+    $display("");
+    $display("rr_random seed %0d: %0d late second beats in one wait at most, round robin passes beyond them %0d (bound %0d), lane passes beyond the arrivals %0d",
+             seed, most_late, worst_excess, RR_BOUND, worst_lane_excess);
   endtask
 
   initial begin
     int d_offset;
     int a_offset;
     int r_offset;
+    int stream_offset;
     foreach (slot_source[slot]) begin
       slot_source[slot] = -1;
       answer_cycle[slot] = -1;
+      second_answer[slot] = -1;
     end
     if (!$value$plusargs("mode=%s", mode)) mode = "round_robin";
     trace = $test$plusargs("trace");
     if (!$value$plusargs("d_offset=%d", d_offset)) d_offset = 1;
     if (!$value$plusargs("a_offset=%d", a_offset)) a_offset = 5;
     if (!$value$plusargs("r_offset=%d", r_offset)) r_offset = 9;
+    if (!$value$plusargs("stream_offset=%d", stream_offset)) stream_offset = -4;
     frst_n = 1'b0;
     run_until(10);
     frst_n = 1'b1;
     if (mode == "round_robin") round_robin(d_offset, a_offset);
-    if (mode == "table_port") table_port(r_offset);
+    if (mode == "rr_random") begin
+      int seed;
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      rr_random(seed);
+    end
+    if (mode == "table_port") table_port(r_offset, stream_offset, $test$plusargs("early"));
     if (errors == 0) $display("DIRECTED PASS %s", mode);
     $finish;
   end
