@@ -182,13 +182,16 @@ draft:
 
 - The partition's utilization at the floorplan is 54.76% against 54% (53.5 to
   54.5%) since the read window of R10 and R11, and the outline is frozen. A
-  mapping by module reached 54.28% but overflowed global route.
+  mapping by module reached 54.28% but overflowed global route, and the fix of
+  R14 would have added 0.61 points.
 - The signed-off databases were not built by one ``make signoff``: the
   partition had three ECO rounds and one threshold swap, the top four rounds
   with a swap after each, run by hand, where ``make way-eco`` and
   ``make top-eco`` now run three rounds, each with the swap. The partition
-  also got its split table vias as an ECO stage. The release run is the
-  first clean build with the current scripts.
+  also got its split table vias as an ECO stage. A clean-checkout
+  ``make signoff`` of 2026-12-25 rebuilt the partition to SIGNOFF PASS in 2
+  hours 5 minutes at 14 threads, and its top stopped on a fault of the make
+  targets, since fixed; no release run has gone to its end.
 - Twenty partition outputs reach their pins through 10 to 35 fF of wire from
   their output buffers. The views carry it correctly, and the top's worst
   setup path runs through one of them.
@@ -196,8 +199,13 @@ draft:
   gate clone code that ``flow/common/clone_gates.tcl`` holds.
 - Four mutants survive, none of which changes an output (the run record of
   the mutant survivors gives each).
-- The fixes of R9 to R13 and the way's round-robin rule have not had a review
-  of their own.
+- A review of the fixes of R9 to R13 found R14 to R17. R14 is serious and
+  open: a list head's fragment table read loses its bank to every same-bank
+  fragment write, so a stream of fragments into one bank can hold a due beat
+  back past the 8-cycle rule (``make unit`` runs the case as a listed miss).
+  Its fix did not fit the frozen outline and was taken out. R15 to R17 were
+  fixed in the interface and the plan, with tests, and have had no review of
+  their own.
 - Neither sign-off configuration sets a power window, so the power figure
   averages the workload run's start and drain with its steady traffic.
 - The SoC's bump map is not known, so the IR drop rests on an assumed bump

@@ -542,6 +542,33 @@ and cells are placed cells without taps.
      - not routed
      - 
      - 
+   * - ``gather_way`` ``base`` 2026-12-25 07:36, clean checkout of ``8008ece``
+     - GDS, ``make signoff``, two ECO rounds routed and the third stood :sup:`50`
+     - +7.7 :sup:`50`
+     - 0
+     - +3.0 :sup:`50`
+     - 0 edges
+     - 0
+     - 5,768
+     - 38,615
+   * - ``gather_splitter`` ``base`` 2026-12-25 07:36, the same run
+     - floorplan, stopped by the make targets :sup:`50`
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 
+   * - ``gather_way`` ``base`` 2026-12-25 09:32, clean checkout of ``b46b1b7``
+     - global route, failed :sup:`51`
+     - 
+     - 
+     - 
+     - 150 edges
+     - not routed
+     - 5,281 (floorplan)
+     - 
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -687,6 +714,19 @@ and cells are placed cells without taps.
     changed nets and routed again; stopped at the landing of 2026-12-25. The
     rule that lets a round stand did not apply in any round.
 
+50. ``make signoff CORES=14`` from a clean checkout, in a build of its own. The
+    partition took 2 hours 5 minutes to its views, with a second ECO round
+    for one far pin that the first round's pass had read without the slack;
+    its whole sign-off run (3 threads) passed, 29 checks. Slack and hold are
+    that run's. The top's placement then stopped on the flow's make run under
+    a parallel jobserver (``clean_checkout.rst``).
+51. The partition with the fix of review finding R14, clean checkout, to
+    global route: 91.5 um² more cells (55.37% at the floorplan), global
+    placement 9% longer, global route overflowed with 641,241 um of wire. The
+    fix was taken out (``r14_fix_build.rst``).
+
+Records
+-------
 Records
 -------
 
@@ -733,6 +773,9 @@ Records
   ``top_t7.rst``
 - Partition utilization at the floorplan and the partition's ABC mapping:
   ``way_utilization.rst``
+- ECO far pin and the rounds that could not stand: ``eco_far_pin.rst``
+- Clean-checkout ``make signoff`` of 2026-12-25 07:36: ``clean_checkout.rst``
+- Partition build with the fix of review finding R14: ``r14_fix_build.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and

@@ -8,16 +8,20 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 ![gather_splitter routed, partitions merged](runs/gather_splitter_gds.png)
 
-**Status: both levels are SIGNOFF PASS; the design is not yet signed off as a whole.** The
-partition's whole sign-off run of 2026-12-24 20:52 and the top's of 2026-12-25 05:02, both with
-`--record`, end SIGNOFF PASS, and every one of the project's own checks passes on the assembled
-design but one: the partition's floorplan utilization (54.76% against 53.5 to 54.5%), so
-`signoff/pending` is not empty. Release 1.0 (a `make signoff` from a clean checkout) has not been
-made: a clean checkout's `make signoff` reproduced the signed-off partition's global route figure
-for figure and was stopped in detailed routing, and the ECO stage as committed (three rounds a
-level, each with the threshold swap) has not yet run to its end on either level. The RTL was
-frozen at commit "Return pipe resets ret_last and ret_error" (see the plan, Floorplan) and has
-since changed for the five review findings R9 to R13 (doc/design_review.rst) and for one failing
+**Status: not signed off.** Both levels' databases end SIGNOFF PASS (the partition's whole
+sign-off run of 2026-12-24 20:52, and again on its rebuild from a clean checkout of 2026-12-25
+07:36; the top's of 2026-12-25 05:02), and every one of the project's own checks passes on the
+assembled design but one, the partition's floorplan utilization (54.76% against 53.5 to 54.5%).
+A review of the R9 to R13 fixes found a serious fault that is still open (review finding R14): a
+list head's fragment table read can lose its bank to fragment writes in every cycle, so in a
+directed case a due beat reaches the return port about 15 cycles after its R handshake against the
+8 of the specification. Its fix passed every bench but did not fit the frozen outline (91.5 um2
+more, global route overflowed) and was taken out ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)).
+Release 1.0 (a `make signoff` from a clean checkout) has not been made: on 2026-12-25 the partition's
+part of it ran to SIGNOFF PASS in 2 hours 5 minutes at 14 threads, and the top's placement stopped
+on a fault of the make targets, since fixed ([runs/clean_checkout.rst](runs/clean_checkout.rst)).
+The RTL was frozen at commit "Return pipe resets ret_last and ret_error" (see the plan, Floorplan)
+and has since changed for the review findings R9 to R13 (doc/design_review.rst) and for one failing
 bench test: the register port now reads 0 while it is in reset, as the interface states.
 
 The partition (run `base`: the placement of 01:19, then trial `p3` from its clock tree on, with
@@ -55,10 +59,10 @@ its seed ([runs/signoff.rst](runs/signoff.rst)).
 |---|---|---|---|
 | Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload`, whole sign-off runs of 2026-12-23 |
 | Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream`, the same runs |
-| Next-beat latency, R handshake to return port | 8 cycles | 8 (39 under contention) | bench, whole sign-off of 2026-12-25 05:02 |
+| Next-beat latency, R handshake to return port | 8 cycles | 8 in every bench run (39 under contention); missed in the directed case of review finding R14, open: the beat is on the partition's `beat_` pins 5 to 11 cycles after its R handshake against 4, so about 9 to 15 at the port | bench, whole sign-off of 2026-12-25 05:02; `make unit`, listed miss `table_port` |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 96.7% / 100% (29 of 30, 20 of 20) | top: whole sign-off of 2026-12-25 05:02; partition: `--only lock,design,bench,mutants` of 2026-12-24 22:40 on the bench with `way_turns` ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)) |
 | Line and branch coverage | 90% | 100% of lines and branches at both levels | whole sign-off runs of 2026-12-24 20:52 (partition) and 2026-12-25 05:02 (top) |
-| Partition utilization | 54% | 54.76% at the floorplan, over the 53.5 to 54.5% band since the read window of R10 and R11 (54.19% before it); a mapping by module gave 54.28% but overflowed global route and was taken out ([runs/way_utilization.rst](runs/way_utilization.rst)); 5,768.2 um2 of standard cells routed with repair and tree cells | own floorplan check of `make signoff-physical`, 2026-12-25 05:59; `gather_way` sign-off 2026-12-24 20:52 |
+| Partition utilization | 54% | 54.76% at the floorplan, over the 53.5 to 54.5% band since the read window of R10 and R11 (54.19% before it); a mapping by module gave 54.28% but overflowed global route and was taken out ([runs/way_utilization.rst](runs/way_utilization.rst)), and the fix of R14 would have added 0.61 points ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)); 5,768.2 um2 of standard cells routed with repair and tree cells | own floorplan check of `make signoff-physical`, 2026-12-25 05:59; `gather_way` sign-off 2026-12-24 20:52 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
 | Partition setup / hold, extracted | no violation | +4.7 ps at SS (`u_delivery/advance_more_q` to `successor_q[151]`) / +4.1 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 20:52, SIGNOFF PASS (run `base`, trial `p3` with three ECO rounds, the threshold swap and the split table vias) |
 | Top setup / hold, extracted | no violation | +7.6 ps at SS (`u_way0/scan_out[7]` to `scan_out[15]`) / +9.6 ps at FF, every mode and corner met; flat: setup +4.8 ps at SS (was -16.7 ps on `ret_ready`), hold +4.4 ps at FF | `gather_splitter` sign-off 2026-12-25 05:02, SIGNOFF PASS (run `base`, trial `e4`); own flat timing on the same netlist and SPEF, `make signoff-timing` of 04:01 |
@@ -103,14 +107,14 @@ that target). `build/` holds every result and is not committed.
 | `make bench` | The top-level bench through `signoff`. |
 | `make way-place`, `make way-views`, `make top-place` | The partition through placement, its abstract and Liberty, and the top through placement. |
 | `make way-route`, `make top-route` | Each level to GDS. The top is synthesized and placed on partition views written with an ideal clock, and reads the propagated-clock views from its tree stage on. |
-| `make way-eco`, `make top-eco` | The ECO stage on a routed level, three rounds at each level. A round repairs slew by sizing drivers and splitting wire-bound nets, sizes up the drivers of register, gate and macro clock pins over 75 ps at SS, at the top gives each register over 60 um from its leaf driver a buffer of its own and puts a delay buffer ahead of each spine leaf that starts over 63 ps before the partitions' flops, repairs setup by sizing and threshold swaps 20 ps above zero (at the top with each input budget counted from the flat assembly's mean clock arrival as well, `flow/common/flat_inputs.tcl`) and hold by buffers, all on the final report's parasitics, and then routes the whole level again from the updated guides. A threshold swap on the failing paths follows (`flow/common/vt_swap.tcl`), which keeps every wire. A round whose passes change nothing on a level that meets setup and hold leaves the database as it stands. The partition then gets the fragment table's split supply vias where its database predates them, and the GDS is written again. `make signoff` runs both. |
+| `make way-eco`, `make top-eco` | The ECO stage on a routed level, three rounds at each level. A round repairs slew by sizing drivers and splitting wire-bound nets, sizes up the drivers of register, gate and macro clock pins over 75 ps at SS, at the top gives each register over 60 um from its leaf driver a buffer of its own and puts a delay buffer ahead of each spine leaf that starts over 63 ps before the partitions' flops, repairs setup by sizing and threshold swaps 20 ps above zero (at the top with each input budget counted from the flat assembly's mean clock arrival as well, `flow/common/flat_inputs.tcl`) and hold by buffers, all on the final report's parasitics, and then routes the whole level again from the updated guides. A driver step that takes less than 5% off its net's worst pin is taken back, and a pin over the limit on a net too tight to split gets a buffer halfway from its driver where its own path has the slack, read after the setup repair. A threshold swap on the failing paths follows (`flow/common/vt_swap.tcl`), which keeps every wire. A round whose passes change nothing on a level that meets setup and hold leaves the database as it stands, and its reports, its swap and the later rounds are skipped. The partition then gets the fragment table's split supply vias where its database predates them, and the GDS is written again. `make signoff` runs both. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. Once the partition is routed, its ECO rounds, final views and `signoff run` (`WAY_CLOSE_CORES`, default 6) go beside the top's placement, tree and route on views of the routed partition (`TOP_EARLY_CORES`, default 9); the top's ECO rounds then read the final views (`TOP_ECO_CORES`, default 14), and the top's `signoff run` goes beside the own timing and scan scripts. It takes hours and runs outside CI. |
 | `make signoff-own` | The project's own sign-off scripts on the final databases: scan shift, four-state, flat timing and clock, model insertion, hold-buffer and SLVT shares, floorplan, and the IR drop of both levels. `make signoff` runs them after the two `signoff run`s. |
 | `make handoff` | The hand-off views in `build/handoff/` from the final databases, the partition views and the sign-off runs that `make signoff` leaves, with a listing `views.txt` (size, checksum, commit). The pin order of each level is checked against its final database first. Nothing in the flow runs again. |
 | `make images`, `make images-routed`, `make images-gds` | Layout pictures of both levels, placed or routed, for `runs/`, and the assembled top from its merged GDS. |
 | `make coverage` | Signoff's line and branch coverage over every bench run. |
 | `make model` | The ordering protocol models (outside CI). |
-| `make unit` | Unit tests of the merge, router, walker and partition (with a reset of the partition alone in mid-traffic, then tokens on its three sender lanes in cycle 1, a fragment in the first cycle that its credit allows and the first R beat taken when offered), and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
+| `make unit` | Unit tests of the merge, router, walker and partition (with a reset of the partition alone in mid-traffic, then tokens on its three sender lanes in cycle 1, a fragment in the first cycle that its credit allows and the first R beat taken when offered), the partition's directed cases (the round robin at 256 lane offset pairs and on 60 random seeds, held to the interface's fairness bound, and `table_port`, review finding R14, which must still fail and is printed as a listed miss), and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
 | `make check-faults` | Each own check that needs no routed database, run on its fault cases in `tests/cases/faults/`: scan shift and four-state on the partition's netlist, every unit bench (the token-holder check among them) and the model test on patched copies. Every case must fail with its message ([runs/check_faults.rst](runs/check_faults.rst)). |
 | `make check-faults-routed`, `make signoff-physical-faults`, `make check-faults-handoff` | The same for the flat timing, clock and model checks, for the physical checks and for the hand-off listing's database check, on the final netlists, SPEFs and databases. |
 
@@ -118,18 +122,26 @@ that target). `build/` holds every result and is not committed.
 
 `signoff/pending` holds a row for each check that fails. In short:
 
+- Review finding R14 (serious): a list head's fragment table read loses its bank to every
+  same-bank fragment write, so a stream of fragments into one bank holds a due beat back (directed
+  case `table_port`, a listed miss of `make unit`). The fix that was built adds 91.5 um2 and its
+  partition build overflowed global route, so it was taken out
+  ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)). A fix has to fit the frozen outline.
 - Partition utilization at the floorplan: 54.76% against 54% (53.5 to 54.5%) since the read
-  window of R10 and R11; the outline is frozen. One attempt so far: ABC mapping by module reached
-  54.28% but its global route overflowed (274 edges) and it was taken out
-  ([runs/way_utilization.rst](runs/way_utilization.rst)).
-- Release 1.0 has not been made, and `make signoff` has not been run to its end from a clean
-  checkout. The committed ECO stage (three rounds a level, each followed by the threshold swap, a
-  round that finds nothing to repair leaving the database as it stands) differs from the rounds by
-  which the signed-off databases were made (partition: three rounds and one swap; top: four rounds
-  with a swap after each, run by hand), so the release run's databases will not be these. A whole
-  ECO round routes the whole level again and takes about 50 minutes at 8 threads in the partition;
-  routing only the changed nets stopped on pins without access points
-  ([runs/eco_changed_nets.rst](runs/eco_changed_nets.rst)).
+  window of R10 and R11; the outline is frozen. Two attempts: ABC mapping by module reached 54.28%
+  but its global route overflowed (274 edges) and it was taken out
+  ([runs/way_utilization.rst](runs/way_utilization.rst)); the fix of R14 would have added 0.61
+  points more.
+- Release 1.0 has not been made, and `make signoff` has not run to its end from one clean
+  checkout. Its partition part did (2 hours 5 minutes at 14 threads, SIGNOFF PASS), and the top
+  stopped on the flow's make run under a parallel jobserver, now run with `-j1`
+  ([runs/clean_checkout.rst](runs/clean_checkout.rst)). The order in which the top's layout starts
+  on the routed partition's views beside the partition's ECO has not run from a clean checkout, and
+  neither has the far pin pass after the setup repair. The top's databases that passed sign-off
+  were made by ECO rounds run by hand, not by `make top-eco`.
+- The fixes of R15 to R17 (documentation and tests only) have had no review of their own. The
+  comment in `rtl/reorder_buffer.sv` that puts a push's macro read in its decision cycle is stale
+  (the read is in the cycle after), left so that the RTL stays as signed off.
 - A probe of the partition's views found that 20 of its outputs reach their pins through 10 to
   35 fF of wire from their output buffers (`scan_out[7]` 35 fF; `beat_data[187]` 27 fF, 213 ps of
   slew at the pin at SS). The views carry that wire as the pins' capacitance, correctly; the top's
@@ -145,8 +157,6 @@ that target). `build/` holds every result and is not committed.
   without reset (differs only inside reset, while the outputs are held), way 2's `head` written for
   a source no longer listed (rewritten before it is read) and way 2's `cfg_way_q[1]` stuck at 1
   (the value that its tie sets).
-- The fixes of R9 to R13 and the interface's new round-robin rule for a way have not had a review
-  of their own.
 - Power (150.8 mW at TT, top sign-off of 2026-12-25 05:02) comes from the bench's `workload` run,
   which also measures the return port's rate, but is averaged over the whole run (3,816 ns) and not
   over its steady window (517 to 3,406 ns): neither sign-off configuration sets a power window.
