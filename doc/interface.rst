@@ -379,9 +379,9 @@ Way
   second is held, or else with the late second beat, which the round robin
   also chooses. The next fragment of ``s`` can be chosen two cycles after
   that choice at the earliest, so the position is then ``s`` or a later
-  choice. Only the choice of
-  a source that lies after ``w`` and before ``s``, counting upward from
-  ``w`` and from 63 round to 0, can bring ``s`` ahead of ``w`` again. While
+  choice. Only the choice of a source that lies after ``w`` and before
+  ``s``, counting upward from ``w`` and from 63 round to 0, can bring ``s``
+  ahead of ``w`` again. While
   ``w`` may push, every choice lies after the position and no later than
   ``w``. Such a choice is therefore either a late second beat chosen in a
   cycle in which no first beat may go, or the choice in the cycle after
