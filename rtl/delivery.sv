@@ -40,7 +40,6 @@ module delivery
   // fragment table read of a new list head
   output logic table_read_valid,
   output logic [SLOT_BITS-1:0] table_read_slot,
-  input  logic table_read_grant,
   input  logic [SEQ_BITS-2:0] table_seq,
   input  logic [WAY_BITS-1:0] table_next_way,
   input  logic table_next_park,
@@ -69,7 +68,6 @@ module delivery
   logic [SOURCES-1:0] token_q;              // the way holds the source's token
   logic [SOURCES-1:0] listed_q;             // the source has fragments in this way
   logic [SOURCES-1:0] loaded_q;             // head entry fields are in the registers below
-  logic [SOURCES-1:0] need_load_q;          // head entry waits for a table read
   logic [SOURCES-1:0] present0_q;           // head's beats held in the buffer or the store
   logic [SOURCES-1:0] present1_q;
   logic [SOURCES-1:0] first_done_q;         // head's first beat pushed, token kept for the second
@@ -88,7 +86,6 @@ module delivery
   logic [SOURCES-1:0] token_d;
   logic [SOURCES-1:0] listed_d;
   logic [SOURCES-1:0] loaded_d;
-  logic [SOURCES-1:0] need_load_d;
   logic [SOURCES-1:0] present0_d;
   logic [SOURCES-1:0] present1_d;
   logic [SOURCES-1:0] first_done_d;
@@ -145,9 +142,6 @@ module delivery
   logic [SOURCES-1:0] advance_one_hot_q;
   logic [SLOT_BITS-1:0] advance_next_q;
   logic advance_more_q;
-  logic pick_q;
-  logic [SOURCE_BITS-1:0] pick_source_q;
-  logic [SLOT_BITS-1:0] pick_slot_q;
   logic load_q;
   logic [SOURCES-1:0] load_one_hot_q;
 
@@ -493,7 +487,7 @@ module delivery
   // HEAD ADVANCE
   // In the cycle after a head releases its token, its successor becomes the
   // head. Its beat state is looked up and its entry read from the table at
-  // once if the port is free, so it can be chosen in the following cycle.
+  // once, so it can be chosen in the following cycle.
   // A fragment appended in the release cycle is the successor if none was
   // known then.
   logic promote;
@@ -540,56 +534,24 @@ module delivery
   assign promote_present1 = lookup_present1 || (capture_on_promote && capture_beat);
 
   // TABLE LOADS
-  // A head whose table read lost the port waits in need_load_q; one of
-  // them is picked into a register and retried until the read goes ahead.
-  logic direct_load;
+  // The intake writes the other bank in a promotion cycle, so the read of a
+  // new head always has the port.
   logic [SOURCES-1:0] load_start;
-  logic pick_done;
-  logic [SOURCES-1:0] pick_next;
 
-  assign table_read_valid = pick_q || promote;
-  assign table_read_slot = pick_q ? pick_slot_q : promote_slot;
-  assign direct_load = !pick_q && promote && table_read_grant;
-  assign pick_done = !pick_q || table_read_grant;
-  assign pick_next = first_one(need_load_q);
-
-  always_comb begin
-    load_start = '0;
-    if (pick_q && table_read_grant) begin
-      load_start = decode(pick_source_q);
-    end
-    if (direct_load) begin
-      load_start = decode(advance_source_q);
-    end
-  end
+  assign table_read_valid = promote;
+  assign table_read_slot = promote_slot;
+  assign load_start = advance_one_hot_q & {SOURCES{promote}};
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      pick_q <= 1'b0;
       load_q <= 1'b0;
     end else begin
-      if (pick_done) begin
-        pick_q <= (need_load_q != '0);
-      end
-      load_q <= table_read_valid && table_read_grant;
-    end
-  end
-
-  logic [SLOT_BITS-1:0] pick_slot;
-
-  always_comb begin
-    pick_slot = '0;
-    for (int source = 0; source < SOURCES; source++) begin
-      pick_slot = pick_slot | (head_q[source] & {SLOT_BITS{pick_next[source]}});
+      load_q <= promote;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (pick_done) begin
-      pick_source_q <= encode(pick_next);
-      pick_slot_q <= pick_slot;
-    end
-    load_one_hot_q <= pick_q ? decode(pick_source_q) : advance_one_hot_q;
+    load_one_hot_q <= advance_one_hot_q;
   end
 
   // INTAKE
@@ -675,7 +637,6 @@ module delivery
     token_d = token_held;
     listed_d = listed_q;
     loaded_d = loaded_q | load_hit;
-    need_load_d = need_load_q;
     present0_d = present0_q;
     present1_d = present1_q;
     first_done_d = first_done_q;
@@ -723,7 +684,6 @@ module delivery
       if (advance_q && advance_one_hot_q[source]) begin
         if (promote) begin
           head_d[source] = promote_slot;
-          need_load_d[source] = !direct_load;
           present0_d[source] = promote_present0;
           present1_d[source] = promote_present1;
           successor_d[source] = promote_at_tail ? intake_slot_q : promote_successor;
@@ -732,10 +692,6 @@ module delivery
           listed_d[source] = 1'b0;
           successor_valid_d[source] = 1'b0;
         end
-      end
-
-      if (pick_done && pick_next[source]) begin
-        need_load_d[source] = 1'b0;
       end
 
       // intake
@@ -748,7 +704,6 @@ module delivery
         if (intake_to_head) begin
           head_d[source] = intake_slot_q;
           loaded_d[source] = 1'b1;
-          need_load_d[source] = 1'b0;
           present0_d[source] = 1'b0;
           present1_d[source] = 1'b0;
           first_done_d[source] = 1'b0;
@@ -770,7 +725,6 @@ module delivery
       token_q <= '0;
       listed_q <= '0;
       loaded_q <= '0;
-      need_load_q <= '0;
       present0_q <= '0;
       present1_q <= '0;
       first_done_q <= '0;
@@ -782,7 +736,6 @@ module delivery
       token_q <= token_d;
       listed_q <= listed_d;
       loaded_q <= loaded_d;
-      need_load_q <= need_load_d;
       present0_q <= present0_d;
       present1_q <= present1_d;
       first_done_q <= first_done_d;

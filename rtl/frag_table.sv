@@ -14,8 +14,7 @@ module frag_table
 
   input  logic read_valid,
   input  logic [SLOT_BITS-1:0] read_slot,
-  output logic read_grant,
-  output logic [SEQ_BITS-2:0] read_seq,             // the cycle after a granted read
+  output logic [SEQ_BITS-2:0] read_seq,             // the cycle after the read
   output logic [WAY_BITS-1:0] read_next_way,
   output logic read_next_park,
   output logic read_last
@@ -40,16 +39,14 @@ module frag_table
   assign write_entry = {7'd0, write_last, write_next_park, write_next_way, write_seq, write_source};
 
   // PORTS
-  // A write from the intake wins its bank; a read to the other bank goes
-  // ahead in the same cycle.
-  assign read_grant = read_valid && !(write_valid && (write_slot[0] == read_slot[0]));
-
+  // The intake never writes the bank that is read in the same cycle, so a
+  // read and a write always go ahead together.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic write_here;
     logic read_here;
 
     assign write_here = write_valid && (write_slot[0] == bank[0]);
-    assign read_here = read_grant && (read_slot[0] == bank[0]);
+    assign read_here = read_valid && (read_slot[0] == bank[0]);
 
     frag_table_ram u_ram (
       .clock(clock),

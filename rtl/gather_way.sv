@@ -144,7 +144,6 @@ module gather_way
   logic lookup_present1;
   logic table_read_valid;
   logic [SLOT_BITS-1:0] table_read_slot;
-  logic table_read_grant;
   logic [SEQ_BITS-2:0] table_seq;
   logic [WAY_BITS-1:0] table_next_way;
   logic table_next_park;
@@ -178,6 +177,8 @@ module gather_way
     .free_valid(free_valid),
     .free_slot(free_slot),
     .request_issued(request_issued),
+    .table_read_valid(table_read_valid),
+    .table_read_bank(table_read_slot[0]),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .frag_credit(frag_credit),
@@ -223,7 +224,6 @@ module gather_way
     .write_last(frag_last_q),
     .read_valid(table_read_valid),
     .read_slot(table_read_slot),
-    .read_grant(table_read_grant),
     .read_seq(table_seq),
     .read_next_way(table_next_way),
     .read_next_park(table_next_park),
@@ -284,7 +284,6 @@ module gather_way
     .lookup_present1(lookup_present1),
     .table_read_valid(table_read_valid),
     .table_read_slot(table_read_slot),
-    .table_read_grant(table_read_grant),
     .table_seq(table_seq),
     .table_next_way(table_next_way),
     .table_next_park(table_next_park),

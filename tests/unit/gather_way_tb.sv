@@ -150,6 +150,10 @@ module gather_way_tb;
   int granted = 0;                              // frag_credit pulses
   int sent = 0;                                 // fragments sent to this way
   int slots_freed = 0;                          // second beats pushed
+  int arrived_in_bank [2];                      // fragments taken in, by fragment table bank
+  int freed_in_bank [2];
+  int slot_taken [SOURCES_USED][MAX_FRAGS];     // slot that each fragment took
+  int arriving [$];                             // fragments sent and not yet taken in, source index * MAX_FRAGS + fragment
   int presented = 0;                            // requests placed on AR, in AR order
   logic ar_held = 1'b0;                         // the request on AR in the last cycle stays there
   int place_of_slot [128];                      // AR place of the read that holds each slot
@@ -228,8 +232,11 @@ module gather_way_tb;
   // request that is new on AR left the store in the cycle before, so the
   // store entry is free for the credit in this cycle. The way's credit is
   // high exactly while the credits granted and not yet used stay below the
-  // free slots and the free store entries. A way in reset, one cycle behind
-  // frst_n, grants nothing and forgets every count.
+  // free slots of each fragment table bank and the free store entries. A
+  // fragment's bank depends on the way's own table reads in the cycle in
+  // which it is taken in, so the bench reads the slot from the allocation
+  // then, counts it from the next cycle and holds the AR to it. A way in
+  // reset, one cycle behind frst_n, grants nothing and forgets every count.
   task automatic check_credit();
     bit expected;
     if (m_axi_arvalid && !ar_held) begin
@@ -241,9 +248,19 @@ module gather_way_tb;
       place_cycle[presented] = cycle;
       presented++;
     end
-    expected = reset_sampled && (granted - slots_freed < SLOTS) && (granted - presented < QUEUE_ENTRIES);
+    expected = reset_sampled && (granted - arrived_in_bank[1] - freed_in_bank[0] < SLOTS / 2) && (granted - arrived_in_bank[0] - freed_in_bank[1] < SLOTS / 2)
+               && (granted - presented < QUEUE_ENTRIES);
     if (frag_credit !== expected) begin
-      fail($sformatf("frag_credit %b, expected %b with %0d granted, %0d slots freed, %0d requests on AR", frag_credit, expected, granted, slots_freed, presented));
+      fail($sformatf("frag_credit %b, expected %b with %0d granted, %0d and %0d taken in to banks 0 and 1, %0d and %0d freed, %0d requests on AR", frag_credit, expected, granted,
+                     arrived_in_bank[0], arrived_in_bank[1], freed_in_bank[0], freed_in_bank[1], presented));
+    end
+    if (dut.alloc_valid && arriving.size() > 0) begin
+      int taken;
+      taken = arriving.pop_front();
+      slot_taken[taken / MAX_FRAGS][taken % MAX_FRAGS] = int'(dut.alloc_slot);
+      arrived_in_bank[dut.alloc_slot[0]]++;
+    end else if (dut.alloc_valid) begin
+      fail("a fragment taken in that was not sent");
     end
     if (frag_credit === 1'b1) begin
       granted++;
@@ -257,6 +274,9 @@ module gather_way_tb;
       granted = 0;
       sent = 0;
       slots_freed = 0;
+      arrived_in_bank = '{0, 0};
+      freed_in_bank = '{0, 0};
+      arriving.delete();
       presented = 0;
       answered.delete();
       place_cycle.delete();
@@ -288,12 +308,20 @@ module gather_way_tb;
     end
   end
 
+  // A second beat on the beat_ pins frees its fragment's slot.
+  task automatic count_free();
+    if (beat_valid && beat_seq[0]) begin
+      slots_freed++;
+      freed_in_bank[slot_taken[index_of(int'(beat_source))][int'(beat_seq) / 2] % 2]++;
+    end
+  endtask
+
   // A cycle with no traffic from the environment.
   task automatic quiet_cycles(input int count);
     repeat (count) begin
       @(negedge fclk);
       check_credit();
-      if (beat_valid && beat_seq[0]) slots_freed++;
+      count_free();
     end
   endtask
 
@@ -409,7 +437,7 @@ module gather_way_tb;
     cycle++;
     check_credit();
     if (tok_in_valid == 4'b1111 && frag_valid && frag_token) five_at_once++;
-    if (beat_valid && beat_seq[0]) slots_freed++;
+    count_free();
     if (sent - slots_freed > held_max) held_max = sent - slots_freed;
     if (trace) begin
       $display("%0d: frag %b/%0d/%0d tok_in %b tok_out %b/%0d/%0d/%b beat %b/%0d/%0d ar %b/%b/%0d r %b/%b/%0d/%b credit %b", cycle, frag_valid, frag_source, frag_seq, tok_in_valid,
@@ -573,6 +601,7 @@ module gather_way_tb;
           first_pick = -1;
           if (frag_way[s][frag] == OWN) begin
             credits--;
+            arriving.push_back(s * MAX_FRAGS + frag);
             sent++;
             frag_valid <= 1'b1;
             frag_addr <= frag_granule[s][frag];
@@ -619,6 +648,8 @@ module gather_way_tb;
           fail("AR for an address that was not sent");
         end else if (m_axi_arcache != frag_cache[source_of_slot[slot]][frag_of_slot[slot]] || m_axi_arprot != frag_prot[source_of_slot[slot]][frag_of_slot[slot]]) begin
           fail("ARCACHE or ARPROT differs from AXI_ATTR when the fragment was sent");
+        end else if (slot != slot_taken[source_of_slot[slot]][frag_of_slot[slot]]) begin
+          fail($sformatf("arid %0d for a fragment that took slot %0d", slot, slot_taken[source_of_slot[slot]][frag_of_slot[slot]]));
         end
         beats_returned[slot] = 0;
         request_id.push_back(slot);
@@ -870,9 +901,11 @@ module gather_way_tb;
     build_traffic(100, 3, SOURCES_USED);
     run(40000);
 
-    // slow merge: answered fragments pile up, every slot fills and the slot
+    // slow merge: answered fragments pile up, the slots fill and the slot
     // count bounds the credits (a slow memory no longer fills them, because
-    // the read window bounds the reads at the memory first)
+    // the read window bounds the reads at the memory first). A credit needs
+    // a free slot in each table bank, so the last slot of a bank stays free
+    // once the other bank is full, and 127 slots are held at most.
     mode = "slots_full";
     r_valid_percent = 100;
     pop_percent = 2;
@@ -881,7 +914,7 @@ module gather_way_tb;
     build_traffic(MAX_FRAGS, 0, 2);
     run(40000);
     $display("most slots held %0d", held_max);
-    if (held_max != SLOTS) fail("the slots never filled");
+    if (held_max != SLOTS - 1) fail("the slots never filled");
 
     // a memory that answers the youngest read first: the window keeps the
     // oldest read from waiting behind more than READ_WINDOW - 1 others
