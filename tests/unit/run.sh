@@ -99,9 +99,12 @@ fi
 
 # WAY DIRECTED CASES
 # The way's round robin at every pair of lane offsets and with random answer cycles and late second
-# beats, held to the fairness bound of the interface. The table port case is a listed miss: it is
-# an open row of the design review (R14), so each run must still fail with its known message and is
-# printed as such; a run that passes fails the unit run, so that the row is closed.
+# beats, held to the fairness bound of the interface. The table port case, where a stream of intake
+# writes once kept a list head's table read off its bank for 15 cycles, must push the head's beat 4
+# cycles after its R handshake: at R offsets 9 to 15 (beat 2 due when it comes back), and with +early
+# at R offsets 1 to 16 and stream offsets -8 to 2, from the capture in the promotion cycle on. An R
+# handshake two or more cycles before the promotion is left out, since beat 1 of the source is then
+# still inside the block and beat 2 is not due.
 if wanted way_directed; then
   directed_files="rtl/rob_ram.sv rtl/frag_table_ram.sv rtl/frag_intake.sv rtl/axi_read_master.sv rtl/frag_table.sv rtl/reorder_buffer.sv rtl/delivery.sv rtl/gather_way.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv tests/unit/way_directed_tb.sv"
   if (ulimit -v 8388608 && verilator $common -Wno-INITIALDLY --timescale 1ns/1ps --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 $directed_files --top-module way_directed_tb --Mdir "$out/way_directed" -o sim) > "$out/way_directed.build.log" 2>&1; then
@@ -127,7 +130,19 @@ if wanted way_directed; then
     for seed in $(seq 1 "$rr_seeds"); do
       directed +mode=rr_random +seed="$seed"
     done
+    for offset in $(seq 9 15); do
+      directed +mode=table_port +r_offset="$offset"
+    done
+    for stream in $(seq -8 2); do
+      for offset in $(seq 1 16); do
+        directed +mode=table_port +r_offset="$offset" +stream_offset="$stream" +early
+      done
+    done
     grep 'round_robin d_offset 2 a_offset 7: most' "$log"
+    grep 'table_port r_offset 9:.*cycles after' "$log" | head -1
+    shared=$(grep -c 'table_port .*: [1-9][0-9]* cycles with a head load beside an intake write' "$log" || true)
+    counts=$(grep 'table_port r_offset .*, on the beat_ pins in cycle' "$log" | sed 's/.*, \([0-9-]*\) cycles after its R handshake/\1/' | sort -u | tr '\n' ' ')
+    echo "table_port: $shared runs with a head load beside an intake write, beat 2 on the beat_ pins after ${counts}cycles"
     twice=$(grep -c '^rr_random seed .*: most.* by [0-9]* [2-9]+' "$log" || true)
     grep '^rr_random seed .* late second' "$log" | awk -v seeds="$rr_seeds" -v twice="$twice" '
       $4 > late { late = $4 }
@@ -137,17 +152,6 @@ if wanted way_directed; then
     if [ "$failed" -ne 0 ]; then
       status=1
     fi
-    for offset in 9 10 11 12 13 14 15; do
-      miss="$out/way_directed.table_port.$offset.log"
-      "$out/way_directed/sim" +mode=table_port +r_offset="$offset" > "$miss" 2>&1 || true
-      if grep -q 'DIRECTED FAIL.*the plan counts 4' "$miss"; then
-        echo "listed miss R14: $(grep 'DIRECTED FAIL.*the plan counts 4' "$miss" | head -1)"
-      else
-        tail -5 "$miss"
-        echo "FAIL: table_port r_offset $offset no longer fails as listed (design review row R14)"
-        status=1
-      fi
-    done
   else
     tail -20 "$out/way_directed.build.log"
     echo "FAIL: way_directed build"

@@ -1,4 +1,4 @@
-// Directed cases for gather_way: the delivery round robin and a head load that loses the table port.
+// Directed cases for gather_way: the delivery round robin and a head load beside a stream of table writes.
 `timescale 1ns / 1ps
 
 module way_directed_tb;
@@ -132,6 +132,7 @@ module way_directed_tb;
   int hold_source [int];          // sources whose reads wait for answer_cycle
   int hold_until [int];
   int table_writes [$];           // cycles of fragment intake (table writes)
+  int shared_cycles = 0;          // cycles with a head load and an intake write
   int watched [$] = '{5, 10, 20};
   int second_answer [128];        // cycle from which a slot's second beat may go on R, -1 with the first
   int passes [64][64];            // [waiting source][other source], round robin grants while it may push
@@ -177,9 +178,9 @@ module way_directed_tb;
     cycle++;
 
     if (trace && mode == "table_port" && cycle > 295 && cycle < 325) begin
-      $display("cycle %0d table: read_valid %b slot %0d grant %b, write_valid %b slot %0d, need_load of 3 %b, loaded of 3 %b, present0 of 3 %b, token of 3 %b, head of 3 %0d, ready_token of 3 %b",
-               cycle, dut.u_frag_table.read_valid, dut.u_frag_table.read_slot, dut.u_frag_table.read_grant, dut.u_frag_table.write_valid, dut.u_frag_table.write_slot,
-               dut.u_delivery.need_load_q[3], dut.u_delivery.loaded_q[3], dut.u_delivery.present0_q[3], dut.u_delivery.token_q[3], dut.u_delivery.head_q[3], dut.u_delivery.ready_token_q[3]);
+      $display("cycle %0d table: read_valid %b slot %0d, write_valid %b slot %0d, loaded of 3 %b, present0 of 3 %b, token of 3 %b, head of 3 %0d, ready_token of 3 %b",
+               cycle, dut.u_frag_table.read_valid, dut.u_frag_table.read_slot, dut.u_frag_table.write_valid, dut.u_frag_table.write_slot,
+               dut.u_delivery.loaded_q[3], dut.u_delivery.present0_q[3], dut.u_delivery.token_q[3], dut.u_delivery.head_q[3], dut.u_delivery.ready_token_q[3]);
     end
     if (trace && mode == "round_robin" && (dut.u_delivery.any_ready || dut.u_delivery.forced_q || dut.u_delivery.lane_ready != 0)) begin
       $display("cycle %0d decision: ready 5/10/20 %b%b%b, lane_ready %b, rr_any %b, lane_any %b, lane_first %b, take_lane %b, forced %b, first_allowed %b, grant %0d, rr pointer above 5/10/20 %b%b%b",
@@ -197,6 +198,15 @@ module way_directed_tb;
     end
 
     if (frag_credit) credits++;
+
+    // TABLE PORT
+    // A head load and an intake write in one cycle must use different banks.
+    if (dut.u_frag_table.read_valid && dut.u_frag_table.write_valid) begin
+      shared_cycles++;
+      if (dut.u_frag_table.read_slot[0] == dut.u_frag_table.write_slot[0]) begin
+        fail($sformatf("head load of slot %0d and intake write of slot %0d in one table bank", dut.u_frag_table.read_slot, dut.u_frag_table.write_slot));
+      end
+    end
 
     // ROUND ROBIN PASSES
     // A first beat granted to one source while another may push, either
@@ -426,14 +436,14 @@ module way_directed_tb;
 
   // TABLE PORT
   // Sources 1 and 2 take slots 0 to 39 in turn; source 1 is delivered, so
-  // its even slots come free, and source 2 keeps the odd ones (its token is
+  // its slots come free, and source 2 keeps its own (its token is
   // elsewhere). Source 3 then takes two slots, and source 4 streams a
   // fragment a cycle from start + stream_offset while source 3's second
   // fragment becomes the list head in cycle 302. Source 4's reads stay at
-  // the memory, so it has no beat in the way. The stream writes bank 0 in
-  // every cycle, and the head's table read loses the port from 302 to 316.
-  // With +early the head's first R beat may come from cycle 302 on, before
-  // beat 1 has left.
+  // the memory, so it has no beat in the way. When every free slot lay in
+  // one bank, the stream wrote that bank in every cycle and the head's
+  // table read lost the port from 302 to 316. With +early the head's first
+  // R beat may come before beat 1 has left the return port.
   task automatic table_port(input int r_offset, input int stream_offset, input bit early);
     int start;
     int s1_r;
@@ -466,6 +476,7 @@ module way_directed_tb;
       if (slot_source[slot] == 3 || slot_source[slot] == 4) $write(" %0d/%0d:%0d", slot_source[slot], slot_seq[slot], slot);
     end
     $display("");
+    $display("table_port r_offset %0d stream_offset %0d: %0d cycles with a head load beside an intake write", r_offset, stream_offset, shared_cycles);
     s0_second = beat_cycle.exists(key(3, 1)) ? beat_cycle[key(3, 1)] : -1;
     s1_r = r_handshake.exists(key(3, 2)) ? r_handshake[key(3, 2)] : -1;
     $write("table_port r_offset %0d: table writes in cycles", r_offset);
@@ -482,8 +493,8 @@ module way_directed_tb;
     end else begin
       // Beat 1 leaves the return port 4 cycles after it is on the beat_
       // pins, so beat 2 is due at its R handshake from that cycle on.
-      // With +early the R handshake may come before beat 1 has left, as
-      // soon as the list head is promoted.
+      // With +early the R handshake may come before beat 1 has left, from
+      // the cycle before the promotion on.
       if (!early && s1_r < s0_second + 5) fail($sformatf("R handshake of beat 2 in cycle %0d is before beat 1 has left the return port (cycle %0d)", s1_r, s0_second + 4));
       if (beat_cycle[key(3, 2)] - s1_r != 4) fail($sformatf("beat 2 on the beat_ pins %0d cycles after its R handshake, the plan counts 4", beat_cycle[key(3, 2)] - s1_r));
     end
