@@ -13,6 +13,8 @@ UNIT_FAULTS := \
   "kept_token|token_holders|BENCH FAIL token holders cycle .* holders" \
   "late_token_lanes|way|BENCH FAIL cycle .* token on lane .* after release was not used" \
   "rready_after_idle|way|BENCH FAIL cycle .* first R beat after release .* not taken" \
+  "one_bank_credit|way|BENCH FAIL cycle .* frag_credit 1, expected 0" \
+  "shared_table_bank|way_directed|DIRECTED FAIL cycle .* head load of slot .* and intake write of slot .* in one table bank" \
   "skipped_expect|merge|.*%Fatal: .* out of order or wrong" \
   "token_with_record|router|.*%Fatal: .* frag_token for a token already held" \
   "swapped_hash|walker|.*%Fatal: .* fragment sent to the wrong way"

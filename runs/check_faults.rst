@@ -30,6 +30,12 @@ Every own check and its failing run
    * - Partition unit bench
      - ``late_token_lanes.patch``, ``rready_after_idle.patch``
      - ``make check-faults``, 2026-12-25
+   * - Partition unit bench, credits for each table bank
+     - ``one_bank_credit.patch``
+     - its unit group on a patched copy, 2026-12-25 (below)
+   * - Partition directed cases, head read and fragment write in one bank
+     - ``shared_table_bank.patch``
+     - the same
    * - Merge, router and walker unit benches
      - ``skipped_expect.patch``, ``token_with_record.patch``,
        ``swapped_hash.patch``
@@ -70,6 +76,18 @@ structure, and each insertion file must name the final database). The rumur
 models carry fault variants of their own, each with one rule dropped, which
 ``make model`` requires to fail (ordering protocol notes, Counterexamples).
 The sign-off bench's other checkers are held by sign-off's mutants.
+
+Runs of 2026-12-25 on branch ``r14-alternate-banks``
+----------------------------------------------------
+
+The fix of review finding R14 added two checks, and ``checks/faults.mk``
+lists their cases. We ran the two cases as that target does (a patched copy
+of ``rtl``, ``tb``, ``tests`` and ``designs``, one unit group, one seed) but
+by hand with Verilator at one thread, without the rest of the target, which
+needs a placed netlist. Both were caught::
+
+    fault caught by the way unit bench: one_bank_credit: BENCH FAIL cycle 6232 slots_full: frag_credit 1, expected 0 with 894 granted, 468 and 425 taken in to banks 0 and 1, 405 and 363 freed, 888 requests on AR
+    fault caught by the way_directed unit bench: shared_table_bank: DIRECTED FAIL cycle 302 table_port: head load of slot 0 and intake write of slot 12 in one table bank
 
 Runs of 2026-12-25 on branch ``release-docs``
 ---------------------------------------------
