@@ -8,7 +8,7 @@ and reported only faults that they could show with a failing case.
 A second review of the revised plan found four more faults (S1 to S4), and a
 review of the changes made during the trial netlist found five more (R9 to
 R13), and a review of their fixes four more (R14 to R17). The plan and Gather
-splitter interface carry every fix below. R14 is open.
+splitter interface carry every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -239,18 +239,27 @@ splitter interface carry every fix below. R14 is open.
        is on the ``beat_`` pins in cycle 320, 11 cycles after its R handshake
        against the plan's 4, so it leaves the return port about 15 cycles
        after it entered the way.
-     - Serious, open
-     - A fix was built and passed the unit benches and the sign-off bench:
-       consecutive fragments take slots in alternate banks, a waiting head
-       that holds its token and whose first beat is captured reads at once
-       and wins its bank, and the losing write follows a cycle later from
-       the intake register. It adds 91.5 um² (55.37% at the floorplan) and
-       its partition build overflowed global route (150 edges, 641,241 um of
-       wire against 552,689 um), so it was taken out. The fix must fit the
-       frozen outline first.
-     - ``make unit`` runs ``table_port`` at R offsets 9 to 15 as a listed
-       miss, each run failing with the beat 5 to 11 cycles after its R
-       handshake
+     - Serious
+     - Each table bank keeps a free slot ready, and an arriving fragment takes
+       the one of the bank that a promoted head does not read in that cycle.
+       The head's read then goes ahead in its promotion cycle, at least seven
+       cycles before a beat that the latency rule covers is marked, and the
+       retry of refused reads is gone. A credit stands for a free slot in
+       each bank, so a way holds 127 fragments at most. Alternate banks alone
+       (the first part of an earlier fix, taken out for its area) refuse a
+       retried read at most once in two cycles, but waiting heads were
+       retried lowest source first. Late second beats can promote four heads
+       in six cycles, one more than such retries serve, so three
+       lower-numbered heads can wait ahead of the due one when the
+       promotions stop, and its read comes a cycle late. That case was
+       worked by hand and has not been simulated. A synthesis of the
+       changed units alone gives 111.4 um² less than before (an estimate,
+       run record Fragment table bank select for review finding R14). The
+       partition has not been built with the fix.
+     - ``make unit``: ``table_port`` at R offsets 9 to 15 and 176 runs with
+       ``+early``, each with the beat on the ``beat_`` pins 4 cycles after
+       its R handshake, and a check that no head read and fragment write
+       share a bank
    * - R15. The way's round robin lets one source pass another by more
        than the one fragment that the interface stated
      - Sources 5, 10 and 20 hold their tokens in way 0 with their beats
@@ -315,4 +324,5 @@ beat, the head queues' deadlock argument, and the reset tables of the way and
 the top cycle by cycle. A second review, of the fixes of R14 to R17, found
 that the round robin's first restated bound did not hold either, which the
 R15 row now gives as the RTL builds it. Its other findings were about the
-fix of R14, which was taken out. R15 to R17 have had no review since.
+fix of R14, which was taken out. R14 has since been fixed as its row gives,
+and that fix, like those of R15 to R17, has had no review.

@@ -127,7 +127,7 @@ Offset Name              Access   Reset        Contents
 0x00C  ``STATUS``        RO, W1C  0x0000_0001  Bit 0 ``IDLE`` (RO), bit 1 ``MEM_ERROR`` (sticky, write 1 to clear)
 0x010  ``ERROR_COUNT``   RO       0x0000_0000  Beats returned with ``ret_error``, wraps
 0x014  ``BEAT_COUNT``    RO       0x0000_0000  Beats returned on the return port, wraps
-0x020  ``OUTSTANDING0``  RO       0x0000_0000  Fragments held in way 0 (0 to 128)
+0x020  ``OUTSTANDING0``  RO       0x0000_0000  Fragments held in way 0 (0 to 127)
 0x024  ``OUTSTANDING1``  RO       0x0000_0000  The same for way 1
 0x028  ``OUTSTANDING2``  RO       0x0000_0000  The same for way 2
 0x02C  ``OUTSTANDING3``  RO       0x0000_0000  The same for way 3
@@ -152,6 +152,7 @@ Where requests meet                                  Outcome
 Beats of two sources due at the merge in one cycle   One is returned, round robin over the ways; order between sources is free
 Beats of two sources able to go in one way           One is pushed, and the sources take turns (Way, below)
 Read and write of one reorder buffer in one cycle    The read of a due beat wins, the R beat waits in the input buffer
+A head's table read and a fragment in one cycle      Both go ahead, the fragment takes a slot in the other table bank
 Several tokens for one way in one cycle              All five are taken: three sender lanes, the park lane and ``frag_token``
 A fragment sent in the cycle its token parks         It records its way if it follows a ``next_park``, else takes nothing
 Fragment while its token is parked with a record     It takes nothing, and the park lane sends the token to the recorded way
@@ -242,7 +243,7 @@ Signal                    Dir   Meaning
 ``cfg_way[1:0]``          in    The way's own number, static
 ``cfg_arcache[3:0]``      in    ``AXI_ATTR.ARCACHE``
 ``cfg_arprot[2:0]``       in    ``AXI_ATTR.ARPROT``
-``stat_outstanding[7:0]`` out   Fragments held (0 to 128)
+``stat_outstanding[7:0]`` out   Fragments held (0 to 127)
 ``stat_error``            out   One-cycle pulse for each beat pushed with an error response
 ``stat_idle``             out   No fragment held and no beat in the input buffer
 ========================= ===== =================================================================
@@ -409,8 +410,13 @@ Way
   ``arvalid`` is high with it. The walker starts with no credit. The way
   counts the credits that it has granted and that no fragment has used yet,
   and raises ``frag_credit`` (at most once a cycle) while that count is below
-  both its free slots and its free store entries. A fragment never arrives
-  without a credit.
+  its free store entries and below the free slots of each fragment table
+  bank. A fragment never arrives without a credit.
+- The table bank of a slot is its bit 0, seen as ``arid[0]``. Which free slot
+  a fragment takes is not specified, because its bank depends on the way's
+  own table reads in the cycle in which it arrives. A way holds at most 127
+  fragments. It grants no credit while either bank is full, so it may hold as
+  few as 64 when the slots in use fall unevenly on the banks.
 - Read window. The way numbers its requests in the order in which they go
   onto AR, from 0 after reset. Request ``n`` goes onto AR (is first presented
   with ``arvalid`` high) only while ``n - o < 17``, where ``o`` is the number

@@ -112,6 +112,17 @@ the link to the source's next slot in this way (7 bits), 28 bits in all. The
 granule address is not kept there. It goes from ``frag_intake`` straight to
 the AR request queue.
 
+A list head that is promoted behind a released head reads its entry in the
+promotion cycle, and an arriving fragment writes its entry in the cycle in
+which it arrives. Each bank keeps one free slot ready. The fragment takes the
+ready slot of the bank that the head does not read, or with no read the one
+of the bank with more room, so the read and the write always go ahead
+together however the fragments stream in. A fragment can therefore go to
+either bank, and a credit stands for a free slot in each bank. A way holds at
+most 127 fragments and grants no credit while either bank is full, which can
+stop it at 64 when the frees fall on one bank. That still holds the 25 reads
+that the read window and the AR queue let a way keep unanswered.
+
 The two reorder buffer macros share one address, so a read and a write cannot
 happen in the same cycle. A read of a due beat wins. R beats wait in a
 four-beat input buffer, and ``rready`` falls while it is full. A due beat may
@@ -135,8 +146,9 @@ Data flow
    address hash and sends a descriptor on that way's ``frag_`` group. It walks
    one fragment ahead, so each descriptor names the way of the source's next
    fragment.
-#. ``frag_intake`` takes a free slot, writes the fragment table entry, links
-   the slot to the source's list and queues the AR request with the current
+#. ``frag_intake`` takes a free slot in the table bank that no list head
+   reads in that cycle, writes the fragment table entry, links the slot to
+   the source's list and queues the AR request with the current
    ``AXI_ATTR`` values.
 #. R beats enter the input buffer, are written to the reorder buffer unless
    they are due and bypass it, and set their valid bits.
@@ -242,6 +254,17 @@ reorder buffer and the read window work from the same capture register, so
 ``m_axi_rlast`` and ``m_axi_rid`` end at flops next to the pins. A beat read
 from the input buffer takes the same cycles as one read from the macros,
 because both are selected by flops set in the read cycle.
+
+The decision in cycle 2 needs the head's table entry by cycle 1. A fragment
+that arrives to an empty list takes its fields from the descriptor. A head
+promoted behind a released one reads the table in its promotion cycle, and
+that read always has its bank (Memories). The released head's last beat was
+decided in the cycle before the promotion, so it leaves the return port five
+cycles after the promotion at the earliest, and a beat of the new head that
+is due at its R handshake has that handshake six or more cycles after the
+promotion. The entry is then loaded with at least seven cycles to spare.
+Before the fix of design review row R14, a stream of fragments could keep the
+read off its bank in every cycle.
 
 Cycles 5 and 6 were one cycle until the flat timing of the first pass. The
 merge then read the expected number by ``beat_source`` straight from the
@@ -396,7 +419,11 @@ against 54% with a rounding band of 0.5 points. A mapping by module (``delivery`
 in one pass at its best delay, the reorder buffer and the partition's own
 logic with area recovery) gave 54.28%, but its global route overflowed, so the
 partition keeps the stock mapping and this figure stays open (run record
-Partition utilization at the floorplan).
+Partition utilization at the floorplan). The fix of design review row R14
+removes more logic than it adds. A synthesis of the changed units alone
+gives 111.4 um² less (run record Fragment table bank select for review
+finding R14), which would bring the partition to about 54.0%, but this has
+not been measured at the floorplan.
 
 Inside the master partition the two reorder buffer macros stand side by side
 as a column across the middle, between the AXI side (west) and the spine side
@@ -1204,11 +1231,16 @@ three fragments each, and every beat is answered at a random cycle, so some
 second beats are late. It runs 60 seeds. Both check in every cycle that no
 source that may push is passed by more fragments than the fairness bound of
 Gather splitter interface, Way allows, counting the late second beats and lane
-arrivals of each wait. In ``table_port`` a fragment stream writes one table
-bank in every cycle while a list head waits for its entry, and the head's beat
-must reach the ``beat_`` pins 4 cycles after its R handshake. It fails at
-every R offset from 9 to 15 (design review row R14, open), and ``make unit``
-requires it to fail so and prints each run as a listed miss.
+arrivals of each wait. In ``table_port`` a fragment stream writes the table
+while a list head is promoted, and the head's beat must reach the ``beat_``
+pins 4 cycles after its R handshake. It runs at R offsets 9 to 15, where the
+beat is due at its R handshake, and with ``+early`` at R offsets 1 to 16 and
+stream offsets -8 to 2, where the handshake may come before the source's
+previous beat has left. An R handshake two or more cycles before the
+promotion is not run. The head is not loaded then, and the previous beat is
+still inside the block, so the latency rule does not cover the case. The
+bench also fails any cycle in which a head's table read and a fragment write
+use one bank.
 
 The bench runs on the RTL and on the netlists. The 8-cycle checker has a fault
 test of its own, a delayed beat that it must report. Every other check that we

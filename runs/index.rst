@@ -796,3 +796,4 @@ Trial figures
 - The project's own checks on their fault cases: ``check_faults.rst``
 - ECO route of the changed nets alone: ``eco_changed_nets.rst``
 - Top input budgets against the flat mean clock arrival: ``top_flat_inputs.rst``
+- Fragment table bank select for review finding R14, area of the changed units: ``r14_bank_select.rst``

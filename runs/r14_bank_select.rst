@@ -1,0 +1,102 @@
+Fragment table bank select for review finding R14
+==================================================
+
+Review finding R14: a list head's fragment table read lost its bank to every
+same-bank intake write, so a stream of fragments into one bank could hold a
+due beat back. The first fix (record "Partition build with the fix of review
+finding R14") added 91.5 um² and overflowed global route.
+
+The second fix gives each table bank a candidate slot in ``frag_intake``. An
+arriving fragment takes the candidate of the bank that a promoted head does
+not read in that cycle, or with no read the one of the bank with more room.
+The read therefore always goes ahead in the promotion cycle, and
+``delivery`` no longer keeps heads that wait for the port. That removes
+``need_load_q`` (64 flops), the pick register and its lowest-source search
+over 64 heads. A credit stands for a free slot in each bank, which costs
+``frag_intake`` two 7-bit rooms in place of one 8-bit room and a second
+candidate.
+
+Area
+----
+
+We synthesized the three changed units alone with yosys 0.69, each as its
+own top, once from main's RTL and once from this branch, with the same
+script:
+
+.. code-block:: text
+
+   read_liberty -lib AO.lib INVBUF.lib OA.lib SIMPLE.lib SEQ_L.lib SEQ_R.lib fakeram7_64x28.lib
+   read_slang rtl/gather_pkg.sv rtl/clock_gate.sv rtl/frag_table_ram.sv rtl/frag_intake.sv
+     rtl/frag_table.sv rtl/delivery.sv --top UNIT --blackboxed-module ICGx1_ASAP7_75t_R
+     --blackboxed-module fakeram7_64x28
+   synth -flatten -top UNIT
+   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+   dfflibmap -liberty ... -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4_ASAP7*
+   abc -liberty ... (the same cells and exclusions)
+   stat -liberty ...
+
+The libraries are the installed kit's LVT SS cells (and the RVT sequential
+library for the clock gate), unpacked into the build folder. Runs of
+2026-12-25 on branch ``r14-alternate-banks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - main (um²)
+     - With the fix (um²)
+     - Change
+     - Flops and clock gates
+   * - ``frag_intake``
+     - 136.7
+     - 141.7
+     - +5.0
+     - 156 to 170
+   * - ``frag_table``
+     - 5.8
+     - 5.6
+     - -0.3
+     - none
+   * - ``delivery``
+     - 2,969.8
+     - 2,853.7
+     - -116.1
+     - 4,500 to 4,421
+   * - The three units
+     - 3,112.3
+     - 3,000.9
+     - -111.4
+     -
+
+These are estimates. The flow maps the partition in one hierarchical run
+with its own ABC script and swaps every flop for a scan flop at the
+floorplan, so its unit areas differ from these (``delivery`` holds
+3,556.4 um² at the floorplan of 2026-12-25 07:36). Most of the saving is
+flops and their next-state logic, and the flow swaps each flop for a larger
+scan flop, but the saving at the floorplan has not been measured. If it held
+as estimated, the partition would come to about 54.0% at the floorplan
+(111 um² is 0.75 points of the 14,928 um² core).
+
+Tests
+-----
+
+- ``make unit`` (at one thread): every group passed. ``table_port`` has the
+  beat on the ``beat_`` pins 4 cycles after its R handshake in all 183 runs.
+  The design review gives 5 to 11 cycles for main's RTL at R offsets 9 to
+  15.
+- ``signoff run signoff/gather_way.toml --only lock,design,bench -j 1``:
+  bench 15 of 15, next-beat latency 8, 1 beat a cycle.
+- The same for ``gather_splitter``: bench 15 of 15, next-beat latency 8,
+  contended 39, 1 beat a cycle.
+- ``make model-test``: 8 of 8.
+
+Not checked
+-----------
+
+The partition was not synthesized with the flow, placed or routed with the
+fix, so its utilization, wire length and timing are unmeasured. The slot that
+an arriving fragment takes now depends on ``delivery``'s promotion in the
+same cycle (a 6-bit source compare and a few gates ahead of a 7-bit select),
+where it came from a flop before. That path reaches the fragment table
+macros, the AR queue and the reorder buffer's beat marks, and its slack has
+not been measured.

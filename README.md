@@ -12,11 +12,15 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 sign-off run of 2026-12-24 20:52, and again on its rebuild from a clean checkout of 2026-12-25
 07:36; the top's of 2026-12-25 05:02), and every one of the project's own checks passes on the
 assembled design but one, the partition's floorplan utilization (54.76% against 53.5 to 54.5%).
-A review of the R9 to R13 fixes found a serious fault that is still open (review finding R14): a
-list head's fragment table read can lose its bank to fragment writes in every cycle, so in a
-directed case a due beat reaches the return port about 15 cycles after its R handshake against the
-8 of the specification. Its fix passed every bench but did not fit the frozen outline (91.5 um2
-more, global route overflowed) and was taken out ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)).
+A review of the R9 to R13 fixes found a serious fault (review finding R14): a list head's fragment
+table read could lose its bank to fragment writes in every cycle, so in a directed case a due beat
+reached the return port about 15 cycles after its R handshake against the 8 of the specification.
+A first fix passed every bench but did not fit the frozen outline (91.5 um2 more, global route
+overflowed) and was taken out ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)). The RTL now
+gives an arriving fragment a slot in the table bank that no head reads in that cycle, which a
+synthesis of the changed units puts at 111.4 um2 less than before
+(run record Fragment table bank select for review finding R14). The partition has not been built with it,
+so the sign-off results below are of the RTL before it.
 Release 1.0 (a `make signoff` from a clean checkout) has not been made: on 2026-12-25 the partition's
 part of it ran to SIGNOFF PASS in 2 hours 5 minutes at 14 threads, and the top's placement stopped
 on a fault of the make targets, since fixed ([runs/clean_checkout.rst](runs/clean_checkout.rst)).
@@ -59,10 +63,10 @@ its seed ([runs/signoff.rst](runs/signoff.rst)).
 |---|---|---|---|
 | Return port throughput, even spread | 0.99 beats a cycle | 1.000 | bench `workload`, whole sign-off runs of 2026-12-23 |
 | Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment | bench `stream`, the same runs |
-| Next-beat latency, R handshake to return port | 8 cycles | 8 in every bench run (39 under contention); missed in the directed case of review finding R14, open: the beat is on the partition's `beat_` pins 5 to 11 cycles after its R handshake against 4, so about 9 to 15 at the port | bench, whole sign-off of 2026-12-25 05:02; `make unit`, listed miss `table_port` |
+| Next-beat latency, R handshake to return port | 8 cycles | 8 in every bench run (39 under contention); in the directed case of review finding R14 the beat is on the partition's `beat_` pins 4 cycles after its R handshake since the RTL's second fix (5 to 11 before it) | bench, whole sign-off of 2026-12-25 05:02; `make unit`, `table_port` |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 96.7% / 100% (29 of 30, 20 of 20) | top: whole sign-off of 2026-12-25 05:02; partition: `--only lock,design,bench,mutants` of 2026-12-24 22:40 on the bench with `way_turns` ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)) |
 | Line and branch coverage | 90% | 100% of lines and branches at both levels | whole sign-off runs of 2026-12-24 20:52 (partition) and 2026-12-25 05:02 (top) |
-| Partition utilization | 54% | 54.76% at the floorplan, over the 53.5 to 54.5% band since the read window of R10 and R11 (54.19% before it); a mapping by module gave 54.28% but overflowed global route and was taken out ([runs/way_utilization.rst](runs/way_utilization.rst)), and the fix of R14 would have added 0.61 points ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)); 5,768.2 um2 of standard cells routed with repair and tree cells | own floorplan check of `make signoff-physical`, 2026-12-25 05:59; `gather_way` sign-off 2026-12-24 20:52 |
+| Partition utilization | 54% | 54.76% at the floorplan, over the 53.5 to 54.5% band since the read window of R10 and R11 (54.19% before it); a mapping by module gave 54.28% but overflowed global route and was taken out ([runs/way_utilization.rst](runs/way_utilization.rst)), and the first fix of R14 would have added 0.61 points ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)); 5,768.2 um2 of standard cells routed with repair and tree cells | own floorplan check of `make signoff-physical`, 2026-12-25 05:59; `gather_way` sign-off 2026-12-24 20:52 |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
 | Partition setup / hold, extracted | no violation | +4.7 ps at SS (`u_delivery/advance_more_q` to `successor_q[151]`) / +4.1 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 20:52, SIGNOFF PASS (run `base`, trial `p3` with three ECO rounds, the threshold swap and the split table vias) |
 | Top setup / hold, extracted | no violation | +7.6 ps at SS (`u_way0/scan_out[7]` to `scan_out[15]`) / +9.6 ps at FF, every mode and corner met; flat: setup +4.8 ps at SS (was -16.7 ps on `ret_ready`), hold +4.4 ps at FF | `gather_splitter` sign-off 2026-12-25 05:02, SIGNOFF PASS (run `base`, trial `e4`); own flat timing on the same netlist and SPEF, `make signoff-timing` of 04:01 |
@@ -114,7 +118,7 @@ that target). `build/` holds every result and is not committed.
 | `make images`, `make images-routed`, `make images-gds` | Layout pictures of both levels, placed or routed, for `runs/`, and the assembled top from its merged GDS. |
 | `make coverage` | Signoff's line and branch coverage over every bench run. |
 | `make model` | The ordering protocol models (outside CI). |
-| `make unit` | Unit tests of the merge, router, walker and partition (with a reset of the partition alone in mid-traffic, then tokens on its three sender lanes in cycle 1, a fragment in the first cycle that its credit allows and the first R beat taken when offered), the partition's directed cases (the round robin at 256 lane offset pairs and on 60 random seeds, held to the interface's fairness bound, and `table_port`, review finding R14, which must still fail and is printed as a listed miss), and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
+| `make unit` | Unit tests of the merge, router, walker and partition (with a reset of the partition alone in mid-traffic, then tokens on its three sender lanes in cycle 1, a fragment in the first cycle that its credit allows and the first R beat taken when offered), the partition's directed cases (the round robin at 256 lane offset pairs and on 60 random seeds, held to the interface's fairness bound, and `table_port`, review finding R14, at R offsets 9 to 15 and in 176 runs with an early R beat, each held to 4 cycles from the R handshake to the `beat_` pins), and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
 | `make check-faults` | Each own check that needs no routed database, run on its fault cases in `tests/cases/faults/`: scan shift and four-state on the partition's netlist, every unit bench (the token-holder check among them) and the model test on patched copies. Every case must fail with its message ([runs/check_faults.rst](runs/check_faults.rst)). |
 | `make check-faults-routed`, `make signoff-physical-faults`, `make check-faults-handoff` | The same for the flat timing, clock and model checks, for the physical checks and for the hand-off listing's database check, on the final netlists, SPEFs and databases. |
 
@@ -122,15 +126,17 @@ that target). `build/` holds every result and is not committed.
 
 `signoff/pending` holds a row for each check that fails. In short:
 
-- Review finding R14 (serious): a list head's fragment table read loses its bank to every
-  same-bank fragment write, so a stream of fragments into one bank holds a due beat back (directed
-  case `table_port`, a listed miss of `make unit`). The fix that was built adds 91.5 um2 and its
-  partition build overflowed global route, so it was taken out
-  ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)). A fix has to fit the frozen outline.
+- Review finding R14 (serious) is fixed in the RTL: an arriving fragment takes a slot in the
+  table bank that no list head reads in that cycle, and `table_port` passes in `make unit`. A
+  synthesis of the changed units estimates 111.4 um2 less than before
+  (run record Fragment table bank select for review finding R14), but the partition has not been built
+  with the fix, so its utilization, routing and timing are unmeasured, and the fix has had no
+  review. The first fix (91.5 um2 more, global route overflowed) was taken out
+  ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)).
 - Partition utilization at the floorplan: 54.76% against 54% (53.5 to 54.5%) since the read
   window of R10 and R11; the outline is frozen. Two attempts: ABC mapping by module reached 54.28%
   but its global route overflowed (274 edges) and it was taken out
-  ([runs/way_utilization.rst](runs/way_utilization.rst)); the fix of R14 would have added 0.61
+  ([runs/way_utilization.rst](runs/way_utilization.rst)); the first fix of R14 would have added 0.61
   points more.
 - Release 1.0 has not been made, and `make signoff` has not run to its end from one clean
   checkout. Its partition part did (2 hours 5 minutes at 14 threads, SIGNOFF PASS), and the top
