@@ -104,7 +104,8 @@ fi
 # cycles after its R handshake: at R offsets 9 to 15 (beat 2 due when it comes back), and with +early
 # at R offsets 1 to 16 and stream offsets -8 to 2, from the capture in the promotion cycle on. An R
 # handshake two or more cycles before the promotion is left out, since beat 1 of the source is then
-# still inside the block and beat 2 is not due.
+# still inside the block and beat 2 is not due. load_burst promotes 7 to 11 heads four in every six
+# cycles while a stream writes in each promotion cycle, and holds the last head's due beat to 4.
 if wanted way_directed; then
   directed_files="rtl/rob_ram.sv rtl/frag_table_ram.sv rtl/frag_intake.sv rtl/axi_read_master.sv rtl/frag_table.sv rtl/reorder_buffer.sv rtl/delivery.sv rtl/gather_way.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv tests/unit/way_directed_tb.sv"
   if (ulimit -v 8388608 && verilator $common -Wno-INITIALDLY --timescale 1ns/1ps --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 $directed_files --top-module way_directed_tb --Mdir "$out/way_directed" -o sim) > "$out/way_directed.build.log" 2>&1; then
@@ -138,11 +139,15 @@ if wanted way_directed; then
         directed +mode=table_port +r_offset="$offset" +stream_offset="$stream" +early
       done
     done
+    for pool in $(seq 7 11); do
+      directed +mode=load_burst +pool="$pool"
+    done
     grep 'round_robin d_offset 2 a_offset 7: most' "$log"
     grep 'table_port r_offset 9:.*cycles after' "$log" | head -1
     shared=$(grep -c 'table_port .*: [1-9][0-9]* cycles with a head load beside an intake write' "$log" || true)
     counts=$(grep 'table_port r_offset .*, on the beat_ pins in cycle' "$log" | sed 's/.*, \([0-9-]*\) cycles after its R handshake/\1/' | sort -u | tr '\n' ' ')
     echo "table_port: $shared runs with a head load beside an intake write, beat 2 on the beat_ pins after ${counts}cycles"
+    grep '^load_burst pool 11: .*cycles after' "$log"
     twice=$(grep -c '^rr_random seed .*: most.* by [0-9]* [2-9]+' "$log" || true)
     grep '^rr_random seed .* late second' "$log" | awk -v seeds="$rr_seeds" -v twice="$twice" '
       $4 > late { late = $4 }

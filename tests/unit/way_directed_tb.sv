@@ -1,4 +1,4 @@
-// Directed cases for gather_way: the delivery round robin and a head load beside a stream of table writes.
+// Directed cases for gather_way: the delivery round robin and head loads beside a stream of table writes.
 `timescale 1ns / 1ps
 
 module way_directed_tb;
@@ -110,6 +110,7 @@ module way_directed_tb;
     bit park;
     bit token;
     int earliest;                 // first cycle in which it may be sent
+    int next_way;
   } fragment_t;
 
   fragment_t pending [$];
@@ -132,6 +133,13 @@ module way_directed_tb;
   int hold_source [int];          // sources whose reads wait for answer_cycle
   int hold_until [int];
   int table_writes [$];           // cycles of fragment intake (table writes)
+  int first_at [int];             // cycle from which a fragment's first beat may go on R, by key of its first beat
+  int second_at [int];            // the same for its second beat
+  bit stream_on = 0;              // load_burst: the stream writes in every promotion cycle
+  int stream_sent = 0;
+  int burst_source = 40;
+  int burst_promoted = -1;
+  int burst_slot = -1;
   int shared_cycles = 0;          // cycles with a head load and an intake write
   int watched [$] = '{5, 10, 20};
   int second_answer [128];        // cycle from which a slot's second beat may go on R, -1 with the first
@@ -278,6 +286,9 @@ module way_directed_tb;
       slot_source[slot] = source;
       slot_seq[slot] = int'(m_axi_araddr[15:6]);
       answer_cycle[slot] = hold_source.exists(source) ? hold_until[source] + 0 : cycle + 1;
+      if (first_at.exists(key(source, slot_seq[slot]))) answer_cycle[slot] = first_at[key(source, slot_seq[slot])];
+      if (second_at.exists(key(source, slot_seq[slot]))) second_answer[slot] = second_at[key(source, slot_seq[slot])];
+      if (mode == "load_burst" && source == burst_source && slot_seq[slot] == 2) burst_slot = slot;
       for (int beat = 0; beat < 2; beat++) r_list.push_back(slot * 2 + beat);
     end
 
@@ -325,9 +336,28 @@ module way_directed_tb;
       end
     end
 
+    // The first beat of source 40's new head comes back 6 cycles after the
+    // promotion, the first cycle in which it is due.
+    if (mode == "load_burst" && dut.u_delivery.promote && int'(dut.u_delivery.advance_source_q) == burst_source && burst_promoted < 0) begin
+      burst_promoted = cycle;
+      answer_cycle[burst_slot] = cycle + 6;
+    end
+
     // fragments, one per credit
     frag_valid <= 1'b0;
-    if (pending.size() > 0 && credits > 0 && cycle >= pending[0].earliest) begin
+    if (stream_on && pending.size() == 0 && credits > 0 && dut.u_delivery.head_released && dut.u_delivery.grant_successor_valid) begin
+      credits--;
+      frag_valid <= 1'b1;
+      frag_addr <= 34'(50 * 1024 + 2 * stream_sent + 2);
+      frag_source <= 6'd50;
+      frag_seq <= 12'(2 * stream_sent + 2);
+      frag_next_way <= 2'd1;
+      frag_next_park <= 1'b0;
+      frag_last <= 1'b0;
+      frag_token <= 1'b0;
+      stream_sent++;
+      table_writes.push_back(cycle + 1);
+    end else if (pending.size() > 0 && credits > 0 && cycle >= pending[0].earliest) begin
       fragment_t fragment;
       fragment = pending.pop_front();
       credits--;
@@ -335,7 +365,7 @@ module way_directed_tb;
       frag_addr <= 34'(fragment.source * 1024 + fragment.seq);
       frag_source <= 6'(fragment.source);
       frag_seq <= 12'(fragment.seq);
-      frag_next_way <= 2'(OWN);
+      frag_next_way <= 2'(fragment.next_way);
       frag_next_park <= fragment.park;
       frag_last <= fragment.park;
       frag_token <= fragment.token;
@@ -350,6 +380,7 @@ module way_directed_tb;
     fragment.park = park;
     fragment.token = token;
     fragment.earliest = earliest;
+    fragment.next_way = OWN;
     pending.push_back(fragment);
   endtask
 
@@ -500,6 +531,59 @@ module way_directed_tb;
     end
   endtask
 
+  // LOAD BURST
+  // Sources 1 to pool each push a first beat and keep their token for a
+  // late second beat, with a second fragment here behind it. All the second
+  // beats come back from cycle 200, so the way releases four heads in every
+  // six cycles (its head queue credits) and promotes their successors, whose
+  // table reads once waited in a queue served lowest source first. Source
+  // 40's late second beat comes last, and its new head's first beat returns
+  // in the first cycle in which it is due. Source 50 writes a fragment in
+  // every cycle in which a head is promoted. The other sources' tokens leave
+  // with their second beats, and their new heads are never answered, so no
+  // other due beat is inside the block then.
+  task automatic load_burst(input int pool);
+    int start;
+    int r;
+    int pins;
+    int prior_pins;
+    start = 200;
+    for (int p = 1; p <= pool; p++) begin
+      add(p, 0, 0, 0, 0);
+      pending[pending.size() - 1].next_way = 1;
+      first_at[key(p, 0)] = 0;
+      second_at[key(p, 0)] = start;
+      lane(60 + p, 1, p);
+    end
+    add(burst_source, 0, 0, 0, 0);
+    first_at[key(burst_source, 0)] = 0;
+    second_at[key(burst_source, 0)] = start + 14;
+    add(burst_source, 2, 1, 0, 0);
+    first_at[key(burst_source, 2)] = -1;
+    lane(61 + pool, 1, burst_source);
+    for (int p = 1; p <= pool; p++) begin
+      add(p, 4, 1, 0, 0);
+      first_at[key(p, 4)] = -1;
+    end
+    run_until(start - 10);
+    stream_on = 1;
+    run_until(start + 120);
+    stream_on = 0;
+
+    r = r_handshake.exists(key(burst_source, 2)) ? r_handshake[key(burst_source, 2)] : -1;
+    pins = beat_cycle.exists(key(burst_source, 2)) ? beat_cycle[key(burst_source, 2)] : -1;
+    prior_pins = beat_cycle.exists(key(burst_source, 1)) ? beat_cycle[key(burst_source, 1)] : -1;
+    $display("load_burst pool %0d: %0d cycles with a head load beside an intake write", pool, shared_cycles);
+    $display("load_burst pool %0d: %0d stream fragments; source 40 head promoted in cycle %0d, beat 1 on the beat_ pins in cycle %0d; beat 2 R handshake in cycle %0d, on the beat_ pins in cycle %0d, %0d cycles after its R handshake",
+             pool, stream_sent, burst_promoted, prior_pins, r, pins, pins - r);
+    if (r < 0 || pins < 0) begin
+      fail("source 40 beat 2 was not pushed");
+    end else begin
+      if (r < prior_pins + 5) fail($sformatf("R handshake of beat 2 in cycle %0d is before beat 1 has left the return port (cycle %0d)", r, prior_pins + 4));
+      if (pins - r != 4) fail($sformatf("beat 2 on the beat_ pins %0d cycles after its R handshake, the plan counts 4", pins - r));
+    end
+  endtask
+
   // RANDOM ROUND ROBIN
   // Five sources hold their tokens here, three fragments each, and every
   // beat comes back at a random cycle, so that some second beats are late
@@ -562,6 +646,11 @@ module way_directed_tb;
       int seed;
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
       rr_random(seed);
+    end
+    if (mode == "load_burst") begin
+      int pool;
+      if (!$value$plusargs("pool=%d", pool)) pool = 11;
+      load_burst(pool);
     end
     if (mode == "table_port") table_port(r_offset, stream_offset, $test$plusargs("early"));
     if (errors == 0) $display("DIRECTED PASS %s", mode);
