@@ -249,17 +249,20 @@ splitter interface carry every fix below.
        (the first part of an earlier fix, taken out for its area) refuse a
        retried read at most once in two cycles, but waiting heads were
        retried lowest source first. Late second beats can promote four heads
-       in six cycles, one more than such retries serve, so three
-       lower-numbered heads can wait ahead of the due one when the
-       promotions stop, and its read comes a cycle late. That case was
-       worked by hand and has not been simulated. A synthesis of the
+       in six cycles, one more than such retries serve, and three
+       lower-numbered heads still waiting when the promotions stop make the
+       due head's read a cycle late. A copy of ``load_burst`` on main's RTL
+       with alternate banks alone, whose stream writes whenever the next
+       table read falls in the bank of the next write, put the beat on the
+       ``beat_`` pins 5 cycles after its R handshake with 10 and 11 heads.
+       A synthesis of the
        changed units alone gives 111.4 um² less than before (an estimate,
        run record Fragment table bank select for review finding R14). The
        partition has not been built with the fix.
      - ``make unit``: ``table_port`` at R offsets 9 to 15 and 176 runs with
-       ``+early``, each with the beat on the ``beat_`` pins 4 cycles after
-       its R handshake, and a check that no head read and fragment write
-       share a bank
+       ``+early``, and ``load_burst`` with 7 to 11 heads, each with the beat
+       on the ``beat_`` pins 4 cycles after its R handshake, and a check
+       that no head read and fragment write share a bank
    * - R15. The way's round robin lets one source pass another by more
        than the one fragment that the interface stated
      - Sources 5, 10 and 20 hold their tokens in way 0 with their beats

@@ -1238,9 +1238,12 @@ beat is due at its R handshake, and with ``+early`` at R offsets 1 to 16 and
 stream offsets -8 to 2, where the handshake may come before the source's
 previous beat has left. An R handshake two or more cycles before the
 promotion is not run. The head is not loaded then, and the previous beat is
-still inside the block, so the latency rule does not cover the case. The
-bench also fails any cycle in which a head's table read and a fragment write
-use one bank.
+still inside the block, so the latency rule does not cover the case. In
+``load_burst`` late second beats release 7 to 11 heads at the head queue's
+credit rate (four in six cycles) while a stream writes in every promotion
+cycle, and the last head's beat, due at its R handshake, must reach the
+``beat_`` pins 4 cycles later. The bench also fails any cycle in which a
+head's table read and a fragment write use one bank.
 
 The bench runs on the RTL and on the netlists. The 8-cycle checker has a fault
 test of its own, a delayed beat that it must report. Every other check that we

@@ -77,11 +77,41 @@ scan flop, but the saving at the floorplan has not been measured. If it held
 as estimated, the partition would come to about 54.0% at the floorplan
 (111 um² is 0.75 points of the 14,928 um² core).
 
+Alternate banks alone
+---------------------
+
+With consecutive fragments in alternate banks and nothing else (the first
+part of the earlier fix), a read retried in every cycle is refused at most
+once in two cycles. The heads that wait are kept in ``need_load_q`` and
+retried one at a time from the pick register, lowest source first. In a case
+that the latency rule covers, every head is promoted six or more cycles
+before the due beat's R handshake, because each promotion follows a push
+whose beat must have left the return port by then. The due head's read must go ahead by
+the cycle after the R handshake, so at most two lower-numbered heads may
+still be waiting when the promotions stop. Late second beats promote up to
+four heads in six cycles, while the pick serves three when a write meets
+each first retry.
+
+We ran this on a copy of main's RTL with the earlier fix's ``frag_intake``
+and a copy of the directed case ``load_burst`` whose stream writes a fragment
+whenever the next table read (from the pick register, or a promotion) falls
+in the bank of the next write. With 11 heads, source 40's head was promoted
+in cycle 218 with sources 8 to 11 still waiting, and its read went ahead in
+cycle 226::
+
+    backlog pool 11 s_second 14: 12 stream writes; source 40 beat 1 on the beat_ pins in cycle 219 (port 223), head promoted in 218, beat 2 R handshake in 224, on the beat_ pins in 229, 5 cycles after
+    DIRECTED FAIL cycle 320 backlog: beat 2 on the beat_ pins 5 cycles after its R handshake
+
+With 10 heads the count was 5 as well, and 4 with 7 to 9 heads. The same copy
+on this branch's RTL gave 4 with 11 heads. The committed ``load_burst`` has no such stream,
+because the pick register is gone, and it passes on both RTLs.
+
 Tests
 -----
 
 - ``make unit`` (at one thread): every group passed. ``table_port`` has the
-  beat on the ``beat_`` pins 4 cycles after its R handshake in all 183 runs.
+  beat on the ``beat_`` pins 4 cycles after its R handshake in all 183 runs,
+  and ``load_burst`` in all 5.
   The design review gives 5 to 11 cycles for main's RTL at R offsets 9 to
   15.
 - ``signoff run signoff/gather_way.toml --only lock,design,bench -j 1``:

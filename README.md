@@ -118,7 +118,7 @@ that target). `build/` holds every result and is not committed.
 | `make images`, `make images-routed`, `make images-gds` | Layout pictures of both levels, placed or routed, for `runs/`, and the assembled top from its merged GDS. |
 | `make coverage` | Signoff's line and branch coverage over every bench run. |
 | `make model` | The ordering protocol models (outside CI). |
-| `make unit` | Unit tests of the merge, router, walker and partition (with a reset of the partition alone in mid-traffic, then tokens on its three sender lanes in cycle 1, a fragment in the first cycle that its credit allows and the first R beat taken when offered), the partition's directed cases (the round robin at 256 lane offset pairs and on 60 random seeds, held to the interface's fairness bound, and `table_port`, review finding R14, at R offsets 9 to 15 and in 176 runs with an early R beat, each held to 4 cycles from the R handshake to the `beat_` pins), and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
+| `make unit` | Unit tests of the merge, router, walker and partition (with a reset of the partition alone in mid-traffic, then tokens on its three sender lanes in cycle 1, a fragment in the first cycle that its credit allows and the first R beat taken when offered), the partition's directed cases (the round robin at 256 lane offset pairs and on 60 random seeds, held to the interface's fairness bound, and `table_port`, review finding R14, at R offsets 9 to 15 and in 176 runs with an early R beat, and `load_burst`, heads promoted four in six cycles beside a stream, each held to 4 cycles from the R handshake to the `beat_` pins), and the top-level bench's token tests with a checker of one holder per token bound inside the design (built at -O0, about a minute on one thread). |
 | `make check-faults` | Each own check that needs no routed database, run on its fault cases in `tests/cases/faults/`: scan shift and four-state on the partition's netlist, every unit bench (the token-holder check among them) and the model test on patched copies. Every case must fail with its message ([runs/check_faults.rst](runs/check_faults.rst)). |
 | `make check-faults-routed`, `make signoff-physical-faults`, `make check-faults-handoff` | The same for the flat timing, clock and model checks, for the physical checks and for the hand-off listing's database check, on the final netlists, SPEFs and databases. |
 
