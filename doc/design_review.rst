@@ -251,14 +251,14 @@ splitter interface carry every fix below.
        retried lowest source first. Late second beats can promote four heads
        in six cycles, one more than such retries serve, and three
        lower-numbered heads still waiting when the promotions stop make the
-       due head's read a cycle late. A copy of ``load_burst`` on main's RTL
+       due head's read a cycle late. A copy of ``load_burst`` on the earlier RTL
        with alternate banks alone, whose stream writes whenever the next
        table read falls in the bank of the next write, put the beat on the
        ``beat_`` pins 5 cycles after its R handshake with 10 and 11 heads.
-       A synthesis of the
-       changed units alone gives 111.4 um² less than before (an estimate,
-       run record Fragment table bank select for review finding R14). The
-       partition has not been built with the fix.
+       The partition's build with the fix gives 54.12% at the floorplan
+       against 54.76% before it, and global route had no overflow (run
+       record Fragment table bank select for review finding R14); it has
+       not been through ECO or sign-off.
      - ``make unit``: ``table_port`` at R offsets 9 to 15 and 176 runs with
        ``+early``, and ``load_burst`` with 7 to 11 heads, each with the beat
        on the ``beat_`` pins 4 cycles after its R handshake, and a check

@@ -77,8 +77,8 @@ models carry fault variants of their own, each with one rule dropped, which
 ``make model`` requires to fail (ordering protocol notes, Counterexamples).
 The sign-off bench's other checkers are held by sign-off's mutants.
 
-Runs of 2026-12-25 on branch ``r14-alternate-banks``
-----------------------------------------------------
+Fault cases of the fix of review finding R14, 2026-12-25
+--------------------------------------------------------
 
 The fix of review finding R14 added two checks, and ``checks/faults.mk``
 lists their cases. We ran the two cases as that target does (a patched copy

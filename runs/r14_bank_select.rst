@@ -20,7 +20,7 @@ Area
 ----
 
 We synthesized the three changed units alone with yosys 0.69, each as its
-own top, once from main's RTL and once from this branch, with the same
+own top, once from the RTL before the fix and once with it, with the same
 script:
 
 .. code-block:: text
@@ -37,13 +37,13 @@ script:
 
 The libraries are the installed kit's LVT SS cells (and the RVT sequential
 library for the clock gate), unpacked into the build folder. Runs of
-2026-12-25 on branch ``r14-alternate-banks``:
+2026-12-25:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - main (um²)
+     - Before (um²)
      - With the fix (um²)
      - Change
      - Flops and clock gates
@@ -92,7 +92,7 @@ still be waiting when the promotions stop. Late second beats promote up to
 four heads in six cycles, while the pick serves three when a write meets
 each first retry.
 
-We ran this on a copy of main's RTL with the earlier fix's ``frag_intake``
+We ran this on a copy of the RTL before the fix with the earlier fix's ``frag_intake``
 and a copy of the directed case ``load_burst`` whose stream writes a fragment
 whenever the next table read (from the pick register, or a promotion) falls
 in the bank of the next write. With 11 heads, source 40's head was promoted
@@ -103,7 +103,7 @@ cycle 226::
     DIRECTED FAIL cycle 320 backlog: beat 2 on the beat_ pins 5 cycles after its R handshake
 
 With 10 heads the count was 5 as well, and 4 with 7 to 9 heads. The same copy
-on this branch's RTL gave 4 with 11 heads. The committed ``load_burst`` has no such stream,
+on the RTL with the fix gave 4 with 11 heads. The committed ``load_burst`` has no such stream,
 because the pick register is gone, and it passes on both RTLs.
 
 Tests
@@ -112,7 +112,7 @@ Tests
 - ``make unit`` (at one thread): every group passed. ``table_port`` has the
   beat on the ``beat_`` pins 4 cycles after its R handshake in all 183 runs,
   and ``load_burst`` in all 5.
-  The design review gives 5 to 11 cycles for main's RTL at R offsets 9 to
+  The design review gives 5 to 11 cycles for the RTL before the fix at R offsets 9 to
   15.
 - ``signoff run signoff/gather_way.toml --only lock,design,bench -j 1``:
   bench 15 of 15, next-beat latency 8, 1 beat a cycle.
@@ -120,13 +120,55 @@ Tests
   contended 39, 1 beat a cycle.
 - ``make model-test``: 8 of 8.
 
+Partition build
+---------------
+
+We built the partition from a clean checkout of the fix (commit ``1776951``,
+whose documents differ from the landed ones only) with
+``make way-route CORES=8``, beside other runs, from 2026-12-25 11:06. Against
+the clean-checkout build of the RTL before the fix, of 07:36:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Main's RTL
+     - With the fix
+   * - Cells and taps at the floorplan
+     - 5,189.5 um²
+     - 5,093.8 um²
+   * - Utilization at the floorplan
+     - 54.76%
+     - 54.12%
+   * - Global placement HPWL
+     - 340k um (1,044 iterations)
+     - 319k um (744 iterations)
+   * - Tree stage setup / hold, as the flow reads them
+     - +6.1 ps / -26.8 ps
+     - +5.7 ps / +7.8 ps
+   * - First global route
+     - 552,689 um, 10 extra iterations
+     - 504,339 um, 10 extra iterations
+   * - Global route after repair
+     - 538,619 um, no overflow
+     - 505,849 um, no overflow
+   * - Setup after the global route repair
+     - +6.2 ps
+     - +5.0 ps (``u_delivery/successor_q[260]``)
+   * - Hold after it
+     - +8.0 ps
+     - +8.0 ps
+
+DRT_RESULT
+
 Not checked
 -----------
 
-The partition was not synthesized with the flow, placed or routed with the
-fix, so its utilization, wire length and timing are unmeasured. The slot that
+The partition has not been through its ECO rounds or a sign-off run with the
+fix, and the top has not been built on it. The slot that
 an arriving fragment takes now depends on ``delivery``'s promotion in the
 same cycle (a 6-bit source compare and a few gates ahead of a 7-bit select),
 where it came from a flop before. That path reaches the fragment table
 macros, the AR queue and the reorder buffer's beat marks, and its slack has
-not been measured.
+not been measured by sign-off; the global route repair read +5.0 ps on the
+worst path of the partition, which ends at ``u_delivery/successor_q[260]``.

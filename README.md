@@ -8,24 +8,30 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 ![gather_splitter routed, partitions merged](runs/gather_splitter_gds.png)
 
-**Status: not signed off.** Both levels' databases end SIGNOFF PASS (the partition's whole
-sign-off run of 2026-12-24 20:52, and again on its rebuild from a clean checkout of 2026-12-25
-07:36; the top's of 2026-12-25 05:02), and every one of the project's own checks passes on the
-assembled design but one, the partition's floorplan utilization (54.76% against 53.5 to 54.5%).
-A review of the R9 to R13 fixes found a serious fault (review finding R14): a list head's fragment
-table read could lose its bank to fragment writes in every cycle, so in a directed case a due beat
-reached the return port about 15 cycles after its R handshake against the 8 of the specification.
-A first fix passed every bench but did not fit the frozen outline (91.5 um2 more, global route
-overflowed) and was taken out ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)). The RTL now
-gives an arriving fragment a slot in the table bank that no head reads in that cycle, which a
-synthesis of the changed units puts at 111.4 um2 less than before
-(run record Fragment table bank select for review finding R14). The partition has not been built with it,
-so the sign-off results below are of the RTL before it.
+**Status: not signed off.** The current RTL differs from the signed-off databases by the fix of
+review finding R14, and has been built only to detailed route in the partition. On the RTL before
+that fix, both levels' databases end SIGNOFF PASS (the partition's whole sign-off run of
+2026-12-24 20:52, and again on its rebuild from a clean checkout of 2026-12-25 07:36; the top's of
+2026-12-25 05:02), and every one of the project's own checks passes on the assembled design but
+the partition's floorplan utilization (54.76% against 53.5 to 54.5%).
+
+A review of the R9 to R13 fixes found a serious fault (R14): a list head's fragment table read
+could lose its bank to fragment writes in every cycle, so in a directed case a due beat reached
+the return port about 15 cycles after its R handshake against the 8 of the specification. A first
+fix did not fit the frozen outline (91.5 um2 more, global route overflowed) and was taken out
+([runs/r14_fix_build.rst](runs/r14_fix_build.rst)). The RTL now gives an arriving fragment a slot
+in the table bank that no list head reads in that cycle, so a head's read always goes ahead when it
+is promoted, and the retry logic for refused reads is gone. Its partition build of 2026-12-25 11:06
+gives 54.12% at the floorplan, within the band, and global placement and global route came out
+shorter than before (319k and 505,849 um against 340k and 538,619 um) with +5.0 ps setup after
+the global route repair ([runs/r14_bank_select.rst](runs/r14_bank_select.rst)). It has not been
+through ECO or sign-off, and the top has not been built on it.
+
 Release 1.0 (a `make signoff` from a clean checkout) has not been made: on 2026-12-25 the partition's
 part of it ran to SIGNOFF PASS in 2 hours 5 minutes at 14 threads, and the top's placement stopped
 on a fault of the make targets, since fixed ([runs/clean_checkout.rst](runs/clean_checkout.rst)).
 The RTL was frozen at commit "Return pipe resets ret_last and ret_error" (see the plan, Floorplan)
-and has since changed for the review findings R9 to R13 (doc/design_review.rst) and for one failing
+and has since changed for the review findings R9 to R14 (doc/design_review.rst) and for one failing
 bench test: the register port now reads 0 while it is in reset, as the interface states.
 
 The partition (run `base`: the placement of 01:19, then trial `p3` from its clock tree on, with
@@ -66,7 +72,7 @@ its seed ([runs/signoff.rst](runs/signoff.rst)).
 | Next-beat latency, R handshake to return port | 8 cycles | 8 in every bench run (39 under contention); in the directed case of review finding R14 the beat is on the partition's `beat_` pins 4 cycles after its R handshake since the RTL's second fix (5 to 11 before it) | bench, whole sign-off of 2026-12-25 05:02; `make unit`, `table_port` |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20); partition 96.7% / 100% (29 of 30, 20 of 20) | top: whole sign-off of 2026-12-25 05:02; partition: `--only lock,design,bench,mutants` of 2026-12-24 22:40 on the bench with `way_turns` ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)) |
 | Line and branch coverage | 90% | 100% of lines and branches at both levels | whole sign-off runs of 2026-12-24 20:52 (partition) and 2026-12-25 05:02 (top) |
-| Partition utilization | 54% | 54.76% at the floorplan, over the 53.5 to 54.5% band since the read window of R10 and R11 (54.19% before it); a mapping by module gave 54.28% but overflowed global route and was taken out ([runs/way_utilization.rst](runs/way_utilization.rst)), and the first fix of R14 would have added 0.61 points ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)); 5,768.2 um2 of standard cells routed with repair and tree cells | own floorplan check of `make signoff-physical`, 2026-12-25 05:59; `gather_way` sign-off 2026-12-24 20:52 |
+| Partition utilization | 54% | 54.12% at the floorplan on the current RTL (5,093.8 um2 of cells and taps), inside the 53.5 to 54.5% band; 54.76% on the RTL before the fix of R14, over the band since the read window of R10 and R11; a mapping by module gave 54.28% but overflowed global route ([runs/way_utilization.rst](runs/way_utilization.rst)), and the first fix of R14 55.37% ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)) | partition build of 2026-12-25 11:06 ([runs/r14_bank_select.rst](runs/r14_bank_select.rst)), not yet read by `make signoff-physical`; own floorplan check of 2026-12-25 05:59 on the RTL before |
 | Channel between partitions | 12 um or less | 6.024 um | `gather_splitter` 2026-12-22 20:01 |
 | Partition setup / hold, extracted | no violation | +4.7 ps at SS (`u_delivery/advance_more_q` to `successor_q[151]`) / +4.1 ps at FF, every mode and corner met | `gather_way` sign-off 2026-12-24 20:52, SIGNOFF PASS (run `base`, trial `p3` with three ECO rounds, the threshold swap and the split table vias) |
 | Top setup / hold, extracted | no violation | +7.6 ps at SS (`u_way0/scan_out[7]` to `scan_out[15]`) / +9.6 ps at FF, every mode and corner met; flat: setup +4.8 ps at SS (was -16.7 ps on `ret_ready`), hold +4.4 ps at FF | `gather_splitter` sign-off 2026-12-25 05:02, SIGNOFF PASS (run `base`, trial `e4`); own flat timing on the same netlist and SPEF, `make signoff-timing` of 04:01 |
@@ -127,17 +133,20 @@ that target). `build/` holds every result and is not committed.
 `signoff/pending` holds a row for each check that fails. In short:
 
 - Review finding R14 (serious) is fixed in the RTL: an arriving fragment takes a slot in the
-  table bank that no list head reads in that cycle, and `table_port` passes in `make unit`. A
-  synthesis of the changed units estimates 111.4 um2 less than before
-  (run record Fragment table bank select for review finding R14), but the partition has not been built
-  with the fix, so its utilization, routing and timing are unmeasured, and the fix has had no
-  review. The first fix (91.5 um2 more, global route overflowed) was taken out
+  table bank that no list head reads in that cycle, and `table_port` passes in `make unit`. The
+  partition has been built with it to detailed route only (54.12% at the floorplan, no global
+  route overflow, +5.0 ps after the global route repair;
+  [runs/r14_bank_select.rst](runs/r14_bank_select.rst)). Its ECO rounds, its sign-off, the top
+  on it and the own scripts have not run, and the fix has had no review. The path from a head's
+  promotion to the slot that an arriving fragment takes is new and its routed slack unread. The
+  first fix (91.5 um2 more, global route overflowed) was taken out
   ([runs/r14_fix_build.rst](runs/r14_fix_build.rst)).
-- Partition utilization at the floorplan: 54.76% against 54% (53.5 to 54.5%) since the read
-  window of R10 and R11; the outline is frozen. Two attempts: ABC mapping by module reached 54.28%
-  but its global route overflowed (274 edges) and it was taken out
-  ([runs/way_utilization.rst](runs/way_utilization.rst)); the first fix of R14 would have added 0.61
-  points more.
+- Partition utilization at the floorplan: 54.12% on the current RTL (partition build of
+  2026-12-25 11:06), inside the 53.5 to 54.5% band; `make signoff-physical` has not read it, so its
+  row stays in `signoff/pending` until it does. On the RTL before the fix of R14 it was 54.76%. The
+  earlier attempts: ABC mapping by module reached 54.28% but overflowed global route (274 edges,
+  [runs/way_utilization.rst](runs/way_utilization.rst)); the first fix of R14 would have added 0.61
+  points.
 - Release 1.0 has not been made, and `make signoff` has not run to its end from one clean
   checkout. Its partition part did (2 hours 5 minutes at 14 threads, SIGNOFF PASS), and the top
   stopped on the flow's make run under a parallel jobserver, now run with `-j1`
