@@ -569,6 +569,24 @@ and cells are placed cells without taps.
      - not routed
      - 5,281 (floorplan)
      - 
+   * - ``gather_splitter`` ``base`` 2026-12-25 10:11, in the build of note 50 at ``c70f74e``
+     - ECO round 1 routing at the landing :sup:`52`
+     - -12.4 (routed, before the ECO)
+     - -191.9
+     - -17.8 (routed, before the ECO)
+     - 0 edges
+     - 0
+     - 
+     - 
+   * - ``gather_way`` ``base`` 2026-12-25 11:06, clean checkout of ``1776951``
+     - GDS, before the ECO rounds :sup:`53`
+     - -60.9 (routed, before the ECO)
+     - -3,657.9
+     - +8.0 (global route)
+     - 0 edges
+     - 0
+     - 5,094 (floorplan)
+     - 
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -725,6 +743,26 @@ and cells are placed cells without taps.
     placement 9% longer, global route overflowed with 641,241 um of wire. The
     fix was taken out (``r14_fix_build.rst``).
 
+52. The top alone, ``make top-layout CORES=14``, on the partition of note 50
+    in the same build, after that checkout was moved to ``c70f74e`` (the same
+    RTL; the ECO changes of ``eco_far_pin.rst`` and ``-j1``). Synthesis to the
+    final report took 75 minutes, from 11:06 at a lower priority beside the
+    build of note 53: clock tree 14 minutes, global route 8.5 (516,240 um),
+    detailed route 33 to 0 violations. Its first ECO round split two
+    wire-bound nets (24 buffers) and gave seven far clock sinks a buffer each,
+    73 hold buffers, and was still routing when the session landed.
+53. The partition with the second fix of review finding R14 (bank select),
+    ``make way-route CORES=8`` beside note 52: 54.12% at the floorplan, global
+    placement HPWL 319k um, global route 505,849 um with no overflow, setup
+    +5.0 ps and hold +8.0 ps after the global route repair
+    (``r14_bank_select.rst``). Detailed route took 51 minutes at 8 threads
+    beside note 52 and ended with 0 violations. The routed partition's final
+    report, before any ECO round, read setup -60.9 ps (TNS -3,657.9 ps,
+    ``u_delivery/advance_one_hot_q[40]`` to ``successor_valid_q[18]``),
+    where the build of note 50 read -51.9 ps at the same point.
+
+Records
+-------
 Records
 -------
 Records

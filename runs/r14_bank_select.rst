@@ -159,7 +159,13 @@ the clean-checkout build of the RTL before the fix, of 07:36:
      - +8.0 ps
      - +8.0 ps
 
-DRT_RESULT
+Detailed route took 51 minutes at 8 threads, beside the top's build, and
+ended with 0 violations. The final report of the routed partition, before any
+ECO round, read setup -60.9 ps at SS (TNS -3,657.9 ps, from
+``u_delivery/advance_one_hot_q[40]`` to ``u_delivery/successor_valid_q[18]``),
+against -51.9 ps at the same point in the build of 07:36, whose first ECO round
+took it to +8.4 ps. The ECO rounds and a sign-off run of this partition have
+not been made.
 
 Not checked
 -----------
