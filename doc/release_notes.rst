@@ -199,13 +199,15 @@ draft:
   gate clone code that ``flow/common/clone_gates.tcl`` holds.
 - Four mutants survive, none of which changes an output (the run record of
   the mutant survivors gives each).
-- A review of the fixes of R9 to R13 found R14 to R17. R14 is serious and
-  open: a list head's fragment table read loses its bank to every same-bank
-  fragment write, so a stream of fragments into one bank can hold a due beat
-  back past the 8-cycle rule (``make unit`` runs the case as a listed miss).
-  Its fix did not fit the frozen outline and was taken out. R15 to R17 were
-  fixed in the interface and the plan, with tests, and have had no review of
-  their own.
+- A review of the fixes of R9 to R13 found R14 to R17. R14 was serious: a
+  list head's fragment table read lost its bank to every same-bank fragment
+  write, so a stream of fragments into one bank could hold a due beat back
+  past the 8-cycle rule. A first fix did not fit the frozen outline and was
+  taken out. The second gives an arriving fragment the bank that no head
+  reads in that cycle and takes 95.7 um² off the partition at the floorplan;
+  the partition has been built with it to detailed route only. R15 to R17
+  were fixed in the interface and the plan, with tests. None of these fixes
+  has had a review of its own.
 - Neither sign-off configuration sets a power window, so the power figure
   averages the workload run's start and drain with its steady traffic.
 - The SoC's bump map is not known, so the IR drop rests on an assumed bump

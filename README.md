@@ -135,8 +135,8 @@ that target). `build/` holds every result and is not committed.
 - Review finding R14 (serious) is fixed in the RTL: an arriving fragment takes a slot in the
   table bank that no list head reads in that cycle, and `table_port` passes in `make unit`. The
   partition has been built with it to detailed route only (54.12% at the floorplan, no global
-  route overflow, +5.0 ps after the global route repair;
-  [runs/r14_bank_select.rst](runs/r14_bank_select.rst)). Its ECO rounds, its sign-off, the top
+  route overflow, +5.0 ps after the global route repair, 0 router violations, setup -60.9 ps on
+  the routed database before any ECO round; [runs/r14_bank_select.rst](runs/r14_bank_select.rst)). Its ECO rounds, its sign-off, the top
   on it and the own scripts have not run, and the fix has had no review. The path from a head's
   promotion to the slot that an arriving fragment takes is new and its routed slack unread. The
   first fix (91.5 um2 more, global route overflowed) was taken out
