@@ -180,10 +180,10 @@ Open items
 These stand in ``signoff/pending`` or in the README, and are open at this
 draft:
 
-- The partition's utilization at the floorplan is 54.76% against 54% (53.5 to
-  54.5%) since the read window of R10 and R11, and the outline is frozen. A
-  mapping by module reached 54.28% but overflowed global route, and the fix of
-  R14 would have added 0.61 points.
+- The partition's utilization at the floorplan was 54.76% against 54% (53.5 to
+  54.5%) since the read window of R10 and R11, with the outline frozen. With
+  the fix of R14 it is 54.12% (partition build of 2026-12-25 11:06), which
+  the own floorplan check of ``make signoff-physical`` has not yet read.
 - The signed-off databases were not built by one ``make signoff``: the
   partition had three ECO rounds and one threshold swap, the top four rounds
   with a swap after each, run by hand, where ``make way-eco`` and
