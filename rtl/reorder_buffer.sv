@@ -168,8 +168,9 @@ module reorder_buffer
   assign read_error = error_q[{read_slot, read_beat}];
 
   // BEAT STORE
-  // A push reads the macros in its decision cycle, so the word is on rd_out
-  // in the next cycle together with beat_valid.
+  // A push reads the macros in the cycle after its decision (read_valid is
+  // delivery's push register), so the word is on rd_out in the next cycle
+  // together with beat_valid.
   assign ram_enable = read_valid || write_valid;
   assign ram_write = !read_valid && write_valid;
   assign ram_address = read_valid ? {read_slot, read_beat} : write_tag;

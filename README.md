@@ -154,9 +154,7 @@ that target). `build/` holds every result and is not committed.
   on the routed partition's views beside the partition's ECO has not run from a clean checkout, and
   neither has the far pin pass after the setup repair. The top's databases that passed sign-off
   were made by ECO rounds run by hand, not by `make top-eco`.
-- The fixes of R15 to R17 (documentation and tests only) have had no review of their own. The
-  comment in `rtl/reorder_buffer.sv` that puts a push's macro read in its decision cycle is stale
-  (the read is in the cycle after), left so that the RTL stays as signed off.
+- The fixes of R14 to R17 have had no review of their own.
 - A probe of the partition's views found that 20 of its outputs reach their pins through 10 to
   35 fF of wire from their output buffers (`scan_out[7]` 35 fF; `beat_data[187]` 27 fF, 213 ps of
   slew at the pin at SS). The views carry that wire as the pins' capacitance, correctly; the top's
