@@ -3,6 +3,7 @@ module ahb_registers
   import gather_pkg::*;
 (
   input  logic clk,
+  input  logic frst_n,  // reset pin, one stage ahead of rst_n
   input  logic rst_n,
 
   // AHB-LITE
@@ -58,13 +59,18 @@ module ahb_registers
   assign word = hsize == 3'b010;
   assign mapped = (haddr <= ADDR_BEAT_COUNT || (haddr >= ADDR_OUTSTANDING0 && haddr <= ADDR_OUTSTANDING3)) && haddr[1:0] == 2'b00;
 
-  // In reset the captured word points at no register, so hrdata reads 0. An
-  // access in the first cycle after reset release is captured like any other.
+  // In reset the captured word points at no register, so hrdata reads 0. The
+  // port's flops take reset from the pin as well, so that they are quiet from
+  // the first cycle of rst_n. An access in the first cycle after reset release
+  // is captured like any other.
   logic [3:0] word_index;
   logic write_phase;
+  logic port_rst_n;
+
+  assign port_rst_n = rst_n & frst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       word_index <= 4'hF;
     end else if (hready) begin
       word_index <= haddr[5:2];
@@ -77,7 +83,7 @@ module ahb_registers
   assign bad_access = access & ~(mapped & word);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       write_phase <= 1'b0;
       hreadyout <= 1'b1;
       hresp <= 1'b0;

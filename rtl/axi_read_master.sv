@@ -3,6 +3,7 @@ module axi_read_master
   import gather_pkg::*;
 (
   input  logic clock,
+  input  logic reset_pin_n,  // partition reset pin, one stage ahead of reset_n
   input  logic reset_n,
   input  logic scan_enable,
 
@@ -175,11 +176,13 @@ module axi_read_master
   end
 
   // R CHANNEL
+  // rready falls with the reset pin, so that no beat is taken in the first
+  // cycle of reset_n, when the capture register already drops it.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       rready_q <= 1'b0;
     end else begin
-      rready_q <= buffer_room;
+      rready_q <= reset_pin_n & buffer_room;
     end
   end
 

@@ -3,6 +3,7 @@ module cmd_intake
   import gather_pkg::*;
 (
   input  logic clk,
+  input  logic frst_n,  // reset pin, one stage ahead of rst_n
   input  logic rst_n,
   input  logic way_rst_n,
   input  logic scan_en,
@@ -103,7 +104,8 @@ module cmd_intake
   // READY
   // A command taken while cmd_ready is high lands in the buffer two cycles
   // later, so room is kept for the one in the port register and one more.
-  // cmd_ready stays low until the partitions have left reset.
+  // cmd_ready stays low until the partitions have left reset, and falls with
+  // the reset pin so that no command is taken in the first cycle of rst_n.
   logic room;
 
   assign room = 3'(count_next) + 3'(cmd_ready) < 3'(DEPTH);
@@ -112,7 +114,7 @@ module cmd_intake
     if (!rst_n) begin
       cmd_ready <= 1'b0;
     end else begin
-      cmd_ready <= enable & way_rst_n & room;
+      cmd_ready <= frst_n & enable & way_rst_n & room;
     end
   end
 

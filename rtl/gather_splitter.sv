@@ -149,6 +149,7 @@ module gather_splitter
 
   ahb_registers u_ahb_registers (
     .clk(fclk),
+    .frst_n(frst_n),
     .rst_n(north_rst_n),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
@@ -181,6 +182,7 @@ module gather_splitter
 
   cmd_intake u_cmd_intake (
     .clk(fclk),
+    .frst_n(frst_n),
     .rst_n(north_rst_n),
     .way_rst_n(way_rst_n),
     .scan_en(scan_en),

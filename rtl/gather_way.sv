@@ -188,6 +188,7 @@ module gather_way
 
   axi_read_master u_axi_read_master (
     .clock(fclk),
+    .reset_pin_n(frst_n),
     .reset_n(reset_n),
     .scan_enable(scan_en),
     .request_valid(alloc_valid),

@@ -7,6 +7,13 @@ synth = "build/flow/results/asap7/gather_way/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/gather_way/base/6_final.odb"
 gds = "build/flow/results/asap7/gather_way/base/6_final.gds"
 
+# POWER
+# Activity from the workload's steady traffic only, between the figures that the run prints at
+# its start and end, so that start-up and drain do not dilute the current.
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 # MODES
 [[mode]]
 name = "func"

@@ -817,7 +817,7 @@ module gather_splitter_tb;
     $display("FIGURE steady_end_ns %0d", int'((real'(window_last_cycle) + 0.5) * period_ns));
     drain();
     check_idle_registers();
-    $display("activity for power: sign-off takes it from the whole of this run, %0d cycles with %0d beats returned and %0d AR requests",
+    $display("activity for power: sign-off takes it from steady_start_ns to steady_end_ns; the run took %0d cycles with %0d beats returned and %0d AR requests",
              cycle, returned_beats, requests_sent[0] + requests_sent[1] + requests_sent[2] + requests_sent[3]);
   endtask
 
