@@ -22,7 +22,8 @@ step() {
   fi
 }
 
-# A signoff verdict other than PASS or PARTIAL fails the step, whatever the exit code.
+# A signoff verdict other than PASS, PARTIAL or OPEN fails the step, whatever the exit code. OPEN
+# means that every failed item is a row of signoff/pending.
 signoff_step() {
   local name=$1
   shift

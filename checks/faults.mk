@@ -19,9 +19,25 @@ UNIT_FAULTS := \
   "token_with_record|router|.*%Fatal: .* frag_token for a token already held" \
   "swapped_hash|walker|.*%Fatal: .* fragment sent to the wrong way"
 
-.PHONY: check-faults check-faults-routed
+.PHONY: check-faults check-faults-routed check-floorplan-fault
 
-check-faults: $(FAULT_WAY_NETLIST) $(BUILD)/venv/bin/pytest
+# The CI floorplan check on the placed partition with a tenth of its core taken off, read with the
+# pending list as CI reads it.
+FAULT_WAY_PLACED ?= $(WAY_RESULTS)/3_3_place_gp.odb
+
+check-floorplan-fault: $(FAULT_WAY_PLACED)
+	@mkdir -p $(FAULT_WORK)
+	openroad -python -exit $(FAULT_CASES)/shrink_core.py $(FAULT_WAY_PLACED) $(FAULT_WORK)/shrunk_core.odb
+	@openroad -python -exit checks/floorplan_check.py --odb $(FAULT_WORK)/shrunk_core.odb \
+	  --config flow/gather_way/config.mk --pending signoff/pending > $(FAULT_WORK)/shrunk_core.txt 2>&1; \
+	code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL utilization" $(FAULT_WORK)/shrunk_core.txt; then \
+	  echo "fault caught by the floorplan check: shrunk_core: $$(grep -m1 '^FAIL utilization' $(FAULT_WORK)/shrunk_core.txt)"; \
+	else \
+	  echo "fault missed by the floorplan check: shrunk_core exited $$code, see $(FAULT_WORK)/shrunk_core.txt"; exit 1; \
+	fi
+
+check-faults: $(FAULT_WAY_NETLIST) $(BUILD)/venv/bin/pytest check-floorplan-fault
 	@mkdir -p $(FAULT_WORK)
 	$(PYTHON) $(FAULT_CASES)/break_scan_chain.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/broken_chain.v --mode break
 	$(PYTHON) $(FAULT_CASES)/break_scan_chain.py $(FAULT_WAY_NETLIST) $(FAULT_WORK)/inverted_chain.v --mode invert
