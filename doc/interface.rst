@@ -41,7 +41,12 @@ Granule ``g`` of line ``l`` (both from 0) is at byte address
 
 ``cmd_ready`` is driven from a flop. It is low while ``CTRL.ENABLE`` is 0, while
 the block is in reset, up to cycle 4 after reset is released whatever
-``ENABLE`` holds, and while no burst context or command buffer entry is free.
+``ENABLE`` holds, while no burst context is free, and while the command buffer
+is full. The buffer holds two commands, counting one in the port register and
+one that may be taken in the same cycle, so ``cmd_ready`` can fall between
+commands taken back to back while a context is free. It is high in every other
+cycle. While ``cmd_ready`` is low, ``cmd_valid`` may fall and the fields may
+change. The block takes the command presented in the handshake cycle.
 
 Return port (north edge of the spine)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,15 +138,17 @@ Offset Name              Access   Reset        Contents
 0x02C  ``OUTSTANDING3``  RO       0x0000_0000  The same for way 3
 ====== ================= ======== ============ ====================================================
 
-- ``ENABLE`` = 1 lets the command port take commands. Clearing it drops
-  ``cmd_ready`` from the second cycle after the write's data phase; bursts
-  already taken are walked and returned in full (the port drains).
+- ``ENABLE`` = 1 lets the command port take commands. Setting or clearing it
+  acts on ``cmd_ready`` from the second cycle after the write's data phase.
+  Bursts already taken when it is cleared are walked and returned in full (the
+  port drains).
 - ``IDLE`` is 1 when no command is buffered, no burst is being walked, no
   fragment is held in any way and no beat is in the spine.
 - ``MEM_ERROR`` is set by any beat returned with ``ret_error``.
 - ``ERROR_COUNT`` and ``BEAT_COUNT`` count at the return port handshake.
-- Counters and ``MEM_ERROR`` may lag the return port handshake by up to four
-  cycles. ``IDLE`` may lag the block's state by up to eight cycles.
+- Counters, ``OUTSTANDINGn`` and ``MEM_ERROR`` may lag by up to four cycles,
+  and ``IDLE`` by up to eight, counted to the read's data phase.
+  ``OUTSTANDINGn`` is the way's slots in use (Ordering protocol, Way).
 
 Ordering and resource conflicts
 -------------------------------
@@ -160,21 +167,25 @@ Several parked tokens due to one way in one cycle    One a cycle, lowest source 
 Register write during traffic                        Takes effect for later requests; ``AXI_ATTR`` never changes a pending AR
 ``ENABLE`` cleared during a burst                    The burst completes; no further command is taken
 Command and ``ENABLE`` write in one cycle            The command is taken only if ``cmd_ready`` was high in that cycle
+Error beat and a write of 1 to ``MEM_ERROR``         Either outcome: ``MEM_ERROR`` may be left set or cleared
+within four cycles
 ==================================================== ===============================================================
 
 Latency rule
 ------------
 
 A beat is *due* once every earlier beat of its source has left the return
-port. A beat that is due when its R handshake takes place leaves the return
+port. A beat is due at its R handshake if every earlier beat of its source has
+left the return port in that cycle or before. A beat that is due when its R handshake takes place leaves the return
 port at most 8 cycles after its R handshake (the R handshake is cycle 0), if
 ``ret_ready`` stays high and no due beat of another source is inside the block
 at any time between the two. This is the rule for a beat that is next in
 raster order and has no other due beat ahead of it in its head queue or at the
 merge, stated at the ports: a due beat of another source inside the block may
 be ahead of it at the merge. The planned figure is 8 cycles, whether the beat
-is read from the reorder buffer macros or from the input buffer. Under contention from other sources' due beats the latency is longer and is
-reported as a separate figure.
+is read from the reorder buffer macros or from the input buffer. Under
+contention the rule gives no bound. A due beat then also waits for the beats of
+other sources that its way or the merge sends first.
 
 Throughput
 ----------
@@ -194,11 +205,15 @@ at least 8 cycles.
 =========== ======================================== =====================================
 Port        Quiet from (after assertion)             Accepts from (after release)
 =========== ======================================== =====================================
-``cmd_``    ``cmd_ready`` low from cycle 2           cycle 5, if ``ENABLE`` is set by then
+``cmd_``    ``cmd_ready`` low from cycle 1           cycle 5, if ``ENABLE`` is set by then
 ``ret_``    ``ret_valid`` low from cycle 2           any cycle (it only presents beats)
-``ahb_``    accesses ignored from cycle 2            address phase in cycle 1
-``mN_axi_`` ``arvalid``, ``rready`` low from cycle 5 ``rready`` high from cycle 5
+``ahb_``    reset response from cycle 1              address phase in cycle 1
+``mN_axi_`` ``rready`` low from cycle 4,             ``rready`` high from cycle 5
+            ``arvalid`` low from cycle 5
 =========== ======================================== =====================================
+
+The reset response is ``hreadyout`` high, OKAY and ``hrdata`` 0, and an access
+whose data phase falls in it is ignored.
 
 The memory fabric's port must be reset by ``frst_n`` through four register
 stages, so that it and the way's port enter and leave reset in the same cycle.
@@ -263,7 +278,8 @@ Port           Quiet from (after assertion)                    Accepts from (aft
 ``tok_in_``    tokens ignored from cycle 1                     cycle 1
 ``beat_``      ``beat_valid`` low from cycle 2                 ``beat_credit`` from cycle 1
 ``tok_out_``   ``tok_out_valid`` low from cycle 2              (it only presents tokens)
-``m_axi_``     ``arvalid``, ``rready`` low from cycle 2        ``rready`` high from cycle 2
+``m_axi_``     ``rready`` low from cycle 1, ``arvalid`` low     ``rready`` high from cycle 2
+               from cycle 2
 ============== =============================================== ====================================
 
 In the assembly the way's ``frst_n`` is the spine's third reset stage, so
@@ -407,7 +423,7 @@ Way
   arrives. The queue holds eight requests, seven in a store and one in the AR
   register that drives ``m_axi_ar*``. A request leaves the store when it moves
   to the AR register, in the cycle before the first cycle in which
-  ``arvalid`` is high with it. The walker starts with no credit. The way
+  ``arvalid`` is high with it. The queue is first in, first out. The walker starts with no credit. The way
   counts the credits that it has granted and that no fragment has used yet,
   and raises ``frag_credit`` (at most once a cycle) while that count is below
   its free store entries and below the free slots of each fragment table

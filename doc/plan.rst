@@ -120,8 +120,10 @@ of the bank with more room, so the read and the write always go ahead
 together however the fragments stream in. A fragment can therefore go to
 either bank, and a credit stands for a free slot in each bank. A way holds at
 most 127 fragments and grants no credit while either bank is full, which can
-stop it at 64 when the frees fall on one bank. That still holds the 25 reads
-that the read window and the AR queue let a way keep unanswered.
+stop it at 64 when the frees fall on one bank. That still holds the 24 reads
+that the read window and the AR queue let a way keep unanswered, 17 at the
+memory and 7 in the store. With the window closed the AR register stays empty,
+since a request moves there only in the cycle before it is presented.
 
 The two reorder buffer macros share one address, so a read and a write cannot
 happen in the same cycle. A read of a due beat wins. R beats wait in a
@@ -988,13 +990,15 @@ Reset
 
 ``frst_n`` is registered at the north edge, carried down the spine in two
 stages and registered again at each partition's pin, four stages to the
-partition logic. Each interface's handshake flops are reset by the same stage
-as the logic behind them, so no port accepts a transfer while that logic is in
-reset. ``ahb_registers`` takes its reset from the first stage and captures the
-address phase in flops without reset, so an access in the first cycle after
-release completes. The cycles for each port are in Gather splitter interface,
-Reset. Registers and control state are reset, and wide datapath registers are
-not.
+partition logic. A port's handshake and response flops must be quiet from the
+first cycle in which the logic behind them is in reset, so they take the stage
+ahead of that logic's into their next value as well as its own: ``cmd_ready``,
+the AHB-Lite slave's response and capture flops and each way's ``rready`` read
+the pin ``frst_n`` of their level. On release they follow their logic's stage,
+so an access in the first cycle after release completes. No port therefore
+accepts a transfer while the logic behind it is in reset. The cycles for each
+port are in Gather splitter interface, Reset. Registers and control state are
+reset, and wide datapath registers are not.
 
 Size
 ----
