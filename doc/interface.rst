@@ -228,7 +228,8 @@ Hardened partition ``gather_way``
 ``scan_in[7:0]``, ``scan_out[7:0]``, the memory port as ``m_axi_`` and these
 groups on its spine edge. All outputs are driven from flops next to the pin
 except ``beat_data``, which comes from the reorder buffer macros through at
-most a bypass mux and a buffer. All inputs go to flops next to the pin.
+most a bypass mux and a buffer. All inputs go to flops next to the pin, and
+``frst_n`` also to the flop of ``m_axi_rready`` at the west edge.
 
 ========================= ===== =================================================================
 Signal                    Dir   Meaning
