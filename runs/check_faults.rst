@@ -16,8 +16,9 @@ Every own check and its failing run
      - Fault cases
      - Failing run recorded
    * - Floorplan check (CI, hand-off pin check)
-     - ``rotate_macro.py``, ``swap_pins.py``
-     - sign-off's faults check, 2026-12-24 (below)
+     - ``rotate_macro.py``, ``swap_pins.py``, ``shrink_core.py``
+     - sign-off's faults check, 2026-12-24 (below); ``make check-floorplan-fault``,
+       2026-12-25 (below)
    * - Scan shift
      - ``break_scan_chain.py`` (two modes), ``scan_chain_order.py`` (two modes)
      - ``make check-faults``, 2026-12-24 and 2026-12-25
@@ -76,6 +77,22 @@ structure, and each insertion file must name the final database). The rumur
 models carry fault variants of their own, each with one rule dropped, which
 ``make model`` requires to fail (ordering protocol notes, Counterexamples).
 The sign-off bench's other checkers are held by sign-off's mutants.
+
+The CI floorplan check's utilization, 2026-12-25
+-----------------------------------------------
+
+CI reads the floorplan check with the pending list, where a failing item that a
+row names prints OPEN and does not fail. ``make check-floorplan-fault`` takes a
+tenth off the core of a copy of the placed partition and reads the copy as CI
+does. On the placed partition of the clean-checkout run of commit 7405bdc
+(2026-12-25 20:22) with an empty pending list::
+
+    PASS utilization: 55.0% of a 124.52 x 119.88 um core (target 54.0 +- 2.0)
+    fault caught by the floorplan check: shrunk_core: FAIL utilization: 61.1% of a 124.52 x 107.89 um core (target 54.0 +- 2.0)
+
+The CI check counts every instance, macros included, on the global placement,
+so its figure is not the own floorplan check's (cells and taps at the
+floorplan, 53.5 to 54.5%).
 
 Fault cases of the fix of review finding R14, 2026-12-25
 --------------------------------------------------------
