@@ -253,7 +253,8 @@ partitions' logic, and Gather splitter interface, Reset gives for every port
 the cycle in which it goes quiet and the cycle from which it accepts a
 transfer. In short, ``cmd_ready`` is low from cycle 1 after assertion, the
 AHB-Lite port gives the reset response (``hreadyout`` high, OKAY, ``hrdata``
-0) from cycle 1, and each memory port's ``rready`` is low from cycle 4. After
+0) from cycle 1, and each memory port's ``arvalid`` and ``rready`` are low from
+cycle 4, the cycle in which the fabric's port enters reset. After
 release the AHB-Lite port takes an address phase in cycle 1, the command port a
 command in cycle 5, and each memory port raises ``rready`` in cycle 5.
 

@@ -208,8 +208,7 @@ Port        Quiet from (after assertion)             Accepts from (after release
 ``cmd_``    ``cmd_ready`` low from cycle 1           cycle 5, if ``ENABLE`` is set by then
 ``ret_``    ``ret_valid`` low from cycle 2           any cycle (it only presents beats)
 ``ahb_``    reset response from cycle 1              address phase in cycle 1
-``mN_axi_`` ``rready`` low from cycle 4,             ``rready`` high from cycle 5
-            ``arvalid`` low from cycle 5
+``mN_axi_`` ``arvalid``, ``rready`` low from cycle 4 ``rready`` high from cycle 5
 =========== ======================================== =====================================
 
 The reset response is ``hreadyout`` high, OKAY and ``hrdata`` 0, and an access
@@ -229,7 +228,8 @@ Hardened partition ``gather_way``
 groups on its spine edge. All outputs are driven from flops next to the pin
 except ``beat_data``, which comes from the reorder buffer macros through at
 most a bypass mux and a buffer. All inputs go to flops next to the pin, and
-``frst_n`` also to the flop of ``m_axi_rready`` at the west edge.
+``frst_n`` also to the flops of ``m_axi_arvalid`` and ``m_axi_rready`` at the
+west edge.
 
 ========================= ===== =================================================================
 Signal                    Dir   Meaning
@@ -279,8 +279,7 @@ Port           Quiet from (after assertion)                    Accepts from (aft
 ``tok_in_``    tokens ignored from cycle 1                     cycle 1
 ``beat_``      ``beat_valid`` low from cycle 2                 ``beat_credit`` from cycle 1
 ``tok_out_``   ``tok_out_valid`` low from cycle 2              (it only presents tokens)
-``m_axi_``     ``rready`` low from cycle 1, ``arvalid`` low     ``rready`` high from cycle 2
-               from cycle 2
+``m_axi_``     ``arvalid``, ``rready`` low from cycle 1        ``rready`` high from cycle 2
 ============== =============================================== ====================================
 
 In the assembly the way's ``frst_n`` is the spine's third reset stage, so

@@ -990,11 +990,17 @@ Reset
 
 ``frst_n`` is registered at the north edge, carried down the spine in two
 stages and registered again at each partition's pin, four stages to the
-partition logic. A port's handshake and response flops must be quiet from the
-first cycle in which the logic behind them is in reset, so they take the stage
-ahead of that logic's into their next value as well as its own: ``cmd_ready``,
-the AHB-Lite slave's response and capture flops and each way's ``rready`` read
-the pin ``frst_n`` of their level. On release they follow their logic's stage,
+partition logic. A flop that accepts or answers a transfer on a port must be
+quiet from the first cycle in which the logic behind it is in reset, so it
+takes the stage ahead of that logic's into its next value as well as its own:
+``cmd_ready``, the AHB-Lite slave's response and capture flops and each way's
+``rready`` read the pin ``frst_n`` of their level. So does each way's
+``arvalid``, because the memory fabric's port enters reset with the way's
+logic and AXI4 wants ``arvalid`` low in reset. Flops that only offer a
+transfer to a side that is not yet in reset (``ret_valid`` to the client, and
+the partition's ``frag_credit``, ``beat_valid`` and ``tok_out_valid`` to the
+spine, which is in reset before it) go quiet one cycle after their logic, as
+the reset tables give. On release they follow their logic's stage,
 so an access in the first cycle after release completes. No port therefore
 accepts a transfer while the logic behind it is in reset. The cycles for each
 port are in Gather splitter interface, Reset. Registers and control state are

@@ -114,8 +114,10 @@ module axi_read_master
     request_q <= queue_head;
   end
 
+  // arvalid falls with the reset pin, as the fabric's port enters reset with
+  // this way's logic.
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_n || !reset_pin_n) begin
       arvalid_q <= 1'b0;
     end else if (queue_pop) begin
       arvalid_q <= 1'b1;
