@@ -15,7 +15,7 @@
             "seconds": 40,
             "plusargs": ["+test=workload", "+test=stream,latency_stream", "+test=unaligned,same_way,way_turns",
                          "+test=short_bursts,frag_token_race", "+test=mixed,five_tokens", "+test=backpressure",
-                         "+test=errors", "+test=registers,idle_lag", "+test=contexts,ar_queue", "+test=wrap", "+test=reset,reset_access",
+                         "+test=errors", "+test=registers,idle_lag", "+test=contexts,ar_queue", "+test=wrap", "+test=reset,reset_access,reset_entry",
                          "+test=late_beat,youngest_first,latency_spread,head_load"]},
   "spec": "doc/interface.rst",
   "model": "model/gather_splitter.py",

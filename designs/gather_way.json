@@ -58,7 +58,7 @@
       "+test=registers,idle_lag",
       "+test=contexts,ar_queue",
       "+test=wrap",
-      "+test=reset,reset_access",
+      "+test=reset,reset_access,reset_entry",
       "+test=late_beat,youngest_first,latency_spread,head_load"
     ]
   },

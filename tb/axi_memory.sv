@@ -197,6 +197,14 @@ module axi_memory
     return -1;
   endfunction
 
+  // A beat that present_beat could offer at the next edge, whatever hold says
+  function automatic logic beat_ready();
+    foreach (requests[id]) begin
+      if (requests[id].ready_cycle <= cycle + 1 && may_start(id)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void present_beat();
     int candidates [$];
     int id;

@@ -702,11 +702,12 @@ module gather_splitter_tb;
   endtask
 
   // RESET SEQUENCE
-  function automatic void push_blind_write(logic [11:0] addr, logic [31:0] value, int unsigned start_cycle);
+  function automatic void push_blind_access(logic write, logic [11:0] addr, logic [31:0] value,
+                                            int unsigned start_cycle);
     ahb_request_t request;
     request.select = 1'b1;
     request.trans = 2'b10;
-    request.write = 1'b1;
+    request.write = write;
     request.addr = addr;
     request.size = 3'd2;
     request.wdata = value;
@@ -726,8 +727,8 @@ module gather_splitter_tb;
     assertion_cycle = cycle;
     frst_n <= 1'b0;
     if (probe_ahb) begin
-      push_blind_write(ATTR_ADDR, 32'h7F, assertion + 2);
-      push_blind_write(ATTR_ADDR, 32'h55, assertion + length);
+      push_blind_access(1'b1, ATTR_ADDR, 32'h7F, assertion + 2);
+      push_blind_access(1'b1, ATTR_ADDR, 32'h55, assertion + length);
     end
     wait_cycle(assertion + length);
     frst_n <= 1'b1;
@@ -754,11 +755,12 @@ module gather_splitter_tb;
   endtask
 
   // A test that follows another in the same run starts from a reset of its own. Its first
-  // command is presented from cycle 2 of the reset, because cmd_ready may still be high in
-  // cycles 0 and 1 and a command taken then is dropped with the rest of the traffic.
+  // command is presented from cycle 1 of the reset, because cmd_ready may still be high in
+  // cycle 0, before the block has sampled frst_n, and a command taken then is dropped with the
+  // rest of the traffic.
   task automatic start(command_t first);
     if (frst_n) begin
-      send(first, cycle + 3);
+      send(first, cycle + 2);
       reset_block(INITIAL_RESET_CYCLES, 1'b0);
       return;
     end
@@ -1803,6 +1805,111 @@ module gather_splitter_tb;
     end while (command_queue.size() == 0 || !u_scoreboard.busy() || (reads && memories_idle()));
   endtask
 
+  // RESET ENTRY
+  string entry_misses [$];
+
+  function automatic logic beats_ready();
+    return g_memory[0].u_memory.beat_ready() && g_memory[1].u_memory.beat_ready() &&
+           g_memory[2].u_memory.beat_ready() && g_memory[3].u_memory.beat_ready();
+  endfunction
+
+  // Reset in traffic with ENABLE set. Every way holds its R beats, a command waits from cycle 0
+  // and a blind read of `addr` has its address phase in cycle 0. In cycle 1 cmd_ready must be
+  // low and the register port must give its reset response. The held beats are offered on every
+  // way in cycle 4, the first cycle of the partitions' reset, and must not be taken. Misses are
+  // collected so that one run names all of them.
+  task automatic reset_entry(int sources [$], logic [11:0] addr);
+    memory_settings_t settings;
+    int unsigned deadline;
+    int unsigned length;
+
+    // Bursts in flight with R held
+    settings = default_memory();
+    settings.arready_percent = 100;
+    settings.rvalid_percent = 100;
+    settings.hold = 1'b1;
+    set_memories(settings);
+    for (int burst = 0; burst < 3; burst++) send(random_command(sources[burst], 1'b1, 2, 8));
+    deadline = cycle + 400;
+    while (command_queue.size() != 0 || !cmd_ready || !beats_ready()) begin
+      @(negedge fclk);
+      if (cycle > deadline)
+        bench_fail($sformatf("cycle %0d: no moment for a reset on entry, %0d commands queued, cmd_ready %0d, R beats ready %0d",
+                             cycle, command_queue.size(), cmd_ready, beats_ready()));
+    end
+
+    // Cycle 0
+    send(random_command(sources[3], 1'b1, 2, 8), cycle + 1);
+    send(random_command(sources[4], 1'b1, 2, 8), cycle + 1);
+    push_blind_access(1'b0, addr, 32'd0, cycle + 1);
+    @(negedge fclk);
+    assertion_cycle = cycle;
+    frst_n <= 1'b0;
+    if (!cmd_valid || !cmd_ready || !ahb_hsel || ahb_htrans != 2'b10 || ahb_haddr != addr)
+      bench_fail($sformatf("cycle %0d: bench did not reach cycle 0 of reset with the command port open and a read of 0x%03h",
+                           cycle, addr));
+
+    // Cycle 1
+    wait_cycle(assertion_cycle + 1);
+    if (!cmd_valid) bench_fail($sformatf("cycle %0d: no command waiting in cycle 1 of reset", cycle));
+    if (cmd_ready)
+      entry_misses.push_back($sformatf("cycle %0d: cmd_ready high in cycle 1 with a command waiting", cycle));
+    if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != 32'd0)
+      entry_misses.push_back($sformatf("cycle %0d: read of 0x%03h gave hreadyout %0d hresp %0d hrdata 0x%08h in cycle 1", cycle,
+                                       addr, ahb_hreadyout, ahb_hresp, ahb_hrdata));
+
+    // Cycle 4
+    wait_cycle(assertion_cycle + 3);
+    settings.hold = 1'b0;
+    set_memories(settings);
+    wait_cycle(assertion_cycle + 4);
+    if (rvalid != 4'b1111)
+      bench_fail($sformatf("cycle %0d: R beats offered in cycle 4 of reset on ways %b only", cycle, rvalid));
+    if (rready != 4'b0000)
+      entry_misses.push_back($sformatf("cycle %0d: rready %b in cycle 4 with R beats offered", cycle, rready));
+    set_memories(default_memory());
+
+    // Release, with the waiting command taken in cycle 5
+    length = 8 + $urandom % 4;
+    wait_cycle(assertion_cycle + length);
+    frst_n <= 1'b1;
+    release_cycle = cycle;
+    enable_after_reset();
+  endtask
+
+  task automatic run_reset_entry();
+    int sources [$];
+    reset_hrdata_misses = 0;
+    entry_misses.delete();
+    set_memories(default_memory());
+    set_client(100);
+    pick_sources(sources, 8);
+    start(random_command(sources[0], 1'b1, 2, 8));
+    drain();
+
+    // Unmapped word, whose ERROR response must not begin
+    reset_entry(sources, 12'h018);
+    wait_cycles(100);
+    check_registers();
+    drain();
+    check_idle_registers();
+
+    // ID, whose value must not reach hrdata
+    reset_entry(sources, ID_ADDR);
+    drain();
+    check_idle_registers();
+
+    if (entry_misses.size() != 0) begin
+      string report;
+      report = $sformatf("reset entry, %0d misses", entry_misses.size());
+      foreach (entry_misses[index]) report = {report, "; ", entry_misses[index]};
+      bench_fail(report);
+    end
+    if (reset_hrdata_misses != 0)
+      bench_fail($sformatf("hrdata was not 0 in %0d cycles of reset, first in %s", reset_hrdata_misses,
+                           reset_hrdata_first));
+  endtask
+
   task automatic run_late_beat();
     memory_settings_t settings;
     set_client(100);
@@ -2330,6 +2437,7 @@ module gather_splitter_tb;
         "wrap": run_wrap();
         "reset": run_reset();
         "reset_access": run_reset_access();
+        "reset_entry": run_reset_entry();
         "late_beat": run_late_beat();
         "same_way": run_same_way();
         "head_load": run_head_load();
