@@ -267,8 +267,8 @@ module axi_memory
       arready <= !settings.hold_ar && (($urandom % 100) < settings.arready_percent);
     end
 
-    // Reset table: quiet from cycle 5 after assertion, rready high in cycle 5 after release
-    if (cycle >= 5 && !stage[5] && (arvalid || rready))
+    // Reset table: quiet from cycle 4 after assertion, rready high in cycle 5 after release
+    if (cycle >= 5 && (!stage[4] || !stage[5]) && (arvalid || rready))
       bench_fail($sformatf("%s arvalid %0d rready %0d while the port is in reset", where(), arvalid, rready));
     if (stage[5] && !stage[6] && !rready)
       bench_fail($sformatf("%s rready low in cycle 5 after reset release", where()));

@@ -362,12 +362,12 @@ module gather_splitter_tb;
       attr_shadow <= ATTR_RESET;
     end
 
-    // Register port: the slave's reset response, from cycle 2 of reset to cycle 1 after release.
+    // Register port: the slave's reset response, from cycle 1 of reset to cycle 1 after release.
     // Read data in reset is judged by reset_access alone, at its end.
-    if (cycle >= 2 && !stage[2] && (!ahb_hreadyout || ahb_hresp))
+    if (cycle >= 2 && (!stage[1] || !stage[2]) && (!ahb_hreadyout || ahb_hresp))
       bench_fail($sformatf("cycle %0d: hreadyout %0d hresp %0d while the register port is in reset, expected 1 and OKAY",
                            cycle, ahb_hreadyout, ahb_hresp));
-    if (cycle >= 2 && !stage[2] && ahb_hrdata != 32'd0) begin
+    if (cycle >= 2 && (!stage[1] || !stage[2]) && ahb_hrdata != 32'd0) begin
       if (reset_hrdata_misses == 0)
         reset_hrdata_first = $sformatf("cycle %0d (cycle %0d after assertion): hrdata 0x%08h", cycle,
                                        cycle - assertion_cycle, ahb_hrdata);
@@ -375,7 +375,7 @@ module gather_splitter_tb;
     end
 
     // Command port: quiet in reset, and only while ENABLE allows
-    if (cycle >= 2 && (!stage[2] || !stage[5]) && cmd_ready)
+    if (cycle >= 2 && (!stage[1] || !stage[5]) && cmd_ready)
       bench_fail($sformatf("cycle %0d: cmd_ready high while the command port is in reset", cycle));
     if (cycle >= 2 && !enable_shadow && !enable_before && cmd_ready)
       bench_fail($sformatf("cycle %0d: cmd_ready high two cycles after ENABLE was cleared", cycle));

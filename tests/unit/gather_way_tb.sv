@@ -164,6 +164,7 @@ module gather_way_tb;
   int read_time_max = 0;                        // longest time from AR to a read's last R beat
   int overtaken_max = 0;                        // most younger reads answered before an older one
   logic reset_sampled = 1'b0;                   // frst_n at the edge before the last
+  bit reset_entry_cycle = 1'b0;                 // the way's cycle 1 of reset, when the credit rule is not held
   logic credit_sampled = 1'b0;
   logic [3:0] frag_cache [SOURCES_USED][MAX_FRAGS];
   logic [2:0] frag_prot [SOURCES_USED][MAX_FRAGS];
@@ -250,7 +251,7 @@ module gather_way_tb;
     end
     expected = reset_sampled && (granted - arrived_in_bank[1] - freed_in_bank[0] < SLOTS / 2) && (granted - arrived_in_bank[0] - freed_in_bank[1] < SLOTS / 2)
                && (granted - presented < QUEUE_ENTRIES);
-    if (frag_credit !== expected) begin
+    if (frag_credit !== expected && !reset_entry_cycle) begin
       fail($sformatf("frag_credit %b, expected %b with %0d granted, %0d and %0d taken in to banks 0 and 1, %0d and %0d freed, %0d requests on AR", frag_credit, expected, granted,
                      arrived_in_bank[0], arrived_in_bank[1], freed_in_bank[0], freed_in_bank[1], presented));
     end
@@ -266,7 +267,7 @@ module gather_way_tb;
       granted++;
       credits++;
     end
-    if (granted - slots_freed > SLOTS || granted - presented > QUEUE_ENTRIES) begin
+    if ((granted - slots_freed > SLOTS || granted - presented > QUEUE_ENTRIES) && !reset_entry_cycle && reset_sampled) begin
       fail("credits beyond the free slots or the free AR queue entries");
     end
     if (sent > granted) fail("more fragments than credits");
@@ -757,11 +758,18 @@ module gather_way_tb;
       step();
     end
     frst_n <= 1'b0;
-    // cycle i + 1 after the edge that takes frst_n low
+    // cycle i + 1 after the edge that takes frst_n low. In cycle 1 a request that left the AR store
+    // in cycle 0 is dropped from AR with arvalid, so the bench cannot count its store entry, and
+    // the interface gives frag_credit low only from cycle 2.
     for (int i = 0; i < 10; i++) begin
       @(negedge fclk);
+      reset_entry_cycle = i == 0;
       check_credit();
-      if (i >= 1 && (m_axi_arvalid || m_axi_rready || beat_valid || tok_out_valid || frag_credit)) begin
+      reset_entry_cycle = 1'b0;
+      if (m_axi_arvalid || m_axi_rready) begin
+        fail($sformatf("memory port active in cycle %0d after reset", i + 1));
+      end
+      if (i >= 1 && (beat_valid || tok_out_valid || frag_credit)) begin
         fail($sformatf("port active in cycle %0d after reset", i + 1));
       end
       // the memory and the spine keep driving for a while, which the way must ignore

@@ -98,25 +98,18 @@ if wanted token_holders; then
 fi
 
 # WAY RESET ENTRY
-# rready must be low from cycle 1 of the way's own reset. arvalid still rises in cycle 1 when a
-# request reaches the AR register in cycle 0, while the way's logic and a fabric port reset through
-# the same stages are in reset, which AXI4 does not allow. That case is a listed miss: the run must
-# fail with its known message, and a run that passes fails the unit run, so that the miss is closed.
+# arvalid and rready must be low from cycle 1 of the way's own reset, with a request reaching the AR
+# register in cycle 0.
 if wanted way_reset; then
   reset_files="rtl/rob_ram.sv rtl/frag_table_ram.sv rtl/frag_intake.sv rtl/axi_read_master.sv rtl/frag_table.sv rtl/reorder_buffer.sv rtl/delivery.sv rtl/gather_way.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv tests/unit/way_reset_tb.sv"
   if (ulimit -v 8388608 && verilator $common -Wno-INITIALDLY --timescale 1ns/1ps --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 $reset_files --top-module way_reset_tb --Mdir "$out/way_reset" -o sim) > "$out/way_reset.build.log" 2>&1; then
     log="$out/way_reset.log"
-    "$out/way_reset/sim" > "$log" 2>&1 || true
-    if grep -q 'WAY RESET FAIL: rready' "$log"; then
-      grep 'WAY RESET FAIL: rready' "$log" | head -3
-      echo "FAIL: way_reset"
-      status=1
-    elif grep -q 'WAY RESET FAIL: arvalid high in cycle 1 of reset' "$log"; then
-      echo "way_reset: rready low from cycle 1 of reset"
-      echo "listed miss: $(grep 'WAY RESET FAIL: arvalid' "$log" | head -1)"
+    if "$out/way_reset/sim" > "$log" 2>&1 && grep -q 'WAY RESET PASS' "$log" && ! grep -q 'WAY RESET FAIL' "$log"; then
+      echo "way_reset: arvalid and rready low from cycle 1 of reset"
     else
-      grep -v '^- ' "$log" | tail -5
-      echo "FAIL: way_reset arvalid no longer fails as listed"
+      grep 'WAY RESET FAIL' "$log" | head -3
+      tail -3 "$log"
+      echo "FAIL: way_reset"
       status=1
     fi
   else
