@@ -7,7 +7,8 @@ the requirements and the plan. They worked concrete cases through it
 and reported only faults that they could show with a failing case.
 A second review of the revised plan found four more faults (S1 to S4), and a
 review of the changes made during the trial netlist found five more (R9 to
-R13), and a review of their fixes four more (R14 to R17). The plan and Gather
+R13), a review of their fixes four more (R14 to R17), and a review of the fix
+of R14 and of the reset entry change two more (R18 and R19). The plan and Gather
 splitter interface carry every fix below.
 
 .. list-table::
@@ -242,7 +243,7 @@ splitter interface carry every fix below.
      - Serious
      - Each table bank keeps a free slot ready, and an arriving fragment takes
        the one of the bank that a promoted head does not read in that cycle.
-       The head's read then goes ahead in its promotion cycle, at least seven
+       The head's read then goes ahead in its promotion cycle, at least six
        cycles before a beat that the latency rule covers is marked, and the
        retry of refused reads is gone. A credit stands for a free slot in
        each bank, so a way holds 127 fragments at most. Alternate banks alone
@@ -301,6 +302,27 @@ splitter interface carry every fix below.
        ``expect + 1,039`` and all 1,045 fit a window of 1,045 numbers. Twelve
        bits stay enough.
      - Reasoning in the plan (Sequence number width)
+   * - R18. ``arvalid`` high while the fabric's port is in reset
+     - A fragment reaches the way's pins two cycles before its ``frst_n`` is
+       sampled low, so its request moves to the AR register in the way's
+       cycle 0 of reset. ``arvalid`` is then high in the way's cycle 1 (the
+       block's cycle 4), when the fabric's port, reset through the same four
+       stages, is in reset. AXI4 wants ``arvalid`` low in reset. No data goes
+       wrong, since both sides drop the request.
+     - Minor
+     - ``arvalid`` takes the partition's reset pin into its next value, as
+       ``rready`` does, so both are low from the way's cycle 1.
+     - Unit case ``way_reset``; the memory model's quiet check from cycle 4
+   * - R19. The benches checked the new quiet cycles late
+     - The top bench checked ``cmd_ready`` and the register port's reset
+       response from cycle 2 and the memory ports from cycle 5, and the
+       partition bench its memory port from the way's cycle 2, so the cycles
+       of the reset entry change were held only by ``reset_entry``.
+     - Minor
+     - Each monitor starts at the port's first quiet cycle. On the RTL before
+       the change they fail every chained bench run and two of three
+       partition seeds.
+     - Every bench run, ``make unit``
 
 The reviewers also worked these cases and found no fault: the 12-bit sequence
 window, the partition area at 54%, the pin counts on the spine edge and the
@@ -327,5 +349,19 @@ beat, the head queues' deadlock argument, and the reset tables of the way and
 the top cycle by cycle. A second review, of the fixes of R14 to R17, found
 that the round robin's first restated bound did not hold either, which the
 R15 row now gives as the RTL builds it. Its other findings were about the
-fix of R14, which was taken out. R14 has since been fixed as its row gives,
-and that fix, like those of R15 to R17, has had no review.
+fix of R14, which was taken out. R14 has since been fixed as its row gives.
+
+A third review read the fix of R14 and the reset entry change. It found R18
+and R19, and worked these cases without a fault: a table read and an intake
+write in one bank (never, since the only read is a promotion and the write
+then takes the other bank), a slot given twice or leaked, and a credit
+granted beyond a bank's room, each by reasoning and by a random test of
+``frag_intake`` alone (1,000 seeds of 20,000 cycles, not kept); a promotion
+and a free of one slot in the same cycle; both banks nearly full; the reset
+state of ``frag_intake``; and the reset tables of the block and the way after
+assertion and release, for full and 8-cycle resets, traced by hand. It found
+the plan's margin for a promoted head's table read one cycle too high, now
+corrected (five cycles to the R handshake, six to spare). It did not time the
+path from a promotion to the slot choice, run the gate-level netlists or look
+at scan. The fixes of R15 to R17, which restate bounds in the documents, have
+had no review of their own.

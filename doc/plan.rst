@@ -263,8 +263,8 @@ promoted behind a released one reads the table in its promotion cycle, and
 that read always has its bank (Memories). The released head's last beat was
 decided in the cycle before the promotion, so it leaves the return port five
 cycles after the promotion at the earliest, and a beat of the new head that
-is due at its R handshake has that handshake six or more cycles after the
-promotion. The entry is then loaded with at least seven cycles to spare.
+is due at its R handshake has that handshake five or more cycles after the
+promotion. The entry is then loaded with at least six cycles to spare.
 Before the fix of design review row R14, a stream of fragments could keep the
 read off its bank in every cycle.
 
@@ -1156,7 +1156,7 @@ check the reset table's quiet and accept cycles.
        reads 8 (seven requests in the store and one in the AR register).
    * - ``wrap``
      - Sequence numbers wrapping past 4,095 within and across bursts.
-   * - ``reset,reset_access``
+   * - ``reset,reset_access,reset_entry``
      - Reset in mid-traffic, each port's quiet and accept cycles, and an AHB
        access and a command in the first cycle that each port allows. Then
        three more resets in mid-traffic, the shortest of 8 cycles among them.
@@ -1167,7 +1167,12 @@ check the reset table's quiet and accept cycles.
        cycle 5, ``ret_ready`` is high from cycle 0 and each way's first R beat
        is taken in the cycle it is offered. The register port's response in
        reset (``hreadyout`` high, OKAY, ``hrdata`` 0) is checked in every run,
-       ``hrdata`` by this test alone.
+       ``hrdata`` by this test alone. ``reset_entry`` then resets the block
+       twice in traffic with ``ENABLE`` set, a command waiting and R beats
+       held back until each way can offer one in cycle 4: ``cmd_ready`` must
+       be low in cycle 1, a read of an unmapped word and one of ``ID`` with
+       address phases in cycle 0 must see the reset response in cycle 1, and
+       every ``rready`` must be low in cycle 4.
    * - ``late_beat,youngest_first,latency_spread``
      - A fragment whose second beat arrives late while other sources wait in
        the same way. Then memories that always answer the youngest read that
@@ -1186,8 +1191,12 @@ There are two reset inputs: the block's ``frst_n`` and the partition's own
 bench cannot reset a partition alone, so the partition's reset is tested in
 its unit bench (``make unit``). Each reset is asserted in mid-traffic, and
 every port that takes transfers then gets one in the first cycle that the
-reset tables of Gather splitter interface allow. Ports that only present
-(``ret_``, AR) are checked for quiet cycles in every run.
+reset tables of Gather splitter interface allow. Every port's quiet cycles
+after assertion are checked in every run, from cycle 1 for ``cmd_`` and
+``ahb_``, from cycle 4 for ``arvalid`` and ``rready``, and from the way's cycle
+1 for the partition's ``m_axi_`` port. ``reset_entry`` and the unit case
+``way_reset`` (a request that reaches the AR register in the way's cycle 0 of
+reset) offer a transfer in the first quiet cycle of each of these ports.
 
 .. list-table::
    :header-rows: 1
