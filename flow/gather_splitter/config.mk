@@ -114,6 +114,12 @@ export SCAN_RESET_PORT = frst_n
 # 0.72 M of demand against 1.66 M).
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
+# On the partition views of 2026-12-25 the routability pass's first revert to its snapshot made the
+# placer diverge (GPL-0307 at iteration 400, HPWL up 11.8% in ten iterations), and without the
+# routability pass the cells spread out to 793k um of HPWL. A step coefficient of at most 1.0 kept
+# every step small: overflow 0.10 at iteration 2,070 and all unit regions at 0.10 by 8,361, HPWL
+# 279k um, 6.3 minutes at 4 threads.
+export MAX_PLACE_STEP_COEF = 1.0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/release_units.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place_repair.tcl
