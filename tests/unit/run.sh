@@ -15,7 +15,7 @@ wanted() {
   return 1
 }
 
-common="--binary --timing -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -j 2 -Irtl rtl/gather_pkg.sv tests/unit/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv"
+common="--binary --timing -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -j 2 -Irtl -Itests/unit rtl/gather_pkg.sv tests/unit/models/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv"
 status=0
 
 run() {
