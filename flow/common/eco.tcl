@@ -585,13 +585,24 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -
 # net8429 (u_delivery/_21780_/B1, 77 um from its BUFx8) stayed at 344 ps against 320 and had 65.6 ps
 # of slack only once the first round's repair was routed, and its driver was sized up again in every
 # round, so no round could stand.
+# The setup repair swaps commutative inputs, so a pin listed before it may now carry another net: such
+# a pin is left alone. Buffered from the net it was listed on, it had its new net replaced, and two
+# inputs of one gate then read the same signal (ECO round 1 of the partition, 2026-12-25 22:16:
+# u_delivery/_30988_ lost its C input, and sign-off's equivalence check failed on seven head_q
+# registers).
 set far_buffered {}
 set far_left {}
+set far_swapped {}
 foreach entry $far_nets {
   lassign $entry net driver
   lassign [$driver getAvgXY] found driver_x driver_y
   foreach load [dict get $far_pins [$net getName]] {
     set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    set load_net [$load getNet]
+    if {$load_net eq "NULL" || [$load_net getId] != [$net getId]} {
+      lappend far_swapped $load_name
+      continue
+    }
     if {[catch {get_property [get_pins [string map {\\ ""} $load_name]] slack_max} load_slack] ||
         $load_slack < $::env(ECO_SPLIT_SLACK_PS)} {
       lappend far_left $load_name
@@ -610,7 +621,8 @@ foreach entry $far_nets {
 }
 global_connect
 utl::info FLW 815 "Far pins: [llength $far_buffered] buffered halfway from their driver: [lrange $far_buffered 0 9];\
-  [llength $far_left] left with too little slack: [lrange $far_left 0 9]"
+  [llength $far_left] left with too little slack: [lrange $far_left 0 9];\
+  [llength $far_swapped] moved to another net by the setup repair: [lrange $far_swapped 0 9]"
 # Hold is repaired with scan_en free again, so that the scan paths are repaired too.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
