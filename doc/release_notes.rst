@@ -44,8 +44,9 @@ Contents
   table and a record of each run that decided something.
 
 The RTL was frozen at commit "Return pipe resets ret_last and ret_error" and
-has since changed for the review findings R9 to R13 and for one failing bench
-test (the register port reads 0 while it is in reset).
+has since changed for the review findings R9 to R14 and R18, for one failing
+bench test (the register port reads 0 while it is in reset), and so that every
+port is quiet from the first cycle in which the logic behind it is in reset.
 
 Release run
 -----------
@@ -180,10 +181,12 @@ Open items
 These stand in ``signoff/pending`` or in the README, and are open at this
 draft:
 
-- The partition's utilization at the floorplan was 54.76% against 54% (53.5 to
-  54.5%) since the read window of R10 and R11, with the outline frozen. With
-  the fix of R14 it is 54.12% (partition build of 2026-12-25 11:06), which
-  the own floorplan check of ``make signoff-physical`` has not yet read.
+- The partition's ECO rounds did not close setup on the current RTL: the
+  routed database read -70.0 ps before them and -69.2 ps and -71.8 ps after
+  the threshold swaps of rounds 1 and 2, because the long nets of the list
+  head's load path routed far slower than the rounds estimated (run record of
+  the clean-checkout build of 418d8bf). Neither level has been signed off on
+  the current RTL.
 - The signed-off databases were not built by one ``make signoff``: the
   partition had three ECO rounds and one threshold swap, the top four rounds
   with a swap after each, run by hand, where ``make way-eco`` and
@@ -197,19 +200,18 @@ draft:
   setup path runs through one of them.
 - ``flow/gather_splitter/pre_clock_tree.tcl`` keeps its own copy of the clock
   gate clone code that ``flow/common/clone_gates.tcl`` holds.
-- Four mutants survive, none of which changes an output (the run record of
-  the mutant survivors gives each).
+- Three mutants survive at the top in the CI run of 418d8bf, and one in the
+  partition on the RTL before R14, none of which changes an output (the run
+  record of the mutant survivors gives each).
 - A review of the fixes of R9 to R13 found R14 to R17. R14 was serious: a
   list head's fragment table read lost its bank to every same-bank fragment
   write, so a stream of fragments into one bank could hold a due beat back
   past the 8-cycle rule. A first fix did not fit the frozen outline and was
   taken out. The second gives an arriving fragment the bank that no head
-  reads in that cycle and takes 95.7 um² off the partition at the floorplan;
-  the partition has been built with it to detailed route only. R15 to R17
-  were fixed in the interface and the plan, with tests. None of these fixes
-  has had a review of its own.
-- Neither sign-off configuration sets a power window, so the power figure
-  averages the workload run's start and drain with its steady traffic.
+  reads in that cycle, and the partition's utilization at the floorplan is
+  54.03%, inside 54% (53.5 to 54.5%). A review of that fix and of the reset
+  entry change found R18 and R19, both fixed. R15 to R17 were fixed in the
+  interface and the plan, with tests, and have had no review of their own.
 - The SoC's bump map is not known, so the IR drop rests on an assumed bump
   array and must be run again. Current density is not checked, and no scan
   test patterns are delivered.

@@ -587,6 +587,42 @@ and cells are placed cells without taps.
      - 0
      - 5,094 (floorplan)
      - 
+   * - ``gather_way`` ``base`` 2026-12-25 20:22, clean checkout of ``7405bdc``
+     - detailed route, stopped :sup:`54`
+     - 
+     - 
+     - 
+     - 0 edges
+     - not routed
+     - 
+     - 
+   * - ``gather_way`` ``base`` 2026-12-25 21:03, clean checkout of ``418d8bf``
+     - ECO round 2, logic broken :sup:`55`
+     - -71.8 :sup:`11`
+     - -459.2
+     - +5.5 :sup:`11`
+     - 0 edges
+     - 0
+     - 5,780
+     - 40,027
+   * - ``gather_splitter`` ``base`` 2026-12-25 22:31, the build of note 55 at ``98e80c4``
+     - one ECO round by hand :sup:`56`
+     - +21.3 (functional mode)
+     - 
+     - +8.1
+     - 0 edges
+     - 0
+     - 7,891
+     - 47,798
+   * - ``gather_way`` ``eco_fix`` 2026-12-26 01:11, from the routed database of note 55
+     - ECO round 1 with the far pin fix :sup:`57`
+     - ECO_FIX_WNS
+     - ECO_FIX_TNS
+     - ECO_FIX_HOLD
+     - 
+     - ECO_FIX_DRC
+     - 
+     - 
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -760,11 +796,28 @@ and cells are placed cells without taps.
     report, before any ECO round, read setup -60.9 ps (TNS -3,657.9 ps,
     ``u_delivery/advance_one_hot_q[40]`` to ``successor_valid_q[18]``),
     where the build of note 50 read -51.9 ps at the same point.
+54. ``make signoff CORES=14`` from a clean checkout of the reset entry change,
+    on a machine whose build folder was new. Global route: 523,910 um with no
+    overflow. Stopped during detailed route, when a review of the change
+    found R18 (``arvalid`` in the fabric's reset).
+55. ``make signoff CORES=14`` from a clean checkout of 418d8bf
+    (``rebuild_418d8bf.rst``): routed to 0 violations in 1 hour 12 minutes
+    (setup -70.0 ps before the ECO), then two ECO rounds at 6 threads. The
+    far pin pass of round 1 broke the logic of seven gates, found by the
+    sign-off run of the round 2 database (equiv, rtl and gatesim fail);
+    slack, hold and area are that run's. Stopped at 01:11 in round 3.
+56. The top's global placement diverged in the run of note 55 (GPL-0307,
+    ``top_gp_step.rst``); placed again by hand at 4 threads with the step
+    coefficient at 1.0, then ``make top-route-early CORES=9``: global route
+    505,120 um with no overflow, detailed route 36.6 minutes to 0. One ECO
+    round by hand at 9 threads on the routed partition's views; slack and
+    hold are the threshold swap's functional-mode timing of its routed
+    database.
+57. Round 1 of the partition's ECO, run again from the routed database of note
+    55 with the far pin fix at 10 threads. It left the seven swapped pins
+    alone, and its logic before the route passed sign-off's equivalence check.
+    ECO_FIX_NOTE
 
-Records
--------
-Records
--------
 Records
 -------
 
@@ -814,14 +867,18 @@ Records
 - ECO far pin and the rounds that could not stand: ``eco_far_pin.rst``
 - Clean-checkout ``make signoff`` of 2026-12-25 07:36: ``clean_checkout.rst``
 - Partition build with the fix of review finding R14: ``r14_fix_build.rst``
+- Reset entry change, its tests and their failing runs: ``reset_entry.rst``
+- Top global placement divergence and the step coefficient: ``top_gp_step.rst``
+- Clean-checkout ``make signoff`` of 418d8bf and the far pin fault: ``rebuild_418d8bf.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and
-``gather_way_routed.png`` and ``gather_splitter_routed.png`` by ``make images-routed``
-from the final databases of 2026-12-24 (the partition's run ``base`` from trial
-``p3`` with three ECO rounds and the threshold swap; the top's run ``base`` from
-trial ``t7``, drawn at 18:20), and ``gather_splitter_gds.png`` by ``make images-gds``
-from the top's merged GDS of the same run.
+``gather_way_routed.png`` by ``make images-routed`` from the partition's final
+database of 2026-12-24 (run ``base`` from trial ``p3`` with three ECO rounds and
+the threshold swap). ``gather_splitter_routed.png`` was drawn with the same
+command from the top of note 56 after its ECO round (2026-12-26 01:21), and
+``gather_splitter_gds.png`` by ``make images-gds`` from the top's merged GDS of
+2026-12-24 (run ``base`` from trial ``t7``).
 
 Trial figures
 -------------
