@@ -79,7 +79,7 @@ models carry fault variants of their own, each with one rule dropped, which
 The sign-off bench's other checkers are held by sign-off's mutants.
 
 The CI floorplan check's utilization, 2026-12-25
------------------------------------------------
+------------------------------------------------
 
 CI reads the floorplan check with the pending list, where a failing item that a
 row names prints OPEN and does not fail. ``make check-floorplan-fault`` takes a

@@ -615,12 +615,12 @@ and cells are placed cells without taps.
      - 7,891
      - 47,798
    * - ``gather_way`` ``eco_fix`` 2026-12-26 01:11, from the routed database of note 55
-     - ECO round 1 with the far pin fix :sup:`57`
-     - ECO_FIX_WNS
-     - ECO_FIX_TNS
-     - ECO_FIX_HOLD
+     - ECO round 1 with the far pin fix, routing :sup:`57`
+     - +20.7 (estimate before the route)
      - 
-     - ECO_FIX_DRC
+     - +8.0 (the same)
+     - 
+     - 3 (:sup:`10`)
      - 
      - 
 
@@ -816,7 +816,8 @@ and cells are placed cells without taps.
 57. Round 1 of the partition's ECO, run again from the routed database of note
     55 with the far pin fix at 10 threads. It left the seven swapped pins
     alone, and its logic before the route passed sign-off's equivalence check.
-    ECO_FIX_NOTE
+    Its route was at 3 violations after 40 minutes when the session landed;
+    its routed timing is unread.
 
 Records
 -------

@@ -93,7 +93,8 @@ listed the seven pins and left them alone::
 
 and its database, written before the route by a copy of the script that
 stops there, passed sign-off's equivalence check (``--only equiv``, 6 of 6
-items).
+items). Its whole route, at 10 threads from 01:16, was at 3 violations at
+01:56, when the session landed, so its routed timing is unread.
 
 The same sign-off run also failed slew (19 pins, worst ``eco_split_17/A``
 0.729 ns at SS against 0.32) and setup (-71.8 ps at SS, 8 endpoints).

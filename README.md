@@ -28,7 +28,9 @@ equivalence on seven `head_q` registers: the ECO's far pin pass had buffered pin
 repair had just swapped to another input net, so two inputs of a gate read one signal. That fault
 of `flow/common/eco.tcl` is fixed (commit 74e44ac), and the run was stopped at 01:11, because
 its partition database was wrong ([runs/rebuild_418d8bf.rst](runs/rebuild_418d8bf.rst)). No
-level has been signed off on the current RTL. ECO_FIX_STATUS
+level has been signed off on the current RTL. Round 1 of the partition's ECO was run again with the fix from the routed
+database: it left the seven swapped pins alone, its logic passed sign-off's equivalence check before
+the route, and its route was at 3 violations when this landed, so its timing is unread.
 
 On the RTL before R14, both levels ended SIGNOFF PASS (the partition's whole sign-off run of
 2026-12-24 20:52 and its clean-checkout rebuild of 2026-12-25 07:36, the top's of 2026-12-25 05:02),
