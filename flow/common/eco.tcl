@@ -423,6 +423,11 @@ if {[info exists ::env(ECO_CLOCK_EARLY_PS)]} {
 # a buffer at its centre, so that each new net is short. The new nets have no parasitics in this
 # session, so a net is split only where the path through it has ECO_SPLIT_SLACK_PS of setup slack
 # to spare for the buffer; the rest are listed.
+# A net with ECO_SPLIT_FAR_PINS or more pins over the limit is split whatever its slack, and its
+# clusters within half the span of the driver stay on the driver's net. The far pin pass below gives
+# each pin a buffer of its own and leaves the net as long as it was: in the partition's first round
+# of 25 December, u_delivery/net6378 (a BUFx24 with 29 loads over 363 um) kept 637 ps of slew and
+# 212 ps of wire delay to u_delivery/_30988_/C, on the worst path, after seven such buffers.
 proc split_by_place {iterms limit span} {
   set xs {}
   set ys {}
@@ -456,6 +461,7 @@ set split_nets {}
 set unsplit {}
 set split_buffers 0
 set far_nets {}
+set critical_nets {}
 set wire_bound {}
 set wire_bound_pins [slew_violators]
 set far_pins [dict create]
@@ -490,13 +496,22 @@ foreach net [lsort -unique $wire_bound] {
     continue
   }
   set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  set many_far [expr {[llength [dict get $far_pins [$net getName]]] >= $::env(ECO_SPLIT_FAR_PINS)}]
   if {[llength $loads] < 2 ||
       [catch {get_property [get_pins [string map {\\ ""} $driver_name]] slack_max} driver_slack] ||
       $driver_slack < $::env(ECO_SPLIT_SLACK_PS)} {
-    lappend far_nets [list $net $driver]
-    continue
+    if {!$many_far || [llength $loads] < 2} {
+      lappend far_nets [list $net $driver]
+      continue
+    }
+    lappend critical_nets [$net getName]
+    set keep_near 1
+  } else {
+    set keep_near 0
   }
   lappend split_nets [$net getName]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set near [expr {$::env(ECO_SPLIT_SPAN_UM) * $dbu / 2}]
   foreach cluster [split_by_place $loads $::env(ECO_SPLIT_LOADS) [expr {$::env(ECO_SPLIT_SPAN_UM) * $dbu}]] {
     set sum_x 0
     set sum_y 0
@@ -505,6 +520,11 @@ foreach net [lsort -unique $wire_bound] {
       incr sum_x $x
       incr sum_y $y
     }
+    set centre_x [expr {$sum_x / [llength $cluster]}]
+    set centre_y [expr {$sum_y / [llength $cluster]}]
+    if {$keep_near && abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $near} {
+      continue
+    }
     lassign [new_buffer $block $split_master eco_split] buffer branch
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
@@ -512,14 +532,15 @@ foreach net [lsort -unique $wire_bound] {
       $load disconnect
       $load connect $branch
     }
-    $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED
     incr split_buffers
   }
 }
 global_connect
 set far_names [lmap entry $far_nets {[lindex $entry 0] getName}]
-utl::info FLW 798 "Wire-bound nets: [llength $split_nets] split with $split_buffers buffers;\
+utl::info FLW 798 "Wire-bound nets: [llength $split_nets] split with $split_buffers buffers,\
+  [llength $critical_nets] of them for their far pins without the slack: [lrange $critical_nets 0 9];\
   [llength $far_nets] left to the far pin pass: [lrange $far_names 0 9];\
   [llength $unsplit] without a driver: [lrange $unsplit 0 9]"
 
