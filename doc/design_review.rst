@@ -8,7 +8,8 @@ and reported only faults that they could show with a failing case.
 A second review of the revised plan found four more faults (S1 to S4), and a
 review of the changes made during the trial netlist found five more (R9 to
 R13), a review of their fixes four more (R14 to R17), and a review of the fix
-of R14 and of the reset entry change two more (R18 and R19). The plan and Gather
+of R14 and of the reset entry change two more (R18 and R19). A review of the
+fixes of R15 to R17 found none. The plan and Gather
 splitter interface carry every fix below.
 
 .. list-table::
@@ -363,5 +364,16 @@ assertion and release, for full and 8-cycle resets, traced by hand. It found
 the plan's margin for a promoted head's table read one cycle too high, now
 corrected (five cycles to the R handshake, six to spare). It did not time the
 path from a promotion to the slot choice, run the gate-level netlists or look
-at scan. The fixes of R15 to R17, which restate bounds in the documents, have
-had no review of their own.
+at scan.
+
+A review of the fixes of R15 to R17 found no fault. It held the round robin
+to the bound of R15 in 3,000 random runs of the partition with tokens leaving
+and returning on the sender lanes and late second beats (not kept), and saw
+the same runs fail in 235 of 300 seeds on a copy of the RTL that moves the
+position a cycle later. It showed that a beat covered by the latency rule of
+R16 is always read from the macros, since a read from the input buffer needs
+a push in a cycle that the rule keeps free, and timed such a read at 4 cycles
+to the ``beat_`` pins in a partition case of its own. It counted at most five
+picked beats in the return path under back-pressure, as R17's window
+assumes. It did not drive the park lane or a later ``frag_token`` in the
+random runs, nor four ways in contention at the top.

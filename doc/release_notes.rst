@@ -211,7 +211,8 @@ draft:
   reads in that cycle, and the partition's utilization at the floorplan is
   54.03%, inside 54% (53.5 to 54.5%). A review of that fix and of the reset
   entry change found R18 and R19, both fixed. R15 to R17 were fixed in the
-  interface and the plan, with tests, and have had no review of their own.
+  interface and the plan, with tests, and a review of those fixes found no
+  fault.
 - The SoC's bump map is not known, so the IR drop rests on an assumed bump
   array and must be run again. Current density is not checked, and no scan
   test patterns are delivered.
