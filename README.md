@@ -133,10 +133,9 @@ that target). `build/` holds every result and is not committed.
   the FIGURE lines `steady_start_ns` and `steady_end_ns` (517 to 3,406 ns of the 3,816 ns run),
   in both sign-off configurations. The partition's IR drop from it is 0.37% (sign-off run of
   2026-12-26 00:59); the top's and the sum of both levels have not been measured with it.
-- A probe of the partition's views of 2026-12-25 (RTL before R14) found that 20 of its outputs
-  reach their pins through 10 to 35 fF of wire from their output buffers (`scan_out[7]` 35 fF;
-  `beat_data[187]` 27 fF, 213 ps of slew at the pin at SS). The views carry that wire as the pins'
-  capacitance. It has not been read again on the new build.
+- On the routed partition of 2026-12-26, before its ECO, 24 of its 375 outputs reach their pins through 10 fF or more of wire from
+  their output buffers, up to 32.9 fF (`beat_data[170]`; `frag_credit` 29.3 fF, `scan_out[6]`
+  28.7 fF). The views carry that wire as the pins' capacitance.
 - `flow/gather_splitter/pre_clock_tree.tcl` still carries its own copy of the clock gate clone
   code that `flow/common/clone_gates.tcl` holds for the partition (the two differ in the clone
   nets' signal type and the slew limit), found by `duplicates`.
@@ -148,4 +147,5 @@ that target). `build/` holds every result and is not committed.
   its tie sets).
 - The latency rule gives no bound under contention. The largest wait seen in the bench runs is 235
   cycles, in `contexts,ar_queue`.
-- The fixes of R15 to R17, which restate bounds in the documents, have had no review of their own.
+- A review of the fixes of R15 to R17 found no fault. It did not drive the park lane or a later
+  `frag_token` in its random runs, nor four ways in contention at the top (design review).
