@@ -423,11 +423,14 @@ if {[info exists ::env(ECO_CLOCK_EARLY_PS)]} {
 # a buffer at its centre, so that each new net is short. The new nets have no parasitics in this
 # session, so a net is split only where the path through it has ECO_SPLIT_SLACK_PS of setup slack
 # to spare for the buffer; the rest are listed.
-# A net with ECO_SPLIT_FAR_PINS or more pins over the limit is split whatever its slack, and its
-# clusters within half the span of the driver stay on the driver's net. The far pin pass below gives
-# each pin a buffer of its own and leaves the net as long as it was: in the partition's first round
-# of 25 December, u_delivery/net6378 (a BUFx24 with 29 loads over 363 um) kept 637 ps of slew and
-# 212 ps of wire delay to u_delivery/_30988_/C, on the worst path, after seven such buffers.
+# A net with ECO_SPLIT_FAR_PINS or more pins over the limit is split whatever its slack. Only those
+# pins move, in clusters of up to twice the span, each behind a buffer at the point of its cluster's
+# bounding box nearest the driver, so that one wire crosses to each cluster. The far pin pass below
+# gives each pin a buffer of its own and leaves the net as long as it was: in the partition's first
+# round of 25 December, u_delivery/net6378 (a BUFx24 with 29 loads over 363 um) kept 637 ps of slew
+# and 212 ps of wire delay to u_delivery/_30988_/C, on the worst path, after seven such buffers.
+# Buffers at the clusters' centres instead (round 1 of 26 December) left the driver with a wire to
+# each cluster across the reorder buffer column, and 494 ps at eco_split_10/A.
 proc split_by_place {iterms limit span} {
   set xs {}
   set ys {}
@@ -505,25 +508,30 @@ foreach net [lsort -unique $wire_bound] {
       continue
     }
     lappend critical_nets [$net getName]
-    set keep_near 1
+    set targets [dict get $far_pins [$net getName]]
+    set span [expr {2 * $::env(ECO_SPLIT_SPAN_UM) * $dbu}]
+    set at_entry 1
   } else {
-    set keep_near 0
+    set targets $loads
+    set span [expr {$::env(ECO_SPLIT_SPAN_UM) * $dbu}]
+    set at_entry 0
   }
   lappend split_nets [$net getName]
   lassign [$driver getAvgXY] found driver_x driver_y
-  set near [expr {$::env(ECO_SPLIT_SPAN_UM) * $dbu / 2}]
-  foreach cluster [split_by_place $loads $::env(ECO_SPLIT_LOADS) [expr {$::env(ECO_SPLIT_SPAN_UM) * $dbu}]] {
-    set sum_x 0
-    set sum_y 0
+  foreach cluster [split_by_place $targets $::env(ECO_SPLIT_LOADS) $span] {
+    set xs {}
+    set ys {}
     foreach load $cluster {
       lassign [$load getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
+      lappend xs $x
+      lappend ys $y
     }
-    set centre_x [expr {$sum_x / [llength $cluster]}]
-    set centre_y [expr {$sum_y / [llength $cluster]}]
-    if {$keep_near && abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $near} {
-      continue
+    if {$at_entry} {
+      set buffer_x [expr {min(max($driver_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+      set buffer_y [expr {min(max($driver_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    } else {
+      set buffer_x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set buffer_y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
     }
     lassign [new_buffer $block $split_master eco_split] buffer branch
     [$buffer findITerm A] connect $net
@@ -532,7 +540,7 @@ foreach net [lsort -unique $wire_bound] {
       $load disconnect
       $load connect $branch
     }
-    $buffer setLocation $centre_x $centre_y
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     incr split_buffers
   }

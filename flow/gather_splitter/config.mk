@@ -192,8 +192,8 @@ export ECO_SPLIT_CELL = BUFx4f_ASAP7_75t_L
 export ECO_SPLIT_LOADS = 12
 export ECO_SPLIT_SPAN_UM = 30
 export ECO_SPLIT_SLACK_PS = 60
-# A net with three or more pins over the limit is split whatever its slack, its clusters near the
-# driver left on the driver's net.
+# A net with three or more pins over the limit has those pins split off whatever its slack, in
+# clusters within twice the span, each buffered from the cluster's side nearest the driver.
 export ECO_SPLIT_FAR_PINS = 3
 # A driver step that takes less than 5% off its net's worst pin is taken back: the wire sets it.
 export ECO_SLEW_STEP_GAIN = 0.05
