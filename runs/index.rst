@@ -623,6 +623,24 @@ and cells are placed cells without taps.
      - 3 (:sup:`10`)
      - 
      - 
+   * - ``gather_way`` ``base`` 2026-12-26 02:20, clean checkout of ``fe2f3c4``
+     - routed, before the ECO :sup:`58`
+     - -70.0 :sup:`1`
+     - -4,408.2 :sup:`1`
+     - -2.7 :sup:`1`
+     - 0 edges
+     - 0
+     - 
+     - 
+   * - ``gather_way`` ``base`` 2026-12-26, ECO rounds 1 to 3
+     - ECO, signed off but for one clock leaf :sup:`59`
+     - +4.2 :sup:`11`
+     - 0
+     - +7.1 :sup:`11`
+     - 0 edges
+     - 0
+     - 5,778
+     - 37,910
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -818,6 +836,15 @@ and cells are placed cells without taps.
     alone, and its logic before the route passed sign-off's equivalence check.
     Its route was at 3 violations after 40 minutes when the session landed;
     its routed timing is unread.
+58. ``make way-place way-route way-route-views CORES=14`` from a clean
+    checkout of fe2f3c4, on a new build folder (``build_2026_12_26.rst``). Every
+    figure equalled the build of note 55: global route 523,910 um, detailed
+    route to 0 in 34.7 minutes, setup -70.0 ps before the ECO.
+59. Round 1 of the ECO with the split of critical wire-bound nets of commit
+    5b9c033 (8 threads, beside the top's layout), then rounds 2 and 3 by hand
+    with the split of commit 74290a1; round 3 found nothing to change and the
+    database stood. Slack and hold are those of the whole sign-off run of
+    2026-12-26 06:09 with ``--record``: SIGNOFF OPEN, 28 passed, open clocks.
 
 Records
 -------
@@ -871,6 +898,7 @@ Records
 - Reset entry change, its tests and their failing runs: ``reset_entry.rst``
 - Top global placement divergence and the step coefficient: ``top_gp_step.rst``
 - Clean-checkout ``make signoff`` of 418d8bf and the far pin fault: ``rebuild_418d8bf.rst``
+- Clean-checkout build of 2026-12-26, the split of critical wire-bound nets and both sign-offs: ``build_2026_12_26.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases, and

@@ -33,15 +33,15 @@ gather_way,bench_paired_beats_per_cycle,0.992
 gather_way,bench_steady_end_ns,3439
 gather_way,bench_steady_start_ns,515
 gather_way,bench_stream_beats_per_cycle,1
-gather_way,cell_area_um2,5768.2
+gather_way,cell_area_um2,5716.63
 gather_way,core_area_um2,14927.9
 gather_way,die_area_um2,15460.5
 gather_way,excepted_endpoints,0
 gather_way,exceptions,2
-gather_way,hold_slack_ns,0.0041
+gather_way,hold_slack_ns,0.007056
 gather_way,period_ns,1.111
-gather_way,power_mw,33.7291
-gather_way,setup_slack_ns,0.004748
-gather_way,synth_cells,33173
-gather_way,timed_endpoints,29072
-gather_way,wire_length_um,458737
+gather_way,power_mw,33.9852
+gather_way,setup_slack_ns,0.004175
+gather_way,synth_cells,31963
+gather_way,timed_endpoints,28786
+gather_way,wire_length_um,438962

@@ -8,43 +8,20 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 ![gather_splitter routed, partitions merged](runs/gather_splitter_gds.png)
 
-**Status: not signed off.** Two changes since the last signed-off databases make them out of date.
-The fix of review finding R14 gives an arriving fragment the fragment table bank that no list head
-reads in that cycle. The reset entry change makes each port quiet from the first cycle in which the
-logic behind it is in reset: `cmd_ready` and the AHB-Lite reset response from cycle 1 of reset,
-and every `arvalid` and `rready` from cycle 4, when the memory fabric's port enters reset
-([runs/reset_entry.rst](runs/reset_entry.rst), design review rows R18 and R19). The RTL and
-benches pass `make unit`, the top bench (15 of 15) and mutants (96.7% / 90%) at commit 418d8bf.
+**Status: not signed off.** The current RTL carries the fix of review finding R14 (a list head's
+fragment table read keeps its bank) and the reset entry change (each port quiet from the first cycle
+in which the logic behind it is in reset, [runs/reset_entry.rst](runs/reset_entry.rst)). Both
+levels were built on it from a clean checkout on 2026-12-26
+([runs/build_2026_12_26.rst](runs/build_2026_12_26.rst)).
 
-The build folder of the earlier runs went with the machine that held it, so both levels were
-rebuilt by `make signoff` from a clean checkout of 418d8bf, started 2026-12-25 21:03 at 14 threads.
-The top's global placement diverged there (GPL-0307); with the placer's step coefficient at 1.0 it
-converged, and that checkout was moved to 98e80c4, which changes only that setting, to place the top
-again ([runs/top_gp_step.rst](runs/top_gp_step.rst)). The partition was routed to 0 violations
-(setup -70.0 ps before its ECO), and the top, on views of that routed partition, to 0 violations
-and through one ECO round by hand (setup +21.3 ps and hold +8.1 ps in the functional mode on its
-routed database, by the threshold swap's own timing). A sign-off run of the partition after its second ECO round then failed
-equivalence on seven `head_q` registers: the ECO's far pin pass had buffered pins that the setup
-repair had just swapped to another input net, so two inputs of a gate read one signal. That fault
-of `flow/common/eco.tcl` is fixed (commit 74e44ac), and the run was stopped at 01:11, because
-its partition database was wrong ([runs/rebuild_418d8bf.rst](runs/rebuild_418d8bf.rst)). No
-level has been signed off on the current RTL. Round 1 of the partition's ECO was run again with the fix from the routed
-database: it left the seven swapped pins alone, its logic passed sign-off's equivalence check before
-the route, and its route was at 3 violations when this landed, so its timing is unread.
+- The partition's whole sign-off run (2026-12-26 06:09, `--record`) ended SIGNOFF OPEN with 28
+  checks passed and one open: the clock pin slew of one leaf, 73.9 ps at TT against 60 ps. Setup
+  is +4.2 ps at SS and hold +7.1 ps at FF, extracted, in every mode.
+TOP_STATUS
 
-On the RTL before R14, both levels ended SIGNOFF PASS (the partition's whole sign-off run of
-2026-12-24 20:52 and its clean-checkout rebuild of 2026-12-25 07:36, the top's of 2026-12-25 05:02),
-and every one of the project's own checks passed on the assembled design but the partition's
-floorplan utilization. The targets table gives those figures in its last column.
-
-The partition (run `base` of 2026-12-24: the placement of 01:19, then trial `p3` from its clock
-tree on, with three ECO rounds, a threshold swap and the fragment table's split supply vias) and
-the top (run `base`, trial `e4` from trial `t7`: placement at a target density of 0.60 without the
-timing-driven passes, router to 0 in eight rounds, four ECO rounds and the threshold swap) are
-described in [runs/way_signoff_pass.rst](runs/way_signoff_pass.rst),
-[runs/table_vias.rst](runs/table_vias.rst), [runs/top_t7.rst](runs/top_t7.rst),
-[runs/top_eco_clock.rst](runs/top_eco_clock.rst), [runs/top_flat_inputs.rst](runs/top_flat_inputs.rst)
-and [runs/signoff.rst](runs/signoff.rst). [runs/index.rst](runs/index.rst) lists every run.
+On the RTL before R14 both levels ended SIGNOFF PASS (the partition on 2026-12-24 20:52, the top
+on 2026-12-25 05:02), and the targets table gives those figures in its last column
+([runs/signoff.rst](runs/signoff.rst)). [runs/index.rst](runs/index.rst) lists every run.
 
 ## Targets
 
