@@ -337,32 +337,30 @@ assumption until the SoC's bump map is known:
      - Run (*landed run*)
    * - IR drop in ``gather_way``
      - 0.5%
-     - 0.36% VDD, 0.36% VSS
-     - ``gather_way`` sign-off, 2026-12-24 20:52
+     - 0.36% VDD, 0.38% VSS
+     - ``gather_way`` sign-off, 2026-12-26 06:09
    * - IR drop at the top
      - 2.5%
-     - 2.21% VDD, 2.09% VSS
-     - ``gather_splitter`` sign-off, 2026-12-25 00:00
+     - 2.23% VDD, 2.10% VSS
+     - ``gather_splitter`` sign-off, 2026-12-26 06:40
    * - IR drop, both levels added
      - 3.0%
-     - 2.39% VDD, 2.29% VSS
-     - own IR sum, 2026-12-25 00:47
+     - 2.41% VDD, 2.32% VSS
+     - own IR sum, 2026-12-26 07:29
    * - Power at TT, whole block *(estimate)*
      -
-     - 150.8 mW
-     - ``gather_splitter`` sign-off, 2026-12-25 00:00
+     - 151.75 mW
+     - ``gather_splitter`` sign-off, 2026-12-26 06:40
    * - Power at TT, one partition *(estimate)*
      -
-     - 33.73 mW, 21.78 mW of it in its four SRAMs
-     - ``gather_way`` sign-off, 2026-12-24 20:52
+     - 33.99 mW
+     - ``gather_way`` sign-off, 2026-12-26 06:09
 
 Sign-off takes the power from the activity of the bench's ``workload`` run on
-the final netlist, averaged over the whole run (3,816 ns, 3,426 cycles). That
-run is also the one that measures the return port's rate, over its steady
-window from 517 to 3,406 ns. The average therefore includes the run's start,
-a single burst ahead of the steady traffic and the final drain, and reads
-lower than steady traffic would. The SoC's own drop above the bumps is not
-included.
+the final netlist, counted over its steady traffic only, between the figures
+``steady_start_ns`` and ``steady_end_ns`` that the run prints (516 to 3,414 ns
+of the top's gate-level run). The same window gives the return port's rate.
+The SoC's own drop above the bumps is not included.
 
 Scan
 ----

@@ -134,6 +134,115 @@ failed, and was stopped)::
 The five slow clock pins hang on one leaf, ``clknet_leaf_59_fclk_east_regs``,
 whose driver the ECO's clock pin pass sized from BUFx12f to BUFx24 over two
 rounds (121.3 ps and then 92.4 ps at SS before each step, 84.1 ps after the
-last). Its 19 loads lie within 24 um of the driver, and its extracted wire is
-8.5 fF and 2.4 kOhm, yet the driver's own output reads 42 ps at TT. The cause
-was not found in this run, and the miss stands in ``signoff/pending``.
+last). Its 19 loads lie within 24 um of the driver on 8.5 fF of wire, but two
+of them are the clock pins of both fragment table macros, 25 fF each, which
+the flow hangs on the nearest register leaf once the tree is built. The leaf
+is therefore load-bound, and the driver's own output reads 42 ps at TT. The
+macros need a leaf driver of their own; the miss stands in
+``signoff/pending``.
+
+Top
+---
+
+The top was first placed at 02:35 on the placed partition's ideal-clock views
+(``make top-place CORES=2``), but ``make top-route-early`` synthesized and
+placed it again at 03:35, since the routed partition's views are
+prerequisites of its synthesis. It then ran at 7 threads beside the
+partition's ECO, and gave the figures of the build of 418d8bf wherever the
+thread count does not enter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Global placement
+     - 6.1 min
+     - converged with the step coefficient at 1.0
+   * - Placement repair
+     - 2.1 min
+     - 154 slew violations, 483 buffers
+   * - Tree stage
+     - 12.1 min
+     - setup -21.6 ps, hold +9.2 ps
+   * - Global route with its repair
+     - 10.8 min
+     - 505,120 um, no overflow
+   * - Detailed route (7 threads)
+     - 59.9 min
+     - 0 violations, 413,008 um
+
+ECO round 1 ran from 05:20 at 7 threads on the views of the routed partition
+from before its ECO, as the partition's rounds were still running. It found
+235 pins over the slew limit, split four wire-bound nets with 58 buffers,
+repaired six setup endpoints and added 57 hold buffers, and routed the whole
+top again to 0 in about an hour. The final report, the threshold swap and
+the GDS then read the partition's final views: the swap found nothing to
+take, with setup +22.8 ps and hold +8.3 ps in the functional mode. The flow's
+final report, which times ``scan_en`` free, still showed 39 pins over the slew
+limit: four ``scan_out`` ports, up to 686.8 ps on ``scan_out[6]``, and 35 SE
+pins of ``beat_merge`` registers of way 1 on the scan enable tree, up to
+359.7 ps. The output buffer of ``scan_out[6]`` (a BUFx3) stands at y = 241.9 um,
+next to its partition, while the port lies on the bottom edge, and the ECO's
+slew pass looks only at cell pins, so it never saw the ports. The rounds that
+``make top-eco`` would run next were not run in this session.
+
+Top sign-off and the own scripts
+--------------------------------
+
+The whole sign-off run of the top, ``signoff run signoff/gather_splitter.toml
+-j 10 --record`` from 06:40, beside ``make scan-shift four-state
+signoff-timing``, then ``make signoff-physical``::
+
+    SIGNOFF FAIL gather_splitter (not signed off): 28 passed; failed: electrical; open: levels; not applicable: frozen, antenna, rebuilt, record
+        fail slew/func/SS: 35 pins over; worst u_beat_merge/g_way[1].g_entry[3].data[117]$_DFF_P_/SE 0.3597 ns (at most 0.32)
+
+The electrical row of ``signoff/pending`` was entered after this run, and
+levels is open because the partition's run is. Sign-off's 35 pins are the SE
+pins; the four ``scan_out`` ports that the flow's report shows over the limit
+are not among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup, functional mode, SS
+     - +28.8 ps, ``ret_ready`` to ``u_return_pipe/ret_last``
+   * - Hold, FF
+     - +9.0 ps, ``scan_in[33]`` to ``u_way3/scan_in[1]``
+   * - Port register skew from the mean, SS
+     - 27.4 ps (at most 55.6 ps)
+   * - Clock pin slew, TT
+     - 35.4 ps (at most 60 ps)
+   * - IR drop from the steady window (516 to 3,414 ns)
+     - 2.23% VDD, 2.10% VSS (at most 2.5%)
+   * - Power, workload at TT, with four partitions at 33.99 mW
+     - 151.75 mW
+   * - Mutants, all and control
+     - 96.7% and 90%
+   * - Line and branch coverage
+     - 100% and 100%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own script
+     - Result
+   * - ``make scan-shift``
+     - 48 of 48 chains, 814 s
+   * - ``make four-state``
+     - 0 failed
+   * - ``make signoff-timing``
+     - flat setup +4.2 ps at SS, hold +7.2 ps at FF; clock insertion
+       453.4 ps and skew 69.2 ps at SS; model insertion within 8.8 ps of flat
+   * - ``make signoff-physical``
+     - hold buffers 4.4%, 1.2% and 3.6% of cell area, SLVT 10.7%, 16.2% and
+       11.9% (partition, top, flat); utilization 54.03% at the floorplan;
+       IR sum 2.41% VDD and 2.32% VSS against 3%
+
+Not run in this build: the top's rounds 2 and 3 of ``make top-eco``, ``make
+handoff`` and the release. The IR figures rise little over those of the
+whole-run average on the RTL before R14 (2.21% and 2.09% at the top): the
+steady window is 2,898 ns of the 3,818 ns run.

@@ -641,6 +641,15 @@ and cells are placed cells without taps.
      - 0
      - 5,778
      - 37,910
+   * - ``gather_splitter`` ``base`` 2026-12-26 03:35, the same build
+     - one ECO round :sup:`60`
+     - +28.8 :sup:`11`
+     - 
+     - +9.0 :sup:`11`
+     - 0 edges
+     - 0
+     - 
+     - 
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -845,6 +854,12 @@ and cells are placed cells without taps.
     with the split of commit 74290a1; round 3 found nothing to change and the
     database stood. Slack and hold are those of the whole sign-off run of
     2026-12-26 06:09 with ``--record``: SIGNOFF OPEN, 28 passed, open clocks.
+60. ``make top-route-early CORES=7`` beside the partition's ECO, then ECO round
+    1 by hand on the routed partition's views from before its ECO (7
+    threads), and the threshold swap, final report and GDS on the final
+    views. Slack and hold are those of the whole sign-off run of 2026-12-26
+    06:40 with ``--record``: SIGNOFF FAIL, 28 passed, failed electrical (35 SE pins
+    over the slew limit), open levels.
 
 Records
 -------
@@ -901,13 +916,11 @@ Records
 - Clean-checkout build of 2026-12-26, the split of critical wire-bound nets and both sign-offs: ``build_2026_12_26.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
-written by ``make images`` from the latest placed databases, and
-``gather_way_routed.png`` by ``make images-routed`` from the partition's final
-database of 2026-12-24 (run ``base`` from trial ``p3`` with three ECO rounds and
-the threshold swap). ``gather_splitter_routed.png`` was drawn with the same
-command from the top of note 56 after its ECO round (2026-12-26 01:21), and
-``gather_splitter_gds.png`` by ``make images-gds`` from the top's merged GDS of
-2026-12-24 (run ``base`` from trial ``t7``).
+written by ``make images`` from the latest placed databases. The routed
+pictures ``gather_way_routed.png`` and ``gather_splitter_routed.png`` were drawn
+by ``make images-routed``, and ``gather_splitter_gds.png`` by ``make
+images-gds`` from the top's merged GDS, all from the final databases of the
+build of 2026-12-26 (notes 58 to 60), at 06:42.
 
 Trial figures
 -------------

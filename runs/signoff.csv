@@ -1,7 +1,7 @@
 name,figure,value
 gather_splitter,bench_beats_per_cycle,1
 gather_splitter,bench_contended_beat_latency_cycles,39
-gather_splitter,bench_cycles,3426
+gather_splitter,bench_cycles,3425
 gather_splitter,bench_latency_spread_beats_per_cycle,1
 gather_splitter,bench_latency_stream_beats_per_cycle,1
 gather_splitter,bench_next_beat_latency_cycles,8
@@ -10,18 +10,18 @@ gather_splitter,bench_paired_beats_per_cycle,0.992
 gather_splitter,bench_steady_end_ns,3406
 gather_splitter,bench_steady_start_ns,517
 gather_splitter,bench_stream_beats_per_cycle,1
-gather_splitter,cell_area_um2,7705.28
+gather_splitter,cell_area_um2,7692.28
 gather_splitter,core_area_um2,83159.9
 gather_splitter,die_area_um2,84493.9
 gather_splitter,excepted_endpoints,0
 gather_splitter,exceptions,2
-gather_splitter,hold_slack_ns,0.009635
+gather_splitter,hold_slack_ns,0.009047
 gather_splitter,period_ns,1.111
-gather_splitter,power_mw,150.793
-gather_splitter,setup_slack_ns,0.007598
-gather_splitter,synth_cells,35437
-gather_splitter,timed_endpoints,52170
-gather_splitter,wire_length_um,424714
+gather_splitter,power_mw,151.75
+gather_splitter,setup_slack_ns,0.028844
+gather_splitter,synth_cells,35275
+gather_splitter,timed_endpoints,52166
+gather_splitter,wire_length_um,413454
 gather_way,bench_beats_per_cycle,1
 gather_way,bench_contended_beat_latency_cycles,19
 gather_way,bench_cycles,3455

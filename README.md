@@ -17,7 +17,16 @@ levels were built on it from a clean checkout on 2026-12-26
 - The partition's whole sign-off run (2026-12-26 06:09, `--record`) ended SIGNOFF OPEN with 28
   checks passed and one open: the clock pin slew of one leaf, 73.9 ps at TT against 60 ps. Setup
   is +4.2 ps at SS and hold +7.1 ps at FF, extracted, in every mode.
-TOP_STATUS
+- The top's whole sign-off run (2026-12-26 06:40, `--record`) ended SIGNOFF FAIL with 28 checks
+  passed: electrical failed on 35 SE pins of the scan enable tree at 359.7 ps against 320 ps at SS
+  (the row for it was entered in `signoff/pending` after the run), and levels is open through the
+  partition. Setup is +28.8 ps at SS and hold +9.0 ps at FF, extracted; IR drop 2.23% VDD and
+  2.10% VSS against 2.5%, from the steady window's power. The top went through one ECO round, not
+  the three of `make top-eco`.
+- The project's own sign-off scripts all passed on the final databases of this build: scan shift
+  48 of 48 chains, four-state, flat timing (setup +4.2 ps at SS, hold +7.2 ps at FF), flat clock,
+  model insertion, area shares, floorplan and the IR sum of both levels (2.41% VDD, 2.32% VSS
+  against 3%).
 
 On the RTL before R14 both levels ended SIGNOFF PASS (the partition on 2026-12-24 20:52, the top
 on 2026-12-25 05:02), and the targets table gives those figures in its last column
@@ -25,30 +34,32 @@ on 2026-12-25 05:02), and the targets table gives those figures in its last colu
 
 ## Targets
 
-The current RTL's figures come from the runs of 2026-12-25 and 26 named below; the last column gives the
-signed-off databases of the RTL before R14 and the reset entry change, with their runs.
+The current RTL's figures come from the build of 2026-12-26 ([runs/build_2026_12_26.rst](runs/build_2026_12_26.rst)):
+the whole sign-off runs of the partition (06:09) and the top (06:40), and the project's own scripts
+on the same final databases (06:40 to 07:29). The last column gives the signed-off databases of the
+RTL before R14 and the reset entry change, with their runs.
 
-| Target | Limit | Current RTL (418d8bf) | RTL before R14, signed off |
+| Target | Limit | Current RTL, build of 2026-12-26 | RTL before R14, signed off |
 |---|---|---|---|
-| Return port throughput, even spread | 0.99 beats a cycle | 1.000 (bench `workload`, `signoff run --only lock,design,bench` of 2026-12-25 20:55 on the RTL and bench of 418d8bf) | 1.000, whole sign-off runs of 2026-12-23 |
+| Return port throughput, even spread | 0.99 beats a cycle | 1.000 (bench `workload`, top sign-off of 06:40) | 1.000, whole sign-off runs of 2026-12-23 |
 | Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment (bench `stream`, the same run) | the same |
 | Next-beat latency, R handshake to return port, client ready, no contention | 8 cycles | 8 in every bench run of the same run; in the directed cases of review finding R14 the beat is on the partition's `beat_` pins 4 cycles after its R handshake (`make unit`, `table_port` and `load_burst`) | 8, whole sign-off of 2026-12-25 05:02 |
-| Latency under contention | no bound stated | largest seen 235 cycles (`contexts,ar_queue`), 142 in `wrap`, 62 or less in the other runs of the same run | |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20; CI dry run of 418d8bf); partition 100% / 100% (sign-off run of the partition, 2026-12-26 00:59, which mutates the RTL) | the same at the top (2026-12-25 05:02); partition 96.7% / 100% (2026-12-24 22:40) |
-| Line and branch coverage | 90% | partition 100% of lines and branches (the same run; coverage reads the RTL runs); top not run on this RTL | 100% of lines and branches at both levels |
-| Partition utilization | 54% (53.5 to 54.5%) | 54.03% at the floorplan (5,080.9 um2 of cells and taps), inside the band: the own floorplan check (`checks/signoff/floorplan.py`) run by hand on the clean-checkout build's databases, 2026-12-26 00:35 | 54.76%, over the band (own floorplan check of 2026-12-25 05:59) |
+| Latency under contention | no bound stated | largest seen 235 cycles (`contexts,ar_queue`, bench run of 2026-12-25 20:55), 39 in the workload of the top sign-off of 06:40 | |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20, top sign-off of 06:40); partition 100% / 100% (partition sign-off of 2026-12-26 06:09) | the same at the top (2026-12-25 05:02); partition 96.7% / 100% (2026-12-24 22:40) |
+| Line and branch coverage | 90% | 100% of lines and branches at both levels (the same runs) | 100% of lines and branches at both levels |
+| Partition utilization | 54% (53.5 to 54.5%) | 54.03% at the floorplan, 58.70% final (own floorplan check, `make signoff-physical` of 07:29) | 54.76%, over the band (own floorplan check of 2026-12-25 05:59) |
 | Channel between partitions | 12 um or less | 6.024 um (the floorplan is unchanged) | 6.024 um, `gather_splitter` 2026-12-22 20:01 |
-| Partition setup / hold, extracted | no violation | not closed: setup -70.0 ps before the ECO; after round 2, -71.8 ps at SS and hold +5.5 ps at FF on a database whose logic the ECO had broken (sign-off of 2026-12-26 00:59); the ECO is being run again with the fix | +4.7 ps at SS / +4.1 ps at FF, every mode and corner met (`gather_way` sign-off 2026-12-24 20:52) |
-| Top setup / hold, extracted | no violation | not signed off: routed on the routed partition's views, then one ECO round, setup +21.3 ps and hold +8.1 ps in the functional mode by the flow's threshold swap report | +7.6 ps at SS / +9.6 ps at FF; flat setup +4.8 ps at SS, hold +4.4 ps at FF (`gather_splitter` sign-off 2026-12-25 05:02, `make signoff-timing` of 04:01) |
-| Clock skew inside the partition | 40 ps planned | clock pin slew 85.0 ps at TT on `u_delivery/intake_last_q` (5 pins over 60 ps) in the same sign-off run | 41.4 ps, port registers 14.4 ps from the mean (limit 55.6 ps), clock pin slew 53.1 ps at TT (limit 60 ps) |
-| Clock insertion, flat | 595 ps or less | not measured | 473.5 ps at SS (`make signoff-timing` of 2026-12-25 04:01) |
-| Clock skew, flat | 100 ps or less | not measured | 94.7 ps at SS (the same) |
-| Hold buffers | 10% of cell area or less | not measured | 3.5% partition, 1.2% top, 3.0% flat (`make signoff-physical` of 2026-12-25 05:59) |
-| SLVT share of cells | 25% or less | not measured | 9.1% partition, 15.3% top, 10.4% flat (the same) |
-| Model insertion against flat | within 20 ps | not measured | 10.6 ps at SS, 5.1 ps at FF (`make signoff-timing` of 2026-12-25 04:01) |
-| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.37% from the steady window's activity (514 to 3,402 ns of the gate-level run), power 33.99 mW, same sign-off run; top and the sum not measured | partition 0.36%, top 2.21% VDD and 2.09% VSS against 2.5%, both added 2.39% VDD and 2.29% VSS, each from power averaged over the whole workload run |
-| Scan shift through every chain, final netlists | no broken chain | not measured | 48 of 48 chains (2026-12-25 04:26) |
-| Control outputs known after reset, four-state | none unknown | not measured | 0 failed (2026-12-25 04:36) |
+| Partition setup / hold, extracted | no violation | +4.2 ps at SS / +7.1 ps at FF, every mode and corner met (partition sign-off of 2026-12-26 06:09) | +4.7 ps at SS / +4.1 ps at FF (`gather_way` sign-off 2026-12-24 20:52) |
+| Top setup / hold, extracted | no violation | +28.8 ps at SS / +9.0 ps at FF (top sign-off of 06:40); flat setup +4.2 ps at SS, hold +7.2 ps at FF (`make signoff-timing`) | +7.6 ps at SS / +9.6 ps at FF; flat setup +4.8 ps at SS, hold +4.4 ps at FF (`gather_splitter` sign-off 2026-12-25 05:02, `make signoff-timing` of 04:01) |
+| Clock skew inside the partition | 40 ps planned | port registers 20.8 ps from the mean at SS (limit 55.6 ps); clock pin slew 73.9 ps at TT on one leaf against 60 ps, open (partition sign-off of 2026-12-26 06:09) | 41.4 ps, port registers 14.4 ps from the mean (limit 55.6 ps), clock pin slew 53.1 ps at TT (limit 60 ps) |
+| Clock insertion, flat | 595 ps or less | 453.4 ps at SS (`make signoff-timing`) | 473.5 ps at SS (`make signoff-timing` of 2026-12-25 04:01) |
+| Clock skew, flat | 100 ps or less | 69.2 ps at SS, 77.1 ps at FF (the same) | 94.7 ps at SS (the same) |
+| Hold buffers | 10% of cell area or less | 4.4% partition, 1.2% top, 3.6% flat (`make signoff-physical`) | 3.5% partition, 1.2% top, 3.0% flat (`make signoff-physical` of 2026-12-25 05:59) |
+| SLVT share of cells | 25% or less | 10.7% partition, 16.2% top, 11.9% flat (the same) | 9.1% partition, 15.3% top, 10.4% flat (the same) |
+| Model insertion against flat | within 20 ps | 8.8 ps at SS, 4.3 ps at FF (`make signoff-timing`) | 10.6 ps at SS, 5.1 ps at FF (`make signoff-timing` of 2026-12-25 04:01) |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% VDD and 0.38% VSS (partition sign-off of 2026-12-26 06:09), top 2.23% VDD and 2.10% VSS against 2.5% (top sign-off of 06:40), both added 2.41% VDD and 2.32% VSS (`make signoff-physical`), all from the power of the workload's steady traffic (516 to 3,414 ns of the top's gate-level run; 33.99 mW a partition, 151.75 mW the top with its partitions) | partition 0.36%, top 2.21% VDD and 2.09% VSS against 2.5%, both added 2.39% VDD and 2.29% VSS, each from power averaged over the whole workload run |
+| Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (`make scan-shift`) | 48 of 48 chains (2026-12-25 04:26) |
+| Control outputs known after reset, four-state | none unknown | 0 failed (`make four-state`) | 0 failed (2026-12-25 04:36) |
 
 Flow figures rest on the typical-only memory views. In the signed-off runs the top was placed on
 the partition's ideal-clock views and built from its tree stage on the propagated-clock views, all
@@ -96,20 +107,19 @@ that target). `build/` holds every result and is not committed.
 
 `signoff/pending` holds a row for each check that fails. In short:
 
-- No level is signed off on the current RTL, and release 1.0 has not been made. The clean-checkout
-  `make signoff` of 418d8bf was stopped after the partition's second ECO round, whose database
-  failed equivalence (rows `gather_way:*` of `signoff/pending` give each miss of its sign-off run).
-  Its far pin fault is fixed; the partition's ECO rounds, both levels' sign-off, the own scripts
-  and `make handoff` must run again on one clean checkout.
-- The partition's ECO rounds did not bring setup near zero on this build, even apart from the
-  fault: the long nets of the list head's load path (such as `u_delivery/net6378`, 29 loads over
-  363 um from one BUFx24) route far slower than the rounds' estimates, which time each touched net
-  without wire, and the far pin pass gives each far pin a buffer of its own
-  ([runs/rebuild_418d8bf.rst](runs/rebuild_418d8bf.rst)).
-- Power for sign-off's power and IR checks now comes from the workload's steady traffic, between
-  the FIGURE lines `steady_start_ns` and `steady_end_ns` (517 to 3,406 ns of the 3,816 ns run),
-  in both sign-off configurations. The partition's IR drop from it is 0.37% (sign-off run of
-  2026-12-26 00:59); the top's and the sum of both levels have not been measured with it.
+- No level is signed off on the current RTL, and release 1.0 has not been made. The build of
+  2026-12-26 did not run as one `make signoff`: the partition's ECO split was changed after its
+  first round, and the top went through one ECO round by hand on the views of the partition from
+  before its ECO, with its threshold swap, final report and GDS on the final views
+  ([runs/build_2026_12_26.rst](runs/build_2026_12_26.rst)). `make handoff` was not run on it.
+- Partition: one clock leaf, `clknet_leaf_59_fclk_east_regs`, carries both fragment table
+  macros' clock pins (25 fF each) beside 11 flops, and its farthest flop reads 73.9 ps of clock pin
+  slew at TT against 60 ps, with the largest buffer as its driver. The macros need a leaf driver of
+  their own.
+- Top: 35 SE pins of way 1's merge registers on the scan enable tree are over the slew limit (worst
+  359.7 ps at SS), and four `scan_out` ports read up to 686.8 ps in the flow's own final report,
+  whose output buffers stand next to the partitions while the ports lie on the bottom edge. The
+  ECO's slew pass reads only cell pins, so it never sees a port. Further ECO rounds were not run.
 - On the routed partition of 2026-12-26, before its ECO, 24 of its 375 outputs reach their pins through 10 fF or more of wire from
   their output buffers, up to 32.9 fF (`beat_data[170]`; `frag_credit` 29.3 fF, `scan_out[6]`
   28.7 fF). The views carry that wire as the pins' capacitance.
