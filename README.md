@@ -120,15 +120,16 @@ that target). `build/` holds every result and is not committed.
   359.7 ps at SS), and four `scan_out` ports read up to 686.8 ps in the flow's own final report,
   whose output buffers stand next to the partitions while the ports lie on the bottom edge. The
   ECO's slew pass reads only cell pins, so it never sees a port. Further ECO rounds were not run.
-- On the routed partition of 2026-12-26, before its ECO, 24 of its 375 outputs reach their pins through 10 fF or more of wire from
-  their output buffers, up to 32.9 fF (`beat_data[170]`; `frag_credit` 29.3 fF, `scan_out[6]`
+- On the routed partition of 2026-12-26, before its ECO, 24 of its 375 outputs reach their pins
+  through 10 fF or more of wire from their output buffers, up to 32.9 fF (`beat_data[170]`; `frag_credit` 29.3 fF, `scan_out[6]`
   28.7 fF). The views carry that wire as the pins' capacitance.
 - `flow/gather_splitter/pre_clock_tree.tcl` still carries its own copy of the clock gate clone
   code that `flow/common/clone_gates.tcl` holds for the partition (the two differ in the clone
   nets' signal type and the slew limit), found by `duplicates`.
 - Mutants ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)): none survives in the
-  partition (sign-off run of 2026-12-26 00:59). Three survive at the top in the CI dry run of
-  418d8bf, and none changes an output: way 3's `push_forced_q` without reset
+  partition (sign-off run of 2026-12-26 06:09). One of 30 and two of 20 control mutants survive at
+  the top (sign-off run of 06:40), the same three as in the CI dry run of 418d8bf, and none changes
+  an output: way 3's `push_forced_q` without reset
   (differs only inside reset, while the outputs are held), way 2's `head` written for a source no
   longer listed (rewritten before it is read) and way 2's `cfg_way_q[1]` stuck at 1 (the value that
   its tie sets).
