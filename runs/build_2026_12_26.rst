@@ -242,7 +242,9 @@ are not among them.
        11.9% (partition, top, flat); utilization 54.03% at the floorplan;
        IR sum 2.41% VDD and 2.32% VSS against 3%
 
-Not run in this build: the top's rounds 2 and 3 of ``make top-eco``, ``make
-handoff`` and the release. The IR figures rise little over those of the
+``make handoff`` then wrote and listed 45 views from the final databases and
+both sign-off runs (07:31, ``views.txt`` names commit 74290a1, the clone's
+commit from the partition's round 2 on). Not run in this build: the top's
+rounds 2 and 3 of ``make top-eco`` and the release. The IR figures rise little over those of the
 whole-run average on the RTL before R14 (2.21% and 2.09% at the top): the
 steady window is 2,898 ns of the 3,818 ns run.

@@ -111,7 +111,7 @@ that target). `build/` holds every result and is not committed.
   2026-12-26 did not run as one `make signoff`: the partition's ECO split was changed after its
   first round, and the top went through one ECO round by hand on the views of the partition from
   before its ECO, with its threshold swap, final report and GDS on the final views
-  ([runs/build_2026_12_26.rst](runs/build_2026_12_26.rst)). `make handoff` was not run on it.
+  ([runs/build_2026_12_26.rst](runs/build_2026_12_26.rst)). `make handoff` then listed 45 views from its final databases and sign-off runs (07:31).
 - Partition: one clock leaf, `clknet_leaf_59_fclk_east_regs`, carries both fragment table
   macros' clock pins (25 fF each) beside 11 flops, and its farthest flop reads 73.9 ps of clock pin
   slew at TT against 60 ps, with the largest buffer as its driver. The macros need a leaf driver of
