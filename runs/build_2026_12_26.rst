@@ -248,3 +248,7 @@ commit from the partition's round 2 on). Not run in this build: the top's
 rounds 2 and 3 of ``make top-eco`` and the release. The IR figures rise little over those of the
 whole-run average on the RTL before R14 (2.21% and 2.09% at the top): the
 steady window is 2,898 ns of the 3,818 ns run.
+
+The landing checks (``.ci/run``) passed on commit 53c0410 from an empty build
+folder with an empty HOME, 9 of 9 steps in 25 minutes; the commits after it
+change only the README and this record.
