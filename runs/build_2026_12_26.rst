@@ -186,7 +186,7 @@ pins of ``beat_merge`` registers of way 1 on the scan enable tree, up to
 359.7 ps. The output buffer of ``scan_out[6]`` (a BUFx3) stands at y = 241.9 um,
 next to its partition, while the port lies on the bottom edge, and the ECO's
 slew pass looks only at cell pins, so it never saw the ports. The rounds that
-``make top-eco`` would run next were not run in this session.
+``make top-eco`` would run next were not run in this build.
 
 Top sign-off and the own scripts
 --------------------------------
