@@ -277,6 +277,57 @@ foreach entry $clock_drivers {
 utl::info FLW 788 "Clock pin slew: [llength $clock_resized] drivers sized up;\
   no larger cell for [llength $clock_unsized]: [lrange $clock_unsized 0 9]"
 
+# MACRO CLOCK PINS
+# A leaf still over the limit at the largest buffer is load-bound. Its macro clock pins move to a
+# buffer of their own, fed from the leaf driver's input, so they stay at the leaf's depth. On the
+# partition of 2026-12-26 both fragment table macros (25 fF a clock pin) shared a leaf with 11 flops,
+# and its BUFx24 gave 73.9 ps at TT against 60 (sign-off run of 06:09). The buffer goes beside the
+# leaf driver. Placed at the macros' clock pins, on the west edge of the table, it read 0.88% of
+# static drop on VSS against the partition's 0.5% (sign-off run of 09:39).
+set macro_buffers {}
+if {[info exists ::env(ECO_CLOCK_MACRO_CELL)]} {
+  set macro_master [[ord::get_db] findMaster $::env(ECO_CLOCK_MACRO_CELL)]
+  foreach entry $clock_drivers {
+    lassign $entry inst worst net_name
+    if {[$inst getName] in $clock_resized} {
+      continue
+    }
+    set leaf_input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set leaf_input [$iterm getNet]
+      }
+    }
+    set macro_pins {}
+    set others 0
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+      } else {
+        incr others
+      }
+    }
+    if {$leaf_input eq "" || [llength $macro_pins] == 0 || $others == 0} {
+      continue
+    }
+    lassign [new_buffer $block $macro_master eco_clock_macro] buffer branch
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_input
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $macro_pins {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers "$net_name ([llength $macro_pins] pins)"
+  }
+  utl::info FLW 817 "Macro clock pins: [llength $macro_buffers] load-bound leaves gave theirs a buffer: $macro_buffers"
+}
+
 # FAR CLOCK SINKS
 # A register that placement left far from the rest of its leaf hangs on the end of a long leaf wire,
 # which sizing the leaf driver does not cure: on the top routed on 24 December,

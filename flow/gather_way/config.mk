@@ -132,9 +132,13 @@ export ECO_SPLIT_FAR_PINS = 3
 export ECO_SLEW_STEP_GAIN = 0.05
 # ECO: setup is repaired 20 ps above zero, since the resizer reads the nets it touches without
 # wire (the partition's third round of 24 December read +20.5 ps and routed to -3.6 ps), and a clock
-# pin over 75 ps at SS, about 54 ps at TT, has its driver sized up (flow/common/eco.tcl).
+# pin over 65 ps at SS has its driver sized up (flow/common/eco.tcl). Clock pins read 1.2 times their
+# TT slew at SS on the partition of 2026-12-26, and the route after a round moved them by up to 5 ps
+# (clknet_leaf_31_fclk_east_regs from 66.8 to 71.3 ps at SS, 59.5 ps at TT against 60).
 export ECO_SETUP_MARGIN_PS = 20
-export ECO_CLOCK_SLEW_PS = 75
+export ECO_CLOCK_SLEW_PS = 65
+# A leaf over that at the largest buffer has its SRAM clock pins moved to a tree buffer of their own.
+export ECO_CLOCK_MACRO_CELL = BUFx12f_ASAP7_75t_L
 # The threshold swap after the last route takes setup to 3 ps above zero on the extracted
 # parasitics, and keeps the worst hold slack at or above 2 ps, or where it was (flow/common/vt_swap.tcl).
 export ECO_VT_SETUP_MARGIN_PS = 3
