@@ -236,10 +236,11 @@ placements.
      - half the period
      - 0 ps
 
-Flat timing of the assembly (``make signoff-timing`` on top run ``base``,
-trial ``e4``, 2026-12-25 04:01, *landed run*) meets setup by 4.8 ps at SS and
-hold by 4.4 ps at FF, and leaves at least 50.6 ps of setup and 4.4 ps of hold
-on every path that crosses a partition pin. The input budgets count from the
+Flat timing of the assembly (``make signoff-timing`` on the final databases
+of the build of 2026-12-26, 11:24, *landed run*) meets setup by 8.1 ps at SS
+and hold by 2.8 ps at FF, both on paths inside a partition, and leaves at
+least 64.2 ps of setup and 17.0 ps of hold on every path that crosses a
+partition pin. The input budgets count from the
 mean clock arrival at the registers, which flat timing takes over every flop
 and the top's own sign-off over the spine's alone, about 25 to 32 ps earlier.
 The top's ECO therefore repairs its inputs against both references.
@@ -337,24 +338,24 @@ assumption until the SoC's bump map is known:
      - Run (*landed run*)
    * - IR drop in ``gather_way``
      - 0.5%
-     - 0.36% VDD, 0.38% VSS
-     - ``gather_way`` sign-off, 2026-12-26 06:09
+     - 0.36% VDD, 0.36% VSS
+     - ``gather_way`` sign-off, 2026-12-26 11:08
    * - IR drop at the top
      - 2.5%
      - 2.23% VDD, 2.10% VSS
-     - ``gather_splitter`` sign-off, 2026-12-26 06:40
+     - ``gather_splitter`` sign-off, 2026-12-26 11:24
    * - IR drop, both levels added
      - 3.0%
-     - 2.41% VDD, 2.32% VSS
-     - own IR sum, 2026-12-26 07:29
+     - 2.41% VDD, 2.30% VSS
+     - own IR sum, 2026-12-26 12:25
    * - Power at TT, whole block *(estimate)*
      -
-     - 151.75 mW
-     - ``gather_splitter`` sign-off, 2026-12-26 06:40
+     - 151.77 mW
+     - ``gather_splitter`` sign-off, 2026-12-26 11:24
    * - Power at TT, one partition *(estimate)*
      -
      - 33.99 mW
-     - ``gather_way`` sign-off, 2026-12-26 06:09
+     - ``gather_way`` sign-off, 2026-12-26 11:08
 
 Sign-off takes the power from the activity of the bench's ``workload`` run on
 the final netlist, counted over its steady traffic only, between the figures

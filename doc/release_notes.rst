@@ -60,18 +60,18 @@ Release run
      - Last landed
    * - Commit
      - *release run: to fill*
-     - the databases below were built from several commits, with ECO rounds
-       run by hand (see Open items)
+     - the databases below were built from several commits, with the ECO
+       rounds run in steps (see Open items)
    * - ``gather_way`` verdict
      - *release run: to fill*
-     - SIGNOFF PASS, 29 passed, whole run of 2026-12-24 20:52
+     - SIGNOFF PASS, 29 passed, whole run of 2026-12-26 11:08
    * - ``gather_splitter`` verdict
      - *release run: to fill*
-     - SIGNOFF PASS, 30 passed, whole run of 2026-12-25 05:02
+     - SIGNOFF PASS, 30 passed, whole run of 2026-12-26 11:24
    * - Own scripts (``make signoff-own``)
      - *release run: to fill*
-     - steps of 2026-12-25 04:01 to 05:59: scan shift, four-state, flat timing,
-       flat clock, model insertion, shares and IR sum pass, and floorplan fails
+     - steps of 2026-12-26 11:24 to 12:25: scan shift, four-state, flat timing,
+       flat clock, model insertion, shares, floorplan and IR sum pass
    * - ``make handoff`` listing (``views.txt``)
      - *release run: to fill*
      - not built
@@ -90,7 +90,7 @@ Targets
    * - Return port rate, even spread
      - 0.99 beats a cycle
      - *to fill*
-     - 1.000 (bench ``workload``, whole sign-off of 2026-12-25 05:02)
+     - 1.000 (bench ``workload``, whole sign-off of 2026-12-26 11:24)
    * - Next-beat latency
      - 8 cycles
      - *to fill*
@@ -98,44 +98,44 @@ Targets
    * - Setup / hold, partition
      - no violation
      - *to fill*
-     - +4.7 ps SS / +4.1 ps FF (``gather_way`` 2026-12-24 20:52)
+     - +8.1 ps SS / +2.8 ps FF (``gather_way`` 2026-12-26 11:08)
    * - Setup / hold, top
      - no violation
      - *to fill*
-     - +7.6 ps SS / +9.6 ps FF (``gather_splitter`` 2026-12-25 05:02)
+     - +27.2 ps SS / +8.9 ps FF (``gather_splitter`` 2026-12-26 11:24)
    * - Setup / hold, flat
      - no violation
      - *to fill*
-     - +4.8 ps SS / +4.4 ps FF (own flat timing, 2026-12-25 04:01)
+     - +8.1 ps SS / +2.8 ps FF (own flat timing, 2026-12-26 11:24)
    * - Clock insertion, flat
      - 595 ps
      - *to fill*
-     - 473.5 ps SS (own flat clock, the same)
+     - 453.7 ps SS (own flat clock, the same)
    * - Clock skew, flat
      - 100 ps
      - *to fill*
-     - 94.7 ps SS (the same)
+     - 70.6 ps SS (the same)
    * - Model against flat insertion
      - 20 ps
      - *to fill*
-     - 10.6 ps SS, 5.1 ps FF (own model insertion, the same)
+     - 8.8 ps SS, 4.3 ps FF (own model insertion, the same)
    * - Hold buffers
      - 10% of cell area
      - *to fill*
-     - 3.5% partition, 1.1% top, 2.9% flat (own shares, 2026-12-25 00:47)
+     - 4.4% partition, 1.2% top, 3.6% flat (own shares, 2026-12-26 12:25)
    * - SLVT share
      - 25% of cells
      - *to fill*
-     - 9.1% partition, 15.3% top, 10.4% flat (the same)
+     - 10.7% partition, 16.2% top, 11.9% flat (the same)
    * - IR drop
      - 0.5% + 2.5%, 3% added
      - *to fill*
-     - 0.36% partition, 2.21% top, 2.39% added, VDD (sign-off runs and own IR
-       sum, 00:47)
+     - 0.36% partition, 2.23% top, 2.41% added, VDD (sign-off runs and own IR
+       sum, 12:25)
    * - Partition utilization
      - 54%
      - *to fill*
-     - 54.76% at the floorplan (own floorplan check, 00:47)
+     - 54.03% at the floorplan (own floorplan check, 12:25)
    * - Channel between partitions
      - 12 um
      - *to fill*
@@ -143,20 +143,20 @@ Targets
    * - Scan shift, four-state
      - every chain, no unknown
      - *to fill*
-     - 48 of 48 chains, 0 unknown (``make scan-shift`` and ``four-state``, 04:26)
+     - 48 of 48 chains, 0 unknown (``make scan-shift`` and ``four-state``,
+       2026-12-26 11:37)
    * - Mutants caught, all / control
      - 85% / 70%
      - *to fill*
-     - top 96.7% / 90%, partition 96.7% / 100%
+     - top 96.7% / 90%, partition 100% / 100%
    * - Line and branch coverage
      - 90%
      - *to fill*
      - 100% at both levels
 
-Power is sign-off's at TT, 150.8 mW for the whole block (*release run: to
-fill*), taken from the activity of the bench's ``workload`` run over the whole
-run rather than over its steady window, so the start and drain of the run are
-averaged in. The SRAM part rests on typical-only views and is an estimate.
+Power is sign-off's at TT, 151.77 mW for the whole block (*release run: to
+fill*), taken from the activity of the bench's ``workload`` run over its
+steady window (516 to 3,414 ns of the top's gate-level run). The SRAM part rests on typical-only views and is an estimate.
 
 What was run for this draft
 ---------------------------
@@ -181,20 +181,15 @@ Open items
 These stand in ``signoff/pending`` or in the README, and are open at this
 draft:
 
-- The partition's ECO rounds did not close setup on the current RTL: the
-  routed database read -70.0 ps before them and -69.2 ps and -71.8 ps after
-  the threshold swaps of rounds 1 and 2, because the long nets of the list
-  head's load path routed far slower than the rounds estimated (run record of
-  the clean-checkout build of 418d8bf). Neither level has been signed off on
-  the current RTL.
-- The signed-off databases were not built by one ``make signoff``: the
-  partition had three ECO rounds and one threshold swap, the top four rounds
-  with a swap after each, run by hand, where ``make way-eco`` and
-  ``make top-eco`` now run three rounds, each with the swap. The partition
-  also got its split table vias as an ECO stage. A clean-checkout
-  ``make signoff`` of 2026-12-25 rebuilt the partition to SIGNOFF PASS in 2
-  hours 5 minutes at 14 threads, and its top stopped on a fault of the make
-  targets, since fixed; no release run has gone to its end.
+- The databases above were not built by one ``make signoff``. The build of
+  2026-12-26 ran the make targets' commands in steps, its partition ECO
+  rounds came from commits 5b9c033, 74290a1 and 60efb0c, and the top's rounds
+  read partition views from before the partition's last round (run record of
+  the clean-checkout build of 2026-12-26).
+- The partition's hold margin is +2.8 ps at FF, on a scan path inside
+  ``delivery``.
+- The flow's final report of the top shows four ``scan_out`` ports over the
+  slew limit, up to 686.2 ps, which sign-off's electrical check does not read.
 - Twenty partition outputs reach their pins through 10 to 35 fF of wire from
   their output buffers. The views carry it correctly, and the top's worst
   setup path runs through one of them.

@@ -252,3 +252,151 @@ steady window is 2,898 ns of the 3,818 ns run.
 The landing checks (``.ci/run``) passed on commit 53c0410 from an empty build
 folder with an empty HOME, 9 of 9 steps in 25 minutes; the commits after it
 change only the README and this record.
+
+Closing rounds
+--------------
+
+From 08:25 the same clone and build folder went on from the final databases
+above, with the ECO of commit 60efb0c, which gives a load-bound clock leaf's
+SRAM clock pins a tree buffer of their own (its first attempt below ran an
+earlier state of that change). The partition's round 3, which had stood, ran
+again on the round-2 database, and the top's rounds 2 and 3 of ``make
+top-eco`` ran by hand. Each command was the make target's own.
+
+The first attempt at the partition's round 3 (7 threads) put the new buffer at
+the two macros' clock pins, on the west edge of the fragment table, and sized
+no other clock driver, as the pass still started at 75 ps at SS::
+
+    [INFO FLW-0817] Macro clock pins: 1 load-bound leaves gave theirs a buffer: {clknet_leaf_59_fclk_east_regs (2 pins)}
+
+Its sign-off run (09:39, not recorded) passed clocks at 59.5 ps on
+``clknet_leaf_31_fclk_east_regs`` and failed IR drop with 0.88% on VSS at the
+new buffer, ``eco_clock_macro_0`` at (108.3, 69.7) um, against 0.5%. That
+leaf had read 66.8 ps at SS before the round and 71.3 ps after its route,
+1.2 times its TT figure. The cause of the drop at that spot was not traced.
+The round was run again from the same database (8 threads) with the buffer
+beside the leaf driver, where the BUFx24 stands, and the pass starting at
+65 ps at SS::
+
+    [INFO FLW-0789] Clock pin slew 66.1 ps at the slow corner on u_axi_read_master.g_queue\[4\].entry_clock_clone2: ICGx3_ASAP7_75t_L -> ICGx4_ASAP7_75t_L
+    [INFO FLW-0789] Clock pin slew 68.8 ps at the slow corner on u_reorder_buffer/g_entry\[1\].entry_clock_clone2: ICGx3_ASAP7_75t_L -> ICGx4_ASAP7_75t_L
+    [INFO FLW-0789] Clock pin slew 66.8 ps at the slow corner on clknet_leaf_31_fclk_east_regs: BUFx12f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_L
+    [INFO FLW-0817] Macro clock pins: 1 load-bound leaves gave theirs a buffer: {clknet_leaf_59_fclk_east_regs (2 pins)}
+
+The top's round 2 (8 threads) read the partition's final views of rounds 1 and
+2, beside the partition's round. Its round 3 read the views of the partition's
+final database and stood each time, so the top kept the database of its round
+2 and took only a new GDS with the partition's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Route
+     - After the threshold swap (flow, functional mode)
+   * - Partition 3, first attempt
+     - macro clock buffer at the pins, 5 cells sized for setup, 7 hold
+       buffers
+     - 0 violations, 55.9 min
+     - setup +5.7 ps, hold +2.0 ps
+   * - Partition 3
+     - macro clock buffer beside the leaf driver, 3 clock drivers sized,
+       5 cells sized for setup, 8 hold buffers
+     - 0 violations, 49.9 min
+     - setup +8.1 ps, hold +2.8 ps
+   * - Top 2
+     - 42 pins over the slew limit: ``clone2637`` (the scan enable of way 1's
+       merge) and ``wire2372`` split with 24 buffers, 16 hold buffers
+     - 0 violations, 40.4 min
+     - setup +20.2 ps, hold +8.9 ps
+   * - Top 3, on each of the partition's new views
+     - none
+     - the round stood: ``ECO: setup 20.7 ps, hold 8.9 ps, no cell changed``
+     -
+
+The flow's final report of the top still shows the four ``scan_out`` ports over
+the slew limit (686.2 ps on ``scan_out[6]``) and nothing else.
+
+The partition's whole sign-off run, ``signoff run signoff/gather_way.toml -j 6
+--record`` from 11:08::
+
+    SIGNOFF PASS gather_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup, functional mode, SS
+     - +8.1 ps, ``u_delivery/forced_q`` to ``u_delivery/advance_next_q[2]``
+   * - Hold, FF
+     - +2.8 ps, ``u_delivery/beat_source[2]`` to ``u_delivery/next_way_q[10]/SI``
+   * - Port register skew from the mean, SS
+     - 27.1 ps (at most 55.6 ps)
+   * - Clock pin slew, TT
+     - 45.4 ps (at most 60 ps)
+   * - Slew, every mode and corner
+     - no pin over; worst 318.1 ps at ``eco_split_18/A``
+   * - IR drop from the steady window
+     - 0.36% VDD, 0.36% VSS (at most 0.5%), at the fragment table
+   * - Power, workload at TT
+     - 33.99 mW
+   * - Mutants, all and control
+     - 100% and 100%
+   * - Cell area as sign-off counts it
+     - 5,717.6 um²
+
+The top's whole sign-off run, ``signoff run signoff/gather_splitter.toml -j 6
+--record`` from 11:24 on the top's round-2 database with the new partition
+GDS merged, beside ``make scan-shift four-state signoff-timing``, then ``make
+signoff-physical``::
+
+    SIGNOFF PASS gather_splitter: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup, functional mode, SS
+     - +27.2 ps, ``ret_ready`` to ``u_return_pipe/ret_last``
+   * - Hold, FF
+     - +8.9 ps, ``u_beat_merge/head_source[3][4]`` to a merge register's SI
+   * - Port register skew from the mean, SS
+     - 27.7 ps (at most 55.6 ps)
+   * - Clock pin slew, TT
+     - 36.9 ps (at most 60 ps)
+   * - Slew, every mode and corner
+     - no pin over; worst 308.7 ps at SS on a merge clock gate's ENA
+   * - IR drop from the steady window (516 to 3,414 ns)
+     - 2.23% VDD, 2.10% VSS (at most 2.5%)
+   * - Power, workload at TT, with four partitions at 33.99 mW
+     - 151.77 mW
+   * - Mutants, all and control
+     - 96.7% and 90%, the same three survivors
+   * - DRC and LVS
+     - pass; the deck ran on 179 of the die's 891 windows
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own script
+     - Result
+   * - ``make scan-shift``
+     - 48 of 48 chains, 705 s
+   * - ``make four-state``
+     - 0 failed
+   * - ``make signoff-timing``
+     - flat setup +8.1 ps at SS, hold +2.8 ps at FF; clock insertion
+       453.7 ps and skew 70.6 ps at SS; model insertion within 8.8 ps of flat
+   * - ``make signoff-physical``
+     - hold buffers 4.4%, 1.2% and 3.6% of cell area, SLVT 10.7%, 16.2% and
+       11.9% (partition, top, flat); utilization 54.03% at the floorplan and
+       58.71% final; IR sum 2.41% VDD and 2.30% VSS against 3%
+
+The flat hold figure is the partition's own path, so flat timing found
+nothing worse than the partition alone. ``make handoff`` listed 45 views
+from these databases and runs. The landing checks (``.ci/run``) passed on
+commit 60efb0c from an empty build folder with an empty HOME, 9 of 9 steps.
+Not run: one ``make signoff`` from a clean checkout, and the release.

@@ -650,6 +650,33 @@ and cells are placed cells without taps.
      - 0
      - 
      - 
+   * - ``gather_way`` ``base`` 2026-12-26 08:25, the same build, ECO round 3 again
+     - ECO, macro clock buffer at the macros' pins :sup:`61`
+     - +5.7 :sup:`11`
+     - 0
+     - +2.0 :sup:`11`
+     - 0 edges
+     - 0
+     - 
+     - 
+   * - ``gather_way`` ``base`` 2026-12-26 10:00, ECO round 3 again
+     - ECO, signed off :sup:`62`
+     - +8.1 :sup:`11`
+     - 0
+     - +2.8 :sup:`11`
+     - 0 edges
+     - 0
+     - 5,779
+     - 37,919
+   * - ``gather_splitter`` ``base`` 2026-12-26 08:25, the same build, ECO rounds 2 and 3
+     - ECO, signed off :sup:`63`
+     - +27.2 :sup:`11`
+     - 0
+     - +8.9 (FF)
+     - 0 edges
+     - 0
+     - 
+     - 
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -860,6 +887,19 @@ and cells are placed cells without taps.
     views. Slack and hold are those of the whole sign-off run of 2026-12-26
     06:40 with ``--record``: SIGNOFF FAIL, 28 passed, failed electrical (35 SE pins
     over the slew limit), open levels.
+61. Round 3 of the partition's ECO run again on the database of round 2 with
+    an earlier state of commit 60efb0c's macro clock pin rule, the buffer at
+    the macros' clock pins and the clock pin pass from 75 ps (7 threads). Slack and hold
+    are those of its sign-off run of 09:39 (not recorded): SIGNOFF FAIL on IR
+    drop, 0.88% on VSS at the new buffer (``build_2026_12_26.rst``).
+62. The same round from the same database at commit 60efb0c, the buffer
+    beside the leaf driver and the clock pin pass from 65 ps (8 threads).
+    Slack and hold are those of the whole sign-off run of 11:08 with
+    ``--record``: SIGNOFF PASS, 29 passed.
+63. Round 2 of the top's ECO at 8 threads on the views of the partition's
+    rounds 1 and 2, beside note 61; round 3 on each new set of partition views
+    found nothing to change and stood. Slack and hold are those of the whole
+    sign-off run of 11:24 with ``--record``: SIGNOFF PASS, 30 passed.
 
 Records
 -------
@@ -913,14 +953,14 @@ Records
 - Reset entry change, its tests and their failing runs: ``reset_entry.rst``
 - Top global placement divergence and the step coefficient: ``top_gp_step.rst``
 - Clean-checkout ``make signoff`` of 418d8bf and the far pin fault: ``rebuild_418d8bf.rst``
-- Clean-checkout build of 2026-12-26, the split of critical wire-bound nets and both sign-offs: ``build_2026_12_26.rst``
+- Clean-checkout build of 2026-12-26, the split of critical wire-bound nets, the closing rounds and both sign-offs: ``build_2026_12_26.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases. The routed
 pictures ``gather_way_routed.png`` and ``gather_splitter_routed.png`` were drawn
 by ``make images-routed``, and ``gather_splitter_gds.png`` by ``make
 images-gds`` from the top's merged GDS, all from the final databases of the
-build of 2026-12-26 (notes 58 to 60), at 06:42.
+build of 2026-12-26 (notes 62 and 63), at 11:37.
 
 Trial figures
 -------------

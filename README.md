@@ -8,62 +8,61 @@ two 256x128 reorder buffer macros and two 64x28 fragment table macros.
 
 ![gather_splitter routed, partitions merged](runs/gather_splitter_gds.png)
 
-**Status: not signed off.** The current RTL carries the fix of review finding R14 (a list head's
-fragment table read keeps its bank) and the reset entry change (each port quiet from the first cycle
-in which the logic behind it is in reset, [runs/reset_entry.rst](runs/reset_entry.rst)). Both
-levels were built on it from a clean checkout on 2026-12-26
+**Status: both levels end SIGNOFF PASS on the current RTL, but not within one `make signoff`
+run, so the design is not yet signed off by the project's rule and release 1.0 has not been made.**
+The current RTL carries the fix of review finding R14 (a list head's fragment table read keeps its
+bank) and the reset entry change (each port quiet from the first cycle in which the logic behind it
+is in reset, [runs/reset_entry.rst](runs/reset_entry.rst)). Both levels were built on it from a
+clean checkout on 2026-12-26 and closed by further ECO rounds on the same databases
 ([runs/build_2026_12_26.rst](runs/build_2026_12_26.rst)).
 
-- The partition's whole sign-off run (2026-12-26 06:09, `--record`) ended SIGNOFF OPEN with 28
-  checks passed and one open: the clock pin slew of one leaf, 73.9 ps at TT against 60 ps. Setup
-  is +4.2 ps at SS and hold +7.1 ps at FF, extracted, in every mode.
-- The top's whole sign-off run (2026-12-26 06:40, `--record`) ended SIGNOFF FAIL with 28 checks
-  passed: electrical failed on 35 SE pins of the scan enable tree at 359.7 ps against 320 ps at SS
-  (the row for it was entered in `signoff/pending` after the run), and levels is open through the
-  partition. Setup is +28.8 ps at SS and hold +9.0 ps at FF, extracted; IR drop 2.23% VDD and
-  2.10% VSS against 2.5%, from the steady window's power. The top went through one ECO round, not
-  the three of `make top-eco`.
-- The project's own sign-off scripts all passed on the final databases of this build: scan shift
-  48 of 48 chains, four-state, flat timing (setup +4.2 ps at SS, hold +7.2 ps at FF), flat clock,
-  model insertion, area shares, floorplan and the IR sum of both levels (2.41% VDD, 2.32% VSS
-  against 3%).
+- The partition's whole sign-off run (2026-12-26 11:08, `--record`) ended SIGNOFF PASS with 29
+  checks passed. Setup is +8.1 ps at SS and hold +2.8 ps at FF, extracted, in every mode, and the
+  worst clock pin slew 45.4 ps at TT against 60 ps.
+- The top's whole sign-off run (2026-12-26 11:24, `--record`) ended SIGNOFF PASS with 30 checks
+  passed, levels among them. Setup is +27.2 ps at SS and hold +8.9 ps at FF, extracted; IR drop
+  2.23% VDD and 2.10% VSS against 2.5%, from the steady window's power.
+- The project's own sign-off scripts all passed on the same final databases: scan shift 48 of 48
+  chains, four-state, flat timing (setup +8.1 ps at SS, hold +2.8 ps at FF), flat clock, model
+  insertion, area shares, floorplan and the IR sum of both levels (2.41% VDD, 2.30% VSS against
+  3%).
 
-On the RTL before R14 both levels ended SIGNOFF PASS (the partition on 2026-12-24 20:52, the top
-on 2026-12-25 05:02), and the targets table gives those figures in its last column
-([runs/signoff.rst](runs/signoff.rst)). [runs/index.rst](runs/index.rst) lists every run.
+[runs/index.rst](runs/index.rst) lists every run, and [runs/signoff.rst](runs/signoff.rst) the
+signed-off databases of the RTL before R14.
 
 ## Targets
 
 The current RTL's figures come from the build of 2026-12-26 ([runs/build_2026_12_26.rst](runs/build_2026_12_26.rst)):
-the whole sign-off runs of the partition (06:09) and the top (06:40), and the project's own scripts
-on the same final databases (06:40 to 07:29). The last column gives the signed-off databases of the
+the whole sign-off runs of the partition (11:08) and the top (11:24), and the project's own scripts
+on the same final databases (11:24 to 12:25). The last column gives the signed-off databases of the
 RTL before R14 and the reset entry change, with their runs.
 
 | Target | Limit | Current RTL, build of 2026-12-26 | RTL before R14, signed off |
 |---|---|---|---|
-| Return port throughput, even spread | 0.99 beats a cycle | 1.000 (bench `workload`, top sign-off of 06:40) | 1.000, whole sign-off runs of 2026-12-23 |
+| Return port throughput, even spread | 0.99 beats a cycle | 1.000 (bench `workload`, top sign-off of 11:24) | 1.000, whole sign-off runs of 2026-12-23 |
 | Single source streaming | 0.99 beats a cycle | 1.000 alone, 0.992 beside a late fragment (bench `stream`, the same run) | the same |
 | Next-beat latency, R handshake to return port, client ready, no contention | 8 cycles | 8 in every bench run of the same run; in the directed cases of review finding R14 the beat is on the partition's `beat_` pins 4 cycles after its R handshake (`make unit`, `table_port` and `load_burst`) | 8, whole sign-off of 2026-12-25 05:02 |
-| Latency under contention | no bound stated | largest seen 235 cycles (`contexts,ar_queue`, bench run of 2026-12-25 20:55), 39 in the workload of the top sign-off of 06:40 | |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20, top sign-off of 06:40); partition 100% / 100% (partition sign-off of 2026-12-26 06:09) | the same at the top (2026-12-25 05:02); partition 96.7% / 100% (2026-12-24 22:40) |
+| Latency under contention | no bound stated | largest seen 235 cycles (`contexts,ar_queue`, bench run of 2026-12-25 20:55), 39 in the workload of the top sign-off of 11:24 | |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (29 of 30, 18 of 20, top sign-off of 11:24); partition 100% / 100% (partition sign-off of 11:08) | the same at the top (2026-12-25 05:02); partition 96.7% / 100% (2026-12-24 22:40) |
 | Line and branch coverage | 90% | 100% of lines and branches at both levels (the same runs) | 100% of lines and branches at both levels |
-| Partition utilization | 54% (53.5 to 54.5%) | 54.03% at the floorplan, 58.70% final (own floorplan check, `make signoff-physical` of 07:29) | 54.76%, over the band (own floorplan check of 2026-12-25 05:59) |
+| Partition utilization | 54% (53.5 to 54.5%) | 54.03% at the floorplan, 58.71% final (own floorplan check, `make signoff-physical` of 12:25) | 54.76%, over the band (own floorplan check of 2026-12-25 05:59) |
 | Channel between partitions | 12 um or less | 6.024 um (the floorplan is unchanged) | 6.024 um, `gather_splitter` 2026-12-22 20:01 |
-| Partition setup / hold, extracted | no violation | +4.2 ps at SS / +7.1 ps at FF, every mode and corner met (partition sign-off of 2026-12-26 06:09) | +4.7 ps at SS / +4.1 ps at FF (`gather_way` sign-off 2026-12-24 20:52) |
-| Top setup / hold, extracted | no violation | +28.8 ps at SS / +9.0 ps at FF (top sign-off of 06:40); flat setup +4.2 ps at SS, hold +7.2 ps at FF (`make signoff-timing`) | +7.6 ps at SS / +9.6 ps at FF; flat setup +4.8 ps at SS, hold +4.4 ps at FF (`gather_splitter` sign-off 2026-12-25 05:02, `make signoff-timing` of 04:01) |
-| Clock skew inside the partition | 40 ps planned | port registers 20.8 ps from the mean at SS (limit 55.6 ps); clock pin slew 73.9 ps at TT on one leaf against 60 ps, open (partition sign-off of 2026-12-26 06:09) | 41.4 ps, port registers 14.4 ps from the mean (limit 55.6 ps), clock pin slew 53.1 ps at TT (limit 60 ps) |
-| Clock insertion, flat | 595 ps or less | 453.4 ps at SS (`make signoff-timing`) | 473.5 ps at SS (`make signoff-timing` of 2026-12-25 04:01) |
-| Clock skew, flat | 100 ps or less | 69.2 ps at SS, 77.1 ps at FF (the same) | 94.7 ps at SS (the same) |
+| Partition setup / hold, extracted | no violation | +8.1 ps at SS / +2.8 ps at FF, every mode and corner met (partition sign-off of 11:08) | +4.7 ps at SS / +4.1 ps at FF (`gather_way` sign-off 2026-12-24 20:52) |
+| Top setup / hold, extracted | no violation | +27.2 ps at SS / +8.9 ps at FF (top sign-off of 11:24); flat setup +8.1 ps at SS, hold +2.8 ps at FF (`make signoff-timing`) | +7.6 ps at SS / +9.6 ps at FF; flat setup +4.8 ps at SS, hold +4.4 ps at FF (`gather_splitter` sign-off 2026-12-25 05:02, `make signoff-timing` of 04:01) |
+| Clock skew inside the partition | 40 ps planned | port registers 27.1 ps from the mean at SS (limit 55.6 ps), clock pin slew 45.4 ps at TT (limit 60 ps) (partition sign-off of 11:08) | 41.4 ps, port registers 14.4 ps from the mean (limit 55.6 ps), clock pin slew 53.1 ps at TT (limit 60 ps) |
+| Clock insertion, flat | 595 ps or less | 453.7 ps at SS (`make signoff-timing`) | 473.5 ps at SS (`make signoff-timing` of 2026-12-25 04:01) |
+| Clock skew, flat | 100 ps or less | 70.6 ps at SS, 77.6 ps at FF (the same) | 94.7 ps at SS (the same) |
 | Hold buffers | 10% of cell area or less | 4.4% partition, 1.2% top, 3.6% flat (`make signoff-physical`) | 3.5% partition, 1.2% top, 3.0% flat (`make signoff-physical` of 2026-12-25 05:59) |
 | SLVT share of cells | 25% or less | 10.7% partition, 16.2% top, 11.9% flat (the same) | 9.1% partition, 15.3% top, 10.4% flat (the same) |
 | Model insertion against flat | within 20 ps | 8.8 ps at SS, 4.3 ps at FF (`make signoff-timing`) | 10.6 ps at SS, 5.1 ps at FF (`make signoff-timing` of 2026-12-25 04:01) |
-| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% VDD and 0.38% VSS (partition sign-off of 2026-12-26 06:09), top 2.23% VDD and 2.10% VSS against 2.5% (top sign-off of 06:40), both added 2.41% VDD and 2.32% VSS (`make signoff-physical`), all from the power of the workload's steady traffic (516 to 3,414 ns of the top's gate-level run; 33.99 mW a partition, 151.75 mW the top with its partitions) | partition 0.36%, top 2.21% VDD and 2.09% VSS against 2.5%, both added 2.39% VDD and 2.29% VSS, each from power averaged over the whole workload run |
+| Static IR drop | 0.5% in the partition (signoff limit); 3% both levels added | partition 0.36% VDD and 0.36% VSS (partition sign-off of 11:08), top 2.23% VDD and 2.10% VSS against 2.5% (top sign-off of 11:24), both added 2.41% VDD and 2.30% VSS (`make signoff-physical`), all from the power of the workload's steady traffic (516 to 3,414 ns of the top's gate-level run; 33.99 mW a partition, 151.77 mW the top with its partitions) | partition 0.36%, top 2.21% VDD and 2.09% VSS against 2.5%, both added 2.39% VDD and 2.29% VSS, each from power averaged over the whole workload run |
 | Scan shift through every chain, final netlists | no broken chain | 48 of 48 chains (`make scan-shift`) | 48 of 48 chains (2026-12-25 04:26) |
 | Control outputs known after reset, four-state | none unknown | 0 failed (`make four-state`) | 0 failed (2026-12-25 04:36) |
 
-Flow figures rest on the typical-only memory views. In the signed-off runs the top was placed on
-the partition's ideal-clock views and built from its tree stage on the propagated-clock views, all
-written from the routed partition's final database; its sign-off read the final ones.
+Flow figures rest on the typical-only memory views. In the build of 2026-12-26 the top was placed
+on the partition's ideal-clock views and built from its tree stage on the propagated-clock views,
+both written from the routed partition before its ECO; its ECO rounds and its sign-off read the
+views of the partition's final database.
 
 ## Layout
 
@@ -92,7 +91,7 @@ that target). `build/` holds every result and is not committed.
 | `make bench` | The top-level bench through `signoff`. |
 | `make way-place`, `make way-views`, `make top-place` | The partition through placement, its abstract and Liberty, and the top through placement. |
 | `make way-route`, `make top-route` | Each level to GDS. The top is synthesized and placed on partition views written with an ideal clock, and reads the propagated-clock views from its tree stage on. |
-| `make way-eco`, `make top-eco` | The ECO stage on a routed level, three rounds at each level. A round repairs slew by sizing drivers and splitting wire-bound nets, sizes up the drivers of register, gate and macro clock pins over 75 ps at SS, at the top gives each register over 60 um from its leaf driver a buffer of its own and puts a delay buffer ahead of each spine leaf that starts over 63 ps before the partitions' flops, repairs setup by sizing and threshold swaps 20 ps above zero (at the top with each input budget counted from the flat assembly's mean clock arrival as well, `flow/common/flat_inputs.tcl`) and hold by buffers, all on the final report's parasitics, and then routes the whole level again from the updated guides. A driver step that takes less than 5% off its net's worst pin is taken back. A wire-bound net with three or more pins over the limit has those pins split off whatever its slack, each cluster behind a buffer at the point of its bounding box nearest the driver, and a pin over the limit on any other net too tight to split gets a buffer halfway from its driver where its own path has the slack, read after the setup repair, unless that repair moved the pin to another net. A threshold swap on the failing paths follows (`flow/common/vt_swap.tcl`), which keeps every wire. A round whose passes change nothing on a level that meets setup and hold leaves the database as it stands, and its reports, its swap and the later rounds are skipped. The partition then gets the fragment table's split supply vias where its database predates them, and the GDS is written again. `make signoff` runs both. |
+| `make way-eco`, `make top-eco` | The ECO stage on a routed level, three rounds at each level. A round repairs slew by sizing drivers and splitting wire-bound nets, sizes up the drivers of register, gate and macro clock pins over 65 ps at SS in the partition and 75 ps at the top, gives the SRAM clock pins of a partition leaf still over that at the largest buffer a tree buffer of their own beside the leaf driver, at the top gives each register over 60 um from its leaf driver a buffer of its own and puts a delay buffer ahead of each spine leaf that starts over 63 ps before the partitions' flops, repairs setup by sizing and threshold swaps 20 ps above zero (at the top with each input budget counted from the flat assembly's mean clock arrival as well, `flow/common/flat_inputs.tcl`) and hold by buffers, all on the final report's parasitics, and then routes the whole level again from the updated guides. A driver step that takes less than 5% off its net's worst pin is taken back. A wire-bound net with three or more pins over the limit has those pins split off whatever its slack, each cluster behind a buffer at the point of its bounding box nearest the driver, and a pin over the limit on any other net too tight to split gets a buffer halfway from its driver where its own path has the slack, read after the setup repair, unless that repair moved the pin to another net. A threshold swap on the failing paths follows (`flow/common/vt_swap.tcl`), which keeps every wire. A round whose passes change nothing on a level that meets setup and hold leaves the database as it stands, and its reports, its swap and the later rounds are skipped. The partition then gets the fragment table's split supply vias where its database predates them, and the GDS is written again. `make signoff` runs both. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. Once the partition is routed, its ECO rounds, final views and `signoff run` (`WAY_CLOSE_CORES`, default 6) go beside the top's placement, tree and route on views of the routed partition (`TOP_EARLY_CORES`, default 9); the top's ECO rounds then read the final views (`TOP_ECO_CORES`, default 14), and the top's `signoff run` goes beside the own timing and scan scripts. It takes hours and runs outside CI. |
 | `make signoff-own` | The project's own sign-off scripts on the final databases: scan shift, four-state, flat timing and clock, model insertion, hold-buffer and SLVT shares, floorplan, and the IR drop of both levels. `make signoff` runs them after the two `signoff run`s. |
 | `make handoff` | The hand-off views in `build/handoff/` from the final databases, the partition views and the sign-off runs that `make signoff` leaves, with a listing `views.txt` (size, checksum, commit). The pin order of each level is checked against its final database first. Nothing in the flow runs again. |
@@ -105,21 +104,23 @@ that target). `build/` holds every result and is not committed.
 
 ## Open items
 
-`signoff/pending` holds a row for each check that fails. In short:
+`signoff/pending` holds a row for each check that fails, and has none now. In short:
 
-- No level is signed off on the current RTL, and release 1.0 has not been made. The build of
-  2026-12-26 did not run as one `make signoff`: the partition's ECO split was changed after its
-  first round, and the top went through one ECO round by hand on the views of the partition from
-  before its ECO, with its threshold swap, final report and GDS on the final views
-  ([runs/build_2026_12_26.rst](runs/build_2026_12_26.rst)). `make handoff` then listed 45 views from its final databases and sign-off runs (07:31).
-- Partition: one clock leaf, `clknet_leaf_59_fclk_east_regs`, carries both fragment table
-  macros' clock pins (25 fF each) beside 11 flops, and its farthest flop reads 73.9 ps of clock pin
-  slew at TT against 60 ps, with the largest buffer as its driver. The macros need a leaf driver of
-  their own.
-- Top: 35 SE pins of way 1's merge registers on the scan enable tree are over the slew limit (worst
-  359.7 ps at SS), and four `scan_out` ports read up to 686.8 ps in the flow's own final report,
-  whose output buffers stand next to the partitions while the ports lie on the bottom edge. The
-  ECO's slew pass reads only cell pins, so it never sees a port. Further ECO rounds were not run.
+- The design is not signed off until one `make signoff` from a clean checkout gives SIGNOFF PASS at
+  both levels and the own scripts pass, and release 1.0 waits for that run. The build of 2026-12-26
+  ran the make targets' own commands in steps, and its ECO rounds came from three commits: the
+  partition's round 1 from 5b9c033, round 2 from 74290a1 and round 3 from 60efb0c, run again on the
+  database of round 2 after the first attempt failed IR drop; the top's round 1 read the views of the
+  partition from before its ECO, and its round 2 those of the partition's rounds 1 and 2
+  ([runs/build_2026_12_26.rst](runs/build_2026_12_26.rst)). A clean `make signoff` at the current
+  commit would size clock drivers from 65 ps in every partition round and may route otherwise. By
+  this build's stage times such a run needs about seven and a half hours.
+- The partition's hold margin is thin: +2.8 ps at FF in its own sign-off and in flat timing, on a
+  scan path inside `delivery` (`beat_source[2]` to `next_way_q[10]/SI`).
+- The flow's final report of the top shows four `scan_out` ports over the slew limit, up to 686.2 ps
+  on `scan_out[6]` at its 10 fF load. The output buffers of `scan_out[0]` to `scan_out[7]` stand 107
+  to 243 um from their ports, which lie on the bottom edge, and the ECO's slew pass reads
+  only cell pins. Sign-off's electrical check lists no port, and passed.
 - On the routed partition of 2026-12-26, before its ECO, 24 of its 375 outputs reach their pins
   through 10 fF or more of wire from their output buffers, up to 32.9 fF (`beat_data[170]`; `frag_credit` 29.3 fF, `scan_out[6]`
   28.7 fF). The views carry that wire as the pins' capacitance.
@@ -127,8 +128,8 @@ that target). `build/` holds every result and is not committed.
   code that `flow/common/clone_gates.tcl` holds for the partition (the two differ in the clone
   nets' signal type and the slew limit), found by `duplicates`.
 - Mutants ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)): none survives in the
-  partition (sign-off run of 2026-12-26 06:09). One of 30 and two of 20 control mutants survive at
-  the top (sign-off run of 06:40), the same three as in the CI dry run of 418d8bf, and none changes
+  partition (sign-off run of 2026-12-26 11:08). One of 30 and two of 20 control mutants survive at
+  the top (sign-off run of 11:24), the same three as in the CI dry run of 418d8bf, and none changes
   an output: way 3's `push_forced_q` without reset
   (differs only inside reset, while the outputs are held), way 2's `head` written for a source no
   longer listed (rewritten before it is read) and way 2's `cfg_way_q[1]` stuck at 1 (the value that
