@@ -396,7 +396,7 @@ signoff-physical``::
        58.71% final; IR sum 2.41% VDD and 2.30% VSS against 3%
 
 The flat hold figure is the partition's own path, so flat timing found
-nothing worse than the partition alone. ``make handoff`` listed 45 views
-from these databases and runs. The landing checks (``.ci/run``) passed on
+nothing worse than the partition alone. ``make handoff``, run again at commit
+c54de37, listed 45 views from these databases and runs. The landing checks (``.ci/run``) passed on
 commit 60efb0c from an empty build folder with an empty HOME, 9 of 9 steps.
 Not run: one ``make signoff`` from a clean checkout, and the release.
