@@ -119,8 +119,9 @@ that target). `build/` holds every result and is not committed.
   scan path inside `delivery` (`beat_source[2]` to `next_way_q[10]/SI`).
 - The flow's final report of the top shows four `scan_out` ports over the slew limit, up to 686.2 ps
   on `scan_out[6]` at its 10 fF load. The output buffers of `scan_out[0]` to `scan_out[7]` stand 107
-  to 243 um from their ports, which lie on the bottom edge, and the ECO's slew pass reads
-  only cell pins. Sign-off's electrical check lists no port, and passed.
+  to 243 um from their ports, which lie on the bottom edge. The flow's report holds ports to the
+  320 ps design limit that the top's tree stage sets (`flow/gather_splitter/pre_clock_tree.tcl`),
+  while the ECO and sign-off's electrical check read no limit on a port, so neither lists them.
 - On the routed partition of 2026-12-26, before its ECO, 24 of its 375 outputs reach their pins
   through 10 fF or more of wire from their output buffers, up to 32.9 fF (`beat_data[170]`; `frag_credit` 29.3 fF, `scan_out[6]`
   28.7 fF). The views carry that wire as the pins' capacitance.
