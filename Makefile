@@ -88,14 +88,12 @@ define eco_round
 	test -f $(3)/eco_stands || $(1) do-6_report
 endef
 
-# Each level takes three rounds. A partition database whose power grid predates the fragment
-# table's split vias gets them (flow/gather_way/table_vias.tcl).
+# Each level takes three rounds.
 way-eco:
 	rm -f $(WAY_RESULTS)/eco_stands
 	$(call eco_round,$(ORFS_WAY),6_eco,$(WAY_RESULTS))
 	$(call eco_round,$(ORFS_WAY),6_eco_2,$(WAY_RESULTS))
 	$(call eco_round,$(ORFS_WAY),6_eco_3,$(WAY_RESULTS))
-	$(ORFS_WAY) run RUN_SCRIPT=$(CURDIR)/flow/gather_way/table_vias_eco.tcl RUN_LOG_NAME_STEM=6_eco_table_vias
 	$(ORFS_WAY) do-6_report do-gds
 
 # PARTITION VIEWS

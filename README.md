@@ -77,6 +77,12 @@ views of the partition's final database.
   which each of the project's own checks must fail. No test input is taken from elsewhere, so there
   is no `tests/fixtures/`.
 
+ECO scripts that the current layout no longer needs stay in the tree, outside the build and CI:
+
+| Script | What it did | Run by |
+|---|---|---|
+| `flow/gather_way/table_vias_eco.tcl` | Gave a routed partition whose power grid predates the fragment table's split supply vias (`flow/gather_way/table_vias.tcl`, now in the grid stage) those vias. On the build of 2026-12-26 it replaced none. | `make way-eco` at commit 9b1a97c |
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off checks), OpenROAD-flow-scripts in
@@ -91,7 +97,7 @@ that target). `build/` holds every result and is not committed.
 | `make bench` | The top-level bench through `signoff`. |
 | `make way-place`, `make way-views`, `make top-place` | The partition through placement, its abstract and Liberty, and the top through placement. |
 | `make way-route`, `make top-route` | Each level to GDS. The top is synthesized and placed on partition views written with an ideal clock, and reads the propagated-clock views from its tree stage on. |
-| `make way-eco`, `make top-eco` | The ECO stage on a routed level, three rounds at each level. A round repairs slew by sizing drivers and splitting wire-bound nets, sizes up the drivers of register, gate and macro clock pins over 65 ps at SS in the partition and 75 ps at the top, gives the SRAM clock pins of a partition leaf still over that at the largest buffer a tree buffer of their own beside the leaf driver, at the top gives each register over 60 um from its leaf driver a buffer of its own and puts a delay buffer ahead of each spine leaf that starts over 63 ps before the partitions' flops, repairs setup by sizing and threshold swaps 20 ps above zero (at the top with each input budget counted from the flat assembly's mean clock arrival as well, `flow/common/flat_inputs.tcl`) and hold by buffers, all on the final report's parasitics, and then routes the whole level again from the updated guides. A driver step that takes less than 5% off its net's worst pin is taken back. A wire-bound net with three or more pins over the limit has those pins split off whatever its slack, each cluster behind a buffer at the point of its bounding box nearest the driver, and a pin over the limit on any other net too tight to split gets a buffer halfway from its driver where its own path has the slack, read after the setup repair, unless that repair moved the pin to another net. A threshold swap on the failing paths follows (`flow/common/vt_swap.tcl`), which keeps every wire. A round whose passes change nothing on a level that meets setup and hold leaves the database as it stands, and its reports, its swap and the later rounds are skipped. The partition then gets the fragment table's split supply vias where its database predates them, and the GDS is written again. `make signoff` runs both. |
+| `make way-eco`, `make top-eco` | The ECO stage on a routed level, three rounds at each level. A round repairs slew by sizing drivers and splitting wire-bound nets, sizes up the drivers of register, gate and macro clock pins over 65 ps at SS in the partition and 75 ps at the top, gives the SRAM clock pins of a partition leaf still over that at the largest buffer a tree buffer of their own beside the leaf driver, at the top gives each register over 60 um from its leaf driver a buffer of its own and puts a delay buffer ahead of each spine leaf that starts over 63 ps before the partitions' flops, repairs setup by sizing and threshold swaps 20 ps above zero (at the top with each input budget counted from the flat assembly's mean clock arrival as well, `flow/common/flat_inputs.tcl`) and hold by buffers, all on the final report's parasitics, and then routes the whole level again from the updated guides. A driver step that takes less than 5% off its net's worst pin is taken back. A wire-bound net with three or more pins over the limit has those pins split off whatever its slack, each cluster behind a buffer at the point of its bounding box nearest the driver, and a pin over the limit on any other net too tight to split gets a buffer halfway from its driver where its own path has the slack, read after the setup repair, unless that repair moved the pin to another net. A threshold swap on the failing paths follows (`flow/common/vt_swap.tcl`), which keeps every wire. A round whose passes change nothing on a level that meets setup and hold leaves the database as it stands, and its reports, its swap and the later rounds are skipped. The GDS is then written again. `make signoff` runs both. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. Once the partition is routed, its ECO rounds, final views and `signoff run` (`WAY_CLOSE_CORES`, default 6) go beside the top's placement, tree and route on views of the routed partition (`TOP_EARLY_CORES`, default 9); the top's ECO rounds then read the final views (`TOP_ECO_CORES`, default 14), and the top's `signoff run` goes beside the own timing and scan scripts. It takes hours and runs outside CI. |
 | `make signoff-own` | The project's own sign-off scripts on the final databases: scan shift, four-state, flat timing and clock, model insertion, hold-buffer and SLVT shares, floorplan, and the IR drop of both levels. `make signoff` runs them after the two `signoff run`s. |
 | `make handoff` | The hand-off views in `build/handoff/` from the final databases, the partition views and the sign-off runs that `make signoff` leaves, with a listing `views.txt` (size, checksum, commit). The pin order of each level is checked against its final database first. Nothing in the flow runs again. |
