@@ -398,5 +398,6 @@ signoff-physical``::
 The flat hold figure is the partition's own path, so flat timing found
 nothing worse than the partition alone. ``make handoff``, run again at commit
 c54de37, listed 45 views from these databases and runs. The landing checks (``.ci/run``) passed on
-commit 60efb0c from an empty build folder with an empty HOME, 9 of 9 steps.
+commits 60efb0c and b2a42d7 from an empty build folder with an empty HOME, 9
+of 9 steps each (25 minutes).
 Not run: one ``make signoff`` from a clean checkout, and the release.
