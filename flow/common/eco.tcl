@@ -629,14 +629,36 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
+# A far pin's wire delay is read here, on the extracted parasitics, before the setup repair drops
+# those of the nets that it touches: the arrival at the pin less the arrival at its driver's output,
+# on the later of the two edges.
+proc wire_delay {load_name driver_name} {
+  set load_pin [get_pins [string map {\\ ""} $load_name]]
+  set driver_pin [get_pins [string map {\\ ""} $driver_name]]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set load_arrival [get_property $load_pin arrival_max_$edge]
+    set driver_arrival [get_property $driver_pin arrival_max_$edge]
+    if {[string is double -strict $load_arrival] && [string is double -strict $driver_arrival] &&
+        abs($load_arrival) < 1e6 && abs($driver_arrival) < 1e6} {
+      set delay [expr {max($delay, $load_arrival - $driver_arrival)}]
+    }
+  }
+  return $delay
+}
 # A far pin that the pass after the setup repair would buffer keeps the round going.
+set far_wire [dict create]
 set far_ready 0
 foreach entry $far_nets {
-  set net [lindex $entry 0]
+  lassign $entry net driver
+  set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
   foreach load [dict get $far_pins [$net getName]] {
     set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
-    if {![catch {get_property [get_pins [string map {\\ ""} $load_name]] slack_max} load_slack] &&
-        $load_slack >= $::env(ECO_SPLIT_SLACK_PS)} {
+    dict set far_wire $load_name [wire_delay $load_name $driver_name]
+    if {([info exists ::env(ECO_FAR_WIRE_PS)] &&
+         [dict get $far_wire $load_name] >= $::env(ECO_FAR_WIRE_PS)) ||
+        (![catch {get_property [get_pins [string map {\\ ""} $load_name]] slack_max} load_slack] &&
+         $load_slack >= $::env(ECO_SPLIT_SLACK_PS))} {
       incr far_ready
     }
   }
@@ -659,17 +681,14 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -
 
 # FAR PINS
 # A wire-bound net with one load or too little slack for a split may still have a far pin over the
-# limit on a path that has slack to spare: that pin gets a buffer of its own halfway between the
-# driver and the pin, which halves the wire on each side. Its slack is read after the setup repair,
-# as the route will see it. In the partition's ECO rounds of 25 December (trial i2) one pin of
-# net8429 (u_delivery/_21780_/B1, 77 um from its BUFx8) stayed at 344 ps against 320 and had 65.6 ps
-# of slack only once the first round's repair was routed, and its driver was sized up again in every
-# round, so no round could stand.
+# limit. That pin gets a buffer of its own halfway between the driver and the pin, which halves the
+# wire on each side, where its path has ECO_SPLIT_SLACK_PS of slack after the setup repair, or where
+# its wire delay, read on the extracted parasitics before that repair, is ECO_FAR_WIRE_PS or more.
+# Halving a wire takes about half of that delay off, so a buffer whose own delay is under half the
+# wire's makes the path faster, whatever its slack. Any other far pin is listed.
 # The setup repair swaps commutative inputs, so a pin listed before it may now carry another net: such
-# a pin is left alone. Buffered from the net it was listed on, it had its new net replaced, and two
-# inputs of one gate then read the same signal (ECO round 1 of the partition, 2026-12-25 22:16:
-# u_delivery/_30988_ lost its C input, and sign-off's equivalence check failed on seven head_q
-# registers).
+# a pin is left alone, since a buffer from the net it was listed on would give two inputs of one gate
+# the same signal.
 set far_buffered {}
 set far_left {}
 set far_swapped {}
@@ -683,9 +702,12 @@ foreach entry $far_nets {
       lappend far_swapped $load_name
       continue
     }
-    if {[catch {get_property [get_pins [string map {\\ ""} $load_name]] slack_max} load_slack] ||
-        $load_slack < $::env(ECO_SPLIT_SLACK_PS)} {
-      lappend far_left $load_name
+    set long_wire [expr {[info exists ::env(ECO_FAR_WIRE_PS)] &&
+      [dict get $far_wire $load_name] >= $::env(ECO_FAR_WIRE_PS)}]
+    if {!$long_wire &&
+        ([catch {get_property [get_pins [string map {\\ ""} $load_name]] slack_max} load_slack] ||
+         $load_slack < $::env(ECO_SPLIT_SLACK_PS))} {
+      lappend far_left "$load_name ([format %.1f [dict get $far_wire $load_name]] ps of wire)"
       continue
     }
     lassign [$load getAvgXY] found x y
@@ -696,7 +718,7 @@ foreach entry $far_nets {
     $load connect $branch
     $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
     $buffer setPlacementStatus PLACED
-    lappend far_buffered $load_name
+    lappend far_buffered "$load_name ([format %.1f [dict get $far_wire $load_name]] ps of wire)"
   }
 }
 global_connect

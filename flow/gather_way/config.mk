@@ -128,6 +128,10 @@ export ECO_SPLIT_SLACK_PS = 60
 # A net with three or more pins over the limit has those pins split off whatever its slack, in
 # clusters within twice the span, each buffered from the cluster's side nearest the driver.
 export ECO_SPLIT_FAR_PINS = 3
+# A far pin over the limit with too little slack for its own buffer still gets one where its wire
+# delay is 100 ps or more: the BUFx4f takes 44 to 51 ps at SS from 80 to 160 ps in, driving 12 fF
+# (its Liberty table), and halving the wire takes about half of the wire's delay off.
+export ECO_FAR_WIRE_PS = 100
 # A driver step that takes less than 5% off its net's worst pin is taken back: the wire sets it.
 export ECO_SLEW_STEP_GAIN = 0.05
 # ECO: setup is repaired 20 ps above zero, since the resizer reads the nets it touches without
