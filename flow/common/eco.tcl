@@ -686,9 +686,37 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -
 # its wire delay, read on the extracted parasitics before that repair, is ECO_FAR_WIRE_PS or more.
 # Halving a wire takes about half of that delay off, so a buffer whose own delay is under half the
 # wire's makes the path faster, whatever its slack. Any other far pin is listed.
+# A halfway point on a macro moves along the line to the pin until it is 1 um clear of every macro:
+# the driver, sized for its net, keeps the wire over the macro, and the buffer takes the rest.
 # The setup repair swaps commutative inputs, so a pin listed before it may now carry another net: such
 # a pin is left alone, since a buffer from the net it was listed on would give two inputs of one gate
 # the same signal.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+  }
+}
+proc clear_of_macros {boxes x0 y0 x1 y1} {
+  for {set step 25} {$step <= 50} {incr step} {
+    set x [expr {round($x0 + ($x1 - $x0) * $step / 50.0)}]
+    set y [expr {round($y0 + ($y1 - $y0) * $step / 50.0)}]
+    set inside 0
+    foreach box $boxes {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      if {$x >= $box_x0 && $x <= $box_x1 && $y >= $box_y0 && $y <= $box_y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return [list $x $y]
+    }
+  }
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
 set far_buffered {}
 set far_left {}
 set far_swapped {}
@@ -716,7 +744,7 @@ foreach entry $far_nets {
     [$buffer findITerm Y] connect $branch
     $load disconnect
     $load connect $branch
-    $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+    $buffer setLocation {*}[clear_of_macros $macro_boxes $driver_x $driver_y $x $y]
     $buffer setPlacementStatus PLACED
     lappend far_buffered "$load_name ([format %.1f [dict get $far_wire $load_name]] ps of wire)"
   }
