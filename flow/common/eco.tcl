@@ -519,6 +519,28 @@ set critical_nets {}
 set wire_bound {}
 set wire_bound_pins [slew_violators]
 set far_pins [dict create]
+set split_moved [dict create]
+# Each far pin's wire delay is read here, on the extracted parasitics, before the passes below drop
+# those of the nets that they touch: the arrival at the pin less the arrival at its driver's output,
+# on the later of the two edges.
+set far_wire [dict create]
+proc far_wire_of {far_wire load_name} {
+  return [expr {[dict exists $far_wire $load_name] ? [dict get $far_wire $load_name] : 0.0}]
+}
+proc wire_delay {load_name driver_name} {
+  set load_pin [get_pins [string map {\\ ""} $load_name]]
+  set driver_pin [get_pins [string map {\\ ""} $driver_name]]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set load_arrival [get_property $load_pin arrival_max_$edge]
+    set driver_arrival [get_property $driver_pin arrival_max_$edge]
+    if {[string is double -strict $load_arrival] && [string is double -strict $driver_arrival] &&
+        abs($load_arrival) < 1e6 && abs($driver_arrival) < 1e6} {
+      set delay [expr {max($delay, $load_arrival - $driver_arrival)}]
+    }
+  }
+  return $delay
+}
 # From here to the hold repair the level is timed in its functional mode (ECO_FUNC_SDC holds scan_en
 # low), as sign-off times setup: with scan_en free against fclk, the scan enable tree's own setup
 # misses (-36.9 ps into a clock gate's SE pin on the top routed on 24 December, 16:25) would keep its
@@ -533,6 +555,13 @@ foreach pin $wire_bound_pins {
       [[$iterm getNet] getSigType] eq "SIGNAL"} {
     lappend wire_bound [$iterm getNet]
     dict lappend far_pins [[$iterm getNet] getName] $iterm
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set far_wire "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+          [wire_delay "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+            "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+      }
+    }
   }
 }
 foreach net [lsort -unique $wire_bound] {
@@ -569,7 +598,16 @@ foreach net [lsort -unique $wire_bound] {
   }
   lappend split_nets [$net getName]
   lassign [$driver getAvgXY] found driver_x driver_y
+  # A cluster of one load gets no buffer, which would stand on its pin and shorten no wire: the load
+  # stays on the net, and a far pin among such loads goes to the far pin pass.
+  set single_far 0
   foreach cluster [split_by_place $targets $::env(ECO_SPLIT_LOADS) $span] {
+    if {[llength $cluster] == 1} {
+      if {[lsearch -exact [dict get $far_pins [$net getName]] [lindex $cluster 0]] >= 0} {
+        set single_far 1
+      }
+      continue
+    }
     set xs {}
     set ys {}
     foreach load $cluster {
@@ -588,12 +626,16 @@ foreach net [lsort -unique $wire_bound] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
     foreach load $cluster {
+      dict set split_moved "[[$load getInst] getName]/[[$load getMTerm] getName]" 1
       $load disconnect
       $load connect $branch
     }
     $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     incr split_buffers
+  }
+  if {$single_far} {
+    lappend far_nets [list $net $driver]
   }
 }
 global_connect
@@ -629,34 +671,17 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-# A far pin's wire delay is read here, on the extracted parasitics, before the setup repair drops
-# those of the nets that it touches: the arrival at the pin less the arrival at its driver's output,
-# on the later of the two edges.
-proc wire_delay {load_name driver_name} {
-  set load_pin [get_pins [string map {\\ ""} $load_name]]
-  set driver_pin [get_pins [string map {\\ ""} $driver_name]]
-  set delay 0.0
-  foreach edge {rise fall} {
-    set load_arrival [get_property $load_pin arrival_max_$edge]
-    set driver_arrival [get_property $driver_pin arrival_max_$edge]
-    if {[string is double -strict $load_arrival] && [string is double -strict $driver_arrival] &&
-        abs($load_arrival) < 1e6 && abs($driver_arrival) < 1e6} {
-      set delay [expr {max($delay, $load_arrival - $driver_arrival)}]
-    }
-  }
-  return $delay
-}
 # A far pin that the pass after the setup repair would buffer keeps the round going.
-set far_wire [dict create]
 set far_ready 0
 foreach entry $far_nets {
-  lassign $entry net driver
-  set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  set net [lindex $entry 0]
   foreach load [dict get $far_pins [$net getName]] {
     set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
-    dict set far_wire $load_name [wire_delay $load_name $driver_name]
+    if {[dict exists $split_moved $load_name]} {
+      continue
+    }
     if {([info exists ::env(ECO_FAR_WIRE_PS)] &&
-         [dict get $far_wire $load_name] >= $::env(ECO_FAR_WIRE_PS)) ||
+         [far_wire_of $far_wire $load_name] >= $::env(ECO_FAR_WIRE_PS)) ||
         (![catch {get_property [get_pins [string map {\\ ""} $load_name]] slack_max} load_slack] &&
          $load_slack >= $::env(ECO_SPLIT_SLACK_PS))} {
       incr far_ready
@@ -725,17 +750,20 @@ foreach entry $far_nets {
   lassign [$driver getAvgXY] found driver_x driver_y
   foreach load [dict get $far_pins [$net getName]] {
     set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    if {[dict exists $split_moved $load_name]} {
+      continue
+    }
     set load_net [$load getNet]
     if {$load_net eq "NULL" || [$load_net getId] != [$net getId]} {
       lappend far_swapped $load_name
       continue
     }
     set long_wire [expr {[info exists ::env(ECO_FAR_WIRE_PS)] &&
-      [dict get $far_wire $load_name] >= $::env(ECO_FAR_WIRE_PS)}]
+      [far_wire_of $far_wire $load_name] >= $::env(ECO_FAR_WIRE_PS)}]
     if {!$long_wire &&
         ([catch {get_property [get_pins [string map {\\ ""} $load_name]] slack_max} load_slack] ||
          $load_slack < $::env(ECO_SPLIT_SLACK_PS))} {
-      lappend far_left "$load_name ([format %.1f [dict get $far_wire $load_name]] ps of wire)"
+      lappend far_left "$load_name ([format %.1f [far_wire_of $far_wire $load_name]] ps of wire)"
       continue
     }
     lassign [$load getAvgXY] found x y
@@ -746,7 +774,7 @@ foreach entry $far_nets {
     $load connect $branch
     $buffer setLocation {*}[clear_of_macros $macro_boxes $driver_x $driver_y $x $y]
     $buffer setPlacementStatus PLACED
-    lappend far_buffered "$load_name ([format %.1f [dict get $far_wire $load_name]] ps of wire)"
+    lappend far_buffered "$load_name ([format %.1f [far_wire_of $far_wire $load_name]] ps of wire)"
   }
 }
 global_connect
