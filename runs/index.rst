@@ -677,6 +677,33 @@ and cells are placed cells without taps.
      - 0
      - 
      - 
+   * - ``gather_way`` ``base`` 2026-12-27 18:28, clean checkout of ``1c6c42c``
+     - routed, before the ECO :sup:`64`
+     - -70.0 :sup:`1`
+     - -4,408.2 :sup:`1`
+     - -2.7 :sup:`1`
+     - 0 edges
+     - 0
+     - 
+     - 
+   * - ``gather_way`` ``base`` 2026-12-27 21:09, ECO round 1 at ``1c6c42c``
+     - ECO, 14 threads :sup:`65`
+     - +3.9
+     - 
+     - +2.8
+     - 0 edges
+     - 0
+     - 
+     - 
+   * - ``gather_way`` ``base`` 2026-12-27 22:33, ECO round 2 at ``8598366``
+     - ECO, 14 threads :sup:`66`
+     - -73.2
+     - 
+     - +6.8
+     - 0 edges
+     - 0
+     - 
+     - 
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -900,6 +927,20 @@ and cells are placed cells without taps.
     rounds 1 and 2, beside note 61; round 3 on each new set of partition views
     found nothing to change and stood. Slack and hold are those of the whole
     sign-off run of 11:24 with ``--record``: SIGNOFF PASS, 30 passed.
+64. ``make way-place`` and ``make way-route`` at 8 threads from a clean
+    checkout of 1c6c42c on a new build folder, then ``make way-route-views``
+    (``build_2026_12_27.rst``). Global route 523,910 um with no overflow and
+    setup -70.0 ps before the ECO, as in the builds of notes 55 and 58;
+    detailed route 90.7 minutes to 0 violations.
+65. Round 1 of ``make way-eco``'s commands at 14 threads, at 1c6c42c: 11
+    split buffers, 172 cells sized, 58 hold buffers, route to 0. Slack and
+    hold are the threshold swap's functional-mode timing; three pins stayed
+    over the slew limit, up to 352.8 ps on ``eco_split_1/A``.
+66. Round 2 at 8598366, the far pin pass by wire delay and off the macros: two
+    far pin buffers, two clock leaves sized to BUFx24, 36 cells sized, 70
+    hold buffers. Slack and hold are the routed database's functional-mode
+    timing before the threshold swap, which had not ended at the landing; no
+    pin over the slew limit at SS.
 
 Records
 -------
@@ -954,6 +995,7 @@ Records
 - Top global placement divergence and the step coefficient: ``top_gp_step.rst``
 - Clean-checkout ``make signoff`` of 418d8bf and the far pin fault: ``rebuild_418d8bf.rst``
 - Clean-checkout build of 2026-12-26, the split of critical wire-bound nets, the closing rounds and both sign-offs: ``build_2026_12_26.rst``
+- Partition build of 2026-12-27, the far pin pass by wire delay and ECO round 2: ``build_2026_12_27.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases. The routed

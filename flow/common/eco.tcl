@@ -473,15 +473,11 @@ if {[info exists ::env(ECO_CLOCK_EARLY_PS)]} {
 # and stayed there at every larger size). Its loads are split into clusters by place, each driven by
 # a buffer at its centre, so that each new net is short. The new nets have no parasitics in this
 # session, so a net is split only where the path through it has ECO_SPLIT_SLACK_PS of setup slack
-# to spare for the buffer; the rest are listed.
+# to spare for the buffer; the rest go to the far pin pass.
 # A net with ECO_SPLIT_FAR_PINS or more pins over the limit is split whatever its slack. Only those
 # pins move, in clusters of up to twice the span, each behind a buffer at the point of its cluster's
-# bounding box nearest the driver, so that one wire crosses to each cluster. The far pin pass below
-# gives each pin a buffer of its own and leaves the net as long as it was: in the partition's first
-# round of 25 December, u_delivery/net6378 (a BUFx24 with 29 loads over 363 um) kept 637 ps of slew
-# and 212 ps of wire delay to u_delivery/_30988_/C, on the worst path, after seven such buffers.
-# Buffers at the clusters' centres instead (round 1 of 26 December) left the driver with a wire to
-# each cluster across the reorder buffer column, and 494 ps at eco_split_10/A.
+# bounding box nearest the driver, so that one wire crosses to each cluster; a buffer at each pin
+# would leave the net as long as it was.
 proc split_by_place {iterms limit span} {
   set xs {}
   set ys {}
