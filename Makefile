@@ -220,11 +220,12 @@ early: way-place top-synth
 # project's own scripts. The partition's sign-off runs beside the top's layout, and the top's beside
 # the own timing and scan scripts; the own physical checks read the top's sign-off power. A level's
 # run ends OPEN while misses stand in signoff/pending; make signoff fails if any part fails.
-# The partition's ECO, views and sign-off (about 40 minutes for a whole-route round at 14 threads,
-# 17 minutes for the sign-off at 6) run beside the top's layout to its first route (91 minutes at
-# 12 threads on 24 December); the top's ECO rounds then take every core.
+# The partition's ECO, views and sign-off run beside the top's layout to its first route; the top's
+# ECO rounds then take every core. The router's output depends on its thread count, so the
+# partition's rounds run at 14 threads, the count at which they were run and measured step by
+# step; the two jobs then ask for more threads than 15 cores for part of the time.
 SIGNOFF_CORES ?= 6
-WAY_CLOSE_CORES ?= 6
+WAY_CLOSE_CORES ?= 14
 TOP_EARLY_CORES ?= 9
 TOP_ECO_CORES ?= 14
 signoff: way-place
