@@ -65,7 +65,11 @@ proc worst_setup {} {
 
 set margin $::env(ECO_VT_SETUP_MARGIN_PS)
 set floor $::env(ECO_VT_HOLD_FLOOR_PS)
-puts [format "VT swap start: worst setup %.2f ps, worst hold %.2f ps" [worst_setup] [worst_hold]]
+# The worst hold slack of the database as it stands. Each reading times the whole level twice (the
+# mode changes), so it is read once at the start and again only after a swap; a swap that is taken
+# back leaves the database, and so this figure, as it was.
+set hold_now [worst_hold]
+puts [format "VT swap start: worst setup %.2f ps, worst hold %.2f ps" [worst_setup] $hold_now]
 
 # The fastest flavour of a cell: the same name with the SLVT suffix, where the kit has it and it is
 # not barred from use.
@@ -146,16 +150,22 @@ for {set round 1} {$round <= 20} {incr round} {
       if {$to eq ""} {
         continue
       }
-      set hold_before [worst_hold]
       $db_inst swapMaster [[ord::get_db] findMaster $to]
       set new_path [lindex [find_timing_paths -path_delay max -to [endpoint_object $endpoint] -group_path_count 1] 0]
       set new_slack [get_property $new_path slack]
-      set hold_after [worst_hold]
-      if {$new_slack <= $slack + 0.1 || $hold_after < min($hold_before, $floor)} {
+      # Hold is read only for a swap that raises the slack, the only kind that can be kept.
+      if {$new_slack <= $slack + 0.1} {
         $db_inst swapMaster $master
         incr refused
         continue
       }
+      set hold_after [worst_hold]
+      if {$hold_after < min($hold_now, $floor)} {
+        $db_inst swapMaster $master
+        incr refused
+        continue
+      }
+      set hold_now $hold_after
       lappend swapped "$name $from -> $to"
       incr changed
       set slack $new_slack
