@@ -11,8 +11,8 @@ What ran
 - ``make way-place`` and ``make way-route`` from 18:28, at 8 threads, the
   default that ``make signoff`` gives them, then ``make way-route-views``.
 - The commands of ``make way-eco``, taken from ``make -n way-eco`` and run in
-  steps from a script, at 14 threads. ``make signoff`` runs them at 6 threads
-  (``WAY_CLOSE_CORES``) beside the top's layout; at 8 threads the detailed
+  steps from a script, at 14 threads. ``make signoff`` ran them at 6 threads
+  (``WAY_CLOSE_CORES``) at that commit, beside the top's layout; at 8 threads the detailed
   route alone had taken 91 minutes, and three rounds at 6 would not have ended
   in the session. The router's result follows the thread count, so these
   rounds are not the rounds of a ``make signoff`` run.
@@ -160,7 +160,8 @@ What this build does not show
   and the top, at the current commit. The sign-off's electrical items on
   round 2's database were not run; the slew figures above are the flow's own
   reading.
-- That ``make signoff``'s rounds at 6 threads route as these did.
+- That ``make signoff``'s rounds at 6 threads, as it ran them at that commit,
+  route as these did (it now runs them at 14, ``build_2026_12_28.rst``).
 - That the setup lost in round 2's route comes back. Each round routes the
   whole level again, and a net across the reorder buffer column can come out
   longer; the next round's setup repair sizes cells and swaps thresholds on

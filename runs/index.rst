@@ -704,6 +704,33 @@ and cells are placed cells without taps.
      - 0
      - 
      - 
+   * - ``gather_way`` ``base`` 2026-12-28 00:46, ECO round 1 of ``make way-close`` at ``5caf511``
+     - ECO, 14 threads :sup:`67`
+     - +4.3
+     - 
+     - +4.5
+     - 0 edges
+     - 0
+     - 
+     - 
+   * - ``gather_way`` ``base`` 2026-12-28 02:20, ECO round 2
+     - ECO, 14 threads :sup:`68`
+     - +3.4
+     - 
+     - +6.4
+     - 0 edges
+     - 0
+     - 
+     - 
+   * - ``gather_way`` ``base`` 2026-12-28 03:36, ECO round 3
+     - ECO, signed off :sup:`69`
+     - +8.7 :sup:`11`
+     - 0
+     - +4.35 (FF)
+     - 0 edges
+     - 0
+     - 
+     - 
 
 1. With ``scan_en`` free, as the flow times it. In these runs the misses that
    remained after repair ended on SE pins, which only the shift mode times.
@@ -941,6 +968,19 @@ and cells are placed cells without taps.
     hold buffers. Slack and hold are the routed database's functional-mode
     timing before the threshold swap, which had not ended at the landing; no
     pin over the slew limit at SS.
+67. ``make way-close`` at 14 threads (``build_2026_12_28.rst``) on the routed
+    partition of note 64, from a clean clone of b9c0220 brought to 5caf511
+    before the round's threshold swap. Round 1: 9 split buffers, 1 far pin
+    buffer, 172 cells sized, 58 hold buffers; routed -3.8 ps, +4.3 ps after
+    the swap. Three pins over the slew limit in the final report, up to
+    365.7 ps on ``eco_split_8/A``.
+68. Round 2: the far pin buffer of ``eco_split_8/A``, 44 cells sized, 21 hold
+    buffers; routed -2.2 ps, +3.4 ps after the swap, no pin over the slew
+    limit in the final report.
+69. Round 3: the fragment table macros' clock buffer, 18 cells sized, 32 hold
+    buffers; routed +8.7 ps, and the swap found nothing to do. Slack and hold
+    are those of ``make signoff-way`` at 04:59: SIGNOFF PASS, 29 passed, every
+    electrical item passed (worst slew 302.5 ps at SS).
 
 Records
 -------
@@ -996,6 +1036,7 @@ Records
 - Clean-checkout ``make signoff`` of 418d8bf and the far pin fault: ``rebuild_418d8bf.rst``
 - Clean-checkout build of 2026-12-26, the split of critical wire-bound nets, the closing rounds and both sign-offs: ``build_2026_12_26.rst``
 - Partition build of 2026-12-27, the far pin pass by wire delay and ECO round 2: ``build_2026_12_27.rst``
+- Partition close of 2026-12-28, ``make way-close`` at 14 threads to SIGNOFF PASS: ``build_2026_12_28.rst``
 
 The pictures ``gather_way_placed.png`` and ``gather_splitter_placed.png`` are
 written by ``make images`` from the latest placed databases. The routed

@@ -16,23 +16,15 @@ finding R14 (a list head's fragment table read keeps its bank) and the reset ent
 quiet from the first cycle in which the logic behind it is in reset,
 [runs/reset_entry.rst](runs/reset_entry.rst)).
 
-The partition was built again from a clean checkout on 2026-12-27
-([runs/build_2026_12_27.rst](runs/build_2026_12_27.rst)): placed and routed as `make signoff` does
-it, then ECO rounds 1 and 2 at 14 threads (`make signoff` runs them at 6), round 1 at commit 1c6c42c
-and round 2 with the current ECO. Round 3 and the top were not run.
-
-- After round 1, three pins stood over the 320 ps slew limit at SS. Two are inputs of split buffers
-  west of the reorder buffer column, fed across it from drivers east of it (352.8 ps on
-  `eco_split_1/A`, 117.8 ps of wire delay, -6.1 ps of slack). The far pin pass now buffers such a pin
-  where its wire delay is 100 ps or more, whatever its slack, and keeps the buffer off the macro; a
-  split cluster of one load gets no buffer.
-- Round 2 buffered both pins at the column's west edge, and its routed database has no pin over the
-  slew limit at SS in the flow's own reading (139.9 and 158.1 ps at the new buffers' inputs). Its
-  route, though, left setup at -73.2 ps before the threshold swap (TNS -19,264 ps): the worst path's
-  net across the column, from `place8416` to `u_delivery/_20107_`, has 30.6 fF of wire against 20.3 fF
-  before the ECO. The swap had not ended at the landing, and round 3 and the sign-off run were not
-  run, so the partition's electrical items are not yet shown to pass in a sign-off run, and
-  `signoff/pending` holds no row for them or for setup.
+The partition was built again from a clean checkout on 2026-12-27, placed and routed as `make
+signoff` does it ([runs/build_2026_12_27.rst](runs/build_2026_12_27.rst)). On 2026-12-28 `make
+way-close`, the part of `make signoff` that takes the routed partition through its three ECO rounds,
+its final views and its `signoff run`, ran on that route at the current commit's code and at 14
+threads, the count at which `make signoff` now runs it ([runs/build_2026_12_28.rst](runs/build_2026_12_28.rst)).
+It ended SIGNOFF PASS (29 passed, 04:59): no pin over the 320 ps slew limit in any mode or corner
+(worst 302.5 ps at SS), setup +8.70 ps at SS, hold +4.35 ps at FF, clock pin slew 53.9 ps at TT
+against 60 ps, IR drop 0.361% against 0.5%, mutants 100% / 100%. The top was not built at the
+current commit, so no `make signoff` at it has been seen to pass.
 
 - The 2026-12-26 runs: the partition's (11:08, `--record`) ended SIGNOFF PASS with 29 checks passed,
   setup +8.1 ps at SS and hold +2.8 ps at FF, clock pin slew 45.4 ps at TT against 60 ps; the top's
@@ -113,7 +105,7 @@ that target). `build/` holds every result and is not committed.
 | `make way-place`, `make way-views`, `make top-place` | The partition through placement, its abstract and Liberty, and the top through placement. |
 | `make way-route`, `make top-route` | Each level to GDS. The top is synthesized and placed on partition views written with an ideal clock, and reads the propagated-clock views from its tree stage on. |
 | `make way-eco`, `make top-eco` | The ECO stage on a routed level, three rounds at each level. A round repairs slew by sizing drivers and splitting wire-bound nets, sizes up the drivers of register, gate and macro clock pins over 65 ps at SS in the partition and 75 ps at the top, gives the SRAM clock pins of a partition leaf still over that at the largest buffer a tree buffer of their own beside the leaf driver, at the top gives each register over 60 um from its leaf driver a buffer of its own and puts a delay buffer ahead of each spine leaf that starts over 63 ps before the partitions' flops, repairs setup by sizing and threshold swaps 20 ps above zero (at the top with each input budget counted from the flat assembly's mean clock arrival as well, `flow/common/flat_inputs.tcl`) and hold by buffers, all on the final report's parasitics, and then routes the whole level again from the updated guides. A driver step that takes less than 5% off its net's worst pin is taken back. A wire-bound net with three or more pins over the limit has those pins split off whatever its slack, each cluster behind a buffer at the point of its bounding box nearest the driver, and a pin over the limit on any other net too tight to split gets a buffer halfway from its driver (moved along the line to the pin until it is clear of any macro there) where its own path has the slack, read after the setup repair, or, in the partition, where its wire delay, read before any pass, is 100 ps or more, unless that repair moved the pin to another net. A split cluster of one load gets no buffer; its load stays on the net. A threshold swap on the failing paths follows (`flow/common/vt_swap.tcl`), which keeps every wire. A round whose passes change nothing on a level that meets setup and hold leaves the database as it stands, and its reports, its swap and the later rounds are skipped. The GDS is then written again. `make signoff` runs both. |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. Once the partition is routed, its ECO rounds, final views and `signoff run` (`WAY_CLOSE_CORES`, default 6) go beside the top's placement, tree and route on views of the routed partition (`TOP_EARLY_CORES`, default 9); the top's ECO rounds then read the final views (`TOP_ECO_CORES`, default 14), and the top's `signoff run` goes beside the own timing and scan scripts. It takes hours and runs outside CI. |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` with every check on each, and the project's own sign-off scripts. Once the partition is routed, its ECO rounds, final views and `signoff run` (`WAY_CLOSE_CORES`, default 14, the thread count at which they were measured, since the router's output depends on it) go beside the top's placement, tree and route on views of the routed partition (`TOP_EARLY_CORES`, default 9); the top's ECO rounds then read the final views (`TOP_ECO_CORES`, default 14), and the top's `signoff run` goes beside the own timing and scan scripts. It takes hours and runs outside CI. |
 | `make signoff-own` | The project's own sign-off scripts on the final databases: scan shift, four-state, flat timing and clock, model insertion, hold-buffer and SLVT shares, floorplan, and the IR drop of both levels. `make signoff` runs them after the two `signoff run`s. |
 | `make handoff` | The hand-off views in `build/handoff/` from the final databases, the partition views and the sign-off runs that `make signoff` leaves, with a listing `views.txt` (size, checksum, commit). The pin order of each level is checked against its final database first. Nothing in the flow runs again. |
 | `make images`, `make images-routed`, `make images-gds` | Layout pictures of both levels, placed or routed, for `runs/`, and the assembled top from its merged GDS. |
@@ -125,26 +117,29 @@ that target). `build/` holds every result and is not committed.
 
 ## Open items
 
-`signoff/pending` holds a row for each check that a sign-off run at the current commit has shown to fail. No sign-off run has been made at it, and the file has no rows. In short:
+`signoff/pending` holds a row for each check that a sign-off run at the current commit has shown to fail. The partition's run at it (2026-12-28 04:59) passed every check, the top's was not made, and the file has no rows. In short:
 
 - The design is not signed off until one `make signoff` from a clean checkout gives SIGNOFF PASS at
   both levels and the own scripts pass, and release 1.0 waits for that run. No such run has been
-  made at the current commit. The build of 2026-12-27 ran the partition's place and route as
-  `make signoff` does, but its ECO rounds at 14 threads, round 1 at commit 1c6c42c and round 2 at the
-  current ECO, and it did not reach round 3, the partition's views or the top
-  ([runs/build_2026_12_27.rst](runs/build_2026_12_27.rst)). The last whole sign-off runs, of the
-  build of 2026-12-26, came from ECO rounds of three commits: the partition's round 1 from 5b9c033,
-  round 2 from 74290a1 and round 3 from 60efb0c; the top's round 1 read the views of the partition
-  from before its ECO, and its round 2 those of the partition's rounds 1 and 2
-  ([runs/build_2026_12_26.rst](runs/build_2026_12_26.rst)). By the stage times of these builds a
-  clean `make signoff` needs seven and a half hours or more.
-- The partition's ECO round 2 of 2026-12-27 routed to setup -73.2 ps before its threshold swap;
-  whether the swap and round 3 recover it is not known. Each round routes the whole level again, and a
-  net that crosses the reorder buffer column can come out longer (`place8416`'s net, 20.3 to 30.6 fF).
-  The fragment table macros' clock leaf is sized to BUFx24 in round 2 and gets its macro clock buffer
-  only in round 3.
-- The partition's hold margin is thin: +2.8 ps at FF in its own sign-off and in flat timing, on a
-  scan path inside `delivery` (`beat_source[2]` to `next_way_q[10]/SI`).
+  made at the current commit. Its partition part was run in two pieces: place and route on
+  2026-12-27 at 1c6c42c (no commit since changes a file that those stages read), and `make
+  way-close` on 2026-12-28, which passed ([runs/build_2026_12_28.rst](runs/build_2026_12_28.rst)).
+  The top's layout, ECO and sign-off and the own scripts were not run on these partition views. By
+  the stage times of these builds a clean `make signoff` needs about eight hours.
+- Every ECO round routes the whole level again from its guides, and the slack it keeps varies: in
+  the rounds of 2026-12-28 the route came out 3.8 and 2.2 ps under zero and then +8.7 ps, and in
+  round 2 of 2026-12-27 73.2 ps under, where the incremental global route had taken a net across
+  the reorder buffer column (`place8416` to `u_delivery/_20107_`) onto M2 and M3 around the
+  column (144 um against 99.8 um). The threshold swap then has to recover the loss. `delivery`
+  stands on both sides of that column. A route at another thread count, or on a machine that
+  routes otherwise, can end elsewhere.
+- The threshold swap reads the level's worst hold after each swap that it would keep, and each
+  reading times the whole level twice: on a database 73 ps short with 500 endpoints under its target
+  its first round had not ended after 165 minutes at one thread.
+- The partition's hold margin is thin: +4.35 ps at FF in its sign-off run of 2026-12-28 04:59, from
+  `u_reorder_buffer/g_entry[0].data_q[22]` to the reorder buffer macro's `wd_in[22]` (+2.8 ps in
+  the build of 2026-12-26, on a scan path inside `delivery`, in its own sign-off and in flat timing;
+  flat timing was not run on the new database).
 - The flow's final report of the top shows four `scan_out` ports over the slew limit, up to 686.2 ps
   on `scan_out[6]` at its 10 fF load. The output buffers of `scan_out[0]` to `scan_out[7]` stand 107
   to 243 um from their ports, which lie on the bottom edge. The flow's report holds ports to the
