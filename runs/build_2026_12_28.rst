@@ -98,7 +98,7 @@ threads) ran from 04:59 to 05:14. Its summary, as printed:
 
 The build folder's checkout had no locked limits beside it, so ``lock`` was
 not applicable in that run; ``signoff run --only lock`` on the same checkout
-with the locked limits beside it passed at 05:19 (2 of 2).
+with the locked limits beside it passed at 05:17 (2 of 2).
 
 .. list-table::
    :header-rows: 1
