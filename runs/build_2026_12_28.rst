@@ -138,6 +138,13 @@ with the locked limits beside it passed at 05:17 (2 of 2).
 
 ``runs/gather_way_routed.png`` is drawn from this run's final database.
 
+The worst slew pin, ``eco_split_0/A`` (302.5 ps at SS, 17.5 ps under the
+limit), is again the input of a split buffer west of the column, at (37.4,
+51.6) um, fed across the column by ``u_delivery/place6319`` (BUFx6f) at
+(88.2, 51.3); ``eco_split_6/A`` is fed the same way from (97.4, 44.8). The
+far pin buffer of round 2, ``eco_split_10``, stands at the column's west edge,
+(44.1, 41.0), in front of ``eco_split_8``.
+
 What this run does not show
 ---------------------------
 
@@ -146,6 +153,8 @@ What this run does not show
   this commit, so no ``make signoff`` run at this commit has been seen to
   pass.
 - That another machine routes as this one does at 14 threads.
+- That the pins fed across the column stay under the slew limit on another
+  route: the worst is 17.5 ps under it.
 - That a route of the whole level keeps the slack of the repair before it.
   In rounds 1 and 2 above it came out 3.8 and 2.2 ps under zero, and in
   round 3 at +8.7 ps;

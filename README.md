@@ -133,6 +133,9 @@ that target). `build/` holds every result and is not committed.
   column (144 um against 99.8 um). The threshold swap then has to recover the loss. `delivery`
   stands on both sides of that column. A route at another thread count, or on a machine that
   routes otherwise, can end elsewhere.
+- The partition's worst slew pin in that sign-off run is 17.5 ps under the limit: `eco_split_0/A`,
+  302.5 ps at SS, a split buffer's input west of the reorder buffer column fed across it from
+  `u_delivery/place6319`. A route that lengthens such a net can take it over.
 - The threshold swap reads the level's worst hold after each swap that it would keep, and each
   reading times the whole level twice: on a database 73 ps short with 500 endpoints under its target
   its first round had not ended after 165 minutes at one thread.
